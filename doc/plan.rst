@@ -1,0 +1,477 @@
+Lintonite-CDE plan
+==================
+
+Lintonite-CDE estimates the residual chromatic dispersion of a coherent
+receiver. From every 1024-bin block of the spectrum that leaves the bulk
+dispersion filter it takes the 32 bins at the upper and at the lower band
+edge, turns each slice into a 32-sample intensity envelope with one shared
+32-point IFFT, and correlates upper envelopes against a history of lower
+envelopes over lags of -512 to +511 samples. Chromatic dispersion delays one
+band edge against the other, so the lag of the correlation peak measures it,
+and a programmed scale turns the lag into ps/nm. Firmware loads that figure
+into the bulk filter and arms the estimator again, so each pass measures
+what is left.
+
+The block is hardened flat on ASAP7 at 1.0625 GHz (941 ps). This document is
+the specification: the units, the exact number formats that the reference
+model and the RTL share, the timing of a pass, the clocks, resets and modes,
+and the floorplan. The ports and registers are in the interface document
+(Lintonite-CDE interface).
+
+Units
+-----
+
+Data flows from the spectrum input on the west edge through the front end
+(capture, IFFT, envelope) to the back end (history, upper queue, correlator,
+lag accumulator, peak), under the sweep controller and the register file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Module
+     - Job
+     - Memories
+   * - cde_capture
+     - Registers the spectrum, counts beats and blocks, checks framing, and
+       writes the two edge windows into the slice buffers.
+     - 4 x fakeram_32x46 (upper and lower, ping and pong)
+   * - cde_ifft
+     - 32-point radix-2 single-path delay feedback IFFT, X and Y side by
+       side, one bin per cycle, upper slice then lower slice.
+     - none
+   * - cde_envelope
+     - \|X\|^2 + \|Y\|^2, mean removal over the slice, INT8 quantizer,
+       reorders the bit-reversed IFFT output.
+     - none
+   * - cde_history
+     - Builds 256-bit words of lower envelope, writes them to the history
+       banks in free cycles, reads words for the correlator window.
+     - 2 x fakeram7_64x256 (even and odd blocks)
+   * - cde_upper_queue
+     - Holds the upper envelopes that wait for their sweep.
+     - none (LANES/16 + 2 entries of 256 bits)
+   * - cde_correlator
+     - Two-word history window, funnel, LANES products, reduction tree.
+     - none
+   * - cde_lag_accum
+     - Read-modify-write of the 1024 accumulated lags.
+     - 4 x fakeram7_256x32 (lags interleaved by lag mod 4)
+   * - cde_peak
+     - Largest accumulated value, its lag and its neighbours.
+     - none
+   * - cde_sweep_ctrl
+     - Arm and pass state, sweep starts and counts, end of pass, timing
+       counters, dispersion product.
+     - none
+   * - cde_regs
+     - Register file in the clk domain.
+     - none
+   * - cde_cfg_port
+     - Four-phase register port on cfg_clk and its crossing to clk.
+     - none
+
+Every memory sits behind a wrapper (cde_sram_32x46, cde_sram_64x256,
+cde_sram_256x32), and so do the clock gates (cde_clock_gate), the
+synchronizers (cde_sync) and the reset synchronizers (cde_reset_sync).
+
+The correlator has LANES multipliers, and LANES sets the size of the block
+more than anything else. It is a parameter of the top (16, 32 or 64) and
+sets the sweep time, 32768 / LANES cycles.
+
+Data formats
+------------
+
+All values are two's complement unless called unsigned. rhe(v, n) is v
+divided by 2^n and rounded to the nearest integer, ties to even. rha(v, n)
+is v divided by 2^n and rounded to the nearest integer, ties away from zero,
+with rha(v, 0) = v. sat8(v) clamps v to -128 to 127.
+
+Slice capture
+~~~~~~~~~~~~~
+
+Each edge window is 32 consecutive bins, given by its first bin f (10 bits,
+UPPER_FIRST or LOWER_FIRST), and it wraps from bin 1023 to bin 0. Slice
+sample i (0 to 31) is bin (f + i) mod 1024. On beat b the bin 128k + b is
+in the window exactly when d = (b - f) mod 128 is below 32, and then it is
+sample i = d, carried on lane k = ((f + d) mod 1024) / 128. At most one bin
+of each window arrives on a beat. Block n of a pass is written to buffer set
+n mod 2, at address i, as the 46-bit word {2'b00, xi, xq, yi, yq} with xi in
+bits 43 to 33 and yq in bits 10 to 0.
+
+IFFT
+~~~~
+
+The IFFT turns each slice into 32 complex time samples for each
+polarization. The input of polarization X is a[i] = xi + j xq of sample i
+(Y alike). There are five radix-2 decimation-in-frequency stages, s = 0 to
+4, each of span h = 16 / 2^s. In stage s, for every group base g (a multiple
+of 2h) and every i from 0 to h-1, with p = a[g+i] and q = a[g+i+h]:
+
+* a[g+i] becomes rhe(p + q, 1), for the real and imaginary parts apart;
+* a[g+i+h] becomes rhe((p - q) W(i 2^s), 11), where the complex product
+  (dr + j di)(c + j s) = (dr c - di s) + j (dr s + di c) is formed exactly
+  and each part is then rounded.
+
+The twiddle W(r) = c + j s holds 12-bit values with 1024 standing for one,
+c = round(1024 cos(2 pi r / 32)) and s = round(1024 sin(2 pi r / 32)):
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - c
+     - 1024
+     - 1004
+     - 946
+     - 851
+     - 724
+     - 569
+     - 392
+     - 200
+     - 0
+     - -200
+     - -392
+     - -569
+     - -724
+     - -851
+     - -946
+     - -1004
+   * - s
+     - 0
+     - 200
+     - 392
+     - 569
+     - 724
+     - 851
+     - 946
+     - 1004
+     - 1024
+     - 1004
+     - 946
+     - 851
+     - 724
+     - 569
+     - 392
+     - 200
+
+For r = 0 the product is exact, so the lower output is rhe(p - q, 1). After
+the five stages a[i] holds time sample t = bitrev5(i), an approximation of
+(1/32) times the sum over k of X[k] e^(+j 2 pi k t / 32). Every value inside
+the IFFT fits 12 bits: an input's magnitude is at most 1024 sqrt(2), a stage
+never grows the magnitude by more than its rounding and the twiddles' excess
+over one (less than 1.001), so no part can pass 1460. The reference model
+checks this bound on every value.
+
+Envelope and quantizer
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each time sample t the envelope is e[t] = xr^2 + xi^2 + yr^2 + yi^2,
+unsigned, below 2^23 by the bound above. Over the 32 samples of a slice,
+sum = e[0] + ... + e[31] and mean = floor((sum + 16) / 32), which rounds
+half up. The quantized sample is q[t] = sat8(rha(e[t] - mean, SHIFT)), with
+the shift copied at arm. SHIFT = 0 passes the difference unchanged into the
+saturation.
+
+U_m[t] is the quantized upper envelope of block m and L_n[t] the quantized
+lower envelope of block n. The lower sample stream is L[32n + t] = L_n[t].
+
+History word
+~~~~~~~~~~~~
+
+Word n is the lower envelope of block n, with sample t in bits 8t+7 to 8t.
+It is written to history bank n mod 2 at address (n / 2) mod 64, so the two
+banks together hold the last 128 words.
+
+Correlation, accumulation and peak
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass of N sweeps (N = SWEEPS + 1) uses the upper envelopes of blocks
+m_i = 16 + i S, i = 0 to N-1, with S = 256 / LANES (8 at 32 lanes). The
+upper envelopes of all other blocks, blocks 0 to 15 among them, are
+discarded. Sweep i computes, for every lag l from -512 to 511,
+
+    C_i(l) = sum over k = 0..31 of U_m[k] L[32 m + k + l],   m = m_i
+
+which needs words m-16 to m+16, all of them from the current pass because
+m is at least 16. The lag banks accumulate A(l) = C_0(l) + ... + C_i(l) as
+32-bit two's complement. Each |C_i(l)| is at most 32 x 128 x 128 = 2^19,
+so 2048 sweeps reach at most 2^30 and never wrap.
+
+After the last sweep the peak P is the lag with the largest A(l), the lowest
+such lag on a tie. PEAK_VALUE is A(P), PEAK_BELOW is A(P - 1), or 0 for
+P = -512, and PEAK_ABOVE is A(P + 1), or 0 for P = 511. DISPERSION is
+P x SCALE, a 10-bit by 16-bit signed product, exact in 26 bits and
+sign-extended to 32.
+
+Measurement pass
+----------------
+
+Block numbers count from 0 at the first start after the arm. The envelope of
+block n is ready about two blocks after the block's last beat: the capture
+finishes the block at beat 127, the IFFT reads the upper slice and then the
+lower slice in 64 cycles while the next block is captured, and the envelope
+unit holds each slice's 32 samples until their mean is known. The lower
+envelope then fills the history word register one sample a cycle, and the
+finished word is written to its bank in the next free cycle of that bank.
+
+Sweep i starts when both of these hold:
+
+* word m_i + 16 is finished in the history word register;
+* sweep i-1, if any, has taken its last lag from the window.
+
+The first lags of a sweep read words m-16 and m-15, long since in their
+banks, and word m+16 is first needed at lag 481, 993 / (LANES / 32) cycles
+after the sweep starts, by which time it has reached its bank. Taking the
+start from the word register rather than from the bank write is what lets
+sweeps follow each other with no gap.
+
+Throughput
+~~~~~~~~~~
+
+A sweep issues 1024 lags with LANES products a cycle, 32 products each, so
+it takes 1024 x 32 / LANES = 32768 / LANES cycles (1024 at 32 lanes). Blocks
+arrive every 128 cycles when the spectrum has no gaps, so word m_i + 16
+finishes S blocks, 128 S = 32768 / LANES cycles, after word m_(i-1) + 16.
+The two conditions therefore recur at the same period, and in steady state
+every sweep starts exactly 32768 / LANES cycles after the one before: the
+specification's throughput target, sweep_cycles x lanes = 32768, is met with
+no margin and no loss. With gaps in the spectrum, the sweeps wait for their
+words and the period grows with the block period.
+
+Pass time
+~~~~~~~~~
+
+With the capture locked on the first start, word 16 + S (N - 1) + 16 is
+finished after about 34 + S (N - 1) blocks, and the last sweep then takes S
+blocks more. A pass of N sweeps therefore takes about
+
+    128 x (34 + 256 N / LANES) cycles
+
+from its first start, about 5,400 cycles for one sweep and 2.1 million for
+2048 sweeps at 32 lanes.
+
+Upper queue depth
+~~~~~~~~~~~~~~~~~
+
+The upper envelope of block m is ready about two blocks after block m, and
+its sweep starts about 18 blocks after it, once word m+16 is finished. At
+the start of sweep i the envelopes of blocks m, m+S, ..., m+16 are ready,
+which is 16/S + 1 entries, and the sweep lasts S blocks, during whose last
+36 to 70 cycles the envelope of block m+16+S arrives. The queue therefore
+holds 16/S + 2 = LANES/16 + 2 envelopes, counting the one under sweep: 3,
+4 and 6 entries at 16, 32 and 64 lanes. The entry under sweep is released
+when the sweep takes its last lag.
+
+Lag update
+----------
+
+At 32 lanes the correlator finishes one lag a cycle, at 64 lanes two
+adjacent lags (an even lag and the next), and at 16 lanes one lag in two
+cycles, 16 products in each. The window register holds history words w and
+w+1, w = m + floor(l / 32), one half for each bank. The funnel selects the
+32 samples (33 at 64 lanes) at offset l mod 32 across the two words, so two
+words are enough at every LANES value. When the offset wraps, the half that
+held word w takes word w+2, read from its bank two cycles earlier. Each bank
+is therefore read once every 64 cycles at 32 lanes (32 at 64 lanes, 128 at
+16 lanes), and a history write always finds a free cycle in its bank within
+two cycles.
+
+From the cycle in which a lag's samples are taken from the window to the
+cycle in which its lag bank is written, an update takes at most 14 cycles.
+The sweep controller's end of pass relies on this bound, and the RTL asserts
+it. A lag is stored in lag bank (l + 512) mod 4 at address (l + 512) / 4.
+Its bank is read in one cycle and written in the next, with the add between
+the bank's output and its input. The write of lag l then meets the read of
+lag l+1 (or of the next pair at 64 lanes), which is always in another bank,
+also after a gap between sweeps, because lags are always issued in rising
+order. The RTL asserts that no lag bank is read and written in one cycle.
+The first sweep of a pass writes the sums without reading the bank, so no
+clearing pass is needed.
+
+During the last sweep the peak unit watches the values written back. The
+last lag carries a flag through the pipeline and the peak unit, and when
+the flag leaves the peak unit the sweep controller latches the result,
+multiplies the lag by the scale, sets DONE and clears BUSY.
+
+Single-port schedules
+~~~~~~~~~~~~~~~~~~~~~
+
+Every memory is single-port.
+
+* Slice buffers: the capture writes set n mod 2 while the IFFT reads set
+  (n - 1) mod 2. The IFFT needs 64 cycles, and the next block cannot finish
+  in fewer than 128, so the capture never writes a set that the IFFT has not
+  released.
+* History banks: the correlator reads each bank at most once in 32 cycles,
+  and a word is finished only every 128 cycles, so the write waits at most
+  one cycle.
+* Lag banks: read and write alternate between banks as above. A LAG_VALUE
+  read is served only while no pass runs.
+
+Clocks, gating and modes
+------------------------
+
+clk has a period of 941 ps with 28 ps of setup and 8 ps of hold uncertainty,
+and cfg_clk 4 ns, asynchronous to clk. Each crossing is bounded by
+set_max_delay, with a written reason, and never cut by clock groups. Timing
+is signed off at SS (0.63 V, 100 C) for setup and hold, at FF for hold, and
+at TT for power, with 5% on-chip variation derates.
+
+The estimator is disarmed most of the time, so its idle power is mostly the
+clock tree. Each unit from capture to sweep control sits behind one coarse
+clock gate near the root of the tree, enabled while a pass is armed, for the
+clear cycle at arm, and while the core is in reset, so that synchronous
+resets reach every flop. Synthesis adds finer enable gates below them. The
+test enable of every gate is scan_en. When disarmed only the trunk to the
+coarse gates, the register file and the crossing flops toggle, and the idle
+spectrum toggles only the data pins of the gated input registers. Memories
+have ce_in low when they are not accessed. The targets are 85% or more of
+flops behind clock gates and idle standard-cell power at most 15% of the
+full-load sweep power.
+
+In shift mode (scan_en high) clk and cfg_clk run at 100 MHz in phase. The
+mode exists only to load and unload the chains.
+
+Resets
+------
+
+Each reset asserts asynchronously into its reset synchronizer, a chain of
+two flops with asynchronous clear, and is released synchronously. Behind it
+the logic uses synchronous resets, because no ASAP7 scan flop has an
+asynchronous reset. The synchronized reset is registered again in each unit
+before it fans out, so it has a full cycle to cross the block, and
+datapath registers that need no reset have none.
+
+The minimum length of each reset follows from the longest chain of clock
+edges that it must cover while asserted, plus margin for a transfer in
+flight:
+
+* Core: the synchronizer output asserts at once, the unit reset registers
+  take one clk edge, the coarse clock gates' enable latches one more, and
+  the gated flops clear on the next edge: 3 edges. The request synchronizer
+  must also lose a request flop that the register port could still hold
+  from before the reset, which is the only state that the core shares with
+  the other domain, and that takes 2 edges. Rounded up with margin for a
+  cfg_clk cycle of skew in the handshake, 32 ns.
+* Register port: the synchronizer output asserts at once and the port
+  logic clears on the next cfg_clk edge, 1 edge. The core must then see
+  the dropped request (2 clk edges of synchronizer, 1 to drop its answer),
+  and the port must see that answer fall (2 cfg_clk edges), a total of
+  under 4 cfg_clk cycles. 8 cfg_clk cycles (32 ns) cover that twice.
+
+Both resets therefore have a minimum of 32 ns, 34 clk or 8 cfg_clk cycles.
+The port's record of cfg_req having been low is kept out of its reset, so
+that a request held across a reset is not performed twice.
+
+Scan
+----
+
+There are 16 chains within 5% of each other in length. After the floorplan
+every flop but the reset synchronizers' is swapped for its SDFH twin, and
+after global placement the chains are stitched by location. A chain may pass
+once from clk flops to cfg_clk flops through a DLLx1 lockup latch, and no
+chain ends on a synchronizer's first stage. scan_en has its own buffer tree.
+The scan ports stand in the RTL with scan_out tied low.
+
+Floorplan
+---------
+
+The core is sized for 46% starting utilization, counting standard cells,
+taps and macros over the core area, as measured on the synthesized netlist,
+with an aspect ratio between 1.0 and 1.3. Data flows from west to east and
+the results leave to the south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Region
+     - Position (first cut)
+     - Contents
+   * - West strip
+     - x 0 to 43
+     - Spectrum input registers and capture, the four slice buffers in a
+       column with pin edges facing east, IFFT, envelope.
+   * - History column
+     - x 45 to 82, middle of the height
+     - The two history banks stacked, abutted or 14 um or more apart, pin
+       edges facing east.
+   * - Correlator
+     - x 84 to 130
+     - History word register, window, funnel, upper queue, products and
+       tree against the history pin edges, then the accumulator and peak in
+       front of the lag banks.
+   * - East edge
+     - x 131.6 to 140, full height
+     - The four lag banks abutted in one column flush with the east edge,
+       pin edges facing west.
+   * - South strip
+     - x 0 to 125, y 0 to 20
+     - Register file, crossings, sweep control, status.
+
+Every macro has its pins on its west edge on M4, so the slice buffers and
+history banks are mirrored to face east. The four lag banks are 4 x 42 um =
+168 um tall, which sets the least core height, and the history banks are
+33.25 um wide, so their column is 37 um. The history banks bring 1,042 pins
+to one edge, the densest wiring of the block, so the window registers stand
+right at that edge. Their read side has no hold risk, while the write side
+(wd_in, addr_in, we_in, ce_in, 50 ps of hold) needs room for hold buffers.
+Only an 8-bit sample stream crosses from the envelope to the history word
+register. The accumulator's sum fans out over the lag bank column. The
+spectrum pins are spread over the west edge in lane order, and the register
+port, status, clocks and scan pins are on the south edge with clk near its
+middle.
+
+Power grid
+----------
+
+Signals route on M1 to M7. The supply straps are on M8 (horizontal) and M9
+(vertical), and the block's supply pins are its M9 straps. Below M8 the
+supply is only the M1 and M2 cell rails and the via stacks that join the
+rails and the macros' M4 pins to M9. Each stack takes tracks on M3 to M7, so
+the M9 straps keep 3 um clear of the history pin edges. Static IR drop must
+stay within 3% on each rail with the specification's SRAM currents (3.0 mW
+for each history bank, 1.2 mW for each lag bank, 0.4 mW for each slice
+buffer).
+
+Clock plan
+----------
+
+The clock enters at the south edge and is built from the centre of the core,
+with the coarse gates near the root. The SRAMs' clock pins hang on the
+register tree rather than on a separate macro tree. Flops and clock buffers
+are LVT, SLVT is used only where placed timing needs it and stays within 32%
+of cells, and RVT may serve hold buffers and the cfg_clk domain.
+
+Verification
+------------
+
+The reference model in model/ is bit-exact to this document, and writes the
+test cases in tests/cases/. The testbench is written from this document and
+the interface document, checks the block against the model's results, and
+has at most twelve runs under 40 seconds together. Its workload run starts
+disarmed with the spectrum streaming, arms, runs back-to-back sweeps, and
+prints FIGURE sweep_cycles and FIGURE lanes together with the idle and load
+windows that the power figures use. The RTL asserts the 14-cycle update
+bound and that no lag bank is read and written in one cycle. The design
+review table (Lintonite-CDE design review) names the test or run that
+covers each finding.
+
+There is one level, cde, so flat timing across a hierarchy does not apply.
