@@ -1,0 +1,83 @@
+# Lintonite-CDE layout settings for the ORFS flow, by stage
+
+export DESIGN_NAME     = cde
+export DESIGN_NICKNAME = cde
+export PLATFORM        = asap7
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CONSTRAINTS  := $(abspath $(FLOW_SCRIPTS)/../constraints)
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+SRAMS = fakeram_32x46 fakeram7_64x256 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets its own list after this file; override keeps ours. Plain
+# DFFHQx4 and the falling-edge flops have no SDFH twin, latches and clock gates
+# only come from the RTL or the scan stitch, flops stay LVT, and the
+# fractional drives stay out as on the platform.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* ICG* DFFASRHQNx1_* \
+  *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL
+
+# constraints: the functional mode
+export SDC_FILE = $(CONSTRAINTS)/cde_func.sdc
+
+# floorplan
+export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/outline.tcl
+export CDE_CORE_UTILIZATION = 46
+export CDE_CORE_ASPECT      = 1.25
+export CDE_CORE_ASPECT_MAX  = 1.3
+export CORE_MARGIN          = 3.78
+export FOOTPRINT_TCL        = $(FLOW_SCRIPTS)/pins.tcl
+export CDE_PIN_MARGIN       = 4.0
+export CDE_SOUTH_PIN_END    = 20.0
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# macros
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macros.tcl
+export CDE_HISTORY_X        = 45.0
+export CDE_HISTORY_ESCAPE   = 3.0
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 1.08
+
+# taps
+export TAPCELL_TCL          = $(FLOW_SCRIPTS)/tapcell.tcl
+export CDE_TAP_DISTANCE     = 25
+
+# power grid
+export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
+export CDE_M9_WIDTH         = 1.0
+export CDE_M9_SPACING       = 1.4
+export CDE_M9_PITCH         = 10.8
+export CDE_M8_WIDTH         = 1.0
+export CDE_M8_PITCH         = 10.8
+export CDE_M8_OFFSET        = 2.7
+export CDE_PIN_EDGE_CLEAR   = 3.0
+export CDE_RING_WIDTH       = 1.0
+export CDE_RING_SPACING     = 0.5
+export CDE_RING_OFFSET      = 1.0
+export POST_PDN_TCL         = $(FLOW_SCRIPTS)/check_floorplan_stage.tcl
+
+# placement
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export CDE_SCAN_CHAINS       = 16
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place_stage.tcl
+
+# clock tree: port budgets follow the tree, so the SDC is read again after it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export CDE_SDC                = $(CONSTRAINTS)/cde_func.sdc
+export HOLD_SLACK_MARGIN      = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# final report: the flow's drop analysis needs resistance on the strap layers
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_layer_rc.tcl

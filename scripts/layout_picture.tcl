@@ -1,0 +1,12 @@
+# Picture of a placed DEF: CDE_DEF in, CDE_PICTURE out
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach sram {fakeram_32x46 fakeram7_64x256 fakeram7_256x32} {
+  read_lef $platform/lef/$sram.lef
+}
+read_def $::env(CDE_DEF)
+save_image -resolution 0.1 $::env(CDE_PICTURE)
