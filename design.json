@@ -58,7 +58,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=peaks +seed=2",
+      "+test=formats +seed=3",
+      "+test=framing +seed=4",
+      "+test=gaps +seed=5",
+      "+test=control +seed=6",
+      "+test=resets +seed=7",
+      "+test=reset_sweep +seed=8 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

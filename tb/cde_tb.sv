@@ -1,0 +1,1748 @@
+// Self-checking top-level testbench of cde, run by +test=NAME
+`timescale 1ns/1ps
+
+module cde_tb;
+
+  // Sizes and file layout
+
+  localparam int LAGS = 1024;
+  localparam int BEATS = 128;
+  localparam int MAX_BLOCKS = 64;
+  localparam int EXPECT_LINES = LAGS + 6;
+  localparam int LINE_PEAK_LAG = LAGS;
+  localparam int LINE_PEAK_VALUE = LAGS + 1;
+  localparam int LINE_PEAK_BELOW = LAGS + 2;
+  localparam int LINE_PEAK_ABOVE = LAGS + 3;
+  localparam int LINE_DISPERSION = LAGS + 4;
+  localparam int LINE_BLOCKS = LAGS + 5;
+
+  localparam int FIELD_UPPER_FIRST = 0;
+  localparam int FIELD_LOWER_FIRST = 1;
+  localparam int FIELD_SHIFT = 2;
+  localparam int FIELD_SWEEPS = 3;
+  localparam int FIELD_SCALE = 4;
+
+  // Register map
+
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CONTROL = 16'h0004;
+  localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_UPPER_FIRST = 16'h0010;
+  localparam logic [15:0] REG_LOWER_FIRST = 16'h0014;
+  localparam logic [15:0] REG_SHIFT = 16'h0018;
+  localparam logic [15:0] REG_SWEEPS = 16'h001C;
+  localparam logic [15:0] REG_SCALE = 16'h0020;
+  localparam logic [15:0] REG_PEAK_LAG = 16'h0030;
+  localparam logic [15:0] REG_PEAK_VALUE = 16'h0034;
+  localparam logic [15:0] REG_PEAK_BELOW = 16'h0038;
+  localparam logic [15:0] REG_PEAK_ABOVE = 16'h003C;
+  localparam logic [15:0] REG_DISPERSION = 16'h0040;
+  localparam logic [15:0] REG_PASS_CYCLES = 16'h0050;
+  localparam logic [15:0] REG_SWEEP_FIRST = 16'h0054;
+  localparam logic [15:0] REG_SWEEP_LAST = 16'h0058;
+  localparam logic [15:0] REG_SWEEP_GAP_MAX = 16'h005C;
+  localparam logic [15:0] REG_LAG_INDEX = 16'h0060;
+  localparam logic [15:0] REG_LAG_VALUE = 16'h0064;
+
+  localparam logic [31:0] ID_BASE = 32'h0CDE_0000;
+  localparam logic [31:0] CONTROL_ARM = 32'h1;
+  localparam logic [31:0] CONTROL_ABORT = 32'h2;
+
+  // Clocks and resets
+
+  localparam real CFG_PERIOD_NS = 4.0;
+  localparam real CFG_PHASE_NS = 1.337;
+  localparam real CFG_DRIVE_NS = 1.0;
+  localparam real RESET_MIN_NS = 32.0;
+
+  // A pass ends at most this many cycles after its last sweep's last lag:
+  // the 14-cycle update bound plus the peak unit and the result latch.
+  localparam int END_SLACK = 32;
+
+  // cycles from a bad beat to sts_error that still count as a few
+  localparam int ERROR_LATENCY = 16;
+
+  real period_ns = 0.941;
+  real clk_high_ns;
+  real clk_low_ns;
+
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // cfg_clk starts off the clk grid, and its 4 ns period drifts against clk
+  initial begin
+    #(CFG_PHASE_NS);
+    forever begin
+      cfg_clk = 1'b1;
+      #(CFG_PERIOD_NS / 2.0) cfg_clk = 1'b0;
+      #(CFG_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Device under test
+
+  logic in_valid = 1'b0;
+  logic in_start = 1'b0;
+  logic [87:0] in_xi = '0;
+  logic [87:0] in_xq = '0;
+  logic [87:0] in_yi = '0;
+  logic [87:0] in_yq = '0;
+  logic cfg_req = 1'b0;
+  logic cfg_we = 1'b0;
+  logic [15:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  wire [31:0] cfg_rdata;
+  wire cfg_ack;
+  wire sts_busy;
+  wire sts_done;
+  wire sts_error;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  cde dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .in_valid(in_valid),
+    .in_start(in_start),
+    .in_xi(in_xi),
+    .in_xq(in_xq),
+    .in_yi(in_yi),
+    .in_yq(in_yq),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rdata(cfg_rdata),
+    .cfg_ack(cfg_ack),
+    .sts_busy(sts_busy),
+    .sts_done(sts_done),
+    .sts_error(sts_error),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Failures
+
+  int errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 50)
+      $error("%s", message);
+    else if (errors == 51)
+      $display("further failures are counted but not printed");
+  endfunction
+
+  function automatic void check_value(input string what, input logic [31:0] got, input logic [31:0] want);
+    if (got !== want)
+      fail($sformatf("%s: expected 0x%08h (%0d), got 0x%08h (%0d)", what, want, $signed(want), got, $signed(got)));
+  endfunction
+
+  function automatic void check_true(input string what, input bit condition, input string detail);
+    if (!condition)
+      fail($sformatf("%s: %s", what, detail));
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d failures)", errors);
+    $finish;
+  endtask
+
+  // Watchdog
+
+  realtime watchdog_ns = 3_000_000.0;
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: run still going at %0.0f ns, limit %0.0f ns", $realtime, watchdog_ns));
+        $display("BENCH FAIL (watchdog)");
+        $finish;
+      end
+    end
+  end
+
+  // Test cases
+
+  logic [351:0] spectrum0 [0:MAX_BLOCKS * BEATS - 1];
+  logic [351:0] spectrum1 [0:MAX_BLOCKS * BEATS - 1];
+  logic [31:0] expected0 [0:EXPECT_LINES - 1];
+  logic [31:0] expected1 [0:EXPECT_LINES - 1];
+  logic [31:0] settings0 [0:4];
+  logic [31:0] settings1 [0:4];
+  logic [31:0] block_count [0:0];
+  string case_folder = "tests/cases";
+  string case_name [2];
+  int case_blocks [2] = '{1, 1};
+  int lanes = 32;
+
+  function automatic logic [351:0] beat_word(input int slot, input int index);
+    return (slot == 0) ? spectrum0[index] : spectrum1[index];
+  endfunction
+
+  function automatic logic [31:0] expected_line(input int slot, input int line);
+    return (slot == 0) ? expected0[line] : expected1[line];
+  endfunction
+
+  function automatic logic [31:0] setting(input int slot, input int field);
+    return (slot == 0) ? settings0[field] : settings1[field];
+  endfunction
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  task automatic load_case(input int slot, input string name);
+    string folder;
+    string files [4];
+    int blocks;
+    folder = {case_folder, "/", name, "/"};
+    files[0] = {folder, "blocks.hex"};
+    files[1] = {folder, "config.hex"};
+    files[2] = {folder, "spectrum.hex"};
+    files[3] = {folder, $sformatf("expect_L%0d.hex", lanes)};
+    foreach (files[i])
+      if (!file_exists(files[i])) begin
+        fail($sformatf("case %s: cannot open %s", name, files[i]));
+        finish_run();
+      end
+
+    block_count[0] = '0;
+    $readmemh(files[0], block_count);
+    blocks = block_count[0];
+    if (blocks < 1 || blocks > MAX_BLOCKS) begin
+      fail($sformatf("case %s: blocks.hex gives %0d blocks, the bench holds 1 to %0d", name, blocks, MAX_BLOCKS));
+      finish_run();
+    end
+
+    if (slot == 0) begin
+      settings0[FIELD_SCALE] = '1;
+      spectrum0[blocks * BEATS - 1] = '1;
+      expected0[LINE_BLOCKS] = '1;
+      $readmemh(files[1], settings0);
+      $readmemh(files[2], spectrum0, 0, blocks * BEATS - 1);
+      $readmemh(files[3], expected0);
+    end else begin
+      settings1[FIELD_SCALE] = '1;
+      spectrum1[blocks * BEATS - 1] = '1;
+      expected1[LINE_BLOCKS] = '1;
+      $readmemh(files[1], settings1);
+      $readmemh(files[2], spectrum1, 0, blocks * BEATS - 1);
+      $readmemh(files[3], expected1);
+    end
+
+    // files shorter than they should be leave the marks set
+    if (setting(slot, FIELD_SCALE) > 32'hFFFF || $isunknown(setting(slot, FIELD_SCALE)))
+      fail($sformatf("case %s: config.hex has fewer than 5 lines", name));
+    if (&beat_word(slot, blocks * BEATS - 1))
+      fail($sformatf("case %s: spectrum.hex has fewer than %0d lines", name, blocks * BEATS));
+    if (&expected_line(slot, LINE_BLOCKS) || $isunknown(expected_line(slot, LINE_BLOCKS)))
+      fail($sformatf("case %s: %s has fewer than %0d lines", name, files[3], EXPECT_LINES));
+    if (errors != 0)
+      finish_run();
+
+    case_name[slot] = name;
+    case_blocks[slot] = blocks;
+  endtask
+
+  function automatic logic [43:0] window_sample(input int slot, input int block, input int first, input int sample);
+    logic [351:0] word;
+    int bin;
+    int lane;
+    bin = (first + sample) % 1024;
+    lane = bin / BEATS;
+    word = beat_word(slot, block * BEATS + bin % BEATS);
+    return {word[264 + 11 * lane +: 11], word[176 + 11 * lane +: 11], word[88 + 11 * lane +: 11], word[11 * lane +: 11]};
+  endfunction
+
+  // A pass of factor x N sweeps of a case gives factor x the case's A(l) only
+  // when both edge windows repeat with a period p that divides the file, and
+  // the sweep blocks 16 + i S of the long pass meet every residue mod p
+  // exactly factor times as often as those of the case's own pass.
+  task automatic check_repeatable(input int slot, input int factor);
+    int blocks;
+    int period;
+    int sweeps;
+    int step;
+    int residue_short [MAX_BLOCKS];
+    int residue_long [MAX_BLOCKS];
+    bit periodic;
+    blocks = case_blocks[slot];
+    period = 0;
+    for (int candidate = 1; candidate <= blocks && period == 0; candidate++) begin
+      if (blocks % candidate != 0)
+        continue;
+      periodic = 1;
+      for (int block = 0; block < blocks && periodic; block++)
+        for (int sample = 0; sample < 32 && periodic; sample++)
+          if (window_sample(slot, block, setting(slot, FIELD_UPPER_FIRST), sample) !==
+                window_sample(slot, (block + candidate) % blocks, setting(slot, FIELD_UPPER_FIRST), sample) ||
+              window_sample(slot, block, setting(slot, FIELD_LOWER_FIRST), sample) !==
+                window_sample(slot, (block + candidate) % blocks, setting(slot, FIELD_LOWER_FIRST), sample))
+            periodic = 0;
+      if (periodic)
+        period = candidate;
+    end
+    sweeps = setting(slot, FIELD_SWEEPS) + 1;
+    step = 256 / lanes;
+    for (int r = 0; r < MAX_BLOCKS; r++) begin
+      residue_short[r] = 0;
+      residue_long[r] = 0;
+    end
+    for (int i = 0; i < sweeps; i++)
+      residue_short[(16 + i * step) % period]++;
+    for (int i = 0; i < sweeps * factor; i++)
+      residue_long[(16 + i * step) % period]++;
+    for (int r = 0; r < period; r++)
+      if (residue_long[r] != factor * residue_short[r]) begin
+        fail($sformatf("case %s repeats every %0d blocks, so a pass of %0d sweeps is not %0d times its pass of %0d",
+                       case_name[slot], period, sweeps * factor, factor, sweeps));
+        finish_run();
+      end
+    $display("case %s: windows repeat every %0d blocks, a pass of %0d sweeps gives %0d x A(l)",
+             case_name[slot], period, sweeps * factor, factor);
+  endtask
+
+  // Clock domain monitor and spectrum driver
+  //
+  // Everything here runs on the falling edge of clk: the outputs of the
+  // block are settled, and what we drive is sampled at the next rising edge.
+
+  longint cycle = 0;
+  realtime posedge_time = 0;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    posedge_time = $realtime;
+  end
+
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_EARLY = 1;
+  localparam int FAULT_MISSING = 2;
+
+  bit stream_on = 1'b0;
+  bit stream_hold = 1'b0;
+  bit start_storm = 1'b0;
+  int beat_gap_percent = 0;
+  int beat_gap_max = 1;
+  int block_gap_percent = 0;
+  int block_gap_max = 1;
+  bit arm_watch = 1'b0;
+  bit case_go = 1'b0;
+  bit filler_go = 1'b0;
+  int next_slot = 0;
+  int fault_kind = FAULT_NONE;
+  int fault_block = 0;
+  int fault_beat = 0;
+
+  bit in_case = 1'b0;
+  int drive_slot = 0;
+  int case_block = 0;
+  int beat = 0;
+  int block_length = BEATS;
+  int gap_left = 0;
+
+  longint first_start_edge = -1;
+  longint fault_edge = -1;
+  longint busy_rise_edge = -1;
+  realtime busy_rise_time = 0;
+  longint busy_fall_edge = -1;
+  longint done_rise_edge = -1;
+  longint error_rise_edge = -1;
+  int busy_rises = 0;
+  int core_reset_negedges = 0;
+  bit core_checked = 1'b0;
+  logic busy_q = 1'b0;
+  logic done_q = 1'b0;
+  logic error_q = 1'b0;
+
+  function automatic logic [351:0] random_beat();
+    logic [351:0] word;
+    for (int i = 0; i < 11; i++)
+      word[32 * i +: 32] = $urandom;
+    return word;
+  endfunction
+
+  task automatic drive_spectrum();
+    logic [351:0] word;
+    if (!stream_on || stream_hold) begin
+      in_valid = 1'b0;
+      in_start = 1'b0;
+      return;
+    end
+
+    // in_start and the data are only read with in_valid, so a gap carries noise
+    if (gap_left > 0) begin
+      gap_left--;
+      in_valid = 1'b0;
+      in_start = 1'($urandom_range(1));
+      {in_xi, in_xq, in_yi, in_yq} = random_beat();
+      return;
+    end
+
+    if (beat == 0) begin
+      if (case_go) begin
+        case_go = 1'b0;
+        in_case = 1'b1;
+        case_block = 0;
+        drive_slot = next_slot;
+        first_start_edge = cycle + 1;
+      end else if (filler_go) begin
+        filler_go = 1'b0;
+        in_case = 1'b0;
+      end else if (in_case) begin
+        case_block++;
+      end
+      block_length = (!in_case && start_storm) ? 1 : BEATS;
+      if (in_case && fault_kind == FAULT_EARLY && case_block == fault_block)
+        block_length = fault_beat;
+    end
+
+    in_valid = 1'b1;
+    in_start = (beat == 0);
+    if (in_case && beat == 0) begin
+      if (fault_kind == FAULT_MISSING && case_block == fault_block) begin
+        in_start = 1'b0;
+        fault_edge = cycle + 1;
+        fault_kind = FAULT_NONE;
+      end else if (fault_kind == FAULT_EARLY && case_block == fault_block + 1) begin
+        fault_edge = cycle + 1;
+        fault_kind = FAULT_NONE;
+      end
+    end
+
+    if (in_case)
+      word = beat_word(drive_slot, (case_block % case_blocks[drive_slot]) * BEATS + beat);
+    else
+      word = random_beat();
+    {in_xi, in_xq, in_yi, in_yq} = word;
+
+    beat++;
+    if (beat >= block_length) begin
+      beat = 0;
+      if (block_gap_percent > 0 && $urandom_range(99) < block_gap_percent)
+        gap_left = $urandom_range(block_gap_max, 1);
+    end else if (beat_gap_percent > 0 && $urandom_range(99) < beat_gap_percent) begin
+      gap_left = $urandom_range(beat_gap_max, 1);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    // core reset: the outputs clear within three clk edges
+    if (rst_n !== 1'b1)
+      core_reset_negedges++;
+    else
+      core_reset_negedges = 0;
+    if (core_reset_negedges >= 4) begin
+      core_checked = 1'b1;
+      if ({sts_busy, sts_done, sts_error} !== 3'b000)
+        fail($sformatf("status pins during core reset: expected 000, got busy %b done %b error %b",
+                       sts_busy, sts_done, sts_error));
+    end
+
+    // status pins outside reset
+    if (core_checked && core_reset_negedges == 0) begin
+      if ($isunknown({sts_busy, sts_done, sts_error}))
+        fail($sformatf("status pins unknown: busy %b done %b error %b", sts_busy, sts_done, sts_error));
+      if (sts_busy === 1'b1 && (sts_done === 1'b1 || sts_error === 1'b1))
+        fail($sformatf("status pins: busy with done %b or error %b", sts_done, sts_error));
+      if (sts_done === 1'b1 && sts_error === 1'b1)
+        fail("status pins: done and error together");
+    end
+
+    // events
+    if (sts_busy === 1'b1 && busy_q !== 1'b1) begin
+      busy_rise_edge = cycle;
+      busy_rise_time = posedge_time;
+      busy_rises++;
+      if (arm_watch) begin
+        arm_watch = 1'b0;
+        case_go = 1'b1;
+      end
+    end
+    if (sts_busy !== 1'b1 && busy_q === 1'b1)
+      busy_fall_edge = cycle;
+    if (sts_done === 1'b1 && done_q !== 1'b1)
+      done_rise_edge = cycle;
+    if (sts_error === 1'b1 && error_q !== 1'b1)
+      error_rise_edge = cycle;
+    busy_q = sts_busy;
+    done_q = sts_done;
+    error_q = sts_error;
+
+    drive_spectrum();
+  end
+
+  task automatic clk_wait(input longint cycles);
+    repeat (cycles) @(negedge clk);
+    #0.1;
+  endtask
+
+  // Register port monitor
+  //
+  // The master drives 1 ns after the rising edge of cfg_clk, and this
+  // monitor samples on the falling edge. The value of cfg_req that the
+  // block saw at a rising edge is the one sampled on the falling edge before.
+
+  logic monitor_req = 1'b0;
+  logic monitor_ack = 1'b0;
+  logic [31:0] monitor_rdata = '0;
+  int port_reset_negedges = 0;
+  bit port_checked = 1'b0;
+  bit port_settling = 1'b1;
+  realtime ack_rise_time = -1.0;
+  int ack_rises = 0;
+
+  always @(negedge cfg_clk) begin
+    if (cfg_rst_n !== 1'b1) begin
+      port_reset_negedges++;
+      port_settling = 1'b1;
+      if (port_reset_negedges >= 2) begin
+        port_checked = 1'b1;
+        if (cfg_ack !== 1'b0 || cfg_rdata !== '0)
+          fail($sformatf("register port during its reset: expected cfg_ack 0 and cfg_rdata 0, got %b and 0x%08h",
+                         cfg_ack, cfg_rdata));
+      end
+    end else begin
+      port_reset_negedges = 0;
+      if (port_checked && !port_settling) begin
+        if ($isunknown(cfg_ack))
+          fail("cfg_ack unknown");
+        if (cfg_ack === 1'b1 && monitor_ack === 1'b0 && monitor_req !== 1'b1)
+          fail("cfg_ack rose while cfg_req was low");
+        if (cfg_ack === 1'b0 && monitor_ack === 1'b1 && monitor_req === 1'b1)
+          fail("cfg_ack fell while cfg_req was still high");
+        if (cfg_ack === 1'b1 && monitor_ack === 1'b1 && cfg_rdata !== monitor_rdata)
+          fail($sformatf("cfg_rdata changed from 0x%08h to 0x%08h while cfg_ack was high", monitor_rdata, cfg_rdata));
+      end
+      port_settling = 1'b0;
+    end
+    if (cfg_ack === 1'b1 && monitor_ack !== 1'b1) begin
+      ack_rise_time = $realtime - CFG_PERIOD_NS / 2.0;
+      ack_rises++;
+    end
+    monitor_req = cfg_req;
+    monitor_ack = cfg_ack;
+    monitor_rdata = cfg_rdata;
+  end
+
+  // Register port master
+
+  longint raise_edge = 0;
+  longint ack_edge = 0;
+  realtime raise_time = 0;
+
+  task automatic cfg_step();
+    @(posedge cfg_clk);
+    #(CFG_DRIVE_NS);
+  endtask
+
+  // the address and data change while cfg_req is low, so a late capture shows
+  task automatic cfg_drop();
+    cfg_req = 1'b0;
+    cfg_we = 1'($urandom_range(1));
+    cfg_addr = 16'($urandom);
+    cfg_wdata = $urandom;
+  endtask
+
+  task automatic cfg_raise(input bit write, input logic [15:0] address, input logic [31:0] data);
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    raise_edge = cycle;
+    raise_time = $realtime;
+  endtask
+
+  task automatic cfg_wait_ack(input logic level, input int limit, output bit seen);
+    int waited;
+    waited = 0;
+    seen = 0;
+    while (waited < limit) begin
+      if (cfg_ack === level) begin
+        seen = 1;
+        return;
+      end
+      cfg_step();
+      waited++;
+    end
+  endtask
+
+  function automatic string access_text(input bit write, input logic [15:0] address, input logic [31:0] data);
+    return write ? $sformatf("write 0x%08h to 0x%04h", data, address) : $sformatf("read of 0x%04h", address);
+  endfunction
+
+  // One process performs every access, and reg_access hands it the work.
+  // Each call of a task is inlined when the bench is verilated, so a task
+  // this size called from hundreds of places would not compile in
+  // reasonable time.
+  bit access_pending = 1'b0;
+  bit access_write;
+  logic [15:0] access_address;
+  logic [31:0] access_data;
+  int access_limit;
+  bit access_compare = 1'b0;
+  logic [31:0] access_want;
+  string access_what;
+  logic [31:0] access_read_data;
+  bit access_served;
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit served, input int limit = 200);
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_limit = limit;
+    access_compare = 1'b0;
+    access_pending = 1'b1;
+    wait (!access_pending);
+    read_data = access_read_data;
+    served = access_served;
+  endtask
+
+  // a read whose value the master checks
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] want, input string what);
+    access_write = 1'b0;
+    access_address = address;
+    access_data = '0;
+    access_limit = 200;
+    access_compare = 1'b1;
+    access_want = want;
+    access_what = what;
+    access_pending = 1'b1;
+    wait (!access_pending);
+  endtask
+
+  initial begin : register_master
+    forever begin
+      wait (access_pending);
+      perform_access(access_write, access_address, access_data, access_read_data, access_served, access_limit);
+      if (access_compare)
+        check_value(access_what, access_read_data, access_want);
+      access_pending = 1'b0;
+    end
+  end
+
+  // one four-phase access; every phase gives up after limit cfg_clk cycles
+  task automatic perform_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data, output bit served, input int limit);
+    bit seen;
+    served = 0;
+    read_data = 'x;
+    cfg_step();
+    cfg_wait_ack(1'b0, limit, seen);
+    if (!seen) begin
+      fail($sformatf("%s: cfg_ack still high from the last access", access_text(write, address, data)));
+      return;
+    end
+    cfg_raise(write, address, data);
+    cfg_step();
+    cfg_wait_ack(1'b1, limit, seen);
+    if (!seen) begin
+      fail($sformatf("%s: no cfg_ack within %0d cfg_clk cycles", access_text(write, address, data), limit));
+      cfg_drop();
+      return;
+    end
+    ack_edge = cycle;
+    read_data = cfg_rdata;
+    if (write && read_data !== '0)
+      fail($sformatf("%s: cfg_rdata should be zero after a write, got 0x%08h", access_text(write, address, data), read_data));
+    cfg_drop();
+    cfg_step();
+    cfg_wait_ack(1'b0, limit, seen);
+    if (!seen) begin
+      fail($sformatf("%s: cfg_ack did not fall within %0d cfg_clk cycles", access_text(write, address, data), limit));
+      return;
+    end
+    served = 1;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit served;
+    reg_access(1'b1, address, data, ignored, served);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    bit served;
+    reg_access(1'b0, address, '0, data, served);
+  endtask
+
+  // Resets
+
+  realtime core_reset_fall_time = 0;
+  realtime port_reset_fall_time = 0;
+
+  task automatic pulse_resets(input bit core, input bit port, input real width_ns);
+    if (core) begin
+      rst_n = 1'b0;
+      core_reset_fall_time = $realtime;
+    end
+    if (port) begin
+      cfg_rst_n = 1'b0;
+      port_reset_fall_time = $realtime;
+    end
+    #(width_ns);
+    if (core)
+      rst_n = 1'b1;
+    if (port)
+      cfg_rst_n = 1'b1;
+  endtask
+
+  // Both resets at their minimum length from the start state; the first
+  // access is raised in the first cfg_clk cycle after they rise.
+  task automatic startup();
+    logic [31:0] id;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    reg_read(REG_ID, id);
+    lanes = id - ID_BASE;
+    if (id[31:16] !== ID_BASE[31:16] || !(lanes inside {16, 32, 64})) begin
+      fail($sformatf("ID: expected 0x0CDE0000 + 16, 32 or 64, got 0x%08h", id));
+      finish_run();
+    end
+    $display("ID 0x%08h, %0d lanes", id, lanes);
+    stream_on = 1'b1;
+  endtask
+
+  localparam logic [15:0] RESULT_ADDRESSES [9] = '{REG_PEAK_LAG, REG_PEAK_VALUE, REG_PEAK_BELOW, REG_PEAK_ABOVE,
+    REG_DISPERSION, REG_PASS_CYCLES, REG_SWEEP_FIRST, REG_SWEEP_LAST, REG_SWEEP_GAP_MAX};
+  localparam logic [15:0] CLEARED_ADDRESSES [8] = '{REG_STATUS, REG_CONTROL, REG_UPPER_FIRST, REG_LOWER_FIRST,
+    REG_SHIFT, REG_SWEEPS, REG_SCALE, REG_LAG_INDEX};
+
+  // Register values after a core reset
+  task automatic check_reset_values(input string when);
+    reg_expect(REG_ID, ID_BASE + lanes, {when, ": ID"});
+    foreach (CLEARED_ADDRESSES[i])
+      reg_expect(CLEARED_ADDRESSES[i], 32'h0, $sformatf("%s: register 0x%04h", when, CLEARED_ADDRESSES[i]));
+    foreach (RESULT_ADDRESSES[i])
+      reg_expect(RESULT_ADDRESSES[i], 32'h0, $sformatf("%s: register 0x%04h", when, RESULT_ADDRESSES[i]));
+    check_value({when, ": status pins"}, {29'h0, sts_error, sts_done, sts_busy}, 32'h0);
+  endtask
+
+  // Passes
+
+  int pass_slot = 0;
+  int pass_factor = 1;
+  int pass_sweeps = 1;
+  longint arm_edge_low = 0;
+  longint arm_edge_high = 0;
+
+  function automatic int sweep_cycles();
+    return 32768 / lanes;
+  endfunction
+
+  function automatic int sweep_step();
+    return 256 / lanes;
+  endfunction
+
+  // pass time of N sweeps, counted from the first start
+  function automatic longint pass_time(input int sweeps);
+    return 128 * (34 + sweep_step() * sweeps);
+  endfunction
+
+  localparam logic [15:0] SETTING_ADDRESSES [5] = '{REG_UPPER_FIRST, REG_LOWER_FIRST, REG_SHIFT, REG_SWEEPS, REG_SCALE};
+
+  task automatic write_settings(input int slot, input int factor);
+    logic [31:0] value;
+    for (int field = 0; field < 5; field++) begin
+      value = setting(slot, field);
+      if (field == FIELD_SWEEPS)
+        value = (value + 1) * factor - 1;
+      reg_write(SETTING_ADDRESSES[field], value);
+    end
+  endtask
+
+  task automatic clear_events();
+    busy_rise_edge = -1;
+    busy_fall_edge = -1;
+    done_rise_edge = -1;
+    error_rise_edge = -1;
+    first_start_edge = -1;
+    fault_edge = -1;
+    busy_rises = 0;
+  endtask
+
+  // Arms a pass of the case in slot; block 0 is the first block that starts
+  // after sts_busy is seen high.
+  task automatic arm_pass(input int slot, input int factor, input int delay_max, input bit write_config = 1'b1);
+    if (write_config)
+      write_settings(slot, factor);
+    clk_wait($urandom_range(delay_max));
+    pass_slot = slot;
+    pass_factor = factor;
+    pass_sweeps = (setting(slot, FIELD_SWEEPS) + 1) * factor;
+    next_slot = slot;
+    clear_events();
+    arm_watch = 1'b1;
+    reg_write(REG_CONTROL, CONTROL_ARM);
+    #0.2;
+    if (busy_rise_edge < 0 || busy_rise_edge > ack_edge) begin
+      fail($sformatf("arm: sts_busy did not rise before cfg_ack (rise at cycle %0d, ack at %0d)", busy_rise_edge, ack_edge));
+      arm_watch = 1'b0;
+      case_go = 1'b1;
+    end
+    arm_edge_low = busy_rise_edge;
+    arm_edge_high = busy_rise_edge;
+  endtask
+
+  function automatic longint pass_limit(input int sweeps, input bit gaps);
+    return (gaps ? 3 : 1) * (pass_time(sweeps) + 2 * 128) + 4000;
+  endfunction
+
+  function automatic string status_text(input logic [31:0] status);
+    return $sformatf("0x%08h (busy %b done %b error %b, %0d sweeps)", status, status[0], status[1], status[2], status[27:16]);
+  endfunction
+
+  // Waits for the end of the pass, on the pins or by polling STATUS as
+  // firmware would; error_expected accepts an end on ERROR.
+  task automatic wait_pass_end(input bit poll, input bit error_expected, input bit gaps, output bit ended);
+    longint start;
+    longint limit;
+    logic [31:0] status;
+    int last_count;
+    start = cycle;
+    limit = pass_limit(pass_sweeps, gaps);
+    last_count = 0;
+    ended = 0;
+    while (cycle - start < limit) begin
+      if (poll) begin
+        reg_read(REG_STATUS, status);
+        if (status[31:28] !== 4'h0 || status[15:3] !== '0)
+          fail($sformatf("STATUS during a pass: unused bits set in %s", status_text(status)));
+        if (status[27:16] < last_count || status[27:16] > pass_sweeps)
+          fail($sformatf("STATUS during a pass of %0d sweeps: count went from %0d to %0d",
+                         pass_sweeps, last_count, status[27:16]));
+        last_count = status[27:16];
+        if (status[0] && (status[1] || status[2]))
+          fail($sformatf("STATUS during a pass: busy with done or error, %s", status_text(status)));
+        if (status[2] && !error_expected)
+          fail($sformatf("STATUS during a pass: error, %s", status_text(status)));
+        if (status[1] && sts_done !== 1'b1)
+          fail($sformatf("STATUS shows done but sts_done is %b", sts_done));
+        if (!status[0]) begin
+          if (!status[1] && !status[2])
+            fail($sformatf("STATUS: the pass ended with neither done nor error, %s", status_text(status)));
+          ended = 1;
+          break;
+        end
+      end else begin
+        clk_wait(1);
+        if (sts_busy !== 1'b1) begin
+          ended = 1;
+          break;
+        end
+      end
+    end
+    clk_wait(1);
+    if (!ended)
+      fail($sformatf("pass of %0d sweeps (case %s) did not end within %0d cycles", pass_sweeps, case_name[pass_slot], limit));
+  endtask
+
+  // PEAK_LAG to DISPERSION; a repeated pass scales the values, not the lag
+  task automatic check_results(input int slot, input int factor, input string what);
+    string names [5] = '{"PEAK_LAG", "PEAK_VALUE", "PEAK_BELOW", "PEAK_ABOVE", "DISPERSION"};
+    logic [31:0] want;
+    for (int i = 0; i < 5; i++) begin
+      want = expected_line(slot, LINE_PEAK_LAG + i);
+      if (i >= 1 && i <= 3)
+        want = want * factor;
+      reg_expect(RESULT_ADDRESSES[i], want, {what, ": ", names[i]});
+    end
+  endtask
+
+  task automatic check_done(input string what);
+    reg_expect(REG_STATUS, {4'h0, 12'(pass_sweeps), 13'h0, 3'b010}, {what, ": STATUS"});
+    check_value({what, ": status pins error, done, busy"}, {29'h0, sts_error, sts_done, sts_busy}, 32'h2);
+    check_true({what, ": sts_done"}, done_rise_edge >= 0, "sts_done did not rise");
+  endtask
+
+  logic [31:0] pass_cycles_read;
+  logic [31:0] sweep_first_read;
+  logic [31:0] sweep_last_read;
+  logic [31:0] sweep_gap_read;
+
+  // Timing registers of a pass that ended normally
+  task automatic check_timing(input bit gaps, input string what);
+    longint pass_cycles;
+    longint first;
+    longint last;
+    longint gap;
+    longint offset;
+    longint low;
+    longint high;
+    longint span;
+    reg_read(REG_PASS_CYCLES, pass_cycles_read);
+    reg_read(REG_SWEEP_FIRST, sweep_first_read);
+    reg_read(REG_SWEEP_LAST, sweep_last_read);
+    reg_read(REG_SWEEP_GAP_MAX, sweep_gap_read);
+    pass_cycles = longint'(pass_cycles_read);
+    first = longint'(sweep_first_read);
+    last = longint'(sweep_last_read);
+    gap = longint'(sweep_gap_read);
+    $display("%s: PASS_CYCLES %0d, SWEEP_FIRST %0d, SWEEP_LAST %0d, SWEEP_GAP_MAX %0d, first start %0d cycles after the arm",
+             what, pass_cycles, first, last, gap, first_start_edge - arm_edge_low);
+
+    // the arm and the end as seen on the pins; the count's ends are not
+    // pinned down to the cycle, so one cycle either way is accepted
+    low = done_rise_edge - arm_edge_high - 1;
+    high = done_rise_edge - arm_edge_low + 1;
+    check_true({what, ": PASS_CYCLES"}, pass_cycles >= low && pass_cycles <= high,
+               $sformatf("expected %0d to %0d from the status pins, got %0d", low, high, pass_cycles));
+
+    // the pass time counts from the first start
+    offset = first_start_edge - arm_edge_high;
+    check_true({what, ": PASS_CYCLES"}, pass_cycles - offset >= pass_time(pass_sweeps),
+               $sformatf("expected at least the pass time 128 x (34 + %0d x %0d) = %0d after the first start, got %0d",
+                         sweep_step(), pass_sweeps, pass_time(pass_sweeps), pass_cycles - offset));
+
+    // the first sweep needs word 32, so block 32 must have ended
+    check_true({what, ": SWEEP_FIRST"}, first >= offset + 128 * 33,
+               $sformatf("expected at least %0d (first start %0d cycles after the arm, then 33 blocks), got %0d",
+                         offset + 128 * 33, offset, first));
+
+    span = last - first;
+    if (pass_sweeps == 1) begin
+      check_value({what, ": SWEEP_LAST of one sweep"}, sweep_last_read, sweep_first_read);
+      check_value({what, ": SWEEP_GAP_MAX of one sweep"}, sweep_gap_read, 32'h0);
+    end else if (!gaps) begin
+      check_value({what, ": SWEEP_LAST - SWEEP_FIRST"}, 32'(span), 32'((pass_sweeps - 1) * sweep_cycles()));
+      check_value({what, ": SWEEP_GAP_MAX"}, sweep_gap_read, 32'(sweep_cycles()));
+    end else begin
+      check_true({what, ": SWEEP_GAP_MAX"}, gap >= sweep_cycles(),
+                 $sformatf("expected at least %0d, got %0d", sweep_cycles(), gap));
+      check_true({what, ": SWEEP_LAST - SWEEP_FIRST"}, span >= longint'(pass_sweeps - 1) * sweep_cycles() &&
+                 span <= gap * (pass_sweeps - 1),
+                 $sformatf("expected %0d to %0d, got %0d", (pass_sweeps - 1) * sweep_cycles(), gap * (pass_sweeps - 1),
+                           span));
+    end
+
+    span = pass_cycles - last;
+    check_true({what, ": PASS_CYCLES - SWEEP_LAST"}, span >= sweep_cycles() && span <= sweep_cycles() + END_SLACK,
+               $sformatf("expected the last sweep's %0d cycles plus at most %0d, got %0d", sweep_cycles(), END_SLACK, span));
+  endtask
+
+  task automatic check_lag(input int slot, input int factor, input int lag, input string what);
+    reg_write(REG_LAG_INDEX, lag + 512);
+    reg_expect(REG_LAG_VALUE, expected_line(slot, lag + 512) * factor, $sformatf("%s: A(%0d)", what, lag));
+  endtask
+
+  localparam int LAG_NONE = 0;
+  localparam int LAG_SOME = 1;
+  localparam int LAG_QUEUE = 2;
+  localparam int LAG_ALL = 3;
+
+  // The subset holds both ends, the neighbours of the peak and some of the
+  // lags 448 to 511, which the upper queue's newest entry feeds; LAG_QUEUE
+  // takes all of those.
+  task automatic check_lags(input int slot, input int factor, input int mode, input string what);
+    int peak;
+    int lags_to_check [$];
+    if (mode == LAG_NONE)
+      return;
+    if (mode == LAG_ALL) begin
+      for (int lag = -512; lag < 512; lag++)
+        check_lag(slot, factor, lag, what);
+      reg_expect(REG_LAG_INDEX, 32'd1023, {what, ": LAG_INDEX"});
+      return;
+    end
+    peak = $signed(expected_line(slot, LINE_PEAK_LAG));
+    lags_to_check = '{-512, -511, -1, 0, 447, 448, 449, 480, 481, 509, 510, 511};
+    for (int lag = peak - 1; lag <= peak + 1; lag++)
+      if (lag >= -512 && lag <= 511)
+        lags_to_check.push_back(lag);
+    repeat (4)
+      lags_to_check.push_back(int'($urandom_range(1023)) - 512);
+    if (mode == LAG_QUEUE)
+      for (int lag = 448; lag < 512; lag++)
+        lags_to_check.push_back(lag);
+    else
+      repeat (4)
+        lags_to_check.push_back(int'($urandom_range(511, 448)));
+    foreach (lags_to_check[i])
+      check_lag(slot, factor, lags_to_check[i], what);
+  endtask
+
+  // The whole check of a pass that should end normally, in one process
+  // for the same reason as the register master
+  bit finish_pending = 1'b0;
+  bit finish_poll;
+  bit finish_gaps;
+  int finish_lag_mode;
+  string finish_what;
+
+  task automatic finish_pass(input bit poll, input bit gaps, input int lag_mode, input string what);
+    finish_poll = poll;
+    finish_gaps = gaps;
+    finish_lag_mode = lag_mode;
+    finish_what = what;
+    finish_pending = 1'b1;
+    wait (!finish_pending);
+  endtask
+
+  initial begin : pass_checker
+    forever begin
+      wait (finish_pending);
+      check_pass_end(finish_poll, finish_gaps, finish_lag_mode, finish_what);
+      finish_pending = 1'b0;
+    end
+  end
+
+  task automatic check_pass_end(input bit poll, input bit gaps, input int lag_mode, input string what);
+    bit ended;
+    wait_pass_end(poll, 1'b0, gaps, ended);
+    if (!ended)
+      return;
+    check_done(what);
+    check_results(pass_slot, pass_factor, what);
+    check_timing(gaps, what);
+    check_lags(pass_slot, pass_factor, lag_mode, what);
+  endtask
+
+  task automatic run_pass(input int slot, input int lag_mode, input string what, input bit gaps = 1'b0,
+                          input bit poll = 1'b0);
+    arm_pass(slot, 1, 300);
+    finish_pass(poll, gaps, lag_mode, what);
+  endtask
+
+  logic [31:0] saved_results [9];
+
+  task automatic save_results();
+    foreach (RESULT_ADDRESSES[i])
+      reg_read(RESULT_ADDRESSES[i], saved_results[i]);
+  endtask
+
+  task automatic check_results_kept(input string what);
+    foreach (RESULT_ADDRESSES[i])
+      reg_expect(RESULT_ADDRESSES[i], saved_results[i], $sformatf("%s: result register 0x%04h kept", what,
+                 RESULT_ADDRESSES[i]));
+  endtask
+
+  // Waits for a pass to end on a framing error and checks the outcome
+  task automatic check_error_end(input string what, input bit read_status);
+    bit ended;
+    logic [31:0] status;
+    wait_pass_end(1'b0, 1'b1, 1'b0, ended);
+    if (!ended)
+      return;
+    check_true({what, ": sts_error"}, error_rise_edge >= 0 && sts_error === 1'b1 && sts_done === 1'b0,
+               $sformatf("expected the pass to end on an error, got error %b done %b", sts_error, sts_done));
+    check_true({what, ": end of pass"}, busy_fall_edge == error_rise_edge,
+               $sformatf("expected BUSY to clear in the cycle ERROR is set, busy fell at %0d, error rose at %0d",
+                         busy_fall_edge, error_rise_edge));
+    check_true({what, ": error latency"}, fault_edge >= 0 && error_rise_edge >= fault_edge &&
+               error_rise_edge - fault_edge <= ERROR_LATENCY,
+               $sformatf("expected sts_error within %0d cycles of the bad beat at cycle %0d, got it at %0d",
+                         ERROR_LATENCY, fault_edge, error_rise_edge));
+    if (!read_status)
+      return;
+    reg_read(REG_STATUS, status);
+    check_true({what, ": STATUS"}, status[2:0] == 3'b100 && status[27:16] <= pass_sweeps && status[31:28] == 0 &&
+               status[15:3] == 0, $sformatf("expected error set and at most %0d sweeps, got %s", pass_sweeps,
+               status_text(status)));
+  endtask
+
+  // Tests
+
+  string test_name;
+  int seed;
+
+  // Sustained workload: an idle window, then 16 back-to-back sweeps of a
+  // case whose edges repeat every 8 blocks, for the throughput figure and
+  // the power windows. At 16 and 32 lanes every sweep of that case sees the
+  // same upper envelope, so an upper queue entry overwritten by a newer one
+  // would not show; a second pass of four sweeps of a case that does not
+  // repeat checks lags 448 to 511 for that.
+  task automatic test_workload();
+    real idle_from;
+    real idle_to;
+    real load_from;
+    real load_to;
+    int factor;
+    watchdog_ns = 1_000_000.0;
+    startup();
+    load_case(0, "peak_tie");
+    factor = 8;
+    check_repeatable(0, factor);
+    write_settings(0, factor);
+
+    clk_wait(200);
+    idle_from = $realtime;
+    clk_wait(3000);
+    idle_to = $realtime;
+    check_value("idle window: status pins", {29'h0, sts_error, sts_done, sts_busy}, 32'h0);
+
+    arm_pass(0, factor, 0, 1'b0);
+    finish_pass(1'b0, 1'b0, LAG_QUEUE, "workload");
+
+    load_from = busy_rise_time + real'(sweep_first_read) * period_ns;
+    load_to = busy_rise_time + real'(sweep_last_read) * period_ns;
+    $display("FIGURE sweep_cycles %0d", (sweep_last_read - sweep_first_read + pass_sweeps - 2) / (pass_sweeps - 1));
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE idle_from_ns %0d", int'($ceil(idle_from)));
+    $display("FIGURE idle_to_ns %0d", int'($floor(idle_to)));
+    $display("FIGURE load_from_ns %0d", int'($ceil(load_from)));
+    $display("FIGURE load_to_ns %0d", int'($floor(load_to)));
+
+    load_case(1, "lag_p137_4sweeps");
+    run_pass(1, LAG_QUEUE, "four sweeps after the workload");
+  endtask
+
+  // four sweeps fill the upper queue at 16 and 32 lanes
+  function automatic int lag_mode(input string name);
+    if (name == "fullscale_shift0")
+      return LAG_ALL;
+    if (name == "lag_p137_4sweeps" || name == "lag_m203_4sweeps")
+      return LAG_QUEUE;
+    return LAG_SOME;
+  endfunction
+
+  // One pass of each case, armed at random beats, STATUS polled
+  task automatic test_cases(input string group);
+    string names [$];
+    watchdog_ns = 1_000_000.0;
+    if (group == "peaks")
+      names = '{"peak_m512", "peak_p510", "peak_p511", "lag_p137_4sweeps"};
+    else
+      names = '{"fullscale_shift0", "fullscale_shift31", "wrap_upper1010", "wrap_lower1010", "lag_m203_4sweeps"};
+    startup();
+    foreach (names[i]) begin
+      load_case(i % 2, names[i]);
+      run_pass(i % 2, lag_mode(names[i]), names[i], 1'b0, 1'b1);
+    end
+  endtask
+
+  task automatic test_framing();
+    bit ended;
+    int late_block;
+    watchdog_ns = 1_000_000.0;
+    startup();
+    load_case(0, "lag_p137_1sweep");
+    load_case(1, "lag_m203_1sweep");
+
+    // in_start on every beat while disarmed, so the beat of the arm itself
+    // carries one, and block 0 starts on the very next beat
+    start_storm = 1'b1;
+    filler_go = 1'b1;
+    clk_wait(300);
+    arm_pass(0, 1, 0);
+    start_storm = 1'b0;
+    check_true("arm on a start beat: block 0", first_start_edge == busy_rise_edge + 1,
+               $sformatf("expected block 0 on the beat after the arm at %0d, it started at %0d", busy_rise_edge,
+                         first_start_edge));
+
+    // the next pass's configuration goes in while this one runs, so the
+    // re-arm follows the end at once; the ended pass is checked after it
+    write_settings(1, 1);
+    wait_pass_end(1'b0, 1'b0, 1'b0, ended);
+    arm_pass(1, 1, 0, 1'b0);
+    check_results(0, 1, "pass before a re-arm");
+    finish_pass(1'b1, 1'b0, LAG_SOME, "re-armed after a normal end");
+
+    // an early start late in the last sweep, then a re-arm at once with
+    // other data: the new pass must take its full time and give its own result
+    save_results();
+    late_block = 34 + sweep_step() - 2;
+    fault_kind = FAULT_EARLY;
+    fault_block = late_block;
+    fault_beat = 64;
+    arm_pass(0, 1, 300);
+    load_case(1, "peak_m512");
+    write_settings(1, 1);
+    check_error_end($sformatf("early start in block %0d", late_block), 1'b0);
+    arm_pass(1, 1, 0, 1'b0);
+    check_results_kept("after an error late in the last sweep");
+    finish_pass(1'b1, 1'b0, LAG_SOME, "re-armed after an error late in the last sweep");
+
+    // a missing start in block 20, then the spectrum is ignored until the next arm
+    save_results();
+    fault_kind = FAULT_MISSING;
+    fault_block = 20;
+    arm_pass(0, 1, 300);
+    check_error_end("missing start in block 20", 1'b1);
+    check_results_kept("after a missing start");
+    clk_wait(4 * BEATS);
+    check_value("after an error: status pins error, done, busy", {29'h0, sts_error, sts_done, sts_busy}, 32'h4);
+    check_true("after an error: no arm", busy_rises == 1, "sts_busy rose again");
+
+    // the shortest early start, on beat 127 of block 1, and one on beat 1 of block 0
+    fault_kind = FAULT_EARLY;
+    fault_block = 1;
+    fault_beat = 127;
+    arm_pass(0, 1, 300);
+    check_error_end("early start on beat 127 of block 1", 1'b1);
+    fault_kind = FAULT_EARLY;
+    fault_block = 0;
+    fault_beat = 1;
+    arm_pass(0, 1, 300);
+    check_error_end("early start on beat 1 of block 0", 1'b1);
+    check_results_kept("after early starts");
+
+    // a normal pass after the errors
+    run_pass(0, LAG_SOME, "after framing errors");
+  endtask
+
+  task automatic test_gaps();
+    watchdog_ns = 2_000_000.0;
+    startup();
+    load_case(0, "lag_p137_4sweeps");
+    load_case(1, "lag_m203_4sweeps");
+
+    // gaps between beats and long ones between blocks
+    beat_gap_percent = 20;
+    beat_gap_max = 3;
+    block_gap_percent = 30;
+    block_gap_max = 40;
+    run_pass(0, LAG_SOME, "gaps between beats and blocks", 1'b1, 1'b1);
+
+    // one to three idle cycles on a few blocks, which leaves short gaps
+    // between sweeps
+    beat_gap_percent = 0;
+    block_gap_percent = 12;
+    block_gap_max = 3;
+    run_pass(1, LAG_SOME, "short gaps between blocks", 1'b1);
+
+    // a long stall in the middle of a block, then none
+    block_gap_percent = 0;
+    load_case(0, "peak_p510");
+    arm_pass(0, 1, 300);
+    clk_wait(20 * BEATS + $urandom_range(BEATS));
+    stream_hold = 1'b1;
+    clk_wait(2500);
+    stream_hold = 1'b0;
+    finish_pass(1'b0, 1'b1, LAG_SOME, "stall of 2500 cycles");
+  endtask
+
+  task automatic test_control();
+    logic [31:0] status;
+    logic [15:0] unmapped [$];
+    logic [15:0] readonly [$];
+    logic [31:0] rw_masks [6] = '{32'h3FF, 32'h3FF, 32'h1F, 32'h7FF, 32'hFFFF, 32'h3FF};
+    logic [15:0] rw_addresses [6] = '{REG_UPPER_FIRST, REG_LOWER_FIRST, REG_SHIFT, REG_SWEEPS, REG_SCALE, REG_LAG_INDEX};
+    logic [31:0] rw_values [6];
+    watchdog_ns = 2_000_000.0;
+    startup();
+    check_reset_values("after the first reset");
+
+    // register widths
+    foreach (rw_addresses[i]) begin
+      reg_write(rw_addresses[i], 32'hFFFF_FFFF);
+      reg_expect(rw_addresses[i], rw_masks[i], $sformatf("0x%04h written all ones", rw_addresses[i]));
+      rw_values[i] = $urandom & rw_masks[i];
+      reg_write(rw_addresses[i], rw_values[i] | ~rw_masks[i]);
+      reg_expect(rw_addresses[i], rw_values[i], $sformatf("0x%04h written", rw_addresses[i]));
+    end
+
+    // unmapped addresses and read-only registers
+    unmapped = '{16'h000C, 16'h0011, 16'h0024, 16'h002C, 16'h0044, 16'h004C, 16'h0068, 16'h0070,
+                 16'h0100, 16'h1010, 16'h8030, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], $urandom | 32'h1);
+      reg_expect(unmapped[i], 32'h0, $sformatf("unmapped 0x%04h", unmapped[i]));
+    end
+    readonly = '{REG_ID, REG_STATUS, REG_PEAK_LAG, REG_PEAK_VALUE, REG_PEAK_BELOW, REG_PEAK_ABOVE, REG_DISPERSION,
+                 REG_PASS_CYCLES, REG_SWEEP_FIRST, REG_SWEEP_LAST, REG_SWEEP_GAP_MAX, REG_LAG_VALUE};
+    foreach (readonly[i])
+      reg_write(readonly[i], 32'hFFFF_FFFF);
+    reg_write(REG_CONTROL, 32'hFFFF_FFFC);
+    foreach (rw_addresses[i])
+      reg_expect(rw_addresses[i], rw_values[i], $sformatf("0x%04h after writes elsewhere", rw_addresses[i]));
+    check_reset_values_results("read-only registers written");
+
+    // configuration written during a pass acts at the next arm
+    load_case(0, "lag_p137_4sweeps");
+    load_case(1, "wrap_upper1010");
+    arm_pass(0, 1, 300);
+    clk_wait(1000 + $urandom_range(2000));
+    write_settings(1, 1);
+    reg_expect(REG_UPPER_FIRST, setting(1, FIELD_UPPER_FIRST), "UPPER_FIRST written during a pass");
+    reg_expect(REG_SWEEPS, setting(1, FIELD_SWEEPS), "SWEEPS written during a pass");
+
+    // LAG_VALUE is zero while busy, ARM while busy is ignored
+    reg_write(REG_LAG_INDEX, 512 + 137);
+    reg_expect(REG_LAG_VALUE, 32'h0, "LAG_VALUE while busy");
+    reg_write(REG_CONTROL, CONTROL_ARM);
+    check_true("ARM while busy", busy_rises == 1 && sts_busy === 1'b1 && busy_fall_edge < 0,
+               "expected the running pass to go on with one rise of sts_busy");
+    finish_pass(1'b1, 1'b0, LAG_SOME, "configuration written during the pass");
+
+    // the next arm takes the new configuration
+    arm_pass(1, 1, 300, 1'b0);
+    finish_pass(1'b0, 1'b0, LAG_SOME, "configuration from the earlier writes");
+
+    // ABORT while idle does nothing
+    reg_write(REG_CONTROL, CONTROL_ABORT);
+    check_done("ABORT while idle");
+
+    // ABORT during a pass
+    save_results();
+    arm_pass(0, 1, 300);
+    clk_wait(2000 + $urandom_range(3000));
+    reg_write(REG_CONTROL, CONTROL_ABORT);
+    check_value("ABORT: status pins error, done, busy", {29'h0, sts_error, sts_done, sts_busy}, 32'h0);
+    reg_read(REG_STATUS, status);
+    check_true("ABORT: STATUS", status[2:0] == 3'b000 && status[27:16] <= pass_sweeps,
+               $sformatf("expected busy, done and error clear, got %s", status_text(status)));
+    check_results_kept("ABORT");
+    clk_wait(3 * BEATS);
+    check_true("ABORT: no new pass", sts_busy === 1'b0 && busy_rises == 1, "sts_busy rose again");
+
+    // ARM with ABORT during a pass: the new pass starts in the same cycle.
+    // The spectrum pauses around the write, so that no start can reach the
+    // capture between the arm and the moment we see its cfg_ack.
+    arm_pass(0, 1, 300);
+    clk_wait(1500 + $urandom_range(3000));
+    write_settings(1, 1);
+    stream_hold = 1'b1;
+    clk_wait(2);
+    clear_events();
+    next_slot = 1;
+    pass_slot = 1;
+    pass_factor = 1;
+    pass_sweeps = setting(1, FIELD_SWEEPS) + 1;
+    reg_write(REG_CONTROL, CONTROL_ARM | CONTROL_ABORT);
+    arm_edge_low = raise_edge;
+    arm_edge_high = ack_edge;
+    check_true("ARM with ABORT", sts_busy === 1'b1 && busy_fall_edge < 0 && error_rise_edge < 0 && done_rise_edge < 0,
+               $sformatf("expected BUSY to stay set, busy %b, fell at cycle %0d", sts_busy, busy_fall_edge));
+    case_go = 1'b1;
+    stream_hold = 1'b0;
+    #0.2;
+    finish_pass(1'b1, 1'b0, LAG_SOME, "ARM with ABORT during a pass");
+
+    // ARM with ABORT while idle arms
+    clear_events();
+    arm_watch = 1'b1;
+    reg_write(REG_CONTROL, CONTROL_ARM | CONTROL_ABORT);
+    #0.2;
+    arm_edge_low = busy_rise_edge;
+    arm_edge_high = busy_rise_edge;
+    check_true("ARM with ABORT while idle", busy_rise_edge >= 0, "sts_busy did not rise");
+    finish_pass(1'b0, 1'b0, LAG_NONE, "ARM with ABORT while idle");
+
+    // a one-sweep pass after a pass with other data: every lag is the new case's
+    load_case(0, "lag_m203_4sweeps");
+    run_pass(0, LAG_NONE, "four sweeps of lag -203");
+    load_case(1, "lag_p137_1sweep");
+    run_pass(1, LAG_ALL, "one sweep after another case");
+
+    // The largest sweep count. A whole pass of 2048 sweeps takes about 2.1
+    // million cycles at 32 lanes, more than all runs together may take, so
+    // here a pass armed with SWEEPS at 2047 must still be running after three
+    // sweeps and is then aborted. The full pass, whose A(l) nears 2^30, is
+    // +test=sweeps2048, which is run by hand.
+    load_case(0, "peak_tie");
+    reg_write(REG_SWEEPS, 32'd2047);
+    reg_expect(REG_SWEEPS, 32'd2047, "SWEEPS at 2048 sweeps");
+    arm_pass(0, 1024, 300);
+    do begin
+      clk_wait(sweep_cycles());
+      reg_read(REG_STATUS, status);
+    end while (status[27:16] < 3 && status[0] && cycle - busy_rise_edge < pass_limit(3, 1'b0));
+    check_true("2048 sweeps: STATUS", status[0] === 1'b1 && status[27:16] >= 3 && status[27:16] < 2048,
+               $sformatf("expected busy and 3 or more sweeps done, got %s", status_text(status)));
+    reg_write(REG_CONTROL, CONTROL_ABORT);
+    check_value("2048 sweeps aborted: status pins", {29'h0, sts_error, sts_done, sts_busy}, 32'h0);
+  endtask
+
+  task automatic check_reset_values_results(input string what);
+    reg_expect(REG_ID, ID_BASE + lanes, {what, ": ID"});
+    reg_expect(REG_STATUS, 32'h0, {what, ": STATUS"});
+    foreach (RESULT_ADDRESSES[i])
+      reg_expect(RESULT_ADDRESSES[i], 32'h0, $sformatf("%s: result register 0x%04h", what, RESULT_ADDRESSES[i]));
+  endtask
+
+  // Each reset alone and both together in mid-traffic
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] got;
+    bit served;
+    bit seen;
+    int rises;
+    realtime reset_fall;
+    watchdog_ns = 2_000_000.0;
+    startup();
+    load_case(0, "lag_p137_1sweep");
+    load_case(1, "lag_m203_1sweep");
+
+    // core reset in mid-pass with the spectrum streaming; the first access
+    // is raised in the first cfg_clk cycle after rst_n rises
+    arm_pass(0, 1, 300);
+    reg_write(REG_LAG_INDEX, 32'd77);
+    clk_wait(1000 + $urandom_range(3000));
+    pulse_resets(1'b1, 1'b0, RESET_MIN_NS + 10.0);
+    reg_expect(REG_STATUS, 32'h0, "first access after a core reset in mid-pass: STATUS");
+    check_reset_values("after a core reset in mid-pass");
+    clk_wait(2 * BEATS);
+    check_true("after a core reset in mid-pass: no pass", sts_busy === 1'b0 && done_rise_edge < 0,
+               $sformatf("expected an idle block, busy %b, done rose at cycle %0d", sts_busy, done_rise_edge));
+    run_pass(0, LAG_SOME, "after a core reset in mid-pass");
+
+    // core reset during a write that is not yet acknowledged: the write is
+    // performed after the reset
+    value = 32'h1234;
+    fork
+      reg_access(1'b1, REG_SCALE, value, got, served, 400);
+      begin
+        #(CFG_PERIOD_NS * (2 + $urandom_range(4)) + 0.3);
+        reset_fall = $realtime;
+        pulse_resets(1'b1, 1'b0, RESET_MIN_NS + 7.0);
+      end
+    join
+    reg_expect(REG_SCALE, ack_rise_time > reset_fall ? value : 32'h0,
+               $sformatf("write in flight across a core reset, cfg_ack %.3f ns after rst_n fell: SCALE",
+                         ack_rise_time - reset_fall));
+    reg_expect(REG_STATUS, 32'h0, "write in flight across a core reset: STATUS");
+
+    // core reset during a read: a read performed after the reset sees the
+    // reset value
+    reg_write(REG_SHIFT, 32'd17);
+    fork
+      reg_access(1'b0, REG_SHIFT, '0, got, served, 400);
+      begin
+        #(CFG_PERIOD_NS * (1 + $urandom_range(3)) + 0.7);
+        reset_fall = $realtime;
+        pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+      end
+    join
+    check_value($sformatf("read in flight across a core reset, cfg_ack %.3f ns after rst_n fell: SHIFT",
+                          ack_rise_time - reset_fall), got, ack_rise_time > reset_fall ? 32'h0 : 32'd17);
+
+    // an ARM acknowledged, cfg_req held 12 more cycles while rst_n pulses
+    // for its minimum length: the estimator stays idle
+    cfg_step();
+    rises = ack_rises + 1;
+    cfg_raise(1'b1, REG_CONTROL, CONTROL_ARM);
+    cfg_wait_ack(1'b1, 200, seen);
+    check_true("ARM held across a core reset: cfg_ack", seen, "no cfg_ack");
+    fork
+      repeat (12) cfg_step();
+      begin
+        #(CFG_PERIOD_NS * 2 + 0.4);
+        pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+      end
+    join
+    check_true("ARM held across a core reset: cfg_ack", cfg_ack === 1'b1, "cfg_ack fell while cfg_req was held");
+    cfg_drop();
+    cfg_step();
+    cfg_wait_ack(1'b0, 200, seen);
+    check_true("ARM held across a core reset: cfg_ack", seen, "cfg_ack did not fall after cfg_req");
+    clk_wait(300);
+    check_true("ARM held across a core reset: idle", sts_busy === 1'b0 && ack_rises == rises,
+               $sformatf("expected no pass and no second cfg_ack, busy %b, %0d more acks", sts_busy, ack_rises - rises));
+    reg_expect(REG_STATUS, 32'h0, "ARM held across a core reset: STATUS");
+
+    // register port reset in mid-transfer during a pass: the pass goes on
+    // and a write raised in the first cycle after the reset is served
+    arm_pass(1, 1, 300);
+    clk_wait(500 + $urandom_range(2000));
+    cfg_step();
+    cfg_raise(1'b1, REG_LOWER_FIRST, 32'h155);
+    repeat ($urandom_range(10)) cfg_step();
+    #0.6;
+    cfg_rst_n = 1'b0;
+    cfg_step();
+    cfg_drop();
+    check_true("register port reset: cfg_ack", cfg_ack === 1'b0, "cfg_ack high after a cfg_clk edge in reset");
+    repeat (7) cfg_step();
+    #(RESET_MIN_NS - 8 * CFG_PERIOD_NS + 0.9);
+    cfg_rst_n = 1'b1;
+    reg_access(1'b1, REG_LOWER_FIRST, 32'h2AA, got, served);
+    check_true("first access after a register port reset", served, "not served");
+    reg_expect(REG_LOWER_FIRST, 32'h2AA, "write after a register port reset");
+
+    // cfg_req held low through the reset and raised in the first cycle after
+    #0.5;
+    pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
+    cfg_step();
+    cfg_raise(1'b0, REG_ID, '0);
+    cfg_step();
+    cfg_wait_ack(1'b1, 200, seen);
+    check_true("read raised in the first cycle after a register port reset", seen, "no cfg_ack");
+    check_value("read raised in the first cycle after a register port reset: ID", cfg_rdata, ID_BASE + lanes);
+    cfg_drop();
+    cfg_step();
+    cfg_wait_ack(1'b0, 200, seen);
+    finish_pass(1'b1, 1'b0, LAG_SOME, "register port resets during the pass");
+
+    // ARM with ABORT acknowledged and held high across a register port
+    // reset: performed once, not again after the reset
+    clear_events();
+    next_slot = 0;
+    pass_slot = 0;
+    pass_factor = 1;
+    pass_sweeps = setting(0, FIELD_SWEEPS) + 1;
+    write_settings(0, 1);
+    arm_watch = 1'b1;
+    cfg_step();
+    rises = ack_rises + 1;
+    cfg_raise(1'b1, REG_CONTROL, CONTROL_ARM | CONTROL_ABORT);
+    cfg_wait_ack(1'b1, 200, seen);
+    #0.3;
+    pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
+    repeat (20) cfg_step();
+    check_true("ARM held across a register port reset", cfg_ack === 1'b0 && ack_rises == rises,
+               "the held request was accepted again");
+    cfg_drop();
+    arm_edge_low = busy_rise_edge;
+    arm_edge_high = busy_rise_edge;
+    finish_pass(1'b0, 1'b0, LAG_NONE, "ARM held across a register port reset");
+
+    // both resets in mid-pass and mid-transfer, then a new pass
+    arm_pass(1, 1, 300);
+    clk_wait(1000 + $urandom_range(2000));
+    cfg_step();
+    cfg_raise(1'b1, REG_UPPER_FIRST, 32'h3C3);
+    repeat ($urandom_range(8)) cfg_step();
+    #1.1;
+    fork
+      pulse_resets(1'b1, 1'b1, RESET_MIN_NS + 3.0);
+      begin
+        cfg_step();
+        cfg_drop();
+      end
+    join
+    reg_expect(REG_STATUS, 32'h0, "first access after both resets: STATUS");
+    reg_expect(REG_UPPER_FIRST, 32'h0, "after both resets: UPPER_FIRST");
+    check_reset_values("after both resets in mid-pass");
+    run_pass(1, LAG_SOME, "after both resets in mid-pass");
+  endtask
+
+  // Minimum-length resets swept across a register write, one start time
+  // per clk cycle, alone and together. Run with +verilator+rand+reset+2 for
+  // a random start state.
+  localparam int KIND_CORE = 0;
+  localparam int KIND_PORT = 1;
+  localparam int KIND_BOTH = 2;
+
+  logic [31:0] known_upper = '0;
+  logic [31:0] known_lower = '0;
+
+  task automatic sweep_step_reset(input int kind, input real offset);
+    realtime raise_at;
+    realtime reset_at;
+    realtime reset_end;
+    logic [31:0] value;
+    logic [31:0] retry_value;
+    logic [31:0] want;
+    bit acked;
+    bit abandoned;
+    bit seen;
+    bit served;
+    logic [31:0] got;
+    string what;
+    string kind_name [3] = '{"core", "register port", "both"};
+    what = $sformatf("%s reset %.3f ns after cfg_req rose", kind_name[kind], offset);
+    value = 32'($urandom_range(1023, 1));
+    if (value == known_upper)
+      value = value ^ 32'h200;
+    retry_value = value ^ 32'h155;
+
+    cfg_step();
+    cfg_wait_ack(1'b0, 200, seen);
+    raise_at = $realtime + CFG_PERIOD_NS;
+    reset_at = raise_at + offset;
+    acked = 0;
+    abandoned = 0;
+    fork
+      begin
+        #(reset_at - $realtime);
+        pulse_resets(kind != KIND_PORT, kind != KIND_CORE, RESET_MIN_NS);
+        reset_end = $realtime;
+      end
+      begin
+        cfg_step();
+        cfg_raise(1'b1, REG_UPPER_FIRST, value);
+        forever begin
+          cfg_step();
+          if (cfg_ack === 1'b1) begin
+            acked = 1;
+            break;
+          end
+          if (kind != KIND_CORE && cfg_rst_n === 1'b0) begin
+            abandoned = 1;
+            break;
+          end
+          if ($realtime - raise_at > 400.0) begin
+            fail($sformatf("%s: no cfg_ack", what));
+            break;
+          end
+        end
+        cfg_drop();
+        if (acked) begin
+          cfg_step();
+          cfg_wait_ack(1'b0, 200, seen);
+          if (!seen)
+            fail($sformatf("%s: cfg_ack did not fall", what));
+        end
+      end
+    join
+
+    // the first access is raised in the first cfg_clk cycle after the reset
+    // pins rise, unless the master was still waiting for its cfg_ack
+    if (kind == KIND_CORE) begin
+      want = (acked && ack_rise_time < core_reset_fall_time) ? 32'h0 : value;
+      reg_expect(REG_UPPER_FIRST, want, $sformatf("%s, cfg_ack %.3f ns after rst_n fell: UPPER_FIRST", what,
+                                                  ack_rise_time - core_reset_fall_time));
+    end else if (abandoned) begin
+      reg_access(1'b1, REG_UPPER_FIRST, retry_value, got, served);
+      check_true({what, ": repeated write"}, served, "not served");
+      want = retry_value;
+      reg_expect(REG_UPPER_FIRST, want, {what, ": UPPER_FIRST after the repeated write"});
+    end else begin
+      want = (kind == KIND_BOTH) ? 32'h0 : value;
+      reg_expect(REG_UPPER_FIRST, want, {what, ": UPPER_FIRST"});
+    end
+    known_upper = want;
+
+    // a register the write does not touch
+    if (kind == KIND_PORT) begin
+      reg_expect(REG_LOWER_FIRST, known_lower, {what, ": LOWER_FIRST kept"});
+    end else begin
+      reg_expect(REG_LOWER_FIRST, 32'h0, {what, ": LOWER_FIRST cleared"});
+      known_lower = 32'($urandom_range(1023, 1));
+      reg_write(REG_LOWER_FIRST, known_lower);
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    real step_ns;
+    real span_ns;
+    watchdog_ns = 2_000_000.0;
+    startup();
+    stream_on = 1'b1;
+    known_lower = 32'h1A5;
+    reg_write(REG_LOWER_FIRST, known_lower);
+
+    // one start per clk cycle, from a cycle before the raise to past the end
+    // of the write's handshake
+    step_ns = period_ns * 0.96;
+    span_ns = 24 * CFG_PERIOD_NS;
+    for (int kind = KIND_CORE; kind <= KIND_BOTH; kind++)
+      for (real offset = -CFG_PERIOD_NS + 0.013; offset < span_ns; offset += step_ns)
+        sweep_step_reset(kind, offset);
+
+    // a new pass after all of it
+    load_case(0, "lag_p137_1sweep");
+    run_pass(0, LAG_SOME, "after the reset sweep");
+  endtask
+
+  // one whole pass of 2048 sweeps, not in the sign-off list for its length
+  task automatic test_sweeps2048();
+    watchdog_ns = 4_500_000.0;
+    startup();
+    load_case(0, "sweeps2048");
+    run_pass(0, LAG_SOME, "2048 sweeps");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
+    $display("test %s, seed %0d", test_name, seed);
+    if (!(test_name inside {"workload", "peaks", "formats", "framing", "gaps", "control", "resets", "reset_sweep",
+                            "sweeps2048"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  // each test in a process of its own, to keep the generated code apart
+  initial begin
+    #0.001;
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "peaks" || test_name == "formats") begin
+      test_cases(test_name);
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "framing") begin
+      test_framing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "gaps") begin
+      test_gaps();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "control") begin
+      test_control();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "sweeps2048") begin
+      test_sweeps2048();
+      finish_run();
+    end
+  end
+
+endmodule
