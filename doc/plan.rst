@@ -352,20 +352,26 @@ mode exists only to load and unload the chains.
 Resets
 ------
 
-Each reset asserts asynchronously into its reset synchronizer, a chain of
-two flops with asynchronous clear, and is released synchronously. Behind it
-the logic uses synchronous resets, because no ASAP7 scan flop has an
-asynchronous reset. The synchronized reset is registered again in each unit
-before it fans out, so it has a full cycle to cross the block, and
-datapath registers that need no reset have none.
+Each reset asserts asynchronously into a reset synchronizer, a chain of two
+flops with asynchronous set or clear, and is released synchronously. Behind
+it the logic uses synchronous resets, because no ASAP7 scan flop has an
+asynchronous reset, and datapath registers that need no reset have none.
+Every gated unit has a synchronizer of its own, placed by the unit, so its
+reset asserts with the pin and fans out from a flop next to it. The register
+file and the clk side of the register port share one, so they leave reset
+in the same cycle. A last synchronizer brings rst_n into the cfg_clk domain:
+while it is active the port does not take the core's answer, because a core
+reset can clear an access that the core had already performed. The request
+then stays up, and the core performs it again once it leaves reset, so an
+acknowledged access always has its effect.
 
 The minimum length of each reset follows from the longest chain of clock
 edges that it must cover while asserted, plus margin for a transfer in
 flight:
 
-* Core: the synchronizer output asserts at once, the unit reset registers
-  take one clk edge, the coarse clock gates' enable latches one more, and
-  the gated flops clear on the next edge: 3 edges. The request synchronizer
+* Core: the synchronizer outputs assert at once, the coarse clock gates'
+  enable latches take one clk edge, and the gated flops clear on the next
+  edge: 2 edges. The request synchronizer
   must also lose a request flop that the register port could still hold
   from before the reset, which is the only state that the core shares with
   the other domain, and that takes 2 edges. Rounded up with margin for a

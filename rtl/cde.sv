@@ -50,9 +50,15 @@ module cde #(
   // scan chains are stitched after placement
   assign scan_out = '0;
 
-  // reset synchronizers
-  logic core_rst;
-  logic cfg_rst;
+  // Reset synchronizers. Every unit has its own, so that its reset asserts
+  // with the pin and leaves from a flop next to the unit. The register file
+  // and the clk side of the register port share one, so they leave reset in
+  // the same cycle. The port also sees the core reset on cfg_clk, to hold back
+  // an answer that the reset has made void.
+  logic             core_rst;
+  logic             cfg_rst;
+  logic             core_rst_cfg;
+  logic [UNITS-1:0] unit_rst;
 
   cde_reset_sync u_core_reset_sync (
     .clk   (clk),
@@ -60,23 +66,25 @@ module cde #(
     .rst   (core_rst)
   );
 
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit_reset
+    cde_reset_sync u_reset_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .rst   (unit_rst[unit])
+    );
+  end
+
   cde_reset_sync u_cfg_reset_sync (
     .clk   (cfg_clk),
     .rst_n (cfg_rst_n),
     .rst   (cfg_rst)
   );
 
-  // Each unit gets its own copy of the core reset, one cycle after the
-  // synchronizer, so the reset has a whole cycle to reach the unit.
-  logic [UNITS-1:0] unit_rst;
-  logic             regs_rst;
-  logic             port_rst;
-
-  always_ff @(posedge clk) begin
-    unit_rst <= {UNITS{core_rst}};
-    regs_rst <= core_rst;
-    port_rst <= core_rst;
-  end
+  cde_reset_sync u_core_reset_cfg_sync (
+    .clk   (cfg_clk),
+    .rst_n (rst_n),
+    .rst   (core_rst_cfg)
+  );
 
   // register port and register file
   logic        acc_strobe;
@@ -87,22 +95,23 @@ module cde #(
   logic [31:0] acc_rdata;
 
   cde_cfg_port u_cfg_port (
-    .cfg_clk    (cfg_clk),
-    .cfg_rst    (cfg_rst),
-    .cfg_req    (cfg_req),
-    .cfg_we     (cfg_we),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_rdata  (cfg_rdata),
-    .cfg_ack    (cfg_ack),
-    .clk        (clk),
-    .core_rst   (port_rst),
-    .acc_strobe (acc_strobe),
-    .acc_we     (acc_we),
-    .acc_addr   (acc_addr),
-    .acc_wdata  (acc_wdata),
-    .acc_done   (acc_done),
-    .acc_rdata  (acc_rdata)
+    .cfg_clk      (cfg_clk),
+    .cfg_rst      (cfg_rst),
+    .cfg_req      (cfg_req),
+    .cfg_we       (cfg_we),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_rdata    (cfg_rdata),
+    .cfg_ack      (cfg_ack),
+    .clk          (clk),
+    .core_rst     (core_rst),
+    .core_rst_cfg (core_rst_cfg),
+    .acc_strobe   (acc_strobe),
+    .acc_we       (acc_we),
+    .acc_addr     (acc_addr),
+    .acc_wdata    (acc_wdata),
+    .acc_done     (acc_done),
+    .acc_rdata    (acc_rdata)
   );
 
   logic [9:0]  cfg_upper_first;
@@ -133,7 +142,7 @@ module cde #(
     .LANES (LANES)
   ) u_regs (
     .clk               (clk),
-    .rst               (regs_rst),
+    .rst               (core_rst),
     .acc_strobe        (acc_strobe),
     .acc_we            (acc_we),
     .acc_addr          (acc_addr),

@@ -9,6 +9,7 @@ module cde_cfg_port (
   // register port, cfg_clk
   input  logic        cfg_clk,
   input  logic        cfg_rst,
+  input  logic        core_rst_cfg,
   input  logic        cfg_req,
   input  logic        cfg_we,
   input  logic [15:0] cfg_addr,
@@ -44,7 +45,10 @@ module cde_cfg_port (
   logic [31:0] hold_wdata;
 
   assign accept = ~cfg_rst & cfg_req & req_seen_low & ~request & ~cfg_ack & ~answer_cfg;
-  assign finish = request & answer_cfg;
+  // While the core is in reset an answer may be stale, because the reset can
+  // clear an access that the core had already performed. The request then
+  // stays up and the core performs it again once it leaves reset.
+  assign finish = request & answer_cfg & ~core_rst_cfg;
 
   always_ff @(posedge cfg_clk) begin
     if (accept) begin
