@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before the RTL was written,
 and reviewed again later on its resets, arming and first sweeps. Each row
 below is one finding: the case that fails, how serious it is, what the plan
 now does about it, and the bench run or flow run that would fail if the fix
-were undone. Bench runs are named by their plusargs (Lintonite-CDE testbench
-notes), and the RTL assertions by their labels.
+were undone. Bench runs are named by their ``+test`` plusarg (Testbench,
+section Runs), and the make targets are the project's own checks.
 
 Serious findings
 ----------------
@@ -28,15 +28,15 @@ Serious findings
      - serious
      - A sweep starts when word m+16 is finished in the history word
        register, because the sweep first reads it at lag 481.
-     - Workload run: FIGURE sweep_cycles and SWEEP_GAP_MAX equal to
-       32768/LANES, checked by the bench.
+     - ``workload``: SWEEP_GAP_MAX and FIGURE sweep_cycles must equal
+       32768/LANES.
    * - S2
      - With both history banks read every cycle, 64 lanes left no write
        slot and lost three words in four, and 16 lanes had too few slots.
      - serious
      - A 512-bit two-word window, so each bank is read once every 32 lags.
-     - Long passes checked lag by lag against the model (LAG_VALUE reads of
-       all 1024 lags), at the configured LANES value.
+     - ``formats`` and ``control``: all 1024 lags read through LAG_VALUE and
+       compared with the model, at the LANES value of the top.
    * - S3
      - The lag bank was read at cycle 6 and written at cycle 8. At 64 lanes
        the write met a read of the same bank in almost every cycle, and any
@@ -44,16 +44,17 @@ Serious findings
      - serious
      - The write follows the read by exactly one cycle, with the add between
        the bank's output and input.
-     - RTL assertion that no lag bank is read and written in one cycle, in
-       every bench run; runs with valid gaps between blocks.
+     - The lag accumulator's assertion that no bank has two accesses in one
+       cycle, live in every run; ``gaps`` puts one- to three-cycle gaps
+       between sweeps.
    * - S4
      - A three-entry upper queue at 32 lanes lost the envelope of block m+24,
        which arrives 36 to 70 cycles before the sweep of block m ends, and
        corrupted about the last 60 lags of every sweep.
      - serious
      - LANES/16 + 2 entries (four at 32 lanes).
-     - Workload run: A(l) at lags 448 to 511 of a multi-sweep pass against
-       the model.
+     - ``workload``: lags 448 to 511 of a four-sweep pass of a
+       non-repeating case against the model.
    * - S5
      - Coarse clock gates enabled only by work in an armed pass gave the
        gated flops no edge during a core reset, and in shift their enables
@@ -61,9 +62,9 @@ Serious findings
      - serious
      - Each gate's enable includes its unit's reset, and its test enable is
        scan_en.
-     - Four-state reset check (no control output unknown after reset), bench
-       runs from a random start state, the shift simulation through every
-       chain.
+     - ``reset_sweep`` from a random start state, the four-state reset check
+       (``make reset-check``) and the shift simulation through every chain
+       (``make scan-shift``).
    * - S6
      - The gated beat counter froze while disarmed and flagged the first
        real start after 127 of 128 arms as a framing error. An early start
@@ -73,8 +74,9 @@ Serious findings
      - The capture is unlocked at reset and at every arm until the next
        in_start. Early and missing starts end the pass with sts_error, and
        the capture never writes an unreleased set.
-     - Bench runs with arms at random beats, an early start and a dropped
-       start.
+     - ``framing``: an arm on a beat that carries in_start, early starts on
+       beat 127 and on beat 1, a missing start; every run arms at a random
+       beat.
    * - S7
      - With the update at its full 14 cycles, the controller latched the
        result in the cycle in which lag 511 was written, before the peak
@@ -83,8 +85,8 @@ Serious findings
      - serious
      - The last lag carries a flag through the pipeline and the peak unit,
        and the latch follows the flag.
-     - Cases with the peak at -512, +510 and +511; the RTL assertion of the
-       14-cycle bound.
+     - ``peaks``: cases with the peak at -512, +510 and +511; the lag
+       accumulator's assertion of the 14-cycle bound.
    * - S8
      - Four lag banks stacked need 168 um, more than the 155 um above the
        south strip, a 12 um east column left 1.6 um for logic, and the
@@ -92,7 +94,7 @@ Serious findings
      - serious
      - Lag banks abutted along the full east edge, the south strip ends at
        x 125, the history column is 37 um wide.
-     - The floorplan check in CI and the placed design's picture.
+     - ``make check-floorplan`` in CI, and the placed picture of run 002.
 
 Minor findings
 --------------
@@ -126,23 +128,26 @@ Minor findings
    * - M5
      - The pass time 128 x (34 + 8N) held only at 32 lanes.
      - 128 x (34 + 256N/LANES) in general.
-     - Bench check of PASS_CYCLES against the plan's pass time.
+     - Every pass in the bench checks PASS_CYCLES against the plan's pass
+       time.
    * - M6
      - Envelopes left in the queue at the end of a pass were not cleared.
      - Cleared at arm, with every other unit's control state.
-     - Re-arm runs (see R1).
+     - ``framing`` (see R1).
    * - M7
      - A master holding cfg_req across cfg_rst_n had its write done twice.
      - A request is accepted only once cfg_req has been seen low since the
        last accepted request.
-     - Reset runs: cfg_req held across cfg_rst_n.
+     - ``resets``: an acknowledged ARM with ABORT held across a port
+       reset.
    * - M8
      - Synchronizing the cfg_req pin let clk take the previous transfer's
        address.
      - The cfg_clk request flop, loaded with the address and data, crosses
        instead (a qualified crossing).
-     - Crossing check in the sign-off run; register runs at drifting clock
-       phases.
+     - The crossings check of the sign-off run; every run drifts cfg_clk
+       against clk, and the register master changes the address at random
+       while cfg_req is low.
    * - M9
      - Truncating before rounding gave 0 for e - mean = 1 with shift 1.
      - The quantizer rounds within the shift, and a shift of zero passes the
@@ -152,7 +157,7 @@ Minor findings
      - Configuration written during a pass landed mid-pass, and a sweep
        count lowered below the current sweep never ended.
      - Configuration is copied to shadow registers at arm.
-     - Bench run with configuration writes during a pass.
+     - ``control``: configuration written during a pass.
    * - M11
      - cfg_rdata came from clk registers under a cfg_clk budget.
      - cfg_rdata is registered in cfg_clk on the synchronized answer.
@@ -181,8 +186,9 @@ Second review
      - At every arm the clock gates open and every unit from the capture to
        the peak search returns to idle (valid bits, counters, lag position,
        last-lag flag) before the capture can lock.
-     - Bench run re-arming after an error late in the last sweep and after
-       a normal end, checking PASS_CYCLES and the result.
+     - ``framing``: an early start late in the last sweep, then a re-arm
+       with other data, which must take the full pass time and give the new
+       result; also a re-arm right after a normal end.
    * - R2
      - A register access raised in the first cfg_clk cycle after cfg_rst_n
        rose was never accepted, because the released logic had never seen
@@ -190,7 +196,8 @@ Second review
      - serious
      - The record of cfg_req being low is kept out of the reset and updated
        on every cfg_clk edge, and cleared only when a request is accepted.
-     - Reset run with an access in the first cycle after cfg_rst_n.
+     - ``resets`` and ``reset_sweep``: a request raised in the first
+       cfg_clk cycle after a port reset must be served.
    * - R3
      - A core reset pulsed while the master still held cfg_req after
        cfg_ack cleared the core's answer, so cfg_ack fell, the core saw the
@@ -199,7 +206,8 @@ Second review
      - The request flop is cleared on the synchronized answer, cfg_ack is
        held in the cfg_clk domain until cfg_req falls, and the next request
        is sent only once the answer has returned low.
-     - Reset run with rst_n pulsed while cfg_req is held after cfg_ack.
+     - ``resets``: an acknowledged ARM held 12 cfg_clk cycles across a
+       minimum core reset must leave the estimator idle.
    * - R4
      - Block 0 entered the upper queue, so the first sweep correlated
        against history words -16 to -1, left from the previous pass or
@@ -207,5 +215,38 @@ Second review
      - serious
      - The first upper envelope queued after an arm is that of block 16,
        at every LANES value, and earlier ones are discarded.
-     - Bench run of a one-sweep pass right after a pass with different
-       data.
+     - ``control``: a one-sweep pass right after a pass of another case,
+       with all 1024 lags compared.
+
+Found in verification
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A core reset that starts after the core has performed an access, but
+       before cfg_ack rises, cleared the access's effect while the port went
+       on to acknowledge it, so a write was lost and a read returned a value
+       from before the reset.
+     - serious
+     - rst_n reaches the port through a synchronizer on cfg_clk, and the
+       port takes no answer while it is active. The request stays up, and
+       the core performs it again after the reset.
+     - ``resets`` and ``reset_sweep``, which failed on the design before the
+       fix.
+   * - V2
+     - From a random start state, the RTL assertions fired in the first
+       cycles, before the registered copies of the core reset had taken
+       their value.
+     - minor
+     - Each gated unit has its own reset synchronizer, which asserts with
+       the pin.
+     - ``reset_sweep`` from a random start state, and the sign-off's
+       gate-level runs from random starts.
