@@ -312,8 +312,10 @@ sweep_cycles.
 
 The lag banks hold the accumulated correlation of every lag of the last pass
 that reached its last sweep, until the next pass writes them. A pass that
-was aborted or ended on an error part way leaves some lags of the banks
-updated and some not, so LAG_VALUE is then meaningful only as a debug aid.
+is aborted or ends on an error part way through sweep i leaves each lag
+either as sweep i-1 left it (for i = 0, as the earlier pass left it) or with
+the update of sweep i. No lag is written again by work that was in flight
+when the pass stopped, however many LAG_VALUE reads follow.
 
 Pass control
 ------------
