@@ -54,6 +54,31 @@ $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	$(ORFS) do-place
 	$(MAKE) --no-print-directory pnr-log-check STAGE_LOGS="3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp"
 
+CTS_HOOKS   = flow/pre_cts.tcl flow/post_cts.tcl flow/modes.tcl constraints/cde_shift.sdc
+GRT_HOOKS   = flow/pre_global_route.tcl flow/post_global_route.tcl flow/modes.tcl
+ROUTE_HOOKS = flow/post_detail_route.tcl flow/post_fillcell.tcl
+FINAL_HOOKS = flow/upper_layer_rc.tcl
+
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb $(CTS_HOOKS)
+	$(ORFS) do-cts
+	$(MAKE) --no-print-directory pnr-log-check STAGE_LOGS="4_1_cts"
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb $(GRT_HOOKS)
+	$(ORFS) do-5_1_grt
+	$(MAKE) --no-print-directory pnr-log-check STAGE_LOGS="5_1_grt"
+
+# detailed route and filler cells
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb $(ROUTE_HOOKS)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF and netlist, extraction and the flow's own report
+$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_route.odb $(FINAL_HOOKS)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(MAKE) --no-print-directory pnr-log-check STAGE_LOGS="6_report"
+
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
+	$(ORFS) do-gds
+
 # A constraint that names nothing is only a warning to the timer: the run fails on it here.
 .PHONY: pnr-log-check
 pnr-log-check:
@@ -114,3 +139,4 @@ comma := ,
 
 .PHONY: eqcheck
 eqcheck: equivalence
+include tools/checks_tools.mk

@@ -1,0 +1,11 @@
+# Simulator and router commands of the project's own checks (scripts/checks.mk)
+
+CHECK_THREADS ?= 3
+
+# four-state simulation of the RTL, and of netlists with the kit's cell
+# models, their specify blocks off
+CHECK_SIM      = $(POPPY) sim --timescale 1ns/1ps
+CHECK_GATE_SIM = $(POPPY) sim -nospecify --timescale 1ns/1ps
+
+# the router on a script of OpenROAD commands
+CHECK_PNR      = $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS)
