@@ -1,5 +1,5 @@
-# Lintonite-CDE build: synthesis and layout through global placement, with the
-# checks that CI runs on them. The tool commands are in tools/tools.mk.
+# Lintonite-CDE build: synthesis and layout to the merged GDS, with the checks
+# that CI runs on them. The tool commands are in tools/tools.mk.
 
 LANES    ?= 32
 THREADS  ?= 4
@@ -9,18 +9,36 @@ FLOW_DIR ?= build/flow
 RTL_FILES ?= $(filter-out rtl/models/%,$(if $(wildcard design.json),$(shell python3 -c \
   "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(sort $(wildcard rtl/*.sv))))
 
+.DEFAULT_GOAL := layout
+
 include tools/tools.mk
 
 PLACED_DEF    = $(ORFS_RESULTS)/3_place.def
 FLOORPLAN_DEF = $(ORFS_RESULTS)/2_floorplan.def
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-negative layout-picture
+FINAL_DEF = $(ORFS_RESULTS)/6_final.def
+
+.PHONY: synth floorplan place cts grt route final gds layout early check-floorplan check-floorplan-negative \
+        layout-picture routed-picture
 
 synth: $(SYNTH_NETLIST)
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
 place: $(ORFS_RESULTS)/3_place.odb
+
+cts: $(ORFS_RESULTS)/4_cts.odb
+
+grt: $(ORFS_RESULTS)/5_1_grt.odb
+
+route: $(ORFS_RESULTS)/5_route.odb
+
+final: $(FINAL_DEF)
+
+gds: $(ORFS_RESULTS)/6_final.gds
+
+# routed and filled database, its DEF, the final netlist and the merged GDS
+layout: gds
 
 # constraints and taps on the placed design
 early: place
@@ -46,3 +64,24 @@ check-floorplan-negative: place
 layout-picture: place
 	QT_QPA_PLATFORM=offscreen CDE_DEF=$(PLACED_DEF) CDE_PICTURE=$(FLOW_DIR)/place.png \
 	  openroad -exit -no_init scripts/layout_picture.tcl
+
+# model self-tests and the cases it wrote
+.PHONY: model-check
+model-check:
+	python3 tests/model/test_model.py
+	python3 model/cde_model.py --case tests/cases/*/
+
+# sign-off of the sources alone: lock, design.json, testbench, mutants
+.PHONY: signoff-function
+signoff-function:
+	signoff run signoff/cde.toml --only lock,design,bench,mutants --out build/ci/signoff_function
+
+# What CI runs on every landing, from a clean checkout.
+.PHONY: ci
+ci: model-check signoff-function place check-floorplan check-floorplan-negative equivalence early
+
+# picture of the routed design
+routed-picture: final
+	QT_QPA_PLATFORM=offscreen CDE_DEF=$(FINAL_DEF) CDE_PICTURE=$(FLOW_DIR)/final.png \
+	  openroad -exit -no_init scripts/layout_picture.tcl
+include scripts/checks.mk

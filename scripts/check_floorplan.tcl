@@ -4,6 +4,7 @@
 # grid) or "placed" (after detailed placement, with the scan chains). The
 # targets and margins come from flow/config.mk. One line per check, PASS or
 # FAIL, and the script exits 1 on any FAIL.
+# "routed" takes the routed DEF and checks its wires and vias as well.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set stage $::env(CDE_STAGE)
@@ -199,6 +200,9 @@ result [expr {$clock_x ne "" && abs($clock_x - $middle) <= 0.05 * [um [$die xMax
 # layers: signals up to the flow's top layer, supply straps on M8 and M9 only
 set top_signal [setting MAX_ROUTING_LAYER]
 result [expr {$top_signal eq "M7"}] signal_layers "MAX_ROUTING_LAYER is $top_signal, M7 wanted"
+# A dbWire has no list of shapes, so on the routed DEF the wires are walked
+# with a shape iterator below instead.
+if {$stage ne "routed"} {
 set high_signal 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -210,6 +214,40 @@ foreach net [$block getNets] {
   }
 }
 result [expr {$high_signal == 0}] signal_wiring "$high_signal signal wires above M7"
+}
+
+# routed wires and vias
+if {$stage eq "routed"} {
+  set wired_nets 0
+  set high_signal 0
+  set high_vias 0
+  set wire_layers {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr wired_nets
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        if {$via eq "NULL" || [[$via getTopLayer] getRoutingLevel] > 7} { incr high_vias }
+      } else {
+        set layer [$shape getTechLayer]
+        dict incr wire_layers [$layer getName]
+        if {[$layer getRoutingLevel] > 7} { incr high_signal }
+      }
+    }
+  }
+  set layer_list [join [dict keys $wire_layers] {, }]
+  result [expr {$wired_nets > 0}] routed_wiring "$wired_nets signal nets with wires, on [expr {$layer_list eq {} ? {no layer} : $layer_list}]"
+  result [expr {$wired_nets > 0 && $high_signal == 0}] signal_wiring "$high_signal signal wires above M7"
+  result [expr {$wired_nets > 0 && $high_vias == 0}] signal_vias "$high_vias signal vias reaching above M7"
+}
+
 set strap_faults {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue

@@ -1,4 +1,4 @@
-# Picture of a placed DEF: CDE_DEF in, CDE_PICTURE out
+# Picture of a DEF: CDE_DEF in, CDE_PICTURE out, CDE_RESOLUTION in um a pixel (0.1)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -9,4 +9,8 @@ foreach sram {fakeram_32x46 fakeram7_64x256 fakeram7_256x32} {
   read_lef $platform/lef/$sram.lef
 }
 read_def $::env(CDE_DEF)
-save_image -resolution 0.1 $::env(CDE_PICTURE)
+set resolution 0.1
+if {[info exists ::env(CDE_RESOLUTION)]} {
+  set resolution $::env(CDE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(CDE_PICTURE)

@@ -1,0 +1,251 @@
+Lintonite-CDE own checks
+========================
+
+The sign-off command judges the block's function, timing and layout. A few
+targets of the plan and the interface lie outside what it measures: the scan
+chains in shift mode, the known state of the control outputs after reset, the
+SLVT share, clock-gate coverage, the idle-to-load power ratio, the clock
+tree's insertion delay, global-route overflow over the correlator and the
+routing layers. Short scripts in ``scripts/`` check these on the netlists and
+databases that the flow leaves in ``build/flow``. Each prints one line per
+check, PASS or FAIL with its figure, and exits non-zero on a miss. A missing
+input, an unparsed line, a crash or a time-out is a failure, never a pass.
+
+Running them
+------------
+
+``make checks`` runs every check and fails at the end if any of them failed.
+``make checks-negative`` runs each check on a deliberately bad input and
+fails if any check passes it. The checks read what the flow has left and
+never start the flow, so they can run while it works. By default they read
+the final results. Another stage can be named, for example
+``make checks CHECK_STAGE=4_cts`` for the clock-tree database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Variable
+     - Default
+     - Use
+   * - CHECK_STAGE
+     - ``6_final``
+     - Stage whose database, DEF, constraints and SPEF are read.
+   * - CHECK_NETLIST
+     - written from the stage's database into ``build/checks``
+     - Netlist for the scan shift, gate coverage and power ratio.
+   * - RESET_NETLIST
+     - the synthesized netlist
+     - Netlist for the gate-level run of the reset check.
+   * - ROUTE_INPUT
+     - ``4_cts.odb``
+     - Database that the overflow check routes.
+   * - SCAN_CHAINS
+     - the stitch's chain report
+     - Chain lengths for the scan shift.
+
+The simulator and router commands stand in ``tools/checks_tools.mk``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 16 38
+
+   * - Check
+     - Limit
+     - Target
+     - Negative test (``-negative``)
+   * - Scan shift through every chain
+     - each of the 16 chains delivers its pattern after exactly its length
+     - ``scan-shift``
+     - Netlist copy with the SI pins of two scan flops swapped.
+   * - Control outputs after reset
+     - no X or Z for 400 clk cycles after release, STATUS reads 0
+     - ``reset-check``
+     - RTL copy of the register file without the reset of ``sts_done``.
+   * - SLVT share
+     - 32% of standard cells at most
+     - ``vt-share``
+     - DEF copy with LVT and RVT cells renamed to SLVT up to 40%.
+   * - Clock-gate coverage
+     - 85% of flops or more
+     - ``gate-coverage``
+     - Netlist copy with the IFFT's coarse gate replaced by a buffer.
+   * - Idle-to-load power
+     - 15% at most
+     - ``power-ratio``
+     - The idle activity given for both windows (100%).
+   * - Clock insertion delay and skew
+     - reported only, fails without a built tree
+     - ``clock-report``
+     - The placed database, which has no tree.
+   * - Global-route overflow
+     - no overflowed gcell edge over the correlator or in the core
+     - ``overflow-check``
+     - Global route with 80% of every layer's tracks taken away.
+   * - Floorplan, pins and layers on the routed DEF
+     - no signal wire or via above M7, supply above M7 only on M8 and M9
+     - ``check-routed``
+     - DEF copy with one M7 signal wire moved to M8.
+
+Scan shift
+~~~~~~~~~~
+
+The testbench holds scan_en high and runs clk and cfg_clk at 100 MHz in
+phase. A different pseudo-random stream goes into each scan_in, and the last
+96 bits of each chain are compared at scan_out after exactly the chain's
+length in clock edges, inverted when the length is odd, because each SDFH
+flop inverts and the lockup latch does not. The lengths come from the
+stitch's chain report, not from the netlist, so a chain that the netlist
+shortens or crosses with another fails. An unknown bit at scan_out is a
+failure too.
+
+The netlist runs four-state with the kit's cell models. The kit has RVT
+models only, so a run-time copy in ``build/checks`` repeats each model under
+its LVT and SLVT names, drops the specify blocks, and gives storage cells
+10 ps from clock to output. Without that delay a flop behind a clock gate or
+tree buffer sees its clock a few delta cycles late and can take its
+neighbour's new value at the same edge.
+
+Reset
+~~~~~
+
+The RTL and a netlist start from X. Both resets are held low for their
+minimum of 32 ns with both clocks running and then released. For 400 clk
+cycles after the release sts_busy, sts_done, sts_error, cfg_ack, cfg_rdata
+and scan_out (scan_en low) are sampled at every falling edge of either
+clock, and a STATUS read is raised in the first cfg_clk cycle after the
+release. Its data must be known and zero.
+
+RTL assertions that fail while the resets are still asserted see the
+unknown start state. They are printed as a note and do not fail the check,
+while any assertion error after the release does. The capture unit's two
+buffer assertions have no disable condition and can fail this way at the
+first clk edge. They did so with the kit's cell models as shipped, and no
+longer do with the zero-delay copies.
+
+Power ratio
+~~~~~~~~~~~
+
+The workload run of the testbench (``+test=workload``) runs first on the
+netlist and must end in BENCH PASS. It prints the idle and load windows
+(FIGURE idle_from_ns, idle_to_ns, load_from_ns and load_to_ns). The run is
+then repeated twice, dumping the netlist's activity only inside one window
+each time and stopping at the window's end. The router reads each dump
+with the database at the typical corner, with the stage's SPEF where the
+flow wrote one and the placement estimate otherwise, and reports power.
+Standard-cell power is the total less the macros' and pads' share. At least
+95% of the pins must take their activity from the dump. The load dump is
+about 3 GB, and reading it takes the router most of the check's time (about
+ten minutes of the sixteen that ``make checks`` and ``make checks-negative``
+took together on the final database). It is deleted once read.
+
+The negative test gives the idle dump of the last ``power-ratio`` run for
+both windows, so ``power-ratio`` must have run before it.
+
+Clock report
+~~~~~~~~~~~~
+
+At the slow and the fast corner the clock arrival at every flop's clock pin
+in the clk domain and at the ten SRAM clock pins is taken from the timer,
+with propagated clocks and without the on-chip variation derates. The
+minimum, mean and maximum insertion delay and the skew (maximum less
+minimum) are printed for each group. The database has a tree when 90% or
+more of the clk flops are driven by a tree buffer rather than by the clock
+port or a clock gate directly.
+
+Overflow
+~~~~~~~~
+
+The check runs the global route on ROUTE_INPUT with the flow's routing
+layers (signals on M2 to M7, clock trunks from M5) and the platform's layer
+adjustment, and counts the overflowed gcell edges in its congestion report.
+The correlator region spans from the east edge of the history banks to the
+west edge of the lag banks, and vertically over the placed cells of
+u_correlator. The flow repairs and reroutes after its own global route,
+which this check does not repeat.
+
+Routed DEF
+~~~~~~~~~~
+
+``scripts/check_floorplan.tcl`` takes a third stage, ``routed``, which adds
+the routed wires and vias to its floorplan, pin and layer checks. The signal
+wires are walked with a wire shape iterator, because a dbWire has no list of
+shapes, so the wiring check of the other stages would stop on a DEF with
+wires. The scan chain checks stay with the placed stage.
+
+What they leave out
+-------------------
+
+* The scan shift checks the shift path only, not capture, and trusts the
+  stitch's report for the chain lengths.
+* The simulations are zero-delay, so the power ratio counts no glitches,
+  and clock pins take their activity from the clock definitions.
+* The gate-level reset run uses the synthesized netlist unless
+  RESET_NETLIST names another.
+* The clock report has no limit of its own.
+* The overflow check does not repeat the repair and incremental routing
+  that follow the flow's global route.
+
+Results
+-------
+
+The figures below come from one run of ``make checks`` and
+``make checks-negative`` on the final database, with its SPEF, and the
+synthesized netlist for the gate-level reset run. The scan shift was also
+run on the placed netlist (``make scan-shift CHECK_STAGE=3_place``) and
+passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 10 22
+
+   * - Check
+     - Figure
+     - Result
+     - Negative test
+   * - Scan shift
+     - 16 chains of 484 to 485 flops, every bit out right
+     - PASS
+     - failed (two chains wrong)
+   * - Reset, RTL and synthesized netlist
+     - no unknown output in 400 cycles, STATUS 0x00000000 after 6 cfg_clk
+       cycles
+     - PASS
+     - failed (sts_done and cfg_rdata unknown)
+   * - SLVT share
+     - 5.4% (2,573 of 47,370 cells)
+     - PASS
+     - failed (40.0%)
+   * - Clock-gate coverage
+     - 97.0% (7,538 of 7,774 flops)
+     - PASS
+     - failed (64.3%)
+   * - Idle-to-load power
+     - 1.314 mW over 23.541 mW, 5.6%
+     - PASS
+     - failed (100%)
+   * - Clock report, slow
+     - flops 233 to 293 ps (mean 242), skew 60 ps. SRAMs 239 to 297 ps,
+       skew 59 ps
+     - PASS
+     - failed (no tree)
+   * - Clock report, fast
+     - flops 125 to 158 ps (mean 131), skew 33 ps. SRAMs 128 to 164 ps,
+       skew 36 ps
+     - PASS
+     -
+   * - Overflow
+     - 0 edges over the correlator, 0 in the core
+     - PASS
+     - failed (11,217 edges over the correlator)
+   * - Routed DEF
+     - 51,562 wired signal nets on M2 to M7, none above
+     - PASS
+     - failed (one wire above M7)
+
+An earlier run of the overflow check, on the clock-tree database of an
+earlier flow run and with clocks routed from M4, found 3 overflowed edges,
+one of them over the correlator.

@@ -1,0 +1,164 @@
+# Own checks of the netlists and layouts, beside the sign-off command. They
+# read what the flow has left and never start it, so that they can run while
+# it works. A missing input fails the check.
+
+CHECKS_DIR   ?= build/checks
+CHECK_STAGE  ?= 6_final
+CHECK_DB     ?= $(ORFS_RESULTS)/$(CHECK_STAGE).odb
+CHECK_DEF    ?= $(ORFS_RESULTS)/$(CHECK_STAGE).def
+CHECK_SDC    ?= $(ORFS_RESULTS)/$(CHECK_STAGE).sdc
+CHECK_SPEF   ?= $(wildcard $(ORFS_RESULTS)/$(CHECK_STAGE).spef)
+CHECK_NETLIST ?= $(CHECKS_DIR)/$(CHECK_STAGE).v
+ROUTE_INPUT  ?= $(ORFS_RESULTS)/4_cts.odb
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+SCAN_CHAINS  ?= $(ORFS_REPORTS)/scan_chains.txt
+KIT_CELLS     = $(CHECKS_DIR)/kit_cells.v
+SIM_MODELS    = $(sort $(wildcard rtl/models/*.sv))
+NEGATIVE_DIR  = $(CHECKS_DIR)/negative
+
+CHECK_TARGETS    = scan-shift reset-check vt-share gate-coverage power-ratio clock-report overflow-check check-routed
+NEGATIVE_TARGETS = $(addsuffix -negative,$(CHECK_TARGETS))
+
+.PHONY: checks checks-negative $(CHECK_TARGETS) $(NEGATIVE_TARGETS) FORCE
+
+# Every check runs, and the target fails at the end if any of them did.
+checks:
+	@failed=""; for target in $(CHECK_TARGETS); do \
+	  echo "== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "all checks passed"
+
+checks-negative:
+	@failed=""; for target in $(NEGATIVE_TARGETS); do \
+	  echo "== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "negative tests failed:$$failed"; exit 1; fi; echo "every check failed on its bad input"
+
+# A negative test passes only when the check fails, and fails for the
+# expected reason: $(1) the check, $(2) its log, $(3) a line it must print.
+must_fail = if $(1) > $(2) 2>&1; then \
+	  cat $(2); echo "the check passed a bad input"; exit 1; \
+	elif ! grep -qE '$(3)' $(2); then \
+	  cat $(2); echo "the check failed, but not with a line matching '$(3)'"; exit 1; \
+	else \
+	  grep -E '^(PASS|FAIL) ' $(2); echo "the check failed on the bad input, as it must"; \
+	fi
+
+# inputs
+
+$(KIT_CELLS): scripts/kit_models.py
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/kit_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+# The netlist is written afresh from the database on every run.
+$(CHECKS_DIR)/$(CHECK_STAGE).v: FORCE
+	mkdir -p $(CHECKS_DIR)
+	test -f $(CHECK_DB) || (echo "FAIL netlist $(CHECK_DB) is missing"; false)
+	CDE_DB=$(CHECK_DB) CDE_NETLIST=$@ $(CHECK_PNR) scripts/write_netlist.tcl > $@.log 2>&1 || (tail $@.log; false)
+
+# scan shift through every chain
+
+scan-shift: $(KIT_CELLS) $(CHECK_NETLIST)
+	CDE_SIM="$(CHECK_GATE_SIM)" python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+	  --cells $(KIT_CELLS) --work $(CHECKS_DIR)/scan_shift
+
+scan-shift-negative: $(KIT_CELLS) $(CHECK_NETLIST)
+	mkdir -p $(NEGATIVE_DIR)
+	python3 scripts/negative_inputs.py chain $(CHECK_NETLIST) $(NEGATIVE_DIR)/broken_chain.v
+	$(call must_fail,CDE_SIM="$(CHECK_GATE_SIM)" python3 scripts/scan_shift.py --netlist $(NEGATIVE_DIR)/broken_chain.v \
+	  --chains $(SCAN_CHAINS) --cells $(KIT_CELLS) --work $(NEGATIVE_DIR)/scan_shift,$(NEGATIVE_DIR)/scan_shift.log,^FAIL chain_)
+
+# four-state reset of the RTL and the synthesized netlist
+
+reset-check: $(KIT_CELLS)
+	CDE_SIM="$(CHECK_SIM)" python3 scripts/reset_check.py --name rtl --work $(CHECKS_DIR)/reset_rtl \
+	  $(KIT_CELLS) $(SIM_MODELS) $(RTL_FILES)
+	CDE_SIM="$(CHECK_GATE_SIM)" python3 scripts/reset_check.py --name netlist --work $(CHECKS_DIR)/reset_netlist \
+	  $(KIT_CELLS) $(SIM_MODELS) $(RESET_NETLIST)
+
+# The register file's copy loses the reset of sts_done.
+reset-check-negative: $(KIT_CELLS)
+	mkdir -p $(NEGATIVE_DIR)
+	sed '0,/sts_done <= 1.b0;/{//d}' rtl/cde_regs.sv > $(NEGATIVE_DIR)/cde_regs.sv
+	! cmp -s rtl/cde_regs.sv $(NEGATIVE_DIR)/cde_regs.sv
+	$(call must_fail,CDE_SIM="$(CHECK_SIM)" python3 scripts/reset_check.py --name rtl --work $(NEGATIVE_DIR)/reset_rtl \
+	  $(KIT_CELLS) $(SIM_MODELS) $(patsubst rtl/cde_regs.sv,$(NEGATIVE_DIR)/cde_regs.sv,$(RTL_FILES)),$(NEGATIVE_DIR)/reset.log,^FAIL sts_done)
+
+# SLVT share
+
+vt-share:
+	python3 scripts/vt_share.py $(CHECK_DEF)
+
+vt-share-negative:
+	mkdir -p $(NEGATIVE_DIR)
+	python3 scripts/negative_inputs.py slvt $(CHECK_DEF) $(NEGATIVE_DIR)/slvt.def 40
+	$(call must_fail,python3 scripts/vt_share.py $(NEGATIVE_DIR)/slvt.def,$(NEGATIVE_DIR)/vt_share.log,^FAIL vt_share)
+
+# clock-gate coverage
+
+gate-coverage: $(CHECK_NETLIST)
+	python3 scripts/gate_coverage.py $(CHECK_NETLIST)
+
+# The gate of the IFFT, the unit with the most flops, becomes a buffer.
+BYPASSED_GATE ?= g_gate[1].u_gate.u_icg
+
+gate-coverage-negative: $(CHECK_NETLIST)
+	mkdir -p $(NEGATIVE_DIR)
+	python3 scripts/negative_inputs.py gate $(CHECK_NETLIST) $(NEGATIVE_DIR)/bypassed_gate.v '$(BYPASSED_GATE)'
+	$(call must_fail,python3 scripts/gate_coverage.py $(NEGATIVE_DIR)/bypassed_gate.v,$(NEGATIVE_DIR)/gate_coverage.log,^FAIL gate_coverage)
+
+# idle-to-load power ratio of the workload
+
+power-ratio: $(KIT_CELLS) $(CHECK_NETLIST)
+	CDE_SIM="$(CHECK_GATE_SIM)" CDE_PNR="$(CHECK_PNR)" python3 scripts/power_ratio.py --netlist $(CHECK_NETLIST) \
+	  --db $(CHECK_DB) --sdc $(CHECK_SDC) --spef "$(CHECK_SPEF)" --cells $(KIT_CELLS) --work $(CHECKS_DIR)/power
+
+# The idle window's activity stands in for both windows, so the ratio is 100 %.
+power-ratio-negative: $(KIT_CELLS) $(CHECK_NETLIST)
+	test -f $(CHECKS_DIR)/power/idle.vcd || (echo "run power-ratio first: $(CHECKS_DIR)/power/idle.vcd is missing"; false)
+	mkdir -p $(NEGATIVE_DIR)/power
+	$(call must_fail,CDE_SIM="$(CHECK_GATE_SIM)" CDE_PNR="$(CHECK_PNR)" python3 scripts/power_ratio.py --netlist $(CHECK_NETLIST) \
+	  --db $(CHECK_DB) --sdc $(CHECK_SDC) --spef "$(CHECK_SPEF)" --cells $(KIT_CELLS) --work $(NEGATIVE_DIR)/power \
+	  --vcd $(CHECKS_DIR)/power/idle.vcd $(CHECKS_DIR)/power/idle.vcd,$(NEGATIVE_DIR)/power_ratio.log,^FAIL power_ratio)
+
+# clock insertion delay and skew
+
+clock-report:
+	mkdir -p $(CHECKS_DIR)
+	for corner in slow fast; do \
+	  CDE_CORNER=$$corner CDE_DB=$(CHECK_DB) CDE_SDC=$(CHECK_SDC) CDE_SPEF="$(CHECK_SPEF)" CDE_WORK=$(CHECKS_DIR) \
+	    $(CHECK_PNR) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_report_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/clock_report_$$corner.log; \
+	  if [ $$status -ne 0 ]; then tail -3 $(CHECKS_DIR)/clock_report_$$corner.log; exit 1; fi; \
+	done
+
+# The placed database has no clock tree.
+clock-report-negative:
+	mkdir -p $(NEGATIVE_DIR)
+	$(call must_fail,CDE_CORNER=slow CDE_DB=$(ORFS_RESULTS)/3_place.odb CDE_SDC=$(ORFS_RESULTS)/3_place.sdc CDE_WORK=$(NEGATIVE_DIR) \
+	  $(CHECK_PNR) scripts/clock_report.tcl,$(NEGATIVE_DIR)/clock_report.log,^FAIL clock_tree)
+
+# global-route overflow over the correlator
+
+overflow-check:
+	mkdir -p $(CHECKS_DIR)/overflow
+	CDE_DB=$(ROUTE_INPUT) CDE_WORK=$(CHECKS_DIR)/overflow $(CHECK_PNR) scripts/overflow_check.tcl \
+	  > $(CHECKS_DIR)/overflow/overflow.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/overflow/overflow.log || tail -3 $(CHECKS_DIR)/overflow/overflow.log; exit $$status
+
+# Every routing layer loses 80 % of its tracks.
+overflow-check-negative:
+	mkdir -p $(NEGATIVE_DIR)/overflow
+	$(call must_fail,CDE_LAYER_ADJUSTMENT=0.8 CDE_DB=$(ROUTE_INPUT) CDE_WORK=$(NEGATIVE_DIR)/overflow $(CHECK_PNR) \
+	  scripts/overflow_check.tcl,$(NEGATIVE_DIR)/overflow.log,^FAIL overflow_correlator)
+
+# floorplan, pins and layers on the routed DEF
+
+check-routed:
+	CDE_STAGE=routed CDE_DEF=$(CHECK_DEF) $(CHECK_PNR) scripts/check_floorplan.tcl
+
+# One M7 signal wire of the copy is moved to M8.
+check-routed-negative:
+	mkdir -p $(NEGATIVE_DIR)
+	python3 scripts/negative_inputs.py wire $(CHECK_DEF) $(NEGATIVE_DIR)/high_wire.def
+	$(call must_fail,CDE_STAGE=routed CDE_DEF=$(NEGATIVE_DIR)/high_wire.def $(CHECK_PNR) scripts/check_floorplan.tcl,$(NEGATIVE_DIR)/check_routed.log,^FAIL signal_wiring)
