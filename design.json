@@ -65,7 +65,9 @@
       "+test=gaps +seed=5",
       "+test=control +seed=6",
       "+test=resets +seed=7",
-      "+test=reset_sweep +seed=8 +verilator+rand+reset+2"
+      "+test=reset_sweep +seed=8 +verilator+rand+reset+2",
+      "+test=control +seed=9 +period_ns=20",
+      "+test=lag_banks +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -170,13 +170,19 @@ module cde_tb;
 
   // Watchdog
 
+  // The limit is set for a 0.941 ns clk and stretches with a slower one.
   realtime watchdog_ns = 3_000_000.0;
+
+  function automatic real clock_stretch();
+    return (period_ns > 0.941) ? period_ns / 0.941 : 1.0;
+  endfunction
 
   initial begin
     forever begin
       #1000.0;
-      if ($realtime > watchdog_ns) begin
-        fail($sformatf("watchdog: run still going at %0.0f ns, limit %0.0f ns", $realtime, watchdog_ns));
+      if ($realtime > watchdog_ns * clock_stretch()) begin
+        fail($sformatf("watchdog: run still going at %0.0f ns, limit %0.0f ns", $realtime,
+                       watchdog_ns * clock_stretch()));
         $display("BENCH FAIL (watchdog)");
         $finish;
       end
@@ -1374,6 +1380,199 @@ module cde_tb;
     check_value("2048 sweeps aborted: status pins", {29'h0, sts_error, sts_done, sts_busy}, 32'h0);
   endtask
 
+  // Lag banks after a stopped pass
+
+  // cycles from a lag's take to its bank write (Lintonite-CDE plan, section Lag update)
+  localparam int UPDATE_BOUND = 14;
+
+  // slack on the predicted take of a lag
+  localparam int TAKE_MARGIN = 8;
+
+  logic [31:0] lag_before [LAGS];
+  logic [31:0] lag_after [LAGS];
+  logic [31:0] stopped_value [LAGS];
+
+  task automatic read_lag(input int lag, output logic [31:0] value);
+    reg_write(REG_LAG_INDEX, lag + 512);
+    reg_read(REG_LAG_VALUE, value);
+  endtask
+
+  // The cycles from the first start to the start of sweep 0, which without
+  // gaps depend on neither the data nor the arm.
+  function automatic longint sweep_lead();
+    return longint'(sweep_first_read) - (first_start_edge - arm_edge_low);
+  endfunction
+
+  // Every sweep of a pass adds the same C(l) when both edge windows of each
+  // block equal those S blocks later, the file being played cyclically.
+  function automatic bit sweeps_alike(input int slot);
+    int blocks;
+    blocks = case_blocks[slot];
+    for (int block = 0; block < blocks; block++)
+      for (int sample = 0; sample < 32; sample++)
+        if (window_sample(slot, block, setting(slot, FIELD_UPPER_FIRST), sample) !==
+              window_sample(slot, (block + sweep_step()) % blocks, setting(slot, FIELD_UPPER_FIRST), sample) ||
+            window_sample(slot, block, setting(slot, FIELD_LOWER_FIRST), sample) !==
+              window_sample(slot, (block + sweep_step()) % blocks, setting(slot, FIELD_LOWER_FIRST), sample))
+          return 0;
+    return 1;
+  endfunction
+
+  // A pass stopped part way through a sweep leaves every lag either as the
+  // sweep before left it (lag_before) or with this sweep's update
+  // (lag_after). The sweep takes its lags in rising order from sweep_start,
+  // so a lag written back before the earliest cycle of the stop must hold
+  // lag_after, and one not taken by the latest cycle must hold lag_before.
+  // Later reads change nothing.
+  task automatic check_stopped_lags(input longint sweep_start, input longint stop_low, input longint stop_high,
+                                    input string what);
+    logic [31:0] value;
+    longint take;
+    int updated;
+    int kept;
+    int first_kept;
+    int again [$];
+    updated = 0;
+    kept = 0;
+    first_kept = 512;
+    for (int lag = -512; lag < 512; lag++) begin
+      read_lag(lag, value);
+      stopped_value[lag + 512] = value;
+      take = sweep_start + longint'(lag + 512) * 32 / lanes;
+      if (value !== lag_before[lag + 512] && value !== lag_after[lag + 512]) begin
+        fail($sformatf("%s: A(%0d) is 0x%08h, expected 0x%08h before the sweep's update or 0x%08h with it",
+                       what, lag, value, lag_before[lag + 512], lag_after[lag + 512]));
+        continue;
+      end
+      if (lag_before[lag + 512] === lag_after[lag + 512])
+        continue;
+      if (value === lag_after[lag + 512]) begin
+        updated++;
+      end else begin
+        kept++;
+        if (first_kept == 512)
+          first_kept = lag;
+      end
+      if (take + UPDATE_BOUND + TAKE_MARGIN < stop_low)
+        check_value($sformatf("%s: A(%0d), taken %0d cycles before the stop", what, lag, stop_low - take),
+                    value, lag_after[lag + 512]);
+      if (take > stop_high + TAKE_MARGIN)
+        check_value($sformatf("%s: A(%0d), due %0d cycles after the pass ended", what, lag, take - stop_high),
+                    value, lag_before[lag + 512]);
+    end
+    $display("%s: %0d lags with the sweep's update, %0d without, first lag without %0d",
+             what, updated, kept, first_kept);
+
+    // read again around the first lag without the update and at random
+    for (int lag = first_kept - 24; lag < first_kept + 24; lag++)
+      if (lag >= -512 && lag < 512)
+        again.push_back(lag);
+    repeat (8)
+      again.push_back(int'($urandom_range(1023)) - 512);
+    foreach (again[i]) begin
+      read_lag(again[i], value);
+      check_value($sformatf("%s: A(%0d) read again", what, again[i]), value, stopped_value[again[i] + 512]);
+    end
+  endtask
+
+  task automatic check_stopped_status(input int sweeps, input string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    check_true({what, ": STATUS"}, status[1:0] == 2'b00 && status[27:16] == sweeps && status[31:28] == 0 &&
+               status[15:3] == 0, $sformatf("expected busy and done clear and %0d sweeps completed, got %s", sweeps,
+               status_text(status)));
+    check_results_kept(what);
+  endtask
+
+  longint abort_raise_edge = 0;
+  longint abort_ack_edge = 0;
+
+  // waits until the given cycle less the usual distance from the raise of a
+  // write to the core cycle in which it acts, then aborts
+  task automatic abort_at(input longint target);
+    longint wait_cycles;
+    wait_cycles = target - 40 - cycle;
+    if (wait_cycles > 0)
+      clk_wait(wait_cycles);
+    reg_write(REG_CONTROL, CONTROL_ABORT);
+    abort_raise_edge = raise_edge;
+    abort_ack_edge = ack_edge;
+  endtask
+
+  task automatic test_lag_banks();
+    longint lead;
+    longint offset;
+    longint sweep_start;
+    int per_sweep;
+    watchdog_ns = 1_000_000.0;
+    startup();
+    load_case(0, "lag_p137_4sweeps");
+    load_case(1, "lag_m203_1sweep");
+    for (int i = 0; i < LAGS; i++) begin
+      lag_before[i] = expected_line(0, i);
+      lag_after[i] = expected_line(1, i);
+    end
+
+    run_pass(1, LAG_NONE, "one sweep, for its start");
+    lead = sweep_lead();
+
+    // ABORT in the middle of a pass's only sweep: A(l) of the pass before or C(l)
+    run_pass(0, LAG_SOME, "pass before an abort");
+    save_results();
+    arm_pass(1, 1, 300);
+    wait (first_start_edge >= 0);
+    sweep_start = first_start_edge + lead;
+    abort_at(sweep_start + sweep_cycles() / 2);
+    check_value("ABORT in mid-sweep: status pins error, done, busy", {29'h0, sts_error, sts_done, sts_busy}, 32'h0);
+    check_stopped_status(0, "ABORT in mid-sweep");
+    check_stopped_lags(sweep_start, abort_raise_edge, abort_ack_edge, "ABORT in mid-sweep");
+
+    // the same with an early start
+    run_pass(0, LAG_NONE, "pass before an early start");
+    save_results();
+    offset = lead + sweep_cycles() / 2;
+    fault_kind = FAULT_EARLY;
+    fault_block = int'(offset / BEATS);
+    fault_beat = (offset % BEATS == 0) ? 1 : int'(offset % BEATS);
+    arm_pass(1, 1, 300);
+    check_error_end($sformatf("early start on beat %0d of block %0d, in mid-sweep", fault_beat, fault_block), 1'b0);
+    check_stopped_status(0, "early start in mid-sweep");
+    check_stopped_lags(first_start_edge + lead, fault_edge, error_rise_edge, "early start in mid-sweep");
+
+    // ABORT in the middle of the third sweep of a pass whose sweeps all add
+    // the same C(l) = A(l) / 2, so every lag holds 2 C(l) or 3 C(l)
+    load_case(0, "peak_tie");
+    if (sweeps_alike(0)) begin
+      if (setting(0, FIELD_SWEEPS) != 1) begin
+        fail("peak_tie: expected a pass of two sweeps");
+        finish_run();
+      end
+      for (int i = 0; i < LAGS; i++) begin
+        if (expected_line(0, i) % 2 != 0) begin
+          fail($sformatf("peak_tie: A(%0d) is odd, so its two sweeps did not add the same C(l)", i - 512));
+          finish_run();
+        end
+        per_sweep = $signed(expected_line(0, i)) / 2;
+        lag_before[i] = expected_line(0, i);
+        lag_after[i] = expected_line(0, i) + 32'(per_sweep);
+      end
+      run_pass(0, LAG_NONE, "two sweeps of peak_tie");
+      save_results();
+      lead = sweep_lead();
+      arm_pass(0, 8, 300);
+      wait (first_start_edge >= 0);
+      sweep_start = first_start_edge + lead + 2 * sweep_cycles();
+      abort_at(sweep_start + sweep_cycles() / 2);
+      check_stopped_status(2, "ABORT in the third sweep");
+      check_stopped_lags(sweep_start, abort_raise_edge, abort_ack_edge, "ABORT in the third sweep");
+    end else begin
+      $display("abort in the third sweep skipped: at %0d lanes the sweeps of peak_tie do not add the same C(l)", lanes);
+    end
+
+    // the banks take a whole pass again
+    run_pass(1, LAG_ALL, "one sweep after the stopped passes");
+  endtask
+
   task automatic check_reset_values_results(input string what);
     reg_expect(REG_ID, ID_BASE + lanes, {what, ": ID"});
     reg_expect(REG_STATUS, 32'h0, {what, ": STATUS"});
@@ -1673,8 +1872,8 @@ module cde_tb;
     if (!$value$plusargs("cases=%s", case_folder))
       case_folder = "tests/cases";
     $display("test %s, seed %0d", test_name, seed);
-    if (!(test_name inside {"workload", "peaks", "formats", "framing", "gaps", "control", "resets", "reset_sweep",
-                            "sweeps2048"})) begin
+    if (!(test_name inside {"workload", "peaks", "formats", "framing", "gaps", "control", "lag_banks", "resets",
+                            "reset_sweep", "sweeps2048"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1717,6 +1916,14 @@ module cde_tb;
     #0.001;
     if (test_name == "control") begin
       test_control();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "lag_banks") begin
+      test_lag_banks();
       finish_run();
     end
   end
