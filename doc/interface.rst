@@ -185,6 +185,10 @@ The port is a four-phase handshake on cfg_clk:
 4. The block drops cfg_ack. The master may raise cfg_req again after it has
    seen cfg_ack low.
 
+cfg_req must be low at one cfg_clk edge at least between two requests, also
+after a transfer that a reset ended without cfg_ack, or the block cannot
+tell the second request from the first.
+
 A request is accepted only if cfg_req has been seen low at a cfg_clk edge
 since the last accepted request. This rule holds across a register port
 reset: the record of cfg_req being low is kept and updated through the
@@ -192,9 +196,10 @@ reset, so a master that holds cfg_req high across the reset does not get
 its access performed twice, and a master that raises cfg_req in the first
 cycle after the reset is served once the reset has ended inside the block.
 
-An access takes about 12 cfg_clk cycles from cfg_req to cfg_ack with the
-core running. A LAG_VALUE read takes two core cycles more. The master must
-not rely on any particular latency.
+With the core running, cfg_ack rises 3 to 4 cfg_clk edges after the edge
+that takes the request (5 to 6 cycles as a synchronous master sees it), and
+a LAG_VALUE read takes four core cycles more. The master must not rely on
+any particular latency.
 
 Register map
 ------------
@@ -387,6 +392,11 @@ Where requests meet
        BUSY clear and DONE set after.
    * - LAG_VALUE read while BUSY
      - Returns zero. The lag banks are not disturbed.
+   * - ABORT alone in the cycle in which the pass ends or has a framing
+       error
+     - The end comes first: DONE or ERROR is set and stays set.
+   * - The last lag and a framing error in the same cycle
+     - The pass ends normally, with DONE and the results.
    * - ARM in the same cycle as a framing error or the end of the pass
      - The arm is performed after the end, so a new pass starts. This can
        occur only with ARM and ABORT together, because ARM alone is
@@ -435,8 +445,9 @@ synchronized reset is active.
   The estimator's registers and any running pass are not affected.
 
 The plan derives these lengths (Lintonite-CDE plan, section Resets). While a
-reset is low, the outputs of its domain are low: sts_busy, sts_done and
-sts_error for rst_n, cfg_ack and cfg_rdata for cfg_rst_n. The first request
+reset is low, the outputs of its domain are low from the first clock edge
+after the pin falls: sts_busy, sts_done and sts_error for rst_n, cfg_ack and
+cfg_rdata for cfg_rst_n. The first request
 after a reset may be raised in the first cfg_clk cycle after the reset pin
 rises.
 

@@ -2,9 +2,9 @@
 // side takes a request into holding registers and raises a request flop, which
 // crosses into clk through a synchronizer; the clk side samples the held fields
 // under the synchronized request, performs the access once and raises an answer
-// that crosses back the same way. cfg_ack rises on the synchronized answer,
-// with cfg_rdata taken from the core's read data, which is held from acc_done
-// until the next strobe.
+// that crosses back the same way. cfg_ack rises on the synchronized answer
+// unless the core is in reset, with cfg_rdata taken from the core's read data,
+// which is held from acc_done until the next strobe.
 module cde_cfg_port (
   // register port, cfg_clk
   input  logic        cfg_clk,
@@ -39,16 +39,13 @@ module cde_cfg_port (
   // after it is served.
   logic req_seen_low;
   logic accept;
-  logic finish;
+  logic answered;
   logic hold_we;
   logic [15:0] hold_addr;
   logic [31:0] hold_wdata;
 
   assign accept = ~cfg_rst & cfg_req & req_seen_low & ~request & ~cfg_ack & ~answer_cfg;
-  // While the core is in reset an answer may be stale, because the reset can
-  // clear an access that the core had already performed. The request then
-  // stays up and the core performs it again once it leaves reset.
-  assign finish = request & answer_cfg & ~core_rst_cfg;
+  assign answered = request & answer_cfg;
 
   always_ff @(posedge cfg_clk) begin
     if (accept) begin
@@ -66,6 +63,12 @@ module cde_cfg_port (
     end
   end
 
+  // While the core is in reset an answer may be stale, because the reset can
+  // clear an access that the core had already performed. cfg_ack then waits,
+  // and the core performs the request again once it leaves reset.
+  // core_rst_cfg asserts at any time, so cfg_ack is the only flop that samples
+  // it: the request drops on the edge after cfg_ack rises and cfg_rdata loads
+  // before it, so neither can part from cfg_ack.
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       request <= 1'b0;
@@ -73,10 +76,10 @@ module cde_cfg_port (
     end else begin
       if (accept) begin
         request <= 1'b1;
-      end else if (finish) begin
+      end else if (cfg_ack) begin
         request <= 1'b0;
       end
-      if (finish) begin
+      if (answered & ~core_rst_cfg) begin
         cfg_ack <= 1'b1;
       end else if (~cfg_req) begin
         cfg_ack <= 1'b0;
@@ -89,7 +92,7 @@ module cde_cfg_port (
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       cfg_rdata <= '0;
-    end else if (finish) begin
+    end else if (answered & ~cfg_ack) begin
       cfg_rdata <= hold_we ? '0 : acc_rdata;
     end
   end

@@ -13,7 +13,10 @@ module cde_regs #(
   input  logic        acc_strobe,
   input  logic        acc_we,
   input  logic [15:0] acc_addr,
+  // No register stores a bit above 15 (SCALE is the widest).
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] acc_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        acc_done,
   output logic [31:0] acc_rdata,
 
