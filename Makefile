@@ -71,10 +71,10 @@ model-check:
 	python3 tests/model/test_model.py
 	python3 model/cde_model.py --case tests/cases/*/
 
-# sign-off of the sources alone: lock, design.json, testbench, mutants
+# sign-off of the sources alone: lock, design.json, testbench, coverage, mutants
 .PHONY: signoff-function
 signoff-function:
-	signoff run signoff/cde.toml --only lock,design,bench,mutants --out build/ci/signoff_function
+	signoff run signoff/cde.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_function
 
 # What CI runs on every landing, from a clean checkout.
 .PHONY: ci
