@@ -35,6 +35,7 @@ export CDE_CORE_ASPECT_MAX  = 1.3
 export CORE_MARGIN          = 3.78
 export FOOTPRINT_TCL        = $(FLOW_SCRIPTS)/pins.tcl
 export CDE_PIN_MARGIN       = 4.0
+export CDE_SLICE_PIN_CLEAR  = 2.0
 export CDE_SOUTH_PIN_END    = 20.0
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
 
@@ -42,6 +43,8 @@ export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macros.tcl
 export CDE_HISTORY_X        = 45.0
 export CDE_HISTORY_ESCAPE   = 3.0
+export CDE_SLICE_ESCAPE     = 2.0
+export CDE_MACRO_GAP        = 0.096
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 
@@ -58,7 +61,9 @@ export CDE_M8_WIDTH         = 1.0
 export CDE_M8_PITCH         = 10.8
 export CDE_M8_OFFSET        = 2.7
 export CDE_PIN_EDGE_CLEAR   = 3.0
-export CDE_RING_WIDTH       = 1.0
+# Ring rails just under 1.0 um: from 1.0 um up, M8 and M9 need 1.0 um between
+# wires, and the margin has no room for that.
+export CDE_RING_WIDTH       = 0.96
 export CDE_RING_SPACING     = 0.5
 export CDE_RING_OFFSET      = 1.0
 export POST_PDN_TCL         = $(FLOW_SCRIPTS)/check_floorplan_stage.tcl
@@ -69,15 +74,33 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export CDE_SCAN_CHAINS       = 16
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place_stage.tcl
 
-# clock tree: port budgets follow the tree, so the SDC is read again after it
+# clock tree
+# The tree is LVT buffers only. Port budgets follow the tree, so the
+# constraints are read again after it, with the shift mode beside func.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CDE_GATE_CLEARANCE     = 2.0
+export CDE_GATE_PITCH         = 2.16
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export CDE_MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export CDE_EARLY_MACROS       = fakeram7_64x256
+export CDE_EARLY_STAGES       = 2
 export CDE_SDC                = $(CONSTRAINTS)/cde_func.sdc
+export CDE_SHIFT_SDC          = $(CONSTRAINTS)/cde_shift.sdc
+export CDE_MODES_TCL          = $(FLOW_SCRIPTS)/modes.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Clock trunks on M5 to M7, away from the M4 pin escapes of the SRAMs and with
+# the lowest resistance below the supply straps. Leaf nets route as signals.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
+export POST_FILLCELL_TCL     = $(FLOW_SCRIPTS)/post_fillcell.tcl
 
 # final report: the flow's drop analysis needs resistance on the strap layers
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_layer_rc.tcl

@@ -3,7 +3,7 @@
 # West: the four slice buffers in a column, mirrored so that their pins face
 # the IFFT. Middle: the two history banks stacked in the history column,
 # mirrored so that their pins face the correlator. East: the four lag banks
-# abutted along the east edge, pins facing the accumulator. All macro pins
+# stacked along the east edge, pins facing the accumulator. All macro pins
 # are on the west edge of the macro in R0.
 
 set block [ord::get_db_block]
@@ -29,32 +29,38 @@ proc macro_size {inst} {
   list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
-# Stacks macros upwards from y_start with their lower-left corner at x.
-# place_macro moves each onto the placement and track grid, so the next one
-# starts where the last one really ends.
+# Stacks macros upwards from y_start with their lower-left corner at x, CDE_MACRO_GAP
+# apart. place_macro moves each onto the placement and track grid, so the next one
+# starts from where the last one really ends.
+#
+# The gap is needed because the obstructions cover M4 to the outline and the
+# lowest pins sit 0.048 um above it: wide M4 wants 0.072 um of spacing, which
+# neither a flush stack nor the 0.032 um left by the track grid gives. No row
+# fits in the gap.
 proc stack_column {insts x y_start orientation} {
   set y $y_start
   foreach inst $insts {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    set y [ord::dbu_to_microns [[$inst getBBox] yMax]]
+    set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] + $::env(CDE_MACRO_GAP)}]
   }
-  return $y
+  return [expr {$y - $::env(CDE_MACRO_GAP)}]
 }
 
 # slice buffers, flush with the west edge, centred on the core height
 set slices [macros_of fakeram_32x46]
 lassign [macro_size [lindex $slices 0]] slice_width slice_height
-set slice_y [expr {$core_y0 + ($core_height - [llength $slices] * $slice_height) / 2.0}]
-stack_column $slices $core_x0 $slice_y MY
+set gap $::env(CDE_MACRO_GAP)
+set slice_y [expr {$core_y0 + ($core_height - [llength $slices] * ($slice_height + $gap) + $gap) / 2.0}]
+set slice_top [stack_column $slices $core_x0 $slice_y MY]
 
-# history banks, abutted, centred on the core height
+# history banks, stacked, centred on the core height
 set banks [macros_of fakeram7_64x256]
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set bank_x [expr {$core_x0 + $::env(CDE_HISTORY_X)}]
-set bank_y [expr {$core_y0 + ($core_height - [llength $banks] * $bank_height) / 2.0}]
+set bank_y [expr {$core_y0 + ($core_height - [llength $banks] * ($bank_height + $gap) + $gap) / 2.0}]
 set bank_top [stack_column $banks $bank_x $bank_y MY]
 
-# lag banks, abutted, flush with the east and south edges
+# lag banks, stacked, flush with the east and south edges
 set lags [macros_of fakeram7_256x32]
 lassign [macro_size [lindex $lags 0]] lag_width lag_height
 set lag_x [expr {$core_x1 - $lag_width}]
@@ -70,6 +76,13 @@ set pin_edge [expr {$bank_x + $bank_width}]
 set escape [odb::dbBlockage_create $block [ord::microns_to_dbu $pin_edge] [ord::microns_to_dbu $bank_y] \
   [ord::microns_to_dbu [expr {$pin_edge + $::env(CDE_HISTORY_ESCAPE)}]] [ord::microns_to_dbu $bank_top]]
 $escape setSoft
+
+# The slice buffers bring about 100 pins to an 11 um edge each, and their nets turn
+# along it on M3 and M5: the rows in front of it get buffers only, as at the history banks.
+set slice_edge [expr {$core_x0 + $slice_width}]
+set slice_escape [odb::dbBlockage_create $block [ord::microns_to_dbu $slice_edge] [ord::microns_to_dbu $slice_y] \
+  [ord::microns_to_dbu [expr {$slice_edge + $::env(CDE_SLICE_ESCAPE)}]] [ord::microns_to_dbu $slice_top]]
+$slice_escape setSoft
 
 puts [format "Slice buffers at x %.2f, history banks at x %.2f to %.2f, lag banks at x %.2f" \
   $core_x0 $bank_x $pin_edge $lag_x]

@@ -23,13 +23,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# column of the four lag banks, with a row above and below
+# column of the four lag banks and the gaps between them, with a row above and below
 set lag_master [$db findMaster fakeram7_256x32]
 set lag_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x32"} { incr lag_count }
 }
-set lag_column [expr {$lag_count * [ord::dbu_to_microns [$lag_master getHeight]] + 2 * $row_height}]
+set lag_column [expr {$lag_count * [ord::dbu_to_microns [$lag_master getHeight]] + ($lag_count - 1) * $::env(CDE_MACRO_GAP) + 2 * $row_height}]
 
 # taps: one every 2 * distance in each row, plus an endcap at each end
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]

@@ -1,7 +1,10 @@
 # Pin placement (FOOTPRINT_TCL)
 #
 # The spectrum comes in on the west edge, lane by lane from the north, so that
-# each lane's 44 bits lie together. Everything else leaves on the south edge:
+# each lane's 44 bits lie together. It leaves out the span of the slice-buffer
+# column, which macros.tcl centres on the core: wires from pins there had to
+# cross the column on M6, between the via stacks of its supply pins, and
+# overflowed over its pin edge. Everything else leaves on the south edge:
 # register port and scan inputs west of clk, which sits in the middle, and
 # status and scan outputs east of it. Pins lie on M4 (west) and M5 (south)
 # tracks.
@@ -48,7 +51,25 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     }
   }
 }
-spread_pins $spectrum west [expr {$die_height - $margin}] $margin
+
+# slice-buffer column, as macros.tcl stacks it, with a clearance on both sides
+set slice_master [[ord::get_db] findMaster fakeram_32x46]
+set slice_count 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $slice_master} { incr slice_count }
+}
+set slice_pitch [expr {ceil(([ord::dbu_to_microns [$slice_master getHeight]] + $::env(CDE_MACRO_GAP)) / 0.048) * 0.048}]
+set core [$block getCoreArea]
+set core_middle [expr {([ord::dbu_to_microns [$core yMin]] + [ord::dbu_to_microns [$core yMax]]) / 2.0}]
+set column_bottom [expr {$core_middle - $slice_count * $slice_pitch / 2.0 - $::env(CDE_SLICE_PIN_CLEAR)}]
+set column_top [expr {$core_middle + $slice_count * $slice_pitch / 2.0 + $::env(CDE_SLICE_PIN_CLEAR)}]
+
+# north part and south part in proportion to their lengths
+set north_length [expr {$die_height - $margin - $column_top}]
+set south_length [expr {$column_bottom - $margin}]
+set north_count [expr {round([llength $spectrum] * $north_length / ($north_length + $south_length))}]
+spread_pins [lrange $spectrum 0 [expr {$north_count - 1}]] west [expr {$die_height - $margin}] $column_top
+spread_pins [lrange $spectrum $north_count end] west $column_bottom $margin
 
 proc bus_bits {name width} {
   set bits {}

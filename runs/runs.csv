@@ -1,3 +1,12 @@
 run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 001,a3fa6e4,synthesis,,,,,,10401.9,41066 cells at LANES 32; estimate meets 941 ps
 002,5dc22c9,placement,-20.8,-20.8,,,,11348,43128 placed cells; one IFFT endpoint fails
+003,RTL a3fa6e4 + flow to GDS,final,16.5,0,9.3,3 edges,14,11738,first route; ring and stacked SRAMs break spacing; sign-off slack and electrical passed (setup +22.7 ps SS; hold +8.6 ps FF)
+004,003 + ring 0.96 um + 0.096 um between SRAMs + spectrum pins off the slice column,route,17.7,0,10.0,1 edge,0,11780,figures at global route; router clean; one track over at the slice pin edge
+005,004 + buffers-only band at the slice pin edge,global route,18.4,0,10.0,1 edge,,11799,first route clean; one track over at the history pin edge after hold repair
+006,RTL 9b840ab + history banks one tree stage early,global route,26.5,0,10.0,1 edge,,11787,upper lag banks clocked over 45 and 87 um of leaf wire
+007,006 + own clock buffers for far SRAMs,final,24.3,0,8.2,0,0,11746,whole sign-off: clocks failed (slew 73 ps at TT on 50 pins) and structure (cfg_wdata[31:16] unread)
+008,007 + coarse gates locked at the root,global route,14.7,0,10.0,1 edge,,,scratch folder; tree latency 218 to 226 ps
+009,008 + a clock buffer for every SRAM; RTL a29cc19 + register-port change,final,15.6,0,3.1,1 edge,0,,no flop clock pin over 55 ps at TT; history write-data hold buffers overflow one edge over the even bank
+010,009 + history banks fed from their gate,final,18.7,0,8.6,0,0,11705,history clock late (320 ps) and flop arrivals spread over 142 ps; sign-off stopped after six minutes
+011,RTL ca9ca1c (netlist of 009) + history banks fed two stages early,sign-off,23.5,0,8.2,0,0,11707,27 sign-off checks passed; structure failed (cfg_wdata[31:16] unread) and record could not run; IR 1.81%; 47.4 mW

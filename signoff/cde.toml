@@ -41,6 +41,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from clk flops to cfg_clk flops"
 
+# register port write data above bit 15
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable field of the register map lies above bit 15 (SCALE, the widest, has 16 bits), so these bits of the 32-bit write data reach no register"
+
 # register port crossings
 [[crossing]]
 scheme = "synchroniser"
