@@ -85,3 +85,9 @@ routed-picture: final
 	QT_QPA_PLATFORM=offscreen CDE_DEF=$(FINAL_DEF) CDE_PICTURE=$(FLOW_DIR)/final.png \
 	  openroad -exit -no_init scripts/layout_picture.tcl
 include scripts/checks.mk
+
+# The whole sign-off of the routed layout, then the project's own checks.
+.PHONY: signoff
+signoff: layout
+	signoff run signoff/cde.toml -j 4 --out build/signoff/cde
+	$(MAKE) --no-print-directory checks

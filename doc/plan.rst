@@ -432,6 +432,38 @@ the results leave to the south.
      - x 0 to 125, y 0 to 20
      - Register file, crossings, sweep control, status.
 
+The first synthesis fixed the outline (runs 001 and 002). At LANES 32 the
+netlist has 5,743.9 um2 of standard cells and 4,789.1 um2 of macros, and
+with the taps that is 46% of a core of 135.972 x 170.100 um (23,128.8 um2,
+aspect 1.251). The core needs at least 168 um of height for the lag banks,
+and 170.1 um is the next row boundary above it with room for their gaps. A
+margin of 3.78 um on every side holds the supply ring, so the die is
+143.532 x 177.660 um. The macros stand as follows, in core coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - x (um)
+     - y (um)
+     - Orientation
+   * - Slice buffers, stacked with 0.128 um gaps
+     - 0 to 6.08
+     - 62.51 to 107.69
+     - mirrored, pins east
+   * - History banks, stacked with a 0.096 um gap
+     - 45.0 to 78.25
+     - 38.22 to 131.92
+     - mirrored, pins east
+   * - Lag banks, stacked with 0.096 um gaps
+     - 127.61 to 135.97
+     - 0.01 to 168.30
+     - as drawn, pins west
+
+A band of 3 um in front of the history pin edge and one of 2 um in front of
+the slice buffers' pin edge take only buffers, so the pin escapes and the
+hold buffers of the write side have room.
+
 Every macro has its pins on its west edge on M4, so the slice buffers and
 history banks are mirrored to face east. The four lag banks are 4 x 42 um =
 168 um tall, which sets the least core height, and the history banks are
@@ -449,7 +481,11 @@ Power grid
 ----------
 
 Signals route on M1 to M7. The supply straps are on M8 (horizontal) and M9
-(vertical), and the block's supply pins are its M9 straps. Below M8 the
+(vertical), and the block's supply pins are its M9 straps. M8 runs only in
+the core ring and over the SRAMs: a horizontal M8 strap over the rows lies
+along a rail of the other supply and blocks that rail's via stacks to M9,
+so the rails reach M9 directly and M8 joins the M9 pairs over the lag bank
+column, where no row runs. Below M8 the
 supply is only the M1 and M2 cell rails and the via stacks that join the
 rails and the macros' M4 pins to M9. Each stack takes tracks on M3 to M7, so
 the M9 straps keep 3 um clear of the history pin edges. Static IR drop must
@@ -461,8 +497,14 @@ Clock plan
 ----------
 
 The clock enters at the south edge and is built from the centre of the core,
-with the coarse gates near the root. The SRAMs' clock pins hang on the
-register tree rather than on a separate macro tree. Flops and clock buffers
+with the coarse gates near the root. The nine coarse gates are locked in a
+cluster just below the history banks, at the middle of the core, and the
+tree trunks run on M5 to M7, away from the SRAMs' M4 pin escapes. The SRAMs'
+clock pins hang on the register tree rather than on a separate macro tree,
+each through an LVT buffer of its own, because a bare 25 fF clock pin on a
+leaf slowed that leaf's edges past the clock slew limit. The history banks
+take their buffer's input two stages above their nearest leaf, so they are
+clocked early and their write inputs need fewer hold buffers. Flops and clock buffers
 are LVT, SLVT is used only where placed timing needs it and stays within 32%
 of cells, and RVT may serve hold buffers and the cfg_clk domain.
 
@@ -481,3 +523,12 @@ review table (Lintonite-CDE design review) names the test or run that
 covers each finding.
 
 There is one level, cde, so flat timing across a hierarchy does not apply.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ca9ca1c with LANES = 32. The outline that the
+46% starting utilization gave is a die of 143.532 x 177.660 um (25,500 um2)
+around a core of 135.972 x 170.100 um (23,128.8 um2). A later change to the
+RTL needs a reason from a report, a review finding or a failing test, and
+is recorded with it.
