@@ -192,49 +192,49 @@ What they leave out
 Results
 -------
 
-The figures below come from one run of ``make checks`` and
-``make checks-negative`` on the final database, with its SPEF, and the
-synthesized netlist for the gate-level reset run. The scan shift was also
-run on the placed netlist (``make scan-shift CHECK_STAGE=3_place``) and
-passed.
+The figures below come from ``make checks`` on the final database of run
+011 (RTL of commit ca9ca1c), with its SPEF, and the synthesized netlist for
+the gate-level reset run. Every check passed. The negative tests were run
+with ``make checks-negative`` on the final database of an earlier layout
+(run 007), and each of them failed its check, as it must.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 46 10 22
+   :widths: 26 44 10 20
 
    * - Check
-     - Figure
+     - Figure (run 011)
      - Result
-     - Negative test
+     - Negative test (run 007)
    * - Scan shift
-     - 16 chains of 484 to 485 flops, every bit out right
+     - 16 chains of 484 or 485 flops, 96 bits out of each, none wrong or
+       unknown
      - PASS
      - failed (two chains wrong)
-   * - Reset, RTL and synthesized netlist
-     - no unknown output in 400 cycles, STATUS 0x00000000 after 6 cfg_clk
-       cycles
+   * - Reset, RTL and netlist
+     - 0 unknown of 493 samples on every output, STATUS reads 0
      - PASS
-     - failed (sts_done and cfg_rdata unknown)
+     - failed (sts_done, cfg_rdata unknown)
    * - SLVT share
-     - 5.4% (2,573 of 47,370 cells)
+     - 4.7% (2,200 of 46,732 cells)
      - PASS
-     - failed (40.0%)
+     - failed (40%)
    * - Clock-gate coverage
      - 97.0% (7,538 of 7,774 flops)
      - PASS
      - failed (64.3%)
    * - Idle-to-load power
-     - 1.314 mW over 23.541 mW, 5.6%
+     - 1.109 mW over 23.346 mW, 4.8%
      - PASS
      - failed (100%)
    * - Clock report, slow
-     - flops 233 to 293 ps (mean 242), skew 60 ps. SRAMs 239 to 297 ps,
-       skew 59 ps
+     - flops 221 to 259 ps (mean 230), skew 38 ps. SRAMs 222 to 276 ps,
+       skew 54 ps
      - PASS
      - failed (no tree)
    * - Clock report, fast
-     - flops 125 to 158 ps (mean 131), skew 33 ps. SRAMs 128 to 164 ps,
-       skew 36 ps
+     - flops 120 to 143 ps (mean 127), skew 23 ps. SRAMs 119 to 152 ps,
+       skew 33 ps
      - PASS
      -
    * - Overflow
@@ -242,7 +242,7 @@ passed.
      - PASS
      - failed (11,217 edges over the correlator)
    * - Routed DEF
-     - 51,562 wired signal nets on M2 to M7, none above
+     - 50,927 wired signal nets on M2 to M7, none above
      - PASS
      - failed (one wire above M7)
 
