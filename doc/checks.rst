@@ -196,7 +196,8 @@ The figures below come from ``make checks`` on the final database of run
 011 (RTL of commit ca9ca1c), with its SPEF, and the synthesized netlist for
 the gate-level reset run. Every check passed. The negative tests were run
 with ``make checks-negative`` on the final database of an earlier layout
-(run 007), and each of them failed its check, as it must.
+run of the same session, before run 011, and each of them failed its check,
+as it must.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +206,7 @@ with ``make checks-negative`` on the final database of an earlier layout
    * - Check
      - Figure (run 011)
      - Result
-     - Negative test (run 007)
+     - Negative test (earlier layout)
    * - Scan shift
      - 16 chains of 484 or 485 flops, 96 bits out of each, none wrong or
        unknown
