@@ -11,3 +11,4 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 010,009 + history banks fed from their gate,final,18.7,0,8.6,0,0,11705,history clock late (320 ps) and flop arrivals spread over 142 ps; sign-off stopped after six minutes
 011,RTL ca9ca1c (netlist of 009) + history banks fed two stages early,sign-off,23.5,0,8.2,0,0,11707,27 sign-off checks passed; structure failed (cfg_wdata[31:16] unread) and record could not run; IR 1.81%; 47.4 mW
 012,RTL ca9ca1c (layout of 011),sign-off,23.5,0,8.2,0,0,11707,28 checks passed; record failed only on its stale pending row; own checks all pass
+013,RTL ca9ca1c (layout of 011),sign-off,23.5,0,8.2,0,0,11707,SIGNOFF PASS: 29 checks passed
