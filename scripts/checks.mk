@@ -162,3 +162,5 @@ check-routed-negative:
 	mkdir -p $(NEGATIVE_DIR)
 	python3 scripts/negative_inputs.py wire $(CHECK_DEF) $(NEGATIVE_DIR)/high_wire.def
 	$(call must_fail,CDE_STAGE=routed CDE_DEF=$(NEGATIVE_DIR)/high_wire.def $(CHECK_PNR) scripts/check_floorplan.tcl,$(NEGATIVE_DIR)/check_routed.log,^FAIL signal_wiring)
+
+include scripts/long_run.mk scripts/ir.mk scripts/views.mk

@@ -81,3 +81,9 @@ max = 32768
 figure = "bench_lanes"
 min = 16
 max = 64
+
+# outline at the specification's 46% starting utilization, fixed at RTL freeze:
+# die 143.532 x 177.660 um (core 135.972 x 170.100 um, aspect 1.251)
+[[goal]]
+figure = "die_area_um2"
+max = 25500

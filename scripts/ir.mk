@@ -1,0 +1,1 @@
+# Static IR drop at the supply connection of the top level

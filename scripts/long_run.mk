@@ -1,0 +1,1 @@
+# Long bench runs outside the sign-off bench

@@ -1,0 +1,1 @@
+# Hand-off views and the abstract check
