@@ -7,5 +7,8 @@ CHECK_THREADS ?= 3
 CHECK_SIM      = $(POPPY) sim --timescale 1ns/1ps
 CHECK_GATE_SIM = $(POPPY) sim -nospecify --timescale 1ns/1ps
 
+# the testbench in four states on one thread, for the long run
+BENCH_SIM      = $(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads 1
+
 # the router on a script of OpenROAD commands
 CHECK_PNR      = $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS)
