@@ -3,13 +3,14 @@ Lintonite-CDE own checks
 
 The sign-off command judges the block's function, timing and layout. A few
 targets of the plan and the interface lie outside what it measures: the scan
-chains in shift mode, the known state of the control outputs after reset, the
-SLVT share, clock-gate coverage, the idle-to-load power ratio, the clock
-tree's insertion delay, global-route overflow over the correlator and the
-routing layers. Short scripts in ``scripts/`` check these on the netlists and
-databases that the flow leaves in ``build/flow``. Each prints one line per
-check, PASS or FAIL with its figure, and exits non-zero on a miss. A missing
-input, an unparsed line, a crash or a time-out is a failure, never a pass.
+chains in shift mode, the known state of the control outputs after reset,
+the SLVT share, clock-gate coverage, the idle-to-load power ratio, the clock
+tree's insertion delay, global-route overflow over the correlator, the
+routing layers, and a whole pass at the largest sweep count. Short scripts
+in ``scripts/`` check these on the RTL and on the netlists and databases
+that the flow leaves in ``build/flow``. Each prints one line per check, PASS
+or FAIL with its figure, and exits non-zero on a miss. A missing input, an
+unparsed line, a crash or a time-out is a failure, never a pass.
 
 Running them
 ------------
@@ -43,6 +44,12 @@ the final results. Another stage can be named, for example
    * - SCAN_CHAINS
      - the stitch's chain report
      - Chain lengths for the scan shift.
+   * - LONG_RUN_ARGS
+     - ``+test=sweeps2048 +seed=1 +period_ns=0.941``
+     - Plusargs of the long run.
+   * - LONG_RUN_TIMEOUT
+     - 600
+     - Seconds before the long run is stopped and fails.
 
 The simulator and router commands stand in ``tools/checks_tools.mk``.
 
@@ -62,9 +69,13 @@ Checks
      - ``scan-shift``
      - Netlist copy with the SI pins of two scan flops swapped.
    * - Control outputs after reset
-     - no X or Z for 400 clk cycles after release, STATUS reads 0
+     - no X or Z for 400 clk cycles after release, STATUS reads 0, no
+       assertion error from time 0 on
      - ``reset-check``
      - RTL copy of the register file without the reset of ``sts_done``.
+       A second test (``reset-check-assertion-negative``) takes an RTL copy
+       of the capture unit whose handover assertion has lost its reset
+       disable.
    * - SLVT share
      - 32% of standard cells at most
      - ``vt-share``
@@ -89,6 +100,10 @@ Checks
      - no signal wire or via above M7, supply above M7 only on M8 and M9
      - ``check-routed``
      - DEF copy with one M7 signal wire moved to M8.
+   * - Whole pass of 2048 sweeps
+     - the testbench's last line is BENCH PASS, with no error
+     - ``long-run``
+     - Copy of the case ``sweeps2048`` that expects PEAK_VALUE 0.
 
 Scan shift
 ~~~~~~~~~~
@@ -119,12 +134,47 @@ and scan_out (scan_en low) are sampled at every falling edge of either
 clock, and a STATUS read is raised in the first cfg_clk cycle after the
 release. Its data must be known and zero.
 
-RTL assertions that fail while the resets are still asserted see the
-unknown start state. They are printed as a note and do not fail the check,
-while any assertion error after the release does. The capture unit's two
-buffer assertions have no disable condition and can fail this way at the
-first clk edge. They did so with the kit's cell models as shipped, and no
-longer do with the zero-delay copies.
+Every RTL assertion is disabled while its unit's reset is high, and most of
+them also during a pass clear. The reset synchronizers assert their outputs
+as soon as the reset pins go low, so the disable holds from time 0. The
+registers behind them have synchronous resets and stay unknown up to the
+first clk edge, and an assertion without its disable samples them there. In
+a probe with every disable removed (run 018, section Reset check), four assertions failed at that edge: the
+capture unit's handover assertion (once for each set), the register file's
+strobe assertion and the upper queue's release assertion. With the disables
+in place none fails, so any assertion error fails the check, before or after
+the release. The netlist has no assertions, so its run judges the outputs
+alone.
+
+The second negative test removes the disable of the capture unit's handover
+assertion, which then fails twice at the first clk edge.
+
+Long run
+~~~~~~~~
+
+The testbench's ``+test=sweeps2048`` run arms one pass of the model's case
+``sweeps2048`` with SWEEPS at 2047, the largest count. Its quantizer
+saturates on most samples, so A(l) nears 2^30 and the 32-bit accumulators
+are checked close to their range. At 32 lanes the pass takes 2.1 million clk
+cycles, which would take most of the 40 seconds that the plan allows the
+bench's runs together, so the run is a check of its own. ``make long-run``
+builds the RTL and the testbench four-state in the simulator, with the kit's
+own models of the reset synchronizer flops and clock gates, and runs it from
+a work folder with ``+cases`` pointing at ``tests/cases``. The check passes
+only when the last line of the log is BENCH PASS, no line reports an error,
+a fatal or BENCH FAIL, and the simulator exits cleanly within
+LONG_RUN_TIMEOUT. The bench checks the five result registers, the timing
+registers and some of the lags.
+
+The negative test copies the case folder, replaces PEAK_VALUE in each
+expect file with 0 and runs the same check with ``+cases`` on the copy. It
+must fail on the PEAK_VALUE comparison.
+
+In run 018 the check took
+about 20 seconds. The zero-delay cell copy of the other checks made the
+simulation about three times slower, and the Verilator build that the
+sign-off uses took 80 seconds to build and 26 to run, so neither is used
+here.
 
 Power ratio
 ~~~~~~~~~~~
@@ -186,6 +236,9 @@ What they leave out
 * The gate-level reset run uses the synthesized netlist unless
   RESET_NETLIST names another.
 * The clock report has no limit of its own.
+* The long run covers one case, one seed and the lane count that the top is
+  built with. The bench prints no FIGURE line for it, only the timing
+  registers, and reads some of the lags rather than all 1,024.
 * The overflow check does not repeat the repair and incremental routing
   that follow the flow's global route.
 
@@ -250,3 +303,27 @@ as it must.
 An earlier run of the overflow check, on the clock-tree database of an
 earlier flow run and with clocks routed from M4, found 3 overflowed edges,
 one of them over the correlator.
+
+The reset check with every assertion disabled by its reset, its second
+negative test, and the long run with its negative test were run later, on
+the RTL of commit 69bedf1 with the changed assertion lines and on the
+synthesized netlist. Run 018 gives their output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 10 20
+
+   * - Check
+     - Figure
+     - Result
+     - Negative test
+   * - Reset, RTL and netlist
+     - 0 unknown of 493 samples on every output, STATUS reads 0, 0
+       assertion errors
+     - PASS
+     - both failed (sts_done and cfg_rdata unknown, and 2 assertion errors
+       before the release)
+   * - Long run
+     - BENCH PASS after 19 s, PASS_CYCLES 2,101,576, SWEEP_GAP_MAX 1024
+     - PASS
+     - failed (PEAK_VALUE expected 0, got 975,440,511)

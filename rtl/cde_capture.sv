@@ -191,9 +191,9 @@ module cde_capture (
       .rd_out  (lower_read_word[set])
     );
 
-    assert property (@(posedge clk) !(upper_we && upper_re))
+    assert property (@(posedge clk) disable iff (clear) !(upper_we && upper_re))
       else $error("capture: upper buffer read and written in one cycle");
-    assert property (@(posedge clk) !(lower_we && lower_re))
+    assert property (@(posedge clk) disable iff (clear) !(lower_we && lower_re))
       else $error("capture: lower buffer read and written in one cycle");
     assert property (@(posedge clk) disable iff (clear) !(slice_read && slice_read_set == 1'(set) && !slice_full[set]))
       else $error("capture: read of a set that was not handed over");

@@ -281,7 +281,7 @@ module cde_sweep_ctrl #(
     end
   end
 
-  assert property (@(posedge clk) LANES == 16 || LANES == 32 || LANES == 64)
+  assert property (@(posedge clk) disable iff (rst) LANES == 16 || LANES == 32 || LANES == 64)
     else $error("LANES must be 16, 32 or 64");
 
 endmodule

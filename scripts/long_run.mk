@@ -1,1 +1,42 @@
 # Long bench runs outside the sign-off bench
+
+CHECK_TARGETS += long-run
+.PHONY: long-run long-run-negative
+
+LONG_RUN_ARGS    ?= +test=sweeps2048 +seed=1 +period_ns=0.941
+LONG_RUN_TIMEOUT ?= 600
+
+# The kit's own models of the flops and clock gates that the RTL instantiates.
+# The zero-delay copy of the other checks made this run three times slower.
+BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_FILES = $(BENCH_CELLS) $(SIM_MODELS) $(RTL_FILES) tb/cde_tb.sv
+
+# The bench in four states from its own work folder, $(1) the case folder and
+# $(2) the work folder. It passes only when its last line is BENCH PASS, with
+# no error, no BENCH FAIL and a clean exit, and a time-out fails it.
+long_run = ( mkdir -p $(2) && printf '%s\n' $(abspath $(BENCH_FILES)) > $(2)/files.f && cd $(2) && \
+	  start=$$(date +%s); \
+	  timeout $(LONG_RUN_TIMEOUT) $(BENCH_SIM) -f files.f --top cde_tb +cases=$(abspath $(1)) $(LONG_RUN_ARGS) > sim.log 2>&1; \
+	  status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	  grep -E '^FIGURE |PASS_CYCLES' sim.log; \
+	  first=$$(grep -m1 -E '^(ERROR|FATAL)|BENCH FAIL' sim.log); last=$$(tail -n1 sim.log); \
+	  if [ $$status -eq 124 ]; then first="time-out after $(LONG_RUN_TIMEOUT) s"; fi; \
+	  if [ $$status -eq 0 ] && [ -z "$$first" ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "PASS long_run $(LONG_RUN_ARGS) ended in BENCH PASS after $$seconds s"; \
+	  else \
+	    echo "FAIL long_run $(LONG_RUN_ARGS) exit $$status after $$seconds s, last line '$$last', first error: $${first:-none} ($(2)/sim.log)"; \
+	    exit 1; \
+	  fi )
+
+# one whole pass of 2048 sweeps, with A(l) near 2^30 in the 32-bit accumulators
+
+long-run:
+	@$(call long_run,tests/cases,$(CHECKS_DIR)/long_run)
+
+# The copy of the case expects PEAK_VALUE 0, on line 1026 of its expect files.
+long-run-negative:
+	rm -rf $(NEGATIVE_DIR)/cases && mkdir -p $(NEGATIVE_DIR)/cases
+	cp -r tests/cases/sweeps2048 $(NEGATIVE_DIR)/cases/
+	sed -i '1026s/.*/00000000/' $(NEGATIVE_DIR)/cases/sweeps2048/expect_L*.hex
+	! cmp -s tests/cases/sweeps2048/expect_L$(LANES).hex $(NEGATIVE_DIR)/cases/sweeps2048/expect_L$(LANES).hex
+	@$(call must_fail,$(call long_run,$(NEGATIVE_DIR)/cases,$(NEGATIVE_DIR)/long_run),$(NEGATIVE_DIR)/long_run.log,^FAIL long_run .*PEAK_VALUE: expected 0x00000000)

@@ -48,22 +48,24 @@ results = [line for line in lines if re.match(r"(PASS|FAIL) \w+ ", line)]
 for line in results:
     print(line)
 
-# Assertions of the RTL that fire while the resets are still asserted see the
-# unknown start state, so they are listed here but only those after the
-# release fail the check.
+# Every RTL assertion is disabled by its unit's reset, which the synchronizers
+# assert from time 0. An error while the resets are asserted fails the check
+# too, because it points to a missing disable or a reset that has not reached
+# the unit.
 release = next((index for index, line in enumerate(lines) if line.startswith("RELEASE ")), None)
 if release is None:
     fail(f"the resets were never released ({work / 'sim.log'})")
-errors_before = [line for line in lines[:release] if line.startswith("ERROR")]
-errors_after = [line for line in lines[release:] if line.startswith("ERROR")]
-print(f"{'FAIL' if errors_after else 'PASS'} assertions {len(errors_after)} errors after the release"
-      + (f", such as {errors_after[0]}" if errors_after else ""))
-if errors_before:
-    print(f"NOTE {len(errors_before)} assertion errors while the resets were asserted, such as {errors_before[0]}")
+errors = [index for index, line in enumerate(lines) if re.match(r"(ERROR|FATAL)\b", line)]
+before = sum(index < release for index in errors)
+if errors:
+    print(f"FAIL assertions {before} errors before the release and {len(errors) - before} after, "
+          f"the first: {lines[errors[0]]}")
+else:
+    print("PASS assertions 0 errors before or after the release")
 
 verdict = [line for line in lines if line.startswith("RESET ")]
-crashed = run.returncode != 0 and not errors_before + errors_after
-if crashed or errors_after or len(results) != 7 or verdict != ["RESET PASS"]:
+if errors or run.returncode != 0 or len(results) != 7 or verdict != ["RESET PASS"]:
     tail = "; ".join(lines[-3:])
-    fail(f"exit {run.returncode}, {len(results)} result lines, {verdict or 'no verdict'} ({work / 'sim.log'}: {tail})")
+    fail(f"exit {run.returncode}, {len(errors)} errors, {len(results)} result lines, {verdict or 'no verdict'} "
+         f"({work / 'sim.log'}: {tail})")
 print(f"PASS reset_{args.name} every control output known after both resets")
