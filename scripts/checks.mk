@@ -84,6 +84,18 @@ reset-check-negative: $(KIT_CELLS)
 	$(call must_fail,CDE_SIM="$(CHECK_SIM)" python3 scripts/reset_check.py --name rtl --work $(NEGATIVE_DIR)/reset_rtl \
 	  $(KIT_CELLS) $(SIM_MODELS) $(patsubst rtl/cde_regs.sv,$(NEGATIVE_DIR)/cde_regs.sv,$(RTL_FILES)),$(NEGATIVE_DIR)/reset.log,^FAIL sts_done)
 
+# The capture unit's copy loses the reset disable of its handover assertion,
+# which then sees the registers unknown at the first clk edge.
+NEGATIVE_TARGETS += reset-check-assertion-negative
+.PHONY: reset-check-assertion-negative
+
+reset-check-assertion-negative: $(KIT_CELLS)
+	mkdir -p $(NEGATIVE_DIR)
+	sed 's/disable iff (clear) \(!(slice_read \)/\1/' rtl/cde_capture.sv > $(NEGATIVE_DIR)/cde_capture.sv
+	! cmp -s rtl/cde_capture.sv $(NEGATIVE_DIR)/cde_capture.sv
+	$(call must_fail,CDE_SIM="$(CHECK_SIM)" python3 scripts/reset_check.py --name rtl --work $(NEGATIVE_DIR)/reset_assertion \
+	  $(KIT_CELLS) $(SIM_MODELS) $(patsubst rtl/cde_capture.sv,$(NEGATIVE_DIR)/cde_capture.sv,$(RTL_FILES)),$(NEGATIVE_DIR)/reset_assertion.log,^FAIL assertions [1-9][0-9]* errors before the release .*not handed over)
+
 # SLVT share
 
 vt-share:
@@ -162,5 +174,23 @@ check-routed-negative:
 	mkdir -p $(NEGATIVE_DIR)
 	python3 scripts/negative_inputs.py wire $(CHECK_DEF) $(NEGATIVE_DIR)/high_wire.def
 	$(call must_fail,CDE_STAGE=routed CDE_DEF=$(NEGATIVE_DIR)/high_wire.def $(CHECK_PNR) scripts/check_floorplan.tcl,$(NEGATIVE_DIR)/check_routed.log,^FAIL signal_wiring)
+
+# Hold buffers by path class, from the worst hold path through each buffer's
+# sink in each mode at the fast corner. A report for the run records, not a
+# check: it has no limit.
+HOLD_DIR  = $(CHECKS_DIR)/hold_classes
+HOLD_SPEF ?= build/signoff/cde/parasitics/FF.spef
+FAST_LIBS = $(subst _SS_,_FF_,$(SS_LIBS))
+
+.PHONY: hold-classes
+hold-classes:
+	mkdir -p $(HOLD_DIR)
+	test -f $(HOLD_SPEF) || (echo "FAIL hold_classes $(HOLD_SPEF) is missing"; false)
+	for mode in func shift; do \
+	  CDE_DB=$(CHECK_DB) CDE_MODE_SDC=constraints/cde_$$mode.sdc CDE_LIBS="$(FAST_LIBS)" CDE_SPEF=$(HOLD_SPEF) \
+	    CDE_OUT=$(HOLD_DIR)/$$mode.tsv $(CHECK_PNR) scripts/hold_classes.tcl > $(HOLD_DIR)/$$mode.log 2>&1 \
+	    || (tail -3 $(HOLD_DIR)/$$mode.log; exit 1) || exit 1; \
+	done
+	python3 scripts/hold_classes.py $(HOLD_DIR)/func.tsv $(HOLD_DIR)/shift.tsv | tee $(HOLD_DIR)/classes.txt
 
 include scripts/long_run.mk scripts/ir.mk scripts/views.mk
