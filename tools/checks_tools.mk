@@ -12,3 +12,6 @@ BENCH_SIM      = $(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads 1
 
 # the router on a script of OpenROAD commands
 CHECK_PNR      = $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS)
+
+# the router's warning for a constraint that names nothing, which does not stop it
+PNR_UNMATCHED  = WARNING STA-[0-9]+\] .*(not found|does nothing)
