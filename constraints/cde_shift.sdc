@@ -26,9 +26,32 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
-# every port on the tester's clock
-set inputs [all_inputs -no_clocks]
-set_input_delay {*}[at_mean_arrival clk] -max 2000 $inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0 $inputs
-set_output_delay {*}[at_mean_arrival clk] -max 2000 [all_outputs]
-set_output_delay {*}[at_mean_arrival clk] -min 0 [all_outputs]
+# ports
+# Both clocks come from the tester in phase. The register port is budgeted
+# against cfg_clk, whose flops drive and take it, as in func. Against clk,
+# whose tree arrives 140 ps later, cfg_rdata and cfg_ack asked for hold
+# buffers that only shift needed.
+set core_inputs [get_ports {rst_n in_* scan_en scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -max 2000 $core_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs
+set core_outputs [get_ports {sts_* scan_out[*]}]
+set_output_delay {*}[at_mean_arrival clk] -max 2000 $core_outputs
+set_output_delay {*}[at_mean_arrival clk] -min 0 $core_outputs
+
+set register_inputs [get_ports {cfg_rst_n cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}[at_mean_arrival cfg_clk] -max 2000 $register_inputs
+set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 $register_inputs
+set register_outputs [get_ports {cfg_rdata[*] cfg_ack}]
+set_output_delay {*}[at_mean_arrival cfg_clk] -max 2000 $register_outputs
+set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 $register_outputs
+
+# D pins between the two clocks
+# While scan_en is high every flop loads SI, so a D pin captures nothing in
+# shift. Between clk and cfg_clk the D paths are the register port's
+# crossings, which func treats as asynchronous, and timing their hold against
+# the two trees' latencies here only added delay to them. The SI paths
+# between the clocks, through the lockup latches, stay timed.
+set clk_data [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == D"]
+set cfg_data [get_pins -of_objects [all_registers -clock cfg_clk -edge_triggered] -filter "name == D"]
+set_false_path -hold -from [get_clocks cfg_clk] -to $clk_data
+set_false_path -hold -from [get_clocks clk] -to $cfg_data

@@ -108,6 +108,11 @@ foreach {inst_name net_name} $::cde_macro_clocks {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# scan order by clock leaf
+if {$::env(CDE_SCAN_LEAF_ORDER)} {
+  source $::env(CDE_SCAN_REORDER_TCL)
+}
+
 # both modes
 # Repair sees func and shift at both corners. The func constraints hold scan_en
 # low, so the scan paths' hold is only timed in shift mode.
