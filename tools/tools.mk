@@ -54,7 +54,7 @@ $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	$(ORFS) do-place
 	$(MAKE) --no-print-directory pnr-log-check STAGE_LOGS="3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp"
 
-CTS_HOOKS   = flow/pre_cts.tcl flow/post_cts.tcl flow/modes.tcl constraints/cde_shift.sdc
+CTS_HOOKS   = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/modes.tcl constraints/cde_shift.sdc
 GRT_HOOKS   = flow/pre_global_route.tcl flow/post_global_route.tcl flow/modes.tcl
 ROUTE_HOOKS = flow/post_detail_route.tcl flow/post_fillcell.tcl
 FINAL_HOOKS = flow/upper_layer_rc.tcl
