@@ -2,7 +2,7 @@
 # that CI runs on them. The tool commands are in tools/tools.mk.
 
 LANES    ?= 32
-THREADS  ?= 4
+THREADS  ?= 8
 FLOW_DIR ?= build/flow
 
 # RTL as design.json lists it, without the SRAM models, which stay black boxes
@@ -86,8 +86,13 @@ routed-picture: final
 	  openroad -exit -no_init scripts/layout_picture.tcl
 include scripts/checks.mk
 
-# The whole sign-off of the routed layout, then the project's own checks.
+# The hand-off views of the routed layout, the whole sign-off, which compares
+# them with the committed copies, then the project's own checks. Each step
+# runs whatever the one before gave, and the target fails if any of them did.
 .PHONY: signoff
 signoff: layout
-	signoff run signoff/cde.toml -j 4 --out build/signoff/cde
-	$(MAKE) --no-print-directory checks
+	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	signoff run signoff/cde.toml -j 4 --out build/signoff/cde || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
