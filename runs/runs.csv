@@ -12,3 +12,9 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 011,RTL ca9ca1c (netlist of 009) + history banks fed two stages early,sign-off,23.5,0,8.2,0,0,11707,27 sign-off checks passed; structure failed (cfg_wdata[31:16] unread) and record could not run; IR 1.81%; 47.4 mW
 012,RTL ca9ca1c (layout of 011),sign-off,23.5,0,8.2,0,0,11707,28 checks passed; record failed only on its stale pending row; own checks all pass
 013,RTL ca9ca1c (layout of 011),sign-off,23.5,0,8.2,0,0,11707,SIGNOFF PASS: 29 checks passed
+014,layout of run 011,analysis,23.5,0,8.2,0,0,11707,3280 hold buffers by class: 1445 scan Q to SI; 747 spectrum inputs; 344 clk against cfg_clk in shift; 332 SRAM inputs
+015,011 + scan chains ordered by clock leaf,global route,8.9,0,10.2,0,,11603,links between leaves 3832 to 504; hold buffers 3280 to 2126
+016,015 + shift constraints (no hold on D paths between clocks; register port against cfg_clk),sign-off,28.2,0,9.1,0,0,11577,1737 hold buffers; 45081 placed cells; 28 checks passed; mutants (16/64-lane benches) and faults unfinished
+017,015 + root buffer at the clk pin,global route,13.8,0,10.2,0,,11584,tree 236-243 ps (was 216-227) so longer; not kept
+018,RTL 795eb4e,long run,,,,,,,2048 sweeps in 19 s with BENCH PASS; reset check fails on any assertion error
+021,layout of run 016,analysis,28.2,0,9.1,,,11577,ten worst setup (IFFT twiddle multiply; dispersion product) and hold (scan links between leaves)

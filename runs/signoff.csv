@@ -5,17 +5,17 @@ cde,bench_lanes,32
 cde,bench_load_from_ns,7437
 cde,bench_load_to_ns,21890
 cde,bench_sweep_cycles,1024
-cde,cell_area_um2,6829.56
+cde,cell_area_um2,6699.68
 cde,core_area_um2,21521.4
 cde,die_area_um2,25499.9
-cde,excepted_endpoints,216
-cde,exceptions,13
-cde,hold_slack_ns,0.008229
+cde,excepted_endpoints,283
+cde,exceptions,15
+cde,hold_slack_ns,0.009096
 cde,max_delays_ns,4.941
 cde,period_ns,0.941
-cde,power_mw,47.4262
-cde,setup_slack_ns,0.02348
+cde,power_mw,47.3749
+cde,setup_slack_ns,0.028155
 cde,sweep_lane_cycles,32768
 cde,synth_cells,40859
 cde,timed_endpoints,32980
-cde,wire_length_um,273997
+cde,wire_length_um,267095
