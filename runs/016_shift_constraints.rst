@@ -94,3 +94,8 @@ Their causes are in run 014 and were not changed: the capture unit's flops
 are clocked after the mean arrival that the spectrum's zero minimum delay
 counts from, and the SRAMs ask for 50 ps of hold with their clock already
 as early as its gated tree allows.
+
+.. image:: 016_layout.png
+   :width: 480
+
+The routed layout of run 016 (``make routed-picture``, reduced to 256 colours).
