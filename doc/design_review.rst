@@ -29,14 +29,17 @@ Serious findings
      - A sweep starts when word m+16 is finished in the history word
        register, because the sweep first reads it at lag 481.
      - ``workload``: SWEEP_GAP_MAX and FIGURE sweep_cycles must equal
-       32768/LANES.
+       32768/LANES. Fault s1_late_sweep_start is not caught, because with
+       the two-word window the late start only delays every sweep by one
+       cycle and the sweeps still follow each other with no gap.
    * - S2
      - With both history banks read every cycle, 64 lanes left no write
        slot and lost three words in four, and 16 lanes had too few slots.
      - serious
      - A 512-bit two-word window, so each bank is read once every 32 lags.
      - ``formats`` and ``control``: all 1024 lags read through LAG_VALUE and
-       compared with the model, at the LANES value of the top.
+       compared with the model, at the LANES value of the top. Fault
+       s2_history_read_every_cycle.
    * - S3
      - The lag bank was read at cycle 6 and written at cycle 8. At 64 lanes
        the write met a read of the same bank in almost every cycle, and any
@@ -46,7 +49,10 @@ Serious findings
        the bank's output and input.
      - The lag accumulator's assertion that no bank has two accesses in one
        cycle, live in every run; ``gaps`` puts one- to three-cycle gaps
-       between sweeps.
+       between sweeps; ``make lanes-run`` at 16 and 64 lanes. Fault
+       s3_lag_write_two_after_read passes at 32 lanes, where a write two
+       cycles after its read always meets a read of another bank, and fails
+       the assertion in the 64-lane workload run of ``make lanes-run``.
    * - S4
      - A three-entry upper queue at 32 lanes lost the envelope of block m+24,
        which arrives 36 to 70 cycles before the sweep of block m ends, and
@@ -54,7 +60,8 @@ Serious findings
      - serious
      - LANES/16 + 2 entries (four at 32 lanes).
      - ``workload``: lags 448 to 511 of a four-sweep pass of a
-       non-repeating case against the model.
+       non-repeating case against the model. Fault
+       s4_three_entry_upper_queue.
    * - S5
      - Coarse clock gates enabled only by work in an armed pass gave the
        gated flops no edge during a core reset, and in shift their enables
@@ -64,7 +71,10 @@ Serious findings
        scan_en.
      - ``reset_sweep`` from a random start state, the four-state reset check
        (``make reset-check``) and the shift simulation through every chain
-       (``make scan-shift``).
+       (``make scan-shift``). Fault s5_gate_enable_without_reset fails the
+       reset check of the netlist and ``resets``, but not ``reset_sweep``.
+       Fault s5_gate_test_enable_off fails the shift simulation on the
+       placed netlist.
    * - S6
      - The gated beat counter froze while disarmed and flagged the first
        real start after 127 of 128 arms as a framing error. An early start
@@ -76,7 +86,7 @@ Serious findings
        the capture never writes an unreleased set.
      - ``framing``: an arm on a beat that carries in_start, early starts on
        beat 127 and on beat 1, a missing start; every run arms at a random
-       beat.
+       beat. Fault s6_capture_locked_across_arm.
    * - S7
      - With the update at its full 14 cycles, the controller latched the
        result in the cycle in which lag 511 was written, before the peak
@@ -86,7 +96,8 @@ Serious findings
      - The last lag carries a flag through the pipeline and the peak unit,
        and the latch follows the flag.
      - ``peaks``: cases with the peak at -512, +510 and +511; the lag
-       accumulator's assertion of the 14-cycle bound.
+       accumulator's assertion of the 14-cycle bound. Fault
+       s7_latch_on_last_write.
    * - S8
      - Four lag banks stacked need 168 um, more than the 155 um above the
        south strip, a 12 um east column left 1.6 um for logic, and the
@@ -95,6 +106,8 @@ Serious findings
      - Lag banks abutted along the full east edge, the south strip ends at
        x 125, the history column is 37 um wide.
      - ``make check-floorplan`` in CI, and the placed picture of run 002.
+       Fault s8_lag_banks_over_south_strip, which the check fails on
+       utilization.
 
 Minor findings
 --------------
@@ -188,7 +201,8 @@ Second review
        last-lag flag) before the capture can lock.
      - ``framing``: an early start late in the last sweep, then a re-arm
        with other data, which must take the full pass time and give the new
-       result; also a re-arm right after a normal end.
+       result; also a re-arm right after a normal end. Fault
+       r1_pipeline_kept_at_arm.
    * - R2
      - A register access raised in the first cfg_clk cycle after cfg_rst_n
        rose was never accepted, because the released logic had never seen
@@ -197,7 +211,8 @@ Second review
      - The record of cfg_req being low is kept out of the reset and updated
        on every cfg_clk edge, and cleared only when a request is accepted.
      - ``resets`` and ``reset_sweep``: a request raised in the first
-       cfg_clk cycle after a port reset must be served.
+       cfg_clk cycle after a port reset must be served. Fault
+       r2_request_record_reset.
    * - R3
      - A core reset pulsed while the master still held cfg_req after
        cfg_ack cleared the core's answer, so cfg_ack fell, the core saw the
@@ -207,7 +222,8 @@ Second review
        held in the cfg_clk domain until cfg_req falls, and the next request
        is sent only once the answer has returned low.
      - ``resets``: an acknowledged ARM held 12 cfg_clk cycles across a
-       minimum core reset must leave the estimator idle.
+       minimum core reset must leave the estimator idle. Fault
+       r3_ack_follows_answer.
    * - R4
      - Block 0 entered the upper queue, so the first sweep correlated
        against history words -16 to -1, left from the previous pass or
@@ -216,7 +232,7 @@ Second review
      - The first upper envelope queued after an arm is that of block 16,
        at every LANES value, and earlier ones are discarded.
      - ``control``: a one-sweep pass right after a pass of another case,
-       with all 1024 lags compared.
+       with all 1024 lags compared. Fault r4_first_sweep_block_zero.
 
 Found in verification
 ---------------------
@@ -240,7 +256,7 @@ Found in verification
        port takes no answer while it is active. The request stays up, and
        the core performs it again after the reset.
      - ``resets`` and ``reset_sweep``, which failed on the design before the
-       fix.
+       fix. Fault v1_answer_taken_in_core_reset fails ``reset_sweep`` only.
    * - V2
      - From a random start state, the RTL assertions fired in the first
        cycles, before the registered copies of the core reset had taken

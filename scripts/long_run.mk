@@ -11,27 +11,28 @@ LONG_RUN_TIMEOUT ?= 600
 BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES = $(BENCH_CELLS) $(SIM_MODELS) $(RTL_FILES) tb/cde_tb.sv
 
-# The bench in four states from its own work folder, $(1) the case folder and
-# $(2) the work folder. It passes only when its last line is BENCH PASS, with
-# no error, no BENCH FAIL and a clean exit, and a time-out fails it.
-long_run = ( mkdir -p $(2) && printf '%s\n' $(abspath $(BENCH_FILES)) > $(2)/files.f && cd $(2) && \
+# The bench in four states from its own work folder, $(1) the case folder,
+# $(2) the work folder, $(3) the plusargs and $(4) further simulator options.
+# It passes only when its last line is BENCH PASS, with no error, no BENCH
+# FAIL and a clean exit, and a time-out fails it.
+bench_run = ( mkdir -p $(2) && printf '%s\n' $(abspath $(BENCH_FILES)) > $(2)/files.f && cd $(2) && \
 	  start=$$(date +%s); \
-	  timeout $(LONG_RUN_TIMEOUT) $(BENCH_SIM) -f files.f --top cde_tb +cases=$(abspath $(1)) $(LONG_RUN_ARGS) > sim.log 2>&1; \
+	  timeout $(LONG_RUN_TIMEOUT) $(BENCH_SIM) $(4) -f files.f --top cde_tb +cases=$(abspath $(1)) $(3) > sim.log 2>&1; \
 	  status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	  grep -E '^FIGURE |PASS_CYCLES' sim.log; \
 	  first=$$(grep -m1 -E '^(ERROR|FATAL)|BENCH FAIL' sim.log); last=$$(tail -n1 sim.log); \
 	  if [ $$status -eq 124 ]; then first="time-out after $(LONG_RUN_TIMEOUT) s"; fi; \
 	  if [ $$status -eq 0 ] && [ -z "$$first" ] && [ "$$last" = "BENCH PASS" ]; then \
-	    echo "PASS long_run $(LONG_RUN_ARGS) ended in BENCH PASS after $$seconds s"; \
+	    echo "PASS bench_run $(3) $(4) ended in BENCH PASS after $$seconds s"; \
 	  else \
-	    echo "FAIL long_run $(LONG_RUN_ARGS) exit $$status after $$seconds s, last line '$$last', first error: $${first:-none} ($(2)/sim.log)"; \
+	    echo "FAIL bench_run $(3) $(4) exit $$status after $$seconds s, last line '$$last', first error: $${first:-none} ($(2)/sim.log)"; \
 	    exit 1; \
 	  fi )
 
 # one whole pass of 2048 sweeps, with A(l) near 2^30 in the 32-bit accumulators
 
 long-run:
-	@$(call long_run,tests/cases,$(CHECKS_DIR)/long_run)
+	@$(call bench_run,tests/cases,$(CHECKS_DIR)/long_run,$(LONG_RUN_ARGS))
 
 # The copy of the case expects PEAK_VALUE 0, on line 1026 of its expect files.
 long-run-negative:
@@ -39,4 +40,28 @@ long-run-negative:
 	cp -r tests/cases/sweeps2048 $(NEGATIVE_DIR)/cases/
 	sed -i '1026s/.*/00000000/' $(NEGATIVE_DIR)/cases/sweeps2048/expect_L*.hex
 	! cmp -s tests/cases/sweeps2048/expect_L$(LANES).hex $(NEGATIVE_DIR)/cases/sweeps2048/expect_L$(LANES).hex
-	@$(call must_fail,$(call long_run,$(NEGATIVE_DIR)/cases,$(NEGATIVE_DIR)/long_run),$(NEGATIVE_DIR)/long_run.log,^FAIL long_run .*PEAK_VALUE: expected 0x00000000)
+	@$(call must_fail,$(call bench_run,$(NEGATIVE_DIR)/cases,$(NEGATIVE_DIR)/long_run,$(LONG_RUN_ARGS)),$(NEGATIVE_DIR)/long_run.log,^FAIL bench_run .*PEAK_VALUE: expected 0x00000000)
+
+# The bench on the top built at 16 and at 64 lanes, through the bench's
+# lane-count define. The sign-off's bench check runs the top as it stands
+# only, and its mutants check cannot build an instance with another LANES.
+CHECK_TARGETS += lanes-run
+.PHONY: lanes-run lanes-run-negative
+
+LANES_RUN_COUNTS ?= 16 64
+LANES_RUN_TESTS  ?= workload formats control framing
+
+lanes-run:
+	@failed=0; for lanes in $(LANES_RUN_COUNTS); do for test in $(LANES_RUN_TESTS); do \
+	  $(call bench_run,tests/cases,$(CHECKS_DIR)/lanes_run/L$$lanes/$$test,+test=$$test +seed=$$lanes +period_ns=0.941,-D CDE_TB_LANES=$$lanes) \
+	    || failed=1; \
+	done; done; exit $$failed
+
+# The lag accumulator's copy writes each bank two cycles after its read, the
+# fault of review finding S3, which only 64 lanes show.
+lanes-run-negative:
+	rm -rf $(NEGATIVE_DIR)/lanes && mkdir -p $(NEGATIVE_DIR)/lanes
+	cp -r rtl $(NEGATIVE_DIR)/lanes/
+	patch -s -p1 -d $(NEGATIVE_DIR)/lanes < tests/faults/s3_lag_write_two_after_read.patch
+	$(call must_fail,$(MAKE) --no-print-directory lanes-run LANES_RUN_COUNTS=64 LANES_RUN_TESTS=workload \
+	  CHECKS_DIR=$(NEGATIVE_DIR)/lanes/checks RTL_FILES="$(addprefix $(NEGATIVE_DIR)/lanes/,$(RTL_FILES))",$(NEGATIVE_DIR)/lanes_run.log,^FAIL bench_run .*accessed twice)

@@ -1,1 +1,89 @@
-# faults
+# faults: the fix of each serious review finding undone
+
+# first review
+[[fault]]
+name = "s1_late_sweep_start"
+patch = "tests/faults/s1_late_sweep_start.patch"
+fails = "bench:run/test=workload,seed=1"
+
+[[fault]]
+name = "s2_history_read_every_cycle"
+patch = "tests/faults/s2_history_read_every_cycle.patch"
+fails = "bench:run/test=formats,seed=3"
+
+# At 32 lanes a write two cycles late always meets a read of another bank,
+# so only the 64-lane run of the bench shows it.
+[[fault]]
+name = "s3_lag_write_two_after_read"
+patch = "tests/faults/s3_lag_write_two_after_read.patch"
+command = "make lanes-run LANES_RUN_COUNTS=64 LANES_RUN_TESTS=workload"
+says = "accessed twice"
+
+[[fault]]
+name = "s4_three_entry_upper_queue"
+patch = "tests/faults/s4_three_entry_upper_queue.patch"
+fails = "bench:run/test=workload,seed=1"
+
+# The reset check also simulates the synthesized netlist, so the patched RTL
+# is synthesized first.
+[[fault]]
+name = "s5_gate_enable_without_reset"
+patch = "tests/faults/s5_gate_enable_without_reset.patch"
+build = "make synth THREADS=1"
+command = "make reset-check CHECK_THREADS=1"
+says = "FAIL status_read"
+
+# The chains are stitched at placement, so the shift runs on the placed
+# netlist and not on the final one. The clean copy shifts through the placed
+# database of the layout, and the patched copy through its own placement.
+[[fault]]
+name = "s5_gate_test_enable_off"
+patch = "tests/faults/s5_gate_test_enable_off.patch"
+build = "make place THREADS=1"
+needs = ["build/flow/results/asap7/cde/base/3_place.odb"]
+command = "make scan-shift CHECK_STAGE=3_place CHECK_THREADS=1"
+says = "FAIL scan_shift"
+
+[[fault]]
+name = "s6_capture_locked_across_arm"
+patch = "tests/faults/s6_capture_locked_across_arm.patch"
+fails = "bench:run/test=framing,seed=4"
+
+[[fault]]
+name = "s7_latch_on_last_write"
+patch = "tests/faults/s7_latch_on_last_write.patch"
+fails = "bench:run/test=peaks,seed=2"
+
+[[fault]]
+name = "s8_lag_banks_over_south_strip"
+patch = "tests/faults/s8_lag_banks_over_south_strip.patch"
+build = "make place THREADS=1"
+command = "make check-floorplan THREADS=1"
+says = "FAIL utilization"
+
+# second review
+[[fault]]
+name = "r1_pipeline_kept_at_arm"
+patch = "tests/faults/r1_pipeline_kept_at_arm.patch"
+fails = "bench:run/test=framing,seed=4"
+
+[[fault]]
+name = "r2_request_record_reset"
+patch = "tests/faults/r2_request_record_reset.patch"
+fails = "bench:run/test=resets,seed=7"
+
+[[fault]]
+name = "r3_ack_follows_answer"
+patch = "tests/faults/r3_ack_follows_answer.patch"
+fails = "bench:run/test=resets,seed=7"
+
+[[fault]]
+name = "r4_first_sweep_block_zero"
+patch = "tests/faults/r4_first_sweep_block_zero.patch"
+fails = "bench:run/test=control,seed=6"
+
+# found in verification
+[[fault]]
+name = "v1_answer_taken_in_core_reset"
+patch = "tests/faults/v1_answer_taken_in_core_reset.patch"
+fails = "bench:run/test=reset_sweep,seed=8,verilator+rand+reset+2"
