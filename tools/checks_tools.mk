@@ -4,8 +4,8 @@ CHECK_THREADS ?= 3
 
 # four-state simulation of the RTL, and of netlists with the kit's cell
 # models, their specify blocks off
-CHECK_SIM      = $(POPPY) sim --timescale 1ns/1ps
-CHECK_GATE_SIM = $(POPPY) sim -nospecify --timescale 1ns/1ps
+CHECK_SIM      = $(POPPY) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+CHECK_GATE_SIM = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 
 # the testbench in four states on one thread, for the long run
 BENCH_SIM      = $(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads 1
