@@ -104,6 +104,23 @@ Checks
      - the testbench's last line is BENCH PASS, with no error
      - ``long-run``
      - Copy of the case ``sweeps2048`` that expects PEAK_VALUE 0.
+   * - Testbench at 16 and 64 lanes
+     - workload, formats, control and framing end in BENCH PASS on the top
+       built at each lane count
+     - ``lanes-run``
+     - RTL copy whose lag accumulator writes each bank two cycles after its
+       read (review finding S3), at 64 lanes.
+   * - Static IR drop at the supply connection
+     - 2.5% per rail, the block's share of the 3% limit
+     - ``ir-drop``
+     - One source point a rail, at the south-west corner.
+   * - Hand-off views
+     - two copies placed and every pin on a track and reached; every port
+       within its budget and within 1 ps (ideal inputs) or 10 ps (behind the
+       driver) of the flat timing
+     - ``check-abstract``
+     - A LEF copy with one pin half a track off, and an SS model copy without
+       the setup arc of in_valid.
 
 Scan shift
 ~~~~~~~~~~
@@ -175,6 +192,39 @@ about 20 seconds. The zero-delay cell copy of the other checks made the
 simulation about three times slower, and the Verilator build that the
 sign-off uses took 80 seconds to build and 26 to run, so neither is used
 here.
+
+Testbench at other lane counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's bench check runs the top as it stands, at 32 lanes, and its
+mutants check builds the RTL at the top's own parameters, so it cannot build
+an instance with another LANES. ``make lanes-run`` builds the testbench with
+``CDE_TB_LANES`` set to 16 and to 64, which overrides LANES in its instance
+of the top, and runs workload, formats, control and framing at each, in the
+simulator as the long run does. The runs take about 15 seconds together,
+and CI runs them. The negative test applies the fault patch of review
+finding S3 to a copy of the RTL, and the 64-lane workload must fail on the
+lag accumulator's assertion.
+
+IR drop
+~~~~~~~
+
+``make ir-drop`` simulates the load window of the workload on the final
+netlist (``scripts/ir_activity.py``) and runs the router's drop analysis on
+the final database at TT with that activity, the extracted parasitics and
+the SRAMs at their specified currents. Each rail is fed at the 196 points
+where the top level's straps land on its M9 straps (Lintonite-CDE
+integration, section Supply connection), and each must stay within the
+block's 2.5% share. The check also writes those points for the sign-off,
+whose configuration includes a copy (signoff/cde_supply.toml). The dump
+takes about ten minutes and the analysis ten more. The negative test feeds
+each rail at a single point, at the corner nearest the die's origin.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make check-abstract`` reads the views that ``make views`` wrote, as a
+top-level owner would (Lintonite-CDE integration, section Model accuracy).
 
 Power ratio
 ~~~~~~~~~~~

@@ -266,3 +266,70 @@ Found in verification
        the pin.
      - ``reset_sweep`` from a random start state, and the sign-off's
        gate-level runs from random starts.
+
+Found in closure
+----------------
+
+These came from reading the first signed-off layout and its records, not
+from a review of the plan. None changes the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - S1 and S2 fail at 16 and 64 lanes, yet the bench ran only on the top
+       as built (32 lanes).
+     - minor
+     - The bench takes the lane count as a define, so the same top is
+       built at 16 and 64 lanes.
+     - ``make lanes-run``: workload, formats, control and framing at 16 and
+       64 lanes (run 020).
+   * - C2
+     - The 2048-sweep pass, the largest sweep count and the 32-bit
+       accumulators near their range, was run by hand only.
+     - minor
+     - A check of its own, run by ``make signoff``.
+     - ``make long-run`` and its negative test (run 018).
+   * - C3
+     - Two assertions of the capture unit and the LANES assertion had no
+       reset disable, and the reset check let assertion errors during reset
+       pass as notes.
+     - minor
+     - Every assertion is disabled by its unit's reset, and any assertion
+       error fails the reset check.
+     - ``make reset-check`` and ``reset-check-assertion-negative`` (run 018).
+   * - C4
+     - 3,280 hold buffers, 1,445 of them on scan links between flops of
+       different clock leaves and 344 on register port crossings that only
+       the shift constraints timed for hold.
+     - minor
+     - Chains reordered by clock leaf after the tree; no hold check on D
+       paths between the clocks in shift, and the register port budgeted
+       against cfg_clk in shift. 1,737 buffers remain.
+     - ``make hold-classes`` (runs 014 to 016); the sign-off's slack check
+       at FF.
+   * - C5
+     - The clock tree's 223 ps of insertion delay is a quarter of the
+       period, and the top must match the abutting FFT to it.
+     - minor
+     - None kept. A root buffer at the clock pin made the tree longer.
+       The depth is explained in run 017 and the figures to match are in
+       the integration notes.
+     - The sign-off's clock check and ``make clock-report``.
+   * - C6
+     - The sign-off read 1.81% of drop with each rail fed over the whole of
+       its M9 pins, the flow's own analysis 9.8%, and neither said how the
+       top level would feed the block.
+     - minor
+     - The gap is the flow's default activity (102 mW, 8.5 mW in one IFFT
+       patch). The top's supply connection is written down (straps 12.5 um
+       apart landing on every M9 strap, the block taking 2.5% of the 3%),
+       and the sign-off is fed at those 196 points a rail.
+     - ``make ir-drop`` and the sign-off's drop check with
+       ``power.sources`` (run 019).

@@ -377,4 +377,22 @@ The own checks of run 012 ran on the layout of run 011.
 Supply connection
 -----------------
 
-The supply condition at the block's M9 pins is given by the IR analysis.
+The top level feeds each rail through horizontal straps on the layer above
+M9, 12.5 um apart for each rail: VDD at y = 6.25 + 12.5 k um in block
+coordinates, VSS half a pitch above. Each strap lands with a via array on
+every M9 strap of its own rail that it crosses, all 14 of them (the twelve
+1.0 um straps on the 11.394 um pitch and the two ring straps). Each M9
+strap is then fed every 12.5 um along its length, 196 points a rail.
+
+The block takes 2.5% (17.5 mV) of the 3% static drop, measured from these
+landings down, and the top must keep its own drop, from its bumps to the
+landings, within the other 0.5% (3.5 mV). Under this connection the block's
+own check (``make ir-drop``: the load window of the workload, SRAMs at their
+specified currents) read 1.57% on VDD and 1.96% on VSS, and the sign-off
+with the same points read 1.99% and 2.01% over the workload (run 019, on
+the layout of run 011). With straps 25 um apart the sign-off read 2.81%,
+outside the block's share, so the straps must not be spaced wider than
+12.5 um. Over the sweeps alone, with the SRAMs' Liberty power added to their
+specified currents, the sign-off read 2.84% at the slice buffers, which
+would use almost all of the top's share; the 0.4 mW specified for each
+slice buffer is what the 2.5% rests on there.

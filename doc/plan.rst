@@ -267,6 +267,13 @@ blocks more. A pass of N sweeps therefore takes about
 from its first start, about 5,400 cycles for one sweep and 2.1 million for
 2048 sweeps at 32 lanes.
 
+The latency from the spectrum to the first sweep is fixed. With no gaps in
+the spectrum, sweep 0 starts exactly 4,375 clk cycles after the first start
+at every LANES value: block 32 ends 4,224 cycles after the first start, and
+the capture, the IFFT, the envelope unit and the history word register take
+151 cycles more before word 32 is finished and the sweep starts. SWEEP_FIRST
+therefore reads 4,375 plus the cycles from the arm to the first start.
+
 Upper queue depth
 ~~~~~~~~~~~~~~~~~
 

@@ -3,13 +3,15 @@
 
 import argparse
 import concurrent.futures
-import json
 import os
 import pathlib
 import re
 import shlex
 import subprocess
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from workload import workload_command  # noqa: E402
 
 LIMIT = 15.0
 
@@ -62,19 +64,10 @@ if args.vcd:
     print(f"NOTE activity from the given files {activity['idle']} and {activity['load']}")
 else:
     # the workload run on the netlist, as the testbench and design.json give it
-    design = json.loads((root / "design.json").read_text())
-    bench = design["bench"]
-    plusargs = next((entry for entry in bench["plusargs"] if "workload" in entry), None)
-    if plusargs is None:
-        fail("design.json lists no workload run")
-    plusargs = shlex.split(plusargs) + [f"+period_ns={design['clocks'][0]['period_ns']}"]
-    sources = [args.cells, *sorted(str(path) for path in (root / "rtl" / "models").glob("*.sv")), args.netlist]
-    sources += [str(root / path) for path in bench["files"]] + [str(root / "scripts" / "power_window.sv")]
-    (work / "files.f").write_text("\n".join(str(pathlib.Path(path).resolve()) for path in sources) + "\n")
-    simulator = shlex.split(os.environ["CDE_SIM"]) + ["-f", str(work / "files.f")]
+    simulator, bench_top, plusargs = workload_command(root, args.cells, args.netlist, work, fail)
 
     # full run: the netlist must pass, and it gives the windows
-    code, lines = run(simulator + ["--top", bench["top"]] + plusargs, work / "workload.log", root)
+    code, lines = run(simulator + ["--top", bench_top] + plusargs, work / "workload.log", root)
     verdicts = [line for line in lines if line.startswith("BENCH ")]
     if code != 0 or not verdicts or verdicts[-1] != "BENCH PASS" or "BENCH FAIL" in " ".join(verdicts):
         fail(f"the workload run on the netlist ended with exit {code} and {verdicts[-1:] or 'no verdict'} "
