@@ -78,7 +78,7 @@ signoff-function:
 
 # What CI runs on every landing, from a clean checkout.
 .PHONY: ci
-ci: model-check signoff-function place check-floorplan check-floorplan-negative equivalence early
+ci: model-check signoff-function lanes-run place check-floorplan check-floorplan-negative equivalence early
 
 # picture of the routed design
 routed-picture: final
