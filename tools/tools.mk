@@ -140,3 +140,4 @@ comma := ,
 .PHONY: eqcheck
 eqcheck: equivalence
 include tools/checks_tools.mk
+include tools/mutant_equivalence.mk
