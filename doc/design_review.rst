@@ -29,17 +29,19 @@ Serious findings
      - A sweep starts when word m+16 is finished in the history word
        register, because the sweep first reads it at lag 481.
      - ``workload``: SWEEP_GAP_MAX and FIGURE sweep_cycles must equal
-       32768/LANES. Fault s1_late_sweep_start is not caught, because with
-       the two-word window the late start only delays every sweep by one
-       cycle and the sweeps still follow each other with no gap.
+       32768/LANES. With the two-word window the late start of fault
+       s1_late_sweep_start only delays every sweep by one cycle, and the
+       sweeps still follow each other with no gap. Every run checks the
+       first sweep's start to the cycle (SWEEP_FIRST less the first start),
+       and ``workload`` fails on the fault.
    * - S2
      - With both history banks read every cycle, 64 lanes left no write
        slot and lost three words in four, and 16 lanes had too few slots.
      - serious
      - A 512-bit two-word window, so each bank is read once every 32 lags.
      - ``formats`` and ``control``: all 1024 lags read through LAG_VALUE and
-       compared with the model, at the LANES value of the top. Fault
-       s2_history_read_every_cycle.
+       compared with the model, at the LANES value of the top and at 16 and
+       64 lanes in ``make lanes-run``. Fault s2_history_read_every_cycle.
    * - S3
      - The lag bank was read at cycle 6 and written at cycle 8. At 64 lanes
        the write met a read of the same bank in almost every cycle, and any
@@ -333,3 +335,14 @@ from a review of the plan. None changes the architecture.
        and the sign-off is fed at those 196 points a rail.
      - ``make ir-drop`` and the sign-off's drop check with
        ``power.sources`` (run 019).
+   * - C7
+     - Three mutants of the first sign-off survived (envelope write index,
+       peak previous value, slice buffer enable), and four of the control
+       draw.
+     - minor
+     - Two framing tests added (an ABORT on the edge that takes a bad beat,
+       and stops over the cycles before the first sweep); they catch the
+       control mutants 98 and 108. The peak mutant shows at 16 lanes only.
+       Four stay open, each undecided by the equivalence checker.
+     - ``framing``, ``make lanes-run`` and the testbench notes' survivor
+       table (run 020).

@@ -48,14 +48,16 @@ long-run-negative:
 CHECK_TARGETS += lanes-run
 .PHONY: lanes-run lanes-run-negative
 
-LANES_RUN_COUNTS ?= 16 64
-LANES_RUN_TESTS  ?= workload formats control framing
+# lanes:test:seed, as tb/runs.txt lists them
+LANES_RUNS ?= 16:workload:11 16:formats:12 16:control:13 16:framing:14 \
+              64:workload:21 64:formats:22 64:control:23 64:framing:24
 
 lanes-run:
-	@failed=0; for lanes in $(LANES_RUN_COUNTS); do for test in $(LANES_RUN_TESTS); do \
-	  $(call bench_run,tests/cases,$(CHECKS_DIR)/lanes_run/L$$lanes/$$test,+test=$$test +seed=$$lanes +period_ns=0.941,-D CDE_TB_LANES=$$lanes) \
+	@failed=0; for run in $(LANES_RUNS); do \
+	  lanes=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; seed=$${rest#*:}; \
+	  $(call bench_run,tests/cases,$(CHECKS_DIR)/lanes_run/L$$lanes/$$test,+test=$$test +seed=$$seed +period_ns=0.941,-D CDE_TB_LANES=$$lanes) \
 	    || failed=1; \
-	done; done; exit $$failed
+	done; exit $$failed
 
 # The lag accumulator's copy writes each bank two cycles after its read, the
 # fault of review finding S3, which only 64 lanes show.
@@ -63,5 +65,5 @@ lanes-run-negative:
 	rm -rf $(NEGATIVE_DIR)/lanes && mkdir -p $(NEGATIVE_DIR)/lanes
 	cp -r rtl $(NEGATIVE_DIR)/lanes/
 	patch -s -p1 -d $(NEGATIVE_DIR)/lanes < tests/faults/s3_lag_write_two_after_read.patch
-	$(call must_fail,$(MAKE) --no-print-directory lanes-run LANES_RUN_COUNTS=64 LANES_RUN_TESTS=workload \
+	$(call must_fail,$(MAKE) --no-print-directory lanes-run LANES_RUNS=64:workload:21 \
 	  CHECKS_DIR=$(NEGATIVE_DIR)/lanes/checks RTL_FILES="$(addprefix $(NEGATIVE_DIR)/lanes/,$(RTL_FILES))",$(NEGATIVE_DIR)/lanes_run.log,^FAIL bench_run .*accessed twice)

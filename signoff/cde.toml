@@ -1,6 +1,6 @@
 # Lintonite-CDE sign-off configuration
 
-include = ["signoff/cde.limits.toml", "signoff/cde_benches.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
+include = ["signoff/cde.limits.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
 design = "design.json"
 
 [files]

@@ -16,7 +16,7 @@ fails = "bench:run/test=formats,seed=3"
 [[fault]]
 name = "s3_lag_write_two_after_read"
 patch = "tests/faults/s3_lag_write_two_after_read.patch"
-command = "make lanes-run LANES_RUN_COUNTS=64 LANES_RUN_TESTS=workload"
+command = "make lanes-run LANES_RUNS=64:workload:21"
 says = "accessed twice"
 
 [[fault]]

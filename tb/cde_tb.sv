@@ -59,6 +59,10 @@ module cde_tb;
   // the 14-cycle update bound plus the peak unit and the result latch.
   localparam int END_SLACK = 32;
 
+  // Without gaps the first sweep starts this many cycles after the first
+  // start (Lintonite-CDE plan, section Pass time).
+  localparam int SWEEP_LEAD = 4375;
+
   // cycles from a bad beat to sts_error that still count as a few
   localparam int ERROR_LATENCY = 16;
 
@@ -113,7 +117,13 @@ module cde_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
+  // The sign-off bench builds the top as it stands. The benches at 16 and
+  // 64 lanes set CDE_TB_LANES to build the same top at that lane count.
+`ifdef CDE_TB_LANES
+  cde #(.LANES(`CDE_TB_LANES)) dut (
+`else
   cde dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .cfg_clk(cfg_clk),
@@ -367,6 +377,10 @@ module cde_tb;
   int fault_block = 0;
   int fault_beat = 0;
 
+  // the edge that takes a beat with its in_start flipped, and the edge that took it
+  longint flip_edge = -1;
+  longint flipped_edge = -1;
+
   bit in_case = 1'b0;
   int drive_slot = 0;
   int case_block = 0;
@@ -441,6 +455,10 @@ module cde_tb;
         fault_edge = cycle + 1;
         fault_kind = FAULT_NONE;
       end
+    end
+    if (in_case && cycle + 1 == flip_edge) begin
+      in_start = ~in_start;
+      flipped_edge = flip_edge;
     end
 
     if (in_case)
@@ -936,6 +954,11 @@ module cde_tb;
                $sformatf("expected at least %0d (first start %0d cycles after the arm, then 33 blocks), got %0d",
                          offset + 128 * 33, offset, first));
 
+    // Where the arm's cycle is known, the first sweep's start is exact.
+    if (!gaps && arm_edge_low == arm_edge_high)
+      check_value({what, ": SWEEP_FIRST less the first start"}, 32'(first - (first_start_edge - arm_edge_low)),
+                  32'(SWEEP_LEAD));
+
     span = last - first;
     if (pass_sweeps == 1) begin
       check_value({what, ": SWEEP_LAST of one sweep"}, sweep_last_read, sweep_first_read);
@@ -1213,8 +1236,94 @@ module cde_tb;
     check_error_end("early start on beat 1 of block 0", 1'b1);
     check_results_kept("after early starts");
 
+    abort_on_bad_beat();
+    stop_at_first_sweep();
+
     // a normal pass after the errors
     run_pass(0, LAG_SOME, "after framing errors");
+  endtask
+
+  // ABORT acting on the edge that takes a bad beat. The abort comes first, so
+  // the pass ends with neither DONE nor ERROR, and the framing error that the
+  // stopped capture still holds must not raise ERROR later. We cannot know the
+  // core cycle of an abort ahead, so the bad beat moves by one cycle a try
+  // until it lands on the edge at which sts_busy falls.
+  task automatic abort_on_bad_beat();
+    int delay;
+    int hits;
+    bit seen;
+    logic [31:0] status;
+    string what;
+    delay = 8;
+    hits = 0;
+    save_results();
+    for (int attempt = 0; attempt < 24 && hits < 2; attempt++) begin
+      what = $sformatf("ABORT with a bad beat %0d cycles after cfg_req", delay);
+      arm_pass(0, 1, 300);
+      wait (first_start_edge >= 0);
+      clk_wait(200 + $urandom_range(BEATS));
+      flipped_edge = -1;
+      cfg_step();
+      cfg_raise(1'b1, REG_CONTROL, CONTROL_ABORT);
+      flip_edge = raise_edge + delay;
+      cfg_step();
+      cfg_wait_ack(1'b1, 200, seen);
+      check_true({what, ": cfg_ack"}, seen, "no cfg_ack");
+      cfg_drop();
+      cfg_step();
+      cfg_wait_ack(1'b0, 200, seen);
+      clk_wait(16);
+      flip_edge = -1;
+
+      if (error_rise_edge >= 0) begin
+        // the bad beat came first, or in the cycle of the abort
+        check_true({what, ": end on the error"}, busy_fall_edge == error_rise_edge && error_rise_edge == flipped_edge + 1,
+                   $sformatf("bad beat taken at cycle %0d, expected BUSY to clear and ERROR to rise on the next, got %0d and %0d",
+                             flipped_edge, busy_fall_edge, error_rise_edge));
+        delay++;
+      end else if (flipped_edge >= 0 && flipped_edge == busy_fall_edge) begin
+        hits++;
+        check_value({what, ": status pins error, done, busy"}, {29'h0, sts_error, sts_done, sts_busy}, 32'h0);
+        reg_read(REG_STATUS, status);
+        check_true({what, ": STATUS"}, status[2:0] == 3'b000, $sformatf("expected no error after the abort, got %s",
+                   status_text(status)));
+      end else begin
+        // the abort came first and the bad beat was not taken
+        delay--;
+      end
+      if (delay < 1 || delay > 40) begin
+        fail($sformatf("ABORT with a bad beat: the delay left its range at %0d cycles", delay));
+        break;
+      end
+    end
+    check_true("ABORT with a bad beat", hits > 0, "no try put the bad beat on the edge of the abort");
+    check_results_kept("ABORT with a bad beat");
+  endtask
+
+  // An early start that stops the pass just as its first sweep is decided,
+  // then a re-arm. Every pass must start from idle, with no sweep carried
+  // over, so each try must still end on its own error with no sweep done,
+  // and the last pass must end normally. The stop moves by one cycle a pass
+  // over the cycles before the first sweep takes lag -512.
+  task automatic stop_at_first_sweep();
+    longint lead;
+    longint target;
+    logic [31:0] status;
+    string what;
+    run_pass(0, LAG_NONE, "one sweep, for the start of its sweep");
+    lead = sweep_lead();
+    for (int offset = -8; offset <= 0; offset++) begin
+      what = $sformatf("framing error %0d cycles from the first sweep", offset);
+      target = lead + offset;
+      fault_block = int'(target / BEATS);
+      fault_beat = int'(target % BEATS);
+      fault_kind = (fault_beat == 0) ? FAULT_MISSING : FAULT_EARLY;
+      arm_pass(0, 1, 300);
+      check_error_end(what, 1'b0);
+      reg_read(REG_STATUS, status);
+      check_value({what, ": STATUS"}, status, 32'h4);
+    end
+    run_pass(0, LAG_SOME, "after stops at the first sweep");
   endtask
 
   task automatic test_gaps();
