@@ -18,3 +18,5 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 017,015 + root buffer at the clk pin,global route,13.8,0,10.2,0,,11584,tree 236-243 ps (was 216-227) so longer; not kept
 018,RTL 795eb4e,long run,,,,,,,2048 sweeps in 19 s with BENCH PASS; reset check fails on any assertion error
 021,layout of run 016,analysis,28.2,0,9.1,,,11577,ten worst setup (IFFT twiddle multiply; dispersion product) and hold (scan links between leaves)
+019,layout of run 011,IR analysis,,,,,,,flow's 9.8% was its default activity; 196 landing points a rail: check 1.57%/1.96%; sign-off 1.99%/2.01%
+020,RTL 795eb4e + bench 2f0f9e0,bench,,,,,,,16/64-lane runs pass; mutants 27 of 30 and 18 of 20; 4 survivors undecided by equivalence
