@@ -295,85 +295,74 @@ What they leave out
 Results
 -------
 
-The figures below come from ``make checks`` on the final database of run
-011 (RTL of commit ca9ca1c), with its SPEF, and the synthesized netlist for
-the gate-level reset run. Every check passed. The negative tests were run
-with ``make checks-negative`` on the final database of an earlier layout
-run of the same session, before run 011, and each of them failed its check,
-as it must.
+The figures below come from ``make checks`` in the release run (run 022),
+on the final database of commit 29aa3d7 with its SPEF, and the synthesized
+netlist for the gate-level reset run. Every check passed. The negative tests
+ran with ``make checks-negative`` in the working tree on the same layout
+(its DEF byte for byte the release's), and each of them failed its check, as
+it must.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 44 10 20
 
    * - Check
-     - Figure (run 011)
+     - Figure (run 022)
      - Result
-     - Negative test (earlier layout)
+     - Negative test
    * - Scan shift
      - 16 chains of 484 or 485 flops, 96 bits out of each, none wrong or
        unknown
      - PASS
      - failed (two chains wrong)
    * - Reset, RTL and netlist
-     - 0 unknown of 493 samples on every output, STATUS reads 0
+     - 0 unknown of 493 samples on every output, STATUS reads 0, 0
+       assertion errors
      - PASS
-     - failed (sts_done, cfg_rdata unknown)
+     - both failed (sts_done unknown; assertion errors before the release)
    * - SLVT share
-     - 4.7% (2,200 of 46,732 cells)
+     - 5.0% (2,239 of 45,081 cells)
      - PASS
-     - failed (40%)
+     - failed
    * - Clock-gate coverage
      - 97.0% (7,538 of 7,774 flops)
      - PASS
-     - failed (64.3%)
+     - failed
    * - Idle-to-load power
-     - 1.109 mW over 23.346 mW, 4.8%
+     - 1.129 mW over 23.225 mW, 4.9%
      - PASS
      - failed (100%)
    * - Clock report, slow
-     - flops 221 to 259 ps (mean 230), skew 38 ps. SRAMs 222 to 276 ps,
-       skew 54 ps
+     - flops 221.0 to 257.6 ps (mean 230.1), skew 36.7 ps. SRAMs 220.6 to
+       273.5 ps, skew 52.8 ps
      - PASS
      - failed (no tree)
    * - Clock report, fast
-     - flops 120 to 143 ps (mean 127), skew 23 ps. SRAMs 119 to 152 ps,
-       skew 33 ps
+     - flops 119.9 to 142.2 ps (mean 126.6), skew 22.3 ps. SRAMs 118.8 to
+       150.8 ps, skew 31.9 ps
      - PASS
      -
    * - Overflow
      - 0 edges over the correlator, 0 in the core
      - PASS
-     - failed (11,217 edges over the correlator)
+     - failed
    * - Routed DEF
-     - 50,927 wired signal nets on M2 to M7, none above
+     - no signal wire above M7
      - PASS
      - failed (one wire above M7)
-
-An earlier run of the overflow check, on the clock-tree database of an
-earlier flow run and with clocks routed from M4, found 3 overflowed edges,
-one of them over the correlator.
-
-The reset check with every assertion disabled by its reset, its second
-negative test, and the long run with its negative test were run later, on
-the RTL of commit 69bedf1 with the changed assertion lines and on the
-synthesized netlist. Run 018 gives their output.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 44 10 20
-
-   * - Check
-     - Figure
-     - Result
-     - Negative test
-   * - Reset, RTL and netlist
-     - 0 unknown of 493 samples on every output, STATUS reads 0, 0
-       assertion errors
-     - PASS
-     - both failed (sts_done and cfg_rdata unknown, and 2 assertion errors
-       before the release)
    * - Long run
-     - BENCH PASS after 19 s, PASS_CYCLES 2,101,576, SWEEP_GAP_MAX 1024
+     - 2048 sweeps, BENCH PASS after 17 s
      - PASS
-     - failed (PEAK_VALUE expected 0, got 975,440,511)
+     - failed (PEAK_VALUE)
+   * - Runs at 16 and 64 lanes
+     - 8 runs, BENCH PASS
+     - PASS
+     - failed (lag bank accessed twice)
+   * - IR drop
+     - 1.61% on VDD, 2.03% on VSS, 196 landing points a rail, block share 2.5%
+     - PASS
+     - failed (one source point a rail)
+   * - Abstract check
+     - 954 of 954 pins on a track and reached, every port within tolerance at SS and FF
+     - PASS
+     - both failed (pin off track; dropped arc)

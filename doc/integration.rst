@@ -11,7 +11,7 @@ top-level owner needs to place, connect and time the block. The ports and
 registers themselves are in the interface document (Lintonite-CDE interface).
 
 Every figure below names the run it comes from. The views are those of the
-routed layout of run 011, which the sign-off of run 013 passed.
+routed layout of run 016, which is the layout of release 1.0 (run 022).
 
 Views
 -----
@@ -130,12 +130,14 @@ views of run 011's layout:
 With ideal inputs the models equal the flat timing. Behind a real driver the
 model sees each input's internal net as a lumped capacitance, and the driver
 then comes out slower than it is on the real RC net. On the spectrum inputs,
-whose nets run from the west edge into the block, this makes hold up to
-8.3 ps better at SS and 6.0 ps better at FF than flat timing shows. The top
-should keep that much hold margin on in_*, or time the interface flat from
+whose nets run from the west edge into the block, this made hold up to
+8.3 ps better at SS and 6.0 ps better at FF than flat timing showed on run
+011's views, and up to 4.9 ps (SS) and 3.4 ps (FF) on the views of run 016,
+which the check passed with every figure within tolerance. The top
+should keep 8.3 ps of hold margin on in_*, or time the interface flat from
 ``cde.v`` and the SPEF. The check also finds every port within its budget at
-both corners, the closest being the spectrum's hold at FF (8.1 ps in flat
-timing behind the driver).
+both corners, the closest being the spectrum's hold at FF (9.0 ps in flat
+timing behind the driver, run 016).
 
 Placement and pins
 ------------------
@@ -211,7 +213,7 @@ Clocking
 
 The clock tree is built inside the block from each clock pin. The figures
 are nominal, measured from an ideal edge at the pin, in the flat timing of
-run 011's layout, and the models' clock tree paths equal them within
+run 016's layout, and the models' clock tree paths equal them within
 0.01 ps.
 
 .. list-table::
@@ -226,43 +228,43 @@ run 011's layout, and the models' clock tree paths equal them within
      - Mean register arrival
    * - SS
      - clk
-     - 161.7 to 228.8 ps
-     - 174.6 to 212.7 ps
-     - 38.1 ps
-     - 183.6 ps
+     - 161.7 to 226.8 ps
+     - 174.6 to 211.0 ps
+     - 36.4 ps
+     - 183.5 ps
    * - SS
      - cfg_clk
      - 47.4 to 53.4 ps
-     - 50.4 to 53.4 ps
-     - 3.0 ps
+     - 50.5 to 53.4 ps
+     - 2.9 ps
      - 52.5 ps
    * - FF
      - clk
-     - 95.0 to 133.1 ps
-     - 101.9 to 124.3 ps
-     - 22.5 ps
-     - 107.9 ps
+     - 94.4 to 131.7 ps
+     - 101.5 to 123.2 ps
+     - 21.7 ps
+     - 107.8 ps
    * - FF
      - cfg_clk
-     - 30.0 to 34.8 ps
-     - 31.7 to 34.8 ps
-     - 3.1 ps
+     - 29.8 to 34.8 ps
+     - 31.4 to 34.8 ps
+     - 3.4 ps
      - 33.5 ps
 
 The model's minimum is the early arrival at the earliest register, and its
 maximum the late arrival at the latest sink. For clk that sink is a lag bank's
 clock pin, 16 ps after the latest register at SS, because the SRAMs hang on
 the register tree through buffers of their own. With the budgets' BUFx4
-driving clk, the registers see 221.1 to 259.4 ps at SS, as the own clock
-report of run 012 gave.
+driving clk, the registers see 221.0 to 257.6 ps at SS.
 
 The spectrum budget (input delay 0 to 330 ps) and the status budget (output
 delay 0 to 470 ps) count from the mean register arrival. The abutting FFT's
-launching flops must therefore see the clk edge 183.6 ps (SS) and 107.9 ps
+launching flops must therefore see the clk edge 183.5 ps (SS) and 107.8 ps
 (FF) after it reaches the block's clk pin. Note that balancing the FFT to the
-model's maximum instead would clock it 45 ps late at SS. Setup has room to
-spare (328.8 ps on the tightest spectrum input at SS), but hold does not. With
-the budget's zero minimum delay the spectrum holds by 8.1 ps at FF, so a top
+model's maximum instead would clock it 43 ps late at SS. Setup has room to
+spare (330.3 ps on the tightest spectrum input at SS, run 016), but hold does
+not. With the budget's zero minimum delay the spectrum holds by 9.0 ps at FF,
+so a top
 that clocks the FFT later than the mean must cover the difference with the
 FFT's own clock-to-output. cfg_clk is asynchronous to clk, and the register
 port's 2 ns budgets count from the mean arrival of the cfg_clk registers in
@@ -307,8 +309,9 @@ Scan
 
 The block has 16 scan chains from scan_in[i] to scan_out[i]. In shift mode
 scan_en is high, which opens every clock gate, and clk and cfg_clk run in
-phase at 100 MHz. In func mode scan_en and scan_in must be held low. The chain lengths are those of the stitch's chain report of
-run 011:
+phase at 100 MHz. In func mode scan_en and scan_in must be held low. The
+chain lengths are those of the chain report of run 016, whose chains are
+ordered by clock leaf after the tree:
 
 .. list-table::
    :header-rows: 1
@@ -356,23 +359,24 @@ Power and cell figures
      - Limit
      - Run
    * - Idle over full-load standard-cell power
-     - 4.8% (1.109 over 23.346 mW)
+     - 4.9% (1.129 over 23.225 mW)
      - 15% at most
-     - own checks of run 012
+     - own checks of run 022
    * - Flops behind a clock gate
-     - 97.0%
+     - 97.0% (7,538 of 7,774)
      - 85% at least
-     - own checks of run 012
-   * - Vt mix of the final layout's cells
-     - 15,417 LVT, 29,115 RVT, 2,200 SLVT (4.7%)
+     - own checks of run 022
+   * - Vt mix of the standard cells
+     - 15,622 LVT, 27,220 RVT, 2,239 SLVT (5.0%)
      - SLVT 32% at most
-     - run 011
+     - own checks of run 022
    * - Power over the workload
      - 47.4 mW, 32.6 mW of it in the SRAMs
      -
-     - sign-off of run 011
+     - sign-off of run 022
 
-The own checks of run 012 ran on the layout of run 011.
+Run 022 is the release run; its layout is that of run 016. The SRAM power
+is an estimate from their typical-only views.
 
 Supply connection
 -----------------
@@ -390,7 +394,8 @@ landings, within the other 0.5% (3.5 mV). Under this connection the block's
 own check (``make ir-drop``: the load window of the workload, SRAMs at their
 specified currents) read 1.57% on VDD and 1.96% on VSS, and the sign-off
 with the same points read 1.99% and 2.01% over the workload (run 019, on
-the layout of run 011). With straps 25 um apart the sign-off read 2.81%,
+the layout of run 011; 1.61%, 2.03%, 1.99% and 2.01% on the release layout,
+run 022). With straps 25 um apart the sign-off read 2.81%,
 outside the block's share, so the straps must not be spaced wider than
 12.5 um. Over the sweeps alone, with the SRAMs' Liberty power added to their
 specified currents, the sign-off read 2.84% at the slice buffers, which

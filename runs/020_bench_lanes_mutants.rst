@@ -67,5 +67,5 @@ cycle checks it; the workload and peaks runs fail on the fault with
 ``SWEEP_FIRST less the first start: expected 4375, got 4376``.
 
 Not checked: mutants of the sign-off's draw at 16 and 64 lanes (by hand
-only, section Survivors of the testbench notes), and the equivalence runs
+only, Testbench, section Surviving mutants), and the equivalence runs
 at 16 and 64 lanes.
