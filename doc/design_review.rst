@@ -31,9 +31,10 @@ Serious findings
      - ``workload``: SWEEP_GAP_MAX and FIGURE sweep_cycles must equal
        32768/LANES. With the two-word window the late start of fault
        s1_late_sweep_start only delays every sweep by one cycle, and the
-       sweeps still follow each other with no gap. Every run checks the
-       first sweep's start to the cycle (SWEEP_FIRST less the first start),
-       and ``workload`` fails on the fault.
+       sweeps still follow each other with no gap. Every pass without gaps
+       whose arm cycle is known checks the first sweep's start to the cycle
+       (SWEEP_FIRST less the first start), and ``workload`` fails on the
+       fault.
    * - S2
      - With both history banks read every cycle, 64 lanes left no write
        slot and lost three words in four, and 16 lanes had too few slots.
