@@ -16,7 +16,19 @@ include tools/tools.mk
 PLACED_DEF    = $(ORFS_RESULTS)/3_place.def
 FLOORPLAN_DEF = $(ORFS_RESULTS)/2_floorplan.def
 
-FINAL_DEF = $(ORFS_RESULTS)/6_final.def
+# Release 1.1 is release 1.0's routed layout after the supply ECO (eco/).
+# RELEASE=1.0 stops at release 1.0's layout, and the views, sign-off and
+# checks then read that one.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+LAYOUT_RESULTS = $(ORFS_RESULTS)
+SIGNOFF_CONFIG = signoff/cde.toml
+else
+LAYOUT_RESULTS = $(FLOW_DIR)/results/asap7/cde/eco
+SIGNOFF_CONFIG = signoff/cde_eco.toml
+endif
+
+FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 
 .PHONY: synth floorplan place cts grt route final gds layout early check-floorplan check-floorplan-negative \
         layout-picture routed-picture
@@ -33,12 +45,12 @@ grt: $(ORFS_RESULTS)/5_1_grt.odb
 
 route: $(ORFS_RESULTS)/5_route.odb
 
-final: $(FINAL_DEF)
+final: $(ORFS_RESULTS)/6_final.def
 
 gds: $(ORFS_RESULTS)/6_final.gds
 
-# routed and filled database, its DEF, the final netlist and the merged GDS
-layout: gds
+# routed and filled database, its DEF, the final netlist and the merged GDS of the release
+layout: $(LAYOUT_RESULTS)/6_final.gds
 
 # constraints and taps on the placed design
 early: place
@@ -81,9 +93,10 @@ signoff-function:
 ci: model-check signoff-function lanes-run place check-floorplan check-floorplan-negative equivalence early
 
 # picture of the routed design
-routed-picture: final
+routed-picture: layout
 	QT_QPA_PLATFORM=offscreen CDE_DEF=$(FINAL_DEF) CDE_PICTURE=$(FLOW_DIR)/final.png \
 	  openroad -exit -no_init scripts/layout_picture.tcl
+include eco/eco.mk
 include scripts/checks.mk
 
 # The hand-off views of the routed layout, the whole sign-off, which compares
@@ -93,6 +106,6 @@ include scripts/checks.mk
 signoff: layout
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/cde.toml -j 4 --out build/signoff/cde || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/cde || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

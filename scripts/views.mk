@@ -3,8 +3,8 @@
 VIEWS_DIR   ?= build/views
 VIEWS_LOGS   = $(VIEWS_DIR)/logs
 VIEW_STAGE  ?= 6_final
-VIEW_DB     ?= $(ORFS_RESULTS)/$(VIEW_STAGE).odb
-VIEW_GDS    ?= $(ORFS_RESULTS)/$(VIEW_STAGE).gds
+VIEW_DB     ?= $(LAYOUT_RESULTS)/$(VIEW_STAGE).odb
+VIEW_GDS    ?= $(LAYOUT_RESULTS)/$(VIEW_STAGE).gds
 FF_LIBS      = $(subst _SS_nldm_,_FF_nldm_,$(SS_LIBS))
 VIEW_COPIES  = cde.lef cde_ss.lib cde_ff.lib cde_func.sdc cde_shift.sdc
 

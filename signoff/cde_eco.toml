@@ -1,0 +1,24 @@
+# Lintonite-CDE sign-off: release 1.1, release 1.0's routed layout after the supply ECO
+
+include = ["signoff/cde.limits.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
+name = "cde-eco"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/cde.v"
+def = "build/flow/results/asap7/cde/eco/6_final.def"
+gds = "build/flow/results/asap7/cde/eco/6_final.gds"
+
+# The ECO adds supply metal only: cells, their places, the clock tree, the
+# pins and the outline stay those of release 1.0.
+[frozen]
+start = "build/flow/results/asap7/cde/base/6_final.def"
+keep = ["base_layers", "logic", "clock_tree", "pins", "pin_order", "outline", "placement", "netlist", "ports"]
+
+# A cell resized inside the ECO stage must fail the frozen check.
+[[fault]]
+name = "eco_resized_cell"
+patch = "tests/faults/eco_resized_cell.patch"
+build = "make eco THREADS=4"
+fails = "frozen"
+needs = ["build/flow/results/asap7/cde/base/6_final.odb", "build/flow/results/asap7/cde/base/6_final.sdc"]
