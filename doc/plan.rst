@@ -439,9 +439,10 @@ the results leave to the south.
      - x 0 to 125, y 0 to 20
      - Register file, crossings, sweep control, status.
 
-The first synthesis fixed the outline (runs 001 and 002). At LANES 32 the
-netlist has 5,743.9 um2 of standard cells and 4,789.1 um2 of macros, and
-with the taps that is 46% of a core of 135.972 x 170.100 um (23,128.8 um2,
+The first synthesis fixed the outline (runs 001 and 002), and the frozen RTL
+gives the same one. At LANES 32 the netlist has 5,748.4 um2 of standard
+cells and 4,789.1 um2 of macros (run 022), and with the taps that is 46% of
+a core of 135.972 x 170.100 um (23,128.8 um2,
 aspect 1.251). The core needs at least 168 um of height for the lag banks,
 and 170.1 um is the next row boundary above it with room for their gaps. A
 margin of 3.78 um on every side holds the supply ring, so the die is
@@ -483,6 +484,68 @@ register. The accumulator's sum fans out over the lag bank column. The
 spectrum pins are spread over the west edge in lane order, and the register
 port, status, clocks and scan pins are on the south edge with clk near its
 middle.
+
+Planned size
+~~~~~~~~~~~~
+
+The first estimate put the block at about 50,000 placed cells. The layout
+places fewer, and the planned size at LANES 32 is about 45,000 placed
+standard cells (45,081 in run 022). A placed standard cell is any cell in the
+rows except taps, endcaps and fill. The ten SRAMs are counted apart, so the
+synthesized count is the netlist's cells less its ten macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Synthesized
+     - Flops
+     - Added by the layout
+     - Placed
+     - Taps and endcaps
+     - Core / die (um2)
+     - Run
+   * - 16
+     - 35,651
+     - 7,100
+     - 3,745
+     - 39,396
+     - 2,869
+     - 21,950.6 / 24,267.4
+     - 024
+   * - 32
+     - 40,859
+     - 7,774
+     - 4,222
+     - 45,081
+     - 3,024
+     - 23,128.8 / 25,499.9
+     - 022
+   * - 64
+     - 49,168
+     - 8,955
+     - 5,203
+     - 54,371
+     - 3,366
+     - 25,858.5 / 28,362.2
+     - 024
+
+All the figures are measured, the placed counts on the routed layout after
+the last hold repair. The layout adds about 10.5% to the synthesized count at
+each width. Of the 4,222 cells that it adds at 32 lanes, 1,737 are hold
+buffers (1,250 after the clock tree and 487 after global route), 1,657 are
+buffers of design and setup repair (453 of them the scan_en tree), 426
+buffer the ports and 365 form the clock tree, the SRAMs' own clock buffers
+included. Tie cells and the scan chains' lockup latch and end drivers add 43
+more. Placement removes 100 synthesized buffers and inverters, and the setup
+repair after the tree rebuilds 344 cells of logic as 438, which gives the net
+4,222.
+
+The outline follows the utilization, so another width changes the die. At
+64 lanes the die is 28,362.2 um2, above the 25,500 um2 that the outline of
+32 lanes meets. At 16 lanes the lag-bank column sets the core height, the
+utilization falls to 45.3%, and the core comes out 1.301 high over wide,
+which the floorplan check fails against its 1.0 to 1.3 (run 024).
 
 Power grid
 ----------
