@@ -11,7 +11,8 @@ flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) eco/supply_stacks.tcl eco/eco.mk
+# The final DEF is written with the database that the stage starts from.
+$(ECO_RESULTS)/6_1_fill.odb: $(ORFS_RESULTS)/6_final.def eco/supply_stacks.tcl eco/eco.mk
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc

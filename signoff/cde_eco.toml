@@ -15,10 +15,11 @@ gds = "build/flow/results/asap7/cde/eco/6_final.gds"
 start = "build/flow/results/asap7/cde/base/6_final.def"
 keep = ["base_layers", "logic", "clock_tree", "pins", "pin_order", "outline", "placement", "netlist", "ports"]
 
-# A cell resized inside the ECO stage must fail the frozen check.
+# A cell resized inside the ECO stage must fail the frozen check. The copy
+# holds only the start files of the stage, so make takes them as they are.
 [[fault]]
 name = "eco_resized_cell"
 patch = "tests/faults/eco_resized_cell.patch"
-build = "make eco THREADS=4"
+build = "make eco THREADS=4 -o build/flow/results/asap7/cde/base/6_final.def"
 fails = "frozen"
 needs = ["build/flow/results/asap7/cde/base/6_final.odb", "build/flow/results/asap7/cde/base/6_final.sdc"]
