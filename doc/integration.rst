@@ -10,8 +10,11 @@ resets and scan pins are on the south edge. This document gives what the
 top-level owner needs to place, connect and time the block. The ports and
 registers themselves are in the interface document (Lintonite-CDE interface).
 
-Every figure below names the run it comes from. The views are those of the
-routed layout of run 016, which is the layout of release 1.0 (run 022).
+Every figure below names the run it comes from. The views are those of
+release 1.1 (run 025's layout, release run 026), which is release 1.0's
+routed layout (run 016) with a via stack added on every SRAM supply stripe.
+That ECO moved no pin and no obstruction, so a top placed with release
+1.0's abstract takes release 1.1 as it is (Lintonite-CDE releases).
 
 Views
 -----
@@ -390,14 +393,15 @@ strap is then fed every 12.5 um along its length, 196 points a rail.
 
 The block takes 2.5% (17.5 mV) of the 3% static drop, measured from these
 landings down, and the top must keep its own drop, from its bumps to the
-landings, within the other 0.5% (3.5 mV). Under this connection the block's
-own check (``make ir-drop``: the load window of the workload, SRAMs at their
-specified currents) read 1.57% on VDD and 1.96% on VSS, and the sign-off
-with the same points read 1.99% and 2.01% over the workload (run 019, on
-the layout of run 011; 1.61%, 2.03%, 1.99% and 2.01% on the release layout,
-run 022). With straps 25 um apart the sign-off read 2.81%,
-outside the block's share, so the straps must not be spaced wider than
-12.5 um. Over the sweeps alone, with the SRAMs' Liberty power added to their
-specified currents, the sign-off read 2.84% at the slice buffers, which
-would use almost all of the top's share; the 0.4 mW specified for each
-slice buffer is what the 2.5% rests on there.
+landings, within the other 0.5% (3.5 mV). Under this connection the
+sign-off's analysis of release 1.1 reads 1.19% on VDD and 1.54% on VSS over
+the workload, and 1.68% and 2.17% over the sweeps alone with the SRAMs'
+Liberty power added to their specified currents (run 025). Release 1.0 read
+1.99%, 2.01%, 2.81% and 2.84% in the same cases, and the last two were
+above the block's share. The block's own check (``make ir-drop``: the load
+window of the workload, SRAMs at their specified currents) reads 1.61% on
+VDD and 2.03% on VSS in both releases, at standard cells. With straps 25 um
+apart the sign-off read 2.81% on release 1.0's earlier layout of run 011
+(run 019), outside the block's share, so the straps must not be spaced
+wider than 12.5 um without a new run. In every case of the sign-off's
+analysis the worst point is a slice buffer's supply pin.

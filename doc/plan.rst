@@ -211,7 +211,7 @@ discarded. Sweep i computes, for every lag l from -512 to 511,
 
 which needs words m-16 to m+16, all of them from the current pass because
 m is at least 16. The lag banks accumulate A(l) = C_0(l) + ... + C_i(l) as
-32-bit two's complement. Each |C_i(l)| is at most 32 x 128 x 128 = 2^19,
+32-bit two's complement. Each ``|C_i(l)|`` is at most 32 x 128 x 128 = 2^19,
 so 2048 sweeps reach at most 2^30 and never wrap.
 
 After the last sweep the peak P is the lag with the largest A(l), the lowest
@@ -562,6 +562,14 @@ the M9 straps keep 3 um clear of the history pin edges. Static IR drop must
 stay within 3% on each rail with the specification's SRAM currents (3.0 mW
 for each history bank, 1.2 mW for each lag bank, 0.4 mW for each slice
 buffer).
+
+The grid generator drops a macro stripe's stack wherever its M8 pad would
+come near a strap of the macro grid, so release 1.0 left bands of two or
+three stripes of each rail without a stack every 5.4 um. Release 1.1 adds
+those stacks by a metal-only ECO on the routed database (eco/), so every M4
+supply stripe of every SRAM has one. Near an M8 strap of its own rail a
+stack ends on that strap. The stripes under the other rail's M8 strap take
+their stack at another M9 strap of their rail (run 025).
 
 Clock plan
 ----------
