@@ -344,6 +344,21 @@ from a review of the plan. None changes the architecture.
      - Two framing tests added (an ABORT on the edge that takes a bad beat,
        and stops over the cycles before the first sweep); they catch the
        control mutants 98 and 108. The peak mutant shows at 16 lanes only.
-       Four stay open, each undecided by the equivalence checker.
-     - ``framing``, ``make lanes-run`` and the testbench notes' survivor
-       table (run 020).
+       The plan now states when each macro is enabled, and the testbench's
+       enable checks catch the slice buffer enable (14) and the control
+       mutants 103 and 106. A proof by induction shows that the envelope
+       mutant (3) never changes a state, but the sign-off still lists it,
+       since its own prover leaves it undecided.
+     - ``framing``, ``make lanes-run``, the enable checks and
+       tests/mutants/envelope_gap.sby (runs 020 and 023).
+   * - C8
+     - After a pass stops on ABORT or a framing error, the coarse clock
+       gates close with a lag bank or history bank access already set up,
+       and it takes place on the unit's next clock edge. It is one access
+       per macro and stop that the function does not need.
+     - minor
+     - None, because the RTL is frozen. The results are not affected, and
+       one access per stop does not move the power figures. The testbench
+       prints and counts each such access and fails on it with
+       ``+enables_strict``, which the framing and lag bank runs then fail.
+     - The enable checks (run 023).

@@ -332,6 +332,73 @@ Every memory is single-port.
 * Lag banks: read and write alternate between banks as above. A LAG_VALUE
   read is served only while no pass runs.
 
+Macro enables
+~~~~~~~~~~~~~
+
+A macro has ce_in high only in a cycle in which the function needs an access
+from it, and we_in high only for a write. The SRAM currents behind the IR
+drop and idle power limits assume exactly the accesses below, so any other
+enable is a fault. Outside a pass no macro is enabled, except one lag bank
+for each LAG_VALUE read. A core reset may let an access that was set up
+before it take place on its first clk edge, and none after that.
+
+Block n of a pass uses slice buffer set n mod 2 and no other:
+
+* Each of the set's two buffers is written once for each bin of its window,
+  on the beat that carries the bin. That is 32 writes a block, one at each
+  address from 0 to 31.
+* After the block's last beat the IFFT reads the upper buffer at addresses
+  0 to 31 and then the lower buffer at addresses 0 to 31, one a cycle for
+  64 cycles in a row. Nothing else reads a slice buffer, and a set is not
+  written while the IFFT holds it.
+
+The history banks take one write a block, word n into bank n mod 2 at
+address (n / 2) mod 64. Sweep i reads words m - 16 to m + 16 (m = m_i) in
+rising order, the first two together when the sweep is decided and then
+one word each time the window offset wraps, every 1024 / LANES cycles. A
+word is read only after it has been written in the same pass, and before
+the word 128 blocks later takes its place. Because S is even, m is even,
+so the even bank gives 17 of the 33 words and the odd bank 16.
+
+A lag is read from its lag bank in one cycle and written back in the next,
+at the same address. The first sweep of a pass only writes. A LAG_VALUE
+read reads bank (LAG_INDEX mod 4) at address LAG_INDEX / 4 once, and a
+LAG_VALUE read while BUSY reads no bank.
+
+.. list-table:: Accesses of a pass of N sweeps, S = 256 / LANES
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Macros
+     - Each block
+     - Each sweep
+     - Each pass
+   * - Slice buffers
+     - 32 writes and then 32 reads of each buffer of set n mod 2
+     - S blocks in steady state
+     - 33 + S (N - 1) blocks or more, as many as arrive
+   * - History banks
+     - One write, in bank n mod 2
+     - 33 reads (17 even, 16 odd), and S writes in steady state
+     - 33 N reads, and 33 + S (N - 1) writes or more
+   * - Lag banks
+     - None
+     - 256 writes in each bank, and from the second sweep on 256 reads
+     - 1024 N writes and 1024 (N - 1) reads
+
+A pass of N sweeps needs words 0 to 32 + S (N - 1), so at least that many
+blocks pass through the slice buffers and the IFFT. The front end goes on
+with every block that arrives until the pass ends (section Units), so the
+blocks of the last sweep are also written and read.
+
+At full load every slice buffer is enabled in 64 of every 256 cycles (25%),
+each history bank in about 2% of the cycles at 32 lanes, and each lag bank
+in 2 of every 4 cycles at 32 lanes (one read and one write per lag of its
+own), which is 25% at 16 lanes and every cycle at 64 lanes. The testbench
+checks every enable of the ten macros against these rules at 16, 32 and 64
+lanes (Testbench, section Macro enables). The RTL at its freeze breaks them
+in one case, which that section describes.
+
 Clocks, gating and modes
 ------------------------
 

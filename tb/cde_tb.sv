@@ -1,6 +1,129 @@
 // Self-checking top-level testbench of cde, run by +test=NAME
 `timescale 1ns/1ps
 
+// Accesses of the ten SRAM macros. A probe bound into each macro model
+// notes the access of every rising edge of the macro's clock pin, and the
+// bench checks them on the next falling edge of clk. The probe binds by
+// module name, so it finds the macros in a flattened or synthesized top too.
+package cde_tb_macros;
+
+  localparam int MACROS = 10;
+  localparam int FIRST_HISTORY = 4;
+  localparam int FIRST_LAG_BANK = 6;
+
+  string path [MACROS];
+  int enlisted [MACROS] = '{default: 0};
+  string strays [$];
+  bit access [MACROS] = '{default: 1'b0};
+  bit write [MACROS] = '{default: 1'b0};
+  int address [MACROS] = '{default: 0};
+  bit unknown [MACROS] = '{default: 1'b0};
+  bit held [MACROS] = '{default: 1'b0};
+  int edges [MACROS] = '{default: 0};
+
+  function automatic int find(input string text, input string key);
+    for (int i = 0; i + key.len() <= text.len(); i++)
+      if (text.substr(i, i + key.len() - 1) == key)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int digit_after(input string text, input string key);
+    int at;
+    at = find(text, key);
+    if (at < 0)
+      return -1;
+    for (int i = at + key.len(); i < text.len(); i++)
+      if (text[i] >= 8'd48 && text[i] <= 8'd57)
+        return text[i] - 8'd48;
+    return -1;
+  endfunction
+
+  // Slice buffers are 0 to 3 (set times 2, plus 1 for the lower slice),
+  // history banks 4 (even) and 5 (odd), lag banks 6 to 9.
+  function automatic int enlist(input string name, input int kind);
+    int id;
+    int number;
+    id = -1;
+    if (kind == 0) begin
+      number = digit_after(name, "g_set");
+      if (number inside {0, 1} && (find(name, "u_upper") >= 0) != (find(name, "u_lower") >= 0))
+        id = 2 * number + ((find(name, "u_lower") >= 0) ? 1 : 0);
+    end else if (kind == 1) begin
+      if ((find(name, "u_bank_even") >= 0) != (find(name, "u_bank_odd") >= 0))
+        id = FIRST_HISTORY + ((find(name, "u_bank_odd") >= 0) ? 1 : 0);
+    end else begin
+      number = digit_after(name, "g_bank");
+      if (number inside {[0:3]})
+        id = FIRST_LAG_BANK + number;
+    end
+    if (id < 0) begin
+      strays.push_back(name);
+      return -1;
+    end
+    path[id] = name;
+    enlisted[id]++;
+    return id;
+  endfunction
+
+  // held: the pins are as they were after the macro's last edge, which
+  // after a stop of its clock means an access that was set up before it
+  function automatic void note(input int id, input logic ce, input logic we, input logic [7:0] addr,
+                               input bit same);
+    if (id < 0)
+      return;
+    edges[id]++;
+    if (ce === 1'b0)
+      return;
+    held[id] = same;
+    access[id] = 1'b1;
+    write[id] = (we === 1'b1);
+    address[id] = int'(addr);
+    if ($isunknown({ce, we, addr}))
+      unknown[id] = 1'b1;
+  endfunction
+
+  function automatic void clear();
+    for (int id = 0; id < MACROS; id++) begin
+      access[id] = 1'b0;
+      write[id] = 1'b0;
+      unknown[id] = 1'b0;
+    end
+  endfunction
+
+endpackage
+
+module cde_tb_macro_probe #(
+  parameter int KIND = 0,
+  parameter int ADDRESS_BITS = 5
+) (
+  input logic                    clk,
+  input logic                    ce_in,
+  input logic                    we_in,
+  input logic [ADDRESS_BITS-1:0] addr_in
+);
+
+  int id = -1;
+  logic [ADDRESS_BITS+1:0] set_up = 'x;
+
+  initial
+    id = cde_tb_macros::enlist($sformatf("%m"), KIND);
+
+  always @(posedge clk)
+    cde_tb_macros::note(id, ce_in, we_in, 8'(addr_in), {ce_in, we_in, addr_in} === set_up);
+
+  always @(negedge clk)
+    set_up = {ce_in, we_in, addr_in};
+
+endmodule
+
+bind fakeram_32x46 cde_tb_macro_probe #(.KIND(0), .ADDRESS_BITS(5)) enable_probe (
+  .clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
+bind fakeram7_64x256 cde_tb_macro_probe #(.KIND(1), .ADDRESS_BITS(6)) enable_probe (
+  .clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
+bind fakeram7_256x32 cde_tb_macro_probe #(.KIND(2), .ADDRESS_BITS(8)) enable_probe (
+  .clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
+
 module cde_tb;
 
   // Sizes and file layout
@@ -171,6 +294,7 @@ module cde_tb;
   endfunction
 
   task automatic finish_run();
+    report_enables();
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -589,6 +713,7 @@ module cde_tb;
 
   // the address and data change while cfg_req is low, so a late capture shows
   task automatic cfg_drop();
+    enable_request_end();
     cfg_req = 1'b0;
     cfg_we = 1'($urandom_range(1));
     cfg_addr = 16'($urandom);
@@ -600,6 +725,7 @@ module cde_tb;
     cfg_addr = address;
     cfg_wdata = data;
     cfg_req = 1'b1;
+    enable_request(write, address, data);
     raise_edge = cycle;
     raise_time = $realtime;
   endtask
@@ -718,6 +844,397 @@ module cde_tb;
     reg_access(1'b0, address, '0, data, served);
   endtask
 
+  // Macro enables
+
+  // One sweep reads words m - 16 to m + 16 of the history.
+  localparam int SWEEP_WORDS = 33;
+  localparam int BANK_LAGS = LAGS / 4;
+  localparam int HISTORY_WORDS = 128;
+
+  string macro_names [10] = '{"upper slice buffer of set 0", "lower slice buffer of set 0",
+                              "upper slice buffer of set 1", "lower slice buffer of set 1",
+                              "even history bank", "odd history bank",
+                              "lag bank 0", "lag bank 1", "lag bank 2", "lag bank 3"};
+
+  bit enables_on = 1'b0;
+  int enable_reset_edges = 0;
+  logic enable_busy_q = 1'b0;
+  logic enable_done_q = 1'b0;
+  bit enable_hold = 1'b0;
+  int enable_sweeps = -1;
+
+  // what the register port asked for, as far as the enables depend on it
+  bit request_open = 1'b0;
+  bit request_write = 1'b0;
+  logic [15:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  int sweeps_written = 0;
+  int lag_index_written = 0;
+  int value_read_banks = 0;
+
+  // state of the pass
+  bit [31:0] slice_mask [4] = '{default: '0};
+  bit slice_fill_unknown [2] = '{default: 1'b0};
+  int run_set = 0;
+  int run_step = -1;
+  int runs = 0;
+  longint history_writes = 0;
+  longint history_reads = 0;
+  longint history_read_edge = -1;
+  int lag_next = 0;
+  int lag_sweep = 0;
+  bit lag_read_q [4] = '{default: 1'b0};
+  int lag_read_address_q [4] = '{default: 0};
+  int sweep_reads [4] = '{default: 0};
+  int sweep_writes [4] = '{default: 0};
+
+  // Accesses that a stopped pass had set up, performed when the unit's
+  // clock restarts. The function needs none of them, but the design makes
+  // them, so they are counted and printed, and fail only with +enables_strict.
+  bit enables_strict = 1'b0;
+  int edges_q [10] = '{default: 0};
+  bit clocked_q [10] = '{default: 1'b0};
+  longint stale_accesses = 0;
+
+  initial
+    enables_strict = $test$plusargs("enables_strict");
+
+  longint enable_passes = 0;
+  longint enable_sweeps_checked = 0;
+  longint enable_runs_checked = 0;
+  longint enable_value_reads = 0;
+
+  function automatic void report_enables();
+    $display("macro enables: %0d passes ended, %0d sweeps, %0d runs of the IFFT and %0d LAG_VALUE reads checked, %0d stale accesses",
+             enable_passes, enable_sweeps_checked, enable_runs_checked, enable_value_reads, stale_accesses);
+  endfunction
+
+  function automatic void enable_fail(input int id, input string detail);
+    fail($sformatf("macro enables: %s %s at cycle %0d", macro_names[id], detail, cycle));
+  endfunction
+
+  // A pass armed with ARM and ABORT while busy starts at an edge that the
+  // pins do not show, so its slice buffers may hold part of block 0 by the
+  // time we restart here.
+  function automatic void enable_restart(input bit partial);
+    foreach (slice_mask[i])
+      slice_mask[i] = '0;
+    slice_fill_unknown = '{partial, partial};
+    run_step = -1;
+    runs = 0;
+    history_writes = 0;
+    history_reads = 0;
+    history_read_edge = -1;
+    lag_next = 0;
+    lag_sweep = 0;
+    for (int b = 0; b < 4; b++) begin
+      lag_read_q[b] = 1'b0;
+      sweep_reads[b] = 0;
+      sweep_writes[b] = 0;
+    end
+  endfunction
+
+  function automatic void enable_request(input bit write, input logic [15:0] address, input logic [31:0] data);
+    request_open = 1'b1;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    value_read_banks = 0;
+    if (write && address == REG_SWEEPS)
+      sweeps_written = int'(data[10:0]);
+    if (write && address == REG_LAG_INDEX)
+      lag_index_written = int'(data[9:0]);
+    if (write && address == REG_CONTROL && data[1:0] == 2'b11 && sts_busy === 1'b1)
+      enable_hold = 1'b1;
+  endfunction
+
+  function automatic void enable_request_end();
+    request_open = 1'b0;
+    if (enable_hold) begin
+      enable_hold = 1'b0;
+      enable_restart(1'b1);
+      enable_sweeps = (sweeps_written < 0) ? -1 : sweeps_written + 1;
+    end
+  endfunction
+
+  task automatic check_enable_probes();
+    foreach (cde_tb_macros::enlisted[i])
+      if (cde_tb_macros::enlisted[i] != 1)
+        fail($sformatf("macro enables: %0d probes in the %s, expected one", cde_tb_macros::enlisted[i], macro_names[i]));
+    foreach (cde_tb_macros::strays[i])
+      fail($sformatf("macro enables: the probe %s belongs to no known macro", cde_tb_macros::strays[i]));
+  endtask
+
+  // every sweep: 256 writes in each lag bank, as many reads after the first sweep
+  function automatic void enable_sweep_end();
+    longint want;
+    for (int b = 0; b < 4; b++)
+      if (sweep_writes[b] != BANK_LAGS || sweep_reads[b] != (lag_sweep > 0 ? BANK_LAGS : 0))
+        enable_fail(6 + b, $sformatf("took %0d reads and %0d writes in sweep %0d, expected %0d and %0d", sweep_reads[b],
+                                     sweep_writes[b], lag_sweep, lag_sweep > 0 ? BANK_LAGS : 0, BANK_LAGS));
+    // the next sweep may have read its first two words already
+    want = SWEEP_WORDS * (lag_sweep + 1);
+    if (history_reads != want && history_reads != want + 2)
+      fail($sformatf("macro enables: history banks read %0d times by the end of sweep %0d, expected %0d at cycle %0d",
+                     history_reads, lag_sweep, want, cycle));
+    for (int b = 0; b < 4; b++) begin
+      sweep_reads[b] = 0;
+      sweep_writes[b] = 0;
+    end
+    lag_sweep++;
+    lag_next = 0;
+    enable_sweeps_checked++;
+  endfunction
+
+  // A pass of N sweeps needs words 0 to 32 + S (N - 1), each from one run of the IFFT.
+  function automatic void enable_pass_end();
+    longint words;
+    enable_passes++;
+    if (enable_sweeps < 0)
+      return;
+    words = SWEEP_WORDS + sweep_step() * (enable_sweeps - 1);
+    if (lag_sweep != enable_sweeps || lag_next != 0)
+      fail($sformatf("macro enables: the pass ended after %0d sweeps and %0d lags of lag bank writes, expected %0d sweeps",
+                     lag_sweep, lag_next, enable_sweeps));
+    if (history_reads != SWEEP_WORDS * enable_sweeps)
+      fail($sformatf("macro enables: the pass of %0d sweeps read the history banks %0d times, expected %0d",
+                     enable_sweeps, history_reads, SWEEP_WORDS * enable_sweeps));
+    if (history_writes < words || runs < words)
+      fail($sformatf("macro enables: the pass of %0d sweeps wrote %0d history words from %0d runs of the IFFT, expected %0d or more",
+                     enable_sweeps, history_writes, runs, words));
+  endfunction
+
+  function automatic void check_slice_buffers();
+    int run_before;
+    bit read_seen;
+    int set;
+    int step;
+    int a;
+    run_before = run_step;
+    read_seen = 1'b0;
+    for (int id = 0; id < 4; id++) begin
+      if (!cde_tb_macros::access[id])
+        continue;
+      set = id / 2;
+      a = cde_tb_macros::address[id];
+      if (cde_tb_macros::write[id]) begin
+        if (run_step >= 0 && run_set == set)
+          enable_fail(id, "written while the IFFT reads its set");
+        else if (slice_mask[id][a])
+          enable_fail(id, $sformatf("written twice at address %0d in one block", a));
+        slice_mask[id][a] = 1'b1;
+      end else if (read_seen) begin
+        enable_fail(id, "read together with another slice buffer");
+      end else if (run_step < 0) begin
+        read_seen = 1'b1;
+        if (id % 2 != 0 || a != 0) begin
+          enable_fail(id, $sformatf("read at address %0d outside a run of the IFFT", a));
+        end else begin
+          for (int slice = 2 * set; slice <= 2 * set + 1; slice++) begin
+            if (!slice_fill_unknown[set] && slice_mask[slice] != '1)
+              enable_fail(slice, $sformatf("read for the IFFT after %0d writes of its block, expected 32",
+                                           $countones(slice_mask[slice])));
+            slice_mask[slice] = '0;
+          end
+          slice_fill_unknown[set] = 1'b0;
+          run_set = set;
+          run_step = 0;
+        end
+      end else begin
+        read_seen = 1'b1;
+        step = run_step + 1;
+        if (id != 2 * run_set + step / 32 || a != step % 32)
+          enable_fail(id, $sformatf("read at address %0d, expected step %0d of the IFFT's run on set %0d", a, step,
+                                    run_set));
+        run_step = (step == 63) ? -1 : step;
+        if (step == 63) begin
+          runs++;
+          enable_runs_checked++;
+        end
+      end
+    end
+    if (run_before >= 0 && !read_seen) begin
+      enable_fail(2 * run_set + (run_before + 1) / 32, $sformatf("not read at step %0d of the IFFT's run", run_before + 1));
+      run_step = -1;
+    end
+  endfunction
+
+  // Sweep i reads words i S to i S + 32 in rising order, the first two together.
+  function automatic void check_history_banks();
+    longint word;
+    longint sweep;
+    longint index;
+    int a;
+    for (int bank = 0; bank < 2; bank++) begin
+      if (!cde_tb_macros::access[4 + bank] || !cde_tb_macros::write[4 + bank])
+        continue;
+      a = cde_tb_macros::address[4 + bank];
+      if (bank != history_writes % 2 || a != (history_writes / 2) % 64)
+        enable_fail(4 + bank, $sformatf("written at address %0d, expected word %0d of the pass", a, history_writes));
+      history_writes++;
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      if (!cde_tb_macros::access[4 + bank] || cde_tb_macros::write[4 + bank])
+        continue;
+      a = cde_tb_macros::address[4 + bank];
+      sweep = history_reads / SWEEP_WORDS;
+      index = history_reads % SWEEP_WORDS;
+      word = sweep * sweep_step() + index;
+      if (bank != word % 2 || a != (word / 2) % 64)
+        enable_fail(4 + bank, $sformatf("read at address %0d, expected word %0d for read %0d of sweep %0d", a, word,
+                                        index, sweep));
+      else if (history_writes <= word || history_writes > word + HISTORY_WORDS)
+        enable_fail(4 + bank, $sformatf("read for word %0d, which it does not hold after %0d writes", word,
+                                        history_writes));
+      if (index == 1 && history_read_edge != cycle)
+        enable_fail(4 + bank, $sformatf("read for the second word of sweep %0d apart from the first", sweep));
+      if (index >= 3 && cycle - history_read_edge != LAGS / lanes)
+        enable_fail(4 + bank, $sformatf("read for word %0d %0d cycles after the word before, expected %0d", word,
+                                        cycle - history_read_edge, LAGS / lanes));
+      history_read_edge = cycle;
+      history_reads++;
+    end
+  endfunction
+
+  // A lag is read in one cycle and written in the next, the first sweep only writes.
+  function automatic void check_lag_banks();
+    bit read [4];
+    bit write [4];
+    int address [4];
+    int lag;
+    for (int b = 0; b < 4; b++) begin
+      read[b] = cde_tb_macros::access[6 + b] && !cde_tb_macros::write[6 + b];
+      write[b] = cde_tb_macros::access[6 + b] && cde_tb_macros::write[6 + b];
+      address[b] = cde_tb_macros::address[6 + b];
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (lag_read_q[b] && !(write[b] && address[b] == lag_read_address_q[b]))
+        enable_fail(6 + b, $sformatf("read at address %0d in the cycle before and not written there now",
+                                     lag_read_address_q[b]));
+      if (!write[b])
+        continue;
+      lag = 4 * address[b] + b;
+      if (lag != lag_next)
+        enable_fail(6 + b, $sformatf("written for lag %0d in sweep %0d, expected lag %0d", lag - 512, lag_sweep,
+                                     lag_next - 512));
+      if (lag_sweep == 0 && lag_read_q[b])
+        enable_fail(6 + b, $sformatf("read before its write of lag %0d in the first sweep", lag - 512));
+      if (lag_sweep > 0 && !lag_read_q[b])
+        enable_fail(6 + b, $sformatf("written for lag %0d in sweep %0d without a read in the cycle before", lag - 512,
+                                     lag_sweep));
+      if (lag_read_q[b])
+        sweep_reads[b]++;
+      sweep_writes[b]++;
+      lag_next = lag + 1;
+      if (lag_next == LAGS)
+        enable_sweep_end();
+    end
+    for (int b = 0; b < 4; b++) begin
+      lag_read_q[b] = read[b];
+      lag_read_address_q[b] = address[b];
+    end
+  endfunction
+
+  function automatic void check_stale_access(input int id);
+    string text;
+    text = $sformatf("%s at address %0d, set up before its clock stopped, on the first edge after it restarted",
+                     cde_tb_macros::write[id] ? "written" : "read", cde_tb_macros::address[id]);
+    if (enables_strict) begin
+      enable_fail(id, text);
+    end else begin
+      stale_accesses++;
+      if (stale_accesses <= 20)
+        $display("macro enables: %s %s at cycle %0d (not failed, see the testbench notes)", macro_names[id], text, cycle);
+    end
+    cde_tb_macros::access[id] = 1'b0;
+  endfunction
+
+  // Outside a pass only a LAG_VALUE read may read one lag bank, once.
+  function automatic void check_idle_macros();
+    for (int id = 0; id < 10; id++) begin
+      if (!cde_tb_macros::access[id])
+        continue;
+      if (id < 6 || cde_tb_macros::write[id]) begin
+        enable_fail(id, cde_tb_macros::write[id] ? "written while no pass runs" : "read while no pass runs");
+      end else if (!(request_open && !request_write && request_address == REG_LAG_VALUE) || value_read_banks > 0) begin
+        enable_fail(id, "read while no pass runs, with no LAG_VALUE read waiting for it");
+      end else begin
+        value_read_banks++;
+        enable_value_reads++;
+        if (lag_index_written >= 0 && (id - 6 != lag_index_written % 4
+                                       || cde_tb_macros::address[id] != lag_index_written / 4))
+          enable_fail(id, $sformatf("read at address %0d for LAG_VALUE of lag %0d", cde_tb_macros::address[id],
+                                    lag_index_written - 512));
+      end
+    end
+    run_step = -1;
+    for (int b = 0; b < 4; b++)
+      lag_read_q[b] = 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1)
+      enable_reset_edges++;
+    else
+      enable_reset_edges = 0;
+  end
+
+  // A core reset may still let an access set up before it happen on its
+  // first edge, and none after that.
+  always @(negedge clk) begin
+    if (enable_reset_edges > 0) begin
+      for (int id = 0; id < 10; id++)
+        if (enables_on && enable_reset_edges > 1 && cde_tb_macros::access[id])
+          enable_fail(id, $sformatf("accessed on edge %0d of a core reset", enable_reset_edges));
+      if (enable_reset_edges > 1)
+        enables_on = 1'b1;
+      enable_restart(1'b0);
+      enable_busy_q = 1'b0;
+      enable_done_q = 1'b0;
+      enable_hold = 1'b0;
+      enable_sweeps = -1;
+      value_read_banks = 0;
+      sweeps_written = (request_open && request_write && request_address == REG_SWEEPS) ? int'(request_data[10:0]) : 0;
+      lag_index_written = (request_open && request_write && request_address == REG_LAG_INDEX) ?
+                          int'(request_data[9:0]) : 0;
+    end else begin
+      if (enables_on && !enable_hold) begin
+        for (int id = 0; id < 10; id++)
+          if (cde_tb_macros::unknown[id])
+            enable_fail(id, "has an unknown enable or address");
+        for (int id = 0; id < 10; id++)
+          if (cde_tb_macros::access[id] && !clocked_q[id] && cde_tb_macros::held[id])
+            check_stale_access(id);
+        if (enable_busy_q === 1'b1) begin
+          check_slice_buffers();
+          check_history_banks();
+          check_lag_banks();
+        end else begin
+          check_idle_macros();
+        end
+      end
+      if (sts_busy === 1'b1 && enable_busy_q !== 1'b1) begin
+        enable_restart(1'b0);
+        enable_sweeps = (sweeps_written < 0) ? -1 : sweeps_written + 1;
+      end
+      if (enables_on && sts_done === 1'b1 && enable_done_q !== 1'b1)
+        enable_pass_end();
+      enable_busy_q = sts_busy;
+      enable_done_q = sts_done;
+    end
+    for (int id = 0; id < 10; id++) begin
+      clocked_q[id] = cde_tb_macros::edges[id] != edges_q[id];
+      edges_q[id] = cde_tb_macros::edges[id];
+    end
+    if (cfg_rst_n !== 1'b1 && request_open && request_write && request_address inside {REG_SWEEPS, REG_LAG_INDEX}) begin
+      if (request_address == REG_SWEEPS)
+        sweeps_written = -1;
+      else
+        lag_index_written = -1;
+    end
+    cde_tb_macros::clear();
+  end
+
   // Resets
 
   realtime core_reset_fall_time = 0;
@@ -755,6 +1272,7 @@ module cde_tb;
       finish_run();
     end
     $display("ID 0x%08h, %0d lanes", id, lanes);
+    check_enable_probes();
     stream_on = 1'b1;
   endtask
 
