@@ -4,10 +4,12 @@
 
 CHECKS_DIR   ?= build/checks
 CHECK_STAGE  ?= 6_final
-CHECK_DB     ?= $(LAYOUT_RESULTS)/$(CHECK_STAGE).odb
-CHECK_DEF    ?= $(LAYOUT_RESULTS)/$(CHECK_STAGE).def
-CHECK_SDC    ?= $(LAYOUT_RESULTS)/$(CHECK_STAGE).sdc
-CHECK_SPEF   ?= $(wildcard $(LAYOUT_RESULTS)/$(CHECK_STAGE).spef)
+# The release's final layout, or an earlier stage of the flow
+CHECK_RESULTS = $(if $(filter 6_final,$(CHECK_STAGE)),$(LAYOUT_RESULTS),$(ORFS_RESULTS))
+CHECK_DB     ?= $(CHECK_RESULTS)/$(CHECK_STAGE).odb
+CHECK_DEF    ?= $(CHECK_RESULTS)/$(CHECK_STAGE).def
+CHECK_SDC    ?= $(CHECK_RESULTS)/$(CHECK_STAGE).sdc
+CHECK_SPEF   ?= $(wildcard $(CHECK_RESULTS)/$(CHECK_STAGE).spef)
 CHECK_NETLIST ?= $(CHECKS_DIR)/$(CHECK_STAGE).v
 ROUTE_INPUT  ?= $(ORFS_RESULTS)/4_cts.odb
 RESET_NETLIST ?= $(SYNTH_NETLIST)

@@ -15,7 +15,8 @@ gds = "build/flow/results/asap7/cde/eco/6_final.gds"
 start = "build/flow/results/asap7/cde/base/6_final.def"
 keep = ["base_layers", "logic", "clock_tree", "pins", "pin_order", "outline", "placement", "netlist", "ports"]
 
-# A cell resized inside the ECO stage must fail the frozen check. The copy
+# A cell swapped for another (its LVT twin) inside the ECO stage must fail
+# the frozen check. The copy
 # holds only the start files of the stage, so make takes them as they are.
 [[fault]]
 name = "eco_resized_cell"
