@@ -19,3 +19,23 @@ cde,sweep_lane_cycles,32768
 cde,synth_cells,40859
 cde,timed_endpoints,32980
 cde,wire_length_um,267095
+cde-eco,bench_idle_from_ns,415
+cde-eco,bench_idle_to_ns,3237
+cde-eco,bench_lanes,32
+cde-eco,bench_load_from_ns,7437
+cde-eco,bench_load_to_ns,21890
+cde-eco,bench_sweep_cycles,1024
+cde-eco,cell_area_um2,6699.68
+cde-eco,core_area_um2,21521.4
+cde-eco,die_area_um2,25499.9
+cde-eco,excepted_endpoints,283
+cde-eco,exceptions,15
+cde-eco,hold_slack_ns,0.009096
+cde-eco,max_delays_ns,4.941
+cde-eco,period_ns,0.941
+cde-eco,power_mw,47.373
+cde-eco,setup_slack_ns,0.028155
+cde-eco,sweep_lane_cycles,32768
+cde-eco,synth_cells,40859
+cde-eco,timed_endpoints,32980
+cde-eco,wire_length_um,267113
