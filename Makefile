@@ -90,7 +90,7 @@ signoff-function:
 
 # What CI runs on every landing, from a clean checkout.
 .PHONY: ci
-ci: model-check signoff-function lanes-run place check-floorplan check-floorplan-negative equivalence early
+ci: model-check signoff-function lanes-run enable-check place check-floorplan check-floorplan-negative equivalence early
 
 # picture of the routed design
 routed-picture: layout

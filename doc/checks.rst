@@ -193,6 +193,20 @@ simulation about three times slower, and the Verilator build that the
 sign-off uses took 80 seconds to build and 26 to run, so neither is used
 here.
 
+SRAM enables
+~~~~~~~~~~~~
+
+The sign-off's bench may not look inside the design, so the testbench's
+enable probes, which are bound into the three SRAM models, stand in a file
+of their own (tb/cde_tb_enables.sv) that only our runs compile.
+``make enable-check`` runs nine of the ten sign-off runs at 32 lanes with
+the probes (all but the control run at 20 ns), about 10 seconds together,
+and each run must pass and print the summary of the enable checks. CI runs
+it. ``make lanes-run`` and ``make long-run`` compile the probes too. The
+negative test applies mutant 14 of the sign-off's draw (one slice buffer's
+enable held high) to a copy of the RTL, and the workload run must fail on
+an enable check.
+
 Testbench at other lane counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

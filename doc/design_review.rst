@@ -345,11 +345,13 @@ from a review of the plan. None changes the architecture.
        and stops over the cycles before the first sweep); they catch the
        control mutants 98 and 108. The peak mutant shows at 16 lanes only.
        The plan now states when each macro is enabled, and the testbench's
-       enable checks catch the slice buffer enable (14) and the control
-       mutants 103 and 106. A proof by induction shows that the envelope
+       enable checks (``make enable-check``, outside the sign-off's bench,
+       which may not look inside the design) catch the slice buffer enable
+       (14) and the control mutants 103 and 106, which the sign-off's draw
+       still lists. A proof by induction shows that the envelope
        mutant (3) never changes a state, but the sign-off still lists it,
        since its own prover leaves it undecided.
-     - ``framing``, ``make lanes-run``, the enable checks and
+     - ``framing``, ``make lanes-run``, ``make enable-check`` and
        tests/mutants/envelope_gap.sby (runs 020 and 023).
    * - C8
      - After a pass stops on ABORT or a framing error, the coarse clock

@@ -394,9 +394,9 @@ blocks of the last sweep are also written and read.
 At full load every slice buffer is enabled in 64 of every 256 cycles (25%),
 each history bank in about 2% of the cycles at 32 lanes, and each lag bank
 in 2 of every 4 cycles at 32 lanes (one read and one write per lag of its
-own), which is 25% at 16 lanes and every cycle at 64 lanes. The testbench
-checks every enable of the ten macros against these rules at 16, 32 and 64
-lanes (Testbench, section Macro enables). The RTL at its freeze breaks them
+own), which is 25% at 16 lanes and every cycle at 64 lanes. The testbench,
+built with its enable probes, checks every enable of the ten macros against
+these rules at 16, 32 and 64 lanes (Testbench, section Macro enables). The RTL at its freeze breaks them
 in one case, which that section describes.
 
 Clocks, gating and modes

@@ -100,5 +100,25 @@ stopped in the mutants check::
   ERROR mutants      0 of 1 items passed, 246 s
           error run: the bench does not build: %Error-PINNOTFOUND: tb/cde_tb.sv:246:10: Parameter not found: 'LANES'
 
-Not run: the whole sign-off, and with it sign-off's gate-level runs of all
-ten runs on both netlists from random starts.
+Not run here: the whole sign-off, and with it sign-off's gate-level runs of
+all ten runs on both netlists from random starts.
+
+Afterwards
+----------
+
+The first whole sign-off with this bench, on a clean clone of 4822732
+started as the release run of 1.1, failed its design check, which allows the bench
+no look inside the design::
+
+  FAIL  design       13 of 14 items passed, 104 s
+          fail bench/inside: 3 places where the bench reaches inside the design: tb/cde_tb.sv:120 bind fakeram_32x46, ...
+
+The probe module and its bind statements moved to tb/cde_tb_enables.sv,
+which the sign-off's bench leaves out, and the bench checks the enables
+only where it finds probes. ``make enable-check`` runs nine of the ten
+sign-off runs with them (10 s, all pass), ``make lanes-run`` and ``make
+long-run`` build with them too, and ``make enable-check-negative`` applies
+mutant 14 and fails on "macro enables: lower slice buffer of set 1
+accessed on edge 3 of a core reset". The sign-off's mutant draw then no
+longer sees the enable checks, so 14, 103 and 106 survive there again
+(run 026).

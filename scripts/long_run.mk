@@ -9,7 +9,7 @@ LONG_RUN_TIMEOUT ?= 600
 # The kit's own models of the flops and clock gates that the RTL instantiates.
 # The zero-delay copy of the other checks made this run three times slower.
 BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_FILES = $(BENCH_CELLS) $(SIM_MODELS) $(RTL_FILES) tb/cde_tb.sv
+BENCH_FILES = $(BENCH_CELLS) $(SIM_MODELS) $(RTL_FILES) tb/cde_tb.sv tb/cde_tb_enables.sv
 
 # The bench in four states from its own work folder, $(1) the case folder,
 # $(2) the work folder, $(3) the plusargs and $(4) further simulator options.
@@ -67,3 +67,29 @@ lanes-run-negative:
 	patch -s -p1 -d $(NEGATIVE_DIR)/lanes < tests/faults/s3_lag_write_two_after_read.patch
 	$(call must_fail,$(MAKE) --no-print-directory lanes-run LANES_RUNS=64:workload:21 \
 	  CHECKS_DIR=$(NEGATIVE_DIR)/lanes/checks RTL_FILES="$(addprefix $(NEGATIVE_DIR)/lanes/,$(RTL_FILES))",$(NEGATIVE_DIR)/lanes_run.log,^FAIL bench_run .*accessed twice)
+
+# The sign-off's runs with the enable probes bound into the SRAM models,
+# which the sign-off's bench may not do since it allows no look inside the
+# design. Each run must end with the enable checks' summary.
+CHECK_TARGETS += enable-check
+.PHONY: enable-check enable-check-negative
+
+ENABLE_RUNS ?= workload:1 peaks:2 formats:3 framing:4 gaps:5 control:6 resets:7 reset_sweep:8 lag_banks:10
+
+enable_runs = failed=0; for run in $(ENABLE_RUNS); do \
+	  test=$${run%%:*}; seed=$${run\#*:}; \
+	  $(call bench_run,tests/cases,$(1)/$$test,+test=$$test +seed=$$seed +period_ns=0.941) || failed=1; \
+	  grep -q '^macro enables: [0-9]* passes ended' $(1)/$$test/sim.log || \
+	    { echo "FAIL enable_check +test=$$test: no summary of the enable checks"; failed=1; }; \
+	done; exit $$failed
+
+enable-check:
+	@$(call enable_runs,$(CHECKS_DIR)/enable_check)
+
+# Mutant 14 of the sign-off's draw holds the enable of one slice buffer high.
+enable-check-negative:
+	rm -rf $(NEGATIVE_DIR)/enables && mkdir -p $(NEGATIVE_DIR)/enables
+	cp -r rtl $(NEGATIVE_DIR)/enables/
+	patch -s -p1 -d $(NEGATIVE_DIR)/enables < tests/mutants/014_slice_buffer_ce.patch
+	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=workload:1 \
+	  CHECKS_DIR=$(NEGATIVE_DIR)/enables/checks RTL_FILES="$(addprefix $(NEGATIVE_DIR)/enables/,$(RTL_FILES))",$(NEGATIVE_DIR)/enable_check.log,^FAIL bench_run .*macro enables)

@@ -2,9 +2,10 @@
 `timescale 1ns/1ps
 
 // Accesses of the ten SRAM macros. A probe bound into each macro model
-// notes the access of every rising edge of the macro's clock pin, and the
-// bench checks them on the next falling edge of clk. The probe binds by
-// module name, so it finds the macros in a flattened or synthesized top too.
+// (tb/cde_tb_enables.sv) notes the access of every rising edge of the
+// macro's clock pin, and the bench checks them on the next falling edge of
+// clk. The sign-off's bench allows no look inside the design, so it is built
+// without the probes, and the bench then leaves the enables unchecked.
 package cde_tb_macros;
 
   localparam int MACROS = 10;
@@ -92,37 +93,6 @@ package cde_tb_macros;
   endfunction
 
 endpackage
-
-module cde_tb_macro_probe #(
-  parameter int KIND = 0,
-  parameter int ADDRESS_BITS = 5
-) (
-  input logic                    clk,
-  input logic                    ce_in,
-  input logic                    we_in,
-  input logic [ADDRESS_BITS-1:0] addr_in
-);
-
-  int id = -1;
-  logic [ADDRESS_BITS+1:0] set_up = 'x;
-
-  initial
-    id = cde_tb_macros::enlist($sformatf("%m"), KIND);
-
-  always @(posedge clk)
-    cde_tb_macros::note(id, ce_in, we_in, 8'(addr_in), {ce_in, we_in, addr_in} === set_up);
-
-  always @(negedge clk)
-    set_up = {ce_in, we_in, addr_in};
-
-endmodule
-
-bind fakeram_32x46 cde_tb_macro_probe #(.KIND(0), .ADDRESS_BITS(5)) enable_probe (
-  .clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
-bind fakeram7_64x256 cde_tb_macro_probe #(.KIND(1), .ADDRESS_BITS(6)) enable_probe (
-  .clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
-bind fakeram7_256x32 cde_tb_macro_probe #(.KIND(2), .ADDRESS_BITS(8)) enable_probe (
-  .clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
 
 module cde_tb;
 
@@ -905,6 +875,8 @@ module cde_tb;
   longint enable_value_reads = 0;
 
   function automatic void report_enables();
+    if (enable_probes() == 0)
+      return;
     $display("macro enables: %0d passes ended, %0d sweeps, %0d runs of the IFFT and %0d LAG_VALUE reads checked, %0d stale accesses",
              enable_passes, enable_sweeps_checked, enable_runs_checked, enable_value_reads, stale_accesses);
   endfunction
@@ -957,7 +929,18 @@ module cde_tb;
     end
   endfunction
 
+  function automatic int enable_probes();
+    int count = 0;
+    foreach (cde_tb_macros::enlisted[i])
+      count += cde_tb_macros::enlisted[i];
+    return count + cde_tb_macros::strays.size();
+  endfunction
+
   task automatic check_enable_probes();
+    if (enable_probes() == 0) begin
+      $display("macro enables: not checked, no probe is bound into the SRAM models");
+      return;
+    end
     foreach (cde_tb_macros::enlisted[i])
       if (cde_tb_macros::enlisted[i] != 1)
         fail($sformatf("macro enables: %0d probes in the %s, expected one", cde_tb_macros::enlisted[i], macro_names[i]));
@@ -1187,7 +1170,7 @@ module cde_tb;
         if (enables_on && enable_reset_edges > 1 && cde_tb_macros::access[id])
           enable_fail(id, $sformatf("accessed on edge %0d of a core reset", enable_reset_edges));
       if (enable_reset_edges > 1)
-        enables_on = 1'b1;
+        enables_on = (enable_probes() > 0);
       enable_restart(1'b0);
       enable_busy_q = 1'b0;
       enable_done_q = 1'b0;
