@@ -363,23 +363,23 @@ Power and cell figures
      - Limit
      - Run
    * - Idle over full-load standard-cell power
-     - 4.9% (1.129 over 23.225 mW)
+     - 4.9% (1.129 over 23.223 mW)
      - 15% at most
-     - own checks of run 022
+     - own checks of run 026
    * - Flops behind a clock gate
      - 97.0% (7,538 of 7,774)
      - 85% at least
-     - own checks of run 022
+     - own checks of run 026
    * - Vt mix of the standard cells
      - 15,622 LVT, 27,220 RVT, 2,239 SLVT (5.0%)
      - SLVT 32% at most
-     - own checks of run 022
+     - own checks of run 026
    * - Power over the workload
      - 47.4 mW, 32.6 mW of it in the SRAMs
      -
-     - sign-off of run 022
+     - sign-off of run 026
 
-Run 022 is the release run; its layout is that of run 016. The SRAM power
+Run 026 is the release run of 1.1; its layout is that of run 025. The SRAM power
 is an estimate from their typical-only views.
 
 Supply connection

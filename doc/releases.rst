@@ -10,7 +10,8 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0's routed layout after a metal-only supply ECO
-(run 025). Every M4 supply stripe of the ten SRAMs now has a via stack of
+(run 025), and is commit 50e48c2, signed off by run 026 (SIGNOFF PASS with
+signoff/cde_eco.toml, every own check passed). Every M4 supply stripe of the ten SRAMs now has a via stack of
 its own, where release 1.0 left bands of two or three stripes without one
 under the macro grid's M8 straps (a slice buffer had stacks on 8 of its 14
 VDD stripes). Its sign-off is signoff/cde_eco.toml, whose frozen check

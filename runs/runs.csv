@@ -24,3 +24,4 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 023,RTL 795eb4e + bench,bench,,,,,,,macro enable checks at 16/32/64 lanes; mutants 28 of 30 and 20 of 20 (14 103 106 caught); mutant 3 proved state-free by induction (936 s); stale access after a stop counted (4 in framing and lag_banks); extra_bench still PINNOTFOUND
 024,RTL 795eb4e + flow of 1c22d2a,size,,,,,,,synthesized 35651/40859/49168 std cells at 16/32/64 lanes; placed 39396/45081/54371 after hold repair; layout adds 10.3-10.6%; 16-lane core aspect 1.301 fails the floorplan check; planned about 45000 placed at 32
 025,layout of 016 + supply ECO (01c46c8),eco,28.2,0,9.1,0,0,11577,423 stacks; every SRAM stripe stacked; 61 nets rerouted; frozen 0 cells changed; sign-off IR workload 1.19%/1.54% (was 1.99/2.01); load window 1.68%/2.17% (was 2.81/2.84)
+026,RTL 795eb4e + release 50e48c2 (layout of 025),release,28.2,0,9.1,0,0,11577,SIGNOFF PASS cde-eco: 32 checks passed (frozen included); every own check passed; make 270 s; make signoff 4963 s
