@@ -13,6 +13,14 @@
 # the core ring, outside the rows, and over the SRAMs. The ring joins every M9
 # strap at both ends, which matters for the pair over the lag-bank column:
 # no row runs under it, so the ring is its only way to the rest of the grid.
+#
+# With CDE_STRIPE_STACKS at 1 the SRAMs get no M8 either. The grid generator
+# drops a macro stripe's stack wherever its M8 pad would come near an M8 strap
+# of the macro grid, of either rail and even one that it trims away later, so
+# with M8 there more than a third of the stripes had no stack. Without it
+# every M4 supply stripe takes a stack at every M9 strap of its rail that
+# crosses it.
+# Unset or 0 keeps release 1.0's grid.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -95,9 +103,118 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAMs: stacks from their M4 pins to the M9 pairs above them, and M8 across them.
+# SRAMs: stacks from their M4 pins to the M9 pairs above them.
 # The grid keeps to the outline, so that the rails just outside the row halo still get their stacks.
+set stripe_stacks [expr {[info exists ::env(CDE_STRIPE_STACKS)] ? $::env(CDE_STRIPE_STACKS) : ""}]
+if {$stripe_stacks eq ""} { set stripe_stacks 0 }
+if {$stripe_stacks ni {0 1}} {
+  error "CDE_STRIPE_STACKS is '$stripe_stacks', and must be 0 or 1"
+}
 define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo 0
-add_pdn_stripe -grid sram -layer M8 -width $::env(CDE_M8_WIDTH) -pitch $::env(CDE_M8_PITCH) -offset $::env(CDE_M8_OFFSET)
+
+# release 1.0: M8 straps across the SRAMs
+if {!$stripe_stacks} {
+  add_pdn_stripe -grid sram -layer M8 -width $::env(CDE_M8_WIDTH) -pitch $::env(CDE_M8_PITCH) -offset $::env(CDE_M8_OFFSET)
+  add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
+  add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+  return
+}
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+
+# A stripe has a stack where vias on every layer from its own up to M9 meet
+# it under an M9 strap of its rail. The flow calls pdngen after this file, so
+# the count runs when that call returns, and it stops the run on a stripe
+# without a stack. A failed pdngen keeps its own error.
+proc report_stripe_stacks {command code result operation} {
+  trace remove execution pdngen leave report_stripe_stacks
+  if {$code != 0} return
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set top_level [[$tech findLayer M9] getRoutingLevel]
+
+  # vias by net, bottom layer and column, and the M9 straps
+  foreach net_name {VDD VSS} {
+    set straps($net_name) {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+          set column [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+          set key $net_name,[[$via getBottomLayer] getName]
+          dict lappend vias($key) $column [list [$sbox yMin] [$sbox yMax]]
+        } elseif {[[$sbox getTechLayer] getName] eq "M9" && [$sbox getDY] > 10 * [$sbox getDX]} {
+          lappend straps($net_name) [list [$sbox xMin] [$sbox xMax]]
+        }
+      }
+    }
+  }
+
+  set bare 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+    set master [$inst getMaster]
+    set transform [$inst getTransform]
+    foreach net_name {VDD VSS} {
+      set stripes 0
+      set stacked 0
+      set crossings 0
+      set crossings_stacked 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getName] ne $net_name} continue
+        foreach mpin [$mterm getMPins] {
+          foreach geometry [$mpin getGeometry] {
+            set layer [$geometry getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+            set rect [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+            $transform apply $rect
+            incr stripes
+            set stripe_stacked 0
+            foreach strap $straps($net_name) {
+              lassign $strap x0 x1
+              if {$x0 < [$rect xMin] || $x1 > [$rect xMax]} continue
+              incr crossings
+              set complete 1
+              for {set level [$layer getRoutingLevel]} {$level < $top_level} {incr level} {
+                set key $net_name,[[$tech findRoutingLayer $level] getName]
+                set found 0
+                if {[info exists vias($key)]} {
+                  dict for {column spans} $vias($key) {
+                    if {$column < $x0 || $column > $x1} continue
+                    foreach span $spans {
+                      lassign $span y0 y1
+                      if {$y0 < [$rect yMax] && $y1 > [$rect yMin]} {
+                        set found 1
+                        break
+                      }
+                    }
+                    if {$found} break
+                  }
+                }
+                if {!$found} {
+                  set complete 0
+                  break
+                }
+              }
+              if {$complete} {
+                incr crossings_stacked
+                set stripe_stacked 1
+              }
+            }
+            incr stacked $stripe_stacked
+          }
+        }
+      }
+      puts [format "stacks %-40s %-16s %s %2d/%2d stripes with a stack, %3d/%3d strap crossings" \
+        [$inst getName] [$master getName] $net_name $stacked $stripes $crossings_stacked $crossings]
+      incr bare [expr {$stripes - $stacked}]
+    }
+  }
+  if {$bare} {
+    error "$bare SRAM supply stripes have no via stack to M9"
+  }
+}
+trace add execution pdngen leave report_stripe_stacks
