@@ -27,10 +27,17 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/cde_func.sdc $(RTL_FILES)
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 
 # place and route: the ORFS flow with the router as its OpenROAD
+#
+# Each release's layout is a flow variant of its own: base for releases 1.0
+# and 1.1 (the supply ECO starts from it), r12 for release 1.2. ORFS_VARIANT
+# is the one that the release in hand builds.
 
-ORFS_RESULTS = $(FLOW_DIR)/results/asap7/cde/base
-ORFS_LOGS    = $(FLOW_DIR)/logs/asap7/cde/base
-ORFS_REPORTS = $(FLOW_DIR)/reports/asap7/cde/base
+ORFS_VARIANT ?= base
+flow_results  = $(FLOW_DIR)/results/asap7/cde/$(1)
+flow_logs     = $(FLOW_DIR)/logs/asap7/cde/$(1)
+ORFS_RESULTS  = $(call flow_results,$(ORFS_VARIANT))
+ORFS_LOGS     = $(call flow_logs,$(ORFS_VARIANT))
+ORFS_REPORTS  = $(FLOW_DIR)/reports/asap7/cde/$(ORFS_VARIANT)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
          WORK_HOME=$(abspath $(FLOW_DIR)) \
@@ -38,46 +45,60 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          NUM_CORES=$(THREADS) \
          SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
 
+# The router's tree builder makes a clock latency set on a pin into skew
+# (the planned arrivals of flow/clock_plan.tcl) only when asked.
+CDE_CTS_TOOL_ARGS = -latency_as_skew
+ORFS_VARIANT_ARGS = FLOW_VARIANT=$(1) $(if $(filter r12,$(1)),CDE_CTS_TOOL_ARGS="$(CDE_CTS_TOOL_ARGS)")
+
 FLOORPLAN_HOOKS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
                   flow/tapcell.tcl flow/pdn.tcl flow/check_floorplan_stage.tcl
 PLACE_HOOKS     = flow/scan_stitch.tcl flow/check_place_stage.tcl
+CTS_HOOKS       = flow/post_cts.tcl flow/scan_reorder.tcl flow/modes.tcl constraints/cde_shift.sdc
+CTS_HOOKS_base  = flow/pre_cts.tcl
+CTS_HOOKS_r12   = flow/clock_plan.tcl
+GRT_HOOKS       = flow/pre_global_route.tcl flow/post_global_route.tcl flow/modes.tcl
+ROUTE_HOOKS     = flow/post_detail_route.tcl flow/post_fillcell.tcl
+FINAL_HOOKS     = flow/upper_layer_rc.tcl
 
-# The netlist goes in as the synthesis result, so ORFS never runs its own synthesis.
-$(ORFS_RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) constraints/cde_func.sdc $(FLOORPLAN_HOOKS)
-	mkdir -p $(ORFS_RESULTS)
-	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/cde_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
-	$(ORFS) do-1_synth do-floorplan
-	$(MAKE) --no-print-directory pnr-log-check STAGE_LOGS="1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn"
+# The stages of one variant, $(1). The netlist goes in as the synthesis
+# result, so ORFS never runs its own synthesis.
+define flow_stages
+$(call flow_results,$(1))/2_floorplan.odb: $(SYNTH_NETLIST) constraints/cde_func.sdc $(FLOORPLAN_HOOKS)
+	mkdir -p $(call flow_results,$(1))
+	cp $(SYNTH_NETLIST) $(call flow_results,$(1))/1_2_yosys.v
+	cp constraints/cde_func.sdc $(call flow_results,$(1))/1_2_yosys.sdc
+	$(ORFS) $(call ORFS_VARIANT_ARGS,$(1)) do-1_synth do-floorplan
+	$(MAKE) --no-print-directory pnr-log-check ORFS_LOGS=$(call flow_logs,$(1)) \
+	  STAGE_LOGS="1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn"
 
-$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
-	$(ORFS) do-place
-	$(MAKE) --no-print-directory pnr-log-check STAGE_LOGS="3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp"
+$(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/2_floorplan.odb $(PLACE_HOOKS)
+	$(ORFS) $(call ORFS_VARIANT_ARGS,$(1)) do-place
+	$(MAKE) --no-print-directory pnr-log-check ORFS_LOGS=$(call flow_logs,$(1)) \
+	  STAGE_LOGS="3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp"
 
-CTS_HOOKS   = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/modes.tcl constraints/cde_shift.sdc
-GRT_HOOKS   = flow/pre_global_route.tcl flow/post_global_route.tcl flow/modes.tcl
-ROUTE_HOOKS = flow/post_detail_route.tcl flow/post_fillcell.tcl
-FINAL_HOOKS = flow/upper_layer_rc.tcl
+$(call flow_results,$(1))/4_cts.odb: $(call flow_results,$(1))/3_place.odb $(CTS_HOOKS) $(CTS_HOOKS_$(1))
+	$(ORFS) $(call ORFS_VARIANT_ARGS,$(1)) do-cts
+	$(MAKE) --no-print-directory pnr-log-check ORFS_LOGS=$(call flow_logs,$(1)) STAGE_LOGS="4_1_cts"
 
-$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb $(CTS_HOOKS)
-	$(ORFS) do-cts
-	$(MAKE) --no-print-directory pnr-log-check STAGE_LOGS="4_1_cts"
-
-$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb $(GRT_HOOKS)
-	$(ORFS) do-5_1_grt
-	$(MAKE) --no-print-directory pnr-log-check STAGE_LOGS="5_1_grt"
+$(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_cts.odb $(GRT_HOOKS)
+	$(ORFS) $(call ORFS_VARIANT_ARGS,$(1)) do-5_1_grt
+	$(MAKE) --no-print-directory pnr-log-check ORFS_LOGS=$(call flow_logs,$(1)) STAGE_LOGS="5_1_grt"
 
 # detailed route and filler cells
-$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb $(ROUTE_HOOKS)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/5_1_grt.odb $(ROUTE_HOOKS)
+	$(ORFS) $(call ORFS_VARIANT_ARGS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, DEF and netlist, extraction and the flow's own report
-$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_route.odb $(FINAL_HOOKS)
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(MAKE) --no-print-directory pnr-log-check STAGE_LOGS="6_report"
+$(call flow_results,$(1))/6_final.def: $(call flow_results,$(1))/5_route.odb $(FINAL_HOOKS)
+	$(ORFS) $(call ORFS_VARIANT_ARGS,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(MAKE) --no-print-directory pnr-log-check ORFS_LOGS=$(call flow_logs,$(1)) STAGE_LOGS="6_report"
 
-$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
-	$(ORFS) do-gds
+$(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/6_final.def
+	$(ORFS) $(call ORFS_VARIANT_ARGS,$(1)) do-gds
+endef
+
+$(eval $(call flow_stages,base))
+$(eval $(call flow_stages,r12))
 
 # A constraint that names nothing is only a warning to the timer: the run fails on it here.
 .PHONY: pnr-log-check
