@@ -11,21 +11,33 @@ RTL_FILES ?= $(filter-out rtl/models/%,$(if $(wildcard design.json),$(shell pyth
 
 .DEFAULT_GOAL := layout
 
+# Release 1.2, the default, is a layout of its own (flow variant r12). Release
+# 1.1 is release 1.0's routed layout after the supply ECO (eco/), and
+# RELEASE=1.0 stops at release 1.0's layout. The views, sign-off and checks
+# read the layout of the release named.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
+ORFS_VARIANT = r12
+else
+ORFS_VARIANT = base
+endif
+
 include tools/tools.mk
 
 PLACED_DEF    = $(ORFS_RESULTS)/3_place.def
 FLOORPLAN_DEF = $(ORFS_RESULTS)/2_floorplan.def
 
-# Release 1.1 is release 1.0's routed layout after the supply ECO (eco/).
-# RELEASE=1.0 stops at release 1.0's layout, and the views, sign-off and
-# checks then read that one.
-RELEASE ?= 1.1
 ifeq ($(RELEASE),1.0)
 LAYOUT_RESULTS = $(ORFS_RESULTS)
 SIGNOFF_CONFIG = signoff/cde.toml
-else
+else ifeq ($(RELEASE),1.1)
 LAYOUT_RESULTS = $(FLOW_DIR)/results/asap7/cde/eco
 SIGNOFF_CONFIG = signoff/cde_eco.toml
+else ifeq ($(RELEASE),1.2)
+LAYOUT_RESULTS = $(ORFS_RESULTS)
+SIGNOFF_CONFIG = signoff/cde_r12.toml
+else
+$(error RELEASE is 1.0, 1.1 or 1.2)
 endif
 
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
@@ -102,8 +114,12 @@ include scripts/checks.mk
 # The hand-off views of the routed layout, the whole sign-off, which compares
 # them with the committed copies, then the project's own checks. Each step
 # runs whatever the one before gave, and the target fails if any of them did.
+# Release 1.2's frozen check starts from release 1.1's final DEF, so that
+# layout is built too.
+SIGNOFF_START = $(if $(filter 1.2,$(RELEASE)),$(ECO_RESULTS)/6_final.def)
+
 .PHONY: signoff
-signoff: layout
+signoff: layout $(SIGNOFF_START)
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/cde || status=1; \

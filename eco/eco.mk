@@ -4,7 +4,8 @@
 
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/cde/eco
 ECO_LOGS    = $(FLOW_DIR)/logs/asap7/cde/eco
-ECO_START   = $(ORFS_RESULTS)/6_final.odb
+BASE_RESULTS = $(call flow_results,base)
+ECO_START   = $(BASE_RESULTS)/6_final.odb
 
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
@@ -12,10 +13,10 @@ flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 eco: $(ECO_RESULTS)/6_final.gds
 
 # The final DEF is written with the database that the stage starts from.
-$(ECO_RESULTS)/6_1_fill.odb: $(ORFS_RESULTS)/6_final.def eco/supply_stacks.tcl eco/eco.mk
+$(ECO_RESULTS)/6_1_fill.odb: $(BASE_RESULTS)/6_final.def eco/supply_stacks.tcl eco/eco.mk
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	CDE_ECO_START=$(ECO_START) CDE_ECO_RESULT=$@.partial CDE_ECO_DIR=$(ECO_LOGS) \
 	  CDE_ECO_LOG=$(ECO_LOGS)/6_0_eco_summary.log \
 	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \

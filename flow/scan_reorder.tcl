@@ -52,6 +52,41 @@ proc ::scan_next {net} {
   return [list none NULL NULL]
 }
 
+# Midpoint of the early and late arrival of a rising clock edge at a pin, in ps
+proc ::scan_arrival {pin_name scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin_name]}
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  error "no clock arrival at $pin_name"
+}
+
+# Sort key of a leaf net for CDE_SCAN_LEAF_ORDER 2: its branch from the root
+# down, each level by descending arrival at the fast corner. A chain then
+# walks the tree depth first, so two leaves in a row share most of their
+# clock path, and where it steps to another branch it steps to an earlier one.
+proc ::scan_tree_key {leaf_name} {
+  global scan_key_cache
+  if {[info exists scan_key_cache($leaf_name)]} {
+    return $scan_key_cache($leaf_name)
+  }
+  set block [ord::get_db_block]
+  set parts {}
+  set net [$block findNet $leaf_name]
+  while {$net ne "NULL"} {
+    set arrival 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set arrival [::scan_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" fast]
+      }
+    }
+    set parts [linsert $parts 0 [format "%09.3f_%s" [expr {1000.0 - $arrival}] [$net getName]]]
+    set net [::cde_feeding_net $net]
+  }
+  set scan_key_cache($leaf_name) [join $parts |]
+  return $scan_key_cache($leaf_name)
+}
+
 proc ::scan_leaf {inst} {
   [[$inst findITerm CLK] getNet] getName
 }
@@ -78,10 +113,20 @@ proc ::scan_reorder_part {members feeds} {
     lappend means [list $leaf [expr {double([dict get $rank_sum $leaf]) / [dict get $rank_count $leaf]}]]
   }
   set leaves [lmap entry [lsort -real -index 1 $means] {lindex $entry 0}]
+  if {$::env(CDE_SCAN_LEAF_ORDER) == 2} {
+    set keyed [lmap leaf $leaves {list $leaf [::scan_tree_key $leaf]}]
+    set leaves [lmap entry [lsort -ascii -index 1 $keyed] {lindex $entry 0}]
+  }
 
   set order {}
   foreach leaf $leaves {
     lappend order {*}[dict get $by_leaf $leaf]
+  }
+  # In tree order the first leaf is the latest one, and scan_in's hold counts
+  # from the mean arrival, so the part's old first flop stays first.
+  if {$::env(CDE_SCAN_LEAF_ORDER) == 2} {
+    set first [lindex $members 0]
+    set order [linsert [lsearch -all -inline -not -exact $order $first] 0 $first]
   }
   lappend order $last
 
@@ -134,6 +179,9 @@ proc ::scan_sweep_orphans {block} {
   return $removed
 }
 
+if {$::env(CDE_SCAN_LEAF_ORDER) == 2} {
+  estimate_parasitics -placement
+}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set links_before 0
 set links_after 0

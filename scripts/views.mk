@@ -54,12 +54,14 @@ view_model = CDE_CORNER=$(1) CDE_LIBS="$(2)" CDE_DB=$(VIEW_DB) CDE_SPEF=$(VIEWS_
 	fi; \
 	python3 scripts/views/finish_views.py lib $(VIEWS_LOGS)/cde_$(1).lib $(VIEWS_DIR)/cde_$(1).lib $(1)
 
-# the copies under views/ that the sign-off compares with the built ones
+# the copies that the sign-off compares with the built ones: views/ for
+# release 1.2, views/release_1.1/ for the two releases before it
+VIEWS_COPY_DIR = $(if $(filter 1.2,$(RELEASE)),views,views/release_1.1)
 views-copy:
-	mkdir -p views
+	mkdir -p $(VIEWS_COPY_DIR)
 	for file in $(VIEW_COPIES); do \
 	  test -f $(VIEWS_DIR)/$$file || { echo "views-copy: $(VIEWS_DIR)/$$file is missing, run make views"; exit 1; }; \
-	  cp $(VIEWS_DIR)/$$file views/$$file; \
+	  cp $(VIEWS_DIR)/$$file $(VIEWS_COPY_DIR)/$$file; \
 	done
 
 # abstract check: two copies placed, routed and timed from the views

@@ -3,6 +3,11 @@
 include = ["signoff/cde.limits.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
 design = "design.json"
 
+# committed views, and the flow variant of the layout for the faults that rebuild placement
+[vars]
+views = "views/release_1.1"
+flow_variant = "base"
+
 [files]
 synth = "build/flow/synth/cde.v"
 def = "build/flow/results/asap7/cde/base/6_final.def"

@@ -4,6 +4,11 @@ include = ["signoff/cde.limits.toml", "signoff/cde_design.toml", "signoff/cde_fa
 name = "cde-eco"
 design = "design.json"
 
+# committed views, and the flow variant of the layout for the faults that rebuild placement
+[vars]
+views = "views/release_1.1"
+flow_variant = "base"
+
 [files]
 synth = "build/flow/synth/cde.v"
 def = "build/flow/results/asap7/cde/eco/6_final.def"

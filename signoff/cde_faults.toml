@@ -40,7 +40,7 @@ says = "FAIL status_read"
 name = "s5_gate_test_enable_off"
 patch = "tests/faults/s5_gate_test_enable_off.patch"
 build = "make place THREADS=1"
-needs = ["build/flow/results/asap7/cde/base/3_place.odb"]
+needs = ["build/flow/results/asap7/cde/$flow_variant/3_place.odb"]
 command = "make scan-shift CHECK_STAGE=3_place CHECK_THREADS=1"
 says = "FAIL scan_shift"
 

@@ -1,14 +1,15 @@
 # views
-# The hand-off views committed under views/ (make views-copy) against those
-# that make views has just written from the routed layout.
+# The hand-off views committed for the release (make views-copy: views/ for
+# release 1.2, views/release_1.1/ for releases 1.0 and 1.1) against those that
+# make views has just written from the routed layout.
 [[rebuilt]]
-committed = "views/cde.lef"
+committed = "$views/cde.lef"
 built = "build/views/cde.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "$views/*.lib"
 built = "build/views/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
+committed = "$views/*.sdc"
 built = "build/views/*.sdc"

@@ -1,0 +1,98 @@
+# Clock tree plan of release 1.2 (PRE_CTS_TCL of the flow variant r12)
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# coarse gates at the clock pin
+# Every unit's tree starts at the pin in any case, so the gates stand right
+# inside it, in rows just above the core's south edge. The port then drives a
+# few microns of wire, no ungated buffer stands in front of a gate, and while
+# the estimator is disarmed only that stub and the register file's tree toggle.
+set pin_box [[$block findBTerm clk] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[$core yMin] + [ord::microns_to_dbu $::env(CDE_GATE_OFFSET)]}]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+if {![llength $gates]} {
+  error "no clock gate in the design"
+}
+
+# The wrapper instantiates the smallest gate. Each one drives the root of a
+# tree that crosses most of the core, so it is sized up here.
+set gate_master [[ord::get_db] findMaster $::env(CDE_GATE_MASTER)]
+if {$gate_master eq "NULL"} {
+  error "no cell $::env(CDE_GATE_MASTER)"
+}
+set columns [expr {int(ceil(sqrt([llength $gates])))}]
+set step [ord::microns_to_dbu $::env(CDE_GATE_PITCH)]
+for {set index 0} {$index < [llength $gates]} {incr index} {
+  set inst [lindex $gates $index]
+  $inst swapMaster $gate_master
+  $inst setLocation [expr {$root_x + ($index % $columns - $columns / 2) * $step}] \
+    [expr {$root_y + ($index / $columns) * $step}]
+}
+detailed_placement
+
+# The tree builder would move the gates back beside their units: they stay locked.
+foreach inst $gates {
+  $inst setPlacementStatus LOCKED
+  puts [format "%s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+    {*}[lmap coordinate [$inst getLocation] {ord::dbu_to_microns $coordinate}]]
+}
+
+# planned arrivals
+# The tree builds a pin's clock latency as skew (tools/tools.mk). The SRAMs
+# hold their inputs for 50 ps, so each one stays on its unit's gated net and
+# is clocked ahead of the flops around it by the lead that CDE_SRAM_LEAD gives
+# its cell. Only the history banks get one: they take 264 write pins each
+# from flops a few microns away, and without it they needed some 500 hold
+# buffers. The slice buffers and the lag banks stand at the west and east
+# edges, where a lead would delay every other tree, and their write pins
+# needed few hold buffers without one. The spectrum arrives at the mean clock
+# arrival with no minimum delay, so the registers that take it are clocked
+# CDE_INPUT_LEAD ahead. Every lead is at the slow corner.
+set ::cde_macro_clocks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst findITerm clk] getNet] eq "NULL"} {
+    error "[$inst getName] has no clock"
+  }
+  if {![dict exists $::env(CDE_SRAM_LEAD) $master]} {
+    error "CDE_SRAM_LEAD gives no lead for $master"
+  }
+  set lead [dict get $::env(CDE_SRAM_LEAD) $master]
+  if {$lead > 0} {
+    set_clock_latency [expr {-$lead}] [get_pins [$inst getName]/clk]
+  }
+  puts "[$inst getName] ($master) $lead ps ahead"
+}
+
+set input_pins {}
+foreach bterm [$block getBTerms] {
+  if {![string match in_* [$bterm getName]]} continue
+  set queue [list [$bterm getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDFH|DFF)} $master]} {
+        lappend input_pins [$inst getName]/CLK
+      }
+    }
+  }
+}
+set input_pins [lsort -unique $input_pins]
+if {![llength $input_pins]} {
+  error "no register behind the spectrum inputs"
+}
+set_clock_latency [expr {-$::env(CDE_INPUT_LEAD)}] [get_pins $input_pins]
+puts "[llength $input_pins] spectrum input registers $::env(CDE_INPUT_LEAD) ps ahead"
