@@ -259,6 +259,19 @@ took together on the final database). It is deleted once read.
 The negative test gives the idle dump of the last ``power-ratio`` run for
 both windows, so ``power-ratio`` must have run before it.
 
+``make power-split`` divides the standard-cell power of the idle and load
+windows, and of a third window over the whole workload run, into four
+classes of cells, so that two layouts can be compared on their clock tree
+and hold buffers under the same testbench stimulus. The clock network holds
+the clock gates and every other cell whose output is in the clock network,
+the SRAM clock buffers included, and so carries the switching power of the
+clock nets. The registers are the flops and latches, with the internal
+power of their clock pins, the hold buffers are the cells that hold repair
+inserted (named ``hold`` and a number), and other logic is every other
+standard cell. Taps, fill and decaps have no Liberty model in the kit and
+carry no power, the SRAMs are listed apart, and the target fails when the
+four classes miss the report's standard-cell total by 0.1% or more.
+
 Clock report
 ~~~~~~~~~~~~
 

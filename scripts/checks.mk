@@ -135,6 +135,83 @@ power-ratio-negative: $(KIT_CELLS) $(CHECK_NETLIST)
 	  --db $(CHECK_DB) --sdc $(CHECK_SDC) --spef "$(CHECK_SPEF)" --cells $(KIT_CELLS) --work $(NEGATIVE_DIR)/power \
 	  --vcd $(CHECKS_DIR)/power/idle.vcd $(CHECKS_DIR)/power/idle.vcd,$(NEGATIVE_DIR)/power_ratio.log,^FAIL power_ratio)
 
+# standard-cell power by class over the whole workload run and its idle and load windows
+
+SPLIT_DIR        = $(CHECKS_DIR)/power_split
+SPLIT_ACTIVITIES = workload idle load
+SPLIT_ENV        = CDE_DB=$(CHECK_DB) CDE_SDC=$(CHECK_SDC) CDE_SPEF="$(CHECK_SPEF)" CDE_SCOPE=power_window/tb/dut
+
+.PHONY: power-split power-split-negative
+
+# The three reads run side by side and the whole run's, about twice the load
+# window's, sets the time. The two large dumps go once read.
+power-split: $(KIT_CELLS) $(CHECK_NETLIST)
+	mkdir -p $(SPLIT_DIR)
+	CDE_SIM="$(CHECK_GATE_SIM)" CDE_PNR="$(CHECK_PNR)" python3 scripts/power_ratio.py --netlist $(CHECK_NETLIST) \
+	  --db $(CHECK_DB) --sdc $(CHECK_SDC) --spef "$(CHECK_SPEF)" --cells $(KIT_CELLS) --work $(SPLIT_DIR) \
+	  --whole --dumps-only > $(SPLIT_DIR)/windows.log 2>&1; \
+	  status=$$?; cat $(SPLIT_DIR)/windows.log; exit $$status
+	status=0; pids=""; \
+	for activity in $(SPLIT_ACTIVITIES); do \
+	  CDE_ACTIVITY=$$activity CDE_VCD=$(SPLIT_DIR)/$$activity.vcd $(SPLIT_ENV) CDE_WORK=$(SPLIT_DIR) \
+	    $(CHECK_PNR) scripts/power_split.tcl > $(SPLIT_DIR)/$${activity}_split.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	rm -f $(SPLIT_DIR)/workload.vcd $(SPLIT_DIR)/load.vcd; \
+	for activity in $(SPLIT_ACTIVITIES); do \
+	  grep -E '^(PASS|FAIL) ' $(SPLIT_DIR)/$${activity}_split.log || tail -3 $(SPLIT_DIR)/$${activity}_split.log; \
+	done; \
+	exit $$status
+	{ echo "Standard-cell power by class in mW at TT, written by make power-split (scripts/power_split.tcl)"; \
+	  echo "database $(CHECK_DB), SPEF $(if $(CHECK_SPEF),$(CHECK_SPEF),none (placement estimate))"; \
+	  sed -n 's/^NOTE windows from the workload run: /windows: /p; s/^NOTE workload window: /workload window: /p' \
+	    $(SPLIT_DIR)/windows.log; echo; } > $(SPLIT_DIR)/split.txt
+	awk -v activities="$(SPLIT_ACTIVITIES)" ' \
+	  function figures(activity, class) { \
+	    return sprintf(" | %8.3f %9.3f %8.3f %7.3f", value[activity, class, "internal_mw"], \
+	      value[activity, class, "switching_mw"], value[activity, class, "leakage_mw"], value[activity, class, "total_mw"]) } \
+	  function row(title, class,    line, a) { \
+	    line = sprintf("%-15s %6d", title, value[names[1], class, "cells"]); \
+	    for (a = 1; a <= count; a++) line = line figures(names[a], class); \
+	    print line } \
+	  $$1 == "SPLIT" && $$4 == "internal_mw" { for (i = 4; i < NF; i += 2) value[$$2, $$3, $$i] = $$(i + 1); found[$$2, $$3] = 1 } \
+	  $$1 == "SPLIT" && $$3 == "report" { value[$$2, "report", "total_mw"] = $$5; value[$$2, "report", "difference"] = $$7; \
+	    found[$$2, "report"] = 1 } \
+	  END { \
+	    count = split(activities, names, " "); \
+	    for (a = 1; a <= count; a++) \
+	      if (!found[names[a], "clock"] || !found[names[a], "registers"] || !found[names[a], "hold"] || \
+	          !found[names[a], "other"] || !found[names[a], "standard"] || !found[names[a], "macros"] || \
+	          !found[names[a], "report"]) { \
+	        print "FAIL power_split no complete split for the " names[a] " activity"; exit 1 } \
+	    line = sprintf("%-15s %6s", "", ""); for (a = 1; a <= count; a++) line = line sprintf(" | %-35s", names[a]); \
+	    sub(/ +$$/, "", line); print line; \
+	    line = sprintf("%-15s %6s", "class", "cells"); \
+	    for (a = 1; a <= count; a++) line = line sprintf(" | %8s %9s %8s %7s", "internal", "switching", "leakage", "total"); \
+	    print line; \
+	    row("clock network", "clock"); row("registers", "registers"); row("hold buffers", "hold"); \
+	    row("other logic", "other"); row("standard cells", "standard"); \
+	    line = sprintf("%-15s %6s", "power report", ""); \
+	    for (a = 1; a <= count; a++) line = line sprintf(" | %35.3f", value[names[a], "report", "total_mw"]); print line; \
+	    line = sprintf("%-15s %6s", "difference %", ""); \
+	    for (a = 1; a <= count; a++) line = line sprintf(" | %35.5f", value[names[a], "report", "difference"]); print line; \
+	    row("macros (apart)", "macros") }' \
+	  $(foreach activity,$(SPLIT_ACTIVITIES),$(SPLIT_DIR)/$(activity)_split.log) >> $(SPLIT_DIR)/split.txt \
+	  || (cat $(SPLIT_DIR)/split.txt; false)
+	cat $(SPLIT_DIR)/split.txt
+
+# An activity file of another design, a four-bit counter, leaves the pins
+# almost unannotated.
+power-split-negative:
+	mkdir -p $(NEGATIVE_DIR)
+	printf '%s\n' '$$timescale 1 ps $$end' '$$scope module power_window $$end' '$$scope module tb $$end' \
+	  '$$scope module dut $$end' '$$var wire 1 ! clk $$end' '$$var wire 1 " rst_n $$end' '$$var wire 4 # count [3:0] $$end' \
+	  '$$upscope $$end' '$$upscope $$end' '$$upscope $$end' '$$enddefinitions $$end' \
+	  '#0' '0!' '0"' 'b0000 #' '#500' '1!' '#1000' '0!' '1"' '#1500' '1!' 'b0001 #' '#2000' '0!' \
+	  > $(NEGATIVE_DIR)/counter.vcd
+	$(call must_fail,CDE_ACTIVITY=idle CDE_VCD=$(NEGATIVE_DIR)/counter.vcd \
+	  $(SPLIT_ENV) CDE_WORK=$(NEGATIVE_DIR) $(CHECK_PNR) scripts/power_split.tcl,$(NEGATIVE_DIR)/power_split.log,^FAIL power_split_idle activity)
+
 # clock insertion delay and skew
 
 clock-report:

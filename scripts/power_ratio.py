@@ -14,6 +14,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from workload import workload_command  # noqa: E402
 
 LIMIT = 15.0
+WHOLE_RUN_BOUND_NS = 100_000_000
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
@@ -24,6 +25,8 @@ parser.add_argument("--cells", required=True, help="simulation models of the kit
 parser.add_argument("--work", required=True)
 parser.add_argument("--vcd", nargs=2, metavar=("IDLE", "LOAD"),
                     help="activity files already made, in place of the workload runs")
+parser.add_argument("--whole", action="store_true", help="a third window, workload, over the whole workload run")
+parser.add_argument("--dumps-only", action="store_true", help="stop once the windows are dumped")
 parser.add_argument("--timeout", type=int, default=3600)
 args = parser.parse_args()
 
@@ -37,12 +40,29 @@ def fail(message):
     sys.exit(1)
 
 
+if args.vcd and (args.whole or args.dumps_only):
+    fail("--vcd takes no --whole or --dumps-only")
+
 for name in ("CDE_SIM", "CDE_PNR"):
     if not os.environ.get(name):
         fail(f"no command in {name}")
 for path in (args.netlist, args.db, args.sdc, args.cells) + ((args.spef,) if args.spef else ()):
     if not pathlib.Path(path).is_file():
         fail(f"{path} is missing")
+
+
+def dump_end_ns(path):
+    """Time of the last change in an activity file, in ns."""
+    with open(path, "rb") as dump:
+        header = dump.read(4096).decode(errors="replace")
+        dump.seek(max(0, path.stat().st_size - 65536))
+        tail = dump.read().decode(errors="replace")
+    scale = re.search(r"\$timescale\s*(\d+)\s*(fs|ps|ns|us)", header)
+    stamps = re.findall(r"^#(\d+)\s*$", tail, re.MULTILINE)
+    if not scale or not stamps:
+        fail(f"no timescale or time stamp in {path}")
+    unit = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3}[scale[2]]
+    return int(stamps[-1]) * int(scale[1]) * unit
 
 
 def run(command, log, cwd, env=None):
@@ -86,6 +106,11 @@ else:
     print(f"NOTE windows from the workload run: idle {windows['idle'][0]} to {windows['idle'][1]} ns, "
           f"load {windows['load'][0]} to {windows['load'][1]} ns")
 
+    # The testbench's own finish ends the whole window's run, so the bound only
+    # has to lie past its watchdog.
+    if args.whole:
+        windows["workload"] = (0, WHOLE_RUN_BOUND_NS)
+
     # one run for each window, dumping only inside it
     activity = {name: work / f"{name}.vcd" for name in windows}
     scope = "power_window/tb/dut"
@@ -96,11 +121,22 @@ else:
         command += [f"+dump_from_ns={start}", f"+dump_to_ns={end}", f"+dump_file={activity[name]}"]
         return run(command, work / f"{name}_window.log", root)
 
-    with concurrent.futures.ThreadPoolExecutor(2) as pool:
+    with concurrent.futures.ThreadPoolExecutor(len(windows)) as pool:
         dumps = dict(zip(windows, pool.map(dump, windows)))
     for name, (code, lines) in dumps.items():
-        if code != 0 or not any(line.startswith("WINDOW ") and line.endswith("dumped") for line in lines):
+        closed = any(line.startswith("WINDOW ") and line.endswith("dumped") for line in lines)
+        if name == "workload":
+            verdicts = [line for line in lines if line.startswith("BENCH ")]
+            if code != 0 or closed or verdicts[-1:] != ["BENCH PASS"]:
+                fail(f"the whole workload run ended with exit {code} and {verdicts[-1:] or 'no verdict'} "
+                     f"({work / 'workload_window.log'})")
+            print(f"NOTE workload window: the whole run, 0 to {dump_end_ns(activity[name]):.0f} ns")
+        elif code != 0 or not closed:
             fail(f"the {name} window run ended with exit {code} ({work / f'{name}_window.log'})")
+
+    if args.dumps_only:
+        print(f"NOTE activity dumped into {', '.join(str(path) for path in activity.values())}")
+        sys.exit(0)
 
 # power of each window at the typical corner
 
@@ -114,10 +150,12 @@ def power(name):
 
 reports = {name: power(name) for name in activity}
 
-# The load dump is a few gigabytes and goes once read. The idle dump stays for
-# the negative test.
+# The load and whole-run dumps are a few gigabytes each and go once read. The
+# idle dump stays for the negative test.
 if not args.vcd:
-    activity["load"].unlink(missing_ok=True)
+    for name in activity:
+        if name != "idle":
+            activity[name].unlink(missing_ok=True)
 cells = {}
 for name, (code, lines) in reports.items():
     found = [re.match(r"POWER cells_w (\S+) macro_w (\S+) total_w (\S+) parasitics (\w+)", line) for line in lines]
