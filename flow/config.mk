@@ -118,6 +118,9 @@ export CDE_GATE_OFFSET     = 1.0
 export CDE_SRAM_LEAD       = fakeram7_64x256 50 fakeram_32x46 0 fakeram7_256x32 0
 export CDE_INPUT_LEAD      = 15
 export CDE_SCAN_LEAF_ORDER = 2
+# The repairs' estimate left the IFFT multiplies 6 ps short of release 1.1's
+# setup slack at sign-off (run 028), so they aim 10 ps above the limit.
+export SETUP_SLACK_MARGIN  = 10
 export CTS_BUF_LIST        = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
                              BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CDE_CTS_TOOL_ARGS)
