@@ -412,7 +412,8 @@ The estimator is disarmed most of the time, so its idle power is mostly the
 clock tree. Each unit from capture to sweep control sits behind one coarse
 clock gate near the root of the tree, enabled while a pass is armed, for the
 clear cycle at arm, and while the core is in reset, so that synchronous
-resets reach every flop. Synthesis adds finer enable gates below them. The
+resets reach every flop. The lag accumulator's gate is also enabled while a
+LAG_VALUE read is served, since the lag banks hang on its tree. Synthesis adds finer enable gates below them. The
 test enable of every gate is scan_en. When disarmed only the trunk to the
 coarse gates, the register file and the crossing flops toggle, and the idle
 spectrum toggles only the data pins of the gated input registers. Memories
@@ -468,7 +469,13 @@ every flop but the reset synchronizers' is swapped for its SDFH twin, and
 after global placement the chains are stitched by location. A chain may pass
 once from clk flops to cfg_clk flops through a DLLx1 lockup latch, and no
 chain ends on a synchronizer's first stage. scan_en has its own buffer tree.
-The scan ports stand in the RTL with scan_out tied low.
+The scan ports stand in the RTL with scan_out tied low. Once the clock tree
+is built each chain is reordered so that the flops of one leaf follow each
+other, which spares the hold buffers of links between leaves. Release 1.2
+takes the leaves in the tree's own order, deepest branch first and each level
+by descending arrival, and keeps each chain's first flop first, since
+scan_in's hold counts from the mean arrival. Each part of a chain on one
+side of its lockup latch is reordered apart, and its last flop stays last.
 
 Floorplan
 ---------
@@ -608,6 +615,10 @@ more. Placement removes 100 synthesized buffers and inverters, and the setup
 repair after the tree rebuilds 344 cells of logic as 438, which gives the net
 4,222.
 
+Release 1.2's layout of the same netlist places 43,894 cells with 512 hold
+buffers, because its clock tree plans the arrivals that the hold repair had
+paid for with buffers (run 028).
+
 The outline follows the utilization, so another width changes the die. At
 64 lanes the die is 28,362.2 um2, above the 25,500 um2 that the outline of
 32 lanes meets. At 16 lanes the lag-bank column sets the core height, the
@@ -619,39 +630,77 @@ Power grid
 
 Signals route on M1 to M7. The supply straps are on M8 (horizontal) and M9
 (vertical), and the block's supply pins are its M9 straps. M8 runs only in
-the core ring and over the SRAMs: a horizontal M8 strap over the rows lies
-along a rail of the other supply and blocks that rail's via stacks to M9,
-so the rails reach M9 directly and M8 joins the M9 pairs over the lag bank
-column, where no row runs. Below M8 the
+the core ring, and in releases 1.0 and 1.1 over the SRAMs too: a horizontal
+M8 strap over the rows lies along a rail of the other supply and blocks
+that rail's via stacks to M9, so the rails reach M9 directly. Below M8 the
 supply is only the M1 and M2 cell rails and the via stacks that join the
 rails and the macros' M4 pins to M9. Each stack takes tracks on M3 to M7, so
 the M9 straps keep 3 um clear of the history pin edges. Static IR drop must
-stay within 3% on each rail with the specification's SRAM currents (3.0 mW
+stay within 3% on each rail, of which the block takes 2.5% from the top
+level's supply connection down and the top keeps the other 0.5%
+(Lintonite-CDE integration, Supply connection), with the specification's SRAM currents (3.0 mW
 for each history bank, 1.2 mW for each lag bank, 0.4 mW for each slice
 buffer).
 
 The grid generator drops a macro stripe's stack wherever its M8 pad would
-come near a strap of the macro grid, so release 1.0 left bands of two or
-three stripes of each rail without a stack every 5.4 um. Release 1.1 adds
-those stacks by a metal-only ECO on the routed database (eco/), so every M4
-supply stripe of every SRAM has one. Near an M8 strap of its own rail a
-stack ends on that strap. The stripes under the other rail's M8 strap take
-their stack at another M9 strap of their rail (run 025).
+come near an M8 strap of the macro grid, of either rail, and even one that it
+trims away later. Release 1.0 therefore left bands of two or three stripes of
+each rail without a stack every 5.4 um, and release 1.1 added those stacks by
+a metal-only ECO on the routed database (eco/). Release 1.2 draws no M8 over
+the SRAMs at all, so the grid script itself gives every M4 supply stripe a
+stack at every M9 strap of its rail that crosses it, 1,288 stacks on the
+ten macros, and it stops the flow if any stripe has none. M8 is then left only in the
+core ring, and the M9 pair over the lag-bank column reaches the rest of the
+grid through the ring (run 027).
 
 Clock plan
 ----------
 
-The clock enters at the south edge and is built from the centre of the core,
-with the coarse gates near the root. The nine coarse gates are locked in a
-cluster just below the history banks, at the middle of the core, and the
-tree trunks run on M5 to M7, away from the SRAMs' M4 pin escapes. The SRAMs'
-clock pins hang on the register tree rather than on a separate macro tree,
-each through an LVT buffer of its own, because a bare 25 fF clock pin on a
-leaf slowed that leaf's edges past the clock slew limit. The history banks
-take their buffer's input two stages above their nearest leaf, so they are
-clocked early and their write inputs need fewer hold buffers. Flops and clock buffers
-are LVT, SLVT is used only where placed timing needs it and stays within 32%
-of cells, and RVT may serve hold buffers and the cfg_clk domain.
+The clock enters at the middle of the south edge, and every unit's tree
+starts there. The nine coarse gates stand in a block of three rows right
+inside the core at the clk pin, so the port drives only a few microns of
+wire and no ungated buffer sits between the pin and a gate's input. While the
+estimator is disarmed only that stub, the gates' clock pins and the small
+ungated tree of the register file and the crossings toggle. The gates are
+sized up from the wrapper's ICGx1 to ICGx4 in the layout, since each one
+drives the root of a tree that reaches across most of the core. The trees
+are built of SLVT buffers, which are about a sixth faster than LVT at SS and
+add some 20 uW of leakage for about 400 cells. Their trunks run on M5 to M7,
+away from the SRAMs' M4 pin escapes. Flops stay LVT.
+
+Two groups of sinks are planned ahead of the rest, because their hold would
+otherwise be bought with buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Lead at SS
+     - Reason
+   * - Registers behind the spectrum inputs (353 that the hook finds)
+     - 15 ps
+     - The spectrum's minimum input delay is 0 at the mean clock arrival of
+       all 7,701 registers on clk, which these few move by under 1 ps. A
+       capture register clocked at or after the mean needs one or two hold
+       buffers behind its input buffer at FF.
+   * - History banks
+     - 50 ps
+     - An SRAM holds its inputs for 50 ps. The banks take 264 write pins each
+       from flops a few microns away, which needed some 500 hold buffers with
+       the banks clocked at their flops' level.
+
+The slice buffers and lag banks get no lead. They stand at the west and east
+edges, where a lead would delay every other tree, and their write pins need
+few hold buffers. Every SRAM clock pin stays on its unit's gated net, and the
+tree builder builds the planned latencies as skew. Hold binds at FF, where
+the leads come out smaller: the spectrum registers ended 0.7 to 11.8 ps
+ahead of the mean at SS and 6.9 ps ahead to 2.9 ps after it at FF (run 028). The scan chains are
+reordered once the tree stands, leaf by leaf in the tree's own order, with
+each chain's first flop kept first (Scan).
+
+Release 1.0 and 1.1 have the older plan: the gates in a cluster below the
+history banks, LVT trees, and the SRAMs hung on the register tree after it
+was built, each through a buffer of its own (runs 008 to 017).
 
 Verification
 ------------

@@ -39,3 +39,23 @@ cde-eco,sweep_lane_cycles,32768
 cde-eco,synth_cells,40859
 cde-eco,timed_endpoints,32980
 cde-eco,wire_length_um,267113
+cde-r12,bench_idle_from_ns,415
+cde-r12,bench_idle_to_ns,3237
+cde-r12,bench_lanes,32
+cde-r12,bench_load_from_ns,7437
+cde-r12,bench_load_to_ns,21890
+cde-r12,bench_sweep_cycles,1024
+cde-r12,cell_area_um2,6627.15
+cde-r12,core_area_um2,21521.4
+cde-r12,die_area_um2,25499.9
+cde-r12,excepted_endpoints,283
+cde-r12,exceptions,15
+cde-r12,hold_slack_ns,0.00835
+cde-r12,max_delays_ns,4.941
+cde-r12,period_ns,0.941
+cde-r12,power_mw,48.011
+cde-r12,setup_slack_ns,0.034523
+cde-r12,sweep_lane_cycles,32768
+cde-r12,synth_cells,40859
+cde-r12,timed_endpoints,32980
+cde-r12,wire_length_um,276499
