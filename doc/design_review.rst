@@ -364,3 +364,73 @@ from a review of the plan. None changes the architecture.
        prints and counts each such access and fails on it with
        ``+enables_strict``, which the framing and lag bank runs then fail.
      - The enable checks (run 023).
+
+Review of release 1.2's plan
+----------------------------
+
+The changed sections of the plan (Clock plan, Power grid, Scan, Planned
+size) were reviewed against the requirements alone, with the same brief.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With every SRAM clock pin on its unit's gated net, a LAG_VALUE read
+       while the estimator is disarmed would find the lag accumulator's
+       gate closed and read no bank.
+     - minor
+     - None needed in the RTL: the gate's enable includes the window of a
+       LAG_VALUE read (``lag_rd_window``), as it did in releases 1.0 and
+       1.1, where the lag banks also hung on that gate's tree. The plan
+       did not say so and now does.
+     - The testbench reads LAG_VALUE after each pass, disarmed, against
+       the model (1,093 reads in the enable checks, run 023).
+   * - D2
+     - The plan held the block to the whole 3% of static drop, which the
+       requirements share between the levels.
+     - minor
+     - The plan now states the block's 2.5% share and the top's 0.5%,
+       which the integration notes and ``make ir-drop`` already used.
+     - ``make ir-drop`` (runs 019, 029).
+   * - D3
+     - The leads were stated at SS only, while hold binds at FF, and the
+       spectrum lead seemed to cancel itself against the mean.
+     - minor
+     - The mean counts all 7,701 registers on clk, which the 353 move by
+       under 1 ps. The plan now gives the leads that the layout reached at
+       FF.
+     - ``make hold-classes`` and the sign-off's port skew (run 028).
+   * - D4
+     - The Power grid section still said that M8 runs over the SRAMs.
+     - minor
+     - Reworded for release 1.2.
+     - Run 027.
+   * - D5
+     - The core height is said to be the next row boundary above the lag
+       banks, though a lower boundary would hold them, and Planned size
+       mixed the figures of several releases.
+     - minor
+     - Planned size now names release 1.2's count. The outline is frozen
+       with the RTL, so its derivation was left as written.
+     - None.
+   * - D6
+     - 353 registers are planned ahead, against 354 spectrum inputs.
+     - minor
+     - The figure is what the clock plan's hook finds behind the in_*
+       ports through buffers. Which input has no register of its own there
+       was not traced.
+     - None.
+   * - D7
+     - In tree order a step between branches can still go from an earlier
+       leaf to a later one, and the first flop, kept first, links to the
+       chain's latest leaf.
+     - minor
+     - None beyond keeping the first flop first. 68 scan-link hold buffers
+       remain (of 235 in release 1.1).
+     - ``make hold-classes`` (run 028).

@@ -11,10 +11,86 @@ top-level owner needs to place, connect and time the block. The ports and
 registers themselves are in the interface document (Lintonite-CDE interface).
 
 Every figure below names the run it comes from. The views are those of
-release 1.1 (run 025's layout, release run 026), which is release 1.0's
-routed layout (run 016) with a via stack added on every SRAM supply stripe.
-That ECO moved no pin and no obstruction, so a top placed with release
-1.0's abstract takes release 1.1 as it is (Lintonite-CDE releases).
+release 1.2 (run 028's layout, release run 029). Release 1.2 keeps release
+1.1's pins, obstructions and outline, and its LEF is byte for byte the same,
+so a top placed with release 1.1's abstract takes release 1.2 as it is. Its
+clock tree is new, though, and the top must balance the abutting FFT's clock
+to the new arrival (Clocking). Release 1.1's views stay under
+views/release_1.1/ (Lintonite-CDE releases).
+
+Clocking
+--------
+
+The clock tree is built inside the block from each clock pin. The figures
+are nominal, measured from an ideal edge at the pin, in the flat timing of
+run 028's layout (``make views``), and the models' clock tree paths equal
+them within 0.01 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 18 24 16 20
+
+   * - Corner
+     - Clock
+     - Model min to max
+     - Registers, late arrival
+     - Register skew
+     - Mean register arrival
+   * - SS
+     - clk
+     - 118.2 to 181.2 ps
+     - 158.2 to 181.2 ps
+     - 23.0 ps
+     - 171.2 ps
+   * - SS
+     - cfg_clk
+     - 58.8 to 64.8 ps
+     - 62.2 to 64.8 ps
+     - 2.6 ps
+     - 63.6 ps
+   * - FF
+     - clk
+     - 74.4 to 118.0 ps
+     - 105.1 to 118.0 ps
+     - 12.9 ps
+     - 112.7 ps
+   * - FF
+     - cfg_clk
+     - 39.9 to 45.5 ps
+     - 41.7 to 45.5 ps
+     - 3.8 ps
+     - 43.8 ps
+
+The model's minimum is the early arrival at the earliest sink and its
+maximum the late arrival at the latest. For clk the earliest sinks are the
+two history banks' clock pins, which the tree clocks ahead of their flops
+on purpose (Lintonite-CDE plan, Clock plan), and the latest is a register.
+With the budgets' BUFx4 driving clk, the registers see 191.7 to 214.8 ps at
+SS (mean 204.8 ps) and 119.4 to 132.4 ps at FF (mean 127.0 ps). The
+sign-off's mean arrival, taken midway between the early and late arrival
+with the derates, is 200.7 ps at SS and 125.3 ps at FF.
+
+Against release 1.1 the mean register arrival moved from 183.5 to 171.2 ps
+at SS but from 107.8 to 112.7 ps at FF, since the tree is now SLVT, whose
+delay falls less from SS to FF than LVT's. A top balanced to release 1.1's
+figures would therefore clock the FFT 12.3 ps late at SS and 4.9 ps early
+at FF. The cfg_clk tree is also SLVT now, and its mean moved from 52.5 to
+63.6 ps at SS.
+
+The spectrum budget (input delay 0 to 330 ps) and the status budget (output
+delay 0 to 470 ps) count from the mean register arrival. The abutting FFT's
+launching flops must therefore see the clk edge 171.2 ps (SS) and 112.7 ps
+(FF) after it reaches the block's clk pin. Balancing the FFT to the
+model's maximum instead would clock it 10 ps late at SS. The 353 registers
+that take the spectrum are clocked 0.7 to 11.8 ps ahead of the sign-off's
+mean at SS (6.9 ps ahead to 2.9 ps after it at FF), so with the budget's
+zero minimum delay the spectrum holds by 10.8 ps at FF behind
+the budget's driver (9.1 ps in release 1.1). A top that clocks the FFT later
+than the mean must cover the difference with the FFT's own clock-to-output.
+Setup has room to spare (418.8 ps on the tightest spectrum input at SS with
+ideal inputs). cfg_clk is asynchronous to clk, and the register port's 2 ns
+budgets count from the mean arrival of the cfg_clk registers in the same
+way.
 
 Views
 -----
@@ -212,68 +288,6 @@ to 177.30 for VDD). Each net has twelve straps 1.0 um wide on an 11.394 um
 pitch, VSS 2.4 um east of VDD, and two ring straps 0.96 um wide near the west
 and east edges. How the top joins them is left to the supply connection.
 
-Clocking
---------
-
-The clock tree is built inside the block from each clock pin. The figures
-are nominal, measured from an ideal edge at the pin, in the flat timing of
-run 016's layout, and the models' clock tree paths equal them within
-0.01 ps.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 12 18 24 16 20
-
-   * - Corner
-     - Clock
-     - Model min to max
-     - Registers, late arrival
-     - Register skew
-     - Mean register arrival
-   * - SS
-     - clk
-     - 161.7 to 226.8 ps
-     - 174.6 to 211.0 ps
-     - 36.4 ps
-     - 183.5 ps
-   * - SS
-     - cfg_clk
-     - 47.4 to 53.4 ps
-     - 50.5 to 53.4 ps
-     - 2.9 ps
-     - 52.5 ps
-   * - FF
-     - clk
-     - 94.4 to 131.7 ps
-     - 101.5 to 123.2 ps
-     - 21.7 ps
-     - 107.8 ps
-   * - FF
-     - cfg_clk
-     - 29.8 to 34.8 ps
-     - 31.4 to 34.8 ps
-     - 3.4 ps
-     - 33.5 ps
-
-The model's minimum is the early arrival at the earliest register, and its
-maximum the late arrival at the latest sink. For clk that sink is a lag bank's
-clock pin, 16 ps after the latest register at SS, because the SRAMs hang on
-the register tree through buffers of their own. With the budgets' BUFx4
-driving clk, the registers see 221.0 to 257.6 ps at SS.
-
-The spectrum budget (input delay 0 to 330 ps) and the status budget (output
-delay 0 to 470 ps) count from the mean register arrival. The abutting FFT's
-launching flops must therefore see the clk edge 183.5 ps (SS) and 107.8 ps
-(FF) after it reaches the block's clk pin. Note that balancing the FFT to the
-model's maximum instead would clock it 43 ps late at SS. Setup has room to
-spare (330.3 ps on the tightest spectrum input at SS, run 016), but hold does
-not. With the budget's zero minimum delay the spectrum holds by 9.0 ps at FF,
-so a top
-that clocks the FFT later than the mean must cover the difference with the
-FFT's own clock-to-output. cfg_clk is asynchronous to clk, and the register
-port's 2 ns budgets count from the mean arrival of the cfg_clk registers in
-the same way.
-
 Resets
 ------
 
@@ -348,8 +362,9 @@ banks and four fakeram7_256x32 lag banks) come with a typical Liberty view
 only, at 0.7 V and 25 C. Both modes time them at SS and FF with that view
 and a derate of 0.90 early and 1.10 late on their cell delays, twice the 5%
 of the standard cells. SRAM timing inside the block, and the SRAM power of
-the workload, are therefore estimates. A lag bank's clock pin sets the
-maximum insertion delay of clk in the models.
+the workload, are therefore estimates. The two history banks' clock pins
+are the earliest sinks of clk in the models, clocked ahead of their flops on
+purpose, and their 50 ps hold in the typical view is part of that estimate.
 
 Power and cell figures
 ----------------------
@@ -363,24 +378,28 @@ Power and cell figures
      - Limit
      - Run
    * - Idle over full-load standard-cell power
-     - 4.9% (1.129 over 23.223 mW)
+     - 4.6% (1.103 over 24.206 mW)
      - 15% at most
-     - own checks of run 026
+     - own checks of run 029
    * - Flops behind a clock gate
      - 97.0% (7,538 of 7,774)
      - 85% at least
-     - own checks of run 026
+     - own checks of run 029
    * - Vt mix of the standard cells
-     - 15,622 LVT, 27,220 RVT, 2,239 SLVT (5.0%)
+     - 14,817 LVT, 26,375 RVT, 2,702 SLVT (6.2%)
      - SLVT 32% at most
-     - own checks of run 026
+     - own checks of run 029
    * - Power over the workload
-     - 47.4 mW, 32.6 mW of it in the SRAMs
+     - 48.0 mW, 32.6 mW of it in the SRAMs
      -
-     - sign-off of run 026
+     - sign-off of run 029
 
-Run 026 is the release run of 1.1; its layout is that of run 025. The SRAM power
-is an estimate from their typical-only views.
+Run 029 is the release run of 1.2; its layout is that of run 028. The SRAM
+power is an estimate from their typical-only views. Against release 1.1 the
+idle power fell (1.129 mW) and the full-load power rose (23.223 mW): the
+hold buffers take 0.28 mW less at full load, but the SLVT clock tree takes
+1.1 mW more (run 028, ``make power-split``). Most of the SLVT cells are the
+tree's buffers and the nine clock gates.
 
 Supply connection
 -----------------
@@ -395,14 +414,15 @@ strap is then fed every 12.5 um along its length, 196 points a rail.
 The block takes 2.5% (17.5 mV) of the 3% static drop, measured from these
 landings down, and the top must keep its own drop, from its bumps to the
 landings, within the other 0.5% (3.5 mV). Under this connection the
-sign-off's analysis of release 1.1 reads 1.19% on VDD and 1.54% on VSS over
-the workload, and 1.68% and 2.17% over the sweeps alone with the SRAMs'
-Liberty power added to their specified currents (run 025). Release 1.0 read
-1.99%, 2.01%, 2.81% and 2.84% in the same cases, and the last two were
-above the block's share. The block's own check (``make ir-drop``: the load
-window of the workload, SRAMs at their specified currents) reads 1.61% on
-VDD and 2.03% on VSS in both releases, at standard cells. With straps 25 um
-apart the sign-off read 2.81% on release 1.0's earlier layout of run 011
-(run 019), outside the block's share, so the straps must not be spaced
-wider than 12.5 um without a new run. In every case of the sign-off's
-analysis the worst point is a slice buffer's supply pin.
+sign-off's analysis of release 1.2 reads 1.32% on VDD and 1.63% on VSS over
+the workload, and 2.02% and 2.49% over the sweeps alone with the SRAMs'
+Liberty power added to their specified currents (runs 029 and 028). The
+block's own check (``make ir-drop``: the load window of the workload, SRAMs
+at their specified currents) reads 2.19% on VDD and 2.99% on VSS, over the
+block's share, so the top has no drop to spare at the west edge's slice
+buffer rows until this is mended (open in signoff/pending). In every case
+the worst points are leaf buffers of the capture unit's clock tree at x 11.9
+um, beside the slice buffers. Release 1.1 read 1.19%, 1.54%, 1.68%, 2.17%,
+1.61% and 2.03% in the same cases. With straps 25 um apart the sign-off read
+2.81% on release 1.0's earlier layout of run 011 (run 019), so the straps
+must not be spaced wider than 12.5 um without a new run.

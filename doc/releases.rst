@@ -2,9 +2,64 @@ Lintonite-CDE releases
 ======================
 
 Each release is a routed layout of the frozen RTL at LANES 32 with its
-hand-off views. ``make`` builds release 1.1, and ``make RELEASE=1.0`` (with
-``views``, ``signoff`` or ``checks`` after it) stops at release 1.0's layout
-and takes the views, the sign-off and the checks from there.
+hand-off views. ``make`` builds release 1.2, and ``make RELEASE=1.1`` or
+``make RELEASE=1.0`` (with ``views``, ``signoff`` or ``checks`` after it)
+builds an earlier release's layout and takes the views, the sign-off and the
+checks from there.
+
+Release 1.2
+-----------
+
+Release 1.2 lays release 1.1's netlist out again from the floorplan, with
+the same outline, pins and pin order, as the flow variant r12. It is signed
+off by run 029 with signoff/cde_r12.toml (SIGNOFF PASS, commit 22de14b;
+every own check passed but ``make ir-drop``), whose frozen check compares the
+layout with release 1.1's final DEF as ``make RELEASE=1.1`` rebuilds it.
+
+Changed from release 1.1:
+
+* The clock tree (run 028). The nine coarse gates stand at the clk pin and
+  are sized to ICGx4 SLVT, the tree is built of SLVT buffers, the history
+  banks are clocked 50 ps and the 353 spectrum registers 15 ps ahead of the
+  other registers at SS, every SRAM clock pin stays on its unit's gated net,
+  and the scan chains follow the new tree's leaves. Insertion delay at SS
+  fell from 223.3 to 200.7 ps and skew from 37.1 to 22.4 ps.
+* Hold buffers: 512 against 1,737 (357 on the spectrum inputs, 68 on scan
+  links, 45 between flops of one clock, 10 at SRAM inputs, 32 on ports in
+  shift).
+* The grid (run 027). No M8 strap runs over the SRAMs, and the grid script
+  gives every M4 supply stripe its stack at every M9 strap of its rail, so
+  the ECO of release 1.1 is not used. The 52 crossings over the history
+  banks that had no stack in release 1.1 all have one.
+* The repairs aim 10 ps above the setup limit. Setup at SS is +34.5 ps
+  (+28.2 in release 1.1) and hold at FF +8.4 ps (+9.1).
+* Every cell place, the netlist (sizes, repair buffers and rebuilt logic
+  cones) and the scan order. The frozen check keeps ports, pins, pin order
+  and outline. Logic differs at 3,753 registers: 2,469 of them take their
+  scan input from another register because the chains follow the new
+  leaves, and the others have a logic cone that the timing repair rebuilt.
+  The sign-off's rtl equivalence proves the function against the RTL.
+* Static drop at the top level's supply connection: 1.32% on VDD and 1.63%
+  on VSS in the sign-off over the workload (1.19% and 1.54%), 2.02% and
+  2.49% over the load window with the SRAMs' Liberty power (1.68% and
+  2.17%), and 2.19% and 2.99% in ``make ir-drop`` (1.61% and 2.03%), over
+  the block's 2.5% share on VSS. The worst points are the capture tree's
+  leaf buffers beside the slice buffers.
+* Standard-cell power: 1.103 mW idle (1.129), 24.206 mW at full load
+  (23.223), 48.0 mW in all over the workload (47.4); cell area 6,627.1 um2
+  (6,699.7) and 43,894 placed cells (45,081).
+* The timing models and the stand-alone SDCs under views/ (release 1.1's
+  stay under views/release_1.1/).
+
+Not changed:
+
+* The RTL, the synthesized netlist, the ports, the pins, their order and
+  the outline. The LEF is byte for byte that of release 1.1 and 1.0.
+* The constraints, the limits, the uncertainties, the derates, the port
+  budgets and the hold margin of the repairs (10 ps).
+
+The ECO stage of release 1.1 (eco/) stays in the repository and in the
+chain of ``make RELEASE=1.1``. Release 1.2 does not use it.
 
 Release 1.1
 -----------

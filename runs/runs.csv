@@ -25,3 +25,6 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 024,RTL 795eb4e + flow of 1c22d2a,size,,,,,,,synthesized 35651/40859/49168 std cells at 16/32/64 lanes; placed 39396/45081/54371 after hold repair; layout adds 10.3-10.6%; 16-lane core aspect 1.301 fails the floorplan check; planned about 45000 placed at 32
 025,layout of 016 + supply ECO (01c46c8),eco,28.2,0,9.1,0,0,11577,423 stacks; every SRAM stripe stacked; 61 nets rerouted; frozen 0 cells changed; sign-off IR workload 1.19%/1.54% (was 1.99/2.01); load window 1.68%/2.17% (was 2.81/2.84)
 026,RTL 795eb4e + release 50e48c2 (layout of 025),release,28.2,0,9.1,0,0,11577,SIGNOFF PASS cde-eco: 32 checks passed (frozen included); every own check passed; make 270 s; make signoff 4963 s
+027,flow/pdn.tcl with CDE_STRIPE_STACKS=1 (scratch variant with release 1.1's tree),final,23.4,0,8.3,0,0,11596,every SRAM supply stripe stacked by the grid script (800 of 800; 1288 strap crossings); the 52 history-bank crossings closed; sign-off IR 1.19%/1.54%; load window 1.68%/2.17%; make ir-drop 1.60%/1.87%; switch off gives release 1.0's floorplan byte for byte
+028,flow variant r12 (layout C; commit 22de14b),final,34.5,0,8.4,0,0,11504,clock tree planned from the pin (18 trees judged at global route): insertion 200.7 ps at SS (223.3); skew 22.4 ps (37.1); 512 hold buffers (1737); 43894 placed; standard cells idle 1.103 mW and load 24.206 mW (1.129 and 23.223)
+029,release 22de14b (layout of 028),release,34.5,0,8.4,0,0,11504,SIGNOFF PASS cde-r12: 32 checks passed (frozen and 15 faults included); own checks all pass but ir-drop (2.19%/2.99% against the 2.5% share); make 333 s; make signoff 6283 s; releases 1.0 and 1.1 rebuilt byte for byte
