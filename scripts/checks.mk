@@ -141,10 +141,13 @@ SPLIT_DIR        = $(CHECKS_DIR)/power_split
 SPLIT_ACTIVITIES = workload idle load
 SPLIT_ENV        = CDE_DB=$(CHECK_DB) CDE_SDC=$(CHECK_SDC) CDE_SPEF="$(CHECK_SPEF)" CDE_SCOPE=power_window/tb/dut
 
-.PHONY: power-split power-split-negative
+.PHONY: power-split power-split-negative power-split-units-negative
 
 # The three reads run side by side and the whole run's, about twice the load
-# window's, sets the time. The two large dumps go once read.
+# window's, sets the time. The two large dumps go once read, unless
+# SPLIT_KEEP_DUMPS is set. The clock network's own split by gate and by where
+# its power goes (scripts/clock_power.tcl) reads the same dumps, and writes
+# the gates' activities, which judge a tree before it can be simulated.
 power-split: $(KIT_CELLS) $(CHECK_NETLIST)
 	mkdir -p $(SPLIT_DIR)
 	CDE_SIM="$(CHECK_GATE_SIM)" CDE_PNR="$(CHECK_PNR)" python3 scripts/power_ratio.py --netlist $(CHECK_NETLIST) \
@@ -155,11 +158,16 @@ power-split: $(KIT_CELLS) $(CHECK_NETLIST)
 	for activity in $(SPLIT_ACTIVITIES); do \
 	  CDE_ACTIVITY=$$activity CDE_VCD=$(SPLIT_DIR)/$$activity.vcd $(SPLIT_ENV) CDE_WORK=$(SPLIT_DIR) \
 	    $(CHECK_PNR) scripts/power_split.tcl > $(SPLIT_DIR)/$${activity}_split.log 2>&1 & pids="$$pids $$!"; \
+	  mkdir -p $(SPLIT_DIR)/$$activity; \
+	  CDE_VCD=$(SPLIT_DIR)/$$activity.vcd $(SPLIT_ENV) CDE_WORK=$(SPLIT_DIR)/$$activity \
+	    CDE_WRITE_GATE_ACTIVITY=$(SPLIT_DIR)/$${activity}_gates.txt \
+	    $(CHECK_PNR) scripts/clock_power.tcl > $(SPLIT_DIR)/$${activity}_clock.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	rm -f $(SPLIT_DIR)/workload.vcd $(SPLIT_DIR)/load.vcd; \
+	$(if $(SPLIT_KEEP_DUMPS),,rm -f $(SPLIT_DIR)/workload.vcd $(SPLIT_DIR)/load.vcd;) \
 	for activity in $(SPLIT_ACTIVITIES); do \
 	  grep -E '^(PASS|FAIL) ' $(SPLIT_DIR)/$${activity}_split.log || tail -3 $(SPLIT_DIR)/$${activity}_split.log; \
+	  grep -E '^(CLOCK_POWER|FAIL) ' $(SPLIT_DIR)/$${activity}_clock.log || tail -3 $(SPLIT_DIR)/$${activity}_clock.log; \
 	done; \
 	exit $$status
 	{ echo "Standard-cell power by class in mW at TT, written by make power-split (scripts/power_split.tcl)"; \
@@ -199,6 +207,9 @@ power-split: $(KIT_CELLS) $(CHECK_NETLIST)
 	  $(foreach activity,$(SPLIT_ACTIVITIES),$(SPLIT_DIR)/$(activity)_split.log) >> $(SPLIT_DIR)/split.txt \
 	  || (cat $(SPLIT_DIR)/split.txt; false)
 	cat $(SPLIT_DIR)/split.txt
+	python3 scripts/power_units.py --dir $(SPLIT_DIR) $(SPLIT_ACTIVITIES) > $(SPLIT_DIR)/units.txt \
+	  || (cat $(SPLIT_DIR)/units.txt; false)
+	cat $(SPLIT_DIR)/units.txt
 
 # An activity file of another design, a four-bit counter, leaves the pins
 # almost unannotated.
@@ -211,6 +222,34 @@ power-split-negative:
 	  > $(NEGATIVE_DIR)/counter.vcd
 	$(call must_fail,CDE_ACTIVITY=idle CDE_VCD=$(NEGATIVE_DIR)/counter.vcd \
 	  $(SPLIT_ENV) CDE_WORK=$(NEGATIVE_DIR) $(CHECK_PNR) scripts/power_split.tcl,$(NEGATIVE_DIR)/power_split.log,^FAIL power_split_idle activity)
+
+# The clock network's power of a tree before it can be simulated: each gate's
+# activity comes from a table that make power-split wrote, by default that of
+# release 1.2's load window, in which every gate is open on every cycle.
+CLOCK_ACTIVITY ?= runs/030_load_gates.txt
+.PHONY: clock-power clock-power-negative
+clock-power:
+	mkdir -p $(CHECKS_DIR)/clock_power
+	CDE_DB=$(CHECK_DB) CDE_SDC=$(CHECK_SDC) CDE_SPEF="$(CHECK_SPEF)" CDE_PARASITICS=global_route \
+	  CDE_WORK=$(CHECKS_DIR)/clock_power CDE_GATE_ACTIVITY=$(CLOCK_ACTIVITY) \
+	  $(CHECK_PNR) scripts/clock_power.tcl > $(CHECKS_DIR)/clock_power.log 2>&1 || (tail -3 $(CHECKS_DIR)/clock_power.log; false)
+	sed -n '/^CLOCK_POWER parasitics/,$$p' $(CHECKS_DIR)/clock_power.log
+
+# A table without the IFFT's gate stops the estimate.
+clock-power-negative:
+	mkdir -p $(NEGATIVE_DIR)/clock_power
+	grep -v '^g_gate\[1\]' $(CLOCK_ACTIVITY) > $(NEGATIVE_DIR)/clock_power/gates.txt
+	$(call must_fail,CDE_DB=$(CHECK_DB) CDE_SDC=$(CHECK_SDC) CDE_SPEF="$(CHECK_SPEF)" CDE_WORK=$(NEGATIVE_DIR)/clock_power \
+	  CDE_GATE_ACTIVITY=$(NEGATIVE_DIR)/clock_power/gates.txt $(CHECK_PNR) scripts/clock_power.tcl,$(NEGATIVE_DIR)/clock_power.log,^FAIL clock_power no activity for g_gate)
+
+# The idle dump with the peak unit's cells moved to another scope leaves that
+# unit's flops without activity, while 98.5 % of all pins keep theirs.
+power-split-units-negative:
+	test -f $(SPLIT_DIR)/idle.vcd || (echo "run power-split first: $(SPLIT_DIR)/idle.vcd is missing"; false)
+	mkdir -p $(NEGATIVE_DIR)
+	sed 's/^\$$scope module u_peak\./$$scope module moved_peak./' $(SPLIT_DIR)/idle.vcd > $(NEGATIVE_DIR)/moved_peak.vcd
+	$(call must_fail,CDE_ACTIVITY=idle CDE_VCD=$(NEGATIVE_DIR)/moved_peak.vcd $(SPLIT_ENV) CDE_WORK=$(NEGATIVE_DIR) \
+	  $(CHECK_PNR) scripts/power_split.tcl,$(NEGATIVE_DIR)/power_split_units.log,^FAIL power_split_idle units flops without activity)
 
 # clock insertion delay and skew
 

@@ -1,7 +1,8 @@
 # Insertion delay and skew of clk at the flops and SRAMs, at one corner
 #
 # CDE_DB is the clock-tree or routed database, CDE_SDC its constraints and
-# CDE_CORNER slow or fast. CDE_SPEF, if set, replaces the placement estimate.
+# CDE_CORNER slow or fast. CDE_SPEF, if set, replaces the placement estimate,
+# and CDE_PARASITICS=global_route takes the global route's.
 
 set failures 0
 proc result {ok name detail} {
@@ -24,29 +25,9 @@ foreach name {CDE_DB CDE_SDC} {
 }
 
 # libraries of the corner
-set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set files [glob $libraries/asap7sc7p5t_*_[dict get $corner_names $corner]_nldm_*.lib*]
-foreach file $files {
-  if {[regexp {FAKE|SRAM} $file]} continue
-  read_liberty $file
-}
-foreach sram {fakeram_32x46 fakeram7_64x256 fakeram7_256x32} {
-  read_liberty $libraries/$sram.lib
-}
-
-read_db $::env(CDE_DB)
-
-# The flow writes its constraints with the slow library named on every
-# driving cell, so a copy without that name is read at both corners.
-set channel [open $::env(CDE_SDC)]
-set constraints [regsub -all -- {-library \S+ } [read $channel] ""]
-close $channel
+set library_corner [dict get $corner_names $corner]
 set sdc_copy [file join $::env(CDE_WORK) clock_report_$corner.sdc]
-set channel [open $sdc_copy w]
-puts -nonewline $channel $constraints
-close $channel
-read_sdc $sdc_copy
-set_propagated_clock [all_clocks]
+source [file join [file dirname [file normalize [info script]]] corner_design.tcl]
 
 # Insertion delay is reported as built, without the on-chip variation derates.
 unset_timing_derate
@@ -55,6 +36,9 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(CDE_SPEF)] && $::env(CDE_SPEF) ne ""} {
   read_spef $::env(CDE_SPEF)
   set parasitics "SPEF"
+} elseif {[info exists ::env(CDE_PARASITICS)] && $::env(CDE_PARASITICS) eq "global_route"} {
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"

@@ -25,27 +25,9 @@ set limit $::env(CDE_LIMIT_PCT)
 
 # typical corner, as the power figures
 
-set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach file [lsort [glob $libraries/asap7sc7p5t_*_TT_nldm_*.lib*]] {
-  if {[regexp {FAKE|SRAM} $file]} continue
-  read_liberty $file
-}
-foreach sram {fakeram_32x46 fakeram7_64x256 fakeram7_256x32} {
-  read_liberty $libraries/$sram.lib
-}
-read_db $::env(CDE_DB)
-
-# The flow names the slow library on every driving cell, so a copy without
-# that name is read.
-set channel [open $::env(CDE_SDC)]
-set constraints [regsub -all -- {-library \S+ } [read $channel] ""]
-close $channel
+set library_corner TT
 set sdc_copy [file join $work typical.sdc]
-set channel [open $sdc_copy w]
-puts -nonewline $channel $constraints
-close $channel
-read_sdc $sdc_copy
-set_propagated_clock [all_clocks]
+source [file join [file dirname [file normalize [info script]]] corner_design.tcl]
 
 # resistance
 

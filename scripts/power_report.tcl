@@ -11,28 +11,9 @@ foreach name {CDE_DB CDE_SDC CDE_VCD} {
   }
 }
 
-set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach file [glob $libraries/asap7sc7p5t_*_TT_nldm_*.lib*] {
-  if {[regexp {FAKE|SRAM} $file]} continue
-  read_liberty $file
-}
-foreach sram {fakeram_32x46 fakeram7_64x256 fakeram7_256x32} {
-  read_liberty $libraries/$sram.lib
-}
-read_db $::env(CDE_DB)
-
-# The flow names the slow library on every driving cell, so a copy without
-# that name is read.
-set channel [open $::env(CDE_SDC)]
-set constraints [regsub -all -- {-library \S+ } [read $channel] ""]
-close $channel
+set library_corner TT
 set sdc_copy [file join $::env(CDE_WORK) [file rootname [file tail $::env(CDE_VCD)]].sdc]
-set channel [open $sdc_copy w]
-puts -nonewline $channel $constraints
-close $channel
-read_sdc $sdc_copy
-set_propagated_clock [all_clocks]
-
+source [file join [file dirname [file normalize [info script]]] corner_design.tcl]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(CDE_SPEF)] && $::env(CDE_SPEF) ne ""} {
   read_spef $::env(CDE_SPEF)

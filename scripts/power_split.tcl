@@ -1,4 +1,5 @@
-# Standard-cell power by class from one activity file
+# Standard-cell power by class, and register and clock power by unit, from one
+# activity file
 #
 # The environment is that of power_report.tcl, and CDE_ACTIVITY names the
 # activity in the printed lines.
@@ -103,8 +104,13 @@ foreach inst [sta::network_leaf_instances] {
     lappend strays "SRAM clock buffer $name is not in the clock network"
   }
 
+  set figures [sta::instance_power $inst $corner]
+  set cell_class($db_inst) $class
+  if {$class eq "registers" || $class eq "clock"} {
+    set cell_power($db_inst) $figures
+  }
   set sum {}
-  foreach part $class_power($class) figure [sta::instance_power $inst $corner] {
+  foreach part $class_power($class) figure $figures {
     lappend sum [expr {$part + $figure}]
   }
   set class_power($class) $sum
@@ -164,3 +170,215 @@ if {abs($macro_split - $macro) > 1e-3 * max($macro, 1e-9)} {
   fail [format "macros add up to %.4f mW, the report gives %.4f mW" [expr {1e3 * $macro_split}] [expr {1e3 * $macro}]]
 }
 puts "PASS power_split_$activity $summary"
+
+# Registers and clock cells by unit
+
+set units {u_capture u_ifft u_envelope u_history u_upper_queue u_correlator u_lag_accum u_peak u_sweep_ctrl
+  u_regs u_cfg_port}
+
+proc unit_of {name} {
+  if {[regexp {^([^.]+)\.} $name -> top] && $top in $::units} {
+    return $top
+  }
+  return ""
+}
+
+proc add_figures {name figures} {
+  upvar 1 $name sum
+  set result {}
+  foreach part $sum figure $figures {
+    lappend result [expr {$part + $figure}]
+  }
+  set sum $result
+}
+
+proc is_gate {db_inst} {
+  string match ICG* [[$db_inst getMaster] getName]
+}
+
+# Leaves of a clock cell's fanout, through the buffers and inverters of the
+# tree: registers, SRAMs, gates, other cells and output ports.
+proc clock_leaves {db_inst} {
+  set leaves {}
+  set queue {}
+  foreach iterm [$db_inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[info exists seen($net)]} continue
+    set seen($net) 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend leaves port
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[info exists ::cell_class($load)] && $::cell_class($load) eq "clock" && ![is_gate $load]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        lappend leaves $load
+      }
+    }
+  }
+  return $leaves
+}
+
+foreach row [concat $units outside network] {
+  set unit_registers($row) {0.0 0.0 0.0 0.0}
+  set unit_clock($row) {0.0 0.0 0.0 0.0}
+  set unit_flops($row) 0
+  set unit_clock_cells($row) 0
+  set unit_unannotated($row) 0
+  set unit_constraint_clocked($row) 0
+  set unit_edges($row) 0.0
+  set unit_changes($row) 0.0
+}
+
+# A clock buffer or inverter goes to a unit only when every leaf below it is a register or SRAM of that unit.
+foreach db_inst [array names cell_power] {
+  if {$cell_class($db_inst) ne "clock"} continue
+  set owner network
+  if {[is_gate $db_inst]} {
+    foreach leaf [clock_leaves $db_inst] {
+      set gated($leaf) 1
+    }
+  } else {
+    set owners {}
+    foreach leaf [clock_leaves $db_inst] {
+      set unit ""
+      if {$leaf ne "port" && [info exists cell_class($leaf)] && $cell_class($leaf) in {registers macros}} {
+        set unit [unit_of [$leaf getName]]
+      }
+      dict set owners $unit 1
+    }
+    set keys [dict keys $owners]
+    if {[llength $keys] == 1 && [lindex $keys 0] ne ""} {
+      set owner [lindex $keys 0]
+    }
+  }
+  add_figures unit_clock($owner) $cell_power($db_inst)
+  incr unit_clock_cells($owner)
+}
+
+# Clock edges and output changes of each flop. The clock pins on the
+# ungated branches of clk and cfg_clk carry the constraints' clock activity
+# instead of the dump's. The testbench runs both clocks at the constrained
+# periods, so these pins are taken as they are and counted apart.
+set tops {}
+foreach db_inst [array names cell_power] {
+  if {$cell_class($db_inst) ne "registers"} continue
+  set name [$db_inst getName]
+  set row [unit_of $name]
+  if {$row eq ""} {
+    set row outside
+    regexp {^([^.]+)} [string map {\\ {}} $name] -> top
+    dict incr tops $top
+  }
+  add_figures unit_registers($row) $cell_power($db_inst)
+  incr unit_flops($row)
+
+  set annotated 0
+  set clock_pin [$db_inst findITerm CLK]
+  if {$clock_pin ne "NULL"} {
+    lassign [get_property [sta::db_to_sta_pin $clock_pin] activity] clock_density duty origin
+    if {$origin eq "vcd"} {
+      set annotated 1
+    } elseif {$origin eq "clock" && ![info exists gated($db_inst)]} {
+      set annotated 1
+      incr unit_constraint_clocked($row)
+    }
+  }
+  set changes -1
+  foreach iterm [$db_inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    lassign [get_property [sta::db_to_sta_pin $iterm] activity] density duty origin
+    if {$origin ne "vcd"} {
+      set annotated 0
+    }
+    set changes [expr {max($changes, $density)}]
+  }
+  if {!$annotated || $changes < 0} {
+    incr unit_unannotated($row)
+    continue
+  }
+  set unit_edges($row) [expr {$unit_edges($row) + $clock_density / 2}]
+  set unit_changes($row) [expr {$unit_changes($row) + $changes}]
+}
+set outside_names {}
+foreach top [lsort [dict keys $tops]] {
+  lappend outside_names "$top [dict get $tops $top]"
+}
+puts "NOTE registers outside the listed units: [expr {[llength $outside_names] ? [join $outside_names {, }] : {none}}]"
+set missing {}
+foreach unit $units {
+  if {$unit_flops($unit) == 0} {
+    lappend missing $unit
+  }
+}
+if {[llength $missing] > 0} {
+  fail "units no register's name begins with [join [lmap unit $missing {string cat $unit .}] {, }]"
+}
+
+# table
+proc power_fields {prefix figures} {
+  lassign $figures internal switching leakage total
+  format "%s_internal_mw %.4f %s_switching_mw %.4f %s_leakage_mw %.4f %s_total_mw %.4f" $prefix [expr {1e3 * $internal}] \
+    $prefix [expr {1e3 * $switching}] $prefix [expr {1e3 * $leakage}] $prefix [expr {1e3 * $total}]
+}
+set sparse {}
+foreach row [concat $units outside] {
+  set edges [expr {1e-9 * $unit_edges($row)}]
+  set changes [expr {1e-9 * $unit_changes($row)}]
+  set unchanged -
+  if {$edges > 0} {
+    set unchanged [format %.2f [expr {100.0 * (1.0 - $changes / $edges)}]]
+  }
+  set line "UNIT $activity $row flops $unit_flops($row) [power_fields reg $unit_registers($row)]"
+  if {$row ne "outside"} {
+    append line " clock_cells $unit_clock_cells($row) [power_fields clock $unit_clock($row)]"
+  }
+  append line [format " clock_edges_per_ns %.4f changes_per_ns %.4f unchanged_pct %s unannotated %d constraint_clocked %d" \
+    $edges $changes $unchanged $unit_unannotated($row) $unit_constraint_clocked($row)]
+  puts $line
+  if {$row ne "outside" && $unit_unannotated($row) > 0.05 * $unit_flops($row)} {
+    lappend sparse [format "%s %d of %d" $row $unit_unannotated($row) $unit_flops($row)]
+  }
+}
+puts "UNIT $activity network clock_cells $unit_clock_cells(network) [power_fields clock $unit_clock(network)]"
+
+# sums against the classes
+set register_sum {0.0 0.0 0.0 0.0}
+set clock_sum {0.0 0.0 0.0 0.0}
+set flop_count 0
+set clock_count 0
+foreach row [concat $units outside network] {
+  add_figures register_sum $unit_registers($row)
+  add_figures clock_sum $unit_clock($row)
+  incr flop_count $unit_flops($row)
+  incr clock_count $unit_clock_cells($row)
+}
+set summaries {}
+foreach class {registers clock} sum [list $register_sum $clock_sum] count [list $flop_count $clock_count] {
+  set class_total [lindex $class_power($class) 3]
+  set unit_total [lindex $sum 3]
+  set difference [expr {100.0 * ($unit_total - $class_total) / max($class_total, 1e-12)}]
+  set summary [format "%s by unit %.4f mW in %d cells, class %.4f mW in %d cells, %.5f %% apart" $class \
+    [expr {1e3 * $unit_total}] $count [expr {1e3 * $class_total}] $class_cells($class) $difference]
+  if {abs($difference) >= 0.1 || $count != $class_cells($class)} {
+    fail "units $summary, under 0.1 % and the same cells wanted"
+  }
+  lappend summaries $summary
+}
+if {[llength $sparse] > 0} {
+  fail "units flops without activity from the dump: [join $sparse {, }], 5 % or fewer wanted"
+}
+puts "PASS power_split_${activity}_units [join $summaries {; }]"
