@@ -29,8 +29,8 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/cde_func.sdc $(RTL_FILES)
 # place and route: the ORFS flow with the router as its OpenROAD
 #
 # Each release's layout is a flow variant of its own: base for releases 1.0
-# and 1.1 (the supply ECO starts from it), r12 for release 1.2. ORFS_VARIANT
-# is the one that the release in hand builds.
+# and 1.1 (the supply ECO starts from it), r12 for release 1.2 and r13 for
+# release 1.3. ORFS_VARIANT is the one that the release in hand builds.
 
 ORFS_VARIANT ?= base
 flow_results  = $(FLOW_DIR)/results/asap7/cde/$(1)
@@ -48,7 +48,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The router's tree builder makes a clock latency set on a pin into skew
 # (the planned arrivals of flow/clock_plan.tcl) only when asked.
 CDE_CTS_TOOL_ARGS = -latency_as_skew
-ORFS_VARIANT_ARGS = FLOW_VARIANT=$(1) $(if $(filter r12,$(1)),CDE_CTS_TOOL_ARGS="$(CDE_CTS_TOOL_ARGS)")
+ORFS_VARIANT_ARGS = FLOW_VARIANT=$(1) $(if $(filter r12 r13,$(1)),CDE_CTS_TOOL_ARGS="$(CDE_CTS_TOOL_ARGS)")
 
 FLOORPLAN_HOOKS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
                   flow/tapcell.tcl flow/pdn.tcl flow/check_floorplan_stage.tcl
@@ -56,6 +56,7 @@ PLACE_HOOKS     = flow/scan_stitch.tcl flow/check_place_stage.tcl
 CTS_HOOKS       = flow/post_cts.tcl flow/scan_reorder.tcl flow/modes.tcl constraints/cde_shift.sdc
 CTS_HOOKS_base  = flow/pre_cts.tcl
 CTS_HOOKS_r12   = flow/clock_plan.tcl
+CTS_HOOKS_r13   = flow/clock_plan.tcl
 GRT_HOOKS       = flow/pre_global_route.tcl flow/post_global_route.tcl flow/modes.tcl
 ROUTE_HOOKS     = flow/post_detail_route.tcl flow/post_fillcell.tcl
 FINAL_HOOKS     = flow/upper_layer_rc.tcl
@@ -99,6 +100,7 @@ endef
 
 $(eval $(call flow_stages,base))
 $(eval $(call flow_stages,r12))
+$(eval $(call flow_stages,r13))
 
 # A constraint that names nothing is only a warning to the timer: the run fails on it here.
 .PHONY: pnr-log-check
