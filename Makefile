@@ -11,12 +11,14 @@ RTL_FILES ?= $(filter-out rtl/models/%,$(if $(wildcard design.json),$(shell pyth
 
 .DEFAULT_GOAL := layout
 
-# Release 1.2, the default, is a layout of its own (flow variant r12). Release
-# 1.1 is release 1.0's routed layout after the supply ECO (eco/), and
-# RELEASE=1.0 stops at release 1.0's layout. The views, sign-off and checks
-# read the layout of the release named.
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.2)
+# Release 1.3, the default, and release 1.2 are layouts of their own (flow
+# variants r13 and r12). Release 1.1 is release 1.0's routed layout after the
+# supply ECO (eco/), and RELEASE=1.0 stops at release 1.0's layout. The views,
+# sign-off and checks read the layout of the release named.
+RELEASE ?= 1.3
+ifeq ($(RELEASE),1.3)
+ORFS_VARIANT = r13
+else ifeq ($(RELEASE),1.2)
 ORFS_VARIANT = r12
 else
 ORFS_VARIANT = base
@@ -36,8 +38,11 @@ SIGNOFF_CONFIG = signoff/cde_eco.toml
 else ifeq ($(RELEASE),1.2)
 LAYOUT_RESULTS = $(ORFS_RESULTS)
 SIGNOFF_CONFIG = signoff/cde_r12.toml
+else ifeq ($(RELEASE),1.3)
+LAYOUT_RESULTS = $(ORFS_RESULTS)
+SIGNOFF_CONFIG = signoff/cde_r13.toml
 else
-$(error RELEASE is 1.0, 1.1 or 1.2)
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
 endif
 
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
@@ -114,9 +119,10 @@ include scripts/checks.mk
 # The hand-off views of the routed layout, the whole sign-off, which compares
 # them with the committed copies, then the project's own checks. Each step
 # runs whatever the one before gave, and the target fails if any of them did.
-# Release 1.2's frozen check starts from release 1.1's final DEF, so that
-# layout is built too.
-SIGNOFF_START = $(if $(filter 1.2,$(RELEASE)),$(ECO_RESULTS)/6_final.def)
+# The frozen check of release 1.2 starts from release 1.1's final DEF, and
+# that of release 1.3 from release 1.2's, so that layout is built too.
+SIGNOFF_START = $(if $(filter 1.2,$(RELEASE)),$(ECO_RESULTS)/6_final.def) \
+                $(if $(filter 1.3,$(RELEASE)),$(call flow_results,r12)/6_final.def)
 
 .PHONY: signoff
 signoff: layout $(SIGNOFF_START)

@@ -8,6 +8,8 @@ set core [$block getCoreArea]
 # inside it, in rows just above the core's south edge. The port then drives a
 # few microns of wire, no ungated buffer stands in front of a gate, and while
 # the estimator is disarmed only that stub and the register file's tree toggle.
+# With CDE_GATE_PLACEMENT = unit the gates stay where placement put them,
+# beside their units; that cost more clock power at full load (run 030).
 set pin_box [[$block findBTerm clk] getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[$core yMin] + [ord::microns_to_dbu $::env(CDE_GATE_OFFSET)]}]
@@ -32,8 +34,10 @@ set step [ord::microns_to_dbu $::env(CDE_GATE_PITCH)]
 for {set index 0} {$index < [llength $gates]} {incr index} {
   set inst [lindex $gates $index]
   $inst swapMaster $gate_master
-  $inst setLocation [expr {$root_x + ($index % $columns - $columns / 2) * $step}] \
-    [expr {$root_y + ($index / $columns) * $step}]
+  if {$::env(CDE_GATE_PLACEMENT) eq "pin"} {
+    $inst setLocation [expr {$root_x + ($index % $columns - $columns / 2) * $step}] \
+      [expr {$root_y + ($index / $columns) * $step}]
+  }
 }
 detailed_placement
 
@@ -54,7 +58,9 @@ foreach inst $gates {
 # edges, where a lead would delay every other tree, and their write pins
 # needed few hold buffers without one. The spectrum arrives at the mean clock
 # arrival with no minimum delay, so the registers that take it are clocked
-# CDE_INPUT_LEAD ahead. Every lead is at the slow corner.
+# CDE_INPUT_LEAD ahead. Every lead is at the slow corner. A lead of "after"
+# takes the cell's clock pins off the tree, to be hung on it afterwards as in
+# release 1.1 (flow/post_cts.tcl).
 set ::cde_macro_clocks {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -66,6 +72,13 @@ foreach inst [$block getInsts] {
     error "CDE_SRAM_LEAD gives no lead for $master"
   }
   set lead [dict get $::env(CDE_SRAM_LEAD) $master]
+  if {$lead eq "after"} {
+    set pin [$inst findITerm clk]
+    lappend ::cde_macro_clocks [$inst getName] [[$pin getNet] getName]
+    $pin disconnect
+    puts "[$inst getName] ($master) off the tree, hung on it after"
+    continue
+  }
   if {$lead > 0} {
     set_clock_latency [expr {-$lead}] [get_pins [$inst getName]/clk]
   }
@@ -94,5 +107,7 @@ set input_pins [lsort -unique $input_pins]
 if {![llength $input_pins]} {
   error "no register behind the spectrum inputs"
 }
-set_clock_latency [expr {-$::env(CDE_INPUT_LEAD)}] [get_pins $input_pins]
+if {$::env(CDE_INPUT_LEAD) > 0} {
+  set_clock_latency [expr {-$::env(CDE_INPUT_LEAD)}] [get_pins $input_pins]
+}
 puts "[llength $input_pins] spectrum input registers $::env(CDE_INPUT_LEAD) ps ahead"

@@ -49,6 +49,47 @@ proc ::cde_feeding_net {net} {
   return NULL
 }
 
+# tree cells to another Vt
+# CDE_TREE_VT names two Vt flavours, such as "SL L", and "leaves" if only the
+# cells that drive registers are to change. The tree is built with
+# the first, whose faster cells give short, well-balanced trees and planned
+# leads, and every clock buffer and gate then takes the same cell in the
+# second, which switches with less internal energy. The footprints are equal,
+# so no cell moves; the tree's delays grow by the second flavour's share.
+if {[info exists ::env(CDE_TREE_VT)] && $::env(CDE_TREE_VT) ne ""} {
+  lassign $::env(CDE_TREE_VT) from to scope
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp "^(BUF|ICG)\\w+_ASAP7_75t_$from\$" $name]} continue
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+        if {$scope eq "leaves"} {
+          set clock_cell 0
+          foreach load [[$iterm getNet] getITerms] {
+            if {[::cde_is_register [[$load getInst] getMaster]]} {
+              set clock_cell 1
+            }
+          }
+        }
+      }
+    }
+    if {!$clock_cell} continue
+    set master [[ord::get_db] findMaster [regsub "_$from\$" $name "_$to"]]
+    if {$master eq "NULL"} {
+      error "no $to twin of $name"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  if {!$swapped} {
+    error "no clock cell in $from to put on $to"
+  }
+  puts "$swapped clock buffers and gates from $from to $to"
+}
+
 # SRAM clocks on the register tree
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
 # net that feeds its nearest leaf buffer, so it is clocked with the flops

@@ -6,7 +6,7 @@ design = "design.json"
 
 # committed views, and the flow variant of the layout for the faults that rebuild placement
 [vars]
-views = "views"
+views = "views/release_1.2"
 flow_variant = "r12"
 
 [files]
