@@ -663,10 +663,20 @@ wire and no ungated buffer sits between the pin and a gate's input. While the
 estimator is disarmed only that stub, the gates' clock pins and the small
 ungated tree of the register file and the crossings toggle. The gates are
 sized up from the wrapper's ICGx1 to ICGx4 in the layout, since each one
-drives the root of a tree that reaches across most of the core. The trees
-are built of SLVT buffers, which are about a sixth faster than LVT at SS and
-add some 20 uW of leakage for about 400 cells. Their trunks run on M5 to M7,
-away from the SRAMs' M4 pin escapes. Flops stay LVT.
+drives the root of a tree that reaches across most of the core. Their
+trunks run on M5 to M7, away from the SRAMs' M4 pin escapes. Flops stay LVT.
+
+The tree is built for power. In the load window every gate is open on every
+cycle, so gating saves nothing there, and the network's power is the sink
+pins' (2.12 mW for 7,774 clock pins, the same in any tree), the wires' and
+the cells' internal energy. Only the last two depend on the tree. The tree
+builder works with SLVT buffers of BUFx4 to BUFx12f, which are about a sixth
+faster than LVT at SS and give a short, well-balanced tree with the leads
+below. Once it stands, the 291 leaf buffers, which carry three quarters of
+the cells' internal energy, are put on their LVT twins in place. This costs
+about 7 ps of insertion delay and saves about 0.23 mW at full load against
+an SLVT tree. Release 1.2's tree had SLVT cells throughout, up to BUFx24,
+and took 1.1 mW more (run 030).
 
 Two groups of sinks are planned ahead of the rest, because their hold would
 otherwise be bought with buffers:
@@ -698,9 +708,11 @@ ahead of the mean at SS and 6.9 ps ahead to 2.9 ps after it at FF (run 028). The
 reordered once the tree stands, leaf by leaf in the tree's own order, with
 each chain's first flop kept first (Scan).
 
-Release 1.0 and 1.1 have the older plan: the gates in a cluster below the
-history banks, LVT trees, and the SRAMs hung on the register tree after it
-was built, each through a buffer of its own (runs 008 to 017).
+Release 1.2 has the same gates and leads on an SLVT tree of BUFx4 to
+BUFx24 (run 028). Release 1.0 and 1.1 have the older plan: the gates in a
+cluster below the history banks, LVT trees, and the SRAMs hung on the
+register tree after it was built, each through a buffer of its own (runs 008
+to 017).
 
 Verification
 ------------

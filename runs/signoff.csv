@@ -59,3 +59,23 @@ cde-r12,sweep_lane_cycles,32768
 cde-r12,synth_cells,40859
 cde-r12,timed_endpoints,32980
 cde-r12,wire_length_um,276499
+cde-r13,bench_idle_from_ns,415
+cde-r13,bench_idle_to_ns,3237
+cde-r13,bench_lanes,32
+cde-r13,bench_load_from_ns,7437
+cde-r13,bench_load_to_ns,21890
+cde-r13,bench_sweep_cycles,1024
+cde-r13,cell_area_um2,6608.79
+cde-r13,core_area_um2,21521.4
+cde-r13,die_area_um2,25499.9
+cde-r13,excepted_endpoints,283
+cde-r13,exceptions,15
+cde-r13,hold_slack_ns,0.009435
+cde-r13,max_delays_ns,4.941
+cde-r13,period_ns,0.941
+cde-r13,power_mw,47.3298
+cde-r13,setup_slack_ns,0.028387
+cde-r13,sweep_lane_cycles,32768
+cde-r13,synth_cells,40859
+cde-r13,timed_endpoints,32980
+cde-r13,wire_length_um,275037
