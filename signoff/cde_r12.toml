@@ -28,6 +28,6 @@ keep = ["ports", "pins", "pin_order", "outline"]
 [[fault]]
 name = "r12_pin_margin"
 patch = "tests/faults/r12_pin_margin.patch"
-build = "make layout THREADS=4 -o build/flow/synth/cde.v"
+build = "make layout RELEASE=1.2 THREADS=4 -o build/flow/synth/cde.v"
 fails = "frozen"
 needs = ["build/flow/synth/cde.v", "build/flow/results/asap7/cde/eco/6_final.def"]
