@@ -272,6 +272,30 @@ standard cell. Taps, fill and decaps have no Liberty model in the kit and
 carry no power, the SRAMs are listed apart, and the target fails when the
 four classes miss the report's standard-cell total by 0.1% or more.
 
+The same run splits the registers and the clock network by unit. A register
+belongs to the unit whose name its instance name begins with, and a clock
+cell to a unit only when every register or SRAM below it is that unit's;
+the gates, the roots and the shared buffers form the clock network's own
+row. The rows must add up to the two classes within 0.1%, and a unit fails
+when more than 5% of its flops have no activity from the dump. For each unit
+the load window gives the clock edges and the data changes of its
+registers, and the share of edges on which a register keeps its value.
+``power-split-units-negative`` moves the peak unit's scope in the idle dump,
+which leaves its flops without activity while 98.5% of all pins keep theirs.
+
+``scripts/clock_power.tcl``, run beside the split on each dump, gives the
+clock network by gate (each gate's tree down to the registers, the SRAMs
+and the next gates) and by where its power goes: the cells' internal
+energy, the switching of the wires, of the tree's own input pins and of the
+sink pins (each net's switching shared out by its wire and pin
+capacitance), and leakage. It also writes each gate's output activity.
+``make clock-power`` applies such a table (by default
+runs/030_load_gates.txt, release 1.2's load window, in which every gate is
+open on every cycle) to every pin below each gate, so that a tree can be
+judged at global route before its netlist can be simulated; it fails when
+the parts miss the cells' total by 0.1% or a gate has no activity, and
+``clock-power-negative`` leaves the IFFT's gate out of the table.
+
 Clock report
 ~~~~~~~~~~~~
 

@@ -11,11 +11,12 @@ top-level owner needs to place, connect and time the block. The ports and
 registers themselves are in the interface document (Lintonite-CDE interface).
 
 Every figure below names the run it comes from. The views are those of
-release 1.2 (run 028's layout, release run 029). Release 1.2 keeps release
-1.1's pins, obstructions and outline, and its LEF is byte for byte the same,
-so a top placed with release 1.1's abstract takes release 1.2 as it is. Its
-clock tree is new, though, and the top must balance the abutting FFT's clock
-to the new arrival (Clocking). Release 1.1's views stay under
+release 1.3 (run 030's tree, release run 031). Release 1.3 keeps the pins,
+obstructions and outline of releases 1.0 to 1.2, and its LEF is byte for
+byte the same, so a top placed with an earlier abstract takes release 1.3 as
+it is. Its clock tree is new, though, and the top must balance the abutting
+FFT's clock to the new arrival (Clocking). The views of release 1.2 stay
+under views/release_1.2/ and those of releases 1.0 and 1.1 under
 views/release_1.1/ (Lintonite-CDE releases).
 
 Clocking
@@ -23,8 +24,8 @@ Clocking
 
 The clock tree is built inside the block from each clock pin. The figures
 are nominal, measured from an ideal edge at the pin, in the flat timing of
-run 028's layout (``make views``), and the models' clock tree paths equal
-them within 0.01 ps.
+the release layout (``make views``, run 031), and the models' clock tree
+paths equal them.
 
 .. list-table::
    :header-rows: 1
@@ -38,59 +39,61 @@ them within 0.01 ps.
      - Mean register arrival
    * - SS
      - clk
-     - 118.2 to 181.2 ps
-     - 158.2 to 181.2 ps
-     - 23.0 ps
-     - 171.2 ps
+     - 104.8 to 164.2 ps
+     - 134.5 to 164.2 ps
+     - 29.8 ps
+     - 155.2 ps
    * - SS
      - cfg_clk
-     - 58.8 to 64.8 ps
-     - 62.2 to 64.8 ps
-     - 2.6 ps
-     - 63.6 ps
+     - 47.8 to 53.9 ps
+     - 50.9 to 53.9 ps
+     - 3.0 ps
+     - 52.7 ps
    * - FF
      - clk
-     - 74.4 to 118.0 ps
-     - 105.1 to 118.0 ps
-     - 12.9 ps
-     - 112.7 ps
+     - 67.5 to 104.0 ps
+     - 84.1 to 104.0 ps
+     - 19.9 ps
+     - 98.6 ps
    * - FF
      - cfg_clk
-     - 39.9 to 45.5 ps
-     - 41.7 to 45.5 ps
-     - 3.8 ps
-     - 43.8 ps
+     - 32.3 to 36.4 ps
+     - 33.9 to 36.4 ps
+     - 2.5 ps
+     - 35.7 ps
 
 The model's minimum is the early arrival at the earliest sink and its
 maximum the late arrival at the latest. For clk the earliest sinks are the
 two history banks' clock pins, which the tree clocks ahead of their flops
 on purpose (Lintonite-CDE plan, Clock plan), and the latest is a register.
-With the budgets' BUFx4 driving clk, the registers see 191.7 to 214.8 ps at
-SS (mean 204.8 ps) and 119.4 to 132.4 ps at FF (mean 127.0 ps). The
+With the budgets' BUFx4 driving clk, the registers see 181.2 to 211.6 ps at
+SS (mean 203.1 ps) and 105.3 to 125.1 ps at FF (mean 119.9 ps). The
 sign-off's mean arrival, taken midway between the early and late arrival
-with the derates, is 200.7 ps at SS and 125.3 ps at FF.
+with the derates, is 197.0 ps at SS and 117.4 ps at FF.
 
-Against release 1.1 the mean register arrival moved from 183.5 to 171.2 ps
-at SS but from 107.8 to 112.7 ps at FF, since the tree is now SLVT, whose
-delay falls less from SS to FF than LVT's. A top balanced to release 1.1's
-figures would therefore clock the FFT 12.3 ps late at SS and 4.9 ps early
-at FF. The cfg_clk tree is also SLVT now, and its mean moved from 52.5 to
-63.6 ps at SS.
+Against release 1.2 the mean register arrival from an ideal edge moved from
+171.2 to 155.2 ps at SS and from 112.7 to 98.6 ps at FF. A top balanced to
+release 1.2's figures would therefore clock the FFT 16.0 ps late at SS and
+14.1 ps late at FF. The clk pin now drives two of the gates and four tree
+buffers directly, where release 1.2 put one BUFx12f behind it, so the pin
+carries more load: behind the budgets' BUFx4 the arrival is 47.9 ps later
+than from an ideal edge at SS (33.6 ps in release 1.2). The top's clock
+driver at the pin must be sized for that load and its delay counted into the
+balance. The cfg_clk tree's mean moved from 63.6 to 52.7 ps at SS.
 
 The spectrum budget (input delay 0 to 330 ps) and the status budget (output
 delay 0 to 470 ps) count from the mean register arrival. The abutting FFT's
-launching flops must therefore see the clk edge 171.2 ps (SS) and 112.7 ps
-(FF) after it reaches the block's clk pin. Balancing the FFT to the
-model's maximum instead would clock it 10 ps late at SS. The 353 registers
-that take the spectrum are clocked 0.7 to 11.8 ps ahead of the sign-off's
-mean at SS (6.9 ps ahead to 2.9 ps after it at FF), so with the budget's
-zero minimum delay the spectrum holds by 10.8 ps at FF behind
-the budget's driver (9.1 ps in release 1.1). A top that clocks the FFT later
-than the mean must cover the difference with the FFT's own clock-to-output.
-Setup has room to spare (418.8 ps on the tightest spectrum input at SS with
-ideal inputs). cfg_clk is asynchronous to clk, and the register port's 2 ns
-budgets count from the mean arrival of the cfg_clk registers in the same
-way.
+launching flops must therefore see the clk edge 155.2 ps (SS) and 98.6 ps
+(FF) after it reaches the block's clk pin. The 353 registers that take the
+spectrum are planned 15 ps ahead of the others at SS. With the budget's
+zero minimum delay the spectrum holds by 15.1 ps at FF behind the budget's
+driver (10.8 ps in release 1.2), but by -2.0 ps with an ideal edge at the
+pin, so the FFT's own clock-to-output and driver must cover at least 2 ps at
+FF, and a top that clocks the FFT later than the mean must cover the
+difference as well. Setup has room to spare (418.0 ps on the tightest
+spectrum input at SS with ideal inputs). cfg_clk is asynchronous to clk, and
+the register port's 2 ns budgets count from the mean arrival of the cfg_clk
+registers in the same way.
 
 Views
 -----
@@ -378,28 +381,31 @@ Power and cell figures
      - Limit
      - Run
    * - Idle over full-load standard-cell power
-     - 4.6% (1.103 over 24.206 mW)
+     - 4.4% (1.023 over 23.206 mW)
      - 15% at most
-     - own checks of run 029
+     - own checks of run 031
    * - Flops behind a clock gate
      - 97.0% (7,538 of 7,774)
      - 85% at least
-     - own checks of run 029
+     - own checks of run 031
    * - Vt mix of the standard cells
-     - 14,817 LVT, 26,375 RVT, 2,702 SLVT (6.2%)
+     - 15,774 LVT, 25,932 RVT, 2,374 SLVT (5.4%)
      - SLVT 32% at most
-     - own checks of run 029
+     - own checks of run 031
    * - Power over the workload
-     - 48.0 mW, 32.6 mW of it in the SRAMs
+     - 47.33 mW, 32.6 mW of it in the SRAMs
      -
-     - sign-off of run 029
+     - sign-off of run 031
 
-Run 029 is the release run of 1.2; its layout is that of run 028. The SRAM
-power is an estimate from their typical-only views. Against release 1.1 the
-idle power fell (1.129 mW) and the full-load power rose (23.223 mW): the
-hold buffers take 0.28 mW less at full load, but the SLVT clock tree takes
-1.1 mW more (run 028, ``make power-split``). Most of the SLVT cells are the
-tree's buffers and the nine clock gates.
+Run 031 is the release run of 1.3; its tree is that of run 030. The SRAM
+power is an estimate from their typical-only views. The full-load
+standard-cell power is back under release 1.1's (23.223 mW) and 1.0 mW under
+release 1.2's (24.206 mW), and the idle power fell from 1.103 mW (release
+1.2) and 1.129 mW (release 1.1). In the load window every clock gate is open
+on every cycle, so the clock network's 4.614 mW is set by the tree alone:
+2.12 mW in the register clock pins, 0.85 mW in the wires and 1.39 mW in its
+cells' internal energy (``make power-split``). The tree's upper levels and
+the nine clock gates are SLVT, and its leaves LVT.
 
 Supply connection
 -----------------
@@ -414,15 +420,15 @@ strap is then fed every 12.5 um along its length, 196 points a rail.
 The block takes 2.5% (17.5 mV) of the 3% static drop, measured from these
 landings down, and the top must keep its own drop, from its bumps to the
 landings, within the other 0.5% (3.5 mV). Under this connection the
-sign-off's analysis of release 1.2 reads 1.32% on VDD and 1.63% on VSS over
-the workload, and 2.02% and 2.49% over the sweeps alone with the SRAMs'
-Liberty power added to their specified currents (runs 029 and 028). The
-block's own check (``make ir-drop``: the load window of the workload, SRAMs
-at their specified currents) reads 2.19% on VDD and 2.99% on VSS, over the
-block's share, so the top has no drop to spare at the west edge's slice
-buffer rows until this is mended (open in signoff/pending). In every case
-the worst points are leaf buffers of the capture unit's clock tree at x 11.9
-um, beside the slice buffers. Release 1.1 read 1.19%, 1.54%, 1.68%, 2.17%,
-1.61% and 2.03% in the same cases. With straps 25 um apart the sign-off read
+sign-off's analysis of release 1.3 reads 1.19% on VDD and 1.54% on VSS over
+the workload, at the slice buffers, and 1.68% and 2.17% over the sweeps alone
+with the SRAMs' Liberty power added to their specified currents (run 031).
+The block's own check (``make ir-drop``: the load window of the workload,
+SRAMs at their specified currents) reads 1.86% on both rails, within the
+block's share; its worst points are a cell of the peak unit at the east edge
+(VDD) and a leaf buffer of the capture unit's tree beside the slice buffers
+(VSS). Release 1.2 read 1.32%, 1.63%, 2.02%, 2.49%, 2.19% and 2.99% in the
+same cases, its VSS figure over the share at the capture tree's SLVT leaf
+buffers, and release 1.1 1.19%, 1.54%, 1.68%, 2.17%, 1.61% and 2.03%. With straps 25 um apart the sign-off read
 2.81% on release 1.0's earlier layout of run 011 (run 019), so the straps
 must not be spaced wider than 12.5 um without a new run.

@@ -2,10 +2,63 @@ Lintonite-CDE releases
 ======================
 
 Each release is a routed layout of the frozen RTL at LANES 32 with its
-hand-off views. ``make`` builds release 1.2, and ``make RELEASE=1.1`` or
-``make RELEASE=1.0`` (with ``views``, ``signoff`` or ``checks`` after it)
-builds an earlier release's layout and takes the views, the sign-off and the
-checks from there.
+hand-off views. ``make`` builds release 1.3, and ``make RELEASE=1.2``,
+``make RELEASE=1.1`` or ``make RELEASE=1.0`` (with ``views``, ``signoff`` or
+``checks`` after it) builds an earlier release's layout and takes the views,
+the sign-off and the checks from there. The committed views of release 1.3
+are in views/, those of release 1.2 in views/release_1.2/ and those of
+releases 1.0 and 1.1 in views/release_1.1/.
+
+Release 1.3
+-----------
+
+Release 1.3 lays release 1.2's netlist out again as the flow variant r13,
+from the same floorplan and placement (byte for byte) and with the same
+gates, planned leads and scan order, on a clock tree built for power
+(run 030). Its sign-off is signoff/cde_r13.toml, whose frozen check
+compares the layout with release 1.2's final DEF as ``make RELEASE=1.2``
+rebuilds it. The release run is run 031.
+
+Changed from release 1.2:
+
+* The clock tree. The tree builder works with SLVT buffers of BUFx4 to
+  BUFx12f (release 1.2 went up to BUFx24), and the 291 cells that drive
+  register clock pins are then put on their LVT twins in place. The
+  clock network takes 4.614 mW at full load (5.620; release 1.1 4.500) and
+  0.212 mW at idle (0.343). Its cells' internal energy fell from 2.246 to
+  1.394 mW, its leakage at TT from 12.2 to 3.1 uW.
+* Standard-cell power in the load window of ``make power-split``: 23.206 mW
+  (24.206; release 1.1 23.223). At idle 1.023 mW (1.103), over the
+  workload 14.867 mW (15.542). The sign-off's power over the workload is
+  47.33 mW (48.0).
+* The insertion delay at SS, as the sign-off measures it, is 197.0 ps
+  (200.7), skew 26.3 ps (22.4) and the clock pin slew at TT 33.3 ps (26.8).
+  The 180 ps aimed at in release 1.2 is given up for power: LVT leaves cost
+  about 7 ps, and an LVT tree throughout would have cost some 30 ps.
+* Hold buffers: 686 (512): 488 on the spectrum inputs, 84 between flops of
+  one clock, 66 on scan links, 17 at SRAM inputs, 31 on ports in shift.
+  The LVT leaves clock the spectrum registers later at FF than release
+  1.2's SLVT leaves, which costs 131 buffers there.
+* Setup at SS +28.4 ps (+34.5) and hold at FF +9.4 ps (+8.4). The repairs'
+  settings are those of release 1.2.
+* Static drop at the top level's supply connection: ``make ir-drop`` reads
+  1.86% on both rails (2.19% and 2.99%), within the block's 2.5% share, and
+  the sign-off's analysis over the workload 1.19% and 1.54% (1.32% and
+  1.63%).
+* Cells: 44,080 placed (43,894), cell area 6,608.8 um2 (6,627.1), 2,374
+  SLVT, 5.4% (2,702, 6.2%).
+* The timing models and the stand-alone SDCs under views/.
+
+Not changed:
+
+* The RTL, the synthesized netlist, the ports, the pins, their order and
+  the outline (frozen check). The LEF is byte for byte that of releases 1.0
+  to 1.2.
+* The floorplan, the grid and the placement, the gates at the clk pin
+  (ICGx4 SLVT), the leads of the history banks (50 ps) and of the 353
+  spectrum registers (15 ps), and the scan order by tree leaf.
+* The constraints, the limits, the uncertainties, the derates, the port
+  budgets and the margins of the repairs (10 ps for hold and setup).
 
 Release 1.2
 -----------

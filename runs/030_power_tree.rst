@@ -91,7 +91,9 @@ e1    c2 with the history lead                        252.0  16.9  143.8  996   
 e2    e1 with a spectrum lead of 8 ps                 258.6  24.4  146.5  832   424    4.912  1.464     0.275
 g1    q1, then every tree cell put on LVT             248.0  32.6  139.3  775   367    4.701  1.314     0.201  23.520
 g2    g1 with clusters of up to 48 sinks              240.4  25.5  136.1  1023  350    4.610  1.242     0.231  23.576
-g3    q1, then the leaf buffers put on LVT            217.8  27.3  129.9  686   367    4.785  1.415     0.224
+g3    q1, then the leaf buffers put on LVT            217.8  27.3  129.9  686   367    4.785  1.415     0.224  23.447
+g4    g3 without the spectrum lead                    225.0  14.8  138.4  607   318    5.102  1.667     0.311  23.734
+g5    g3 without the history lead                     218.9  26.3  130.4  744   374    4.852  1.445     0.253  23.703
 ====  ==============================================  =====  ====  =====  ====  =====  =====  ========  =====  ======
 
 "Leads" are release 1.2's planned arrivals: the history banks 50 ps and the
@@ -122,6 +124,30 @@ cells. g3 costs 0.23 mW less than q1 and 7 ps of latency. Putting every tree
 cell on LVT (g1) saves another 0.08 mW but reads 248 ps at global route,
 which would leave the 223.3 ps limit to chance.
 
+What each lead costs
+--------------------
+
+g4 and g5 take one lead each out of g3, with everything else the same.
+Whole standard-cell power at load (global route estimate, mW):
+
+====================  =====  =====  ======  ==========  ==========
+Tree                  Clock  Hold   Total   Hold cells  At SRAMs
+====================  =====  =====  ======  ==========  ==========
+g3, both leads        4.764  0.241  23.447  686         17
+g4, no spectrum lead  5.067  0.200  23.734  607         18
+g5, no history lead   4.827  0.398  23.703  744         209
+====================  =====  =====  ======  ==========  ==========
+
+The history banks' lead removes some 190 hold buffers at their write pins,
+worth 0.16 mW at load, and the tree that builds it came out 0.06 mW
+cheaper, not dearer. The spectrum lead, taken out, left a tree that the
+builder balanced with 0.30 mW more internal energy, while its 79 fewer hold
+buffers saved only 0.04 mW. Both differences in clock power are within the
+spread of the tree builder from one setting to the next, so the honest
+reading is that neither lead costs measurable clock power in this tree,
+and each is kept. A hold buffer takes 0.36 uW at load in release 1.3
+(0.244 mW for 686).
+
 The hold buffers cost far less than the tree. A hold buffer of release 1.1
 takes 0.27 uW at load, and of release 1.2 0.38 uW, so the 1,225 buffers that
 release 1.2's leads and scan order removed were worth 0.28 mW, about a
@@ -131,9 +157,7 @@ Not run
 -------
 
 The attempts stopped at global route. The estimate of the whole load power
-was made for eight of them; g3's was stopped before it ended to free the
-machine, since release 1.3's layout, built with g3's settings, was ready by
-then. Release 1.3's own figures come from ``make power-split`` on its final
+was made for eleven of them. Release 1.3's own figures come from ``make power-split`` on its final
 layout (run 031). A power recovery after global route (``repair_timing
 -recover_power``) was tried on q3 and q1 and changed no cell; the flow's own
 step for it stops on a report over both corners.
