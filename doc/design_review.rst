@@ -434,3 +434,67 @@ size) were reviewed against the requirements alone, with the same brief.
      - None beyond keeping the first flop first. 68 scan-link hold buffers
        remain (of 235 in release 1.1).
      - ``make hold-classes`` (run 028).
+
+Review of release 1.3's plan
+----------------------------
+
+The changed section of the plan (Clock plan) was reviewed against the
+requirements, the release notes and run 030, with the same brief.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The spectrum lead is said to save hold buffers, but the trial
+       without it (g4) had 79 fewer.
+     - serious
+     - The plan now gives the registers' measured arrival (3.6 to 14.7 ps
+       ahead of the mean at FF) and keeps the lead for the power of the
+       tree built with it (0.30 mW less than g4's), stating that one pair
+       of builds cannot separate the lead from the builder's spread. The
+       design is unchanged.
+     - Run 030, ``make hold-classes`` (run 031).
+   * - E2
+     - The 131 more spectrum hold buffers were put down to the LVT leaves,
+       while the leaves added only 40 (q1 to g3).
+     - minor
+     - The release notes and run 031 now put most of the rise on the
+       smaller SLVT tree itself.
+     - Run 030.
+   * - E3
+     - The history lead is stated as 50 ps, and the other SRAMs as getting
+       none, though the built tree clocks them ahead too.
+     - minor
+     - The plan now gives the leads as built at SS and FF for every SRAM.
+     - Run 031.
+   * - E4
+     - The power split in the plan left out the tree's input pins and said
+       1.1 mW where the figures give 1.0 mW.
+     - minor
+     - Corrected.
+     - ``make power-split`` (run 031).
+   * - E5
+     - The leaves were said to carry three quarters of the cells' internal
+       energy, where the trials give about 60%.
+     - minor
+     - Corrected in the plan and run 030.
+     - Run 030.
+   * - E6
+     - Some figures differed between the documents (4.614 against 4.616
+       mW, and the two tables of run 030).
+     - minor
+     - The release figures now come from ``make power-split``, and run 030
+       says which parasitics each of its tables uses.
+     - Run 031.
+   * - E7
+     - The release notes said the scan order was kept, while the chains
+       follow the new tree's leaves.
+     - minor
+     - They now say that the rule is kept and the order follows the tree.
+     - None.

@@ -667,19 +667,19 @@ drives the root of a tree that reaches across most of the core. Their
 trunks run on M5 to M7, away from the SRAMs' M4 pin escapes. Flops stay LVT.
 
 The tree is built for power. In the load window every gate is open on every
-cycle, so gating saves nothing there, and the network's power is the sink
-pins' (2.12 mW for 7,774 clock pins, the same in any tree), the wires' and
-the cells' internal energy. Only the last two depend on the tree. The tree
-builder works with SLVT buffers of BUFx4 to BUFx12f, which are about a sixth
-faster than LVT at SS and give a short, well-balanced tree with the leads
-below. Once it stands, the 291 leaf buffers, which carry three quarters of
-the cells' internal energy, are put on their LVT twins in place. This costs
-about 7 ps of insertion delay and saves about 0.23 mW at full load against
-an SLVT tree. Release 1.2's tree had SLVT cells throughout, up to BUFx24,
-and took 1.1 mW more (run 030).
+cycle, so gating saves nothing there. The network's power is then the sink
+pins' (2.12 mW for 7,774 clock pins, the same in any tree), the wires', the
+tree's own input pins' and the cells' internal energy, and leakage is a few
+microwatts. The tree builder works with SLVT buffers of BUFx4 to BUFx12f,
+which are about a sixth faster than LVT at SS and give a short,
+well-balanced tree with the leads below. Once it stands, the 291 buffers
+that drive register clock pins, which carry about 60% of the cells'
+internal energy, are put on their LVT twins in place. This costs about 7 ps
+of insertion delay and saves about 0.2 mW at full load against the same
+tree in SLVT. Release 1.2's tree had SLVT cells throughout, up to BUFx24,
+and took 1.0 mW more (run 030).
 
-Two groups of sinks are planned ahead of the rest, because their hold would
-otherwise be bought with buffers:
+Two groups of sinks are planned ahead of the rest:
 
 .. list-table::
    :header-rows: 1
@@ -696,17 +696,23 @@ otherwise be bought with buffers:
    * - History banks
      - 50 ps
      - An SRAM holds its inputs for 50 ps. The banks take 264 write pins each
-       from flops a few microns away, which needed some 500 hold buffers with
-       the banks clocked at their flops' level.
+       from flops a few microns away, which needed hold buffers at most of
+       them with the banks clocked at their flops' level.
 
-The slice buffers and lag banks get no lead. They stand at the west and east
-edges, where a lead would delay every other tree, and their write pins need
-few hold buffers. Every SRAM clock pin stays on its unit's gated net, and the
-tree builder builds the planned latencies as skew. Hold binds at FF, where
-the leads come out smaller: the spectrum registers ended 0.7 to 11.8 ps
-ahead of the mean at SS and 6.9 ps ahead to 2.9 ps after it at FF (run 028). The scan chains are
-reordered once the tree stands, leaf by leaf in the tree's own order, with
-each chain's first flop kept first (Scan).
+The slice buffers and lag banks get no planned lead. They stand at the west
+and east edges, where a lead would delay every other tree. Every SRAM clock
+pin stays on its unit's gated net, and the tree builder builds the planned
+latencies as skew. Hold binds at FF, where the leads come out smaller. In
+release 1.3, measured against the mean register arrival, the spectrum
+registers are 10.2 to 21.9 ps ahead at SS and 3.6 to 14.7 ps ahead at FF,
+and the history banks 46 to 47 ps ahead at SS and 28 to 29 ps at FF. The
+other SRAMs come out ahead as well, since their large clock pins sit higher
+in their units' trees: the slice buffers 16 to 27 ps and the lag banks 10 to
+32 ps at SS (3 to 19 ps at FF). In release 1.3's tree the spectrum lead no
+longer saves hold buffers (a trial without it had 79 fewer), but that trial's
+tree took 0.3 mW more clock power, so the lead was kept on the power figure
+(run 030). The scan chains are reordered once the tree stands, leaf by leaf
+in the tree's own order, with each chain's first flop kept first (Scan).
 
 Release 1.2 has the same gates and leads on an SLVT tree of BUFx4 to
 BUFx24 (run 028). Release 1.0 and 1.1 have the older plan: the gates in a

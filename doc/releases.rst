@@ -14,7 +14,8 @@ Release 1.3
 
 Release 1.3 lays release 1.2's netlist out again as the flow variant r13,
 from the same floorplan and placement (byte for byte) and with the same
-gates, planned leads and scan order, on a clock tree built for power
+gates, planned leads and rule for the scan order, on a clock tree built for
+power
 (run 030). Its sign-off is signoff/cde_r13.toml, whose frozen check
 compares the layout with release 1.2's final DEF as ``make RELEASE=1.2``
 rebuilds it. The release run is run 031.
@@ -37,8 +38,9 @@ Changed from release 1.2:
   about 7 ps, and an LVT tree throughout would have cost some 30 ps.
 * Hold buffers: 686 (512): 488 on the spectrum inputs, 84 between flops of
   one clock, 66 on scan links, 17 at SRAM inputs, 31 on ports in shift.
-  The LVT leaves clock the spectrum registers later at FF than release
-  1.2's SLVT leaves, which costs 131 buffers there.
+  Most of the rise came with the smaller SLVT tree itself (646 at global
+  route before the leaves went to LVT, run 030), and 40 with the LVT
+  leaves.
 * Setup at SS +28.4 ps (+34.5) and hold at FF +9.4 ps (+8.4). The repairs'
   settings are those of release 1.2.
 * Static drop at the top level's supply connection: ``make ir-drop`` reads
@@ -56,7 +58,8 @@ Not changed:
   to 1.2.
 * The floorplan, the grid and the placement, the gates at the clk pin
   (ICGx4 SLVT), the leads of the history banks (50 ps) and of the 353
-  spectrum registers (15 ps), and the scan order by tree leaf.
+  spectrum registers (15 ps), and the rule that orders the scan chains by
+  the tree's leaves (the order itself follows the new tree).
 * The constraints, the limits, the uncertainties, the derates, the port
   budgets and the margins of the repairs (10 ps for hold and setup).
 

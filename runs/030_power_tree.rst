@@ -19,12 +19,12 @@ and leakage. Load window, sign-off parasitics, mW at TT:
 =====================  ==========  ==========  ==========
 Part                   1.1         1.2         1.3
 =====================  ==========  ==========  ==========
-cell internal energy   1.310       2.246       1.396
+cell internal energy   1.310       2.246       1.394
 wire                   0.828       0.902       0.848
 tree input pins        0.243       0.334       0.253
 sink pins              2.119       2.126       2.116
 leakage                0.0008      0.0122      0.0031
-clock network          4.500       5.620       4.616
+clock network          4.500       5.620       4.614
 cells                  374         405         367
 =====================  ==========  ==========  ==========
 
@@ -116,8 +116,8 @@ than the spread between trees of equal settings, some 0.1 mW.
 The two planned leads cost little power in an SLVT tree (q1 against q4) and
 take the hold buffers from 866 to 646. Their cost is latency, which an LVT
 tree cannot spare. So the tree that was kept is built with SLVT cells and
-the leads, as q1, and then its leaf buffers, which carry three quarters of
-the cells' internal energy, are put on their LVT twins in place (g3,
+the leads, as q1, and then its leaf buffers, which carry about 60% of the
+cells' internal energy, are put on their LVT twins in place (g3,
 ``CDE_TREE_VT = SL L leaves`` in flow/post_cts.tcl). The footprints are the
 same, so nothing moves, and the timing repair after the tree sees the final
 cells. g3 costs 0.23 mW less than q1 and 7 ps of latency. Putting every tree
@@ -128,7 +128,10 @@ What each lead costs
 --------------------
 
 g4 and g5 take one lead each out of g3, with everything else the same.
-Whole standard-cell power at load (global route estimate, mW):
+Whole standard-cell power at load, mW, from release 1.2's load dump read
+onto each trial's database with placement parasitics (the table above
+gives the clock network on global route parasitics, so its figures differ
+by a few hundredths):
 
 ====================  =====  =====  ======  ==========  ==========
 Tree                  Clock  Hold   Total   Hold cells  At SRAMs
@@ -140,13 +143,15 @@ g5, no history lead   4.827  0.398  23.703  744         209
 
 The history banks' lead removes some 190 hold buffers at their write pins,
 worth 0.16 mW at load, and the tree that builds it came out 0.06 mW
-cheaper, not dearer. The spectrum lead, taken out, left a tree that the
-builder balanced with 0.30 mW more internal energy, while its 79 fewer hold
-buffers saved only 0.04 mW. Both differences in clock power are within the
-spread of the tree builder from one setting to the next, so the honest
-reading is that neither lead costs measurable clock power in this tree,
-and each is kept. A hold buffer takes 0.36 uW at load in release 1.3
-(0.244 mW for 686).
+cheaper, not dearer. The spectrum lead no longer saves hold buffers in
+this tree: taken out (g4), it left 79 fewer, because the registers behind
+the spectrum stay ahead of the mean at FF anyway (3.6 to 14.7 ps in
+release 1.3). But the builder balanced that tree with 0.30 mW more
+internal energy, which outweighs the 0.04 mW of those buffers, so the lead
+was kept on the power figure. One pair of builds cannot tell how much of
+the 0.30 mW comes from the lead and how much from the builder's spread
+between settings (about 0.1 mW among q3, q7 and c2). A hold buffer takes
+0.36 uW at load in release 1.3 (0.244 mW for 686 on the final layout).
 
 The hold buffers cost far less than the tree. A hold buffer of release 1.1
 takes 0.27 uW at load, and of release 1.2 0.38 uW, so the 1,225 buffers that
