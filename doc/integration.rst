@@ -215,12 +215,13 @@ then comes out slower than it is on the real RC net. On the spectrum inputs,
 whose nets run from the west edge into the block, this made hold up to
 8.3 ps better at SS and 6.0 ps better at FF than flat timing showed on run
 011's views, and up to 4.9 ps (SS) and 3.4 ps (FF) on the views of run 016
-and again on those of release 1.1, which the check passed with every figure
-within tolerance. The top
-should keep 8.3 ps of hold margin on in_*, or time the interface flat from
-``cde.v`` and the SPEF. The check also finds every port within its budget at
-both corners, the closest being the spectrum's hold at FF (9.0 ps in flat
-timing behind the driver on run 016, 9.1 ps on release 1.1).
+and again on those of release 1.1, and up to 4.5 ps (SS) and 2.6 ps (FF)
+on those of release 1.3 (run 031), which the check passed with every figure
+within tolerance. The top should keep 8.3 ps of hold margin on in_*, or
+time the interface flat from ``cde.v`` and the SPEF. The check also finds
+every port within its budget at both corners, the closest being the
+spectrum's hold at FF (15.1 ps in flat timing behind the driver on release
+1.3, 9.0 ps on run 016 and 9.1 ps on release 1.1).
 
 Placement and pins
 ------------------

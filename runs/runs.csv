@@ -29,3 +29,4 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 028,flow variant r12 (layout C; commit 22de14b),final,34.5,0,8.4,0,0,11504,clock tree planned from the pin (18 trees judged at global route): insertion 200.7 ps at SS (223.3); skew 22.4 ps (37.1); 512 hold buffers (1737); 43894 placed; standard cells idle 1.103 mW and load 24.206 mW (1.129 and 23.223)
 029,release 22de14b (layout of 028),release,34.5,0,8.4,0,0,11504,SIGNOFF PASS cde-r12: 32 checks passed (frozen and 15 faults included); own checks all pass but ir-drop (2.19%/2.99% against the 2.5% share); make 333 s; make signoff 6283 s; releases 1.0 and 1.1 rebuilt byte for byte
 030,flow variant r13 trials (scratch; from release 1.2's placement),global route,,,,0,,,25 trees judged at global route with the clock network's power under the load window's gate activity; SLVT tree of BUFx4 to BUFx12f with release 1.2's leads and its leaf buffers then on LVT (g3) kept: clock network 4.785 mW against 5.803 for release 1.2's tree; 686 hold buffers; 217.8 ps mean at SS (global route)
+031,release 7ef96ed (flow variant r13; tree g3 of 030),release,28.4,0,9.4,0,0,11486,SIGNOFF PASS cde-r13: 32 checks passed (frozen and 15 faults included); every own check passed; standard cells load 23.206 mW (23.223 in 1.1; 24.206 in 1.2) and idle 1.023 mW; 686 hold buffers; insertion 197.0 ps; make ir-drop 1.86%/1.86%; make 124 s; make signoff 2718 s; releases 1.0 to 1.2 rebuilt byte for byte
