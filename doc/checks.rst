@@ -105,8 +105,9 @@ Checks
      - ``long-run``
      - Copy of the case ``sweeps2048`` that expects PEAK_VALUE 0.
    * - Testbench at 16 and 64 lanes
-     - workload, formats, control and framing end in BENCH PASS on the top
-       built at each lane count
+     - workload, formats, control, framing and lag bank runs end in BENCH
+       PASS with the enable checks' summary on the top built at each lane
+       count
      - ``lanes-run``
      - RTL copy whose lag accumulator writes each bank two cycles after its
        read (review finding S3), at 64 lanes.
@@ -202,10 +203,14 @@ of their own (tb/cde_tb_enables.sv) that only our runs compile.
 ``make enable-check`` runs nine of the ten sign-off runs at 32 lanes with
 the probes (all but the control run at 20 ns), about 10 seconds together,
 and each run must pass and print the summary of the enable checks. CI runs
-it. ``make lanes-run`` and ``make long-run`` compile the probes too. The
-negative test applies mutant 14 of the sign-off's draw (one slice buffer's
-enable held high) to a copy of the RTL, and the workload run must fail on
-an enable check.
+it. ``make lanes-run`` and ``make long-run`` compile the probes too. A lag
+or history bank access that a stopped pass left set up, and that takes
+place when the unit's clock gate opens again, fails the run. The negative
+test applies mutant 14 of the sign-off's draw (one slice buffer's enable
+held high) to a copy of the RTL, and the workload run must fail on an
+enable check. A second one, ``enable-check-stale-negative``, runs the
+framing run on release 1.3's RTL (rtl/release_1.3 in place of the four
+files that release 1.4 changed), which must fail on such an access.
 
 Testbench at other lane counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,9 +219,10 @@ The sign-off's bench check runs the top as it stands, at 32 lanes, and its
 mutants check builds the RTL at the top's own parameters, so it cannot build
 an instance with another LANES. ``make lanes-run`` builds the testbench with
 ``CDE_TB_LANES`` set to 16 and to 64, which overrides LANES in its instance
-of the top, and runs workload, formats, control and framing at each, in the
-simulator as the long run does. The runs take about 15 seconds together,
-and CI runs them. The negative test applies the fault patch of review
+of the top, and runs workload, formats, control, framing and the lag bank
+run at each, in the simulator as the long run does. Each must also print
+the enable checks' summary. The runs take about 15 seconds together, and CI
+runs them. The negative test applies the fault patch of review
 finding S3 to a copy of the RTL, and the 64-lane workload must fail on the
 lag accumulator's assertion.
 

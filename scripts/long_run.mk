@@ -49,14 +49,17 @@ CHECK_TARGETS += lanes-run
 .PHONY: lanes-run lanes-run-negative
 
 # lanes:test:seed, as tb/runs.txt lists them
-LANES_RUNS ?= 16:workload:11 16:formats:12 16:control:13 16:framing:14 \
-              64:workload:21 64:formats:22 64:control:23 64:framing:24
+LANES_RUNS ?= 16:workload:11 16:formats:12 16:control:13 16:framing:14 16:lag_banks:15 \
+              64:workload:21 64:formats:22 64:control:23 64:framing:24 64:lag_banks:25
 
+# Each run must also end with the enable checks' summary, as in enable-check.
 lanes-run:
 	@failed=0; for run in $(LANES_RUNS); do \
-	  lanes=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; seed=$${rest#*:}; \
-	  $(call bench_run,tests/cases,$(CHECKS_DIR)/lanes_run/L$$lanes/$$test,+test=$$test +seed=$$seed +period_ns=0.941,-D CDE_TB_LANES=$$lanes) \
+	  lanes=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; seed=$${rest#*:}; work=$(CHECKS_DIR)/lanes_run/L$$lanes/$$test; \
+	  $(call bench_run,tests/cases,$$work,+test=$$test +seed=$$seed +period_ns=0.941,-D CDE_TB_LANES=$$lanes) \
 	    || failed=1; \
+	  grep -q '^macro enables: [0-9]* passes ended' $$work/sim.log || \
+	    { echo "FAIL lanes_run +test=$$test at $$lanes lanes: no summary of the enable checks"; failed=1; }; \
 	done; exit $$failed
 
 # The lag accumulator's copy writes each bank two cycles after its read, the
@@ -93,3 +96,18 @@ enable-check-negative:
 	patch -s -p1 -d $(NEGATIVE_DIR)/enables < tests/mutants/014_slice_buffer_ce.patch
 	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=workload:1 \
 	  CHECKS_DIR=$(NEGATIVE_DIR)/enables/checks RTL_FILES="$(addprefix $(NEGATIVE_DIR)/enables/,$(RTL_FILES))",$(NEGATIVE_DIR)/enable_check.log,^FAIL bench_run .*macro enables)
+
+# Release 1.3's lag accumulator, history and register file leave a bank
+# access set up when a pass stops (design review C8), and its framing run
+# must fail on that access.
+NEGATIVE_TARGETS += enable-check-stale-negative
+.PHONY: enable-check-stale-negative
+
+RELEASE_13_RTL = $(foreach file,$(RTL_FILES),$(or $(wildcard rtl/release_1.3/$(notdir $(file))),$(file)))
+
+enable-check-stale-negative:
+	rm -rf $(NEGATIVE_DIR)/stale && mkdir -p $(NEGATIVE_DIR)/stale
+	test $(words $(filter rtl/release_1.3/%,$(RELEASE_13_RTL))) -eq 4 || \
+	  { echo "FAIL enable_check_stale: rtl/release_1.3 does not hold release 1.3's four files"; false; }
+	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=framing:4 \
+	  CHECKS_DIR=$(NEGATIVE_DIR)/stale/checks RTL_FILES="$(RELEASE_13_RTL)",$(NEGATIVE_DIR)/enable_check_stale.log,^FAIL bench_run .*set up before its clock stopped)
