@@ -339,8 +339,23 @@ A macro has ce_in high only in a cycle in which the function needs an access
 from it, and we_in high only for a write. The SRAM currents behind the IR
 drop and idle power limits assume exactly the accesses below, so any other
 enable is a fault. Outside a pass no macro is enabled, except one lag bank
-for each LAG_VALUE read. A core reset may let an access that was set up
-before it take place on its first clk edge, and none after that.
+for each LAG_VALUE read. A core reset that arrives while a unit's clock runs
+may let an access that was set up before it take place on its first clk
+edge, and none after that. In the first cycle after a reset ends no macro is
+enabled.
+
+The lag and history banks take their enable, write enable and address from
+registers, set up in the cycle before the access. Their units sit behind
+coarse clock gates that close when a pass ends, so a request is set up only
+for an edge that the gate will pass: each bank enable register takes its
+request ANDed with its unit's clock enable for the next cycle. That is the
+next state of pass_busy for the history unit, and of pass_busy or
+lag_rd_window for the lag accumulator, both computed in the register file.
+A request that falls in the last cycle of a pass, on ABORT, a framing
+error or the normal end, is therefore dropped. Without the AND it would
+wait in the register and take place on the unit's first edge after its
+gate opened again, at the next arm, LAG_VALUE read or core reset (design
+review C8).
 
 Block n of a pass uses slice buffer set n mod 2 and no other:
 
@@ -396,8 +411,8 @@ each history bank in about 2% of the cycles at 32 lanes, and each lag bank
 in 2 of every 4 cycles at 32 lanes (one read and one write per lag of its
 own), which is 25% at 16 lanes and every cycle at 64 lanes. The testbench,
 built with its enable probes, checks every enable of the ten macros against
-these rules at 16, 32 and 64 lanes (Testbench, section Macro enables). The RTL at its freeze breaks them
-in one case, which that section describes.
+these rules at 16, 32 and 64 lanes (Testbench, section Macro enables), and
+fails a run on any access that a stopped pass left set up.
 
 Clocks, gating and modes
 ------------------------
@@ -744,3 +759,12 @@ The RTL is frozen at commit ca9ca1c with LANES = 32. The outline that the
 around a core of 135.972 x 170.100 um (23,128.8 um2). A later change to the
 RTL needs a reason from a report, a review finding or a failing test, and
 is recorded with it.
+
+Release 1.4 changes the RTL once, for design review C8: the bank enable
+registers of the lag accumulator and the history unit take their unit's
+clock enable for the next cycle (section Macro enables), which the register
+file gives as the next states of pass_busy and lag_rd_window. No register
+is added. The failing enable checks of release 1.3's RTL give the reason,
+and the layout carries the change as an ECO on release 1.3's routed
+database. Releases 1.0 to 1.3 are built from release 1.3's RTL, whose four
+changed files stay in rtl/release_1.3.
