@@ -359,11 +359,15 @@ from a review of the plan. None changes the architecture.
        and it takes place on the unit's next clock edge. It is one access
        per macro and stop that the function does not need.
      - minor
-     - None, because the RTL is frozen. The results are not affected, and
-       one access per stop does not move the power figures. The testbench
-       prints and counts each such access and fails on it with
-       ``+enables_strict``, which the framing and lag bank runs then fail.
-     - The enable checks (run 023).
+     - Fixed in release 1.4. Each bank enable register takes its request
+       ANDed with its unit's clock enable for the next cycle, the next
+       states of pass_busy and lag_rd_window, so a request in the last
+       cycle of a pass is dropped instead of waiting for the gate to open.
+       No register is added, and the results and the model do not change.
+       The layout takes it as an ECO on release 1.3's routed database.
+     - The enable checks now fail a run on such an access by default
+       (``make enable-check`` and ``make lanes-run``). Release 1.3's RTL
+       fails them (run 032) and release 1.4's passes (run 033).
 
 Review of release 1.2's plan
 ----------------------------
