@@ -1,5 +1,6 @@
 # Synthesis, place and route, simulation and equivalence: the commands and
-# their rules. The top Makefile sets FLOW_DIR, RTL_FILES, LANES and THREADS.
+# their rules. The top Makefile sets FLOW_DIR, RTL_FILES, RTL_FILES_1_3,
+# RTL_FILES_1_4, LANES and THREADS.
 
 GATESYN ?= gatesyn
 LAYPNR  ?= /usr/local/bin/laypnr
@@ -16,15 +17,29 @@ SS_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_2
           $(foreach sram,$(SRAM_NAMES),$(ASAP7_LIBS)/$(sram).lib)
 
 # synthesis
+#
+# The RTL of release 1.3 (RTL_FILES_1_3) gives the netlist that the flow
+# variants lay out, and that of release 1.4 (RTL_FILES_1_4) the netlist that
+# its ECO is proved against. SYNTH_NETLIST is the release's own.
 
-SYNTH_DIR     = $(FLOW_DIR)/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/cde.v
+SYNTH_DIR_1_3     = $(FLOW_DIR)/synth
+SYNTH_DIR_1_4     = $(FLOW_DIR)/synth_r14
+LAYOUT_NETLIST    = $(SYNTH_DIR_1_3)/cde.v
+SYNTH_NETLIST_1_4 = $(SYNTH_DIR_1_4)/cde.v
+SYNTH_DIR         = $(if $(filter 1.4,$(RELEASE)),$(SYNTH_DIR_1_4),$(SYNTH_DIR_1_3))
+SYNTH_NETLIST     = $(SYNTH_DIR)/cde.v
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/cde_func.sdc $(RTL_FILES)
-	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(LANES) constraints/cde_func.sdc $(THREADS) $(RTL_FILES) \
-	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
-	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+# $(1) the folder, $(2) the RTL
+define synth_rule
+$(1)/cde.v: tools/synth.tcl constraints/cde_func.sdc $(2)
+	mkdir -p $(1)
+	$(GATESYN) tools/synth.tcl $(1) $(LANES) constraints/cde_func.sdc $(THREADS) $(2) \
+	  > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
+	grep -E "FLOW-040|PROOF-001" $(1)/synth.log
+endef
+
+$(eval $(call synth_rule,$(SYNTH_DIR_1_3),$(RTL_FILES_1_3)))
+$(eval $(call synth_rule,$(SYNTH_DIR_1_4),$(RTL_FILES_1_4)))
 
 # place and route: the ORFS flow with the router as its OpenROAD
 #
@@ -43,7 +58,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          WORK_HOME=$(abspath $(FLOW_DIR)) \
          OPENROAD_EXE=$(LAYPNR) \
          NUM_CORES=$(THREADS) \
-         SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+         SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST))
 
 # The router's tree builder makes a clock latency set on a pin into skew
 # (the planned arrivals of flow/clock_plan.tcl) only when asked.
@@ -64,9 +79,9 @@ FINAL_HOOKS     = flow/upper_layer_rc.tcl
 # The stages of one variant, $(1). The netlist goes in as the synthesis
 # result, so ORFS never runs its own synthesis.
 define flow_stages
-$(call flow_results,$(1))/2_floorplan.odb: $(SYNTH_NETLIST) constraints/cde_func.sdc $(FLOORPLAN_HOOKS)
+$(call flow_results,$(1))/2_floorplan.odb: $(LAYOUT_NETLIST) constraints/cde_func.sdc $(FLOORPLAN_HOOKS)
 	mkdir -p $(call flow_results,$(1))
-	cp $(SYNTH_NETLIST) $(call flow_results,$(1))/1_2_yosys.v
+	cp $(LAYOUT_NETLIST) $(call flow_results,$(1))/1_2_yosys.v
 	cp constraints/cde_func.sdc $(call flow_results,$(1))/1_2_yosys.sdc
 	$(ORFS) $(call ORFS_VARIANT_ARGS,$(1)) do-1_synth do-floorplan
 	$(MAKE) --no-print-directory pnr-log-check ORFS_LOGS=$(call flow_logs,$(1)) \
@@ -123,21 +138,30 @@ SIM_SEED ?= 1
 sim:
 	$(SIM) -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED)
 
-# equivalence of the placed netlist with the RTL
+# equivalence with the RTL: of the placed netlist, and for release 1.4, whose
+# layout comes from release 1.3's netlist, of the synthesized netlist, which
+# the sign-off's equiv check then proves equal to the layout after the ECO
 #
 # The checker refuses paths through links and inputs in its working folder,
-# so it runs in the real folder with its inputs one level below.
+# so it runs in the real folder with its inputs one level below. The scan
+# outputs, which the RTL and the synthesized netlist tie low and the chains
+# drive after placement, are taken off both sides for a placed netlist.
 
-EQ_DIR = $(shell realpath -m $(FLOW_DIR))/eqcheck
+EQ_DIR       ?= $(shell realpath -m $(FLOW_DIR))/eqcheck
+EQ_SYNTHESIS  = $(filter 1.4,$(RELEASE))
 
 .PHONY: equivalence
-equivalence: $(ORFS_RESULTS)/3_place.odb
+equivalence: $(if $(EQ_SYNTHESIS),$(SYNTH_NETLIST),$(ORFS_RESULTS)/3_place.odb)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top cde -G LANES=$(LANES) $(foreach lib,$(SS_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES)
+	  $(if $(EQ_SYNTHESIS),,--remove-port scan_out) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES)
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+ifneq ($(EQ_SYNTHESIS),)
+	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/net.v
+else
 	CDE_DB=$(abspath $(ORFS_RESULTS))/3_place.odb CDE_NETLIST=$(EQ_DIR)/in/net.v \
 	  $(PNR_SCRIPT) tools/equivalence_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || (tail $(EQ_DIR)/netlist.log; false)
+endif
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
