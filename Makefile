@@ -5,18 +5,27 @@ LANES    ?= 32
 THREADS  ?= 8
 FLOW_DIR ?= build/flow
 
-# RTL as design.json lists it, without the SRAM models, which stay black boxes
-RTL_FILES ?= $(filter-out rtl/models/%,$(if $(wildcard design.json),$(shell python3 -c \
-  "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(sort $(wildcard rtl/*.sv))))
+# RTL as design.json lists it, without the SRAM models, which stay black
+# boxes. Releases 1.0 to 1.3 were built from the RTL of release 1.3, whose
+# four files that release 1.4 changed are kept in rtl/release_1.3.
+design_files = $(filter-out rtl/models/%,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
+RTL_FILES_1_4 := $(call design_files,design.json)
+RTL_FILES_1_3 := $(call design_files,design_release_1.3.json)
 
 .DEFAULT_GOAL := layout
 
-# Release 1.3, the default, and release 1.2 are layouts of their own (flow
-# variants r13 and r12). Release 1.1 is release 1.0's routed layout after the
-# supply ECO (eco/), and RELEASE=1.0 stops at release 1.0's layout. The views,
-# sign-off and checks read the layout of the release named.
-RELEASE ?= 1.3
-ifeq ($(RELEASE),1.3)
+# Release 1.4, the default, is release 1.3's routed layout after the
+# functional ECO of the bank enables (eco/, flow variant r14). Releases 1.3
+# and 1.2 are layouts of their own (flow variants r13 and r12). Release 1.1
+# is release 1.0's routed layout after the supply ECO (eco/), and RELEASE=1.0
+# stops at release 1.0's layout. The views, sign-off and checks read the
+# layout and the RTL of the release named.
+RELEASE ?= 1.4
+RTL_FILES ?= $(if $(filter 1.4,$(RELEASE)),$(RTL_FILES_1_4),$(RTL_FILES_1_3))
+ifeq ($(RELEASE),1.4)
+ORFS_VARIANT = r13
+else ifeq ($(RELEASE),1.3)
 ORFS_VARIANT = r13
 else ifeq ($(RELEASE),1.2)
 ORFS_VARIANT = r12
@@ -29,7 +38,10 @@ include tools/tools.mk
 PLACED_DEF    = $(ORFS_RESULTS)/3_place.def
 FLOORPLAN_DEF = $(ORFS_RESULTS)/2_floorplan.def
 
-ifeq ($(RELEASE),1.0)
+ifeq ($(RELEASE),1.4)
+LAYOUT_RESULTS = $(FLOW_DIR)/results/asap7/cde/r14
+SIGNOFF_CONFIG = signoff/cde_r14.toml
+else ifeq ($(RELEASE),1.0)
 LAYOUT_RESULTS = $(ORFS_RESULTS)
 SIGNOFF_CONFIG = signoff/cde.toml
 else ifeq ($(RELEASE),1.1)
@@ -42,7 +54,7 @@ else ifeq ($(RELEASE),1.3)
 LAYOUT_RESULTS = $(ORFS_RESULTS)
 SIGNOFF_CONFIG = signoff/cde_r13.toml
 else
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
 
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
@@ -103,11 +115,11 @@ model-check:
 # sign-off of the sources alone: lock, design.json, testbench, coverage, mutants
 .PHONY: signoff-function
 signoff-function:
-	signoff run signoff/cde.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_function
 
 # What CI runs on every landing, from a clean checkout.
 .PHONY: ci
-ci: model-check signoff-function lanes-run enable-check place check-floorplan check-floorplan-negative equivalence early
+ci: model-check signoff-function lanes-run enable-check enable-check-stale-negative place check-floorplan check-floorplan-negative equivalence early
 
 # picture of the routed design
 routed-picture: layout
@@ -119,10 +131,12 @@ include scripts/checks.mk
 # The hand-off views of the routed layout, the whole sign-off, which compares
 # them with the committed copies, then the project's own checks. Each step
 # runs whatever the one before gave, and the target fails if any of them did.
-# The frozen check of release 1.2 starts from release 1.1's final DEF, and
-# that of release 1.3 from release 1.2's, so that layout is built too.
+# The frozen check of release 1.2 starts from release 1.1's final DEF, that
+# of release 1.3 from release 1.2's and that of release 1.4 from release
+# 1.3's, so that layout is built too.
 SIGNOFF_START = $(if $(filter 1.2,$(RELEASE)),$(ECO_RESULTS)/6_final.def) \
-                $(if $(filter 1.3,$(RELEASE)),$(call flow_results,r12)/6_final.def)
+                $(if $(filter 1.3,$(RELEASE)),$(call flow_results,r12)/6_final.def) \
+                $(if $(filter 1.4,$(RELEASE)),$(call flow_results,r13)/6_final.def)
 
 .PHONY: signoff
 signoff: layout $(SIGNOFF_START)

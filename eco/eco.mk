@@ -31,3 +31,33 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_HOOKS)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# Release 1.4: the functional ECO of the bank enables on release 1.3's routed
+# database (flow variant r14). The stage checks its netlist against the
+# synthesis of release 1.4's RTL only through the equivalence checks, so that
+# netlist is built beside it.
+R14_RESULTS = $(call flow_results,r14)
+R14_LOGS    = $(call flow_logs,r14)
+R13_RESULTS = $(call flow_results,r13)
+
+.PHONY: eco-r14
+eco-r14: $(R14_RESULTS)/6_final.gds
+
+$(R14_RESULTS)/6_1_fill.odb: $(R13_RESULTS)/6_final.def $(SYNTH_NETLIST_1_4) eco/bank_enables.tcl eco/eco.mk
+	mkdir -p $(R14_RESULTS) $(R14_LOGS)
+	cp $(R13_RESULTS)/6_final.sdc $(R14_RESULTS)/6_1_fill.sdc
+	cp $(R13_RESULTS)/6_final.sdc $(R14_RESULTS)/6_final.sdc
+	CDE_ECO_START=$(R13_RESULTS)/6_final.odb CDE_ECO_SDC=$(R13_RESULTS)/6_final.sdc \
+	  CDE_ECO_RESULT=$@.partial CDE_ECO_DIR=$(R14_RESULTS) CDE_ECO_LOG=$(R14_LOGS)/6_0_eco_summary.log \
+	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+	  $(PNR_SCRIPT) eco/bank_enables.tcl > $(R14_LOGS)/6_0_eco.log 2>&1 || (tail -20 $(R14_LOGS)/6_0_eco.log; false)
+	grep -E "^(worst|after repair|cells added|filler cells|nets added|routing violations)" $(R14_LOGS)/6_0_eco_summary.log
+	mv $@.partial $@
+
+$(R14_RESULTS)/6_final.def: $(R14_RESULTS)/6_1_fill.odb $(FINAL_HOOKS)
+	$(ORFS) FLOW_VARIANT=r14 do-6_report
+	$(MAKE) --no-print-directory pnr-log-check ORFS_LOGS=$(R14_LOGS) STAGE_LOGS="6_report"
+
+$(R14_RESULTS)/6_final.gds: $(R14_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=r14 do-gds

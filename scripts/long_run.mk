@@ -103,11 +103,9 @@ enable-check-negative:
 NEGATIVE_TARGETS += enable-check-stale-negative
 .PHONY: enable-check-stale-negative
 
-RELEASE_13_RTL = $(foreach file,$(RTL_FILES),$(or $(wildcard rtl/release_1.3/$(notdir $(file))),$(file)))
-
 enable-check-stale-negative:
 	rm -rf $(NEGATIVE_DIR)/stale && mkdir -p $(NEGATIVE_DIR)/stale
-	test $(words $(filter rtl/release_1.3/%,$(RELEASE_13_RTL))) -eq 4 || \
+	test $(words $(filter rtl/release_1.3/%,$(RTL_FILES_1_3))) -eq 4 || \
 	  { echo "FAIL enable_check_stale: rtl/release_1.3 does not hold release 1.3's four files"; false; }
 	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=framing:4 \
-	  CHECKS_DIR=$(NEGATIVE_DIR)/stale/checks RTL_FILES="$(RELEASE_13_RTL)",$(NEGATIVE_DIR)/enable_check_stale.log,^FAIL bench_run .*set up before its clock stopped)
+	  CHECKS_DIR=$(NEGATIVE_DIR)/stale/checks RTL_FILES="$(RTL_FILES_1_3)",$(NEGATIVE_DIR)/enable_check_stale.log,^FAIL bench_run .*set up before its clock stopped)

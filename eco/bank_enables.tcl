@@ -1,0 +1,326 @@
+# Release 1.4: bank enables set up only for an edge that the unit's clock gate will pass
+#
+# The functional ECO of design review C8 on release 1.3's routed database.
+# Each lag bank and history bank enable register takes its old next state
+# ANDed with its unit's clock enable one cycle ahead, which the register file
+# already computes as the next states of pass_busy and lag_rd_window. No
+# cell of the start database is moved, resized or removed, except the filler
+# cells that give way to the new ones, and only the nets on the new cells are
+# routed again. The database is written after each step.
+
+set log [open $::env(CDE_ECO_LOG) w]
+
+proc say {text} {
+  puts $text
+  puts $::eco_log $text
+}
+set ::eco_log $log
+
+proc um {value} {
+  format %.3f [ord::dbu_to_microns $value]
+}
+
+# libraries at both corners
+set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach kind {AO INVBUF OA SEQ SIMPLE} date {211120 220122 211120 220123 211120} {
+      read_liberty -corner $corner [lindex [glob $libraries/asap7sc7p5t_${kind}_${vt}_${tag}_nldm_${date}.lib*] 0]
+    }
+  }
+  foreach sram {fakeram_32x46 fakeram7_64x256 fakeram7_256x32} {
+    read_liberty -corner $corner $libraries/$sram.lib
+  }
+}
+
+read_db $::env(CDE_ECO_START)
+read_sdc $::env(CDE_ECO_SDC)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# a name without the escapes of the netlist
+proc plain {name} {
+  string map {\\ ""} $name
+}
+
+proc is_filler {inst} {
+  regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]
+}
+
+proc is_register {inst} {
+  regexp {^(SDFH|DFF)} [[$inst getMaster] getName]
+}
+
+# The register behind a net, through buffers and inverters.
+proc register_behind {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "net [$net getName] has no driver" }
+    if {[is_register $driver]} { return $driver }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      error "net [$net getName] is driven by [$driver getName], neither a register nor a buffer"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc register_named {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[is_register $inst] && [string match $pattern [$inst getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "[llength $found] registers match $pattern" }
+  return [lindex $found 0]
+}
+
+# bank enable registers, from the banks' ce_in pins
+set lag_registers {}
+set history_registers {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {fakeram7_256x32 fakeram7_64x256}} continue
+  set register [register_behind [[$inst findITerm ce_in] getNet]]
+  if {$master eq "fakeram7_256x32"} {
+    if {![regexp {^u_lag_accum\.g_bank\[(\d)\]\.} [plain [$inst getName]] -> bank] ||
+        ![string match "u_lag_accum.bank_ce\\\[$bank\\\]\$*" [plain [$register getName]]]} {
+      error "lag bank [$inst getName] takes ce_in from [$register getName]"
+    }
+    lappend lag_registers $register
+  } else {
+    if {![regexp {^u_history\.u_bank_(even|odd)\.} [plain [$inst getName]] -> side] ||
+        ![string match "u_history.${side}_ce*" [$register getName]]} {
+      error "history bank [$inst getName] takes ce_in from [$register getName]"
+    }
+    lappend history_registers $register
+  }
+  say "bank [$inst getName] ($master) ce_in from register [$register getName]"
+}
+if {[llength $lag_registers] != 4 || [llength $history_registers] != 2} {
+  error "found [llength $lag_registers] lag bank and [llength $history_registers] history bank enable registers"
+}
+
+# next states of the pass and of the read window
+set pass_busy [register_named {u_regs.pass_busy$*}]
+set read_window [register_named {u_regs.lag_rd_window$*}]
+set pass_busy_next [[$pass_busy findITerm D] getNet]
+set read_window_next [[$read_window findITerm D] getNet]
+say "pass_busy next state: net [$pass_busy_next getName] at [$pass_busy getName]/D"
+say "lag_rd_window next state: net [$read_window_next getName] at [$read_window getName]/D"
+
+# free sites: runs of filler cells in each row
+set rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  dict set rows $row_y [list $row_x [$row getOrient]]
+}
+set row_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  dict lappend row_cells $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
+}
+foreach y [dict keys $row_cells] {
+  dict set row_cells $y [lsort -integer -index 0 [dict get $row_cells $y]]
+}
+
+# Puts a new cell on the run of filler cells nearest the point, removing them.
+proc place_in_fill {inst target_x target_y} {
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  set best_cost inf
+  set reach [ord::microns_to_dbu 15.0]
+  foreach y [dict keys $::rows] {
+    if {abs($y - $target_y) > $reach || ![dict exists $::row_cells $y]} continue
+    set cells [dict get $::row_cells $y]
+    set count [llength $cells]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $cells $i] x0 x1 first
+      if {![is_filler $first]} continue
+      set cost [expr {abs($x0 - $target_x) + abs($y - $target_y)}]
+      if {$cost >= $best_cost} continue
+      set run [list $first]
+      set end $x1
+      set j $i
+      while {$end - $x0 < $width} {
+        incr j
+        if {$j >= $count} break
+        lassign [lindex $cells $j] next_x0 next_x1 next
+        if {$next_x0 != $end || ![is_filler $next]} break
+        lappend run $next
+        set end $next_x1
+      }
+      if {$end - $x0 < $width} continue
+      set best [list $y $x0 $run]
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} { error "no free sites for [$inst getName] near ([um $target_x], [um $target_y])" }
+  lassign $best y x run
+  set kept {}
+  foreach cell [dict get $::row_cells $y] {
+    if {[lindex $cell 2] ni $run} { lappend kept $cell }
+  }
+  foreach filler $run {
+    lappend ::fillers_removed [$filler getName]
+    odb::dbInst_destroy $filler
+  }
+  lappend kept [list $x [expr {$x + $width}] $inst]
+  dict set ::row_cells $y [lsort -integer -index 0 $kept]
+  $inst setOrient [lindex [dict get $::rows $y] 1]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  say "placed [$inst getName] ([[$inst getMaster] getName]) at ([um $x], [um $y]) [um [expr {abs($x - $target_x) + abs($y - $target_y)}]] um from its target, in place of [llength $run] filler cells"
+}
+set ::fillers_removed {}
+
+proc new_cell {master_name name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "no cell $master_name" }
+  odb::dbInst_create $::block $master $name
+}
+
+proc new_net {name} {
+  odb::dbNet_create $::block $name
+}
+
+proc location_of {inst} {
+  lassign [$inst getLocation] x y
+  list $x $y
+}
+
+set start_cells {}
+foreach inst [$block getInsts] { dict set start_cells [$inst getName] 1 }
+set start_nets [llength [$block getNets]]
+
+proc cells_added {} {
+  set added {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_cells [$inst getName]]} { lappend added $inst }
+  }
+  return $added
+}
+global_route -start_incremental
+
+# the units' clocks one cycle ahead
+set history_next [new_net eco_history_clock_next]
+set history_driver [new_cell BUFx2_ASAP7_75t_R eco_history_clock_next_buf]
+[$history_driver findITerm A] connect $pass_busy_next
+[$history_driver findITerm Y] connect $history_next
+place_in_fill $history_driver {*}[location_of $pass_busy]
+
+set lag_next [new_net eco_lag_clock_next]
+set lag_driver [new_cell OR2x2_ASAP7_75t_R eco_lag_clock_next_or]
+[$lag_driver findITerm A] connect $pass_busy_next
+[$lag_driver findITerm B] connect $read_window_next
+[$lag_driver findITerm Y] connect $lag_next
+place_in_fill $lag_driver {*}[location_of $read_window]
+
+# each bank enable's next state gated by its unit's clock
+set touched [list $pass_busy_next $read_window_next]
+foreach register [concat $lag_registers $history_registers] clock_next \
+    [list $lag_next $lag_next $lag_next $lag_next $history_next $history_next] {
+  set d [$register findITerm D]
+  set old_next [$d getNet]
+  regsub -all {[^A-Za-z0-9]+} [regsub {\$.*$} [$register getName] ""] _ base
+  set gate [new_cell AND2x2_ASAP7_75t_R eco_${base}_gate]
+  set gated [new_net eco_${base}_next]
+  $d disconnect
+  [$gate findITerm A] connect $old_next
+  [$gate findITerm B] connect $clock_next
+  [$gate findITerm Y] connect $gated
+  $d connect $gated
+  lappend touched $old_next
+  place_in_fill $gate {*}[location_of $register]
+  say "register [$register getName]: D from [$gate getName] (A [$old_next getName], B [$clock_next getName])"
+}
+global_connect
+
+# new paths, at placement estimates, beside the old ones
+set new_insts [cells_added]
+estimate_parasitics -placement
+set new_pins [lmap inst $new_insts {get_pins [$inst getName]/Y}]
+foreach {kind corner} {max slow min fast} {
+  set path [lindex [find_timing_paths -through $new_pins -path_delay $kind -corner $corner] 0]
+  say [format "worst %s path through the new cells at %s: slack %.1f ps to %s" \
+    [expr {$kind eq "max" ? "setup" : "hold"}] $corner [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
+# Timing repair may change the new cells and nets only.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+  if {[string match eco_* [$net getName]]} continue
+  $net setDoNotTouch 1
+}
+repair_design
+repair_timing -setup -hold -setup_margin 10 -hold_margin 10
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+foreach inst [cells_added] {
+  if {$inst ni $new_insts} { place_in_fill $inst {*}[location_of $inst] }
+}
+global_connect
+foreach {kind corner} {max slow min fast} {
+  set path [lindex [find_timing_paths -through $new_pins -path_delay $kind -corner $corner] 0]
+  say [format "after repair, worst %s path through the new cells at %s: slack %.1f ps" \
+    [expr {$kind eq "max" ? "setup" : "hold"}] $corner [get_property $path slack]]
+}
+
+check_placement -verbose
+set added [cells_added]
+say "cells added [llength $added]: [lsort [lmap inst $added {$inst getName}]]"
+say "filler cells removed [llength $::fillers_removed]: [lsort $::fillers_removed]"
+say "nets added [expr {[llength [$block getNets]] - $start_nets}], old nets whose pins changed [llength $touched]: [lsort [lmap net $touched {$net getName}]]"
+write_db $::env(CDE_ECO_DIR)/6_0_1_eco_place.odb
+
+# global route of the nets on the new cells
+set routed {}
+foreach inst [$block getInsts] {
+  if {![string match eco_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set routed [$net getName] $net
+  }
+}
+say "signal nets to route [dict size $routed]: [lsort [dict keys $routed]]"
+dict for {name net} $routed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+write_db $::env(CDE_ECO_DIR)/6_0_2_eco_grt.odb
+
+# detailed route
+detailed_route -output_drc $::env(CDE_ECO_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+set report [open $::env(CDE_ECO_DIR)/route_drc.rpt]
+set left [regexp -all -line {^violation type:} [read $report]]
+close $report
+say "routing violations after the ECO: $left"
+if {$left > 0} {
+  close $log
+  error "the ECO leaves $left routing violations"
+}
+write_db $::env(CDE_ECO_DIR)/6_0_3_eco_route.odb
+
+# filler cells in the gaps, of the masters already used for fill
+set fill_masters {}
+foreach inst [$block getInsts] {
+  if {[is_filler $inst]} { dict set fill_masters [[$inst getMaster] getName] 1 }
+}
+set before [llength [cells_added]]
+filler_placement [lsort [dict keys $fill_masters]]
+global_connect
+say "filler cells added [expr {[llength [cells_added]] - $before}]"
+check_placement -verbose
+write_db $::env(CDE_ECO_RESULT)
+close $log
