@@ -2,12 +2,16 @@
 
 include = ["signoff/cde.limits.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
 name = "cde-eco"
-design = "design.json"
+design = "design_release_1.3.json"
 
-# committed views, and the flow variant of the layout for the faults that rebuild placement
+# committed views, the flow variant of the layout for the faults that rebuild
+# placement, the release that the faults build and the fault patches that
+# match its RTL
 [vars]
 views = "views/release_1.1"
 flow_variant = "base"
+release = "1.1"
+rtl_faults = "tests/faults/release_1.3"
 
 [files]
 synth = "build/flow/synth/cde.v"

@@ -1,22 +1,25 @@
 # faults: the fix of each serious review finding undone
+#
+# Each configuration names its release, which the faults that build then
+# build, and rtl_faults, the copies of the patches that match its RTL.
 
 # first review
 [[fault]]
 name = "s1_late_sweep_start"
-patch = "tests/faults/s1_late_sweep_start.patch"
+patch = "$rtl_faults/s1_late_sweep_start.patch"
 fails = "bench:run/test=workload,seed=1"
 
 [[fault]]
 name = "s2_history_read_every_cycle"
-patch = "tests/faults/s2_history_read_every_cycle.patch"
+patch = "$rtl_faults/s2_history_read_every_cycle.patch"
 fails = "bench:run/test=formats,seed=3"
 
 # At 32 lanes a write two cycles late always meets a read of another bank,
 # so only the 64-lane run of the bench shows it.
 [[fault]]
 name = "s3_lag_write_two_after_read"
-patch = "tests/faults/s3_lag_write_two_after_read.patch"
-command = "make lanes-run LANES_RUNS=64:workload:21"
+patch = "$rtl_faults/s3_lag_write_two_after_read.patch"
+command = "make lanes-run LANES_RUNS=64:workload:21 RELEASE=$release"
 says = "accessed twice"
 
 [[fault]]
@@ -28,20 +31,22 @@ fails = "bench:run/test=workload,seed=1"
 # is synthesized first.
 [[fault]]
 name = "s5_gate_enable_without_reset"
-patch = "tests/faults/s5_gate_enable_without_reset.patch"
-build = "make synth THREADS=1"
-command = "make reset-check CHECK_THREADS=1"
+patch = "$rtl_faults/s5_gate_enable_without_reset.patch"
+build = "make synth THREADS=1 RELEASE=$release"
+command = "make reset-check CHECK_THREADS=1 RELEASE=$release"
 says = "FAIL status_read"
 
 # The chains are stitched at placement, so the shift runs on the placed
 # netlist and not on the final one. The clean copy shifts through the placed
 # database of the layout, and the patched copy through its own placement.
+# Every release's placement comes from release 1.3's RTL, so the fault is
+# planted there.
 [[fault]]
 name = "s5_gate_test_enable_off"
-patch = "tests/faults/s5_gate_test_enable_off.patch"
-build = "make place THREADS=1"
+patch = "tests/faults/release_1.3/s5_gate_test_enable_off.patch"
+build = "make place THREADS=1 RELEASE=$release"
 needs = ["build/flow/results/asap7/cde/$flow_variant/3_place.odb"]
-command = "make scan-shift CHECK_STAGE=3_place CHECK_THREADS=1"
+command = "make scan-shift CHECK_STAGE=3_place CHECK_THREADS=1 RELEASE=$release"
 says = "FAIL scan_shift"
 
 [[fault]]
@@ -57,14 +62,14 @@ fails = "bench:run/test=peaks,seed=2"
 [[fault]]
 name = "s8_lag_banks_over_south_strip"
 patch = "tests/faults/s8_lag_banks_over_south_strip.patch"
-build = "make place THREADS=1"
-command = "make check-floorplan THREADS=1"
+build = "make place THREADS=1 RELEASE=$release"
+command = "make check-floorplan THREADS=1 RELEASE=$release"
 says = "FAIL utilization"
 
 # second review
 [[fault]]
 name = "r1_pipeline_kept_at_arm"
-patch = "tests/faults/r1_pipeline_kept_at_arm.patch"
+patch = "$rtl_faults/r1_pipeline_kept_at_arm.patch"
 fails = "bench:run/test=framing,seed=4"
 
 [[fault]]
@@ -85,5 +90,5 @@ fails = "bench:run/test=control,seed=6"
 # found in verification
 [[fault]]
 name = "v1_answer_taken_in_core_reset"
-patch = "tests/faults/v1_answer_taken_in_core_reset.patch"
+patch = "$rtl_faults/v1_answer_taken_in_core_reset.patch"
 fails = "bench:run/test=reset_sweep,seed=8,verilator+rand+reset+2"

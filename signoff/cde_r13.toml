@@ -2,12 +2,16 @@
 
 include = ["signoff/cde.limits.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
 name = "cde-r13"
-design = "design.json"
+design = "design_release_1.3.json"
 
-# committed views, and the flow variant of the layout for the faults that rebuild placement
+# committed views, the flow variant of the layout for the faults that rebuild
+# placement, the release that the faults build and the fault patches that
+# match its RTL
 [vars]
-views = "views"
+views = "views/release_1.3"
 flow_variant = "r13"
+release = "1.3"
+rtl_faults = "tests/faults/release_1.3"
 
 [files]
 synth = "build/flow/synth/cde.v"
@@ -28,6 +32,6 @@ keep = ["ports", "pins", "pin_order", "outline"]
 [[fault]]
 name = "r13_core_utilization"
 patch = "tests/faults/r13_core_utilization.patch"
-build = "make layout THREADS=4 -o build/flow/synth/cde.v"
+build = "make layout RELEASE=1.3 THREADS=4 -o build/flow/synth/cde.v"
 fails = "frozen"
 needs = ["build/flow/synth/cde.v", "build/flow/results/asap7/cde/r12/6_final.def"]

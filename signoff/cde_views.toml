@@ -1,7 +1,7 @@
 # views
 # The hand-off views committed for the release (make views-copy: views/ for
-# release 1.3, views/release_1.2/ for release 1.2, views/release_1.1/ for
-# releases 1.0 and 1.1) against those that
+# release 1.4, views/release_1.3/ and views/release_1.2/ for those releases,
+# views/release_1.1/ for releases 1.0 and 1.1) against those that
 # make views has just written from the routed layout.
 [[rebuilt]]
 committed = "$views/cde.lef"
