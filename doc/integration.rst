@@ -11,13 +11,18 @@ top-level owner needs to place, connect and time the block. The ports and
 registers themselves are in the interface document (Lintonite-CDE interface).
 
 Every figure below names the run it comes from. The views are those of
-release 1.3 (run 030's tree, release run 031). Release 1.3 keeps the pins,
-obstructions and outline of releases 1.0 to 1.2, and its LEF is byte for
-byte the same, so a top placed with an earlier abstract takes release 1.3 as
-it is. Its clock tree is new, though, and the top must balance the abutting
-FFT's clock to the new arrival (Clocking). The views of release 1.2 stay
-under views/release_1.2/ and those of releases 1.0 and 1.1 under
-views/release_1.1/ (Lintonite-CDE releases).
+release 1.4 (release run 034), which is release 1.3's layout after a
+functional ECO (run 033). For the top level it changes the netlist, the
+SPEF and the timing models, and nothing at the ports: the LEF, the pins,
+obstructions and outline, and the stand-alone SDCs are byte for byte those
+of release 1.3 (and the LEF that of releases 1.0 to 1.2), and the models'
+arcs moved by 0.16 ps at most. The ECO added eight cells and rerouted 16
+nets inside the block. The block has no spare cells, so the change was an
+all-layer ECO, and a later one will be too. The clock tree is release
+1.3's (run 030), so the clocking figures below still hold. The views of
+releases 1.3 and 1.2 stay under views/release_1.3/ and views/release_1.2/,
+and those of releases 1.0 and 1.1 under views/release_1.1/ (Lintonite-CDE
+releases).
 
 Clocking
 --------

@@ -1,13 +1,55 @@
 Lintonite-CDE releases
 ======================
 
-Each release is a routed layout of the frozen RTL at LANES 32 with its
-hand-off views. ``make`` builds release 1.3, and ``make RELEASE=1.2``,
-``make RELEASE=1.1`` or ``make RELEASE=1.0`` (with ``views``, ``signoff`` or
-``checks`` after it) builds an earlier release's layout and takes the views,
-the sign-off and the checks from there. The committed views of release 1.3
-are in views/, those of release 1.2 in views/release_1.2/ and those of
-releases 1.0 and 1.1 in views/release_1.1/.
+Each release is a routed layout at LANES 32 with its hand-off views.
+Releases 1.0 to 1.3 lay out release 1.3's RTL, whose four files that release
+1.4 changed are kept in rtl/release_1.3, and release 1.4 is release 1.3's
+layout after a functional ECO for its own RTL in rtl/. ``make`` builds
+release 1.4, and ``make RELEASE=1.3``, ``1.2``, ``1.1`` or ``1.0`` (with
+``views``, ``signoff`` or ``checks`` after it) builds an earlier release's
+layout and takes its RTL, views, sign-off and checks from there. The
+committed views of release 1.4 are in views/, those of releases 1.3 and
+1.2 in views/release_1.3/ and views/release_1.2/, and those of releases
+1.0 and 1.1 in views/release_1.1/.
+
+Release 1.4
+-----------
+
+Release 1.4 removes the bank access that a stopped pass left set up
+(design review C8). Each bank enable register of the lag accumulator and
+the history unit takes its request ANDed with its unit's clock enable for
+the next cycle, the next states of pass_busy and lag_rd_window, so nothing
+waits in those registers while a clock gate is closed. The enable checks
+now fail a run on such an access (run 032, where release 1.3's RTL fails
+them). The layout is release 1.3's routed database after a functional ECO
+(flow variant r14, eco/bank_enables.tcl), and its sign-off is
+signoff/cde_r14.toml, whose frozen check starts from release 1.3's final
+DEF (run 033).
+
+Changed from release 1.3:
+
+* The RTL of the register file, the lag accumulator, the history unit and
+  the top, and the netlist: eight cells (a BUFx2, an OR2x2 and six AND2x2,
+  all RVT) on free sites beside their loads, each in place of one filler
+  cell, and 16 nets routed again. It is an all-layer ECO, since the block
+  has no spare cells.
+* Standard-cell power at load 23.2077 mW (23.2061, both from ``make
+  power-split`` in run 033), 1.5 uW of it in the new cells. Idle is
+  unchanged at 1.0228 mW.
+* The timing models, whose arcs moved by 0.16 ps at most, and the SPEF.
+* A bank access after an ABORT or a framing error: one to four fewer per
+  stop (31 after 20 stops in the runs of run 032).
+
+Not changed:
+
+* The ports, pins, their order, the outline, the placement of every cell
+  of release 1.3 and the clock tree (frozen check). The LEF and the
+  stand-alone SDCs are byte for byte release 1.3's.
+* Setup at SS +28.4 ps and hold at FF +9.4 ps in func and shift, the
+  sign-off's power over the workload (47.33 mW) and IR drop (1.19% and
+  1.54%), 686 hold buffers, 5.4% SLVT, 97.0% gate coverage and the clock
+  tree's figures.
+* The results, the model and the interface's registers.
 
 Release 1.3
 -----------
@@ -49,7 +91,7 @@ Changed from release 1.2:
   1.63%).
 * Cells: 44,080 placed (43,894), cell area 6,608.8 um2 (6,627.1), 2,374
   SLVT, 5.4% (2,702, 6.2%).
-* The timing models and the stand-alone SDCs under views/.
+* The timing models and the stand-alone SDCs, now under views/release_1.3/.
 
 Not changed:
 
