@@ -29,8 +29,9 @@ Clocking
 
 The clock tree is built inside the block from each clock pin. The figures
 are nominal, measured from an ideal edge at the pin, in the flat timing of
-the release layout (``make views``, run 031), and the models' clock tree
-paths equal them.
+the release layout (``make views``, run 031; release 1.4's ECO left the
+tree as it was, and its views give the same figures, run 034), and the
+models' clock tree paths equal them.
 
 .. list-table::
    :header-rows: 1
@@ -387,27 +388,30 @@ Power and cell figures
      - Limit
      - Run
    * - Idle over full-load standard-cell power
-     - 4.4% (1.023 over 23.206 mW)
+     - 4.4% (1.023 over 23.208 mW)
      - 15% at most
-     - own checks of run 031
+     - own checks of run 034
    * - Flops behind a clock gate
      - 97.0% (7,538 of 7,774)
      - 85% at least
-     - own checks of run 031
+     - own checks of run 034
    * - Vt mix of the standard cells
-     - 15,774 LVT, 25,932 RVT, 2,374 SLVT (5.4%)
+     - 15,774 LVT, 25,940 RVT, 2,374 SLVT (5.4%)
      - SLVT 32% at most
-     - own checks of run 031
+     - own checks of run 034
    * - Power over the workload
      - 47.33 mW, 32.6 mW of it in the SRAMs
      -
-     - sign-off of run 031
+     - sign-off of run 034
 
-Run 031 is the release run of 1.3; its tree is that of run 030. The SRAM
-power is an estimate from their typical-only views. The full-load
-standard-cell power is back under release 1.1's (23.223 mW) and 1.0 mW under
-release 1.2's (24.206 mW), and the idle power fell from 1.103 mW (release
-1.2) and 1.129 mW (release 1.1). In the load window every clock gate is open
+Run 034 is the release run of 1.4, whose tree is release 1.3's (run 030).
+The SRAM power is an estimate from their typical-only views. The ECO's
+eight cells take 1.5 uW at full load, and the full-load standard-cell power
+is 23.208 mW, under release 1.1's (23.223 mW) and 1.0 mW under release
+1.2's (24.206 mW); the idle power is release 1.3's, down from 1.103 mW
+(release 1.2) and 1.129 mW (release 1.1). The block no longer enables a
+lag or history bank after a stopped pass, which saves one to four SRAM
+accesses a stop (run 033). In the load window every clock gate is open
 on every cycle, so the clock network's 4.614 mW is set by the tree alone:
 2.12 mW in the register clock pins, 0.85 mW in the wires and 1.39 mW in its
 cells' internal energy (``make power-split``). The tree's upper levels and
@@ -426,9 +430,10 @@ strap is then fed every 12.5 um along its length, 196 points a rail.
 The block takes 2.5% (17.5 mV) of the 3% static drop, measured from these
 landings down, and the top must keep its own drop, from its bumps to the
 landings, within the other 0.5% (3.5 mV). Under this connection the
-sign-off's analysis of release 1.3 reads 1.19% on VDD and 1.54% on VSS over
-the workload, at the slice buffers, and 1.68% and 2.17% over the sweeps alone
-with the SRAMs' Liberty power added to their specified currents (run 031).
+sign-off's analysis of release 1.4 reads 1.19% on VDD and 1.54% on VSS over
+the workload, at the slice buffers (run 034), as for release 1.3, and
+release 1.3 read 1.68% and 2.17% over the sweeps alone with the SRAMs'
+Liberty power added to their specified currents (run 031).
 The block's own check (``make ir-drop``: the load window of the workload,
 SRAMs at their specified currents) reads 1.86% on both rails, within the
 block's share; its worst points are a cell of the peak unit at the east edge

@@ -24,7 +24,9 @@ now fail a run on such an access (run 032, where release 1.3's RTL fails
 them). The layout is release 1.3's routed database after a functional ECO
 (flow variant r14, eco/bank_enables.tcl), and its sign-off is
 signoff/cde_r14.toml, whose frozen check starts from release 1.3's final
-DEF (run 033).
+DEF (run 033). The release run is run 034: SIGNOFF PASS cde-r14 from a
+clean checkout of commit 8255824, every own check passing, and releases 1.0
+to 1.3 rebuilt byte for byte.
 
 Changed from release 1.3:
 

@@ -32,3 +32,4 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 031,release 7ef96ed (flow variant r13; tree g3 of 030),release,28.4,0,9.4,0,0,11486,SIGNOFF PASS cde-r13: 32 checks passed (frozen and 15 faults included); every own check passed; standard cells load 23.206 mW (23.223 in 1.1; 24.206 in 1.2) and idle 1.023 mW; 686 hold buffers; insertion 197.0 ps; make ir-drop 1.86%/1.86%; make 124 s; make signoff 2718 s; releases 1.0 to 1.2 rebuilt byte for byte
 032,enable checks on release 1.3's RTL (commit 238ee16),simulation,,,,,,,a bank access left set up by a stopped pass now fails the run: release 1.3's RTL fails framing/control/resets/lag_banks at 32 lanes (11 accesses after 8 stops) and control/framing/lag_banks at 16 and 64 lanes (7 and 13); nothing shows at the ports
 033,flow variant r14 (bank enable ECO on release 1.3's routed database),final,28.4,0,9.4,0,0,11487,release 1.4's RTL passes every enable run at 16/32/64 lanes; ECO adds 8 cells and reroutes 16 nets with no cell of release 1.3 moved (frozen); new paths +149.5 ps setup and +60.1 ps hold; standard cells load 23.2077 mW (23.2061 in 1.3; 1.5 uW in the new cells) and idle 1.0228 mW; mutants 27/30 and 18/20
+034,release 8255824 (flow variant r14; ECO of 033),release,28.4,0,9.4,0,0,11487,SIGNOFF PASS cde-r14: 32 checks passed (frozen and 15 faults included); every own check passed; make 142 s; make signoff 2923 s; releases 1.0 to 1.3 rebuilt byte for byte; older configurations' faults all caught (15/15/15/14)
