@@ -67,6 +67,13 @@ ir-drop                  PASS, 1.86% on VDD and on VSS, 2.5% share
 check-abstract           PASS
 =======================  =====================================================
 
+``make checks-negative`` then ran in the working tree on the same layout
+(its databases byte for byte the release's): each of the 16 negative tests
+failed its check on its bad input, as it must, the new
+``enable-check-stale-negative`` among them. ``power-ratio-negative`` reads
+the dumps that ``power-ratio`` leaves in the checks folder, so in a fresh
+folder it stopped on their absence and was run again beside them.
+
 In check-abstract the 88 in_yi inputs at SS came out with the model
 within 9.95 ps of flat timing behind the driver, against a tolerance of
 10 ps. Their hold figures differ by 4.0 ps (52.0 against 48.0 ps), as for
