@@ -6,12 +6,13 @@ THREADS  ?= 8
 FLOW_DIR ?= build/flow
 
 # RTL as design.json lists it, without the SRAM models, which stay black
-# boxes. Releases 1.0 to 1.3 were built from the RTL of release 1.3, whose
-# four files that release 1.4 changed are kept in rtl/release_1.3.
-design_files = $(filter-out rtl/models/%,$(shell python3 -c \
-  "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
-RTL_FILES_1_4 := $(call design_files,design.json)
-RTL_FILES_1_3 := $(call design_files,design_release_1.3.json)
+# boxes. rtl/ and tb/ hold the frozen design of releases 1.0 to 1.3. Release
+# 1.4's RTL and testbench are a copy of them with eco/bank_enables.patch
+# applied (eco/eco.mk), under ECO_SOURCE.
+ECO_SOURCE    = build/eco_r14
+RTL_FILES_1_3 := $(filter-out rtl/models/%,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+RTL_FILES_1_4 := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES_1_3))
 
 .DEFAULT_GOAL := layout
 
@@ -23,6 +24,10 @@ RTL_FILES_1_3 := $(call design_files,design_release_1.3.json)
 # layout and the RTL of the release named.
 RELEASE ?= 1.4
 RTL_FILES ?= $(if $(filter 1.4,$(RELEASE)),$(RTL_FILES_1_4),$(RTL_FILES_1_3))
+RTL_DIR   ?= $(if $(filter 1.4,$(RELEASE)),$(ECO_SOURCE)/rtl,rtl)
+BENCH_DIR ?= $(if $(filter 1.4,$(RELEASE)),$(ECO_SOURCE)/tb,tb)
+# the patched copy, which the targets that read release 1.4's sources need
+RELEASE_SOURCE = $(if $(filter 1.4,$(RELEASE)),$(ECO_SOURCE)/design.json)
 ifeq ($(RELEASE),1.4)
 ORFS_VARIANT = r13
 else ifeq ($(RELEASE),1.3)
@@ -114,12 +119,19 @@ model-check:
 
 # sign-off of the sources alone: lock, design.json, testbench, coverage, mutants
 .PHONY: signoff-function
-signoff-function:
+signoff-function: $(RELEASE_SOURCE)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_function
+
+# The last netlist of CI's flow is release 1.3's placement, which is proved
+# against the frozen RTL. equivalence proves release 1.4's own synthesis.
+.PHONY: equivalence-placed
+equivalence-placed:
+	$(MAKE) --no-print-directory equivalence RELEASE=1.3 EQ_DIR=$(EQ_DIR)_placed
 
 # What CI runs on every landing, from a clean checkout.
 .PHONY: ci
-ci: model-check signoff-function lanes-run enable-check enable-check-stale-negative place check-floorplan check-floorplan-negative equivalence early
+ci: model-check signoff-function lanes-run enable-check enable-check-stale-negative enable-check-clear-negative place check-floorplan check-floorplan-negative \
+    equivalence-placed equivalence early
 
 # picture of the routed design
 routed-picture: layout

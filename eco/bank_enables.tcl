@@ -1,12 +1,7 @@
-# Release 1.4: bank enables set up only for an edge that the unit's clock gate will pass
+# Release 1.4's bank enables as an ECO on release 1.3's routed database (design review C8)
 #
-# The functional ECO of design review C8 on release 1.3's routed database.
-# Each lag bank and history bank enable register takes its old next state
-# ANDed with its unit's clock enable one cycle ahead, which the register file
-# already computes as the next states of pass_busy and lag_rd_window. No
-# cell of the start database is moved, resized or removed, except the filler
-# cells that give way to the new ones, and only the nets on the new cells are
-# routed again. The database is written after each step.
+# No cell of the start database may move, change or go, except the filler
+# cells that give way to the new ones.
 
 set log [open $::env(CDE_ECO_LOG) w]
 
@@ -55,18 +50,30 @@ proc is_register {inst} {
   regexp {^(SDFH|DFF)} [[$inst getMaster] getName]
 }
 
-# The register behind a net, through buffers and inverters.
+# The register behind a net, through buffers and inverters. The AND goes on
+# the register's D pin, so the register must hold the net's own value: its QN
+# output reaches the net through an odd number of inverters.
 proc register_behind {net} {
+  set inverters 0
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set output [[$iterm getMTerm] getName]
+      }
     }
     if {$driver eq ""} { error "net [$net getName] has no driver" }
-    if {[is_register $driver]} { return $driver }
+    if {[is_register $driver]} {
+      if {($output eq "QN") != ($inverters % 2 == 1)} {
+        error "[$driver getName] drives the net through $inverters inverters from its $output pin, so it holds the complement"
+      }
+      return $driver
+    }
     if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
       error "net [$net getName] is driven by [$driver getName], neither a register nor a buffer"
     }
+    if {[string match INV* [[$driver getMaster] getName]]} { incr inverters }
     set net [[$driver findITerm A] getNet]
   }
 }
@@ -106,12 +113,15 @@ if {[llength $lag_registers] != 4 || [llength $history_registers] != 2} {
   error "found [llength $lag_registers] lag bank and [llength $history_registers] history bank enable registers"
 }
 
-# next states of the pass and of the read window
+# next states of the pass flags and of the read window
 set pass_busy [register_named {u_regs.pass_busy$*}]
+set pass_clear [register_named {u_regs.pass_clear$*}]
 set read_window [register_named {u_regs.lag_rd_window$*}]
 set pass_busy_next [[$pass_busy findITerm D] getNet]
+set pass_clear_next [[$pass_clear findITerm D] getNet]
 set read_window_next [[$read_window findITerm D] getNet]
 say "pass_busy next state: net [$pass_busy_next getName] at [$pass_busy getName]/D"
+say "pass_clear next state: net [$pass_clear_next getName] at [$pass_clear getName]/D"
 say "lag_rd_window next state: net [$read_window_next getName] at [$read_window getName]/D"
 
 # free sites: runs of filler cells in each row
@@ -208,23 +218,31 @@ proc cells_added {} {
 }
 global_route -start_incremental
 
-# the units' clocks one cycle ahead
-set history_next [new_net eco_history_clock_next]
-set history_driver [new_cell BUFx2_ASAP7_75t_R eco_history_clock_next_buf]
+# whether an access set up now takes place on the next edge
+set not_clear [new_net eco_pass_clear_next_n]
+set clear_inverter [new_cell INVx1_ASAP7_75t_R eco_pass_clear_next_inv]
+[$clear_inverter findITerm A] connect $pass_clear_next
+[$clear_inverter findITerm Y] connect $not_clear
+place_in_fill $clear_inverter {*}[location_of $pass_clear]
+
+set history_next [new_net eco_history_access_next]
+set history_driver [new_cell AND2x2_ASAP7_75t_R eco_history_access_next_and]
 [$history_driver findITerm A] connect $pass_busy_next
+[$history_driver findITerm B] connect $not_clear
 [$history_driver findITerm Y] connect $history_next
 place_in_fill $history_driver {*}[location_of $pass_busy]
 
-set lag_next [new_net eco_lag_clock_next]
-set lag_driver [new_cell OR2x2_ASAP7_75t_R eco_lag_clock_next_or]
-[$lag_driver findITerm A] connect $pass_busy_next
+set lag_next [new_net eco_lag_access_next]
+set lag_driver [new_cell AO21x2_ASAP7_75t_R eco_lag_access_next_ao]
+[$lag_driver findITerm A1] connect $pass_busy_next
+[$lag_driver findITerm A2] connect $not_clear
 [$lag_driver findITerm B] connect $read_window_next
 [$lag_driver findITerm Y] connect $lag_next
 place_in_fill $lag_driver {*}[location_of $read_window]
 
-# each bank enable's next state gated by its unit's clock
-set touched [list $pass_busy_next $read_window_next]
-foreach register [concat $lag_registers $history_registers] clock_next \
+# each bank enable's next state gated by it
+set touched [list $pass_busy_next $pass_clear_next $read_window_next]
+foreach register [concat $lag_registers $history_registers] access_next \
     [list $lag_next $lag_next $lag_next $lag_next $history_next $history_next] {
   set d [$register findITerm D]
   set old_next [$d getNet]
@@ -233,12 +251,12 @@ foreach register [concat $lag_registers $history_registers] clock_next \
   set gated [new_net eco_${base}_next]
   $d disconnect
   [$gate findITerm A] connect $old_next
-  [$gate findITerm B] connect $clock_next
+  [$gate findITerm B] connect $access_next
   [$gate findITerm Y] connect $gated
   $d connect $gated
   lappend touched $old_next
   place_in_fill $gate {*}[location_of $register]
-  say "register [$register getName]: D from [$gate getName] (A [$old_next getName], B [$clock_next getName])"
+  say "register [$register getName]: D from [$gate getName] (A [$old_next getName], B [$access_next getName])"
 }
 global_connect
 

@@ -33,9 +33,25 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # Release 1.4: the functional ECO of the bank enables on release 1.3's routed
-# database (flow variant r14). The stage checks its netlist against the
-# synthesis of release 1.4's RTL only through the equivalence checks, so that
-# netlist is built beside it.
+# database (flow variant r14). The RTL and testbench change is
+# eco/bank_enables.patch, applied to a copy of rtl/, tb/ and the mutant joins
+# under ECO_SOURCE, whose design.json the sign-off of release 1.4 reads.
+ECO_INPUTS = eco/bank_enables.patch design.json $(wildcard rtl/*.sv rtl/models/*.sv tb/* tests/mutants/*.sv)
+
+$(ECO_SOURCE)/design.json: $(ECO_INPUTS)
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb $(ECO_SOURCE)/ && cp -r tests/mutants $(ECO_SOURCE)/tests/
+	patch -s -p1 -d $(ECO_SOURCE) < eco/bank_enables.patch
+	python3 -c "import json, sys; design = json.load(open('design.json')); \
+	  design['files'] = ['$(ECO_SOURCE)/' + path for path in design['files']]; \
+	  design['bench']['files'] = ['$(ECO_SOURCE)/' + path for path in design['bench']['files']]; \
+	  json.dump(design, sys.stdout, indent=2)" > $@.partial
+	mv $@.partial $@
+
+$(RTL_FILES_1_4) $(ECO_SOURCE)/tb/cde_tb.sv $(ECO_SOURCE)/tb/cde_tb_enables.sv: $(ECO_SOURCE)/design.json ;
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/design.json
 R14_RESULTS = $(call flow_results,r14)
 R14_LOGS    = $(call flow_logs,r14)
 R13_RESULTS = $(call flow_results,r13)

@@ -121,7 +121,6 @@ module cde #(
   logic [15:0] cfg_scale;
   logic        pass_clear;
   logic        pass_busy;
-  logic        pass_busy_next;
   logic        framing_error;
   logic        pass_done;
   logic [11:0] sweeps_completed;
@@ -137,7 +136,6 @@ module cde #(
   logic        lag_rd_strobe;
   logic [9:0]  lag_rd_index;
   logic        lag_rd_window;
-  logic        lag_rd_window_next;
   logic [31:0] lag_rd_data;
 
   cde_regs #(
@@ -158,7 +156,6 @@ module cde #(
     .cfg_scale         (cfg_scale),
     .pass_clear        (pass_clear),
     .pass_busy         (pass_busy),
-    .pass_busy_next    (pass_busy_next),
     .sts_busy          (sts_busy),
     .sts_done          (sts_done),
     .sts_error         (sts_error),
@@ -177,7 +174,6 @@ module cde #(
     .lag_rd_strobe     (lag_rd_strobe),
     .lag_rd_index      (lag_rd_index),
     .lag_rd_window     (lag_rd_window),
-    .lag_rd_window_next(lag_rd_window_next),
     .lag_rd_data       (lag_rd_data)
   );
 
@@ -189,15 +185,6 @@ module cde #(
     unit_enable = {UNITS{pass_busy}} | unit_rst;
     unit_enable[LAG_ACCUM] = pass_busy | unit_rst[LAG_ACCUM] | lag_rd_window;
   end
-
-  // The same enables one cycle ahead, for the units that set up a bank
-  // access in the cycle before it: the access waits for an edge that the gate
-  // will pass. A unit in reset holds its bank enables low itself.
-  logic history_clock_next;
-  logic lag_clock_next;
-
-  assign history_clock_next = pass_busy_next;
-  assign lag_clock_next = pass_busy_next | lag_rd_window_next;
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_gate
     cde_clock_gate u_gate (
@@ -301,7 +288,6 @@ module cde #(
     .clk          (unit_clk[HISTORY]),
     .rst          (unit_rst[HISTORY]),
     .pass_clear   (pass_clear),
-    .clock_next   (history_clock_next),
     .env_valid    (env_valid),
     .env_upper    (env_upper),
     .env_t        (env_t),
@@ -391,7 +377,6 @@ module cde #(
     .clk             (unit_clk[LAG_ACCUM]),
     .rst             (unit_rst[LAG_ACCUM]),
     .pass_clear      (pass_clear),
-    .clock_next      (lag_clock_next),
     .lag_valid       (lag_valid),
     .lag_index       (lag_index),
     .lag_first       (lag_first),

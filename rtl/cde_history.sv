@@ -7,8 +7,6 @@ module cde_history (
   input  logic         clk,
   input  logic         rst,
   input  logic         pass_clear,
-  // the unit's clock runs in the next cycle
-  input  logic         clock_next,
 
   // envelope stream
   input  logic         env_valid,
@@ -94,16 +92,14 @@ module cde_history (
   assign write_even = write_pending & ~write_bank & ~read_even;
   assign write_odd = write_pending & write_bank & ~read_odd;
 
-  // A bank access is set up only for an edge that the unit's clock gate will
-  // pass, so none is left waiting when a pass stops (design review C8).
   always_ff @(posedge clk) begin
     if (rst || pass_clear) begin
       even_ce <= 1'b0;
       odd_ce <= 1'b0;
       window_load <= 2'b00;
     end else begin
-      even_ce <= (read_even | write_even) & clock_next;
-      odd_ce <= (read_odd | write_odd) & clock_next;
+      even_ce <= read_even | write_even;
+      odd_ce <= read_odd | write_odd;
       window_load <= {odd_ce & ~odd_we, even_ce & ~even_we};
     end
   end

@@ -72,31 +72,31 @@ scan-shift-negative: $(KIT_CELLS) $(CHECK_NETLIST)
 
 # four-state reset of the RTL and the synthesized netlist
 
-reset-check: $(KIT_CELLS)
+reset-check: $(KIT_CELLS) $(RELEASE_SOURCE)
 	CDE_SIM="$(CHECK_SIM)" python3 scripts/reset_check.py --name rtl --work $(CHECKS_DIR)/reset_rtl \
 	  $(KIT_CELLS) $(SIM_MODELS) $(RTL_FILES)
 	CDE_SIM="$(CHECK_GATE_SIM)" python3 scripts/reset_check.py --name netlist --work $(CHECKS_DIR)/reset_netlist \
 	  $(KIT_CELLS) $(SIM_MODELS) $(RESET_NETLIST)
 
 # The register file's copy loses the reset of sts_done.
-reset-check-negative: $(KIT_CELLS)
+reset-check-negative: $(KIT_CELLS) $(RELEASE_SOURCE)
 	mkdir -p $(NEGATIVE_DIR)
-	sed '0,/sts_done <= 1.b0;/{//d}' rtl/cde_regs.sv > $(NEGATIVE_DIR)/cde_regs.sv
-	! cmp -s rtl/cde_regs.sv $(NEGATIVE_DIR)/cde_regs.sv
+	sed '0,/sts_done <= 1.b0;/{//d}' $(RTL_DIR)/cde_regs.sv > $(NEGATIVE_DIR)/cde_regs.sv
+	! cmp -s $(RTL_DIR)/cde_regs.sv $(NEGATIVE_DIR)/cde_regs.sv
 	$(call must_fail,CDE_SIM="$(CHECK_SIM)" python3 scripts/reset_check.py --name rtl --work $(NEGATIVE_DIR)/reset_rtl \
-	  $(KIT_CELLS) $(SIM_MODELS) $(patsubst rtl/cde_regs.sv,$(NEGATIVE_DIR)/cde_regs.sv,$(RTL_FILES)),$(NEGATIVE_DIR)/reset.log,^FAIL sts_done)
+	  $(KIT_CELLS) $(SIM_MODELS) $(patsubst $(RTL_DIR)/cde_regs.sv,$(NEGATIVE_DIR)/cde_regs.sv,$(RTL_FILES)),$(NEGATIVE_DIR)/reset.log,^FAIL sts_done)
 
 # The capture unit's copy loses the reset disable of its handover assertion,
 # which then sees the registers unknown at the first clk edge.
 NEGATIVE_TARGETS += reset-check-assertion-negative
 .PHONY: reset-check-assertion-negative
 
-reset-check-assertion-negative: $(KIT_CELLS)
+reset-check-assertion-negative: $(KIT_CELLS) $(RELEASE_SOURCE)
 	mkdir -p $(NEGATIVE_DIR)
-	sed 's/disable iff (clear) \(!(slice_read \)/\1/' rtl/cde_capture.sv > $(NEGATIVE_DIR)/cde_capture.sv
-	! cmp -s rtl/cde_capture.sv $(NEGATIVE_DIR)/cde_capture.sv
+	sed 's/disable iff (clear) \(!(slice_read \)/\1/' $(RTL_DIR)/cde_capture.sv > $(NEGATIVE_DIR)/cde_capture.sv
+	! cmp -s $(RTL_DIR)/cde_capture.sv $(NEGATIVE_DIR)/cde_capture.sv
 	$(call must_fail,CDE_SIM="$(CHECK_SIM)" python3 scripts/reset_check.py --name rtl --work $(NEGATIVE_DIR)/reset_assertion \
-	  $(KIT_CELLS) $(SIM_MODELS) $(patsubst rtl/cde_capture.sv,$(NEGATIVE_DIR)/cde_capture.sv,$(RTL_FILES)),$(NEGATIVE_DIR)/reset_assertion.log,^FAIL assertions [1-9][0-9]* errors before the release .*not handed over)
+	  $(KIT_CELLS) $(SIM_MODELS) $(patsubst $(RTL_DIR)/cde_capture.sv,$(NEGATIVE_DIR)/cde_capture.sv,$(RTL_FILES)),$(NEGATIVE_DIR)/reset_assertion.log,^FAIL assertions [1-9][0-9]* errors before the release .*not handed over)
 
 # SLVT share
 

@@ -9,7 +9,7 @@ LONG_RUN_TIMEOUT ?= 600
 # The kit's own models of the flops and clock gates that the RTL instantiates.
 # The zero-delay copy of the other checks made this run three times slower.
 BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_FILES = $(BENCH_CELLS) $(SIM_MODELS) $(RTL_FILES) tb/cde_tb.sv tb/cde_tb_enables.sv
+BENCH_FILES = $(BENCH_CELLS) $(SIM_MODELS) $(RTL_FILES) $(BENCH_DIR)/cde_tb.sv $(BENCH_DIR)/cde_tb_enables.sv
 
 # The bench in four states from its own work folder, $(1) the case folder,
 # $(2) the work folder, $(3) the plusargs and $(4) further simulator options.
@@ -31,11 +31,11 @@ bench_run = ( mkdir -p $(2) && printf '%s\n' $(abspath $(BENCH_FILES)) > $(2)/fi
 
 # one whole pass of 2048 sweeps, with A(l) near 2^30 in the 32-bit accumulators
 
-long-run:
+long-run: $(RELEASE_SOURCE)
 	@$(call bench_run,tests/cases,$(CHECKS_DIR)/long_run,$(LONG_RUN_ARGS))
 
 # The copy of the case expects PEAK_VALUE 0, on line 1026 of its expect files.
-long-run-negative:
+long-run-negative: $(RELEASE_SOURCE)
 	rm -rf $(NEGATIVE_DIR)/cases && mkdir -p $(NEGATIVE_DIR)/cases
 	cp -r tests/cases/sweeps2048 $(NEGATIVE_DIR)/cases/
 	sed -i '1026s/.*/00000000/' $(NEGATIVE_DIR)/cases/sweeps2048/expect_L*.hex
@@ -53,7 +53,7 @@ LANES_RUNS ?= 16:workload:11 16:formats:12 16:control:13 16:framing:14 16:lag_ba
               64:workload:21 64:formats:22 64:control:23 64:framing:24 64:lag_banks:25
 
 # Each run must also end with the enable checks' summary, as in enable-check.
-lanes-run:
+lanes-run: $(RELEASE_SOURCE)
 	@failed=0; for run in $(LANES_RUNS); do \
 	  lanes=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; seed=$${rest#*:}; work=$(CHECKS_DIR)/lanes_run/L$$lanes/$$test; \
 	  $(call bench_run,tests/cases,$$work,+test=$$test +seed=$$seed +period_ns=0.941,-D CDE_TB_LANES=$$lanes) \
@@ -64,12 +64,12 @@ lanes-run:
 
 # The lag accumulator's copy writes each bank two cycles after its read, the
 # fault of review finding S3, which only 64 lanes show.
-lanes-run-negative:
+lanes-run-negative: $(RELEASE_SOURCE)
 	rm -rf $(NEGATIVE_DIR)/lanes && mkdir -p $(NEGATIVE_DIR)/lanes
-	cp -r rtl $(NEGATIVE_DIR)/lanes/
+	cp -r $(RTL_DIR) $(NEGATIVE_DIR)/lanes/rtl
 	patch -s -p1 -d $(NEGATIVE_DIR)/lanes < tests/faults/s3_lag_write_two_after_read.patch
 	$(call must_fail,$(MAKE) --no-print-directory lanes-run LANES_RUNS=64:workload:21 \
-	  CHECKS_DIR=$(NEGATIVE_DIR)/lanes/checks RTL_FILES="$(addprefix $(NEGATIVE_DIR)/lanes/,$(RTL_FILES))",$(NEGATIVE_DIR)/lanes_run.log,^FAIL bench_run .*accessed twice)
+	  CHECKS_DIR=$(NEGATIVE_DIR)/lanes/checks RTL_FILES="$(patsubst $(RTL_DIR)/%,$(NEGATIVE_DIR)/lanes/rtl/%,$(RTL_FILES))",$(NEGATIVE_DIR)/lanes_run.log,^FAIL bench_run .*accessed twice)
 
 # The sign-off's runs with the enable probes bound into the SRAM models,
 # which the sign-off's bench may not do since it allows no look inside the
@@ -86,26 +86,36 @@ enable_runs = failed=0; for run in $(ENABLE_RUNS); do \
 	    { echo "FAIL enable_check +test=$$test: no summary of the enable checks"; failed=1; }; \
 	done; exit $$failed
 
-enable-check:
+enable-check: $(RELEASE_SOURCE)
 	@$(call enable_runs,$(CHECKS_DIR)/enable_check)
 
 # Mutant 14 of the sign-off's draw holds the enable of one slice buffer high.
-enable-check-negative:
+enable-check-negative: $(RELEASE_SOURCE)
 	rm -rf $(NEGATIVE_DIR)/enables && mkdir -p $(NEGATIVE_DIR)/enables
-	cp -r rtl $(NEGATIVE_DIR)/enables/
+	cp -r $(RTL_DIR) $(NEGATIVE_DIR)/enables/rtl
 	patch -s -p1 -d $(NEGATIVE_DIR)/enables < tests/mutants/014_slice_buffer_ce.patch
 	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=workload:1 \
-	  CHECKS_DIR=$(NEGATIVE_DIR)/enables/checks RTL_FILES="$(addprefix $(NEGATIVE_DIR)/enables/,$(RTL_FILES))",$(NEGATIVE_DIR)/enable_check.log,^FAIL bench_run .*macro enables)
+	  CHECKS_DIR=$(NEGATIVE_DIR)/enables/checks RTL_FILES="$(patsubst $(RTL_DIR)/%,$(NEGATIVE_DIR)/enables/rtl/%,$(RTL_FILES))",$(NEGATIVE_DIR)/enable_check.log,^FAIL bench_run .*macro enables)
 
-# Release 1.3's lag accumulator, history and register file leave a bank
-# access set up when a pass stops (design review C8), and its framing run
-# must fail on that access.
+# The frozen RTL of release 1.3 leaves a bank access set up when a pass
+# stops (design review C8), and under release 1.4's testbench its lag bank
+# run, whose stops restart at LAG_VALUE reads, must fail on that access.
 NEGATIVE_TARGETS += enable-check-stale-negative
 .PHONY: enable-check-stale-negative
 
-enable-check-stale-negative:
+enable-check-stale-negative: $(ECO_SOURCE)/design.json
 	rm -rf $(NEGATIVE_DIR)/stale && mkdir -p $(NEGATIVE_DIR)/stale
-	test $(words $(filter rtl/release_1.3/%,$(RTL_FILES_1_3))) -eq 4 || \
-	  { echo "FAIL enable_check_stale: rtl/release_1.3 does not hold release 1.3's four files"; false; }
-	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=framing:4 \
-	  CHECKS_DIR=$(NEGATIVE_DIR)/stale/checks RTL_FILES="$(RTL_FILES_1_3)",$(NEGATIVE_DIR)/enable_check_stale.log,^FAIL bench_run .*set up before its clock stopped)
+	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=lag_banks:10 \
+	  CHECKS_DIR=$(NEGATIVE_DIR)/stale/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=$(ECO_SOURCE)/tb,$(NEGATIVE_DIR)/enable_check_stale.log,^FAIL bench_run .*set up before its clock stopped)
+
+# The frozen RTL can perform a bank access on the edge that ends the cycle
+# of pass_clear, at an arm after a stop and at an ARM with ABORT in
+# mid-sweep, and under release 1.4's testbench its control run must fail on
+# such an access.
+NEGATIVE_TARGETS += enable-check-clear-negative
+.PHONY: enable-check-clear-negative
+
+enable-check-clear-negative: $(ECO_SOURCE)/design.json
+	rm -rf $(NEGATIVE_DIR)/clear && mkdir -p $(NEGATIVE_DIR)/clear
+	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=control:6 \
+	  CHECKS_DIR=$(NEGATIVE_DIR)/clear/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=$(ECO_SOURCE)/tb,$(NEGATIVE_DIR)/enable_check_clear.log,^FAIL bench_run .*on the edge that clears the unit)

@@ -1,7 +1,10 @@
 # faults: the fix of each serious review finding undone
 #
 # Each configuration names its release, which the faults that build then
-# build, and rtl_faults, the copies of the patches that match its RTL.
+# build, and rtl_faults, the folder of the patches that match its RTL:
+# tests/faults for rtl/, tests/faults/release_1.4 for release 1.4's copy.
+# Release 1.4's copy of the RTL must not be made again over a planted fault,
+# so the commands that run make keep it as it is (-o).
 
 # first review
 [[fault]]
@@ -19,12 +22,12 @@ fails = "bench:run/test=formats,seed=3"
 [[fault]]
 name = "s3_lag_write_two_after_read"
 patch = "$rtl_faults/s3_lag_write_two_after_read.patch"
-command = "make lanes-run LANES_RUNS=64:workload:21 RELEASE=$release"
+command = "make lanes-run LANES_RUNS=64:workload:21 RELEASE=$release -o build/eco_r14/design.json"
 says = "accessed twice"
 
 [[fault]]
 name = "s4_three_entry_upper_queue"
-patch = "tests/faults/s4_three_entry_upper_queue.patch"
+patch = "$rtl_faults/s4_three_entry_upper_queue.patch"
 fails = "bench:run/test=workload,seed=1"
 
 # The reset check also simulates the synthesized netlist, so the patched RTL
@@ -32,18 +35,18 @@ fails = "bench:run/test=workload,seed=1"
 [[fault]]
 name = "s5_gate_enable_without_reset"
 patch = "$rtl_faults/s5_gate_enable_without_reset.patch"
-build = "make synth THREADS=1 RELEASE=$release"
-command = "make reset-check CHECK_THREADS=1 RELEASE=$release"
+build = "make synth THREADS=1 RELEASE=$release -o build/eco_r14/design.json"
+command = "make reset-check CHECK_THREADS=1 RELEASE=$release -o build/eco_r14/design.json"
 says = "FAIL status_read"
 
 # The chains are stitched at placement, so the shift runs on the placed
 # netlist and not on the final one. The clean copy shifts through the placed
 # database of the layout, and the patched copy through its own placement.
-# Every release's placement comes from release 1.3's RTL, so the fault is
-# planted there.
+# Every release's placement comes from the frozen RTL in rtl/, so the fault
+# is planted there.
 [[fault]]
 name = "s5_gate_test_enable_off"
-patch = "tests/faults/release_1.3/s5_gate_test_enable_off.patch"
+patch = "tests/faults/s5_gate_test_enable_off.patch"
 build = "make place THREADS=1 RELEASE=$release"
 needs = ["build/flow/results/asap7/cde/$flow_variant/3_place.odb"]
 command = "make scan-shift CHECK_STAGE=3_place CHECK_THREADS=1 RELEASE=$release"
@@ -51,12 +54,12 @@ says = "FAIL scan_shift"
 
 [[fault]]
 name = "s6_capture_locked_across_arm"
-patch = "tests/faults/s6_capture_locked_across_arm.patch"
+patch = "$rtl_faults/s6_capture_locked_across_arm.patch"
 fails = "bench:run/test=framing,seed=4"
 
 [[fault]]
 name = "s7_latch_on_last_write"
-patch = "tests/faults/s7_latch_on_last_write.patch"
+patch = "$rtl_faults/s7_latch_on_last_write.patch"
 fails = "bench:run/test=peaks,seed=2"
 
 [[fault]]
@@ -74,17 +77,17 @@ fails = "bench:run/test=framing,seed=4"
 
 [[fault]]
 name = "r2_request_record_reset"
-patch = "tests/faults/r2_request_record_reset.patch"
+patch = "$rtl_faults/r2_request_record_reset.patch"
 fails = "bench:run/test=resets,seed=7"
 
 [[fault]]
 name = "r3_ack_follows_answer"
-patch = "tests/faults/r3_ack_follows_answer.patch"
+patch = "$rtl_faults/r3_ack_follows_answer.patch"
 fails = "bench:run/test=resets,seed=7"
 
 [[fault]]
 name = "r4_first_sweep_block_zero"
-patch = "tests/faults/r4_first_sweep_block_zero.patch"
+patch = "$rtl_faults/r4_first_sweep_block_zero.patch"
 fails = "bench:run/test=control,seed=6"
 
 # found in verification

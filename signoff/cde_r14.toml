@@ -2,7 +2,7 @@
 
 include = ["signoff/cde.limits.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
 name = "cde-r14"
-design = "design.json"
+design = "build/eco_r14/design.json"
 
 # committed views, the release that the faults build, the flow variant of
 # its placement and the fault patches that match its RTL
@@ -10,7 +10,7 @@ design = "design.json"
 views = "views"
 release = "1.4"
 flow_variant = "r13"
-rtl_faults = "tests/faults"
+rtl_faults = "tests/faults/release_1.4"
 
 # The ECO's layout is compared with the synthesis of release 1.4's RTL.
 [files]
