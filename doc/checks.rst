@@ -208,9 +208,11 @@ or history bank access that a stopped pass left set up, and that takes
 place when the unit's clock gate opens again, fails the run. The negative
 test applies mutant 14 of the sign-off's draw (one slice buffer's enable
 held high) to a copy of the RTL, and the workload run must fail on an
-enable check. A second one, ``enable-check-stale-negative``, runs the
-framing run on release 1.3's RTL (rtl/release_1.3 in place of the four
-files that release 1.4 changed), which must fail on such an access.
+enable check. Two more run release 1.4's testbench on the frozen RTL of
+release 1.3 in rtl/. In ``enable-check-stale-negative`` the lag bank run
+must fail on an access that a stopped pass left set up, and in
+``enable-check-clear-negative`` the control run must fail on an access on
+an edge that clears its unit.
 
 Testbench at other lane counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -360,14 +360,19 @@ from a review of the plan. None changes the architecture.
        per macro and stop that the function does not need.
      - minor
      - Fixed in release 1.4. Each bank enable register takes its request
-       ANDed with its unit's clock enable for the next cycle, the next
-       states of pass_busy and lag_rd_window, so a request in the last
-       cycle of a pass is dropped instead of waiting for the gate to open.
-       No register is added, and the results and the model do not change.
-       The layout takes it as an ECO on release 1.3's routed database.
-     - The enable checks now fail a run on such an access by default
-       (``make enable-check`` and ``make lanes-run``). Release 1.3's RTL
-       fails them (run 032) and release 1.4's passes (run 033).
+       ANDed with access_next, high only if the unit's gate will pass the
+       next edge and that edge does not clear the unit (next states of
+       pass_busy, pass_clear and lag_rd_window). A request in the last
+       cycle of a pass, or in the cycle of ARM with ABORT, is dropped. No
+       register is added. The pass results and the model do not change,
+       though after an aborted pass LAG_VALUE can differ from release 1.3
+       for the lag that was being updated, as the interface allows. The
+       change is eco/bank_enables.patch, and the layout takes it as an ECO
+       on release 1.3's routed database.
+     - The enable checks now fail a run on an access left set up by a stop
+       or falling on a clearing edge (``make enable-check`` and ``make
+       lanes-run``). The frozen RTL fails them (runs 032 and 035) and
+       release 1.4's passes (run 035).
 
 Review of release 1.2's plan
 ----------------------------
@@ -502,3 +507,94 @@ requirements, the release notes and run 030, with the same brief.
      - minor
      - They now say that the rule is kept and the order follows the tree.
      - None.
+
+Review of release 1.4's change
+------------------------------
+
+The changed sections of the plan (Macro enables, RTL freeze), the
+interface's paragraphs on the lag banks after a stop, the C8 row, the
+release notes, the integration notes and runs 032 to 034 were reviewed
+against the requirements and the RTL of the first form of the fix (commit
+61f9df0), with the same brief. That review ran no tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - F1
+     - ARM with ABORT during a pass keeps the gates open, so a bank access
+       set up in that cycle still took place on the clearing edge of the
+       new pass, and the enable checks paused there.
+     - serious
+     - access_next also excludes the next state of pass_clear (one
+       inverter more in the ECO). The enable checks now fail on any bank
+       access on a clearing edge, and the control run writes ARM with
+       ABORT in mid-sweep.
+     - ``make enable-check``, ``make enable-check-clear-negative`` (run
+       035).
+   * - F2
+     - The requirements keep a frozen design's RTL and tests as they are
+       and put an ECO's RTL or test change in eco/ as a patch that make
+       applies to a copy. rtl/ and tb/ had been edited in place.
+     - serious
+     - rtl/ and tb/ are the frozen design again. eco/bank_enables.patch
+       holds the change, and make applies it under build/eco_r14, whose
+       design file the sign-off of release 1.4 reads. CI proves the placed
+       netlist against the frozen RTL and release 1.4's synthesis against
+       its own.
+     - ``make ci`` (run 035).
+   * - F3
+     - The documents said the results do not change, while LAG_VALUE after
+       an aborted pass can differ for the lag that was being updated.
+     - minor
+     - Said so in the C8 row, the release notes and run 033.
+     - Run 033.
+   * - F4 to F7
+     - The interface's wording on a stop: "the core's clock runs on", an
+       update "in flight" that did complete, no mention of a core reset
+       during a pass, and "after a reset" for the core reset alone.
+     - minor
+     - Reworded in the interface and the plan.
+     - None.
+   * - F8, F9
+     - Setup and hold figures given as unchanged where shift and func
+       differ, and figures cited to runs that did not hold them.
+     - minor
+     - Corrected, and the figures added to the run records.
+     - Run 035.
+   * - F10
+     - The inconclusive equivalence run on the ECO's final netlist was not
+       in a run record.
+     - minor
+     - Recorded in run 033.
+     - Run 033.
+   * - F11
+     - The README's picture had grown to 4 MB.
+     - minor
+     - Written again at the size of release 1.3's.
+     - None.
+   * - F12, F15, F16
+     - Wording: "no bank after a stop" ignores LAG_VALUE reads, strings of
+       clauses, and a synthesized cell count given for the layout.
+     - minor
+     - Reworded.
+     - None.
+   * - F13
+     - The new paths' slack was compared across different parasitics, and
+       run 034 left out what the sign-off's checks do not cover.
+     - minor
+     - Both runs now compare with the flow's own parasitics and list what
+       was left out.
+     - Runs 033, 035.
+   * - F14
+     - The ECO traced the banks' enables through inverters without checking
+       polarity, and its header summarized its steps.
+     - minor
+     - It stops unless the register reaches ce_in through an odd number of
+       inverters from QN, and the header is one line.
+     - ``make eco-r14``.

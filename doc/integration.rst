@@ -11,13 +11,13 @@ top-level owner needs to place, connect and time the block. The ports and
 registers themselves are in the interface document (Lintonite-CDE interface).
 
 Every figure below names the run it comes from. The views are those of
-release 1.4 (release run 034), which is release 1.3's layout after a
+release 1.4 (release run 035), which is release 1.3's layout after a
 functional ECO (run 033). For the top level it changes the netlist, the
-SPEF and the timing models, and nothing at the ports: the LEF, the pins,
+SPEF and the timing models, and nothing at the ports. The LEF, the pins,
 obstructions and outline, and the stand-alone SDCs are byte for byte those
 of release 1.3 (and the LEF that of releases 1.0 to 1.2), and the models'
-arcs moved by 0.16 ps at most. The ECO added eight cells and rerouted 16
-nets inside the block. The block has no spare cells, so the change was an
+arcs moved by 0.16 ps at most (run 033). The ECO added nine cells and
+rerouted 18 nets inside the block. The block has no spare cells, so the change was an
 all-layer ECO, and a later one will be too. The clock tree is release
 1.3's (run 030), so the clocking figures below still hold. The views of
 releases 1.3 and 1.2 stay under views/release_1.3/ and views/release_1.2/,
@@ -30,7 +30,7 @@ Clocking
 The clock tree is built inside the block from each clock pin. The figures
 are nominal, measured from an ideal edge at the pin, in the flat timing of
 the release layout (``make views``, run 031; release 1.4's ECO left the
-tree as it was, and its views give the same figures, run 034), and the
+tree as it was, and its views give the same figures, run 035), and the
 models' clock tree paths equal them.
 
 .. list-table::
@@ -390,28 +390,27 @@ Power and cell figures
    * - Idle over full-load standard-cell power
      - 4.4% (1.023 over 23.208 mW)
      - 15% at most
-     - own checks of run 034
+     - own checks of run 035
    * - Flops behind a clock gate
      - 97.0% (7,538 of 7,774)
      - 85% at least
-     - own checks of run 034
+     - own checks of run 035
    * - Vt mix of the standard cells
      - 15,774 LVT, 25,940 RVT, 2,374 SLVT (5.4%)
      - SLVT 32% at most
-     - own checks of run 034
+     - own checks of run 035
    * - Power over the workload
      - 47.33 mW, 32.6 mW of it in the SRAMs
      -
-     - sign-off of run 034
+     - sign-off of run 035
 
-Run 034 is the release run of 1.4, whose tree is release 1.3's (run 030).
-The SRAM power is an estimate from their typical-only views. The ECO's
-eight cells take 1.5 uW at full load, and the full-load standard-cell power
-is 23.208 mW, under release 1.1's (23.223 mW) and 1.0 mW under release
-1.2's (24.206 mW); the idle power is release 1.3's, down from 1.103 mW
-(release 1.2) and 1.129 mW (release 1.1). The block no longer enables a
-lag or history bank after a stopped pass, which saves one to four SRAM
-accesses a stop (run 033). In the load window every clock gate is open
+Run 035 is the release run of 1.4, whose tree is release 1.3's (run 030).
+The SRAM power is an estimate from their typical-only views. The ECO's nine
+cells take 1.5 uW at full load. The full-load standard-cell power is 23.208
+mW, under release 1.1's (23.223 mW) and 1.0 mW under release 1.2's (24.206
+mW). The idle power is release 1.3's, down from 1.103 mW (release 1.2) and
+1.129 mW (release 1.1). The block no longer performs a bank access that a
+stopped pass left set up, up to four at a stop that had one (run 033). In the load window every clock gate is open
 on every cycle, so the clock network's 4.614 mW is set by the tree alone:
 2.12 mW in the register clock pins, 0.85 mW in the wires and 1.39 mW in its
 cells' internal energy (``make power-split``). The tree's upper levels and
@@ -431,7 +430,7 @@ The block takes 2.5% (17.5 mV) of the 3% static drop, measured from these
 landings down, and the top must keep its own drop, from its bumps to the
 landings, within the other 0.5% (3.5 mV). Under this connection the
 sign-off's analysis of release 1.4 reads 1.19% on VDD and 1.54% on VSS over
-the workload, at the slice buffers (run 034), as for release 1.3, and
+the workload, at the slice buffers (run 035), as for release 1.3, and
 release 1.3 read 1.68% and 2.17% over the sweeps alone with the SRAMs'
 Liberty power added to their specified currents (run 031).
 The block's own check (``make ir-drop``: the load window of the workload,

@@ -319,19 +319,18 @@ The lag banks hold the accumulated correlation of every lag of the last pass
 that reached its last sweep, until the next pass writes them. A pass that
 is aborted or ends on an error part way through sweep i leaves each lag
 either as sweep i-1 left it (for i = 0, as the earlier pass left it) or with
-the update of sweep i. An update that was still in flight when the pass
-stopped is dropped, so no lag is written again by that work, however many
-LAG_VALUE reads follow. The one exception is ARM and ABORT together: the
-core's clock then runs on, an update already set up for the next cycle is
-written in that cycle, and the new pass's first sweep writes every lag
-again.
+the update of sweep i. A lag update whose bank write was not under way by
+the pass's last cycle is dropped, so work left in the pipeline never writes
+a lag, however many LAG_VALUE reads follow. That holds for ARM and ABORT
+together too.
 
 From the end of a pass, normal or not, to the next arm, the history banks
 are neither read nor written, and a lag bank is read only for a LAG_VALUE
-read, one word of one bank for each read. No bank is written. The same
-holds in the first cycle after a core reset ends and until the next arm.
-Each bank is an SRAM with its own enable, and an access that the function
-does not ask for costs power that the block's figures leave out.
+read, one word of one bank for each read. No bank is written, and none is
+accessed on the edge on which an arm clears the units. The same holds from
+the first cycle after a core reset ends until the next arm. A core reset
+during a pass or a LAG_VALUE read may let the one access set up before it
+take place on its first clk edge.
 
 Pass control
 ------------

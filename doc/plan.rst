@@ -341,21 +341,24 @@ drop and idle power limits assume exactly the accesses below, so any other
 enable is a fault. Outside a pass no macro is enabled, except one lag bank
 for each LAG_VALUE read. A core reset that arrives while a unit's clock runs
 may let an access that was set up before it take place on its first clk
-edge, and none after that. In the first cycle after a reset ends no macro is
-enabled.
+edge, and none after that. In the first cycle after a core reset ends no
+macro is enabled.
 
 The lag and history banks take their enable, write enable and address from
 registers, set up in the cycle before the access. Their units sit behind
-coarse clock gates that close when a pass ends, so a request is set up only
-for an edge that the gate will pass: each bank enable register takes its
-request ANDed with its unit's clock enable for the next cycle. That is the
-next state of pass_busy for the history unit, and of pass_busy or
-lag_rd_window for the lag accumulator, both computed in the register file.
-A request that falls in the last cycle of a pass, on ABORT, a framing
-error or the normal end, is therefore dropped. Without the AND it would
-wait in the register and take place on the unit's first edge after its
-gate opened again, at the next arm, LAG_VALUE read or core reset (design
-review C8).
+coarse clock gates that close when a pass ends, and an arm returns them to
+idle on the edge after pass_clear. So each bank enable register takes its
+request ANDed with access_next, which is high only if the unit's gate will
+pass the next edge and that edge does not clear the unit. For the history
+unit that is the next state of pass_busy without that of pass_clear, and
+the lag accumulator adds the next state of lag_rd_window for LAG_VALUE
+reads. The register file computes all three. A request in the last cycle
+of a pass is therefore dropped, whether the pass ends on ABORT, a framing
+error or normally, and so is one in the cycle of ARM with ABORT, where the
+gates stay open through the clear. Without the AND the request would wait
+in the register and take place on the unit's first edge after its gate
+opened again, at the next arm, LAG_VALUE read or core reset, or on the
+clearing edge (design review C8).
 
 Block n of a pass uses slice buffer set n mod 2 and no other:
 
@@ -412,7 +415,8 @@ in 2 of every 4 cycles at 32 lanes (one read and one write per lag of its
 own), which is 25% at 16 lanes and every cycle at 64 lanes. The testbench,
 built with its enable probes, checks every enable of the ten macros against
 these rules at 16, 32 and 64 lanes (Testbench, section Macro enables), and
-fails a run on any access that a stopped pass left set up.
+fails a run on any access that a stopped pass left set up or that falls on
+an edge that clears a unit.
 
 Clocks, gating and modes
 ------------------------
@@ -760,11 +764,11 @@ around a core of 135.972 x 170.100 um (23,128.8 um2). A later change to the
 RTL needs a reason from a report, a review finding or a failing test, and
 is recorded with it.
 
-Release 1.4 changes the RTL once, for design review C8: the bank enable
-registers of the lag accumulator and the history unit take their unit's
-clock enable for the next cycle (section Macro enables), which the register
-file gives as the next states of pass_busy and lag_rd_window. No register
-is added. The failing enable checks of release 1.3's RTL give the reason,
-and the layout carries the change as an ECO on release 1.3's routed
-database. Releases 1.0 to 1.3 are built from release 1.3's RTL, whose four
-changed files stay in rtl/release_1.3.
+Release 1.4 changes the RTL once, for design review C8. The bank enable
+registers of the lag accumulator and the history unit take access_next
+(section Macro enables), which the register file gives from the next states
+of pass_busy, pass_clear and lag_rd_window. No register is added. The
+failing enable checks of the frozen RTL give the reason. As an ECO, the
+change leaves rtl/ and tb/ frozen: it is eco/bank_enables.patch, which make
+applies to a copy of them, and the layout carries it as an ECO on release
+1.3's routed database.

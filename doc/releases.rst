@@ -2,56 +2,61 @@ Lintonite-CDE releases
 ======================
 
 Each release is a routed layout at LANES 32 with its hand-off views.
-Releases 1.0 to 1.3 lay out release 1.3's RTL, whose four files that release
-1.4 changed are kept in rtl/release_1.3, and release 1.4 is release 1.3's
-layout after a functional ECO for its own RTL in rtl/. ``make`` builds
-release 1.4, and ``make RELEASE=1.3``, ``1.2``, ``1.1`` or ``1.0`` (with
-``views``, ``signoff`` or ``checks`` after it) builds an earlier release's
-layout and takes its RTL, views, sign-off and checks from there. The
-committed views of release 1.4 are in views/, those of releases 1.3 and
-1.2 in views/release_1.3/ and views/release_1.2/, and those of releases
-1.0 and 1.1 in views/release_1.1/.
+Releases 1.0 to 1.3 lay out the frozen RTL in rtl/, and release 1.4 is
+release 1.3's layout after a functional ECO, whose RTL and testbench change
+is eco/bank_enables.patch, applied by make to a copy under build/eco_r14.
+``make`` builds release 1.4, and ``make RELEASE=1.3``, ``1.2``, ``1.1`` or
+``1.0`` (with ``views``, ``signoff`` or ``checks`` after it) builds an
+earlier release's layout and takes its RTL, views, sign-off and checks
+from there. The committed views of release 1.4 are in views/, those of
+releases 1.3 and 1.2 in views/release_1.3/ and views/release_1.2/, and
+those of releases 1.0 and 1.1 in views/release_1.1/.
 
 Release 1.4
 -----------
 
 Release 1.4 removes the bank access that a stopped pass left set up
 (design review C8). Each bank enable register of the lag accumulator and
-the history unit takes its request ANDed with its unit's clock enable for
-the next cycle, the next states of pass_busy and lag_rd_window, so nothing
-waits in those registers while a clock gate is closed. The enable checks
-now fail a run on such an access (run 032, where release 1.3's RTL fails
-them). The layout is release 1.3's routed database after a functional ECO
-(flow variant r14, eco/bank_enables.tcl), and its sign-off is
-signoff/cde_r14.toml, whose frozen check starts from release 1.3's final
-DEF (run 033). The release run is run 034: SIGNOFF PASS cde-r14 from a
-clean checkout of commit 8255824, every own check passing, and releases 1.0
-to 1.3 rebuilt byte for byte.
+the history unit takes its request ANDed with access_next, high only if
+the unit's clock gate will pass the next edge and that edge does not clear
+the unit, so nothing waits in those registers while a gate is closed, and
+nothing is accessed on the edge that an arm clears. The enable checks now
+fail a run on either kind of access, and the frozen RTL fails them (runs
+032 and 033). The layout is release 1.3's routed database after a
+functional ECO (flow variant r14, eco/bank_enables.tcl), and its sign-off
+is signoff/cde_r14.toml, whose frozen check starts from release 1.3's final
+DEF (run 033). The release run is run 035.
 
 Changed from release 1.3:
 
 * The RTL of the register file, the lag accumulator, the history unit and
-  the top, and the netlist: eight cells (a BUFx2, an OR2x2 and six AND2x2,
-  all RVT) on free sites beside their loads, each in place of one filler
-  cell, and 16 nets routed again. It is an all-layer ECO, since the block
+  the top, as eco/bank_enables.patch, and the testbench's enable checks and
+  runs with it.
+* The netlist: nine cells (an INVx1, an AO21x2 and seven AND2x2, all RVT)
+  on free sites beside their loads, each in place of one or two filler
+  cells, and 18 nets routed again. It is an all-layer ECO, since the block
   has no spare cells.
-* Standard-cell power at load 23.2077 mW (23.2061, both from ``make
-  power-split`` in run 033), 1.5 uW of it in the new cells. Idle is
-  unchanged at 1.0228 mW.
+* Standard-cell power at load 23.2078 mW (23.2061, both from ``make
+  power-split`` in run 033), 1.5 uW of it in the new cells. Idle 1.0229 mW
+  (1.0228).
+* Hold at FF in shift +9.436 ps (+9.435).
 * The timing models, whose arcs moved by 0.16 ps at most, and the SPEF.
-* A bank access after an ABORT or a framing error: one to four fewer per
-  stop (31 after 20 stops in the runs of run 032).
+* Bank accesses after an ABORT or a framing error: one to four fewer at each
+  stop that had one set up (31 after 20 stops in the runs of run 032), and
+  one fewer at an ARM with ABORT that had one set up.
+* After an aborted pass, LAG_VALUE can differ from release 1.3 for the one
+  lag whose update was in flight, as the interface allows.
 
 Not changed:
 
 * The ports, pins, their order, the outline, the placement of every cell
   of release 1.3 and the clock tree (frozen check). The LEF and the
   stand-alone SDCs are byte for byte release 1.3's.
-* Setup at SS +28.4 ps and hold at FF +9.4 ps in func and shift, the
-  sign-off's power over the workload (47.33 mW) and IR drop (1.19% and
-  1.54%), 686 hold buffers, 5.4% SLVT, 97.0% gate coverage and the clock
-  tree's figures.
-* The results, the model and the interface's registers.
+* Setup at SS +28.4 ps in func and +4,772 ps in shift, hold at FF +9.679
+  ps in func, the sign-off's power over the workload (47.33 mW) and IR drop
+  (1.19% and 1.54%), 686 hold buffers, 5.4% SLVT, 97.0% gate coverage and
+  the clock tree's figures.
+* The pass results, the model and the interface's registers.
 
 Release 1.3
 -----------

@@ -17,9 +17,10 @@ plusarg. The message names the macro, read or write, the address, the
 cycle, the stop before it and what opened the clock again. The resets run
 gained an ABORT in mid-sweep followed by a core reset once the gates have
 closed, and ``make lanes-run`` gained the lag bank run at 16 and 64 lanes.
-``make enable-check-stale-negative`` builds release 1.3's RTL
-(rtl/release_1.3 holds its four files that release 1.4 changes) and
-requires the framing run to fail on such an access.
+``make enable-check-stale-negative`` builds release 1.3's RTL and
+requires a run to fail on such an access (the framing run at first, the
+lag bank run since run 035, when a check that fires earlier in the framing
+run was added).
 
 The sign-off's own bench cannot see a macro access, because the design
 check allows no bench that reaches inside the design (run 023). The check

@@ -1,9 +1,12 @@
 Run 034: release 1.4
 ====================
 
-Release 1.4 is release 1.3's routed layout after the bank enable ECO of
-run 033 (flow variant r14). Its RTL sets up a lag or history bank access
-only for an edge that the unit's clock gate will pass (design review C8).
+This is the release run of the first form of release 1.4, release 1.3's
+routed layout after a bank enable ECO whose RTL set up a lag or history
+bank access only for an edge that the unit's clock gate will pass (design
+review C8). A review then found the ARM with ABORT case and the place of
+the RTL change (design review, F1 and F2), and run 035 is the release run
+of the form that fixes both (run 033).
 
 A clean clone of commit 8255824, with release 1.3's locked limits beside
 it and the build folder empty, ran ``make`` (142 s). That built release
