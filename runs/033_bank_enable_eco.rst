@@ -55,7 +55,7 @@ enable-check-negative, lanes-run-      each fails on its bad input, as it must
 negative, reset-check negatives
 reset-check                            PASS, RTL and netlist
 sign-off bench (10 runs, 32 lanes)     PASS, 14 of 14 items
-coverage                               775 of 775 lines, 348 of 348 branches
+coverage                               774 of 774 lines, 348 of 348 branches
 mutants                                27 of 30 (2 proved equivalent), 18 of 20
                                        in control, as in run 031
 =====================================  ==============================================

@@ -85,17 +85,17 @@ cde-r14,bench_lanes,32
 cde-r14,bench_load_from_ns,7437
 cde-r14,bench_load_to_ns,21890
 cde-r14,bench_sweep_cycles,1024
-cde-r14,cell_area_um2,6609.48
+cde-r14,cell_area_um2,6609.55
 cde-r14,core_area_um2,21521.4
 cde-r14,die_area_um2,25499.9
 cde-r14,excepted_endpoints,283
 cde-r14,exceptions,15
-cde-r14,hold_slack_ns,0.009437
+cde-r14,hold_slack_ns,0.009436
 cde-r14,max_delays_ns,4.941
 cde-r14,period_ns,0.941
 cde-r14,power_mw,47.3306
 cde-r14,setup_slack_ns,0.028387
 cde-r14,sweep_lane_cycles,32768
-cde-r14,synth_cells,40756
+cde-r14,synth_cells,40723
 cde-r14,timed_endpoints,32980
-cde-r14,wire_length_um,275215
+cde-r14,wire_length_um,275243
