@@ -25,7 +25,9 @@ fail a run on either kind of access, and the frozen RTL fails them (runs
 032 and 033). The layout is release 1.3's routed database after a
 functional ECO (flow variant r14, eco/bank_enables.tcl), and its sign-off
 is signoff/cde_r14.toml, whose frozen check starts from release 1.3's final
-DEF (run 033). The release run is run 035.
+DEF (run 033). The release run is run 035: SIGNOFF PASS cde-r14 from a
+clean checkout of commit f1939de, every own check passing, and releases
+1.0 to 1.3 rebuilt byte for byte.
 
 Changed from release 1.3:
 

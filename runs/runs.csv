@@ -31,5 +31,6 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 030,flow variant r13 trials (scratch; from release 1.2's placement),global route,,,,0,,,25 trees judged at global route with the clock network's power under the load window's gate activity; SLVT tree of BUFx4 to BUFx12f with release 1.2's leads and its leaf buffers then on LVT (g3) kept: clock network 4.785 mW against 5.803 for release 1.2's tree; 686 hold buffers; 217.8 ps mean at SS (global route)
 031,release 7ef96ed (flow variant r13; tree g3 of 030),release,28.4,0,9.4,0,0,11486,SIGNOFF PASS cde-r13: 32 checks passed (frozen and 15 faults included); every own check passed; standard cells load 23.206 mW (23.223 in 1.1; 24.206 in 1.2) and idle 1.023 mW; 686 hold buffers; insertion 197.0 ps; make ir-drop 1.86%/1.86%; make 124 s; make signoff 2718 s; releases 1.0 to 1.2 rebuilt byte for byte
 032,enable checks on release 1.3's RTL (commit 238ee16),simulation,,,,,,,a bank access left set up by a stopped pass now fails the run: release 1.3's RTL fails framing/control/resets/lag_banks at 32 lanes (11 accesses after 8 stops) and control/framing/lag_banks at 16 and 64 lanes (7 and 13); nothing shows at the ports
-033,flow variant r14 (bank enable ECO on release 1.3's routed database),final,28.4,0,9.4,0,0,11487,release 1.4's RTL passes every enable run at 16/32/64 lanes; ECO adds 8 cells and reroutes 16 nets with no cell of release 1.3 moved (frozen); new paths +149.5 ps setup and +60.1 ps hold; standard cells load 23.2077 mW (23.2061 in 1.3; 1.5 uW in the new cells) and idle 1.0228 mW; mutants 27/30 and 18/20
-034,release 8255824 (flow variant r14; ECO of 033),release,28.4,0,9.4,0,0,11487,SIGNOFF PASS cde-r14: 32 checks passed (frozen and 15 faults included); every own check passed; make 142 s; make signoff 2923 s; releases 1.0 to 1.3 rebuilt byte for byte; older configurations' faults all caught (15/15/15/14)
+033,flow variant r14 (bank enable ECO on release 1.3's routed database; final form of commit efe1f75),final,28.4,0,9.4,0,0,11487,release 1.4's RTL (eco/bank_enables.patch on a copy of the frozen rtl/ and tb/) passes every enable run at 16/32/64 lanes and the new clearing-edge check; ECO adds 9 cells and reroutes 18 nets with no cell of release 1.3 moved (frozen); new paths +148.7 ps setup and +60.6 ps hold (flow parasitics); standard cells load 23.2078 mW (23.2061 in 1.3; 1.5 uW in the new cells) and idle 1.0229 mW; mutants 27/30 and 18/20
+034,release 8255824 (first form of release 1.4; 8-cell ECO),release,28.4,0,9.4,0,0,11487,SIGNOFF PASS cde-r14: 32 checks passed (frozen and 15 faults included); every own check passed; make 142 s; make signoff 2923 s; releases 1.0 to 1.3 rebuilt byte for byte; older configurations' faults all caught (15/15/15/14)
+035,release f1939de (flow variant r14; final form of 033),release,28.4,0,9.4,0,0,11487,SIGNOFF PASS cde-r14: 32 checks passed (frozen and 15 faults included); every own check passed; make 161 s; make signoff 2601 s (a first make signoff in the same clone failed its faults check on a full disk); releases 1.0 to 1.3 rebuilt byte for byte; older configurations' faults all caught (15/15/15/14); make checks-negative 16 of 16
