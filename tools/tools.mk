@@ -1,6 +1,6 @@
 # Synthesis, place and route, simulation and equivalence: the commands and
 # their rules. The top Makefile sets FLOW_DIR, RTL_FILES, RTL_FILES_1_3,
-# RTL_FILES_1_4, LANES and THREADS.
+# RTL_FILES_1_4, RTL_FILES_1_5, LANES and THREADS.
 
 GATESYN ?= gatesyn
 LAYPNR  ?= /usr/local/bin/laypnr
@@ -18,16 +18,19 @@ SS_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_2
 
 # synthesis
 #
-# The RTL of release 1.3 (RTL_FILES_1_3) gives the netlist that the flow
-# variants lay out, and that of release 1.4 (RTL_FILES_1_4) the netlist that
-# its ECO is proved against. SYNTH_NETLIST is the release's own.
+# The frozen RTL of releases 1.0 to 1.3 (RTL_FILES_1_3) gives the netlist
+# that the flow variants base, r12 and r13 lay out, that of release 1.4
+# (RTL_FILES_1_4) the netlist that its ECO is proved against, and that of
+# release 1.5 (RTL_FILES_1_5) the netlist of flow variant r15.
+# SYNTH_NETLIST is the release's own.
 
 SYNTH_DIR_1_3     = $(FLOW_DIR)/synth
 SYNTH_DIR_1_4     = $(FLOW_DIR)/synth_r14
-LAYOUT_NETLIST    = $(SYNTH_DIR_1_3)/cde.v
+SYNTH_DIR_1_5     = $(FLOW_DIR)/synth_r15
 SYNTH_NETLIST_1_4 = $(SYNTH_DIR_1_4)/cde.v
-SYNTH_DIR         = $(if $(filter 1.4,$(RELEASE)),$(SYNTH_DIR_1_4),$(SYNTH_DIR_1_3))
+SYNTH_DIR         = $(if $(filter 1.5,$(RELEASE)),$(SYNTH_DIR_1_5),$(if $(filter 1.4,$(RELEASE)),$(SYNTH_DIR_1_4),$(SYNTH_DIR_1_3)))
 SYNTH_NETLIST     = $(SYNTH_DIR)/cde.v
+layout_netlist    = $(if $(filter r15,$(1)),$(SYNTH_DIR_1_5),$(SYNTH_DIR_1_3))/cde.v
 
 # $(1) the folder, $(2) the RTL
 define synth_rule
@@ -40,12 +43,14 @@ endef
 
 $(eval $(call synth_rule,$(SYNTH_DIR_1_3),$(RTL_FILES_1_3)))
 $(eval $(call synth_rule,$(SYNTH_DIR_1_4),$(RTL_FILES_1_4)))
+$(eval $(call synth_rule,$(SYNTH_DIR_1_5),$(RTL_FILES_1_5)))
 
 # place and route: the ORFS flow with the router as its OpenROAD
 #
 # Each release's layout is a flow variant of its own: base for releases 1.0
-# and 1.1 (the supply ECO starts from it), r12 for release 1.2 and r13 for
-# release 1.3. ORFS_VARIANT is the one that the release in hand builds.
+# and 1.1 (the supply ECO starts from it), r12 for release 1.2, r13 for
+# release 1.3 and r15 for release 1.5. ORFS_VARIANT is the one that the
+# release in hand builds.
 
 ORFS_VARIANT ?= base
 flow_results  = $(FLOW_DIR)/results/asap7/cde/$(1)
@@ -57,13 +62,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
          WORK_HOME=$(abspath $(FLOW_DIR)) \
          OPENROAD_EXE=$(LAYPNR) \
-         NUM_CORES=$(THREADS) \
-         SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST))
+         NUM_CORES=$(THREADS)
 
 # The router's tree builder makes a clock latency set on a pin into skew
 # (the planned arrivals of flow/clock_plan.tcl) only when asked.
 CDE_CTS_TOOL_ARGS = -latency_as_skew
-ORFS_VARIANT_ARGS = FLOW_VARIANT=$(1) $(if $(filter r12 r13,$(1)),CDE_CTS_TOOL_ARGS="$(CDE_CTS_TOOL_ARGS)")
+ORFS_VARIANT_ARGS = FLOW_VARIANT=$(1) SYNTH_NETLIST_FILES=$(abspath $(call layout_netlist,$(1))) \
+                    $(if $(filter r12 r13 r15,$(1)),CDE_CTS_TOOL_ARGS="$(CDE_CTS_TOOL_ARGS)")
 
 FLOORPLAN_HOOKS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
                   flow/tapcell.tcl flow/pdn.tcl flow/check_floorplan_stage.tcl
@@ -72,6 +77,7 @@ CTS_HOOKS       = flow/post_cts.tcl flow/scan_reorder.tcl flow/modes.tcl constra
 CTS_HOOKS_base  = flow/pre_cts.tcl
 CTS_HOOKS_r12   = flow/clock_plan.tcl
 CTS_HOOKS_r13   = flow/clock_plan.tcl
+CTS_HOOKS_r15   = flow/clock_plan.tcl
 GRT_HOOKS       = flow/pre_global_route.tcl flow/post_global_route.tcl flow/modes.tcl
 ROUTE_HOOKS     = flow/post_detail_route.tcl flow/post_fillcell.tcl
 FINAL_HOOKS     = flow/upper_layer_rc.tcl
@@ -79,9 +85,9 @@ FINAL_HOOKS     = flow/upper_layer_rc.tcl
 # The stages of one variant, $(1). The netlist goes in as the synthesis
 # result, so ORFS never runs its own synthesis.
 define flow_stages
-$(call flow_results,$(1))/2_floorplan.odb: $(LAYOUT_NETLIST) constraints/cde_func.sdc $(FLOORPLAN_HOOKS)
+$(call flow_results,$(1))/2_floorplan.odb: $(call layout_netlist,$(1)) constraints/cde_func.sdc $(FLOORPLAN_HOOKS)
 	mkdir -p $(call flow_results,$(1))
-	cp $(LAYOUT_NETLIST) $(call flow_results,$(1))/1_2_yosys.v
+	cp $(call layout_netlist,$(1)) $(call flow_results,$(1))/1_2_yosys.v
 	cp constraints/cde_func.sdc $(call flow_results,$(1))/1_2_yosys.sdc
 	$(ORFS) $(call ORFS_VARIANT_ARGS,$(1)) do-1_synth do-floorplan
 	$(MAKE) --no-print-directory pnr-log-check ORFS_LOGS=$(call flow_logs,$(1)) \
@@ -116,6 +122,7 @@ endef
 $(eval $(call flow_stages,base))
 $(eval $(call flow_stages,r12))
 $(eval $(call flow_stages,r13))
+$(eval $(call flow_stages,r15))
 
 # A constraint that names nothing is only a warning to the timer: the run fails on it here.
 .PHONY: pnr-log-check
