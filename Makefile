@@ -5,30 +5,49 @@ LANES    ?= 32
 THREADS  ?= 8
 FLOW_DIR ?= build/flow
 
-# RTL as design.json lists it, without the SRAM models, which stay black
-# boxes. rtl/ and tb/ hold the frozen design of releases 1.0 to 1.3. Release
-# 1.4's RTL and testbench are a copy of them with eco/bank_enables.patch
-# applied (eco/eco.mk), under ECO_SOURCE.
+# RTL as each design.json lists it, without the SRAM models, which stay
+# black boxes. rtl/ and tb/ hold release 1.5's design. frozen/ holds the
+# frozen design of releases 1.0 to 1.3 (its RTL, testbench, mutant joins and
+# design.json). Release 1.4's RTL and testbench are a copy of frozen/ with
+# eco/bank_enables.patch applied (eco/eco.mk), under ECO_SOURCE.
+design_files = $(filter-out %/models/%,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
 ECO_SOURCE    = build/eco_r14
-RTL_FILES_1_3 := $(filter-out rtl/models/%,$(shell python3 -c \
-  "import json; print(' '.join(json.load(open('design.json'))['files']))"))
-RTL_FILES_1_4 := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES_1_3))
+RTL_FILES_1_3 := $(call design_files,frozen/design.json)
+RTL_FILES_1_4 := $(patsubst frozen/%,$(ECO_SOURCE)/%,$(RTL_FILES_1_3))
+RTL_FILES_1_5 := $(call design_files,design.json)
 
 .DEFAULT_GOAL := layout
 
-# Release 1.4, the default, is release 1.3's routed layout after the
-# functional ECO of the bank enables (eco/, flow variant r14). Releases 1.3
-# and 1.2 are layouts of their own (flow variants r13 and r12). Release 1.1
-# is release 1.0's routed layout after the supply ECO (eco/), and RELEASE=1.0
-# stops at release 1.0's layout. The views, sign-off and checks read the
-# layout and the RTL of the release named.
-RELEASE ?= 1.4
-RTL_FILES ?= $(if $(filter 1.4,$(RELEASE)),$(RTL_FILES_1_4),$(RTL_FILES_1_3))
-RTL_DIR   ?= $(if $(filter 1.4,$(RELEASE)),$(ECO_SOURCE)/rtl,rtl)
-BENCH_DIR ?= $(if $(filter 1.4,$(RELEASE)),$(ECO_SOURCE)/tb,tb)
+# Release 1.5, the default, is a layout of its own (flow variant r15) on
+# release 1.4's floorplan. Release 1.4 is release 1.3's routed layout after
+# the functional ECO of the bank enables (eco/, flow variant r14). Releases
+# 1.3 and 1.2 are layouts of their own (flow variants r13 and r12). Release
+# 1.1 is release 1.0's routed layout after the supply ECO (eco/), and
+# RELEASE=1.0 stops at release 1.0's layout. The views, sign-off and checks
+# read the layout and the RTL of the release named.
+RELEASE ?= 1.5
+ifeq ($(RELEASE),1.5)
+RTL_FILES ?= $(RTL_FILES_1_5)
+RTL_DIR   ?= rtl
+BENCH_DIR ?= tb
+DESIGN_JSON = design.json
+else ifeq ($(RELEASE),1.4)
+RTL_FILES ?= $(RTL_FILES_1_4)
+RTL_DIR   ?= $(ECO_SOURCE)/rtl
+BENCH_DIR ?= $(ECO_SOURCE)/tb
+DESIGN_JSON = $(ECO_SOURCE)/design.json
+else
+RTL_FILES ?= $(RTL_FILES_1_3)
+RTL_DIR   ?= frozen/rtl
+BENCH_DIR ?= frozen/tb
+DESIGN_JSON = frozen/design.json
+endif
 # the patched copy, which the targets that read release 1.4's sources need
 RELEASE_SOURCE = $(if $(filter 1.4,$(RELEASE)),$(ECO_SOURCE)/design.json)
-ifeq ($(RELEASE),1.4)
+ifeq ($(RELEASE),1.5)
+ORFS_VARIANT = r15
+else ifeq ($(RELEASE),1.4)
 ORFS_VARIANT = r13
 else ifeq ($(RELEASE),1.3)
 ORFS_VARIANT = r13
@@ -43,7 +62,10 @@ include tools/tools.mk
 PLACED_DEF    = $(ORFS_RESULTS)/3_place.def
 FLOORPLAN_DEF = $(ORFS_RESULTS)/2_floorplan.def
 
-ifeq ($(RELEASE),1.4)
+ifeq ($(RELEASE),1.5)
+LAYOUT_RESULTS = $(ORFS_RESULTS)
+SIGNOFF_CONFIG = signoff/cde_r15.toml
+else ifeq ($(RELEASE),1.4)
 LAYOUT_RESULTS = $(FLOW_DIR)/results/asap7/cde/r14
 SIGNOFF_CONFIG = signoff/cde_r14.toml
 else ifeq ($(RELEASE),1.0)
@@ -59,7 +81,7 @@ else ifeq ($(RELEASE),1.3)
 LAYOUT_RESULTS = $(ORFS_RESULTS)
 SIGNOFF_CONFIG = signoff/cde_r13.toml
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4)
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5)
 endif
 
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
@@ -88,7 +110,7 @@ layout: $(LAYOUT_RESULTS)/6_final.gds
 
 # constraints and taps on the placed design
 early: place
-	signoff run signoff/cde.toml --early $(PLACED_DEF) --out $(FLOW_DIR)/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(FLOW_DIR)/early -j $(THREADS)
 
 check-floorplan: place
 	CDE_STAGE=floorplan CDE_DEF=$(FLOORPLAN_DEF) $(PNR_SCRIPT) scripts/check_floorplan.tcl
@@ -122,16 +144,12 @@ model-check:
 signoff-function: $(RELEASE_SOURCE)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_function
 
-# The last netlist of CI's flow is release 1.3's placement, which is proved
-# against the frozen RTL. equivalence proves release 1.4's own synthesis.
-.PHONY: equivalence-placed
-equivalence-placed:
-	$(MAKE) --no-print-directory equivalence RELEASE=1.3 EQ_DIR=$(EQ_DIR)_placed
-
-# What CI runs on every landing, from a clean checkout.
+# What CI runs on every landing, from a clean checkout. The last netlist of
+# its flow is release 1.5's placement, which equivalence proves against
+# release 1.5's RTL.
 .PHONY: ci
 ci: model-check signoff-function lanes-run enable-check enable-check-stale-negative enable-check-clear-negative place check-floorplan check-floorplan-negative \
-    equivalence-placed equivalence early
+    equivalence early
 
 # picture of the routed design
 routed-picture: layout
@@ -144,11 +162,12 @@ include scripts/checks.mk
 # them with the committed copies, then the project's own checks. Each step
 # runs whatever the one before gave, and the target fails if any of them did.
 # The frozen check of release 1.2 starts from release 1.1's final DEF, that
-# of release 1.3 from release 1.2's and that of release 1.4 from release
-# 1.3's, so that layout is built too.
+# of release 1.3 from release 1.2's, that of release 1.4 from release 1.3's
+# and that of release 1.5 from release 1.4's, so that layout is built too.
 SIGNOFF_START = $(if $(filter 1.2,$(RELEASE)),$(ECO_RESULTS)/6_final.def) \
                 $(if $(filter 1.3,$(RELEASE)),$(call flow_results,r12)/6_final.def) \
-                $(if $(filter 1.4,$(RELEASE)),$(call flow_results,r13)/6_final.def)
+                $(if $(filter 1.4,$(RELEASE)),$(call flow_results,r13)/6_final.def) \
+                $(if $(filter 1.5,$(RELEASE)),$(R14_RESULTS)/6_final.def)
 
 .PHONY: signoff
 signoff: layout $(SIGNOFF_START)

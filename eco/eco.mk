@@ -26,25 +26,27 @@ $(ECO_RESULTS)/6_1_fill.odb: $(BASE_RESULTS)/6_final.def eco/supply_stacks.tcl e
 	mv $@.partial $@
 
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_HOOKS)
-	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) $(call ORFS_VARIANT_ARGS,eco) do-6_report
 	$(MAKE) --no-print-directory pnr-log-check ORFS_LOGS=$(ECO_LOGS) STAGE_LOGS="6_report"
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
-	$(ORFS) FLOW_VARIANT=eco do-gds
+	$(ORFS) $(call ORFS_VARIANT_ARGS,eco) do-gds
 
 # Release 1.4: the functional ECO of the bank enables on release 1.3's routed
 # database (flow variant r14). The RTL and testbench change is
-# eco/bank_enables.patch, applied to a copy of rtl/, tb/ and the mutant joins
-# under ECO_SOURCE, whose design.json the sign-off of release 1.4 reads.
-ECO_INPUTS = eco/bank_enables.patch design.json $(wildcard rtl/*.sv rtl/models/*.sv tb/* tests/mutants/*.sv)
+# eco/bank_enables.patch, applied to a copy of the frozen RTL, testbench and
+# mutant joins under ECO_SOURCE, whose design.json the sign-off of release
+# 1.4 reads.
+ECO_INPUTS = eco/bank_enables.patch frozen/design.json \
+             $(wildcard frozen/rtl/*.sv frozen/rtl/models/*.sv frozen/tb/* frozen/tests/mutants/*.sv)
 
 $(ECO_SOURCE)/design.json: $(ECO_INPUTS)
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl tb $(ECO_SOURCE)/ && cp -r tests/mutants $(ECO_SOURCE)/tests/
+	cp -r frozen/rtl frozen/tb $(ECO_SOURCE)/ && cp -r frozen/tests/mutants $(ECO_SOURCE)/tests/
 	patch -s -p1 -d $(ECO_SOURCE) < eco/bank_enables.patch
-	python3 -c "import json, sys; design = json.load(open('design.json')); \
-	  design['files'] = ['$(ECO_SOURCE)/' + path for path in design['files']]; \
-	  design['bench']['files'] = ['$(ECO_SOURCE)/' + path for path in design['bench']['files']]; \
+	python3 -c "import json, sys; design = json.load(open('frozen/design.json')); \
+	  design['files'] = ['$(ECO_SOURCE)/' + path[len('frozen/'):] for path in design['files']]; \
+	  design['bench']['files'] = ['$(ECO_SOURCE)/' + path[len('frozen/'):] for path in design['bench']['files']]; \
 	  json.dump(design, sys.stdout, indent=2)" > $@.partial
 	mv $@.partial $@
 
@@ -72,8 +74,8 @@ $(R14_RESULTS)/6_1_fill.odb: $(R13_RESULTS)/6_final.def $(SYNTH_NETLIST_1_4) eco
 	mv $@.partial $@
 
 $(R14_RESULTS)/6_final.def: $(R14_RESULTS)/6_1_fill.odb $(FINAL_HOOKS)
-	$(ORFS) FLOW_VARIANT=r14 do-6_report
+	$(ORFS) $(call ORFS_VARIANT_ARGS,r14) do-6_report
 	$(MAKE) --no-print-directory pnr-log-check ORFS_LOGS=$(R14_LOGS) STAGE_LOGS="6_report"
 
 $(R14_RESULTS)/6_final.gds: $(R14_RESULTS)/6_final.def
-	$(ORFS) FLOW_VARIANT=r14 do-gds
+	$(ORFS) $(call ORFS_VARIANT_ARGS,r14) do-gds

@@ -1,9 +1,10 @@
-# Clock tree plan of release 1.2 (PRE_CTS_TCL of the flow variant r12)
+# Clock tree plan of release 1.2 (PRE_CTS_TCL of the flow variants r12, r13 and r15)
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
 # coarse gates at the clock pin
+# CDE_COARSE_GATES names the coarse gates where the design also has fine ones.
 # Every unit's tree starts at the pin in any case, so the gates stand right
 # inside it, in rows just above the core's south edge. The port then drives a
 # few microns of wire, no ungated buffer stands in front of a gate, and while
@@ -14,9 +15,15 @@ set pin_box [[$block findBTerm clk] getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[$core yMin] + [ord::microns_to_dbu $::env(CDE_GATE_OFFSET)]}]
 set gates {}
+set fine_gates {}
+set coarse_pattern [expr {[info exists ::env(CDE_COARSE_GATES)] ? $::env(CDE_COARSE_GATES) : "*"}]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+    if {[string match $coarse_pattern [$inst getName]]} {
+      lappend gates $inst
+    } else {
+      lappend fine_gates $inst
+    }
   }
 }
 if {![llength $gates]} {
@@ -39,7 +46,36 @@ for {set index 0} {$index < [llength $gates]} {incr index} {
       [expr {$root_y + ($index / $columns) * $step}]
   }
 }
+
+# fine gates beside their registers
+# A fine gate drives one register group of a unit. It goes to the centre of
+# the registers on its gated net, so that its own tree stays short, and the
+# coarse tree reaches it as one more sink.
+foreach inst $fine_gates {
+  if {[info exists ::env(CDE_FINE_GATE_MASTER)]} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(CDE_FINE_GATE_MASTER)]
+  }
+  set sum_x 0
+  set sum_y 0
+  set registers 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr registers
+  }
+  if {!$registers} {
+    error "[$inst getName] drives no register"
+  }
+  $inst setLocation [expr {$sum_x / $registers}] [expr {$sum_y / $registers}]
+}
 detailed_placement
+foreach inst $fine_gates {
+  puts [format "fine gate %s (%s) at %.2f %.2f, %d loads" [$inst getName] [[$inst getMaster] getName] \
+    {*}[lmap coordinate [$inst getLocation] {ord::dbu_to_microns $coordinate}] \
+    [llength [[[$inst findITerm GCLK] getNet] getITerms]]]
+}
 
 # The tree builder would move the gates back beside their units: they stay locked.
 foreach inst $gates {

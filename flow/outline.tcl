@@ -60,6 +60,14 @@ if {$height < $lag_column} {
 # snap to the placement grid
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($height / $row_height) * $row_height}]
+
+# A release laid out again on an earlier release's floorplan names that core
+# size, since its own netlist's area would give another outline.
+if {[info exists ::env(CDE_CORE_SIZE)]} {
+  lassign $::env(CDE_CORE_SIZE) kept_width kept_height
+  set width [expr {round($kept_width / $site_width) * $site_width}]
+  set height [expr {round($kept_height / $row_height) * $row_height}]
+}
 set margin $::env(CORE_MARGIN)
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]

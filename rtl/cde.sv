@@ -120,7 +120,9 @@ module cde #(
   logic [10:0] cfg_sweeps;
   logic [15:0] cfg_scale;
   logic        pass_clear;
+  logic        pass_clear_next;
   logic        pass_busy;
+  logic        pass_busy_next;
   logic        framing_error;
   logic        pass_done;
   logic [11:0] sweeps_completed;
@@ -136,6 +138,7 @@ module cde #(
   logic        lag_rd_strobe;
   logic [9:0]  lag_rd_index;
   logic        lag_rd_window;
+  logic        lag_rd_window_next;
   logic [31:0] lag_rd_data;
 
   cde_regs #(
@@ -155,7 +158,9 @@ module cde #(
     .cfg_sweeps        (cfg_sweeps),
     .cfg_scale         (cfg_scale),
     .pass_clear        (pass_clear),
+    .pass_clear_next   (pass_clear_next),
     .pass_busy         (pass_busy),
+    .pass_busy_next    (pass_busy_next),
     .sts_busy          (sts_busy),
     .sts_done          (sts_done),
     .sts_error         (sts_error),
@@ -174,6 +179,7 @@ module cde #(
     .lag_rd_strobe     (lag_rd_strobe),
     .lag_rd_index      (lag_rd_index),
     .lag_rd_window     (lag_rd_window),
+    .lag_rd_window_next(lag_rd_window_next),
     .lag_rd_data       (lag_rd_data)
   );
 
@@ -185,6 +191,18 @@ module cde #(
     unit_enable = {UNITS{pass_busy}} | unit_rst;
     unit_enable[LAG_ACCUM] = pass_busy | unit_rst[LAG_ACCUM] | lag_rd_window;
   end
+
+  // A bank access set up in one cycle takes place on the next edge, so it is
+  // set up only if the unit's gate will pass that edge and the edge does not
+  // return the unit to idle: ARM with ABORT keeps the gates open through the
+  // clear. A unit in reset holds its bank enables low itself.
+  logic pass_goes_on;
+  logic history_access_next;
+  logic lag_access_next;
+
+  assign pass_goes_on = pass_busy_next & ~pass_clear_next;
+  assign history_access_next = pass_goes_on;
+  assign lag_access_next = pass_goes_on | lag_rd_window_next;
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_gate
     cde_clock_gate u_gate (
@@ -288,6 +306,7 @@ module cde #(
     .clk          (unit_clk[HISTORY]),
     .rst          (unit_rst[HISTORY]),
     .pass_clear   (pass_clear),
+    .access_next  (history_access_next),
     .env_valid    (env_valid),
     .env_upper    (env_upper),
     .env_t        (env_t),
@@ -377,6 +396,7 @@ module cde #(
     .clk             (unit_clk[LAG_ACCUM]),
     .rst             (unit_rst[LAG_ACCUM]),
     .pass_clear      (pass_clear),
+    .access_next     (lag_access_next),
     .lag_valid       (lag_valid),
     .lag_index       (lag_index),
     .lag_first       (lag_first),

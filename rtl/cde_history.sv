@@ -7,6 +7,8 @@ module cde_history (
   input  logic         clk,
   input  logic         rst,
   input  logic         pass_clear,
+  // a bank access set up now takes place on the next edge
+  input  logic         access_next,
 
   // envelope stream
   input  logic         env_valid,
@@ -92,14 +94,17 @@ module cde_history (
   assign write_even = write_pending & ~write_bank & ~read_even;
   assign write_odd = write_pending & write_bank & ~read_odd;
 
+  // A bank access is set up only for an edge that the unit's clock gate will
+  // pass and that does not clear the unit, so none is left waiting when a
+  // pass stops (design review C8).
   always_ff @(posedge clk) begin
     if (rst || pass_clear) begin
       even_ce <= 1'b0;
       odd_ce <= 1'b0;
       window_load <= 2'b00;
     end else begin
-      even_ce <= read_even | write_even;
-      odd_ce <= read_odd | write_odd;
+      even_ce <= (read_even | write_even) & access_next;
+      odd_ce <= (read_odd | write_odd) & access_next;
       window_load <= {odd_ce & ~odd_we, even_ce & ~even_we};
     end
   end

@@ -10,6 +10,8 @@ module cde_lag_accum #(
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  pass_clear,
+  // a bank access set up now takes place on the next edge
+  input  logic                  access_next,
 
   // lag to update; lag_sum follows one cycle after its tags
   input  logic                  lag_valid,
@@ -166,11 +168,14 @@ module cde_lag_accum #(
       end
     end
 
+    // An access is set up only for an edge that the unit's clock gate will
+    // pass and that does not clear the unit, so none is left waiting when a
+    // pass stops (design review C8).
     always_ff @(posedge clk) begin
       if (rst || pass_clear) begin
         bank_ce[b] <= 1'b0;
       end else begin
-        bank_ce[b] <= read_any[b] | write_any[b] | readout_hit[b];
+        bank_ce[b] <= (read_any[b] | write_any[b] | readout_hit[b]) & access_next;
       end
     end
 
@@ -221,13 +226,14 @@ module cde_lag_accum #(
 
   // Update bound: every lag taken from the window is written to its bank
   // exactly TAKE_TO_WRITE cycles later, and that is at most 14 cycles. The
-  // settle count keeps lags flushed by pass_clear, or frozen by an abort and
-  // then blocked by a LAG_VALUE read, out of the check.
+  // settle count keeps lags flushed by pass_clear, dropped when the clock
+  // stops at the end of a pass, or blocked by a LAG_VALUE read, out of the
+  // check.
   logic [3:0] settle;
   logic [1:0] take_bank;
 
   always_ff @(posedge clk) begin
-    if (rst || pass_clear || pipeline_block) begin
+    if (rst || pass_clear || pipeline_block || !access_next) begin
       settle <= '0;
     end else if (settle != 4'd15) begin
       settle <= settle + 1'b1;

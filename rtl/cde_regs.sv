@@ -29,7 +29,9 @@ module cde_regs #(
 
   // pass state
   output logic        pass_clear,
+  output logic        pass_clear_next,
   output logic        pass_busy,
+  output logic        pass_busy_next,
   output logic        sts_busy,
   output logic        sts_done,
   output logic        sts_error,
@@ -52,6 +54,7 @@ module cde_regs #(
   output logic        lag_rd_strobe,
   output logic [9:0]  lag_rd_index,
   output logic        lag_rd_window,
+  output logic        lag_rd_window_next,
   input  logic [31:0] lag_rd_data
 );
 
@@ -104,25 +107,28 @@ module cde_regs #(
   assign end_error = pass_live & framing_error & ~pass_done;
   assign arm = arm_request & (~pass_busy | abort_request);
 
+  // Next states of the pass flags and of lag_rd_window, from which a unit
+  // learns whether a bank access set up now can take place on the next edge
+  // (design review C8).
+  assign pass_busy_next = ~rst & (arm | (pass_busy & ~(end_done | end_error | abort_request)));
+  assign pass_clear_next = ~rst & arm;
+
   // sts_busy duplicates pass_busy so that the status pin has a flop of its
   // own, away from the fanout of pass_busy to the clock gates.
   always_ff @(posedge clk) begin
+    pass_busy <= pass_busy_next;
+    pass_clear <= pass_clear_next;
     if (rst) begin
-      pass_clear <= 1'b0;
-      pass_busy <= 1'b0;
       sts_busy <= 1'b0;
       sts_done <= 1'b0;
       sts_error <= 1'b0;
     end else begin
-      pass_clear <= arm;
       if (arm) begin
-        pass_busy <= 1'b1;
         sts_busy <= 1'b1;
         sts_done <= 1'b0;
         sts_error <= 1'b0;
       end else begin
         if (end_done | end_error | abort_request) begin
-          pass_busy <= 1'b0;
           sts_busy <= 1'b0;
         end
         if (end_done) begin
@@ -193,16 +199,16 @@ module cde_regs #(
 
   assign lag_start = read & (acc_addr == ADDR_LAG_VALUE) & ~pass_busy;
   assign lag_last = lag_rd_window & (lag_count == 2'd3);
+  assign lag_rd_window_next = ~rst & (lag_start | (lag_rd_window & ~lag_last));
 
   always_ff @(posedge clk) begin
+    lag_rd_window <= lag_rd_window_next;
     if (rst) begin
       lag_rd_strobe <= 1'b0;
-      lag_rd_window <= 1'b0;
       lag_count <= '0;
       acc_done <= 1'b0;
     end else begin
       lag_rd_strobe <= lag_start;
-      lag_rd_window <= lag_start | (lag_rd_window & ~lag_last);
       if (lag_rd_window) begin
         lag_count <= lag_count + 2'd1;
       end

@@ -123,15 +123,15 @@ gate-coverage-negative: $(CHECK_NETLIST)
 
 # idle-to-load power ratio of the workload
 
-power-ratio: $(KIT_CELLS) $(CHECK_NETLIST)
-	CDE_SIM="$(CHECK_GATE_SIM)" CDE_PNR="$(CHECK_PNR)" python3 scripts/power_ratio.py --netlist $(CHECK_NETLIST) \
+power-ratio: $(KIT_CELLS) $(CHECK_NETLIST) $(RELEASE_SOURCE)
+	CDE_DESIGN=$(DESIGN_JSON) CDE_SIM="$(CHECK_GATE_SIM)" CDE_PNR="$(CHECK_PNR)" python3 scripts/power_ratio.py --netlist $(CHECK_NETLIST) \
 	  --db $(CHECK_DB) --sdc $(CHECK_SDC) --spef "$(CHECK_SPEF)" --cells $(KIT_CELLS) --work $(CHECKS_DIR)/power
 
 # The idle window's activity stands in for both windows, so the ratio is 100 %.
 power-ratio-negative: $(KIT_CELLS) $(CHECK_NETLIST)
 	test -f $(CHECKS_DIR)/power/idle.vcd || (echo "run power-ratio first: $(CHECKS_DIR)/power/idle.vcd is missing"; false)
 	mkdir -p $(NEGATIVE_DIR)/power
-	$(call must_fail,CDE_SIM="$(CHECK_GATE_SIM)" CDE_PNR="$(CHECK_PNR)" python3 scripts/power_ratio.py --netlist $(CHECK_NETLIST) \
+	$(call must_fail,CDE_DESIGN=$(DESIGN_JSON) CDE_SIM="$(CHECK_GATE_SIM)" CDE_PNR="$(CHECK_PNR)" python3 scripts/power_ratio.py --netlist $(CHECK_NETLIST) \
 	  --db $(CHECK_DB) --sdc $(CHECK_SDC) --spef "$(CHECK_SPEF)" --cells $(KIT_CELLS) --work $(NEGATIVE_DIR)/power \
 	  --vcd $(CHECKS_DIR)/power/idle.vcd $(CHECKS_DIR)/power/idle.vcd,$(NEGATIVE_DIR)/power_ratio.log,^FAIL power_ratio)
 
@@ -148,9 +148,9 @@ SPLIT_ENV        = CDE_DB=$(CHECK_DB) CDE_SDC=$(CHECK_SDC) CDE_SPEF="$(CHECK_SPE
 # SPLIT_KEEP_DUMPS is set. The clock network's own split by gate and by where
 # its power goes (scripts/clock_power.tcl) reads the same dumps, and writes
 # the gates' activities, which judge a tree before it can be simulated.
-power-split: $(KIT_CELLS) $(CHECK_NETLIST)
+power-split: $(KIT_CELLS) $(CHECK_NETLIST) $(RELEASE_SOURCE)
 	mkdir -p $(SPLIT_DIR)
-	CDE_SIM="$(CHECK_GATE_SIM)" CDE_PNR="$(CHECK_PNR)" python3 scripts/power_ratio.py --netlist $(CHECK_NETLIST) \
+	CDE_DESIGN=$(DESIGN_JSON) CDE_SIM="$(CHECK_GATE_SIM)" CDE_PNR="$(CHECK_PNR)" python3 scripts/power_ratio.py --netlist $(CHECK_NETLIST) \
 	  --db $(CHECK_DB) --sdc $(CHECK_SDC) --spef "$(CHECK_SPEF)" --cells $(KIT_CELLS) --work $(SPLIT_DIR) \
 	  --whole --dumps-only > $(SPLIT_DIR)/windows.log 2>&1; \
 	  status=$$?; cat $(SPLIT_DIR)/windows.log; exit $$status

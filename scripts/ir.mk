@@ -32,8 +32,8 @@ $(IR_NETLIST): $(CHECK_DB) scripts/write_netlist.tcl
 
 # The load window of the workload on the final netlist. The dump is a few
 # gigabytes, so it is made again only when the netlist or the bench changes.
-$(IR_DIR)/load.vcd: $(IR_NETLIST) $(IR_CELLS) scripts/ir_activity.py scripts/power_window.sv tb/cde_tb.sv $(SIM_MODELS)
-	CDE_SIM="$(CHECK_GATE_SIM)" python3 scripts/ir_activity.py --netlist $(IR_NETLIST) --cells $(IR_CELLS) --vcd $@
+$(IR_DIR)/load.vcd: $(IR_NETLIST) $(IR_CELLS) scripts/ir_activity.py scripts/power_window.sv $(BENCH_DIR)/cde_tb.sv $(SIM_MODELS) $(RELEASE_SOURCE)
+	CDE_DESIGN=$(DESIGN_JSON) CDE_SIM="$(CHECK_GATE_SIM)" python3 scripts/ir_activity.py --netlist $(IR_NETLIST) --cells $(IR_CELLS) --vcd $@
 
 ir-activity: $(IR_VCD)
 

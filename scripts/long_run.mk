@@ -103,10 +103,10 @@ enable-check-negative: $(RELEASE_SOURCE)
 NEGATIVE_TARGETS += enable-check-stale-negative
 .PHONY: enable-check-stale-negative
 
-enable-check-stale-negative: $(ECO_SOURCE)/design.json
+enable-check-stale-negative:
 	rm -rf $(NEGATIVE_DIR)/stale && mkdir -p $(NEGATIVE_DIR)/stale
 	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=lag_banks:10 \
-	  CHECKS_DIR=$(NEGATIVE_DIR)/stale/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=$(ECO_SOURCE)/tb,$(NEGATIVE_DIR)/enable_check_stale.log,^FAIL bench_run .*set up before its clock stopped)
+	  CHECKS_DIR=$(NEGATIVE_DIR)/stale/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=tb,$(NEGATIVE_DIR)/enable_check_stale.log,^FAIL bench_run .*set up before its clock stopped)
 
 # The frozen RTL can perform a bank access on the edge that ends the cycle
 # of pass_clear, at an arm after a stop and at an ARM with ABORT in
@@ -115,7 +115,7 @@ enable-check-stale-negative: $(ECO_SOURCE)/design.json
 NEGATIVE_TARGETS += enable-check-clear-negative
 .PHONY: enable-check-clear-negative
 
-enable-check-clear-negative: $(ECO_SOURCE)/design.json
+enable-check-clear-negative:
 	rm -rf $(NEGATIVE_DIR)/clear && mkdir -p $(NEGATIVE_DIR)/clear
 	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=control:6 \
-	  CHECKS_DIR=$(NEGATIVE_DIR)/clear/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=$(ECO_SOURCE)/tb,$(NEGATIVE_DIR)/enable_check_clear.log,^FAIL bench_run .*on the edge that clears the unit)
+	  CHECKS_DIR=$(NEGATIVE_DIR)/clear/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=tb,$(NEGATIVE_DIR)/enable_check_clear.log,^FAIL bench_run .*on the edge that clears the unit)

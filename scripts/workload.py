@@ -1,4 +1,4 @@
-"""The workload run of the testbench on a netlist, as design.json gives it."""
+"""The workload run of the testbench on a netlist, as the release's design.json gives it."""
 
 import json
 import os
@@ -8,7 +8,9 @@ import shlex
 
 def workload_command(root, cells, netlist, work, fail):
     """Write the file list into work; return the simulator command, the bench top and its plusargs."""
-    design = json.loads((root / "design.json").read_text())
+    if "CDE_DESIGN" not in os.environ:
+        fail("CDE_DESIGN names no design.json")
+    design = json.loads((root / os.environ["CDE_DESIGN"]).read_text())
     bench = design["bench"]
     plusargs = next((entry for entry in bench["plusargs"] if "workload" in entry), None)
     if plusargs is None:

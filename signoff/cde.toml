@@ -1,7 +1,7 @@
 # Lintonite-CDE sign-off: release 1.0, the routed layout before the supply ECO
 
 include = ["signoff/cde.limits.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
-design = "design.json"
+design = "frozen/design.json"
 
 # committed views, the flow variant of the layout for the faults that rebuild
 # placement, the release that the faults build and the fault patches that
@@ -10,7 +10,8 @@ design = "design.json"
 views = "views/release_1.1"
 flow_variant = "base"
 release = "1.0"
-rtl_faults = "tests/faults"
+rtl_faults = "tests/faults/frozen"
+layout_faults = "tests/faults/frozen"
 
 [files]
 synth = "build/flow/synth/cde.v"

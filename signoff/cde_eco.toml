@@ -2,7 +2,7 @@
 
 include = ["signoff/cde.limits.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
 name = "cde-eco"
-design = "design.json"
+design = "frozen/design.json"
 
 # committed views, the flow variant of the layout for the faults that rebuild
 # placement, the release that the faults build and the fault patches that
@@ -11,7 +11,8 @@ design = "design.json"
 views = "views/release_1.1"
 flow_variant = "base"
 release = "1.1"
-rtl_faults = "tests/faults"
+rtl_faults = "tests/faults/frozen"
+layout_faults = "tests/faults/frozen"
 
 [files]
 synth = "build/flow/synth/cde.v"

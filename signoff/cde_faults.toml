@@ -1,8 +1,10 @@
 # faults: the fix of each serious review finding undone
 #
 # Each configuration names its release, which the faults that build then
-# build, and rtl_faults, the folder of the patches that match its RTL:
-# tests/faults for rtl/, tests/faults/release_1.4 for release 1.4's copy.
+# build, rtl_faults, the folder of the patches that match its RTL
+# (tests/faults for rtl/, tests/faults/frozen for the frozen RTL of releases
+# 1.0 to 1.3, tests/faults/release_1.4 for release 1.4's copy), and
+# layout_faults, the folder for the RTL that its layout is built from.
 # Release 1.4's copy of the RTL must not be made again over a planted fault,
 # so the commands that run make keep it as it is (-o).
 
@@ -42,11 +44,11 @@ says = "FAIL status_read"
 # The chains are stitched at placement, so the shift runs on the placed
 # netlist and not on the final one. The clean copy shifts through the placed
 # database of the layout, and the patched copy through its own placement.
-# Every release's placement comes from the frozen RTL in rtl/, so the fault
-# is planted there.
+# The placement of releases 1.0 to 1.4 comes from the frozen RTL, and that
+# of release 1.5 from rtl/, so the fault is planted in layout_faults.
 [[fault]]
 name = "s5_gate_test_enable_off"
-patch = "tests/faults/s5_gate_test_enable_off.patch"
+patch = "$layout_faults/s5_gate_test_enable_off.patch"
 build = "make place THREADS=1 RELEASE=$release"
 needs = ["build/flow/results/asap7/cde/$flow_variant/3_place.odb"]
 command = "make scan-shift CHECK_STAGE=3_place CHECK_THREADS=1 RELEASE=$release"

@@ -7,10 +7,11 @@ design = "build/eco_r14/design.json"
 # committed views, the release that the faults build, the flow variant of
 # its placement and the fault patches that match its RTL
 [vars]
-views = "views"
+views = "views/release_1.4"
 release = "1.4"
 flow_variant = "r13"
 rtl_faults = "tests/faults/release_1.4"
+layout_faults = "tests/faults/frozen"
 
 # The ECO's layout is compared with the synthesis of release 1.4's RTL.
 [files]

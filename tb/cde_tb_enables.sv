@@ -25,9 +25,27 @@ module cde_tb_macro_probe #(
 
 endmodule
 
+// pass_clear as the unit's own clock takes it
+module cde_tb_clear_probe #(
+  parameter int UNIT = 0
+) (
+  input logic clk,
+  input logic pass_clear
+);
+
+  initial
+    cde_tb_macros::enlist_unit(UNIT);
+
+  always @(posedge clk)
+    cde_tb_macros::note_clear(UNIT, pass_clear);
+
+endmodule
+
 bind fakeram_32x46 cde_tb_macro_probe #(.KIND(0), .ADDRESS_BITS(5)) enable_probe (
   .clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
 bind fakeram7_64x256 cde_tb_macro_probe #(.KIND(1), .ADDRESS_BITS(6)) enable_probe (
   .clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
 bind fakeram7_256x32 cde_tb_macro_probe #(.KIND(2), .ADDRESS_BITS(8)) enable_probe (
   .clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
+bind cde_history cde_tb_clear_probe #(.UNIT(0)) clear_probe (.clk(clk), .pass_clear(pass_clear));
+bind cde_lag_accum cde_tb_clear_probe #(.UNIT(1)) clear_probe (.clk(clk), .pass_clear(pass_clear));

@@ -1,5 +1,5 @@
-// Sweep control, correlator and lag accumulator joined as in the top, one
-// clock and one reset for all three.
+// Sweep control, correlator and lag accumulator joined as in the top, on one
+// clock that never stops and one reset for all three.
 module cde_lag_path #(
   parameter  int LANES = 32,
   localparam int LAGS = (LANES == 64) ? 2 : 1
@@ -138,6 +138,7 @@ module cde_lag_path #(
     .clk             (clk),
     .rst             (rst),
     .pass_clear      (pass_clear),
+    .access_next     (1'b1),
     .lag_valid       (lag_valid),
     .lag_index       (lag_index),
     .lag_first       (lag_first),

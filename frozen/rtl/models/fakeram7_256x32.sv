@@ -1,0 +1,23 @@
+// Simulation model of the 256 x 32 SRAM macro, pins as in its Liberty
+module fakeram7_256x32 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [7:0]     addr_in,
+  input  logic [31:0]    wd_in,
+  output logic [31:0]    rd_out
+);
+
+  cde_sram_model #(
+    .WORDS (256),
+    .BITS  (32)
+  ) u_model (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd_out)
+  );
+
+endmodule

@@ -1,0 +1,38 @@
+# Lintonite-CDE sign-off: release 1.5, release 1.4's RTL with fine clock gates laid out again on release 1.4's floorplan
+
+include = ["signoff/cde.limits.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
+name = "cde-r15"
+design = "design.json"
+
+# committed views, the flow variant of the layout for the faults that rebuild
+# placement, the release that the faults build and the fault patches that
+# match its RTL
+[vars]
+views = "views"
+flow_variant = "r15"
+release = "1.5"
+rtl_faults = "tests/faults"
+layout_faults = "tests/faults"
+
+[files]
+synth = "build/flow/synth_r15/cde.v"
+def = "build/flow/results/asap7/cde/r15/6_final.def"
+gds = "build/flow/results/asap7/cde/r15/6_final.gds"
+
+# The ports, the pins, their order and the outline are those of release 1.4.
+# The netlist has new clock gates, and the cells, their places, the clock
+# tree and the scan chains are new, so placement, clock_tree and logic are
+# not kept.
+[frozen]
+start = "build/flow/results/asap7/cde/r14/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# A core size other than release 1.4's changes the outline and moves the
+# pins, and the frozen check must fail on it. The copy builds release 1.5
+# from the synthesized netlist.
+[[fault]]
+name = "r15_core_size"
+patch = "tests/faults/r15_core_size.patch"
+build = "make layout RELEASE=1.5 THREADS=4 -o build/flow/synth_r15/cde.v"
+fails = "frozen"
+needs = ["build/flow/synth_r15/cde.v", "build/flow/results/asap7/cde/r14/6_final.def"]
