@@ -157,6 +157,7 @@ routed-picture: layout
 	  openroad -exit -no_init scripts/layout_picture.tcl
 include eco/eco.mk
 include scripts/checks.mk
+include scripts/group_activity_holding.mk scripts/group_activity_pipeline.mk
 
 # The hand-off views of the routed layout, the whole sign-off, which compares
 # them with the committed copies, then the project's own checks. Each step

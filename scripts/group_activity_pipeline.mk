@@ -1,0 +1,22 @@
+# Register group activity of the IFFT, correlator and lag accumulator (make group-activity-pipeline)
+
+.PHONY: group-activity-pipeline group-activity-pipeline-negative
+
+PIPELINE_DIR ?= $(CHECKS_DIR)/group_activity_pipeline
+GROUP_FILES  = $(BENCH_CELLS) $(SIM_MODELS) $(RTL_FILES) $(BENCH_DIR)/cde_tb.sv scripts/group_activity_pipeline.sv
+# --gates for the RTL with the groups' own clock gates
+GROUP_ARGS  ?=
+
+group-activity-pipeline: $(RELEASE_SOURCE)
+	mkdir -p $(PIPELINE_DIR)
+	printf '%s\n' $(abspath $(GROUP_FILES)) > $(PIPELINE_DIR)/files.f
+	CDE_SIM="$(CHECK_SIM)" python3 scripts/group_activity_pipeline.py --files $(PIPELINE_DIR)/files.f \
+	  --work $(PIPELINE_DIR) $(GROUP_ARGS)
+
+# A window that opens after the workload run has ended sees no edge.
+group-activity-pipeline-negative: $(RELEASE_SOURCE)
+	mkdir -p $(NEGATIVE_DIR)/group_activity
+	printf '%s\n' $(abspath $(GROUP_FILES)) > $(NEGATIVE_DIR)/group_activity/files.f
+	$(call must_fail,CDE_SIM="$(CHECK_SIM)" python3 scripts/group_activity_pipeline.py \
+	  --files $(NEGATIVE_DIR)/group_activity/files.f --work $(NEGATIVE_DIR)/group_activity \
+	  --window 100000000 100000100,$(NEGATIVE_DIR)/group_activity.log,^FAIL group_activity )
