@@ -195,3 +195,4 @@ comma := ,
 eqcheck: equivalence
 include tools/checks_tools.mk
 include tools/mutant_equivalence.mk
+include tools/rtl_equivalence.mk
