@@ -484,3 +484,10 @@ clk flops to cfg_clk flops, through a lockup latch. Because the scan flops
 have an inverting output, a bit arrives at scan_out inverted once for each
 flop it has passed. The reset synchronizers' flops are not in any chain.
 Every clock gate is open while scan_en is high.
+
+Release 1.5 adds clock gates in front of register groups inside the units
+(Lintonite-CDE plan, section Fine clock gates). Nothing in this document
+changes with them: the ports, the register map, the timing of every output
+and the order of events in a pass are those of release 1.4, and so is the
+value that every register holds on every cycle. Only the chains' order of
+flops is new, since it follows the new clock tree.

@@ -432,8 +432,10 @@ clock tree. Each unit from capture to sweep control sits behind one coarse
 clock gate near the root of the tree, enabled while a pass is armed, for the
 clear cycle at arm, and while the core is in reset, so that synchronous
 resets reach every flop. The lag accumulator's gate is also enabled while a
-LAG_VALUE read is served, since the lag banks hang on its tree. Synthesis adds finer enable gates below them. The
-test enable of every gate is scan_en. When disarmed only the trunk to the
+LAG_VALUE read is served, since the lag banks hang on its tree. From
+release 1.5, fine gates below them clock each register group only on the
+edges where it loads (Fine clock gates). The test enable of every gate is
+scan_en. When disarmed only the trunk to the
 coarse gates, the register file and the crossing flops toggle, and the idle
 spectrum toggles only the data pins of the gated input registers. Memories
 have ce_in low when they are not accessed. The targets are 85% or more of
@@ -442,6 +444,200 @@ full-load sweep power.
 
 In shift mode (scan_en high) clk and cfg_clk run at 100 MHz in phase. The
 mode exists only to load and unload the chains.
+
+Fine clock gates
+~~~~~~~~~~~~~~~~
+
+At full load every coarse gate is open, yet most registers of the envelope,
+history, upper queue, peak and sweep control hold their value on nearly
+every edge, and the IFFT's and correlator's data registers load on half of
+them or fewer (run 036). From release 1.5 each such register group has a
+gate of its own, a cde_clock_gate below its unit's coarse gate, so 78 fine
+gates stand in front of 4,385 of the 7,774 flops. A group is gated where it
+loads on at most half of the edges in the steady state of the workload,
+and every group of the five units that hold is gated unless it loads on most
+edges. Run 036 gives each group's figures.
+
+Each enable is the OR of the conditions under which the group's always_ff
+blocks assign a new value, reset and pass_clear included, so a register
+loads on exactly the edges on which it loaded before. Where that condition
+goes through a wide compare, a shallow superset stands instead (the upper
+queue's entries, the sweep start). Every enable comes from flops, of the
+unit or of the unit that feeds it, through at most five cells, since the
+gate's clock arrives ahead of its registers' and the enable must settle
+before it. The one register group that used to load on every edge and now
+holds is start_pipe in the sweep control, whose value would not have
+changed. An assertion in the unit checks that on every closed edge. The test
+enable of every fine gate is scan_en, as for the coarse gates, so every gate
+is open in shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 24 22 20
+
+   * - Unit
+     - Gate
+     - Enable
+     - Computed from
+     - Flops behind it
+   * - upper queue
+     - g_entry[0..2].u_gate_entry
+     - upper_sample | upper_release
+     - the envelope's output registers (valid, upper, block bits) and the correlator's release
+     - 256 each (entry[0..2])
+   * - upper queue
+     - g_entry[3].u_gate_entry
+     - upper_sample
+     - the envelope's output registers
+     - 256 (entry[3])
+   * - peak
+     - u_gate_input
+     - writeback_valid & writeback_final
+     - the lag accumulator's write-back registers
+     - 42 (in_index, in_value)
+   * - peak
+     - u_gate_peak
+     - rst | pass_clear | in_valid
+     - reset synchronizer, register file, in_valid
+     - 139 (need_above, previous, peak_*)
+   * - history
+     - g_quarter[0..3].u_gate_quarter
+     - lower_sample & env_t[4:3] == q
+     - the envelope's output registers
+     - 64 each (a quarter of word)
+   * - history
+     - u_gate_block
+     - word_end
+     - the envelope's output registers
+     - 23 (word_block, write_bank, write_address)
+   * - sweep control
+     - u_gate_configuration
+     - pass_clear
+     - register file
+     - 27 (sweeps_total, scale)
+   * - sweep control
+     - u_gate_start
+     - rst | pass_clear | word_done | start_hint | start_pipe
+     - the unit's word and issue registers, history's word_done
+     - 57 (word_any, word_last, start registers, start_pipe)
+   * - sweep control
+     - u_gate_read
+     - start_hint | issue_active & issue_count at WRAP_CYCLES - 3
+     - the unit's issue registers
+     - 7 (read_address, read_bank)
+   * - sweep control
+     - u_gate_timing
+     - take_start
+     - the unit's control register
+     - 64 (first_start, last_start)
+   * - sweep control
+     - u_gate_completed
+     - rst | pass_clear | sweep_written
+     - the lag accumulator's write-back registers
+     - 12 (sweeps_completed)
+   * - sweep control
+     - u_gate_product
+     - peak_done
+     - the peak unit's register
+     - 26 (dispersion_product)
+   * - sweep control
+     - u_gate_result
+     - rst | pass_done
+     - the unit's control register
+     - 266 (res_*)
+   * - envelope
+     - u_gate_shift
+     - clear (rst | pass_clear)
+     - reset synchronizer, register file
+     - 5 (shift)
+   * - envelope
+     - u_gate_power
+     - ifft_valid
+     - the IFFT's last output valid
+     - 44 (power_x, power_y)
+   * - envelope
+     - u_gate_energy
+     - power_valid
+     - the unit's valid register
+     - 23 (e)
+   * - envelope
+     - u_gate_write
+     - clear | e_valid
+     - the unit's valid register
+     - 34 (write_index, write_mode, sum)
+   * - envelope
+     - u_gate_mean
+     - slice_end (e_valid & write_index == 31)
+     - the unit's write registers
+     - 23 (mean)
+   * - envelope
+     - g_word[0..31].u_gate_word
+     - e_valid & write_address == i
+     - the unit's write registers
+     - 23 each (buffer[i])
+   * - envelope
+     - u_gate_level
+     - read_active
+     - the unit's read register
+     - 30 (level_*)
+   * - envelope
+     - u_gate_scaled
+     - level_valid
+     - the unit's valid register
+     - 16 (scaled_*)
+   * - envelope
+     - u_gate_output
+     - scaled_valid
+     - the unit's valid register
+     - 14 (env_upper, env_t, env_sample)
+   * - envelope
+     - u_gate_block
+     - clear | sample_valid & ~env_upper & env_t == 31
+     - the unit's output registers
+     - 16 (env_block)
+   * - IFFT
+     - u_gate_bin
+     - read_pending
+     - the unit's read register
+     - 44 (read data)
+   * - IFFT
+     - stages 0 to 3, u_gate_emit
+     - rst | pass_clear | emit_valid
+     - the stage's valid register
+     - 113, 117, 57, 2 (butterfly register, twiddle count)
+   * - IFFT
+     - stages 0 to 2, u_gate_product
+     - sdf_valid
+     - the stage's valid register
+     - 134, 132, 84 (products)
+   * - IFFT
+     - stages 0 to 4, u_gate_out
+     - rounded_valid
+     - the stage's valid register
+     - 48 each (out_data)
+   * - correlator
+     - u_gate_halves
+     - any bit of window_load
+     - the history unit's window_load registers
+     - 512 (half_even, half_odd)
+   * - lag accumulator
+     - u_gate_readout
+     - lag_rd_strobe | readout_step[1]
+     - register file, the unit's readout registers
+     - 34 (readout registers)
+   * - lag accumulator
+     - g_bank[0..3].u_gate_address
+     - write_any | readout_hit | read_any of the bank
+     - the unit's write, read and readout registers
+     - 8 each (bank_addr)
+
+Groups that load on more than half of the edges stay on the unit's clock:
+the valid and control bits, the counters that run on every cycle, the
+IFFT's delay lines (50.8 to 62.5%), the envelope's read counter (50.8%) and
+the correlator's product and sum pipeline. The sweep control's started_any
+and gap_max share an always_ff block with gap_count, which loads on every
+edge, so they stay ungated too.
+
 
 Resets
 ------
