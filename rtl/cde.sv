@@ -252,6 +252,7 @@ module cde #(
 
   cde_ifft u_ifft (
     .clk                (unit_clk[IFFT]),
+    .test_enable        (scan_en),
     .rst                (unit_rst[IFFT]),
     .pass_clear         (pass_clear),
     .slice_full         (slice_full),
@@ -276,6 +277,7 @@ module cde #(
 
   cde_envelope u_envelope (
     .clk        (unit_clk[ENVELOPE]),
+    .test_enable (scan_en),
     .rst        (unit_rst[ENVELOPE]),
     .pass_clear (pass_clear),
     .cfg_shift  (cfg_shift),
@@ -304,6 +306,7 @@ module cde #(
 
   cde_history u_history (
     .clk          (unit_clk[HISTORY]),
+    .test_enable  (scan_en),
     .rst          (unit_rst[HISTORY]),
     .pass_clear   (pass_clear),
     .access_next  (history_access_next),
@@ -330,6 +333,7 @@ module cde #(
     .LANES (LANES)
   ) u_upper_queue (
     .clk           (unit_clk[UPPER_QUEUE]),
+    .test_enable   (scan_en),
     .rst           (unit_rst[UPPER_QUEUE]),
     .pass_clear    (pass_clear),
     .env_valid     (env_valid),
@@ -360,6 +364,7 @@ module cde #(
     .LANES (LANES)
   ) u_correlator (
     .clk           (unit_clk[CORRELATOR]),
+    .test_enable   (scan_en),
     .rst           (unit_rst[CORRELATOR]),
     .pass_clear    (pass_clear),
     .issue_valid   (issue_valid),
@@ -394,6 +399,7 @@ module cde #(
     .LANES (LANES)
   ) u_lag_accum (
     .clk             (unit_clk[LAG_ACCUM]),
+    .test_enable     (scan_en),
     .rst             (unit_rst[LAG_ACCUM]),
     .pass_clear      (pass_clear),
     .access_next     (lag_access_next),
@@ -426,6 +432,7 @@ module cde #(
     .LANES (LANES)
   ) u_peak (
     .clk             (unit_clk[PEAK]),
+    .test_enable     (scan_en),
     .rst             (unit_rst[PEAK]),
     .pass_clear      (pass_clear),
     .writeback_valid (writeback_valid),
@@ -444,6 +451,7 @@ module cde #(
     .LANES (LANES)
   ) u_sweep_ctrl (
     .clk               (unit_clk[SWEEP_CTRL]),
+    .test_enable       (scan_en),
     .rst               (unit_rst[SWEEP_CTRL]),
     .pass_clear        (pass_clear),
     .cfg_sweeps        (cfg_sweeps),

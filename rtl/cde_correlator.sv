@@ -10,6 +10,7 @@ module cde_correlator #(
   localparam int LAGS = (LANES == 64) ? 2 : 1
 ) (
   input  logic                     clk,
+  input  logic                     test_enable,
   input  logic                     rst,
   input  logic                     pass_clear,
 
@@ -110,7 +111,19 @@ module cde_correlator #(
   assign take_lag = take_index;
 
   // window halves, even and odd word
-  always_ff @(posedge clk) begin
+  logic halves_load;
+  logic halves_clk;
+
+  assign halves_load = |window_load;
+
+  cde_clock_gate u_gate_halves (
+    .clk         (clk),
+    .enable      (halves_load),
+    .test_enable (test_enable),
+    .gclk        (halves_clk)
+  );
+
+  always_ff @(posedge halves_clk) begin
     if (window_load[0]) begin
       half_even <= window_even;
     end

@@ -6,6 +6,7 @@
 // cycle.
 module cde_envelope (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst,
   input  logic        pass_clear,
   input  logic [4:0]  cfg_shift,
@@ -35,8 +36,19 @@ module cde_envelope (
 
   // quantizer shift
   logic [4:0] shift;
+  logic       shift_load;
+  logic       shift_clk;
 
-  always_ff @(posedge clk) begin
+  assign shift_load = clear;
+
+  cde_clock_gate u_gate_shift (
+    .clk         (clk),
+    .enable      (shift_load),
+    .test_enable (test_enable),
+    .gclk        (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
     if (clear) begin
       shift <= cfg_shift;
     end
@@ -68,7 +80,19 @@ module cde_envelope (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic power_load;
+  logic power_clk;
+
+  assign power_load = ifft_valid;
+
+  cde_clock_gate u_gate_power (
+    .clk         (clk),
+    .enable      (power_load),
+    .test_enable (test_enable),
+    .gclk        (power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
     if (ifft_valid) begin
       power_x <= power_x_next[21:0];
       power_y <= power_y_next[21:0];
@@ -92,7 +116,19 @@ module cde_envelope (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic energy_load;
+  logic energy_clk;
+
+  assign energy_load = power_valid;
+
+  cde_clock_gate u_gate_energy (
+    .clk         (clk),
+    .enable      (energy_load),
+    .test_enable (test_enable),
+    .gclk        (energy_clk)
+  );
+
+  always_ff @(posedge energy_clk) begin
     if (power_valid) begin
       e <= 23'(power_x) + 23'(power_y);
     end
@@ -100,7 +136,19 @@ module cde_envelope (
 
   assign slice_end = e_valid & (write_index == 5'd31);
 
-  always_ff @(posedge clk) begin
+  logic write_load;
+  logic write_clk;
+
+  assign write_load = clear | e_valid;
+
+  cde_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (test_enable),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (clear) begin
       write_index <= 5'd0;
       write_mode <= 1'b0;
@@ -112,14 +160,26 @@ module cde_envelope (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (e_valid) begin
       sum <= write_index == 5'd0 ? 28'(e) : sum + 28'(e);
     end
   end
 
   // mean = floor((sum + 16) / 32), taken with the last sample of the slice
-  always_ff @(posedge clk) begin
+  logic mean_load;
+  logic mean_clk;
+
+  assign mean_load = slice_end;
+
+  cde_clock_gate u_gate_mean (
+    .clk         (clk),
+    .enable      (mean_load),
+    .test_enable (test_enable),
+    .gclk        (mean_clk)
+  );
+
+  always_ff @(posedge mean_clk) begin
     if (slice_end) begin
       mean <= 23'((sum + 28'(e) + 28'd16) >> 5);
     end
@@ -128,12 +188,27 @@ module cde_envelope (
   // slice buffer
   logic [22:0] buffer [32];
   logic [4:0]  write_address;
+  logic [31:0] word_load;
+  logic [31:0] word_clk;
 
   assign write_address = write_mode ? bitrev5(write_index) : write_index;
 
-  always_ff @(posedge clk) begin
-    if (e_valid) begin
-      buffer[write_address] <= e;
+  // Each word has a gate of its own, so the write is split by word. A word
+  // takes e exactly when the single write of the slice buffer addressed it.
+  for (genvar i = 0; i < 32; i++) begin : g_word
+    assign word_load[i] = e_valid & (write_address == 5'(i));
+
+    cde_clock_gate u_gate_word (
+      .clk         (clk),
+      .enable      (word_load[i]),
+      .test_enable (test_enable),
+      .gclk        (word_clk[i])
+    );
+
+    always_ff @(posedge word_clk[i]) begin
+      if (e_valid && write_address == 5'(i)) begin
+        buffer[i] <= e;
+      end
     end
   end
 
@@ -182,7 +257,19 @@ module cde_envelope (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic level_load;
+  logic level_clk;
+
+  assign level_load = read_active;
+
+  cde_clock_gate u_gate_level (
+    .clk         (clk),
+    .enable      (level_load),
+    .test_enable (test_enable),
+    .gclk        (level_clk)
+  );
+
+  always_ff @(posedge level_clk) begin
     if (read_active) begin
       level_upper <= ~read_mode;
       level_t <= read_t;
@@ -210,7 +297,19 @@ module cde_envelope (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic scaled_load;
+  logic scaled_clk;
+
+  assign scaled_load = level_valid;
+
+  cde_clock_gate u_gate_scaled (
+    .clk         (clk),
+    .enable      (scaled_load),
+    .test_enable (test_enable),
+    .gclk        (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk) begin
     if (level_valid) begin
       scaled_upper <= level_upper;
       scaled_t <= level_t;
@@ -233,7 +332,19 @@ module cde_envelope (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic output_load;
+  logic output_clk;
+
+  assign output_load = scaled_valid;
+
+  cde_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (test_enable),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (scaled_valid) begin
       env_upper <= scaled_upper;
       env_t <= scaled_t;
@@ -249,7 +360,19 @@ module cde_envelope (
   assign env_valid = sample_valid & ~clear;
 
   // block number: counts finished lower envelopes
-  always_ff @(posedge clk) begin
+  logic block_load;
+  logic block_clk;
+
+  assign block_load = clear | (sample_valid & ~env_upper & (env_t == 5'd31));
+
+  cde_clock_gate u_gate_block (
+    .clk         (clk),
+    .enable      (block_load),
+    .test_enable (test_enable),
+    .gclk        (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     if (clear) begin
       env_block <= 16'd0;
     end else if (sample_valid && !env_upper && env_t == 5'd31) begin

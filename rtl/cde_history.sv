@@ -5,6 +5,7 @@
 // is due at a fixed cycle while a write can wait.
 module cde_history (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         rst,
   input  logic         pass_clear,
   // a bank access set up now takes place on the next edge
@@ -53,12 +54,28 @@ module cde_history (
   logic         odd_we;
   logic [5:0]   odd_addr;
 
+  logic [3:0]   quarter_load;
+  logic [3:0]   quarter_clk;
+  logic         block_load;
+  logic         block_clk;
+
   assign lower_sample = env_valid & ~env_upper;
   assign word_end = lower_sample & (env_t == 5'd31);
 
-  // word register
+  // word register, gated by quarters of eight samples
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    assign quarter_load[q] = lower_sample & (env_t[4:3] == 2'(q));
+
+    cde_clock_gate u_gate_quarter (
+      .clk         (clk),
+      .enable      (quarter_load[q]),
+      .test_enable (test_enable),
+      .gclk        (quarter_clk[q])
+    );
+  end
+
   for (genvar t = 0; t < 32; t++) begin : g_sample
-    always_ff @(posedge clk) begin
+    always_ff @(posedge quarter_clk[t / 8]) begin
       if (lower_sample && env_t == 5'(t)) begin
         word[8*t +: 8] <= env_sample;
       end
@@ -80,7 +97,16 @@ module cde_history (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign block_load = word_end;
+
+  cde_clock_gate u_gate_block (
+    .clk         (clk),
+    .enable      (block_load),
+    .test_enable (test_enable),
+    .gclk        (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     if (word_end) begin
       word_block <= env_block;
       write_bank <= env_block[0];

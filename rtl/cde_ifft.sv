@@ -4,6 +4,7 @@
 // as 32 complex samples per polarization in bit-reversed order.
 module cde_ifft (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst,
   input  logic        pass_clear,
 
@@ -67,7 +68,19 @@ module cde_ifft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic bin_load;
+  logic bin_clk;
+
+  assign bin_load = read_pending;
+
+  cde_clock_gate u_gate_bin (
+    .clk         (clk),
+    .enable      (bin_load),
+    .test_enable (test_enable),
+    .gclk        (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk) begin
     if (read_pending) begin
       bin_data <= slice_read_data;
     end
@@ -81,13 +94,14 @@ module cde_ifft (
     .STAGE    (0),
     .IN_WIDTH (11)
   ) u_stage_0 (
-    .clk        (clk),
-    .rst        (rst),
-    .pass_clear (pass_clear),
-    .in_valid   (bin_valid),
-    .in_data    (bin_data),
-    .out_valid  (stage_valid[0]),
-    .out_data   (stage_data[0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .rst         (rst),
+    .pass_clear  (pass_clear),
+    .in_valid    (bin_valid),
+    .in_data     (bin_data),
+    .out_valid   (stage_valid[0]),
+    .out_data    (stage_data[0])
   );
 
   for (genvar stage = 1; stage < 5; stage++) begin : g_stage
@@ -95,13 +109,14 @@ module cde_ifft (
       .STAGE    (stage),
       .IN_WIDTH (12)
     ) u_stage (
-      .clk        (clk),
-      .rst        (rst),
-      .pass_clear (pass_clear),
-      .in_valid   (stage_valid[stage-1]),
-      .in_data    (stage_data[stage-1]),
-      .out_valid  (stage_valid[stage]),
-      .out_data   (stage_data[stage])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .rst         (rst),
+      .pass_clear  (pass_clear),
+      .in_valid    (stage_valid[stage-1]),
+      .in_data     (stage_data[stage-1]),
+      .out_valid   (stage_valid[stage]),
+      .out_data    (stage_data[stage])
     );
   end
 

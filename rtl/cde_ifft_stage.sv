@@ -9,6 +9,7 @@ module cde_ifft_stage #(
   parameter int IN_WIDTH = 12
 ) (
   input  logic                         clk,
+  input  logic                         test_enable,
   input  logic                         rst,
   input  logic                         pass_clear,
   input  logic                         in_valid,
@@ -95,8 +96,26 @@ module cde_ifft_stage #(
   logic [COUNT_WIDTH-1:0] out_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Gate of the count and, in stages 0 to 2, the butterfly register. Stage 4
+  // has neither, so it leaves the gate out and emit_clk undriven.
+  /* verilator lint_off UNUSEDSIGNAL */
+  /* verilator lint_off UNDRIVEN */
+  logic emit_load;
+  logic emit_clk;
+  /* verilator lint_on UNDRIVEN */
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign emit_load = clear | emit_valid;
+
   if (STAGE < 4) begin : g_out_count
-    always_ff @(posedge clk) begin
+    cde_clock_gate u_gate_emit (
+      .clk         (clk),
+      .enable      (emit_load),
+      .test_enable (test_enable),
+      .gclk        (emit_clk)
+    );
+
+    always_ff @(posedge emit_clk) begin
       if (clear) begin
         out_count <= '0;
       end else if (emit_valid) begin
@@ -198,7 +217,7 @@ module cde_ifft_stage #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge emit_clk) begin
       if (emit_valid) begin
         sdf_data <= emit;
         for (int pol = 0; pol < 2; pol++) begin
@@ -224,7 +243,19 @@ module cde_ifft_stage #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic product_load;
+    logic product_clk;
+
+    assign product_load = sdf_valid;
+
+    cde_clock_gate u_gate_product (
+      .clk         (clk),
+      .enable      (product_load),
+      .test_enable (test_enable),
+      .gclk        (product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
       if (sdf_valid) begin
         for (int pol = 0; pol < 2; pol++) begin
           k1[pol] <= $signed(sdf_sum[pol]) * sdf_cos;
@@ -265,7 +296,7 @@ module cde_ifft_stage #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge emit_clk) begin
       if (emit_valid) begin
         sdf_data <= emit;
         sdf_turn <= out_count[2] ? out_count[1:0] : 2'd0;
@@ -316,7 +347,19 @@ module cde_ifft_stage #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic product_load;
+    logic product_clk;
+
+    assign product_load = sdf_valid;
+
+    cde_clock_gate u_gate_product (
+      .clk         (clk),
+      .enable      (product_load),
+      .test_enable (test_enable),
+      .gclk        (product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
       if (sdf_valid) begin
         product <= product_next;
       end
@@ -371,7 +414,19 @@ module cde_ifft_stage #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic out_load;
+  logic out_clk;
+
+  assign out_load = rounded_valid;
+
+  cde_clock_gate u_gate_out (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (test_enable),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (rounded_valid) begin
       for (int part = 0; part < 4; part++) begin
         out_data[part] <= rounded[part][11:0];

@@ -8,6 +8,7 @@ module cde_lag_accum #(
   localparam int LAGS = (LANES == 64) ? 2 : 1
 ) (
   input  logic                  clk,
+  input  logic                  test_enable,
   input  logic                  rst,
   input  logic                  pass_clear,
   // a bank access set up now takes place on the next edge
@@ -93,7 +94,19 @@ module cde_lag_accum #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic readout_load;
+  logic readout_clk;
+
+  assign readout_load = lag_rd_strobe | readout_step[1];
+
+  cde_clock_gate u_gate_readout (
+    .clk         (clk),
+    .enable      (readout_load),
+    .test_enable (test_enable),
+    .gclk        (readout_clk)
+  );
+
+  always_ff @(posedge readout_clk) begin
     if (lag_rd_strobe) begin
       readout_bank <= lag_rd_index[1:0];
     end
@@ -179,8 +192,25 @@ module cde_lag_accum #(
       end
     end
 
+    // The write enable loads on every edge and the address only for an
+    // access, so the address has a gate of its own.
     always_ff @(posedge clk) begin
       bank_we[b] <= write_any[b];
+    end
+
+    logic address_load;
+    logic address_clk;
+
+    assign address_load = write_any[b] | readout_hit[b] | read_any[b];
+
+    cde_clock_gate u_gate_address (
+      .clk         (clk),
+      .enable      (address_load),
+      .test_enable (test_enable),
+      .gclk        (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       if (write_any[b]) begin
         bank_addr[b] <= read_index[9:2];
       end else if (readout_hit[b]) begin

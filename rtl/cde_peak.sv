@@ -7,6 +7,7 @@ module cde_peak #(
   localparam int LAGS = (LANES == 64) ? 2 : 1
 ) (
   input  logic                  clk,
+  input  logic                  test_enable,
   input  logic                  rst,
   input  logic                  pass_clear,
 
@@ -33,6 +34,29 @@ module cde_peak #(
   logic                  need_above;
   logic [31:0]           previous;
 
+  logic                  input_load;
+  logic                  input_clk;
+  logic                  peak_load;
+  logic                  peak_clk;
+
+  // clock gates
+  assign input_load = writeback_valid & writeback_final;
+  assign peak_load = rst | pass_clear | in_valid;
+
+  cde_clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (input_load),
+    .test_enable (test_enable),
+    .gclk        (input_clk)
+  );
+
+  cde_clock_gate u_gate_peak (
+    .clk         (clk),
+    .enable      (peak_load),
+    .test_enable (test_enable),
+    .gclk        (peak_clk)
+  );
+
   // input register
   always_ff @(posedge clk) begin
     if (rst || pass_clear) begin
@@ -44,7 +68,7 @@ module cde_peak #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     if (writeback_valid && writeback_final) begin
       in_index <= writeback_lag;
       in_value <= writeback_value;
@@ -73,7 +97,7 @@ module cde_peak #(
     assign odd_beats = $signed(in_value[1]) > $signed(peak_value);
     assign take = first | (odd_wins ? odd_beats : even_beats);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge peak_clk) begin
       if (rst || pass_clear) begin
         need_above <= 1'b0;
       end else if (in_valid) begin
@@ -81,7 +105,7 @@ module cde_peak #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge peak_clk) begin
       if (in_valid) begin
         previous <= in_value[1];
         if (take && odd_wins) begin
@@ -106,7 +130,7 @@ module cde_peak #(
     assign first = (in_index == 10'd0);
     assign take = first | ($signed(in_value[0]) > $signed(peak_value));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge peak_clk) begin
       if (rst || pass_clear) begin
         need_above <= 1'b0;
       end else if (in_valid) begin
@@ -114,7 +138,7 @@ module cde_peak #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge peak_clk) begin
       if (in_valid) begin
         previous <= in_value[0];
         if (take) begin

@@ -8,6 +8,7 @@ module cde_sweep_ctrl #(
   parameter int LANES = 32
 ) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst,
   input  logic        pass_clear,
   input  logic [10:0] cfg_sweeps,
@@ -87,7 +88,86 @@ module cde_sweep_ctrl #(
   logic [31:0] last_start;
   logic [25:0] dispersion_product;
 
-  always_ff @(posedge clk) begin
+  // clock gates
+  logic        start_hint;
+  logic        configuration_load;
+  logic        configuration_clk;
+  logic        start_load;
+  logic        start_clk;
+  logic        read_load;
+  logic        read_clk;
+  logic        timing_load;
+  logic        timing_clk;
+  logic        completed_load;
+  logic        completed_clk;
+  logic        product_load;
+  logic        product_clk;
+  logic        result_load;
+  logic        result_clk;
+
+  // A sweep can start only near the end of the running one, so the enables
+  // take that end from the top bits of the issue counter and leave out the
+  // word and sweep count compares of start_now.
+  assign start_hint = word_any & (~issue_active | (&issue_count[COUNT_BITS-1:2]));
+
+  assign configuration_load = pass_clear;
+  assign start_load = rst | pass_clear | word_done | start_hint | start_pipe[0] | start_pipe[1];
+  assign read_load = start_hint | (issue_active & (issue_count[WRAP_BITS-1:0] == WRAP_BITS'(WRAP_CYCLES - 3)));
+  assign timing_load = take_start;
+  assign completed_load = rst | pass_clear | sweep_written;
+  assign product_load = peak_done;
+  assign result_load = rst | pass_done;
+
+  cde_clock_gate u_gate_configuration (
+    .clk         (clk),
+    .enable      (configuration_load),
+    .test_enable (test_enable),
+    .gclk        (configuration_clk)
+  );
+
+  cde_clock_gate u_gate_start (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (test_enable),
+    .gclk        (start_clk)
+  );
+
+  cde_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
+  cde_clock_gate u_gate_timing (
+    .clk         (clk),
+    .enable      (timing_load),
+    .test_enable (test_enable),
+    .gclk        (timing_clk)
+  );
+
+  cde_clock_gate u_gate_completed (
+    .clk         (clk),
+    .enable      (completed_load),
+    .test_enable (test_enable),
+    .gclk        (completed_clk)
+  );
+
+  cde_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (test_enable),
+    .gclk        (product_clk)
+  );
+
+  cde_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (test_enable),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge configuration_clk) begin
     if (pass_clear) begin
       sweeps_total <= cfg_sweeps;
       scale <= cfg_scale;
@@ -101,7 +181,7 @@ module cde_sweep_ctrl #(
                      & (start_pipe == 2'b00)
                      & (~issue_active | (issue_count >= COUNT_BITS'(SWEEP_CYCLES - 3)));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge start_clk) begin
     if (rst || pass_clear) begin
       word_any <= 1'b0;
       word_last <= '0;
@@ -121,7 +201,7 @@ module cde_sweep_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge start_clk) begin
     if (start_now) begin
       pending_first <= (sweeps_started == '0);
       pending_final <= (sweeps_started[10:0] == sweeps_total);
@@ -145,7 +225,7 @@ module cde_sweep_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge start_clk) begin
     if (start_pipe[1]) begin
       issue_first <= pending_first;
       issue_final <= pending_final;
@@ -185,7 +265,7 @@ module cde_sweep_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (start_now) begin
       read_address <= next_need[6:1] - 6'd16;
     end else if (wrap_due) begin
@@ -215,7 +295,7 @@ module cde_sweep_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge timing_clk) begin
     if (take_start) begin
       last_start <= pass_cycle;
       if (!started_any) begin
@@ -234,7 +314,7 @@ module cde_sweep_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge completed_clk) begin
     if (rst || pass_clear) begin
       sweeps_completed <= '0;
     end else if (sweep_written) begin
@@ -243,7 +323,7 @@ module cde_sweep_ctrl #(
   end
 
   // end of pass, with the product one cycle ahead of pass_done
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     if (peak_done) begin
       dispersion_product <= $signed(peak_lag) * $signed(scale);
     end
@@ -257,7 +337,7 @@ module cde_sweep_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (rst) begin
       res_peak_lag <= '0;
       res_peak_value <= '0;
@@ -280,6 +360,12 @@ module cde_sweep_ctrl #(
       res_sweep_gap_max <= gap_max;
     end
   end
+
+  // start_pipe is behind the start gate, which may hold it only while it
+  // would take its own value.
+  assert property (@(posedge clk) disable iff (rst || pass_clear)
+                   !start_load |-> {start_pipe[0], start_now} == start_pipe)
+    else $error("sweep start pipe held by its clock gate while it changes");
 
   assert property (@(posedge clk) disable iff (rst) LANES == 16 || LANES == 32 || LANES == 64)
     else $error("LANES must be 16, 32 or 64");

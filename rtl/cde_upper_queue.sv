@@ -6,6 +6,7 @@ module cde_upper_queue #(
   parameter int LANES = 32
 ) (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         rst,
   input  logic         pass_clear,
 
@@ -34,6 +35,10 @@ module cde_upper_queue #(
   logic                  allocate;
   logic                  write;
   logic [COUNT_BITS-1:0] target;
+
+  logic                  upper_sample;
+  logic [DEPTH-1:0]      entry_load;
+  logic [DEPTH-1:0]      entry_clk;
 
   // block selection
   assign accepted = env_valid & env_upper & (env_block >= 16'd16)
@@ -64,10 +69,25 @@ module cde_upper_queue #(
     end
   end
 
+  // Any upper sample of a kept block number opens the entry gates. The lower
+  // bound on the block number, the room and fill checks and the target entry
+  // are left out of the enables to keep them a few gates deep, so the gates
+  // open on every such sample.
+  assign upper_sample = env_valid & env_upper & (env_block[STEP_BITS-1:0] == '0);
+
   // entries
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    assign entry_load[e] = (e + 1 < DEPTH) ? upper_sample | upper_release : upper_sample;
+
+    cde_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (entry_load[e]),
+      .test_enable (test_enable),
+      .gclk        (entry_clk[e])
+    );
+
     for (genvar t = 0; t < 32; t++) begin : g_sample
-      always_ff @(posedge clk) begin
+      always_ff @(posedge entry_clk[e]) begin
         if (write && target == COUNT_BITS'(e) && env_t == 5'(t)) begin
           entry[e][8*t +: 8] <= env_sample;
         end else if (upper_release && e + 1 < DEPTH) begin
