@@ -1,41 +1,61 @@
-# Equivalence of release 1.5 with release 1.4's RTL. The checker reads the
-# reference only on its golden side, so release 1.5 enters as its own
-# synthesized netlist, which make equivalence proves equal to release 1.5's
-# RTL. A clock gate of release 1.5 may stand for the enable that release
-# 1.4's register takes in its D logic (clock_gates: as_enables), the
-# registers are matched as in make equivalence (mode replace), and the SRAMs
-# stay boxes. The top Makefile and
-# tools.mk set RTL_FILES_1_4, LANES, THREADS and the libraries.
+# Equivalence of release 1.5 with release 1.4, register by register. The
+# checker pairs registers by name only between netlists, since a reference
+# written from the RTL names some registers by number, so the job compares
+# the two releases' synthesized netlists (registers keep their RTL names in
+# synthesis). make equivalence RELEASE=1.4 proves release 1.4's netlist
+# equal to its RTL, and make equivalence release 1.5's placed netlist equal
+# to its RTL. A clock gate of release 1.5 may stand for the enable that
+# release 1.4's register takes in its D logic (clock_gates: as_enables), and
+# the SRAMs stay boxes. The top Makefile and tools.mk set LANES, THREADS and
+# the libraries.
 
-RTL_EQ_DIR     ?= $(shell realpath -m $(FLOW_DIR))/rtl_equivalence
-RTL_EQ_GOLDEN  ?= $(RTL_FILES_1_4)
-RTL_EQ_SYNTH   ?= $(SYNTH_DIR_1_5)
+RTL_EQ_DIR       ?= $(shell realpath -m $(FLOW_DIR))/rtl_equivalence
+RTL_EQ_GOLDEN    ?= $(SYNTH_DIR_1_4)/cde.v
+RTL_EQ_CANDIDATE ?= $(SYNTH_DIR_1_5)/cde.v
 
 .PHONY: rtl-equivalence
-rtl-equivalence: $(ECO_SOURCE)/design.json $(RTL_EQ_SYNTH)/cde.v
+rtl-equivalence: $(RTL_EQ_GOLDEN) $(RTL_EQ_CANDIDATE)
 	rm -rf $(RTL_EQ_DIR) && mkdir -p $(RTL_EQ_DIR)/in
 	$(GATESYN) ref --top cde -G LANES=$(LANES) $(foreach lib,$(SS_LIBS),--lib $(lib)) \
-	  -o $(RTL_EQ_DIR)/in/golden.v --findings $(RTL_EQ_DIR)/in/golden.findings $(RTL_EQ_GOLDEN) \
-	  > $(RTL_EQ_DIR)/golden.log 2>&1 || (tail $(RTL_EQ_DIR)/golden.log; false)
-	cp $(RTL_EQ_SYNTH)/cde.v $(RTL_EQ_DIR)/in/net.v
-	cp -r $(RTL_EQ_SYNTH)/stages $(RTL_EQ_DIR)/in/stages
+	  -o $(RTL_EQ_DIR)/in/ref.v --findings $(RTL_EQ_DIR)/in/ref.findings $(RTL_FILES_1_4) \
+	  > $(RTL_EQ_DIR)/ref.log 2>&1 || (tail $(RTL_EQ_DIR)/ref.log; false)
+	cp $(RTL_EQ_GOLDEN) $(RTL_EQ_DIR)/in/golden.v
+	cp $(RTL_EQ_CANDIDATE) $(RTL_EQ_DIR)/in/net.v
 	printf '%s\n' \
 	  "input_paths:" \
-	  "  - ['in/golden.v', 'in/golden.v.boxes']" \
-	  "  - ['in/net.v', 'in/golden.v.boxes']" \
+	  "  - ['in/golden.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: 'cde'" \
 	  "verilog_design2_top: 'cde'" \
 	  "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))]" \
-	  "mode: replace" \
+	  "registers: paired" \
 	  "clock_gates: as_enables" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
 	  "clock: ['clk', 'cfg_clk']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 3600" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(RTL_EQ_DIR)/job.yaml
 	cd $(RTL_EQ_DIR) && $(EQCHECK) --config job.yaml
+
+# The same job on a copy of release 1.5 whose sweep start gate misses the
+# edges of a sweep start (tests/faults/r15_start_gate_narrowed.patch) must
+# find a difference (exit 1).
+RTL_EQ_NEGATIVE = $(shell realpath -m $(FLOW_DIR))/rtl_equivalence_negative
+
+.PHONY: rtl-equivalence-negative
+rtl-equivalence-negative: $(RTL_EQ_GOLDEN)
+	rm -rf $(RTL_EQ_NEGATIVE) && mkdir -p $(RTL_EQ_NEGATIVE)
+	cp -r rtl $(RTL_EQ_NEGATIVE)/
+	patch -s -p1 -d $(RTL_EQ_NEGATIVE) < tests/faults/r15_start_gate_narrowed.patch
+	$(GATESYN) tools/synth.tcl $(RTL_EQ_NEGATIVE)/synth $(LANES) constraints/cde_func.sdc $(THREADS) \
+	  $(patsubst rtl/%,$(RTL_EQ_NEGATIVE)/rtl/%,$(RTL_FILES_1_5)) > $(RTL_EQ_NEGATIVE)/synth.log 2>&1 \
+	  || (tail -20 $(RTL_EQ_NEGATIVE)/synth.log; false)
+	status=0; $(MAKE) --no-print-directory rtl-equivalence RTL_EQ_DIR=$(RTL_EQ_NEGATIVE)/job \
+	  RTL_EQ_CANDIDATE=$(RTL_EQ_NEGATIVE)/synth/cde.v > $(RTL_EQ_NEGATIVE)/equivalence.log 2>&1 || status=$$?; \
+	if grep -q "exit 1)" $(RTL_EQ_NEGATIVE)/job/eqcheck.log; then \
+	  echo "the equivalence with release 1.4 found the narrowed start gate, as it must"; \
+	else \
+	  tail -5 $(RTL_EQ_NEGATIVE)/equivalence.log; echo "the equivalence with release 1.4 passed a narrowed start gate"; exit 1; \
+	fi
