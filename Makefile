@@ -148,8 +148,9 @@ signoff-function: $(RELEASE_SOURCE)
 # its flow is release 1.5's placement, which equivalence proves against
 # release 1.5's RTL.
 .PHONY: ci
-ci: model-check signoff-function lanes-run enable-check enable-check-stale-negative enable-check-clear-negative place check-floorplan check-floorplan-negative \
-    equivalence early
+ci: model-check signoff-function lanes-run enable-check enable-check-stale-negative enable-check-clear-negative \
+    enable-check-clear-history-negative place check-floorplan check-floorplan-negative \
+    equivalence rtl-equivalence early
 
 # picture of the routed design
 routed-picture: layout
@@ -158,6 +159,12 @@ routed-picture: layout
 include eco/eco.mk
 include scripts/checks.mk
 include scripts/group_activity_holding.mk scripts/group_activity_pipeline.mk
+
+# Release 1.5 is proved register by register against release 1.4
+# (make rtl-equivalence), and the proof must fail on a narrowed gate.
+ifeq ($(RELEASE),1.5)
+CHECK_TARGETS += rtl-equivalence
+endif
 
 # The hand-off views of the routed layout, the whole sign-off, which compares
 # them with the committed copies, then the project's own checks. Each step

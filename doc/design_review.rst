@@ -598,3 +598,68 @@ against the requirements and the RTL of the first form of the fix (commit
      - It stops unless the register reaches ce_in through an odd number of
        inverters from QN, and the header is one line.
      - ``make eco-r14``.
+
+Review of release 1.5's change
+------------------------------
+
+The new section Fine clock gates of the plan, the RTL change against
+release 1.4's RTL (all 78 gates and their enables, at 16, 32 and 64 lanes),
+run 036, the interface's note on release 1.5 and the first form of ``make
+rtl-equivalence`` were reviewed with the same brief, after the RTL change
+was committed. That review ran no simulation and no proof. It traced each
+gate's enable through the synthesized netlist and found no register that
+takes a value other than release 1.4's in func mode, and every gate open in
+shift mode. Its findings were in how that was shown and in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - H1
+     - ``make rtl-equivalence`` compared release 1.4's RTL, as a reference,
+       with release 1.5's netlist, registers free. Its verdict was
+       equivalent, but 4,385 compare points, the flops behind fine gates,
+       were left undecided, so it said nothing about them.
+     - serious
+     - The job compares release 1.4's and release 1.5's synthesized
+       netlists register by register (mode strict, gates read as enables),
+       and each netlist is proved equal to its own RTL.
+     - ``make rtl-equivalence`` (equivalent, strict) and ``make
+       rtl-equivalence-negative``, which must find a narrowed start gate
+       (run 037).
+   * - H2
+     - The assertion on start_pipe, the one register that now holds where
+       it used to load, had never been seen to fail, and no fault touched
+       a fine gate's enable.
+     - minor
+     - Fault r15_start_gate_narrowed (the start gate opens only on reset,
+       pass_clear and word_done) in the sign-off configuration.
+     - The workload run fails on "sweep start pipe held by its clock gate
+       while it changes" (run 037).
+   * - H3
+     - The Clock plan still said that gating saves nothing at full load and
+       named no fine gate, cell or placement, and flow/config.mk cited a
+       run that was not yet written.
+     - minor
+     - Clock plan gives the fine gates' placement, cell and the two settings
+       that release 1.5 changed, with run 037.
+     - Reading.
+   * - H4
+     - The table of gates named too few sources for the upper queue's,
+       history's and lag banks' enables, left the sweep read gate out of
+       the wide enables, and gave its counts without the lane count.
+     - minor
+     - Table and text corrected, and the counts given at 32 lanes with
+       those at 16 and 64.
+     - Reading.
+   * - H5
+     - Run 036 marked start_pipe as not gated, though its own count and the
+       RTL put it behind the start gate.
+     - minor
+     - Row corrected, with a note.
+     - Reading.

@@ -452,8 +452,10 @@ At full load every coarse gate is open, yet most registers of the envelope,
 history, upper queue, peak and sweep control hold their value on nearly
 every edge, and the IFFT's and correlator's data registers load on half of
 them or fewer (run 036). From release 1.5 each such register group has a
-gate of its own, a cde_clock_gate below its unit's coarse gate, so 78 fine
-gates stand in front of 4,385 of the 7,774 flops. A group is gated where it
+gate of its own, a cde_clock_gate below its unit's coarse gate, so at 32
+lanes 78 fine gates stand in front of 4,385 of the 7,774 flops. The upper
+queue has a gate for each of its LANES / 16 + 2 entries, so there are 77
+gates at 16 lanes and 80 at 64. A group is gated where it
 loads on at most half of the edges in the steady state of the workload,
 and every group of the five units that hold is gated unless it loads on most
 edges. Run 036 gives each group's figures.
@@ -462,7 +464,7 @@ Each enable is the OR of the conditions under which the group's always_ff
 blocks assign a new value, reset and pass_clear included, so a register
 loads on exactly the edges on which it loaded before. Where that condition
 goes through a wide compare, a shallow superset stands instead (the upper
-queue's entries, the sweep start). Every enable comes from flops, of the
+queue's entries, the sweep start and the sweep read address). Every enable comes from flops, of the
 unit or of the unit that feeds it, through at most five cells, since the
 gate's clock arrives ahead of its registers' and the enable must settle
 before it. The one register group that used to load on every edge and now
@@ -483,12 +485,12 @@ is open in shift mode.
    * - upper queue
      - g_entry[0..2].u_gate_entry
      - upper_sample | upper_release
-     - the envelope's output registers (valid, upper, block bits) and the correlator's release
+     - the envelope's output registers (env_valid also takes pass_clear and the unit's reset) and the correlator's release
      - 256 each (entry[0..2])
    * - upper queue
      - g_entry[3].u_gate_entry
      - upper_sample
-     - the envelope's output registers
+     - the envelope's output registers, pass_clear and the unit's reset
      - 256 (entry[3])
    * - peak
      - u_gate_input
@@ -503,7 +505,7 @@ is open in shift mode.
    * - history
      - g_quarter[0..3].u_gate_quarter
      - lower_sample & env_t[4:3] == q
-     - the envelope's output registers
+     - the envelope's output registers, pass_clear and the unit's reset
      - 64 each (a quarter of word)
    * - history
      - u_gate_block
@@ -628,7 +630,7 @@ is open in shift mode.
    * - lag accumulator
      - g_bank[0..3].u_gate_address
      - write_any | readout_hit | read_any of the bank
-     - the unit's write, read and readout registers
+     - the unit's write and readout registers, the correlator's lag registers
      - 8 each (bank_addr)
 
 Groups that load on more than half of the edges stay on the unit's clock:
@@ -881,9 +883,10 @@ sized up from the wrapper's ICGx1 to ICGx4 in the layout, since each one
 drives the root of a tree that reaches across most of the core. Their
 trunks run on M5 to M7, away from the SRAMs' M4 pin escapes. Flops stay LVT.
 
-The tree is built for power. In the load window every gate is open on every
-cycle, so gating saves nothing there. The network's power is then the sink
-pins' (2.12 mW for 7,774 clock pins, the same in any tree), the wires', the
+The tree is built for power. In release 1.3 and 1.4 every gate is open on
+every cycle of the load window, so gating saves nothing there. The network's
+power is then the sink pins' (2.12 mW for 7,774 clock pins, the same in any
+tree), the wires', the
 tree's own input pins' and the cells' internal energy, and leakage is a few
 microwatts. The tree builder works with SLVT buffers of BUFx4 to BUFx12f,
 which are about a sixth faster than LVT at SS and give a short,
@@ -928,6 +931,23 @@ longer saves hold buffers (a trial without it had 79 fewer), but that trial's
 tree took 0.3 mW more clock power, so the lead was kept on the power figure
 (run 030). The scan chains are reordered once the tree stands, leaf by leaf
 in the tree's own order, with each chain's first flop kept first (Scan).
+
+Release 1.5 keeps this plan and adds the 78 fine gates (Fine clock
+gates). Each fine gate is placed at the centre of the registers on its gated
+net, once placement is done and before the tree is built, so its own tree
+stays short, and the coarse gate's tree reaches it as one more sink. The
+wrapper's ICGx1 in RVT took 36 ps from clock to gated clock at SS, and the
+tree builder matched that on every free branch. The fine gates are
+therefore put on ICGx2 in SLVT, which brought the mean register arrival
+from 229.6 to 218.0 ps at SS (run 037). At full load most of the fine gates
+are closed on most edges, so the sink pins behind them no longer set the
+network's power. Two settings differ from release 1.4's floorplan and
+plan, both for the new placement. The soft keep-out in front of the history
+banks' pin edge is 4.5 um deep (3.0 um before), because a tree buffer and
+logic at the junction of the two banks left one gcell edge over capacity at
+global route. The spectrum registers' lead is 20 ps (15 ps before), because
+the tree built the 15 ps lead only 3 to 8 ps ahead of the later mean at FF,
+which cost up to 690 hold buffers on the spectrum inputs (run 037).
 
 Release 1.2 has the same gates and leads on an SLVT tree of BUFx4 to
 BUFx24 (run 028). Release 1.0 and 1.1 have the older plan: the gates in a

@@ -2,15 +2,55 @@ Lintonite-CDE releases
 ======================
 
 Each release is a routed layout at LANES 32 with its hand-off views.
-Releases 1.0 to 1.3 lay out the frozen RTL in rtl/, and release 1.4 is
+Releases 1.0 to 1.3 lay out the frozen RTL in frozen/rtl, release 1.4 is
 release 1.3's layout after a functional ECO, whose RTL and testbench change
-is eco/bank_enables.patch, applied by make to a copy under build/eco_r14.
-``make`` builds release 1.4, and ``make RELEASE=1.3``, ``1.2``, ``1.1`` or
-``1.0`` (with ``views``, ``signoff`` or ``checks`` after it) builds an
-earlier release's layout and takes its RTL, views, sign-off and checks
-from there. The committed views of release 1.4 are in views/, those of
-releases 1.3 and 1.2 in views/release_1.3/ and views/release_1.2/, and
+is eco/bank_enables.patch, applied by make to a copy of the frozen design
+under build/eco_r14, and release 1.5 lays out the RTL in rtl/ afresh.
+``make`` builds release 1.5, and ``make RELEASE=1.4``, ``1.3``, ``1.2``,
+``1.1`` or ``1.0`` (with ``views``, ``signoff`` or ``checks`` after it)
+builds an earlier release's layout and takes its RTL, views, sign-off and
+checks from there. The committed views of release 1.5 are in views/, those
+of releases 1.4 to 1.2 in views/release_1.4/ to views/release_1.2/, and
 those of releases 1.0 and 1.1 in views/release_1.1/.
+
+Release 1.5
+-----------
+
+Release 1.5 clocks the register groups that hold at full load only on the
+edges where they load. 78 fine clock gates below the units' coarse gates
+stand in front of 4,385 of the 7,774 flops in the upper queue, peak unit,
+history unit, sweep control, envelope, IFFT, correlator and lag accumulator
+(run 036 chose the groups, Lintonite-CDE plan, Fine clock gates). Every
+register takes the same value on every edge as in release 1.4, which ``make
+rtl-equivalence`` proves register by register. The block is laid out again
+(flow variant r15) on release 1.4's floorplan, macro places, pins and grid,
+with release 1.3's clock plan and each fine gate beside its registers (run
+037). Its sign-off is signoff/cde_r15.toml, whose frozen check starts from
+release 1.4's final DEF. The release run is run 038.
+
+Changed from release 1.4:
+
+* The RTL of the eight units and the top (the gates, their enables and a
+  test_enable port on each unit), and one RTL assertion on the sweep
+  control's start_pipe.
+* Standard-cell power at full load 16.849 mW (23.208) and at idle 0.956 mW
+  (1.023), both from ``make power-split`` (run 037). Over the workload
+  10.715 mW (14.812).
+* The netlist, the placement, the clock tree, the routing, the SPEF and the
+  timing models, and the SDC views' reference registers.
+* Clock arrivals: the mean register arrival from an ideal edge is 177.6 ps
+  at SS and 112.8 ps at FF (155.2 and 98.6), so a top balanced to release
+  1.4 must clock the FFT about 22 ps later at SS (Lintonite-CDE integration,
+  Clocking).
+* 780 hold buffers (686), 6.2% SLVT (5.4%).
+* Two layout settings for the new placement: the history banks' pin escape
+  keeps 4.5 um (3.0 um), and the spectrum registers lead by 20 ps (15 ps).
+
+Not changed:
+
+* The ports, the pins, their order, the outline, the macro places and the
+  grid (frozen check). The LEF is byte for byte release 1.4's.
+* The pass results, the model, the testbench and the interface's registers.
 
 Release 1.4
 -----------

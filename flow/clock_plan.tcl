@@ -72,9 +72,9 @@ foreach inst $fine_gates {
 }
 detailed_placement
 foreach inst $fine_gates {
+  set loads [llength [lsearch -all -inline -not [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]]
   puts [format "fine gate %s (%s) at %.2f %.2f, %d loads" [$inst getName] [[$inst getMaster] getName] \
-    {*}[lmap coordinate [$inst getLocation] {ord::dbu_to_microns $coordinate}] \
-    [llength [[[$inst findITerm GCLK] getNet] getITerms]]]
+    {*}[lmap coordinate [$inst getLocation] {ord::dbu_to_microns $coordinate}] $loads]
 }
 
 # The tree builder would move the gates back beside their units: they stay locked.

@@ -147,4 +147,17 @@ export CDE_CORE_SIZE = 135.972 170.100
 # The coarse gates stand at the clock pin as before, and the fine gates of
 # the units' register groups beside their registers (flow/clock_plan.tcl).
 export CDE_COARSE_GATES = g_gate*
+# The wrapper's ICGx1 in RVT took 36 ps through the gate at SS, which the
+# tree builder then matched on every free branch (run 037).
+export CDE_FINE_GATE_MASTER = ICGx2_ASAP7_75t_SL
+
+# Logic and a tree buffer placed at the junction of the two history banks'
+# pin edges left one gcell edge there over capacity at global route, so the
+# rows in front of those pins keep 4.5 um for buffers (3.0 um before).
+export CDE_HISTORY_ESCAPE = 4.5
+
+# The fine gates put the mean register arrival about 20 ps later, and the
+# tree built the spectrum registers' 15 ps lead only 3 to 8 ps ahead of it at
+# FF, which cost 470 to 690 hold buffers on the spectrum inputs (run 037).
+export CDE_INPUT_LEAD = 20
 endif

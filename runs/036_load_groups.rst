@@ -33,6 +33,11 @@ of every 128 cycles, and the window is one edge short of 120 such periods,
 so these groups load on exactly half of the edges in the steady state. They
 are read as one half and gated on both sides of the rule.
 
+After the RTL change, the review of release 1.5's change (design review,
+finding H5) corrected one row: the sweep control's start_pipe is gated under
+the start gate, as the text below that table says and the 459 gated flops
+count.
+
 Predicted saving
 ----------------
 
@@ -371,7 +376,7 @@ Sweep control
      - every edge
      - 100.000
      - 0.293
-     - no, loads on 100 %
+     - yes, under the start gate (see below)
    * - control
      - read_start, read_next, take_start, pass_done
      - 4

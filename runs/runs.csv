@@ -34,3 +34,5 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 033,flow variant r14 (bank enable ECO on release 1.3's routed database; final form of commit efe1f75),final,28.4,0,9.4,0,0,11487,release 1.4's RTL (eco/bank_enables.patch on a copy of the frozen rtl/ and tb/) passes every enable run at 16/32/64 lanes and the new clearing-edge check; ECO adds 9 cells and reroutes 18 nets with no cell of release 1.3 moved (frozen); new paths +148.7 ps setup and +60.6 ps hold (flow parasitics); standard cells load 23.2078 mW (23.2061 in 1.3; 1.5 uW in the new cells) and idle 1.0229 mW; mutants 27/30 and 18/20
 034,release 8255824 (first form of release 1.4; 8-cell ECO),release,28.4,0,9.4,0,0,11487,SIGNOFF PASS cde-r14: 32 checks passed (frozen and 15 faults included); every own check passed; make 142 s; make signoff 2923 s; releases 1.0 to 1.3 rebuilt byte for byte; older configurations' faults all caught (15/15/15/14)
 035,release f1939de (flow variant r14; final form of 033),release,28.4,0,9.4,0,0,11487,SIGNOFF PASS cde-r14: 32 checks passed (frozen and 15 faults included); every own check passed; make 161 s; make signoff 2601 s (a first make signoff in the same clone failed its faults check on a full disk); releases 1.0 to 1.3 rebuilt byte for byte; older configurations' faults all caught (15/15/15/14); make checks-negative 16 of 16
+036,release 1.4's RTL (load groups before the fine gates),analysis,,,,,,,register groups of eight units over the workload's load window from two RTL activity monitors; 78 gates chosen in front of 4385 flops; predicted saving 7.283 mW at full load
+037,flow variant r15 (release 1.5: fine clock gates; trials a to f; f kept),final,25.1,0,6.5,0,,,flow parasitics: standard cells load 16.849 mW (23.208) and idle 0.956 mW (1.023); insertion mean 222.3 ps and skew 32.4 ps at SS; 780 hold buffers; overflow 0; release 1.4 and 1.5 netlists equivalent register by register; bench 14/14; mutants 26/30 and 18/20

@@ -119,3 +119,14 @@ enable-check-clear-negative:
 	rm -rf $(NEGATIVE_DIR)/clear && mkdir -p $(NEGATIVE_DIR)/clear
 	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=control:6 \
 	  CHECKS_DIR=$(NEGATIVE_DIR)/clear/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=tb,$(NEGATIVE_DIR)/enable_check_clear.log,^FAIL bench_run .*on the edge that clears the unit)
+
+# The frozen history unit keeps a bank access set up across an ABORT, and
+# the next arm performs it on the edge that clears the unit. In the control
+# run this access is the first failure, ahead of the lag bank ones.
+NEGATIVE_TARGETS += enable-check-clear-history-negative
+.PHONY: enable-check-clear-history-negative
+
+enable-check-clear-history-negative:
+	rm -rf $(NEGATIVE_DIR)/clear_history && mkdir -p $(NEGATIVE_DIR)/clear_history
+	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=control:6 \
+	  CHECKS_DIR=$(NEGATIVE_DIR)/clear_history/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=tb,$(NEGATIVE_DIR)/enable_check_clear_history.log,^FAIL bench_run .*(even|odd) history bank (read|written) at address [0-9]+ on the edge that clears the unit)

@@ -36,3 +36,11 @@ patch = "tests/faults/r15_core_size.patch"
 build = "make layout RELEASE=1.5 THREADS=4 -o build/flow/synth_r15/cde.v"
 fails = "frozen"
 needs = ["build/flow/synth_r15/cde.v", "build/flow/results/asap7/cde/r14/6_final.def"]
+
+# A fine gate that closes on edges where its registers load must fail the
+# bench: here the sweep start gate misses the sweep starts, and the RTL's
+# assertion on start_pipe fires at the first one.
+[[fault]]
+name = "r15_start_gate_narrowed"
+patch = "tests/faults/r15_start_gate_narrowed.patch"
+fails = "bench:run/test=workload,seed=1"

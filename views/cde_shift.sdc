@@ -14,956 +14,956 @@ create_clock -name cfg_clk -period 10000.000 [get_ports {cfg_clk}]
 set_clock_uncertainty -setup 28.000 cfg_clk
 set_clock_uncertainty -hold 8.000 cfg_clk
 set_propagated_clock [get_clocks {cfg_clk}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[0]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[0]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[10]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[10]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[11]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[11]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[12]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[12]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[13]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[13]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[14]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[14]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[15]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[15]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[1]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[1]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[2]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[2]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[3]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[3]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[4]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[4]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[5]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[5]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[6]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[6]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[7]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[7]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[8]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[8]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[9]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[9]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_req}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_req}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rst_n}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rst_n}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[0]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[0]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[10]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[10]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[11]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[11]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[12]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[12]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[13]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[13]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[14]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[14]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[15]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[15]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[16]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[16]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[17]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[17]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[18]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[18]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[19]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[19]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[1]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[1]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[20]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[20]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[21]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[21]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[22]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[22]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[23]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[23]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[24]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[24]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[25]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[25]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[26]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[26]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[27]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[27]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[28]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[28]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[29]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[29]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[2]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[2]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[30]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[30]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[31]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[31]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[3]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[3]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[4]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[4]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[5]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[5]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[6]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[6]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[7]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[7]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[8]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[8]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[9]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[9]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_we}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_we}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_start}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_start}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_valid}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_valid}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[0]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[0]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[10]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[10]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[11]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[11]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[12]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[12]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[13]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[13]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[14]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[14]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[15]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[15]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[16]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[16]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[17]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[17]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[18]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[18]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[19]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[19]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[1]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[1]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[20]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[20]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[21]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[21]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[22]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[22]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[23]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[23]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[24]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[24]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[25]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[25]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[26]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[26]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[27]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[27]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[28]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[28]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[29]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[29]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[2]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[2]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[30]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[30]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[31]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[31]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[32]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[32]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[33]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[33]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[34]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[34]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[35]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[35]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[36]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[36]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[37]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[37]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[38]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[38]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[39]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[39]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[3]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[3]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[40]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[40]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[41]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[41]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[42]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[42]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[43]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[43]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[44]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[44]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[45]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[45]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[46]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[46]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[47]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[47]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[48]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[48]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[49]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[49]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[4]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[4]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[50]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[50]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[51]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[51]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[52]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[52]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[53]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[53]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[54]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[54]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[55]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[55]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[56]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[56]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[57]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[57]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[58]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[58]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[59]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[59]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[5]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[5]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[60]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[60]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[61]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[61]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[62]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[62]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[63]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[63]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[64]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[64]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[65]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[65]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[66]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[66]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[67]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[67]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[68]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[68]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[69]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[69]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[6]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[6]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[70]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[70]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[71]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[71]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[72]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[72]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[73]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[73]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[74]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[74]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[75]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[75]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[76]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[76]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[77]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[77]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[78]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[78]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[79]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[79]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[7]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[7]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[80]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[80]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[81]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[81]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[82]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[82]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[83]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[83]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[84]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[84]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[85]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[85]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[86]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[86]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[87]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[87]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[8]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[8]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[9]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[9]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[0]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[0]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[10]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[10]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[11]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[11]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[12]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[12]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[13]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[13]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[14]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[14]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[15]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[15]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[16]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[16]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[17]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[17]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[18]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[18]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[19]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[19]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[1]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[1]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[20]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[20]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[21]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[21]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[22]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[22]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[23]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[23]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[24]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[24]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[25]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[25]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[26]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[26]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[27]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[27]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[28]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[28]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[29]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[29]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[2]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[2]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[30]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[30]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[31]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[31]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[32]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[32]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[33]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[33]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[34]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[34]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[35]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[35]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[36]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[36]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[37]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[37]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[38]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[38]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[39]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[39]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[3]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[3]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[40]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[40]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[41]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[41]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[42]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[42]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[43]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[43]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[44]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[44]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[45]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[45]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[46]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[46]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[47]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[47]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[48]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[48]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[49]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[49]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[4]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[4]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[50]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[50]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[51]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[51]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[52]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[52]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[53]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[53]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[54]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[54]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[55]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[55]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[56]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[56]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[57]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[57]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[58]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[58]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[59]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[59]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[5]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[5]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[60]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[60]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[61]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[61]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[62]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[62]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[63]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[63]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[64]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[64]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[65]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[65]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[66]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[66]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[67]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[67]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[68]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[68]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[69]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[69]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[6]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[6]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[70]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[70]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[71]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[71]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[72]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[72]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[73]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[73]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[74]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[74]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[75]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[75]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[76]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[76]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[77]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[77]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[78]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[78]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[79]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[79]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[7]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[7]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[80]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[80]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[81]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[81]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[82]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[82]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[83]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[83]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[84]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[84]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[85]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[85]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[86]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[86]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[87]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[87]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[8]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[8]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[9]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[9]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[0]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[0]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[10]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[10]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[11]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[11]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[12]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[12]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[13]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[13]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[14]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[14]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[15]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[15]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[16]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[16]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[17]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[17]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[18]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[18]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[19]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[19]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[1]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[1]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[20]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[20]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[21]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[21]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[22]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[22]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[23]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[23]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[24]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[24]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[25]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[25]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[26]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[26]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[27]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[27]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[28]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[28]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[29]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[29]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[2]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[2]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[30]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[30]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[31]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[31]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[32]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[32]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[33]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[33]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[34]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[34]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[35]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[35]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[36]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[36]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[37]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[37]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[38]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[38]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[39]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[39]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[3]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[3]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[40]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[40]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[41]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[41]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[42]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[42]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[43]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[43]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[44]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[44]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[45]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[45]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[46]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[46]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[47]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[47]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[48]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[48]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[49]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[49]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[4]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[4]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[50]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[50]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[51]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[51]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[52]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[52]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[53]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[53]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[54]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[54]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[55]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[55]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[56]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[56]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[57]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[57]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[58]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[58]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[59]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[59]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[5]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[5]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[60]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[60]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[61]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[61]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[62]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[62]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[63]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[63]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[64]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[64]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[65]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[65]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[66]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[66]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[67]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[67]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[68]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[68]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[69]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[69]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[6]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[6]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[70]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[70]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[71]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[71]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[72]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[72]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[73]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[73]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[74]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[74]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[75]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[75]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[76]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[76]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[77]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[77]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[78]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[78]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[79]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[79]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[7]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[7]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[80]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[80]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[81]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[81]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[82]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[82]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[83]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[83]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[84]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[84]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[85]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[85]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[86]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[86]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[87]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[87]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[8]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[8]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[9]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[9]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[0]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[0]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[10]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[10]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[11]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[11]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[12]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[12]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[13]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[13]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[14]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[14]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[15]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[15]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[16]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[16]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[17]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[17]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[18]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[18]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[19]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[19]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[1]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[1]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[20]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[20]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[21]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[21]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[22]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[22]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[23]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[23]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[24]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[24]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[25]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[25]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[26]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[26]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[27]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[27]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[28]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[28]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[29]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[29]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[2]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[2]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[30]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[30]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[31]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[31]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[32]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[32]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[33]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[33]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[34]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[34]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[35]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[35]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[36]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[36]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[37]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[37]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[38]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[38]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[39]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[39]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[3]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[3]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[40]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[40]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[41]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[41]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[42]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[42]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[43]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[43]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[44]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[44]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[45]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[45]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[46]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[46]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[47]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[47]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[48]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[48]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[49]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[49]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[4]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[4]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[50]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[50]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[51]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[51]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[52]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[52]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[53]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[53]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[54]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[54]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[55]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[55]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[56]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[56]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[57]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[57]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[58]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[58]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[59]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[59]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[5]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[5]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[60]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[60]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[61]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[61]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[62]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[62]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[63]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[63]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[64]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[64]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[65]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[65]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[66]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[66]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[67]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[67]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[68]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[68]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[69]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[69]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[6]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[6]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[70]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[70]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[71]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[71]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[72]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[72]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[73]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[73]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[74]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[74]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[75]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[75]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[76]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[76]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[77]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[77]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[78]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[78]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[79]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[79]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[7]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[7]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[80]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[80]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[81]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[81]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[82]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[82]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[83]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[83]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[84]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[84]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[85]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[85]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[86]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[86]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[87]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[87]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[8]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[8]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[9]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[9]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {rst_n}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {rst_n}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[9]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_ack}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_ack}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[0]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[0]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[10]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[10]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[11]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[11]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[12]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[12]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[13]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[13]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[14]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[14]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[15]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[15]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[16]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[16]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[17]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[17]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[18]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[18]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[19]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[19]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[1]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[1]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[20]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[20]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[21]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[21]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[22]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[22]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[23]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[23]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[24]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[24]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[25]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[25]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[26]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[26]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[27]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[27]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[28]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[28]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[29]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[29]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[2]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[2]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[30]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[30]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[31]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[31]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[3]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[3]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[4]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[4]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[5]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[5]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[6]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[6]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[7]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[7]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[8]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[8]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[9]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[7]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[9]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {sts_busy}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {sts_busy}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {sts_done}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {sts_done}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {sts_error}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.aligned[30][1]$_DFFE_PP_/CLK}] [get_ports {sts_error}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[0]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[0]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[10]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[10]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[11]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[11]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[12]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[12]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[13]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[13]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[14]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[14]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[15]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[15]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[1]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[1]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[2]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[2]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[3]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[3]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[4]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[4]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[5]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[5]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[6]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[6]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[7]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[7]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[8]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[8]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[9]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[9]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_req}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_req}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rst_n}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rst_n}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[0]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[0]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[10]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[10]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[11]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[11]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[12]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[12]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[13]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[13]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[14]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[14]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[15]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[15]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[16]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[16]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[17]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[17]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[18]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[18]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[19]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[19]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[1]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[1]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[20]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[20]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[21]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[21]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[22]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[22]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[23]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[23]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[24]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[24]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[25]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[25]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[26]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[26]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[27]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[27]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[28]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[28]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[29]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[29]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[2]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[2]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[30]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[30]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[31]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[31]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[3]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[3]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[4]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[4]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[5]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[5]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[6]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[6]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[7]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[7]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[8]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[8]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[9]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[9]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_we}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_we}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_start}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_start}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_valid}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_valid}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[0]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[0]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[10]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[10]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[11]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[11]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[12]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[12]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[13]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[13]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[14]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[14]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[15]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[15]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[16]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[16]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[17]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[17]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[18]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[18]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[19]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[19]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[1]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[1]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[20]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[20]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[21]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[21]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[22]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[22]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[23]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[23]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[24]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[24]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[25]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[25]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[26]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[26]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[27]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[27]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[28]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[28]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[29]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[29]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[2]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[2]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[30]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[30]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[31]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[31]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[32]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[32]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[33]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[33]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[34]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[34]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[35]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[35]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[36]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[36]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[37]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[37]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[38]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[38]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[39]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[39]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[3]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[3]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[40]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[40]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[41]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[41]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[42]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[42]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[43]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[43]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[44]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[44]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[45]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[45]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[46]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[46]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[47]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[47]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[48]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[48]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[49]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[49]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[4]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[4]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[50]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[50]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[51]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[51]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[52]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[52]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[53]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[53]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[54]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[54]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[55]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[55]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[56]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[56]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[57]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[57]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[58]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[58]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[59]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[59]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[5]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[5]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[60]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[60]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[61]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[61]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[62]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[62]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[63]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[63]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[64]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[64]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[65]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[65]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[66]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[66]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[67]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[67]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[68]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[68]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[69]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[69]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[6]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[6]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[70]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[70]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[71]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[71]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[72]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[72]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[73]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[73]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[74]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[74]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[75]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[75]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[76]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[76]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[77]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[77]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[78]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[78]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[79]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[79]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[7]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[7]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[80]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[80]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[81]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[81]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[82]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[82]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[83]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[83]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[84]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[84]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[85]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[85]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[86]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[86]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[87]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[87]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[8]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[8]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[9]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[9]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[0]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[0]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[10]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[10]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[11]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[11]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[12]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[12]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[13]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[13]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[14]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[14]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[15]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[15]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[16]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[16]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[17]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[17]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[18]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[18]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[19]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[19]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[1]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[1]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[20]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[20]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[21]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[21]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[22]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[22]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[23]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[23]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[24]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[24]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[25]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[25]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[26]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[26]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[27]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[27]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[28]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[28]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[29]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[29]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[2]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[2]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[30]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[30]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[31]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[31]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[32]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[32]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[33]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[33]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[34]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[34]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[35]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[35]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[36]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[36]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[37]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[37]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[38]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[38]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[39]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[39]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[3]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[3]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[40]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[40]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[41]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[41]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[42]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[42]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[43]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[43]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[44]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[44]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[45]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[45]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[46]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[46]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[47]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[47]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[48]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[48]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[49]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[49]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[4]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[4]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[50]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[50]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[51]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[51]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[52]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[52]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[53]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[53]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[54]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[54]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[55]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[55]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[56]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[56]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[57]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[57]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[58]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[58]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[59]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[59]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[5]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[5]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[60]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[60]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[61]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[61]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[62]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[62]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[63]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[63]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[64]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[64]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[65]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[65]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[66]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[66]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[67]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[67]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[68]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[68]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[69]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[69]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[6]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[6]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[70]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[70]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[71]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[71]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[72]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[72]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[73]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[73]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[74]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[74]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[75]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[75]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[76]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[76]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[77]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[77]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[78]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[78]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[79]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[79]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[7]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[7]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[80]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[80]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[81]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[81]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[82]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[82]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[83]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[83]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[84]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[84]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[85]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[85]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[86]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[86]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[87]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[87]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[8]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[8]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[9]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[9]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[0]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[0]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[10]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[10]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[11]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[11]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[12]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[12]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[13]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[13]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[14]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[14]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[15]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[15]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[16]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[16]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[17]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[17]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[18]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[18]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[19]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[19]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[1]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[1]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[20]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[20]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[21]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[21]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[22]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[22]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[23]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[23]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[24]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[24]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[25]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[25]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[26]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[26]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[27]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[27]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[28]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[28]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[29]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[29]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[2]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[2]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[30]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[30]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[31]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[31]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[32]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[32]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[33]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[33]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[34]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[34]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[35]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[35]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[36]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[36]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[37]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[37]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[38]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[38]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[39]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[39]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[3]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[3]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[40]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[40]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[41]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[41]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[42]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[42]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[43]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[43]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[44]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[44]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[45]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[45]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[46]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[46]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[47]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[47]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[48]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[48]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[49]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[49]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[4]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[4]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[50]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[50]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[51]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[51]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[52]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[52]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[53]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[53]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[54]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[54]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[55]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[55]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[56]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[56]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[57]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[57]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[58]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[58]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[59]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[59]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[5]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[5]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[60]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[60]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[61]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[61]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[62]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[62]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[63]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[63]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[64]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[64]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[65]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[65]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[66]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[66]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[67]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[67]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[68]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[68]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[69]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[69]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[6]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[6]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[70]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[70]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[71]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[71]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[72]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[72]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[73]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[73]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[74]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[74]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[75]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[75]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[76]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[76]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[77]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[77]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[78]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[78]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[79]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[79]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[7]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[7]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[80]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[80]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[81]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[81]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[82]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[82]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[83]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[83]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[84]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[84]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[85]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[85]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[86]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[86]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[87]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[87]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[8]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[8]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[9]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[9]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[0]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[0]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[10]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[10]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[11]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[11]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[12]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[12]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[13]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[13]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[14]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[14]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[15]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[15]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[16]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[16]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[17]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[17]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[18]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[18]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[19]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[19]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[1]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[1]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[20]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[20]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[21]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[21]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[22]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[22]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[23]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[23]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[24]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[24]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[25]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[25]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[26]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[26]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[27]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[27]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[28]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[28]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[29]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[29]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[2]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[2]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[30]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[30]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[31]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[31]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[32]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[32]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[33]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[33]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[34]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[34]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[35]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[35]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[36]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[36]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[37]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[37]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[38]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[38]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[39]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[39]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[3]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[3]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[40]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[40]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[41]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[41]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[42]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[42]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[43]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[43]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[44]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[44]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[45]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[45]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[46]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[46]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[47]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[47]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[48]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[48]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[49]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[49]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[4]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[4]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[50]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[50]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[51]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[51]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[52]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[52]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[53]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[53]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[54]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[54]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[55]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[55]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[56]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[56]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[57]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[57]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[58]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[58]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[59]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[59]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[5]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[5]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[60]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[60]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[61]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[61]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[62]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[62]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[63]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[63]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[64]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[64]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[65]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[65]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[66]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[66]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[67]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[67]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[68]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[68]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[69]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[69]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[6]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[6]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[70]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[70]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[71]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[71]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[72]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[72]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[73]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[73]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[74]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[74]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[75]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[75]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[76]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[76]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[77]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[77]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[78]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[78]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[79]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[79]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[7]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[7]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[80]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[80]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[81]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[81]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[82]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[82]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[83]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[83]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[84]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[84]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[85]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[85]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[86]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[86]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[87]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[87]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[8]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[8]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[9]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[9]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {rst_n}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_en}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[9]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_ack}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_ack}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[0]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[0]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[10]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[10]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[11]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[11]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[12]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[12]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[13]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[13]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[14]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[14]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[15]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[15]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[16]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[16]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[17]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[17]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[18]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[18]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[19]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[19]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[1]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[1]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[20]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[20]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[21]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[21]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[22]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[22]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[23]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[23]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[24]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[24]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[25]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[25]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[26]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[26]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[27]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[27]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[28]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[28]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[29]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[29]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[2]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[2]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[30]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[30]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[31]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[31]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[3]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[3]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[4]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[4]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[5]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[5]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[6]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[6]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[7]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[7]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[8]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[8]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[9]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[9]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {sts_busy}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {sts_busy}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {sts_done}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {sts_done}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {sts_error}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {sts_error}]
 set_false_path -hold\
     -from [get_clocks {cfg_clk}]\
     -to [list [get_pins {g_unit_reset[0].u_reset_sync.u_first/D}]\
@@ -1406,7 +1406,7 @@ set_false_path -hold\
            [get_pins {u_cfg_port.acc_addr[7]$_DFFE_PP_/D}]\
            [get_pins {u_cfg_port.acc_addr[8]$_DFFE_PP_/D}]\
            [get_pins {u_cfg_port.acc_addr[9]$_DFFE_PP_/D}]\
-           [get_pins {u_cfg_port.acc_strobe$_DFF_P_/D}]\
+           [get_pins {u_cfg_port.acc_strobe$_SDFF_PP0_/D}]\
            [get_pins {u_cfg_port.acc_wdata[0]$_DFFE_PP_/D}]\
            [get_pins {u_cfg_port.acc_wdata[10]$_DFFE_PP_/D}]\
            [get_pins {u_cfg_port.acc_wdata[11]$_DFFE_PP_/D}]\
@@ -1424,8 +1424,8 @@ set_false_path -hold\
            [get_pins {u_cfg_port.acc_wdata[8]$_DFFE_PP_/D}]\
            [get_pins {u_cfg_port.acc_wdata[9]$_DFFE_PP_/D}]\
            [get_pins {u_cfg_port.acc_we$_DFFE_PP_/D}]\
-           [get_pins {u_cfg_port.answer$_DFF_P_/D}]\
-           [get_pins {u_cfg_port.pending$_DFFE_PP_/D}]\
+           [get_pins {u_cfg_port.answer$_SDFF_PP0_/D}]\
+           [get_pins {u_cfg_port.pending$_SDFFE_PP0P_/D}]\
            [get_pins {u_cfg_port.u_request_sync.meta$_DFF_P_/D}]\
            [get_pins {u_cfg_port.u_request_sync.q$_DFF_P_/D}]\
            [get_pins {u_core_reset_sync.u_first/D}]\
@@ -3622,7 +3622,7 @@ set_false_path -hold\
            [get_pins {u_envelope.e[7]$_DFFE_PP_/D}]\
            [get_pins {u_envelope.e[8]$_DFFE_PP_/D}]\
            [get_pins {u_envelope.e[9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.e_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_envelope.e_valid$_DFF_P_/D}]\
            [get_pins {u_envelope.env_block[0]$_DFFE_PP_/D}]\
            [get_pins {u_envelope.env_block[10]$_DFFE_PP_/D}]\
            [get_pins {u_envelope.env_block[11]$_DFFE_PP_/D}]\
@@ -3707,7 +3707,7 @@ set_false_path -hold\
            [get_pins {u_envelope.mean[7]$_DFFE_PP_/D}]\
            [get_pins {u_envelope.mean[8]$_DFFE_PP_/D}]\
            [get_pins {u_envelope.mean[9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.power_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_envelope.power_valid$_DFF_P_/D}]\
            [get_pins {u_envelope.power_x[0]$_DFFE_PP_/D}]\
            [get_pins {u_envelope.power_x[10]$_DFFE_PP_/D}]\
            [get_pins {u_envelope.power_x[11]$_DFFE_PP_/D}]\
@@ -3822,7 +3822,7 @@ set_false_path -hold\
            [get_pins {u_history.even_addr[3]$_DFF_P_/D}]\
            [get_pins {u_history.even_addr[4]$_DFF_P_/D}]\
            [get_pins {u_history.even_addr[5]$_DFF_P_/D}]\
-           [get_pins {u_history.even_ce$_DFF_P_/D}]\
+           [get_pins {u_history.even_ce$_SDFF_PP0_/D}]\
            [get_pins {u_history.even_we$_DFF_P_/D}]\
            [get_pins {u_history.odd_addr[0]$_DFF_P_/D}]\
            [get_pins {u_history.odd_addr[1]$_DFF_P_/D}]\
@@ -3830,10 +3830,10 @@ set_false_path -hold\
            [get_pins {u_history.odd_addr[3]$_DFF_P_/D}]\
            [get_pins {u_history.odd_addr[4]$_DFF_P_/D}]\
            [get_pins {u_history.odd_addr[5]$_DFF_P_/D}]\
-           [get_pins {u_history.odd_ce$_DFF_P_/D}]\
+           [get_pins {u_history.odd_ce$_SDFF_PP0_/D}]\
            [get_pins {u_history.odd_we$_DFF_P_/D}]\
-           [get_pins {u_history.window_load[0]$_DFF_P_/D}]\
-           [get_pins {u_history.window_load[1]$_DFF_P_/D}]\
+           [get_pins {u_history.window_load[0]$_SDFF_PP0_/D}]\
+           [get_pins {u_history.window_load[1]$_SDFF_PP0_/D}]\
            [get_pins {u_history.word[0]$_DFFE_PP_/D}]\
            [get_pins {u_history.word[100]$_DFFE_PP_/D}]\
            [get_pins {u_history.word[101]$_DFFE_PP_/D}]\
@@ -4159,7 +4159,7 @@ set_false_path -hold\
            [get_pins {u_ifft.bin_data[7]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.bin_data[8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.bin_data[9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.bin_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_ifft.bin_valid$_DFF_P_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.g_general.k1[0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.g_general.k1[10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.g_general.k1[11]$_DFFE_PP_/D}]\
@@ -4292,7 +4292,7 @@ set_false_path -hold\
            [get_pins {u_ifft.g_stage[1].u_stage.g_general.k3[7]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.g_general.k3[8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.g_general.k3[9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.g_general.product_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.g_general.product_valid$_DFF_P_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.g_general.sdf_cos[0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.g_general.sdf_cos[10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.g_general.sdf_cos[1]$_DFFE_PP_/D}]\
@@ -4406,11 +4406,11 @@ set_false_path -hold\
            [get_pins {u_ifft.g_stage[1].u_stage.g_general.sdf_sum[7]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.g_general.sdf_sum[8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.g_general.sdf_sum[9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.g_general.sdf_valid$_SDFF_PP0_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.in_count[0]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.in_count[1]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.in_count[2]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.in_count[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.g_general.sdf_valid$_DFF_P_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.in_count[0]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.in_count[1]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.in_count[2]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.in_count[3]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.line_data[0][0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.line_data[0][10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.line_data[0][11]$_DFFE_PP_/D}]\
@@ -4827,18 +4827,18 @@ set_false_path -hold\
            [get_pins {u_ifft.g_stage[1].u_stage.line_data[7][7]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.line_data[7][8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.line_data[7][9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[0]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[1]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[2]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[3]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[4]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[5]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[6]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[7]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.out_count[0]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.out_count[1]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.out_count[2]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.out_count[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[0]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[1]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[2]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[3]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[4]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[5]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[6]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.line_valid[7]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.out_count[0]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.out_count[1]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.out_count[2]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.out_count[3]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.out_data[0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.out_data[10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.out_data[11]$_DFFE_PP_/D}]\
@@ -4887,7 +4887,7 @@ set_false_path -hold\
            [get_pins {u_ifft.g_stage[1].u_stage.out_data[7]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.out_data[8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[1].u_stage.out_data[9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.g_stage[1].u_stage.out_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_ifft.g_stage[1].u_stage.out_valid$_DFF_P_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.product[0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.product[10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.product[11]$_DFFE_PP_/D}]\
@@ -4972,7 +4972,7 @@ set_false_path -hold\
            [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.product[86]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.product[8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.product[9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.product_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.product_valid$_DFF_P_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.sdf_data[0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.sdf_data[10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.sdf_data[11]$_DFFE_PP_/D}]\
@@ -5027,10 +5027,10 @@ set_false_path -hold\
            [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.sdf_data[9]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.sdf_turn[0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.sdf_turn[1]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.sdf_valid$_SDFF_PP0_/D}]\
-           [get_pins {u_ifft.g_stage[2].u_stage.in_count[0]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[2].u_stage.in_count[1]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[2].u_stage.in_count[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_ifft.g_stage[2].u_stage.g_eighth.sdf_valid$_DFF_P_/D}]\
+           [get_pins {u_ifft.g_stage[2].u_stage.in_count[0]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[2].u_stage.in_count[1]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[2].u_stage.in_count[2]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.line_data[0][0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.line_data[0][10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.line_data[0][11]$_DFFE_PP_/D}]\
@@ -5239,13 +5239,13 @@ set_false_path -hold\
            [get_pins {u_ifft.g_stage[2].u_stage.line_data[3][7]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.line_data[3][8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.line_data[3][9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.g_stage[2].u_stage.line_valid[0]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[2].u_stage.line_valid[1]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[2].u_stage.line_valid[2]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[2].u_stage.line_valid[3]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[2].u_stage.out_count[0]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[2].u_stage.out_count[1]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[2].u_stage.out_count[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_ifft.g_stage[2].u_stage.line_valid[0]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[2].u_stage.line_valid[1]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[2].u_stage.line_valid[2]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[2].u_stage.line_valid[3]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[2].u_stage.out_count[0]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[2].u_stage.out_count[1]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[2].u_stage.out_count[2]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.out_data[0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.out_data[10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.out_data[11]$_DFFE_PP_/D}]\
@@ -5294,9 +5294,9 @@ set_false_path -hold\
            [get_pins {u_ifft.g_stage[2].u_stage.out_data[7]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.out_data[8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[2].u_stage.out_data[9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.g_stage[2].u_stage.out_valid$_SDFF_PP0_/D}]\
-           [get_pins {u_ifft.g_stage[3].u_stage.in_count[0]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[3].u_stage.in_count[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_ifft.g_stage[2].u_stage.out_valid$_DFF_P_/D}]\
+           [get_pins {u_ifft.g_stage[3].u_stage.in_count[0]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[3].u_stage.in_count[1]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[3].u_stage.line_data[0][0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[3].u_stage.line_data[0][10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[3].u_stage.line_data[0][11]$_DFFE_PP_/D}]\
@@ -5401,10 +5401,10 @@ set_false_path -hold\
            [get_pins {u_ifft.g_stage[3].u_stage.line_data[1][7]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[3].u_stage.line_data[1][8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[3].u_stage.line_data[1][9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.g_stage[3].u_stage.line_valid[0]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[3].u_stage.line_valid[1]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[3].u_stage.out_count[0]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.g_stage[3].u_stage.out_count[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_ifft.g_stage[3].u_stage.line_valid[0]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[3].u_stage.line_valid[1]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[3].u_stage.out_count[0]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.g_stage[3].u_stage.out_count[1]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[3].u_stage.out_data[0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[3].u_stage.out_data[10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[3].u_stage.out_data[11]$_DFFE_PP_/D}]\
@@ -5453,8 +5453,8 @@ set_false_path -hold\
            [get_pins {u_ifft.g_stage[3].u_stage.out_data[7]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[3].u_stage.out_data[8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[3].u_stage.out_data[9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.g_stage[3].u_stage.out_valid$_SDFF_PP0_/D}]\
-           [get_pins {u_ifft.g_stage[4].u_stage.in_count$_SDFFE_PP0P_/D}]\
+           [get_pins {u_ifft.g_stage[3].u_stage.out_valid$_DFF_P_/D}]\
+           [get_pins {u_ifft.g_stage[4].u_stage.in_count$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[4].u_stage.line_data[0][0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[4].u_stage.line_data[0][10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[4].u_stage.line_data[0][11]$_DFFE_PP_/D}]\
@@ -5507,7 +5507,7 @@ set_false_path -hold\
            [get_pins {u_ifft.g_stage[4].u_stage.line_data[0][7]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[4].u_stage.line_data[0][8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[4].u_stage.line_data[0][9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.g_stage[4].u_stage.line_valid$_SDFFE_PP0P_/D}]\
+           [get_pins {u_ifft.g_stage[4].u_stage.line_valid$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[4].u_stage.out_data[0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[4].u_stage.out_data[10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[4].u_stage.out_data[11]$_DFFE_PP_/D}]\
@@ -5556,16 +5556,16 @@ set_false_path -hold\
            [get_pins {u_ifft.g_stage[4].u_stage.out_data[7]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[4].u_stage.out_data[8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.g_stage[4].u_stage.out_data[9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.g_stage[4].u_stage.out_valid$_SDFF_PP0_/D}]\
-           [get_pins {u_ifft.read_count[0]$_SDFF_PP0_/D}]\
-           [get_pins {u_ifft.read_count[1]$_SDFF_PP0_/D}]\
-           [get_pins {u_ifft.read_count[2]$_SDFF_PP0_/D}]\
-           [get_pins {u_ifft.read_count[3]$_SDFF_PP0_/D}]\
-           [get_pins {u_ifft.read_count[4]$_SDFF_PP0_/D}]\
-           [get_pins {u_ifft.read_count[5]$_SDFF_PP0_/D}]\
-           [get_pins {u_ifft.read_pending$_SDFF_PP0_/D}]\
-           [get_pins {u_ifft.slice_read$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.slice_read_set$_SDFFE_PP0P_/D}]\
+           [get_pins {u_ifft.g_stage[4].u_stage.out_valid$_DFF_P_/D}]\
+           [get_pins {u_ifft.read_count[0]$_DFF_P_/D}]\
+           [get_pins {u_ifft.read_count[1]$_DFF_P_/D}]\
+           [get_pins {u_ifft.read_count[2]$_DFF_P_/D}]\
+           [get_pins {u_ifft.read_count[3]$_DFF_P_/D}]\
+           [get_pins {u_ifft.read_count[4]$_DFF_P_/D}]\
+           [get_pins {u_ifft.read_count[5]$_DFF_P_/D}]\
+           [get_pins {u_ifft.read_pending$_DFF_P_/D}]\
+           [get_pins {u_ifft.slice_read$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.slice_read_set$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.g_general.k1[0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.g_general.k1[10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.g_general.k1[11]$_DFFE_PP_/D}]\
@@ -5700,7 +5700,7 @@ set_false_path -hold\
            [get_pins {u_ifft.u_stage_0.g_general.k3[7]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.g_general.k3[8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.g_general.k3[9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.u_stage_0.g_general.product_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_ifft.u_stage_0.g_general.product_valid$_DFF_P_/D}]\
            [get_pins {u_ifft.u_stage_0.g_general.sdf_cos[0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.g_general.sdf_cos[10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.g_general.sdf_cos[11]$_DFFE_PP_/D}]\
@@ -5809,12 +5809,12 @@ set_false_path -hold\
            [get_pins {u_ifft.u_stage_0.g_general.sdf_sum[7]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.g_general.sdf_sum[8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.g_general.sdf_sum[9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.u_stage_0.g_general.sdf_valid$_SDFF_PP0_/D}]\
-           [get_pins {u_ifft.u_stage_0.in_count[0]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.in_count[1]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.in_count[2]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.in_count[3]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.in_count[4]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_ifft.u_stage_0.g_general.sdf_valid$_DFF_P_/D}]\
+           [get_pins {u_ifft.u_stage_0.in_count[0]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.in_count[1]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.in_count[2]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.in_count[3]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.in_count[4]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.line_data[0][0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.line_data[0][10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.line_data[0][11]$_DFFE_PP_/D}]\
@@ -6583,27 +6583,27 @@ set_false_path -hold\
            [get_pins {u_ifft.u_stage_0.line_data[9][7]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.line_data[9][8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.line_data[9][9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[0]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[10]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[11]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[12]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[13]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[14]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[15]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[1]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[2]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[3]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[4]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[5]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[6]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[7]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[8]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.line_valid[9]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.out_count[0]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.out_count[1]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.out_count[2]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.out_count[3]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_ifft.u_stage_0.out_count[4]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[0]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[10]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[11]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[12]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[13]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[14]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[15]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[1]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[2]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[3]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[4]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[5]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[6]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[7]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[8]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.line_valid[9]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.out_count[0]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.out_count[1]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.out_count[2]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.out_count[3]$_DFFE_PP_/D}]\
+           [get_pins {u_ifft.u_stage_0.out_count[4]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.out_data[0]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.out_data[10]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.out_data[11]$_DFFE_PP_/D}]\
@@ -6652,7 +6652,7 @@ set_false_path -hold\
            [get_pins {u_ifft.u_stage_0.out_data[7]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.out_data[8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.out_data[9]$_DFFE_PP_/D}]\
-           [get_pins {u_ifft.u_stage_0.out_valid$_SDFF_PP0_/D}]\
+           [get_pins {u_ifft.u_stage_0.out_valid$_DFF_P_/D}]\
            [get_pins {u_lag_accum.bank_addr[0][0]$_DFFE_PP_/D}]\
            [get_pins {u_lag_accum.bank_addr[0][1]$_DFFE_PP_/D}]\
            [get_pins {u_lag_accum.bank_addr[0][2]$_DFFE_PP_/D}]\
@@ -6685,10 +6685,10 @@ set_false_path -hold\
            [get_pins {u_lag_accum.bank_addr[3][5]$_DFFE_PP_/D}]\
            [get_pins {u_lag_accum.bank_addr[3][6]$_DFFE_PP_/D}]\
            [get_pins {u_lag_accum.bank_addr[3][7]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_ce[0]$_DFF_P_/D}]\
-           [get_pins {u_lag_accum.bank_ce[1]$_DFF_P_/D}]\
-           [get_pins {u_lag_accum.bank_ce[2]$_DFF_P_/D}]\
-           [get_pins {u_lag_accum.bank_ce[3]$_DFF_P_/D}]\
+           [get_pins {u_lag_accum.bank_ce[0]$_SDFF_PP0_/D}]\
+           [get_pins {u_lag_accum.bank_ce[1]$_SDFF_PP0_/D}]\
+           [get_pins {u_lag_accum.bank_ce[2]$_SDFF_PP0_/D}]\
+           [get_pins {u_lag_accum.bank_ce[3]$_SDFF_PP0_/D}]\
            [get_pins {u_lag_accum.bank_we[0]$_SDFF_PP0_/D}]\
            [get_pins {u_lag_accum.bank_we[1]$_SDFF_PP0_/D}]\
            [get_pins {u_lag_accum.bank_we[2]$_SDFF_PP0_/D}]\
@@ -6742,7 +6742,7 @@ set_false_path -hold\
            [get_pins {u_lag_accum.readout_bank[0]$_DFFE_PP_/D}]\
            [get_pins {u_lag_accum.readout_bank[1]$_DFFE_PP_/D}]\
            [get_pins {u_lag_accum.readout_mode$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.readout_step[0]$_DFF_P_/D}]\
+           [get_pins {u_lag_accum.readout_step[0]$_SDFF_PP0_/D}]\
            [get_pins {u_lag_accum.readout_step[1]$_DFF_P_/D}]\
            [get_pins {u_lag_accum.sum_hold[0]$_DFFE_PP_/D}]\
            [get_pins {u_lag_accum.sum_hold[10]$_DFFE_PP_/D}]\
@@ -6963,7 +6963,7 @@ set_false_path -hold\
            [get_pins {u_peak.previous[7]$_DFFE_PP_/D}]\
            [get_pins {u_peak.previous[8]$_DFFE_PP_/D}]\
            [get_pins {u_peak.previous[9]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.acc_done$_DFF_P_/D}]\
+           [get_pins {u_regs.acc_done$_SDFF_PP0_/D}]\
            [get_pins {u_regs.acc_rdata[0]$_DFFE_PP_/D}]\
            [get_pins {u_regs.acc_rdata[10]$_DFFE_PP_/D}]\
            [get_pins {u_regs.acc_rdata[11]$_DFFE_PP_/D}]\
@@ -6996,77 +6996,77 @@ set_false_path -hold\
            [get_pins {u_regs.acc_rdata[7]$_DFFE_PP_/D}]\
            [get_pins {u_regs.acc_rdata[8]$_DFFE_PP_/D}]\
            [get_pins {u_regs.acc_rdata[9]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_lower_first[0]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_lower_first[1]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_lower_first[2]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_lower_first[3]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_lower_first[4]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_lower_first[5]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_lower_first[6]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_lower_first[7]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_lower_first[8]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_lower_first[9]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[0]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[10]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[11]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[12]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[13]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[14]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[15]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[1]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[2]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[3]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[4]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[5]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[6]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[7]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[8]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_scale[9]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_shift[0]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_shift[1]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_shift[2]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_shift[3]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_shift[4]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_sweeps[0]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_sweeps[10]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_sweeps[1]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_sweeps[2]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_sweeps[3]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_sweeps[4]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_sweeps[5]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_sweeps[6]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_sweeps[7]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_sweeps[8]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_sweeps[9]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_upper_first[0]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_upper_first[1]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_upper_first[2]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_upper_first[3]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_upper_first[4]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_upper_first[5]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_upper_first[6]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_upper_first[7]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_upper_first[8]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.cfg_upper_first[9]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.lag_count[0]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.lag_count[1]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.lag_rd_index[0]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.lag_rd_index[1]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.lag_rd_index[2]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.lag_rd_index[3]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.lag_rd_index[4]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.lag_rd_index[5]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.lag_rd_index[6]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.lag_rd_index[7]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.lag_rd_index[8]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.lag_rd_index[9]$_DFFE_PP_/D}]\
-           [get_pins {u_regs.lag_rd_strobe$_DFF_P_/D}]\
-           [get_pins {u_regs.lag_rd_window$_DFF_P_/D}]\
-           [get_pins {u_regs.pass_busy$_DFFE_PP_/D}]\
-           [get_pins {u_regs.pass_clear$_DFF_P_/D}]\
-           [get_pins {u_regs.sts_busy$_DFFE_PP_/D}]\
-           [get_pins {u_regs.sts_done$_DFFE_PP_/D}]\
-           [get_pins {u_regs.sts_error$_DFFE_PP_/D}]\
+           [get_pins {u_regs.cfg_lower_first[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_lower_first[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_lower_first[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_lower_first[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_lower_first[4]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_lower_first[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_lower_first[6]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_lower_first[7]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_lower_first[8]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_lower_first[9]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[10]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[11]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[12]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[13]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[14]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[15]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[4]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[6]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[7]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[8]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_scale[9]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_shift[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_shift[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_shift[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_shift[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_shift[4]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_sweeps[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_sweeps[10]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_sweeps[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_sweeps[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_sweeps[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_sweeps[4]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_sweeps[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_sweeps[6]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_sweeps[7]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_sweeps[8]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_sweeps[9]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_upper_first[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_upper_first[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_upper_first[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_upper_first[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_upper_first[4]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_upper_first[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_upper_first[6]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_upper_first[7]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_upper_first[8]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.cfg_upper_first[9]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.lag_count[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.lag_count[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.lag_rd_index[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.lag_rd_index[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.lag_rd_index[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.lag_rd_index[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.lag_rd_index[4]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.lag_rd_index[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.lag_rd_index[6]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.lag_rd_index[7]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.lag_rd_index[8]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.lag_rd_index[9]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.lag_rd_strobe$_SDFF_PP0_/D}]\
+           [get_pins {u_regs.lag_rd_window$_SDFF_PP0_/D}]\
+           [get_pins {u_regs.pass_busy$_SDFF_PP0_/D}]\
+           [get_pins {u_regs.pass_clear$_SDFF_PP0_/D}]\
+           [get_pins {u_regs.sts_busy$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.sts_done$_SDFFE_PP0P_/D}]\
+           [get_pins {u_regs.sts_error$_SDFFE_PP0P_/D}]\
            [get_pins {u_sweep_ctrl.dispersion_product[0]$_DFFE_PP_/D}]\
            [get_pins {u_sweep_ctrl.dispersion_product[10]$_DFFE_PP_/D}]\
            [get_pins {u_sweep_ctrl.dispersion_product[11]$_DFFE_PP_/D}]\

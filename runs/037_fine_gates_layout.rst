@@ -1,0 +1,173 @@
+Run 037: release 1.5, fine clock gates laid out on release 1.4's floorplan
+==========================================================================
+
+Release 1.5 is release 1.4's RTL with 78 fine clock gates in front of the
+register groups that run 036 found holding at full load (Lintonite-CDE plan,
+Fine clock gates). It is a new implementation, flow variant r15, which
+``make`` now builds: a new synthesis, release 1.4's floorplan, macro places,
+pins and grid from the same scripts, a new placement, release 1.3's clock
+plan with each fine gate beside its registers, and routing. No ECO stage was
+needed after routing.
+
+Sources and function
+--------------------
+
+rtl/ and tb/ are now release 1.4's design, and the frozen design of releases
+1.0 to 1.3 moved whole to frozen/ (RTL, testbench, mutant joins and its
+design.json). From frozen/ the 1.3 netlist came out byte for byte as before
+(sha256 8e4de1dc...), and so did release 1.3's and 1.4's routed databases
+(r13 6_final.odb af294e2a..., r14 6_final.odb 2a92fc86...) in a scratch
+build. Every older sign-off configuration names frozen/design.json, and its
+faults plant their bugs in frozen/rtl (tests/faults/frozen) or in release
+1.4's copy (tests/faults/release_1.4, written from the frozen ones by
+scripts/release_faults.py).
+
+On release 1.5's RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/cde_r15.toml --only lock,design,bench``
+     - lock 2/2, design 14/14, bench 14/14
+   * - ``make lanes-run`` and ``make enable-check``
+     - 10 of 10 and 9 of 9 runs pass
+   * - ``signoff run signoff/cde_r15.toml --only coverage,mutants``
+     - coverage 3/3, mutants 26 of 30 and 18 of 20 (release 1.4: 27 of 30
+       and 18 of 20)
+   * - ``make rtl-equivalence``
+     - equivalent, register by register (mode strict, gates read as
+       enables, scan_en 0)
+   * - ``make rtl-equivalence-negative``
+     - the narrowed start gate is found (exit 1)
+   * - fault r15_start_gate_narrowed, workload run
+     - "sweep start pipe held by its clock gate while it changes"
+
+The first form of ``make rtl-equivalence`` compared release 1.4's RTL, as a
+reference, with release 1.5's netlist, registers free. It ended equivalent,
+but its report read "4385 compare points are not decided", exactly the
+flops behind fine gates, so the verdict rested on the ports and SRAM pins
+alone (design review, H1). The checker pairs registers by name only between
+netlists, so the final form compares release 1.4's synthesized netlist with
+release 1.5's, which keep the RTL's register names. It proves every register
+equal on every edge in 16 s. ``make equivalence RELEASE=1.4`` and ``make
+equivalence`` tie each netlist to its own RTL.
+
+Layout trials
+-------------
+
+Every trial ran the whole flow from synthesis (about five minutes) and was
+judged on the final database with the flow's parasitics. The overflow check
+routes the clock-tree database again as the flow does. Hold buffers are
+those that the flow inserted after the tree and at global route.
+
+=====  ==================================  =========  =====  =========  ========  ======  ===========
+Trial  Change                              Insertion  Skew   Hold       Overflow  Setup   Load / idle
+                                           mean, SS   (ps)   buffers    edges     (ps)    (mW)
+=====  ==================================  =========  =====  =========  ========  ======  ===========
+a      fine gates on the wrapper's ICGx1   229.6      32.2   916        1         +26.5   17.102 /
+       (RVT)                                                                              1.116
+b      fine gates on ICGx2 SLVT            218.0      30.0   754        1         +26.4   17.068 /
+                                                                                          1.041
+c      b, placement density 0.57           \-         \-     768        1         +25.0   \-
+d      b, history escape 4.5 um            218.8      24.8   992        0         +23.7   \-
+e      d, spectrum lead 25 ps              230.6      44.9   715        0         +21.5   \-
+f      d, spectrum lead 20 ps (kept)       222.3      32.4   780        0         +25.1   16.849 /
+                                                                                          0.956
+=====  ==================================  =========  =====  =========  ========  ======  ===========
+
+Trial a put the fine gates where the wrapper leaves them, ICGx1 in RVT. On
+a correlator register behind u_gate_halves the gate took 35.9 ps from clock
+to gated clock at SS, and the tree builder matched that depth on the free
+branches, so every register came about 26 ps later than in release 1.4
+(203.1 ps with the same parasitics). With ICGx2 in SLVT the mean fell by
+11.6 ps (trial b).
+
+Trials a and b left one gcell edge over capacity on M3 at the corner where
+the two history banks meet, right of their pin edge (capacity 27, usage 28,
+nets of u_history's word register). A BUFx12f leaf buffer, a rebuffer and
+some logic stood there, inside the soft keep-out of 3.0 um. A lower
+placement density (trial c) moved the overflow elsewhere. A 4.5 um keep-out
+(trial d) cleared it, but its tree put the 353 spectrum registers only 3.0
+ps ahead of the mean register arrival at FF (6.7 ps in release 1.4), and 691
+hold buffers went onto the spectrum inputs:
+
+=====  =============================  ===================  ===================
+Trial  Spectrum registers at FF,      Input hold buffers   Total hold buffers
+       ahead of the mean (ps)
+=====  =============================  ===================  ===================
+b      6.1                            472                  754
+c      7.7                            342                  768
+d      3.0                            691                  992
+e      14.2                           337                  715
+f      6.3                            344                  780
+=====  =============================  ===================  ===================
+
+A lead of 25 ps (trial e) cut the input buffers but stretched the tree to
+44.9 ps of skew. A lead of 20 ps (trial f) kept the skew at 32.4 ps with 780
+hold buffers in all, under the 900 allowed, and was kept. ``make layout``
+with 8 threads repeated trial f's database (4 threads) to the same figures.
+The two settings are in flow/config.mk for r15 only.
+
+Idle power went up with the extra hold buffers on the spectrum inputs,
+which toggle with the idle stream: 1.116 mW in trial a against 0.956 mW in
+trial f, whose input class is 128 buffers smaller than b's.
+
+Final layout
+------------
+
+.. image:: 037_layout.png
+   :width: 320
+
+=========================================  ==============  ==============
+Figure (flow parasitics)                   Release 1.4     Release 1.5
+=========================================  ==============  ==============
+Standard cells, load (``power-split``)     23.208 mW       16.849 mW
+Standard cells, idle                       1.023 mW        0.956 mW
+Standard cells, workload                   14.812 mW       10.715 mW
+Clock network, load                        4.614 mW        3.222 mW
+Registers, load                            12.755 mW       8.020 mW
+Hold buffers (``hold-classes``)            686             780
+Insertion at SS, mean / max                203.1 / 211.6   222.3 / 235.3
+Register skew at SS / FF                   30.4 / 19.8     32.4 / 16.5
+SLVT share                                 5.4 %           6.2 %
+Gate coverage                              97.0 %          97.0 %
+Overflowed edges, correlator and core      0, 0            0, 0
+Scan chains                                484 to 485      484 to 485
+=========================================  ==============  ==============
+
+The flow's own report gives +25.1 ps of setup slack at SS and +6.5 ps of hold slack at FF on clk (+10.6 ps on cfg_clk).
+The LEF written from the layout is byte for byte release 1.4's, and the
+macro places and the pin section of the final DEF are those of release 1.4.
+The floorplan check passes with the same utilization (46.0%) and core
+(135.97 x 170.10 um).
+
+Saving by unit
+--------------
+
+Register and clock power at full load by unit, release 1.4 (run 035) and
+release 1.5 (trial f, ``make power-split``), against run 036's prediction:
+
+================  ==========  ==========  =========  ==========
+Unit              1.4 (mW)    1.5 (mW)    Saved      Predicted
+================  ==========  ==========  =========  ==========
+upper queue       1.964       0.091       1.873      1.882
+envelope          1.776       0.288       1.488      1.458
+sweep control     1.043       0.227       0.816      0.816
+history           0.596       0.119       0.477      0.509
+peak              0.296       0.016       0.280      0.285
+IFFT              5.926       5.252       0.674      1.051
+correlator        3.271       2.404       0.867      1.131
+lag accumulator   0.403       0.259       0.144      0.151
+Sum               15.275      8.656       6.619      7.283
+================  ==========  ==========  =========  ==========
+
+The five units that hold came within 0.05 mW of the prediction each. The
+IFFT and the correlator saved about a quarter less than predicted, because
+their gated registers change on every load, and that share of their power
+is data, which a gate does not save, as run 036 expected. The network row
+that no unit owns (the trunks to the coarse gates and on to the fine
+gates, and the fine gates themselves) rose from 0.256 to 0.794 mW, so the
+block saved 6.359 mW.
