@@ -53,6 +53,7 @@ module cde_capture_ifft (
 
   cde_ifft u_ifft (
     .clk                (clk),
+    .test_enable        (1'b0),
     .rst                (rst),
     .pass_clear         (pass_clear),
     .slice_full         (slice_full),

@@ -28,6 +28,7 @@ module cde_ifft_envelope (
 
   cde_ifft u_ifft (
     .clk                (clk),
+    .test_enable        (1'b0),
     .rst                (rst),
     .pass_clear         (pass_clear),
     .slice_full         (slice_full),
@@ -46,6 +47,7 @@ module cde_ifft_envelope (
 
   cde_envelope u_envelope (
     .clk        (clk),
+    .test_enable (1'b0),
     .rst        (rst),
     .pass_clear (pass_clear),
     .cfg_shift  (cfg_shift),

@@ -70,6 +70,7 @@ module cde_lag_path #(
     .LANES (LANES)
   ) u_sweep_ctrl (
     .clk               (clk),
+    .test_enable       (1'b0),
     .rst               (rst),
     .pass_clear        (pass_clear),
     .cfg_sweeps        (cfg_sweeps),
@@ -109,6 +110,7 @@ module cde_lag_path #(
     .LANES (LANES)
   ) u_correlator (
     .clk           (clk),
+    .test_enable   (1'b0),
     .rst           (rst),
     .pass_clear    (pass_clear),
     .issue_valid   (issue_valid),
@@ -136,6 +138,7 @@ module cde_lag_path #(
     .LANES (LANES)
   ) u_lag_accum (
     .clk             (clk),
+    .test_enable     (1'b0),
     .rst             (rst),
     .pass_clear      (pass_clear),
     .access_next     (1'b1),
