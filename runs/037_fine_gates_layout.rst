@@ -132,7 +132,7 @@ Registers, load                            12.755 mW       8.020 mW
 Hold buffers (``hold-classes``)            686             780
 Insertion at SS, mean / max                203.1 / 211.6   222.3 / 235.3
 Register skew at SS / FF                   30.4 / 19.8     32.4 / 16.5
-SLVT share                                 5.4 %           6.2 %
+SLVT share                                 5.4 %           6.0 %
 Gate coverage                              97.0 %          97.0 %
 Overflowed edges, correlator and core      0, 0            0, 0
 Scan chains                                484 to 485      484 to 485
