@@ -186,7 +186,9 @@ module cde_envelope (
   end
 
   // slice buffer
-  logic [22:0] buffer [32];
+  // Packed, so that words on gated clocks of their own stay plain registers
+  // and are not read as one memory with 32 write clocks.
+  logic [31:0][22:0] buffer;
   logic [4:0]  write_address;
   logic [31:0] word_load;
   logic [31:0] word_clk;

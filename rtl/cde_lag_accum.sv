@@ -61,7 +61,8 @@ module cde_lag_accum #(
   // banks
   logic [3:0]  bank_ce;
   logic [3:0]  bank_we;
-  logic [7:0]  bank_addr [4];
+  // packed, one gated clock a bank
+  logic [3:0][7:0] bank_addr;
   logic [31:0] bank_rd [4];
   logic [31:0] bank_wd [4];
 

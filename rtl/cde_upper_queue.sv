@@ -26,7 +26,8 @@ module cde_upper_queue #(
   localparam int DEPTH = LANES / 16 + 2;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [255:0]          entry [DEPTH];
+  // packed, one gated clock an entry
+  logic [DEPTH-1:0][255:0] entry;
   logic [COUNT_BITS-1:0] count;
   logic                  filling;
 
