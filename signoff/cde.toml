@@ -12,6 +12,7 @@ flow_variant = "base"
 release = "1.0"
 rtl_faults = "tests/faults/frozen"
 layout_faults = "tests/faults/frozen"
+floorplan_faults = "tests/faults"
 
 [files]
 synth = "build/flow/synth/cde.v"

@@ -4,7 +4,9 @@
 # build, rtl_faults, the folder of the patches that match its RTL
 # (tests/faults for rtl/, tests/faults/frozen for the frozen RTL of releases
 # 1.0 to 1.3, tests/faults/release_1.4 for release 1.4's copy), and
-# layout_faults, the folder for the RTL that its layout is built from.
+# layout_faults, the folder for the RTL that its layout is built from, and
+# floorplan_faults, that of the floorplan fault (release 1.5 keeps release
+# 1.4's core size, so its copy lets the outline grow again).
 # Release 1.4's copy of the RTL must not be made again over a planted fault,
 # so the commands that run make keep it as it is (-o).
 
@@ -66,7 +68,7 @@ fails = "bench:run/test=peaks,seed=2"
 
 [[fault]]
 name = "s8_lag_banks_over_south_strip"
-patch = "tests/faults/s8_lag_banks_over_south_strip.patch"
+patch = "$floorplan_faults/s8_lag_banks_over_south_strip.patch"
 build = "make place THREADS=1 RELEASE=$release"
 command = "make check-floorplan THREADS=1 RELEASE=$release"
 says = "FAIL utilization"

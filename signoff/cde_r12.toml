@@ -13,6 +13,7 @@ flow_variant = "r12"
 release = "1.2"
 rtl_faults = "tests/faults/frozen"
 layout_faults = "tests/faults/frozen"
+floorplan_faults = "tests/faults"
 
 [files]
 synth = "build/flow/synth/cde.v"

@@ -12,6 +12,7 @@ release = "1.4"
 flow_variant = "r13"
 rtl_faults = "tests/faults/release_1.4"
 layout_faults = "tests/faults/frozen"
+floorplan_faults = "tests/faults"
 
 # The ECO's layout is compared with the synthesis of release 1.4's RTL.
 [files]

@@ -13,6 +13,7 @@ flow_variant = "r15"
 release = "1.5"
 rtl_faults = "tests/faults"
 layout_faults = "tests/faults"
+floorplan_faults = "tests/faults/release_1.5"
 
 [files]
 synth = "build/flow/synth_r15/cde.v"
