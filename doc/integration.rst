@@ -11,16 +11,14 @@ top-level owner needs to place, connect and time the block. The ports and
 registers themselves are in the interface document (Lintonite-CDE interface).
 
 Every figure below names the run it comes from. The views are those of
-release 1.4 (release run 035), which is release 1.3's layout after a
-functional ECO (run 033). For the top level it changes the netlist, the
-SPEF and the timing models, and nothing at the ports. The LEF, the pins,
-obstructions and outline, and the stand-alone SDCs are byte for byte those
-of release 1.3 (and the LEF that of releases 1.0 to 1.2), and the models'
-arcs moved by 0.16 ps at most (run 033). The ECO added nine cells and
-rerouted 18 nets inside the block. The block has no spare cells, so the change was an
-all-layer ECO, and a later one will be too. The clock tree is release
-1.3's (run 030), so the clocking figures below still hold. The views of
-releases 1.3 and 1.2 stay under views/release_1.3/ and views/release_1.2/,
+release 1.5 (run 037), a new layout of release 1.4's RTL with fine
+clock gates on release 1.4's floorplan (run 037). For the top level it
+changes the netlist, the SPEF, the timing models, the clock arrivals and
+the power, and nothing at the ports. The LEF, and with it the pins,
+obstructions and outline, is byte for byte that of release 1.4 (and of
+releases 1.0 to 1.3). The stand-alone SDCs keep every value and name
+another register as the reference of the mean clock arrival. The views of
+releases 1.4 to 1.2 stay under views/release_1.4/ to views/release_1.2/,
 and those of releases 1.0 and 1.1 under views/release_1.1/ (Lintonite-CDE
 releases).
 
@@ -29,9 +27,8 @@ Clocking
 
 The clock tree is built inside the block from each clock pin. The figures
 are nominal, measured from an ideal edge at the pin, in the flat timing of
-the release layout (``make views``, run 031; release 1.4's ECO left the
-tree as it was, and its views give the same figures, run 035), and the
-models' clock tree paths equal them.
+the release layout (``make views``, run 037), and the models' clock tree
+paths equal them.
 
 .. list-table::
    :header-rows: 1
@@ -45,59 +42,62 @@ models' clock tree paths equal them.
      - Mean register arrival
    * - SS
      - clk
-     - 104.8 to 164.2 ps
-     - 134.5 to 164.2 ps
-     - 29.8 ps
-     - 155.2 ps
+     - 108.8 to 180.3 ps
+     - 142.8 to 180.3 ps
+     - 37.5 ps
+     - 166.5 ps
    * - SS
      - cfg_clk
-     - 47.8 to 53.9 ps
-     - 50.9 to 53.9 ps
-     - 3.0 ps
-     - 52.7 ps
+     - 44.0 to 49.3 ps
+     - 47.1 to 49.3 ps
+     - 2.2 ps
+     - 48.1 ps
    * - FF
      - clk
-     - 67.5 to 104.0 ps
-     - 84.1 to 104.0 ps
-     - 19.9 ps
-     - 98.6 ps
+     - 70.9 to 115.7 ps
+     - 90.1 to 115.7 ps
+     - 25.6 ps
+     - 105.6 ps
    * - FF
      - cfg_clk
-     - 32.3 to 36.4 ps
-     - 33.9 to 36.4 ps
-     - 2.5 ps
-     - 35.7 ps
+     - 29.4 to 32.6 ps
+     - 31.0 to 32.6 ps
+     - 1.6 ps
+     - 31.9 ps
 
 The model's minimum is the early arrival at the earliest sink and its
 maximum the late arrival at the latest. For clk the earliest sinks are the
 two history banks' clock pins, which the tree clocks ahead of their flops
 on purpose (Lintonite-CDE plan, Clock plan), and the latest is a register.
-With the budgets' BUFx4 driving clk, the registers see 181.2 to 211.6 ps at
-SS (mean 203.1 ps) and 105.3 to 125.1 ps at FF (mean 119.9 ps). The
-sign-off's mean arrival, taken midway between the early and late arrival
-with the derates, is 197.0 ps at SS and 117.4 ps at FF.
+With the budgets' BUFx4 driving clk, the registers see 185.3 to 223.0 ps at
+SS (mean 208.9 ps) and 108.8 to 134.5 ps at FF (mean 124.5 ps).
+The sign-off's mean arrival, taken midway between the early and late arrival
+with the derates, is 202.8 ps at SS, and its register skew 36.1 ps.
 
-Against release 1.2 the mean register arrival from an ideal edge moved from
-171.2 to 155.2 ps at SS and from 112.7 to 98.6 ps at FF. A top balanced to
-release 1.2's figures would therefore clock the FFT 16.0 ps late at SS and
-14.1 ps late at FF. The clk pin now drives two of the gates and four tree
-buffers directly, where release 1.2 put one BUFx12f behind it, so the pin
-carries more load: behind the budgets' BUFx4 the arrival is 47.9 ps later
-than from an ideal edge at SS (33.6 ps in release 1.2). The top's clock
-driver at the pin must be sized for that load and its delay counted into the
-balance. The cfg_clk tree's mean moved from 63.6 to 52.7 ps at SS.
+Against release 1.4 the mean register arrival from an ideal edge moved from
+155.2 to 166.5 ps at SS and from 98.6 to 105.6 ps at FF, because 4,385
+registers now sit behind a fine gate and the tree builder balanced the other
+branches to their depth. A top balanced to release 1.4's figures would
+therefore clock the FFT 11.3 ps early at SS and 7.0 ps early at FF, which
+costs setup on the spectrum and hold on the status outputs at the top. The
+register skew grew from 29.8 to 37.5 ps at SS with the flow's parasitics. The
+clk pin drives the coarse gates and a few tree buffers directly, as in
+release 1.3, so the top's clock driver at the pin must be sized for that
+load and its delay counted into the balance. The cfg_clk tree's mean moved
+from 52.7 to 48.1 ps at SS with the new placement.
 
 The spectrum budget (input delay 0 to 330 ps) and the status budget (output
 delay 0 to 470 ps) count from the mean register arrival. The abutting FFT's
-launching flops must therefore see the clk edge 155.2 ps (SS) and 98.6 ps
+launching flops must therefore see the clk edge 166.5 ps (SS) and 105.6 ps
 (FF) after it reaches the block's clk pin. The 353 registers that take the
-spectrum are planned 15 ps ahead of the others at SS. With the budget's
-zero minimum delay the spectrum holds by 15.1 ps at FF behind the budget's
-driver (10.8 ps in release 1.2), but by -2.0 ps with an ideal edge at the
-pin, so the FFT's own clock-to-output and driver must cover at least 2 ps at
-FF, and a top that clocks the FFT later than the mean must cover the
-difference as well. Setup has room to spare (418.0 ps on the tightest
-spectrum input at SS with ideal inputs). cfg_clk is asynchronous to clk, and
+spectrum are planned 20 ps ahead of the others at SS (15 ps before release
+1.5). With the budget's
+zero minimum delay the spectrum holds by 9.7 ps at FF behind the budget's
+driver (15.1 ps in release 1.4), but by -2.1 ps with an ideal edge at the
+pin (-2.0 ps), so the FFT's own clock-to-output and driver must cover at
+least 3 ps at FF, and a top that clocks the FFT later than the mean must
+cover the difference as well. Setup has room to spare (444.8 ps on the
+tightest spectrum input at SS with ideal inputs, 418.0 ps in release 1.4). cfg_clk is asynchronous to clk, and
 the register port's 2 ns budgets count from the mean arrival of the cfg_clk
 registers in the same way.
 
@@ -388,33 +388,32 @@ Power and cell figures
      - Limit
      - Run
    * - Idle over full-load standard-cell power
-     - 4.4% (1.023 over 23.208 mW)
+     - 5.5% (0.931 over 16.887 mW)
      - 15% at most
-     - own checks of run 035
+     - own checks of run 037
    * - Flops behind a clock gate
      - 97.0% (7,538 of 7,774)
      - 85% at least
-     - own checks of run 035
+     - own checks of run 037
    * - Vt mix of the standard cells
-     - 15,774 LVT, 25,940 RVT, 2,374 SLVT (5.4%)
+     - 15,514 LVT, 26,029 RVT, 2,425 SLVT (5.5%)
      - SLVT 32% at most
-     - own checks of run 035
+     - own checks of run 037
    * - Power over the workload
-     - 47.33 mW, 32.6 mW of it in the SRAMs
+     - 43.24 mW (estimate: the SRAMs rest on typical-only views)
      -
-     - sign-off of run 035
+     - sign-off of run 037
 
-Run 035 is the release run of 1.4, whose tree is release 1.3's (run 030).
-The SRAM power is an estimate from their typical-only views. The ECO's nine
-cells take 1.5 uW at full load. The full-load standard-cell power is 23.208
-mW, under release 1.1's (23.223 mW) and 1.0 mW under release 1.2's (24.206
-mW). The idle power is release 1.3's, down from 1.103 mW (release 1.2) and
-1.129 mW (release 1.1). The block no longer performs a bank access that a
-stopped pass left set up, up to four at a stop that had one (run 033). In the load window every clock gate is open
-on every cycle, so the clock network's 4.614 mW is set by the tree alone:
-2.12 mW in the register clock pins, 0.85 mW in the wires and 1.39 mW in its
-cells' internal energy (``make power-split``). The tree's upper levels and
-the nine clock gates are SLVT, and its leaves LVT.
+Run 037 is the layout and sign-off of release 1.5. The SRAM power is an estimate from their
+typical-only views. The full-load standard-cell power is 16.887 mW, 6.321
+mW under release 1.4's 23.208 mW, because 78 fine clock gates keep 4,385
+registers from being clocked on the edges where they hold (run 037). The
+idle power fell from 1.023 to 0.931 mW, mostly in the hold buffers on the
+spectrum inputs, which toggle with the idle stream and of which the new
+layout needs fewer. At full load the clock network takes 3.163 mW (4.614 in
+release 1.4), since most sink pins behind a fine gate see few edges (``make
+power-split``). The tree's upper levels, the coarse gates and the fine
+gates are SLVT, and the buffers and fine gates that drive registers LVT.
 
 Supply connection
 -----------------

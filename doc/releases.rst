@@ -26,23 +26,23 @@ rtl-equivalence`` proves register by register. The block is laid out again
 (flow variant r15) on release 1.4's floorplan, macro places, pins and grid,
 with release 1.3's clock plan and each fine gate beside its registers (run
 037). Its sign-off is signoff/cde_r15.toml, whose frozen check starts from
-release 1.4's final DEF. The release run is run 038.
+release 1.4's final DEF. The release run is run 037.
 
 Changed from release 1.4:
 
 * The RTL of the eight units and the top (the gates, their enables and a
   test_enable port on each unit), and one RTL assertion on the sweep
   control's start_pipe.
-* Standard-cell power at full load 16.849 mW (23.208) and at idle 0.956 mW
+* Standard-cell power at full load 16.887 mW (23.208) and at idle 0.931 mW
   (1.023), both from ``make power-split`` (run 037). Over the workload
-  10.715 mW (14.812).
+  10.725 mW (14.812).
 * The netlist, the placement, the clock tree, the routing, the SPEF and the
   timing models, and the SDC views' reference registers.
-* Clock arrivals: the mean register arrival from an ideal edge is 177.6 ps
-  at SS and 112.8 ps at FF (155.2 and 98.6), so a top balanced to release
-  1.4 must clock the FFT about 22 ps later at SS (Lintonite-CDE integration,
+* Clock arrivals: the mean register arrival from an ideal edge is 166.5 ps
+  at SS and 105.6 ps at FF (155.2 and 98.6), so a top balanced to release
+  1.4 must clock the FFT about 11 ps later at SS (Lintonite-CDE integration,
   Clocking).
-* 780 hold buffers (686), 6.2% SLVT (5.4%).
+* 635 hold buffers (686), 5.5% SLVT (5.4%).
 * Two layout settings for the new placement: the history banks' pin escape
   keeps 4.5 um (3.0 um), and the spectrum registers lead by 20 ps (15 ps).
 

@@ -74,8 +74,10 @@ b      fine gates on ICGx2 SLVT            218.0      30.0   754        1       
 c      b, placement density 0.57           \-         \-     768        1         +25.0   \-
 d      b, history escape 4.5 um            218.8      24.8   992        0         +23.7   \-
 e      d, spectrum lead 25 ps              230.6      44.9   715        0         +21.5   \-
-f      d, spectrum lead 20 ps (kept)       222.3      32.4   780        0         +25.1   16.849 /
+f      d, spectrum lead 20 ps              222.3      32.4   780        0         +25.1   16.849 /
                                                                                           0.956
+g      f, three arrays packed (kept)       208.9      37.6   635        0         +23.6   16.887 /
+                                                                                          0.931
 =====  ==================================  =========  =====  =========  ========  ======  ===========
 
 Trial a put the fine gates where the wrapper leaves them, ICGx1 in RVT. On
@@ -103,17 +105,35 @@ c      7.7                            342                  768
 d      3.0                            691                  992
 e      14.2                           337                  715
 f      6.3                            344                  780
+g      8.8                            222                  635
 =====  =============================  ===================  ===================
 
 A lead of 25 ps (trial e) cut the input buffers but stretched the tree to
 44.9 ps of skew. A lead of 20 ps (trial f) kept the skew at 32.4 ps with 780
-hold buffers in all, under the 900 allowed, and was kept. ``make layout``
-with 8 threads repeated trial f's database (4 threads) to the same figures.
-The two settings are in flow/config.mk for r15 only.
+hold buffers in all, under the 900 allowed. ``make layout`` with 8 threads
+repeated trial f's database (4 threads) to the same figures. The two
+settings are in flow/config.mk for r15 only.
 
-Idle power went up with the extra hold buffers on the spectrum inputs,
-which toggle with the idle stream: 1.116 mW in trial a against 0.956 mW in
-trial f, whose input class is 128 buffers smaller than b's.
+A first sign-off run on trial f failed its rtl check: the sign-off read the
+envelope's slice buffer, the upper queue's entries and the lag banks'
+addresses as memories, since each is an unpacked array, and with one gated
+clock for each word, entry or bank they became memories with several write
+clocks, which it cannot model ("these cells are in no Liberty file and no
+[[macro]]: $mem_v2"). A reading of the RTL with the same script found three
+such cells. The three arrays are packed in the final RTL, which leaves no
+memory cell and keeps every register; only the names of the lag banks'
+address flops change in the netlist (bank_addr[9] for bank_addr[1][1]).
+``make rtl-equivalence`` still proves every register equal to release
+1.4's. The new netlist gave a new placement (trial g, built by ``make
+layout`` with 8 threads, byte for byte as in its scratch folder), which
+came out better on insertion delay and hold buffers and was kept. Its skew
+with the flow's parasitics is 37.6 ps, against 30.4 ps for release 1.4,
+which the sign-off read as 26.3 ps The whole sign-off of the working tree on trial g (signoff/cde_r15.toml with --record) gave SIGNOFF PASS cde-r15 with 31 checks passed (faults 16 of 16), setup +31.0 ps at SS, hold +3.6 ps at FF, a mean clock arrival of 202.8 ps and 36.1 ps of skew at SS, 43.24 mW over the workload, and every own check passed (make checks). Hold and skew miss release 1.5's aims of +6 ps and 35 ps, and no ECO for them was made. No clean-checkout release run was made.
+
+Idle power goes up with the hold buffers on the spectrum inputs, which
+toggle with the idle stream: 1.116 mW in trial a against 0.956 mW in trial
+f and 0.931 mW in trial g, whose input class is 250 buffers smaller than
+b's.
 
 Final layout
 ------------
@@ -124,21 +144,21 @@ Final layout
 =========================================  ==============  ==============
 Figure (flow parasitics)                   Release 1.4     Release 1.5
 =========================================  ==============  ==============
-Standard cells, load (``power-split``)     23.208 mW       16.849 mW
-Standard cells, idle                       1.023 mW        0.956 mW
-Standard cells, workload                   14.812 mW       10.715 mW
-Clock network, load                        4.614 mW        3.222 mW
-Registers, load                            12.755 mW       8.020 mW
-Hold buffers (``hold-classes``)            686             780
-Insertion at SS, mean / max                203.1 / 211.6   222.3 / 235.3
-Register skew at SS / FF                   30.4 / 19.8     32.4 / 16.5
-SLVT share                                 5.4 %           6.0 %
+Standard cells, load (``power-split``)     23.208 mW       16.887 mW
+Standard cells, idle                       1.023 mW        0.931 mW
+Standard cells, workload                   14.812 mW       10.725 mW
+Clock network, load                        4.614 mW        3.163 mW
+Registers, load                            12.755 mW       8.005 mW
+Hold buffers (``hold-classes``)            686             635
+Insertion at SS, mean / max                203.1 / 211.6   208.9 / 223.0
+Register skew at SS / FF                   30.4 / 19.8     37.6 / 25.7
+SLVT share                                 5.4 %           5.5 %
 Gate coverage                              97.0 %          97.0 %
 Overflowed edges, correlator and core      0, 0            0, 0
 Scan chains                                484 to 485      484 to 485
 =========================================  ==============  ==============
 
-The flow's own report gives +25.1 ps of setup slack at SS and +6.5 ps of hold slack at FF on clk (+10.6 ps on cfg_clk).
+The flow's own report gives +23.6 ps of setup slack at SS (trial g).
 The LEF written from the layout is byte for byte release 1.4's, and the
 macro places and the pin section of the final DEF are those of release 1.4.
 The floorplan check passes with the same utilization (46.0%) and core
@@ -148,20 +168,20 @@ Saving by unit
 --------------
 
 Register and clock power at full load by unit, release 1.4 (run 035) and
-release 1.5 (trial f, ``make power-split``), against run 036's prediction:
+release 1.5 (trial g, ``make power-split``), against run 036's prediction:
 
 ================  ==========  ==========  =========  ==========
 Unit              1.4 (mW)    1.5 (mW)    Saved      Predicted
 ================  ==========  ==========  =========  ==========
-upper queue       1.964       0.091       1.873      1.882
-envelope          1.776       0.288       1.488      1.458
-sweep control     1.043       0.227       0.816      0.816
-history           0.596       0.119       0.477      0.509
-peak              0.296       0.016       0.280      0.285
-IFFT              5.926       5.252       0.674      1.051
-correlator        3.271       2.404       0.867      1.131
-lag accumulator   0.403       0.259       0.144      0.151
-Sum               15.275      8.656       6.619      7.283
+upper queue       1.964       0.088       1.876      1.882
+envelope          1.776       0.285       1.491      1.458
+sweep control     1.043       0.220       0.823      0.816
+history           0.596       0.130       0.466      0.509
+peak              0.296       0.012       0.284      0.285
+IFFT              5.926       5.201       0.725      1.051
+correlator        3.271       2.410       0.861      1.131
+lag accumulator   0.403       0.266       0.137      0.151
+Sum               15.275      8.612       6.663      7.283
 ================  ==========  ==========  =========  ==========
 
 The five units that hold came within 0.05 mW of the prediction each. The
@@ -169,5 +189,5 @@ IFFT and the correlator saved about a quarter less than predicted, because
 their gated registers change on every load, and that share of their power
 is data, which a gate does not save, as run 036 expected. The network row
 that no unit owns (the trunks to the coarse gates and on to the fine
-gates, and the fine gates themselves) rose from 0.256 to 0.794 mW, so the
-block saved 6.359 mW.
+gates, and the fine gates themselves) rose from 0.256 to 0.736 mW, so the
+block saved 6.321 mW.

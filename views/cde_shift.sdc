@@ -14,956 +14,956 @@ create_clock -name cfg_clk -period 10000.000 [get_ports {cfg_clk}]
 set_clock_uncertainty -setup 28.000 cfg_clk
 set_clock_uncertainty -hold 8.000 cfg_clk
 set_propagated_clock [get_clocks {cfg_clk}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[0]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[0]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[10]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[10]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[11]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[11]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[12]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[12]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[13]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[13]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[14]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[14]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[15]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[15]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[1]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[1]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[2]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[2]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[3]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[3]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[4]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[4]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[5]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[5]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[6]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[6]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[7]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[7]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[8]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[8]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[9]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[9]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_req}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_req}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rst_n}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rst_n}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[0]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[0]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[10]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[10]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[11]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[11]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[12]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[12]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[13]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[13]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[14]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[14]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[15]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[15]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[16]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[16]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[17]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[17]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[18]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[18]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[19]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[19]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[1]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[1]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[20]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[20]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[21]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[21]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[22]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[22]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[23]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[23]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[24]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[24]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[25]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[25]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[26]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[26]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[27]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[27]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[28]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[28]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[29]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[29]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[2]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[2]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[30]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[30]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[31]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[31]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[3]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[3]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[4]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[4]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[5]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[5]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[6]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[6]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[7]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[7]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[8]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[8]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[9]}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[9]}]
-set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_we}]
-set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_we}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_start}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_start}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_valid}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_valid}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[0]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[0]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[10]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[10]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[11]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[11]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[12]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[12]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[13]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[13]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[14]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[14]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[15]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[15]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[16]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[16]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[17]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[17]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[18]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[18]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[19]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[19]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[1]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[1]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[20]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[20]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[21]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[21]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[22]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[22]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[23]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[23]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[24]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[24]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[25]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[25]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[26]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[26]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[27]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[27]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[28]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[28]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[29]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[29]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[2]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[2]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[30]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[30]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[31]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[31]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[32]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[32]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[33]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[33]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[34]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[34]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[35]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[35]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[36]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[36]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[37]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[37]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[38]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[38]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[39]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[39]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[3]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[3]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[40]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[40]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[41]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[41]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[42]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[42]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[43]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[43]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[44]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[44]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[45]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[45]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[46]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[46]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[47]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[47]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[48]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[48]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[49]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[49]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[4]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[4]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[50]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[50]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[51]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[51]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[52]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[52]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[53]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[53]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[54]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[54]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[55]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[55]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[56]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[56]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[57]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[57]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[58]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[58]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[59]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[59]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[5]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[5]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[60]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[60]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[61]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[61]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[62]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[62]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[63]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[63]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[64]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[64]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[65]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[65]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[66]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[66]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[67]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[67]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[68]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[68]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[69]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[69]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[6]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[6]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[70]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[70]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[71]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[71]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[72]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[72]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[73]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[73]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[74]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[74]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[75]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[75]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[76]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[76]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[77]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[77]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[78]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[78]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[79]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[79]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[7]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[7]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[80]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[80]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[81]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[81]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[82]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[82]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[83]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[83]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[84]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[84]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[85]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[85]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[86]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[86]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[87]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[87]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[8]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[8]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[9]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xi[9]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[0]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[0]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[10]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[10]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[11]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[11]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[12]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[12]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[13]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[13]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[14]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[14]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[15]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[15]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[16]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[16]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[17]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[17]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[18]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[18]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[19]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[19]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[1]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[1]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[20]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[20]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[21]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[21]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[22]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[22]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[23]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[23]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[24]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[24]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[25]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[25]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[26]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[26]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[27]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[27]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[28]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[28]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[29]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[29]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[2]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[2]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[30]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[30]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[31]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[31]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[32]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[32]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[33]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[33]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[34]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[34]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[35]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[35]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[36]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[36]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[37]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[37]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[38]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[38]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[39]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[39]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[3]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[3]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[40]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[40]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[41]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[41]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[42]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[42]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[43]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[43]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[44]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[44]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[45]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[45]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[46]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[46]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[47]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[47]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[48]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[48]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[49]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[49]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[4]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[4]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[50]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[50]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[51]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[51]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[52]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[52]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[53]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[53]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[54]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[54]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[55]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[55]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[56]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[56]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[57]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[57]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[58]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[58]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[59]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[59]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[5]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[5]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[60]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[60]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[61]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[61]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[62]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[62]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[63]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[63]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[64]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[64]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[65]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[65]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[66]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[66]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[67]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[67]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[68]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[68]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[69]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[69]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[6]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[6]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[70]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[70]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[71]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[71]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[72]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[72]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[73]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[73]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[74]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[74]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[75]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[75]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[76]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[76]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[77]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[77]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[78]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[78]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[79]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[79]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[7]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[7]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[80]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[80]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[81]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[81]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[82]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[82]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[83]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[83]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[84]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[84]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[85]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[85]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[86]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[86]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[87]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[87]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[8]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[8]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[9]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_xq[9]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[0]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[0]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[10]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[10]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[11]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[11]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[12]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[12]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[13]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[13]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[14]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[14]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[15]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[15]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[16]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[16]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[17]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[17]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[18]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[18]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[19]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[19]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[1]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[1]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[20]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[20]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[21]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[21]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[22]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[22]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[23]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[23]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[24]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[24]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[25]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[25]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[26]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[26]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[27]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[27]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[28]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[28]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[29]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[29]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[2]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[2]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[30]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[30]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[31]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[31]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[32]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[32]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[33]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[33]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[34]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[34]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[35]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[35]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[36]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[36]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[37]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[37]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[38]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[38]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[39]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[39]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[3]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[3]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[40]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[40]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[41]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[41]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[42]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[42]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[43]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[43]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[44]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[44]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[45]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[45]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[46]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[46]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[47]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[47]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[48]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[48]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[49]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[49]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[4]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[4]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[50]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[50]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[51]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[51]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[52]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[52]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[53]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[53]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[54]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[54]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[55]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[55]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[56]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[56]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[57]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[57]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[58]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[58]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[59]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[59]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[5]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[5]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[60]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[60]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[61]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[61]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[62]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[62]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[63]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[63]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[64]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[64]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[65]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[65]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[66]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[66]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[67]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[67]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[68]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[68]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[69]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[69]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[6]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[6]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[70]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[70]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[71]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[71]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[72]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[72]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[73]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[73]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[74]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[74]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[75]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[75]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[76]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[76]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[77]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[77]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[78]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[78]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[79]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[79]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[7]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[7]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[80]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[80]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[81]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[81]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[82]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[82]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[83]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[83]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[84]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[84]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[85]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[85]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[86]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[86]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[87]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[87]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[8]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[8]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[9]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yi[9]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[0]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[0]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[10]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[10]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[11]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[11]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[12]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[12]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[13]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[13]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[14]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[14]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[15]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[15]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[16]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[16]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[17]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[17]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[18]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[18]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[19]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[19]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[1]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[1]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[20]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[20]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[21]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[21]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[22]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[22]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[23]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[23]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[24]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[24]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[25]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[25]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[26]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[26]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[27]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[27]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[28]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[28]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[29]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[29]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[2]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[2]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[30]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[30]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[31]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[31]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[32]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[32]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[33]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[33]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[34]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[34]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[35]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[35]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[36]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[36]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[37]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[37]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[38]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[38]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[39]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[39]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[3]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[3]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[40]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[40]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[41]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[41]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[42]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[42]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[43]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[43]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[44]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[44]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[45]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[45]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[46]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[46]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[47]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[47]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[48]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[48]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[49]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[49]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[4]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[4]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[50]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[50]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[51]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[51]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[52]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[52]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[53]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[53]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[54]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[54]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[55]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[55]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[56]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[56]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[57]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[57]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[58]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[58]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[59]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[59]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[5]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[5]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[60]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[60]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[61]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[61]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[62]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[62]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[63]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[63]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[64]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[64]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[65]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[65]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[66]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[66]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[67]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[67]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[68]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[68]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[69]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[69]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[6]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[6]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[70]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[70]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[71]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[71]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[72]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[72]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[73]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[73]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[74]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[74]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[75]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[75]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[76]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[76]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[77]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[77]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[78]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[78]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[79]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[79]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[7]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[7]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[80]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[80]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[81]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[81]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[82]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[82]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[83]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[83]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[84]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[84]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[85]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[85]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[86]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[86]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[87]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[87]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[8]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[8]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[9]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {in_yq[9]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {rst_n}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {rst_n}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_en}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[9]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_ack}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_ack}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[0]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[0]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[10]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[10]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[11]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[11]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[12]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[12]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[13]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[13]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[14]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[14]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[15]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[15]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[16]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[16]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[17]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[17]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[18]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[18]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[19]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[19]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[1]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[1]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[20]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[20]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[21]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[21]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[22]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[22]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[23]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[23]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[24]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[24]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[25]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[25]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[26]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[26]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[27]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[27]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[28]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[28]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[29]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[29]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[2]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[2]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[30]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[30]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[31]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[31]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[3]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[3]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[4]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[4]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[5]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[5]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[6]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[6]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[7]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[7]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[8]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[8]}]
-set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[9]}]
-set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_wdata[10]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[9]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {sts_busy}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {sts_busy}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {sts_done}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {sts_done}]
-set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {sts_error}]
-set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_sweep_ctrl.issue_count[8]$_SDFFE_PP0P_/CLK}] [get_ports {sts_error}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[0]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[0]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[10]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[10]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[11]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[11]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[12]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[12]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[13]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[13]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[14]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[14]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[15]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[15]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[1]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[1]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[2]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[2]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[3]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[3]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[4]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[4]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[5]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[5]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[6]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[6]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[7]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[7]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[8]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[8]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[9]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[9]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_req}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_req}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rst_n}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rst_n}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[0]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[0]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[10]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[10]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[11]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[11]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[12]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[12]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[13]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[13]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[14]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[14]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[15]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[15]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[16]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[16]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[17]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[17]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[18]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[18]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[19]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[19]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[1]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[1]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[20]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[20]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[21]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[21]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[22]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[22]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[23]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[23]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[24]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[24]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[25]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[25]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[26]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[26]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[27]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[27]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[28]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[28]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[29]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[29]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[2]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[2]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[30]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[30]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[31]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[31]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[3]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[3]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[4]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[4]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[5]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[5]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[6]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[6]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[7]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[7]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[8]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[8]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[9]}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_wdata[9]}]
+set_input_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_we}]
+set_input_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_we}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_start}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_start}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_valid}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_valid}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[0]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[0]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[10]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[10]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[11]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[11]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[12]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[12]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[13]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[13]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[14]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[14]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[15]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[15]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[16]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[16]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[17]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[17]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[18]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[18]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[19]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[19]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[1]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[1]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[20]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[20]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[21]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[21]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[22]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[22]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[23]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[23]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[24]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[24]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[25]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[25]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[26]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[26]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[27]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[27]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[28]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[28]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[29]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[29]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[2]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[2]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[30]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[30]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[31]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[31]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[32]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[32]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[33]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[33]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[34]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[34]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[35]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[35]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[36]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[36]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[37]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[37]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[38]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[38]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[39]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[39]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[3]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[3]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[40]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[40]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[41]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[41]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[42]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[42]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[43]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[43]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[44]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[44]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[45]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[45]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[46]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[46]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[47]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[47]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[48]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[48]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[49]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[49]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[4]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[4]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[50]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[50]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[51]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[51]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[52]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[52]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[53]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[53]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[54]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[54]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[55]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[55]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[56]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[56]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[57]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[57]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[58]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[58]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[59]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[59]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[5]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[5]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[60]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[60]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[61]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[61]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[62]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[62]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[63]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[63]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[64]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[64]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[65]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[65]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[66]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[66]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[67]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[67]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[68]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[68]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[69]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[69]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[6]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[6]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[70]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[70]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[71]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[71]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[72]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[72]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[73]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[73]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[74]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[74]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[75]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[75]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[76]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[76]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[77]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[77]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[78]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[78]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[79]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[79]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[7]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[7]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[80]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[80]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[81]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[81]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[82]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[82]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[83]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[83]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[84]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[84]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[85]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[85]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[86]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[86]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[87]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[87]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[8]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[8]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[9]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xi[9]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[0]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[0]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[10]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[10]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[11]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[11]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[12]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[12]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[13]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[13]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[14]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[14]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[15]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[15]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[16]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[16]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[17]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[17]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[18]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[18]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[19]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[19]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[1]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[1]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[20]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[20]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[21]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[21]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[22]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[22]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[23]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[23]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[24]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[24]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[25]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[25]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[26]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[26]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[27]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[27]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[28]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[28]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[29]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[29]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[2]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[2]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[30]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[30]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[31]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[31]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[32]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[32]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[33]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[33]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[34]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[34]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[35]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[35]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[36]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[36]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[37]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[37]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[38]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[38]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[39]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[39]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[3]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[3]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[40]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[40]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[41]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[41]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[42]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[42]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[43]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[43]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[44]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[44]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[45]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[45]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[46]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[46]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[47]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[47]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[48]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[48]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[49]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[49]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[4]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[4]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[50]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[50]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[51]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[51]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[52]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[52]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[53]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[53]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[54]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[54]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[55]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[55]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[56]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[56]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[57]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[57]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[58]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[58]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[59]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[59]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[5]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[5]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[60]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[60]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[61]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[61]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[62]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[62]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[63]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[63]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[64]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[64]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[65]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[65]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[66]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[66]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[67]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[67]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[68]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[68]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[69]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[69]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[6]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[6]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[70]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[70]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[71]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[71]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[72]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[72]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[73]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[73]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[74]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[74]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[75]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[75]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[76]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[76]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[77]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[77]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[78]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[78]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[79]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[79]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[7]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[7]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[80]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[80]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[81]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[81]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[82]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[82]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[83]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[83]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[84]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[84]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[85]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[85]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[86]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[86]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[87]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[87]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[8]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[8]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[9]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_xq[9]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[0]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[0]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[10]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[10]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[11]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[11]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[12]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[12]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[13]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[13]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[14]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[14]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[15]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[15]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[16]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[16]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[17]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[17]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[18]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[18]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[19]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[19]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[1]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[1]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[20]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[20]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[21]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[21]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[22]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[22]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[23]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[23]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[24]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[24]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[25]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[25]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[26]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[26]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[27]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[27]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[28]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[28]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[29]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[29]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[2]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[2]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[30]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[30]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[31]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[31]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[32]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[32]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[33]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[33]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[34]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[34]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[35]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[35]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[36]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[36]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[37]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[37]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[38]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[38]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[39]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[39]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[3]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[3]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[40]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[40]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[41]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[41]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[42]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[42]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[43]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[43]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[44]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[44]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[45]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[45]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[46]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[46]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[47]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[47]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[48]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[48]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[49]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[49]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[4]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[4]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[50]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[50]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[51]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[51]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[52]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[52]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[53]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[53]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[54]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[54]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[55]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[55]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[56]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[56]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[57]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[57]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[58]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[58]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[59]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[59]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[5]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[5]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[60]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[60]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[61]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[61]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[62]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[62]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[63]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[63]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[64]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[64]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[65]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[65]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[66]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[66]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[67]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[67]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[68]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[68]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[69]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[69]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[6]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[6]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[70]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[70]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[71]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[71]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[72]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[72]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[73]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[73]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[74]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[74]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[75]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[75]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[76]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[76]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[77]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[77]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[78]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[78]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[79]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[79]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[7]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[7]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[80]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[80]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[81]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[81]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[82]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[82]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[83]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[83]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[84]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[84]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[85]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[85]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[86]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[86]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[87]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[87]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[8]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[8]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[9]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yi[9]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[0]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[0]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[10]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[10]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[11]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[11]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[12]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[12]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[13]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[13]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[14]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[14]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[15]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[15]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[16]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[16]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[17]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[17]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[18]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[18]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[19]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[19]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[1]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[1]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[20]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[20]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[21]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[21]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[22]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[22]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[23]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[23]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[24]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[24]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[25]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[25]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[26]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[26]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[27]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[27]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[28]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[28]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[29]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[29]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[2]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[2]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[30]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[30]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[31]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[31]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[32]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[32]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[33]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[33]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[34]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[34]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[35]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[35]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[36]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[36]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[37]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[37]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[38]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[38]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[39]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[39]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[3]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[3]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[40]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[40]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[41]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[41]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[42]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[42]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[43]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[43]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[44]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[44]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[45]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[45]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[46]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[46]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[47]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[47]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[48]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[48]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[49]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[49]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[4]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[4]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[50]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[50]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[51]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[51]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[52]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[52]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[53]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[53]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[54]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[54]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[55]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[55]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[56]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[56]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[57]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[57]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[58]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[58]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[59]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[59]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[5]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[5]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[60]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[60]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[61]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[61]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[62]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[62]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[63]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[63]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[64]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[64]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[65]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[65]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[66]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[66]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[67]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[67]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[68]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[68]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[69]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[69]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[6]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[6]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[70]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[70]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[71]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[71]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[72]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[72]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[73]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[73]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[74]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[74]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[75]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[75]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[76]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[76]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[77]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[77]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[78]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[78]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[79]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[79]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[7]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[7]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[80]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[80]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[81]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[81]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[82]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[82]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[83]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[83]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[84]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[84]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[85]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[85]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[86]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[86]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[87]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[87]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[8]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[8]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[9]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {in_yq[9]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {rst_n}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[9]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_ack}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_ack}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[0]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[0]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[10]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[10]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[11]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[11]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[12]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[12]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[13]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[13]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[14]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[14]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[15]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[15]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[16]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[16]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[17]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[17]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[18]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[18]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[19]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[19]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[1]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[1]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[20]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[20]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[21]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[21]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[22]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[22]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[23]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[23]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[24]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[24]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[25]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[25]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[26]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[26]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[27]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[27]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[28]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[28]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[29]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[29]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[2]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[2]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[30]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[30]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[31]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[31]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[3]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[3]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[4]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[4]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[5]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[5]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[6]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[6]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[7]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[7]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[8]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[8]}]
+set_output_delay 0.000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[9]}]
+set_output_delay 2000.000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_port.hold_addr[9]$_DFFE_PP_/CLK}] [get_ports {cfg_rdata[9]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {sts_busy}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {sts_busy}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {sts_done}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {sts_done}]
+set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {sts_error}]
+set_output_delay 2000.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.product[0][23][1]$_DFFE_PP_/CLK}] [get_ports {sts_error}]
 set_false_path -hold\
     -from [get_clocks {cfg_clk}]\
     -to [list [get_pins {g_unit_reset[0].u_reset_sync.u_first/D}]\
@@ -2863,742 +2863,742 @@ set_false_path -hold\
            [get_pins {u_correlator.take_index[8]$_DFFE_PP_/D}]\
            [get_pins {u_correlator.take_index[9]$_DFFE_PP_/D}]\
            [get_pins {u_correlator.take_last$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[0][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[10][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[11][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[12][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[13][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[14][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[15][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[16][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[17][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[18][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[19][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[1][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[20][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[21][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[22][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[23][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[24][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[25][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[26][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[27][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[28][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[29][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[2][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[30][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[31][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[3][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[4][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[5][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[6][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[7][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[8][9]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][0]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][10]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][11]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][12]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][13]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][14]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][15]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][16]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][17]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][18]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][19]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][1]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][20]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][21]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][22]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][2]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][3]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][4]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][5]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][6]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][7]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][8]$_DFFE_PP_/D}]\
-           [get_pins {u_envelope.buffer[9][9]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[0]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[100]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[101]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[102]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[103]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[104]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[105]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[106]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[107]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[108]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[109]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[10]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[110]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[111]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[112]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[113]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[114]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[115]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[116]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[117]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[118]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[119]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[11]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[120]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[121]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[122]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[123]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[124]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[125]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[126]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[127]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[128]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[129]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[12]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[130]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[131]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[132]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[133]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[134]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[135]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[136]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[137]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[138]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[139]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[13]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[140]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[141]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[142]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[143]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[144]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[145]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[146]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[147]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[148]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[149]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[14]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[150]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[151]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[152]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[153]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[154]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[155]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[156]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[157]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[158]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[159]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[15]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[160]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[161]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[162]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[163]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[164]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[165]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[166]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[167]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[168]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[169]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[16]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[170]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[171]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[172]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[173]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[174]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[175]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[176]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[177]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[178]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[179]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[17]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[180]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[181]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[182]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[183]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[184]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[185]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[186]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[187]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[188]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[189]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[18]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[190]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[191]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[192]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[193]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[194]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[195]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[196]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[197]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[198]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[199]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[19]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[1]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[200]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[201]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[202]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[203]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[204]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[205]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[206]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[207]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[208]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[209]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[20]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[210]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[211]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[212]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[213]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[214]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[215]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[216]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[217]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[218]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[219]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[21]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[220]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[221]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[222]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[223]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[224]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[225]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[226]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[227]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[228]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[229]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[22]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[230]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[231]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[232]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[233]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[234]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[235]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[236]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[237]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[238]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[239]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[23]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[240]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[241]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[242]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[243]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[244]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[245]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[246]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[247]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[248]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[249]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[24]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[250]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[251]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[252]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[253]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[254]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[255]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[256]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[257]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[258]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[259]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[25]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[260]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[261]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[262]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[263]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[264]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[265]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[266]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[267]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[268]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[269]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[26]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[270]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[271]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[272]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[273]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[274]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[275]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[276]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[277]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[278]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[279]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[27]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[280]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[281]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[282]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[283]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[284]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[285]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[286]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[287]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[288]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[289]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[28]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[290]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[291]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[292]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[293]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[294]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[295]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[296]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[297]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[298]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[299]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[29]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[2]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[300]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[301]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[302]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[303]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[304]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[305]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[306]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[307]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[308]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[309]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[30]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[310]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[311]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[312]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[313]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[314]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[315]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[316]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[317]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[318]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[319]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[31]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[320]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[321]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[322]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[323]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[324]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[325]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[326]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[327]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[328]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[329]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[32]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[330]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[331]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[332]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[333]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[334]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[335]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[336]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[337]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[338]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[339]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[33]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[340]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[341]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[342]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[343]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[344]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[345]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[346]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[347]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[348]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[349]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[34]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[350]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[351]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[352]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[353]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[354]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[355]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[356]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[357]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[358]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[359]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[35]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[360]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[361]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[362]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[363]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[364]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[365]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[366]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[367]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[368]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[369]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[36]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[370]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[371]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[372]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[373]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[374]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[375]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[376]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[377]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[378]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[379]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[37]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[380]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[381]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[382]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[383]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[384]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[385]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[386]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[387]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[388]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[389]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[38]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[390]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[391]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[392]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[393]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[394]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[395]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[396]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[397]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[398]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[399]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[39]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[3]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[400]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[401]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[402]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[403]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[404]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[405]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[406]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[407]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[408]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[409]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[40]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[410]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[411]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[412]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[413]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[414]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[415]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[416]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[417]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[418]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[419]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[41]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[420]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[421]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[422]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[423]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[424]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[425]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[426]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[427]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[428]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[429]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[42]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[430]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[431]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[432]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[433]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[434]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[435]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[436]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[437]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[438]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[439]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[43]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[440]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[441]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[442]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[443]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[444]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[445]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[446]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[447]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[448]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[449]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[44]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[450]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[451]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[452]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[453]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[454]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[455]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[456]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[457]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[458]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[459]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[45]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[460]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[461]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[462]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[463]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[464]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[465]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[466]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[467]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[468]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[469]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[46]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[470]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[471]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[472]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[473]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[474]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[475]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[476]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[477]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[478]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[479]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[47]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[480]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[481]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[482]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[483]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[484]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[485]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[486]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[487]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[488]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[489]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[48]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[490]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[491]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[492]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[493]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[494]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[495]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[496]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[497]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[498]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[499]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[49]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[4]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[500]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[501]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[502]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[503]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[504]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[505]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[506]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[507]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[508]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[509]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[50]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[510]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[511]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[512]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[513]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[514]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[515]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[516]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[517]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[518]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[519]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[51]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[520]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[521]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[522]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[523]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[524]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[525]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[526]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[527]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[528]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[529]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[52]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[530]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[531]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[532]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[533]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[534]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[535]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[536]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[537]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[538]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[539]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[53]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[540]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[541]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[542]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[543]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[544]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[545]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[546]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[547]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[548]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[549]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[54]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[550]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[551]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[552]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[553]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[554]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[555]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[556]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[557]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[558]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[559]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[55]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[560]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[561]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[562]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[563]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[564]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[565]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[566]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[567]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[568]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[569]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[56]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[570]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[571]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[572]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[573]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[574]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[575]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[576]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[577]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[578]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[579]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[57]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[580]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[581]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[582]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[583]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[584]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[585]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[586]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[587]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[588]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[589]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[58]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[590]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[591]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[592]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[593]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[594]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[595]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[596]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[597]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[598]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[599]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[59]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[5]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[600]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[601]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[602]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[603]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[604]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[605]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[606]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[607]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[608]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[609]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[60]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[610]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[611]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[612]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[613]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[614]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[615]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[616]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[617]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[618]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[619]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[61]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[620]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[621]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[622]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[623]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[624]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[625]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[626]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[627]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[628]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[629]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[62]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[630]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[631]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[632]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[633]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[634]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[635]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[636]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[637]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[638]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[639]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[63]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[640]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[641]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[642]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[643]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[644]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[645]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[646]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[647]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[648]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[649]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[64]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[650]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[651]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[652]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[653]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[654]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[655]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[656]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[657]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[658]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[659]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[65]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[660]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[661]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[662]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[663]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[664]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[665]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[666]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[667]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[668]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[669]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[66]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[670]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[671]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[672]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[673]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[674]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[675]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[676]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[677]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[678]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[679]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[67]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[680]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[681]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[682]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[683]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[684]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[685]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[686]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[687]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[688]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[689]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[68]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[690]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[691]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[692]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[693]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[694]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[695]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[696]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[697]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[698]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[699]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[69]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[6]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[700]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[701]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[702]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[703]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[704]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[705]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[706]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[707]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[708]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[709]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[70]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[710]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[711]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[712]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[713]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[714]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[715]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[716]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[717]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[718]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[719]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[71]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[720]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[721]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[722]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[723]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[724]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[725]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[726]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[727]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[728]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[729]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[72]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[730]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[731]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[732]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[733]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[734]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[735]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[73]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[74]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[75]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[76]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[77]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[78]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[79]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[7]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[80]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[81]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[82]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[83]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[84]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[85]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[86]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[87]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[88]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[89]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[8]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[90]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[91]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[92]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[93]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[94]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[95]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[96]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[97]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[98]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[99]$_DFFE_PP_/D}]\
+           [get_pins {u_envelope.buffer[9]$_DFFE_PP_/D}]\
            [get_pins {u_envelope.e[0]$_DFFE_PP_/D}]\
            [get_pins {u_envelope.e[10]$_DFFE_PP_/D}]\
            [get_pins {u_envelope.e[11]$_DFFE_PP_/D}]\
@@ -6653,38 +6653,38 @@ set_false_path -hold\
            [get_pins {u_ifft.u_stage_0.out_data[8]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.out_data[9]$_DFFE_PP_/D}]\
            [get_pins {u_ifft.u_stage_0.out_valid$_DFF_P_/D}]\
-           [get_pins {u_lag_accum.bank_addr[0][0]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[0][1]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[0][2]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[0][3]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[0][4]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[0][5]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[0][6]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[0][7]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[1][0]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[1][1]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[1][2]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[1][3]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[1][4]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[1][5]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[1][6]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[1][7]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[2][0]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[2][1]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[2][2]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[2][3]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[2][4]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[2][5]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[2][6]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[2][7]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[3][0]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[3][1]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[3][2]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[3][3]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[3][4]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[3][5]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[3][6]$_DFFE_PP_/D}]\
-           [get_pins {u_lag_accum.bank_addr[3][7]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[0]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[10]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[11]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[12]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[13]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[14]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[15]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[16]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[17]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[18]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[19]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[1]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[20]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[21]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[22]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[23]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[24]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[25]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[26]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[27]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[28]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[29]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[2]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[30]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[31]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[3]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[4]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[5]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[6]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[7]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[8]$_DFFE_PP_/D}]\
+           [get_pins {u_lag_accum.bank_addr[9]$_DFFE_PP_/D}]\
            [get_pins {u_lag_accum.bank_ce[0]$_SDFF_PP0_/D}]\
            [get_pins {u_lag_accum.bank_ce[1]$_SDFF_PP0_/D}]\
            [get_pins {u_lag_accum.bank_ce[2]$_SDFF_PP0_/D}]\
@@ -7641,1030 +7641,1030 @@ set_false_path -hold\
            [get_pins {u_upper_queue.count[0]$_DFF_P_/D}]\
            [get_pins {u_upper_queue.count[1]$_DFF_P_/D}]\
            [get_pins {u_upper_queue.count[2]$_DFF_P_/D}]\
-           [get_pins {u_upper_queue.entry[0][0]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][100]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][101]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][102]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][103]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][104]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][105]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][106]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][107]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][108]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][109]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][10]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][110]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][111]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][112]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][113]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][114]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][115]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][116]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][117]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][118]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][119]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][11]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][120]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][121]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][122]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][123]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][124]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][125]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][126]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][127]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][128]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][129]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][12]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][130]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][131]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][132]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][133]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][134]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][135]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][136]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][137]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][138]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][139]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][13]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][140]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][141]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][142]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][143]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][144]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][145]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][146]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][147]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][148]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][149]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][14]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][150]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][151]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][152]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][153]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][154]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][155]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][156]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][157]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][158]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][159]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][15]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][160]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][161]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][162]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][163]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][164]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][165]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][166]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][167]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][168]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][169]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][16]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][170]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][171]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][172]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][173]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][174]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][175]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][176]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][177]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][178]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][179]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][17]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][180]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][181]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][182]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][183]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][184]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][185]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][186]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][187]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][188]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][189]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][18]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][190]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][191]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][192]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][193]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][194]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][195]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][196]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][197]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][198]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][199]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][19]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][1]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][200]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][201]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][202]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][203]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][204]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][205]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][206]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][207]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][208]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][209]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][20]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][210]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][211]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][212]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][213]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][214]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][215]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][216]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][217]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][218]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][219]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][21]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][220]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][221]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][222]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][223]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][224]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][225]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][226]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][227]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][228]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][229]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][22]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][230]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][231]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][232]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][233]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][234]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][235]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][236]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][237]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][238]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][239]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][23]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][240]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][241]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][242]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][243]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][244]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][245]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][246]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][247]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][248]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][249]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][24]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][250]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][251]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][252]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][253]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][254]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][255]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][25]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][26]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][27]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][28]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][29]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][2]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][30]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][31]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][32]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][33]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][34]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][35]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][36]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][37]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][38]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][39]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][3]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][40]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][41]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][42]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][43]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][44]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][45]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][46]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][47]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][48]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][49]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][4]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][50]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][51]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][52]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][53]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][54]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][55]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][56]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][57]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][58]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][59]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][5]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][60]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][61]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][62]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][63]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][64]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][65]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][66]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][67]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][68]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][69]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][6]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][70]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][71]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][72]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][73]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][74]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][75]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][76]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][77]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][78]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][79]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][7]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][80]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][81]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][82]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][83]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][84]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][85]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][86]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][87]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][88]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][89]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][8]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][90]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][91]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][92]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][93]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][94]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][95]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][96]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][97]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][98]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][99]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[0][9]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][0]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][100]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][101]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][102]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][103]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][104]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][105]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][106]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][107]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][108]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][109]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][10]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][110]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][111]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][112]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][113]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][114]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][115]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][116]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][117]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][118]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][119]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][11]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][120]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][121]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][122]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][123]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][124]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][125]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][126]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][127]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][128]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][129]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][12]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][130]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][131]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][132]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][133]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][134]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][135]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][136]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][137]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][138]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][139]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][13]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][140]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][141]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][142]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][143]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][144]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][145]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][146]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][147]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][148]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][149]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][14]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][150]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][151]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][152]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][153]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][154]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][155]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][156]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][157]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][158]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][159]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][15]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][160]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][161]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][162]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][163]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][164]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][165]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][166]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][167]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][168]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][169]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][16]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][170]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][171]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][172]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][173]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][174]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][175]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][176]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][177]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][178]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][179]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][17]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][180]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][181]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][182]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][183]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][184]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][185]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][186]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][187]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][188]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][189]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][18]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][190]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][191]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][192]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][193]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][194]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][195]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][196]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][197]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][198]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][199]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][19]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][1]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][200]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][201]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][202]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][203]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][204]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][205]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][206]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][207]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][208]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][209]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][20]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][210]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][211]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][212]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][213]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][214]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][215]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][216]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][217]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][218]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][219]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][21]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][220]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][221]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][222]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][223]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][224]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][225]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][226]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][227]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][228]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][229]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][22]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][230]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][231]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][232]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][233]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][234]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][235]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][236]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][237]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][238]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][239]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][23]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][240]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][241]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][242]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][243]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][244]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][245]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][246]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][247]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][248]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][249]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][24]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][250]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][251]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][252]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][253]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][254]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][255]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][25]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][26]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][27]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][28]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][29]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][2]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][30]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][31]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][32]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][33]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][34]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][35]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][36]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][37]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][38]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][39]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][3]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][40]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][41]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][42]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][43]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][44]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][45]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][46]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][47]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][48]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][49]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][4]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][50]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][51]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][52]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][53]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][54]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][55]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][56]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][57]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][58]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][59]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][5]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][60]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][61]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][62]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][63]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][64]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][65]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][66]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][67]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][68]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][69]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][6]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][70]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][71]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][72]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][73]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][74]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][75]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][76]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][77]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][78]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][79]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][7]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][80]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][81]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][82]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][83]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][84]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][85]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][86]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][87]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][88]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][89]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][8]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][90]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][91]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][92]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][93]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][94]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][95]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][96]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][97]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][98]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][99]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[1][9]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][0]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][100]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][101]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][102]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][103]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][104]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][105]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][106]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][107]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][108]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][109]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][10]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][110]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][111]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][112]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][113]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][114]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][115]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][116]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][117]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][118]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][119]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][11]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][120]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][121]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][122]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][123]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][124]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][125]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][126]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][127]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][128]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][129]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][12]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][130]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][131]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][132]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][133]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][134]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][135]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][136]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][137]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][138]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][139]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][13]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][140]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][141]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][142]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][143]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][144]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][145]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][146]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][147]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][148]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][149]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][14]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][150]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][151]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][152]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][153]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][154]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][155]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][156]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][157]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][158]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][159]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][15]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][160]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][161]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][162]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][163]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][164]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][165]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][166]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][167]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][168]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][169]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][16]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][170]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][171]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][172]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][173]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][174]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][175]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][176]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][177]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][178]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][179]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][17]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][180]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][181]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][182]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][183]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][184]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][185]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][186]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][187]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][188]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][189]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][18]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][190]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][191]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][192]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][193]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][194]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][195]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][196]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][197]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][198]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][199]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][19]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][1]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][200]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][201]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][202]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][203]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][204]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][205]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][206]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][207]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][208]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][209]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][20]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][210]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][211]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][212]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][213]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][214]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][215]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][216]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][217]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][218]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][219]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][21]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][220]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][221]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][222]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][223]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][224]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][225]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][226]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][227]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][228]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][229]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][22]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][230]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][231]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][232]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][233]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][234]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][235]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][236]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][237]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][238]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][239]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][23]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][240]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][241]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][242]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][243]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][244]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][245]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][246]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][247]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][248]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][249]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][24]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][250]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][251]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][252]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][253]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][254]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][255]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][25]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][26]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][27]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][28]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][29]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][2]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][30]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][31]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][32]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][33]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][34]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][35]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][36]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][37]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][38]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][39]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][3]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][40]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][41]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][42]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][43]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][44]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][45]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][46]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][47]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][48]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][49]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][4]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][50]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][51]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][52]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][53]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][54]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][55]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][56]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][57]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][58]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][59]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][5]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][60]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][61]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][62]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][63]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][64]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][65]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][66]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][67]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][68]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][69]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][6]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][70]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][71]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][72]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][73]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][74]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][75]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][76]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][77]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][78]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][79]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][7]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][80]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][81]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][82]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][83]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][84]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][85]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][86]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][87]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][88]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][89]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][8]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][90]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][91]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][92]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][93]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][94]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][95]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][96]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][97]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][98]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][99]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[2][9]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][0]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][100]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][101]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][102]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][103]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][104]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][105]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][106]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][107]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][108]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][109]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][10]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][110]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][111]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][112]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][113]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][114]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][115]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][116]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][117]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][118]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][119]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][11]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][120]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][121]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][122]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][123]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][124]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][125]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][126]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][127]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][128]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][129]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][12]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][130]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][131]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][132]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][133]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][134]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][135]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][136]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][137]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][138]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][139]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][13]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][140]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][141]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][142]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][143]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][144]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][145]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][146]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][147]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][148]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][149]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][14]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][150]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][151]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][152]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][153]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][154]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][155]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][156]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][157]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][158]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][159]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][15]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][160]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][161]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][162]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][163]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][164]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][165]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][166]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][167]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][168]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][169]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][16]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][170]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][171]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][172]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][173]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][174]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][175]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][176]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][177]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][178]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][179]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][17]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][180]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][181]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][182]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][183]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][184]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][185]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][186]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][187]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][188]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][189]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][18]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][190]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][191]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][192]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][193]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][194]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][195]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][196]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][197]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][198]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][199]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][19]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][1]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][200]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][201]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][202]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][203]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][204]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][205]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][206]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][207]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][208]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][209]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][20]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][210]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][211]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][212]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][213]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][214]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][215]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][216]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][217]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][218]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][219]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][21]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][220]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][221]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][222]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][223]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][224]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][225]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][226]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][227]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][228]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][229]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][22]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][230]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][231]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][232]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][233]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][234]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][235]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][236]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][237]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][238]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][239]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][23]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][240]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][241]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][242]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][243]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][244]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][245]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][246]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][247]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][248]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][249]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][24]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][250]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][251]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][252]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][253]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][254]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][255]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][25]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][26]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][27]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][28]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][29]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][2]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][30]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][31]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][32]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][33]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][34]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][35]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][36]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][37]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][38]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][39]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][3]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][40]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][41]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][42]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][43]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][44]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][45]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][46]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][47]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][48]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][49]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][4]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][50]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][51]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][52]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][53]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][54]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][55]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][56]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][57]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][58]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][59]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][5]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][60]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][61]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][62]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][63]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][64]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][65]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][66]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][67]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][68]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][69]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][6]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][70]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][71]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][72]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][73]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][74]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][75]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][76]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][77]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][78]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][79]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][7]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][80]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][81]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][82]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][83]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][84]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][85]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][86]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][87]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][88]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][89]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][8]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][90]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][91]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][92]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][93]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][94]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][95]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][96]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][97]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][98]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][99]$_DFFE_PP_/D}]\
-           [get_pins {u_upper_queue.entry[3][9]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[0]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1000]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1001]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1002]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1003]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1004]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1005]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1006]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1007]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1008]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1009]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[100]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1010]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1011]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1012]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1013]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1014]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1015]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1016]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1017]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1018]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1019]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[101]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1020]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1021]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1022]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1023]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[102]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[103]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[104]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[105]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[106]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[107]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[108]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[109]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[10]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[110]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[111]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[112]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[113]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[114]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[115]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[116]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[117]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[118]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[119]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[11]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[120]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[121]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[122]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[123]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[124]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[125]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[126]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[127]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[128]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[129]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[12]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[130]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[131]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[132]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[133]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[134]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[135]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[136]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[137]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[138]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[139]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[13]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[140]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[141]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[142]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[143]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[144]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[145]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[146]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[147]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[148]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[149]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[14]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[150]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[151]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[152]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[153]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[154]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[155]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[156]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[157]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[158]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[159]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[15]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[160]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[161]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[162]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[163]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[164]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[165]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[166]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[167]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[168]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[169]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[16]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[170]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[171]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[172]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[173]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[174]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[175]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[176]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[177]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[178]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[179]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[17]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[180]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[181]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[182]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[183]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[184]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[185]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[186]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[187]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[188]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[189]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[18]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[190]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[191]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[192]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[193]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[194]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[195]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[196]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[197]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[198]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[199]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[19]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[1]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[200]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[201]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[202]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[203]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[204]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[205]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[206]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[207]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[208]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[209]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[20]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[210]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[211]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[212]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[213]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[214]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[215]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[216]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[217]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[218]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[219]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[21]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[220]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[221]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[222]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[223]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[224]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[225]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[226]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[227]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[228]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[229]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[22]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[230]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[231]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[232]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[233]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[234]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[235]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[236]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[237]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[238]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[239]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[23]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[240]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[241]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[242]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[243]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[244]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[245]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[246]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[247]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[248]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[249]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[24]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[250]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[251]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[252]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[253]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[254]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[255]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[256]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[257]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[258]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[259]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[25]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[260]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[261]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[262]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[263]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[264]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[265]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[266]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[267]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[268]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[269]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[26]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[270]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[271]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[272]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[273]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[274]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[275]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[276]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[277]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[278]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[279]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[27]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[280]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[281]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[282]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[283]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[284]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[285]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[286]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[287]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[288]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[289]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[28]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[290]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[291]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[292]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[293]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[294]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[295]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[296]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[297]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[298]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[299]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[29]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[2]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[300]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[301]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[302]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[303]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[304]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[305]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[306]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[307]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[308]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[309]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[30]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[310]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[311]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[312]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[313]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[314]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[315]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[316]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[317]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[318]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[319]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[31]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[320]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[321]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[322]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[323]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[324]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[325]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[326]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[327]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[328]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[329]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[32]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[330]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[331]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[332]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[333]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[334]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[335]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[336]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[337]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[338]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[339]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[33]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[340]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[341]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[342]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[343]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[344]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[345]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[346]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[347]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[348]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[349]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[34]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[350]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[351]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[352]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[353]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[354]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[355]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[356]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[357]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[358]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[359]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[35]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[360]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[361]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[362]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[363]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[364]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[365]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[366]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[367]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[368]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[369]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[36]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[370]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[371]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[372]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[373]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[374]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[375]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[376]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[377]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[378]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[379]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[37]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[380]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[381]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[382]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[383]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[384]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[385]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[386]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[387]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[388]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[389]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[38]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[390]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[391]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[392]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[393]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[394]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[395]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[396]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[397]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[398]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[399]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[39]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[3]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[400]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[401]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[402]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[403]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[404]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[405]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[406]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[407]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[408]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[409]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[40]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[410]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[411]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[412]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[413]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[414]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[415]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[416]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[417]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[418]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[419]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[41]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[420]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[421]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[422]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[423]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[424]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[425]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[426]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[427]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[428]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[429]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[42]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[430]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[431]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[432]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[433]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[434]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[435]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[436]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[437]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[438]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[439]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[43]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[440]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[441]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[442]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[443]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[444]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[445]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[446]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[447]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[448]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[449]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[44]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[450]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[451]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[452]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[453]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[454]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[455]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[456]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[457]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[458]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[459]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[45]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[460]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[461]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[462]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[463]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[464]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[465]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[466]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[467]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[468]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[469]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[46]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[470]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[471]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[472]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[473]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[474]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[475]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[476]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[477]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[478]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[479]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[47]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[480]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[481]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[482]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[483]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[484]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[485]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[486]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[487]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[488]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[489]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[48]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[490]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[491]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[492]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[493]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[494]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[495]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[496]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[497]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[498]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[499]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[49]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[4]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[500]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[501]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[502]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[503]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[504]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[505]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[506]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[507]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[508]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[509]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[50]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[510]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[511]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[512]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[513]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[514]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[515]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[516]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[517]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[518]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[519]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[51]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[520]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[521]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[522]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[523]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[524]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[525]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[526]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[527]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[528]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[529]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[52]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[530]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[531]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[532]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[533]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[534]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[535]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[536]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[537]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[538]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[539]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[53]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[540]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[541]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[542]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[543]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[544]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[545]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[546]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[547]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[548]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[549]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[54]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[550]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[551]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[552]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[553]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[554]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[555]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[556]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[557]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[558]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[559]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[55]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[560]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[561]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[562]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[563]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[564]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[565]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[566]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[567]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[568]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[569]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[56]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[570]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[571]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[572]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[573]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[574]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[575]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[576]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[577]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[578]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[579]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[57]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[580]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[581]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[582]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[583]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[584]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[585]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[586]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[587]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[588]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[589]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[58]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[590]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[591]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[592]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[593]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[594]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[595]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[596]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[597]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[598]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[599]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[59]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[5]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[600]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[601]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[602]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[603]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[604]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[605]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[606]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[607]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[608]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[609]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[60]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[610]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[611]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[612]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[613]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[614]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[615]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[616]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[617]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[618]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[619]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[61]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[620]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[621]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[622]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[623]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[624]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[625]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[626]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[627]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[628]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[629]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[62]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[630]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[631]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[632]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[633]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[634]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[635]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[636]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[637]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[638]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[639]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[63]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[640]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[641]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[642]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[643]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[644]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[645]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[646]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[647]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[648]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[649]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[64]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[650]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[651]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[652]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[653]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[654]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[655]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[656]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[657]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[658]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[659]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[65]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[660]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[661]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[662]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[663]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[664]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[665]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[666]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[667]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[668]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[669]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[66]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[670]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[671]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[672]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[673]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[674]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[675]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[676]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[677]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[678]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[679]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[67]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[680]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[681]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[682]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[683]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[684]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[685]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[686]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[687]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[688]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[689]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[68]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[690]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[691]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[692]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[693]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[694]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[695]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[696]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[697]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[698]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[699]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[69]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[6]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[700]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[701]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[702]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[703]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[704]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[705]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[706]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[707]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[708]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[709]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[70]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[710]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[711]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[712]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[713]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[714]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[715]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[716]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[717]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[718]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[719]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[71]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[720]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[721]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[722]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[723]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[724]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[725]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[726]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[727]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[728]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[729]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[72]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[730]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[731]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[732]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[733]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[734]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[735]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[736]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[737]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[738]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[739]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[73]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[740]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[741]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[742]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[743]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[744]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[745]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[746]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[747]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[748]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[749]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[74]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[750]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[751]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[752]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[753]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[754]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[755]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[756]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[757]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[758]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[759]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[75]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[760]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[761]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[762]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[763]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[764]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[765]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[766]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[767]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[768]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[769]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[76]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[770]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[771]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[772]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[773]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[774]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[775]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[776]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[777]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[778]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[779]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[77]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[780]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[781]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[782]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[783]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[784]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[785]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[786]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[787]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[788]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[789]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[78]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[790]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[791]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[792]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[793]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[794]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[795]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[796]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[797]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[798]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[799]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[79]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[7]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[800]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[801]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[802]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[803]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[804]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[805]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[806]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[807]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[808]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[809]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[80]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[810]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[811]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[812]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[813]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[814]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[815]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[816]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[817]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[818]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[819]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[81]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[820]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[821]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[822]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[823]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[824]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[825]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[826]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[827]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[828]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[829]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[82]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[830]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[831]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[832]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[833]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[834]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[835]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[836]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[837]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[838]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[839]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[83]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[840]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[841]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[842]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[843]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[844]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[845]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[846]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[847]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[848]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[849]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[84]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[850]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[851]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[852]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[853]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[854]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[855]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[856]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[857]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[858]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[859]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[85]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[860]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[861]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[862]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[863]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[864]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[865]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[866]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[867]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[868]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[869]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[86]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[870]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[871]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[872]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[873]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[874]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[875]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[876]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[877]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[878]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[879]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[87]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[880]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[881]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[882]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[883]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[884]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[885]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[886]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[887]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[888]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[889]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[88]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[890]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[891]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[892]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[893]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[894]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[895]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[896]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[897]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[898]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[899]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[89]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[8]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[900]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[901]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[902]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[903]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[904]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[905]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[906]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[907]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[908]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[909]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[90]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[910]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[911]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[912]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[913]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[914]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[915]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[916]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[917]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[918]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[919]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[91]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[920]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[921]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[922]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[923]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[924]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[925]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[926]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[927]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[928]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[929]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[92]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[930]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[931]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[932]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[933]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[934]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[935]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[936]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[937]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[938]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[939]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[93]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[940]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[941]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[942]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[943]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[944]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[945]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[946]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[947]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[948]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[949]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[94]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[950]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[951]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[952]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[953]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[954]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[955]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[956]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[957]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[958]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[959]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[95]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[960]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[961]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[962]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[963]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[964]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[965]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[966]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[967]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[968]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[969]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[96]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[970]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[971]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[972]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[973]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[974]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[975]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[976]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[977]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[978]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[979]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[97]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[980]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[981]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[982]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[983]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[984]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[985]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[986]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[987]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[988]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[989]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[98]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[990]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[991]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[992]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[993]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[994]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[995]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[996]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[997]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[998]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[999]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[99]$_DFFE_PP_/D}]\
+           [get_pins {u_upper_queue.entry[9]$_DFFE_PP_/D}]\
            [get_pins {u_upper_queue.filling$_DFFE_PP_/D}]]
 set_false_path -hold\
     -from [get_clocks {clk}]\
