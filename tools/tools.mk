@@ -30,7 +30,7 @@ SYNTH_DIR_1_5     = $(FLOW_DIR)/synth_r15
 SYNTH_NETLIST_1_4 = $(SYNTH_DIR_1_4)/cde.v
 SYNTH_DIR         = $(if $(filter 1.5,$(RELEASE)),$(SYNTH_DIR_1_5),$(if $(filter 1.4,$(RELEASE)),$(SYNTH_DIR_1_4),$(SYNTH_DIR_1_3)))
 SYNTH_NETLIST     = $(SYNTH_DIR)/cde.v
-layout_netlist    = $(if $(filter r15,$(1)),$(SYNTH_DIR_1_5),$(SYNTH_DIR_1_3))/cde.v
+layout_netlist    = $(if $(filter r15 r15eco,$(1)),$(SYNTH_DIR_1_5),$(SYNTH_DIR_1_3))/cde.v
 
 # $(1) the folder, $(2) the RTL
 define synth_rule
