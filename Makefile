@@ -20,7 +20,8 @@ RTL_FILES_1_5 := $(call design_files,design.json)
 .DEFAULT_GOAL := layout
 
 # Release 1.5, the default, is a layout of its own (flow variant r15) on
-# release 1.4's floorplan. Release 1.4 is release 1.3's routed layout after
+# release 1.4's floorplan, after its timing ECO (eco/clock_hold.tcl, flow
+# variant r15eco). Release 1.4 is release 1.3's routed layout after
 # the functional ECO of the bank enables (eco/, flow variant r14). Releases
 # 1.3 and 1.2 are layouts of their own (flow variants r13 and r12). Release
 # 1.1 is release 1.0's routed layout after the supply ECO (eco/), and
@@ -63,7 +64,7 @@ PLACED_DEF    = $(ORFS_RESULTS)/3_place.def
 FLOORPLAN_DEF = $(ORFS_RESULTS)/2_floorplan.def
 
 ifeq ($(RELEASE),1.5)
-LAYOUT_RESULTS = $(ORFS_RESULTS)
+LAYOUT_RESULTS = $(FLOW_DIR)/results/asap7/cde/r15eco
 SIGNOFF_CONFIG = signoff/cde_r15.toml
 else ifeq ($(RELEASE),1.4)
 LAYOUT_RESULTS = $(FLOW_DIR)/results/asap7/cde/r14

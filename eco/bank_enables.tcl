@@ -3,31 +3,11 @@
 # No cell of the start database may move, change or go, except the filler
 # cells that give way to the new ones.
 
-set log [open $::env(CDE_ECO_LOG) w]
+source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
+eco_open_log
+set log $::eco_log
 
-proc say {text} {
-  puts $text
-  puts $::eco_log $text
-}
-set ::eco_log $log
-
-proc um {value} {
-  format %.3f [ord::dbu_to_microns $value]
-}
-
-# libraries at both corners
-set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {LVT RVT SLVT} {
-    foreach kind {AO INVBUF OA SEQ SIMPLE} date {211120 220122 211120 220123 211120} {
-      read_liberty -corner $corner [lindex [glob $libraries/asap7sc7p5t_${kind}_${vt}_${tag}_nldm_${date}.lib*] 0]
-    }
-  }
-  foreach sram {fakeram_32x46 fakeram7_64x256 fakeram7_256x32} {
-    read_liberty -corner $corner $libraries/$sram.lib
-  }
-}
+read_corner_libraries
 
 read_db $::env(CDE_ECO_START)
 read_sdc $::env(CDE_ECO_SDC)
@@ -40,10 +20,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # a name without the escapes of the netlist
 proc plain {name} {
   string map {\\ ""} $name
-}
-
-proc is_filler {inst} {
-  regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]
 }
 
 proc is_register {inst} {
@@ -124,71 +100,7 @@ say "pass_busy next state: net [$pass_busy_next getName] at [$pass_busy getName]
 say "pass_clear next state: net [$pass_clear_next getName] at [$pass_clear getName]/D"
 say "lag_rd_window next state: net [$read_window_next getName] at [$read_window getName]/D"
 
-# free sites: runs of filler cells in each row
-set rows {}
-foreach row [$block getRows] {
-  lassign [$row getOrigin] row_x row_y
-  dict set rows $row_y [list $row_x [$row getOrient]]
-}
-set row_cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  dict lappend row_cells $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
-}
-foreach y [dict keys $row_cells] {
-  dict set row_cells $y [lsort -integer -index 0 [dict get $row_cells $y]]
-}
-
-# Puts a new cell on the run of filler cells nearest the point, removing them.
-proc place_in_fill {inst target_x target_y} {
-  set width [[$inst getMaster] getWidth]
-  set best {}
-  set best_cost inf
-  set reach [ord::microns_to_dbu 15.0]
-  foreach y [dict keys $::rows] {
-    if {abs($y - $target_y) > $reach || ![dict exists $::row_cells $y]} continue
-    set cells [dict get $::row_cells $y]
-    set count [llength $cells]
-    for {set i 0} {$i < $count} {incr i} {
-      lassign [lindex $cells $i] x0 x1 first
-      if {![is_filler $first]} continue
-      set cost [expr {abs($x0 - $target_x) + abs($y - $target_y)}]
-      if {$cost >= $best_cost} continue
-      set run [list $first]
-      set end $x1
-      set j $i
-      while {$end - $x0 < $width} {
-        incr j
-        if {$j >= $count} break
-        lassign [lindex $cells $j] next_x0 next_x1 next
-        if {$next_x0 != $end || ![is_filler $next]} break
-        lappend run $next
-        set end $next_x1
-      }
-      if {$end - $x0 < $width} continue
-      set best [list $y $x0 $run]
-      set best_cost $cost
-    }
-  }
-  if {$best eq ""} { error "no free sites for [$inst getName] near ([um $target_x], [um $target_y])" }
-  lassign $best y x run
-  set kept {}
-  foreach cell [dict get $::row_cells $y] {
-    if {[lindex $cell 2] ni $run} { lappend kept $cell }
-  }
-  foreach filler $run {
-    lappend ::fillers_removed [$filler getName]
-    odb::dbInst_destroy $filler
-  }
-  lappend kept [list $x [expr {$x + $width}] $inst]
-  dict set ::row_cells $y [lsort -integer -index 0 $kept]
-  $inst setOrient [lindex [dict get $::rows $y] 1]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  say "placed [$inst getName] ([[$inst getMaster] getName]) at ([um $x], [um $y]) [um [expr {abs($x - $target_x) + abs($y - $target_y)}]] um from its target, in place of [llength $run] filler cells"
-}
-set ::fillers_removed {}
+index_rows
 
 proc new_cell {master_name name} {
   set master [[ord::get_db] findMaster $master_name]
@@ -318,27 +230,4 @@ dict for {name net} $routed {
 global_route -end_incremental
 write_db $::env(CDE_ECO_DIR)/6_0_2_eco_grt.odb
 
-# detailed route
-detailed_route -output_drc $::env(CDE_ECO_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
-set report [open $::env(CDE_ECO_DIR)/route_drc.rpt]
-set left [regexp -all -line {^violation type:} [read $report]]
-close $report
-say "routing violations after the ECO: $left"
-if {$left > 0} {
-  close $log
-  error "the ECO leaves $left routing violations"
-}
-write_db $::env(CDE_ECO_DIR)/6_0_3_eco_route.odb
-
-# filler cells in the gaps, of the masters already used for fill
-set fill_masters {}
-foreach inst [$block getInsts] {
-  if {[is_filler $inst]} { dict set fill_masters [[$inst getMaster] getName] 1 }
-}
-set before [llength [cells_added]]
-filler_placement [lsort [dict keys $fill_masters]]
-global_connect
-say "filler cells added [expr {[llength [cells_added]] - $before}]"
-check_placement -verbose
-write_db $::env(CDE_ECO_RESULT)
-close $log
+route_and_fill

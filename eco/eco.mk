@@ -61,7 +61,7 @@ R13_RESULTS = $(call flow_results,r13)
 .PHONY: eco-r14
 eco-r14: $(R14_RESULTS)/6_final.gds
 
-$(R14_RESULTS)/6_1_fill.odb: $(R13_RESULTS)/6_final.def $(SYNTH_NETLIST_1_4) eco/bank_enables.tcl eco/eco.mk
+$(R14_RESULTS)/6_1_fill.odb: $(R13_RESULTS)/6_final.def $(SYNTH_NETLIST_1_4) eco/bank_enables.tcl eco/eco_procs.tcl eco/eco.mk
 	mkdir -p $(R14_RESULTS) $(R14_LOGS)
 	cp $(R13_RESULTS)/6_final.sdc $(R14_RESULTS)/6_1_fill.sdc
 	cp $(R13_RESULTS)/6_final.sdc $(R14_RESULTS)/6_final.sdc
@@ -79,3 +79,38 @@ $(R14_RESULTS)/6_final.def: $(R14_RESULTS)/6_1_fill.odb $(FINAL_HOOKS)
 
 $(R14_RESULTS)/6_final.gds: $(R14_RESULTS)/6_final.def
 	$(ORFS) $(call ORFS_VARIANT_ARGS,r14) do-gds
+
+# Release 1.5's last timing repairs (eco/clock_hold.tcl) on the routed
+# database of flow variant r15, written as flow variant r15eco, whose final
+# report and GDS merge then run as for any variant.
+R15_RESULTS    = $(call flow_results,r15)
+R15ECO_RESULTS = $(call flow_results,r15eco)
+R15ECO_LOGS    = $(call flow_logs,r15eco)
+# hold slack at FF, in ps, under which an endpoint gets a buffer: release
+# 1.5's aim of 6 ps and 1 ps for the flow's extraction, which read the one
+# such endpoint 0.9 ps better than the sign-off (run 038)
+CDE_HOLD_AIM    = 7.0
+CDE_HOLD_MASTER = BUFx2_ASAP7_75t_R
+
+.PHONY: eco-r15
+eco-r15: $(R15ECO_RESULTS)/6_final.gds
+
+$(R15ECO_RESULTS)/6_1_fill.odb: $(R15_RESULTS)/6_final.def eco/clock_hold.tcl eco/eco_procs.tcl eco/eco.mk
+	mkdir -p $(R15ECO_RESULTS) $(R15ECO_LOGS)
+	cp $(R15_RESULTS)/6_final.sdc $(R15ECO_RESULTS)/6_1_fill.sdc
+	cp $(R15_RESULTS)/6_final.sdc $(R15ECO_RESULTS)/6_final.sdc
+	CDE_ECO_START=$(R15_RESULTS)/6_final.odb CDE_ECO_SDC=$(R15_RESULTS)/6_final.sdc \
+	  CDE_ECO_SPEF=$(R15_RESULTS)/6_final.spef CDE_HOLD_AIM=$(CDE_HOLD_AIM) CDE_HOLD_MASTER=$(CDE_HOLD_MASTER) \
+	  CDE_ECO_RESULT=$@.partial CDE_ECO_DIR=$(R15ECO_RESULTS) CDE_ECO_LOG=$(R15ECO_LOGS)/6_0_eco_summary.log \
+	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+	  $(PNR_SCRIPT) eco/clock_hold.tcl > $(R15ECO_LOGS)/6_0_eco.log 2>&1 || (tail -20 $(R15ECO_LOGS)/6_0_eco.log; false)
+	grep -E "^(capture gate|before|swapped|after|hold|routing violations)" $(R15ECO_LOGS)/6_0_eco_summary.log
+	mv $@.partial $@
+
+$(R15ECO_RESULTS)/6_final.def: $(R15ECO_RESULTS)/6_1_fill.odb $(FINAL_HOOKS)
+	$(ORFS) $(call ORFS_VARIANT_ARGS,r15eco) do-6_report
+	$(MAKE) --no-print-directory pnr-log-check ORFS_LOGS=$(R15ECO_LOGS) STAGE_LOGS="6_report"
+
+$(R15ECO_RESULTS)/6_final.gds: $(R15ECO_RESULTS)/6_final.def
+	$(ORFS) $(call ORFS_VARIANT_ARGS,r15eco) do-gds

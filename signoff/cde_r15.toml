@@ -17,8 +17,8 @@ floorplan_faults = "tests/faults/release_1.5"
 
 [files]
 synth = "build/flow/synth_r15/cde.v"
-def = "build/flow/results/asap7/cde/r15/6_final.def"
-gds = "build/flow/results/asap7/cde/r15/6_final.gds"
+def = "build/flow/results/asap7/cde/r15eco/6_final.def"
+gds = "build/flow/results/asap7/cde/r15eco/6_final.gds"
 
 # The ports, the pins, their order and the outline are those of release 1.4.
 # The netlist has new clock gates, and the cells, their places, the clock
