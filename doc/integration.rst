@@ -11,8 +11,9 @@ top-level owner needs to place, connect and time the block. The ports and
 registers themselves are in the interface document (Lintonite-CDE interface).
 
 Every figure below names the run it comes from. The views are those of
-release 1.5 (run 037), a new layout of release 1.4's RTL with fine
-clock gates on release 1.4's floorplan (run 037). For the top level it
+release 1.5 (run 038), a new layout of release 1.4's RTL with fine
+clock gates on release 1.4's floorplan (run 037), after a timing ECO on
+the routed database (run 038). For the top level it
 changes the netlist, the SPEF, the timing models, the clock arrivals and
 the power, and nothing at the ports. The LEF, and with it the pins,
 obstructions and outline, is byte for byte that of release 1.4 (and of
@@ -27,7 +28,7 @@ Clocking
 
 The clock tree is built inside the block from each clock pin. The figures
 are nominal, measured from an ideal edge at the pin, in the flat timing of
-the release layout (``make views``, run 037), and the models' clock tree
+the release layout (``make views``, run 038), and the models' clock tree
 paths equal them.
 
 .. list-table::
@@ -43,9 +44,9 @@ paths equal them.
    * - SS
      - clk
      - 108.8 to 180.3 ps
-     - 142.8 to 180.3 ps
-     - 37.5 ps
-     - 166.5 ps
+     - 146.8 to 180.3 ps
+     - 33.5 ps
+     - 166.7 ps
    * - SS
      - cfg_clk
      - 44.0 to 49.3 ps
@@ -55,9 +56,9 @@ paths equal them.
    * - FF
      - clk
      - 70.9 to 115.7 ps
-     - 90.1 to 115.7 ps
-     - 25.6 ps
-     - 105.6 ps
+     - 91.4 to 115.7 ps
+     - 24.3 ps
+     - 105.7 ps
    * - FF
      - cfg_clk
      - 29.4 to 32.6 ps
@@ -69,18 +70,19 @@ The model's minimum is the early arrival at the earliest sink and its
 maximum the late arrival at the latest. For clk the earliest sinks are the
 two history banks' clock pins, which the tree clocks ahead of their flops
 on purpose (Lintonite-CDE plan, Clock plan), and the latest is a register.
-With the budgets' BUFx4 driving clk, the registers see 185.3 to 223.0 ps at
-SS (mean 208.9 ps) and 108.8 to 134.5 ps at FF (mean 124.5 ps).
+With the budgets' BUFx4 driving clk, the registers see 189.4 to 223.0 ps at
+SS (mean 209.1 ps) and 110.1 to 134.5 ps at FF (mean 124.6 ps).
 The sign-off's mean arrival, taken midway between the early and late arrival
-with the derates, is 202.8 ps at SS, and its register skew 36.1 ps.
+with the derates, is 203.0 ps at SS, and its register skew 32.1 ps (run 038; 202.8 and 36.1 ps before the timing ECO).
 
 Against release 1.4 the mean register arrival from an ideal edge moved from
-155.2 to 166.5 ps at SS and from 98.6 to 105.6 ps at FF, because 4,385
+155.2 to 166.7 ps at SS and from 98.6 to 105.7 ps at FF, because 4,385
 registers now sit behind a fine gate and the tree builder balanced the other
 branches to their depth. A top balanced to release 1.4's figures would
-therefore clock the FFT 11.3 ps early at SS and 7.0 ps early at FF, which
+therefore clock the FFT 11.5 ps early at SS and 7.1 ps early at FF, which
 costs setup on the spectrum and hold on the status outputs at the top. The
-register skew grew from 29.8 to 37.5 ps at SS with the flow's parasitics. The
+register skew grew from 29.8 to 33.5 ps at SS in this flat timing (37.5 ps
+before the timing ECO of run 038). The
 clk pin drives the coarse gates and a few tree buffers directly, as in
 release 1.3, so the top's clock driver at the pin must be sized for that
 load and its delay counted into the balance. The cfg_clk tree's mean moved
@@ -90,13 +92,15 @@ The spectrum budget (input delay 0 to 330 ps) and the status budget (output
 delay 0 to 470 ps) count from the mean register arrival. The abutting FFT's
 launching flops must therefore see the clk edge 166.5 ps (SS) and 105.6 ps
 (FF) after it reaches the block's clk pin. The 353 registers that take the
-spectrum are planned 20 ps ahead of the others at SS (15 ps before release
-1.5). With the budget's
-zero minimum delay the spectrum holds by 9.7 ps at FF behind the budget's
-driver (15.1 ps in release 1.4), but by -2.1 ps with an ideal edge at the
+spectrum were planned 20 ps ahead of the others at SS (15 ps before release
+1.5); the tree builder put them 15 ps ahead, and the timing ECO of run 038
+moved their tree 4 ps later to bring the skew under 35 ps, so they lead by
+about 11 ps. With the budget's
+zero minimum delay the spectrum holds by 8.5 ps at FF behind the budget's
+driver (15.1 ps in release 1.4), but by -3.4 ps with an ideal edge at the
 pin (-2.0 ps), so the FFT's own clock-to-output and driver must cover at
-least 3 ps at FF, and a top that clocks the FFT later than the mean must
-cover the difference as well. Setup has room to spare (444.8 ps on the
+least 4 ps at FF, and a top that clocks the FFT later than the mean must
+cover the difference as well. Setup has room to spare (448.2 ps on the
 tightest spectrum input at SS with ideal inputs, 418.0 ps in release 1.4). cfg_clk is asynchronous to clk, and
 the register port's 2 ns budgets count from the mean arrival of the cfg_clk
 registers in the same way.
@@ -388,23 +392,23 @@ Power and cell figures
      - Limit
      - Run
    * - Idle over full-load standard-cell power
-     - 5.5% (0.931 over 16.887 mW)
+     - 5.5% (0.931 over 16.886 mW)
      - 15% at most
-     - own checks of run 037
+     - own checks of run 038
    * - Flops behind a clock gate
      - 97.0% (7,538 of 7,774)
      - 85% at least
-     - own checks of run 037
+     - own checks of run 038
    * - Vt mix of the standard cells
-     - 15,514 LVT, 26,029 RVT, 2,425 SLVT (5.5%)
+     - 15,515 LVT, 26,030 RVT, 2,424 SLVT (5.5%)
      - SLVT 32% at most
-     - own checks of run 037
+     - own checks of run 038
    * - Power over the workload
      - 43.24 mW (estimate: the SRAMs rest on typical-only views)
      -
-     - sign-off of run 037
+     - sign-off of run 038
 
-Run 037 is the layout and sign-off of release 1.5. The SRAM power is an estimate from their
+Run 037 is the layout of release 1.5 and run 038 its timing ECO and sign-off. The SRAM power is an estimate from their
 typical-only views. The full-load standard-cell power is 16.887 mW, 6.321
 mW under release 1.4's 23.208 mW, because 78 fine clock gates keep 4,385
 registers from being clocked on the edges where they hold (run 037). The
@@ -413,7 +417,9 @@ spectrum inputs, which toggle with the idle stream and of which the new
 layout needs fewer. At full load the clock network takes 3.163 mW (4.614 in
 release 1.4), since most sink pins behind a fine gate see few edges (``make
 power-split``). The tree's upper levels, the coarse gates and the fine
-gates are SLVT, and the buffers and fine gates that drive registers LVT.
+gates are SLVT, and the buffers and fine gates that drive registers LVT;
+the first buffer below the spectrum capture gate is LVT since the timing
+ECO (run 038).
 
 Supply connection
 -----------------

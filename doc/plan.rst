@@ -947,7 +947,14 @@ banks' pin edge is 4.5 um deep (3.0 um before), because a tree buffer and
 logic at the junction of the two banks left one gcell edge over capacity at
 global route. The spectrum registers' lead is 20 ps (15 ps before), because
 the tree built the 15 ps lead only 3 to 8 ps ahead of the later mean at FF,
-which cost up to 690 hold buffers on the spectrum inputs (run 037).
+which cost up to 690 hold buffers on the spectrum inputs (run 037). The
+tree then built it 15 ps ahead of the mean at SS with its earliest leaves
+23 ps ahead, which put the register skew at 36.1 ps against release 1.5's
+aim of 35 ps. A timing ECO on the routed database gives the first buffer
+below the capture gate the LVT master of its cell (the tree builder makes
+it SLVT), which moves the capture tree 4 ps later at SS: the lead is about
+11 ps, the skew 32.1 ps, and the spectrum's hold at FF, with its buffers in
+place, stays above 6 ps (run 038).
 
 Release 1.2 has the same gates and leads on an SLVT tree of BUFx4 to
 BUFx24 (run 028). Release 1.0 and 1.1 have the older plan: the gates in a

@@ -25,8 +25,10 @@ register takes the same value on every edge as in release 1.4, which ``make
 rtl-equivalence`` proves register by register. The block is laid out again
 (flow variant r15) on release 1.4's floorplan, macro places, pins and grid,
 with release 1.3's clock plan and each fine gate beside its registers (run
-037). Its sign-off is signoff/cde_r15.toml, whose frozen check starts from
-release 1.4's final DEF. The release run is run 037.
+037), and a timing ECO on the routed database then brings hold at FF and the
+register skew to release 1.5's aims (eco/clock_hold.tcl, flow variant
+r15eco, run 038). Its sign-off is signoff/cde_r15.toml, whose frozen check
+starts from release 1.4's final DEF. The release run is run 038.
 
 Changed from release 1.4:
 
@@ -38,11 +40,18 @@ Changed from release 1.4:
   10.725 mW (14.812).
 * The netlist, the placement, the clock tree, the routing, the SPEF and the
   timing models, and the SDC views' reference registers.
-* Clock arrivals: the mean register arrival from an ideal edge is 166.5 ps
-  at SS and 105.6 ps at FF (155.2 and 98.6), so a top balanced to release
+* The timing ECO (run 038): the first buffer below the spectrum capture gate
+  is LVT (SLVT as built), which moves the capture tree 4 ps later at SS, and
+  one RVT buffer stands in front of one scan input. Hold at FF is
+  +7.9 ps in the sign-off (release 1.4: +9.4 ps; +3.6 ps before the
+  ECO) and the register skew at SS 32.1 ps (26.3 ps; 36.1 ps before).
+* Clock arrivals: the mean register arrival from an ideal edge is 166.7 ps
+  at SS and 105.7 ps at FF (155.2 and 98.6), so a top balanced to release
   1.4 must clock the FFT about 11 ps later at SS (Lintonite-CDE integration,
-  Clocking).
-* 635 hold buffers (686), 5.5% SLVT (5.4%).
+  Clocking). The spectrum registers lead the mean by about 11 ps, and the
+  spectrum's hold at FF behind the budget's driver is 8.5 ps (15.1 ps).
+* 635 hold buffers from the flow and one from the ECO (686), 5.5% SLVT
+  (5.4%).
 * Two layout settings for the new placement: the history banks' pin escape
   keeps 4.5 um (3.0 um), and the spectrum registers lead by 20 ps (15 ps).
 

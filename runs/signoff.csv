@@ -105,17 +105,17 @@ cde-r15,bench_lanes,32
 cde-r15,bench_load_from_ns,7437
 cde-r15,bench_load_to_ns,21890
 cde-r15,bench_sweep_cycles,1024
-cde-r15,cell_area_um2,6640.52
+cde-r15,cell_area_um2,6640.59
 cde-r15,core_area_um2,21521.4
 cde-r15,die_area_um2,25499.9
 cde-r15,excepted_endpoints,283
 cde-r15,exceptions,15
-cde-r15,hold_slack_ns,0.003573
+cde-r15,hold_slack_ns,0.007943
 cde-r15,max_delays_ns,4.941
 cde-r15,period_ns,0.941
-cde-r15,power_mw,43.2412
+cde-r15,power_mw,43.2402
 cde-r15,setup_slack_ns,0.031047
 cde-r15,sweep_lane_cycles,32768
 cde-r15,synth_cells,40567
 cde-r15,timed_endpoints,33136
-cde-r15,wire_length_um,278032
+cde-r15,wire_length_um,278033
