@@ -28,7 +28,9 @@ with release 1.3's clock plan and each fine gate beside its registers (run
 037), and a timing ECO on the routed database then brings hold at FF and the
 register skew to release 1.5's aims (eco/clock_hold.tcl, flow variant
 r15eco, run 038). Its sign-off is signoff/cde_r15.toml, whose frozen check
-starts from release 1.4's final DEF. The release run is run 038.
+starts from release 1.4's final DEF. The release run is run 038: SIGNOFF
+PASS cde-r15 from a clean checkout of commit 5680384, every own check
+passing, and releases 1.0 to 1.4 rebuilt byte for byte.
 
 Changed from release 1.4:
 
@@ -36,8 +38,8 @@ Changed from release 1.4:
   test_enable port on each unit), and one RTL assertion on the sweep
   control's start_pipe.
 * Standard-cell power at full load 16.887 mW (23.208) and at idle 0.931 mW
-  (1.023), both from ``make power-split`` (run 037). Over the workload
-  10.725 mW (14.812).
+  (1.023), both from ``make power-split`` (run 037); 16.886 and 0.931 mW
+  after the timing ECO (run 038). Over the workload 10.724 mW (14.812).
 * The netlist, the placement, the clock tree, the routing, the SPEF and the
   timing models, and the SDC views' reference registers.
 * The timing ECO (run 038): the first buffer below the spectrum capture gate

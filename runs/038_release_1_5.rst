@@ -146,6 +146,14 @@ run 037's +9.2 ps there, the cost of moving the capture tree, and 1.5 to
 step that set run 037's figure now has about 23 ps. Setup did not move.
 The IR drop that the sign-off reads is 1.54% (10.77 mV).
 
+The clock gates' enable paths (the ENA pins of the 78 fine and 9 coarse
+gates, 87 setup checks in func) are far from binding in the same sign-off:
+the worst setup slack at SS is +267.3 ps, u_history.u_gate_block from
+u_regs.pass_clear, then +274.5 ps, u_envelope.g_word[1].u_gate_word from
+u_envelope.write_mode; the worst hold slack at FF is +73.5 ps,
+u_envelope.u_gate_shift from a unit reset synchronizer
+(build/signoff/cde/timing/func/*/sta.tsv).
+
 Own checks
 ----------
 
@@ -219,5 +227,82 @@ the top.
 Release run
 -----------
 
-The release run starts from a clean checkout of the commit that adds this
-record; its results are added to this record by a later commit.
+Commit 5680384, which adds this record, was cloned into an empty folder
+(/var/cache/rel15/main, build/ empty, the shared files beside it), with
+71 GB free on the disk and no other run writing to it while ``make`` and
+``make signoff`` ran (finding G2).
+
+* ``make``: exit 0 in 180 s. Release 1.5's netlist, r15's and r15eco's
+  6_final.odb and 6_final.def came out byte for byte as in the working
+  tree (below).
+* ``make signoff``: exit 0 in 3,595 s (views, the sign-off, then ``make
+  checks``). The sign-off's verdict, from the log:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  frozen       4 of 4 items passed, 120 s
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed, 920 s
+   PASS  faults       16 of 16 items passed, 584 s
+   PASS  record       22 of 22 items passed, 0 s
+   figures: ... power_mw=43.24 period_ns=0.941 setup_slack_ns=0.031047 hold_slack_ns=0.007943 ...
+   SIGNOFF PASS cde-r15: 32 passed; not applicable: antenna, levels
+
+  ``make checks`` ended "all checks passed", the last of them
+  rtl-equivalence, equivalent register by register (the tool's verdict
+  lines are in tools/logs/038_release_run.txt).
+* 61 GB were free after it.
+
+Then, in the same clone, ``make RELEASE=1.4``, ``1.3``, ``1.2`` and ``1.1``
+(which builds release 1.0 first) took 12, 10, 138 and 128 s; releases 1.3
+and 1.4 had been built by ``make signoff`` for the frozen check. Every
+routed database of releases 1.0 to 1.4 came out byte for byte as recorded
+in run 035:
+
+===============================  ================================================================
+File                             sha256
+===============================  ================================================================
+synth/cde.v (releases 1.0-1.3)   8e4de1dc204cb6dbc6ce06e7de29768bcb29a5f8e1e20c74afe1cc56dec1e711
+base/6_final.odb (release 1.0)   d075610bb89401a30d395d46a69c7b2f28cbe0eb283d3c8db499e76245ca10c1
+base/6_final.def (release 1.0)   8b1e45592269bc7b10334b443ee83b88d3fcce5fd57c09c9d6f7d061aa9c584f
+eco/6_final.odb (release 1.1)    9c10393178a6a1435f8cd92c5bdb2dba3d2d36adf8362fba227a01d5e31e3b26
+eco/6_final.def (release 1.1)    703f135d7470396a8d81b90a6e934874f4b486424ee499ba405f544908fd7bac
+r12/6_final.odb (release 1.2)    f6291fc16ecf4abfe95ed29ec70bc0d8ac7955b61dde0a673d83f2e385ec11de
+r12/6_final.def (release 1.2)    08e5208ea36945f8e4199d106b72582aa58b736bbde8b102a268af069ef8af36
+r13/6_final.odb (release 1.3)    af294e2a5815d1017333a9855211911303996fd80b5c2d66865773e21cbd2797
+r13/6_final.def (release 1.3)    b45a63a57d71db1481259a0c4164f2b346fb563d6ce3566f3459e89bcfd881ca
+r14/6_final.odb (release 1.4)    2a92fc86fb28fe6e533cad4c840b7e0d1dea0543ba04abf692f82b8b81abbdba
+r14/6_final.def (release 1.4)    50a013a5fa197b1a32c25656028e5cc8e1f69d475b2a98ad9243379761c5ce8e
+synth_r15/cde.v (release 1.5)    eb30f7b14effe67c96ff00f789daca2e93167984cbcbc9cb0efd6647090467f3
+r15/6_final.odb (layout)         e35956cccbc87ba773a28a5ebece804cb1fd2b35c9ad17e3df9cec39c8ca2f3e
+r15/6_final.def (layout)         dbd0a4eed877a9cccbc4712c7fd302ca548882d2a196a3605217cc6e05c0506f
+r15eco/6_final.odb (release 1.5) b27d8f8c056c529ca1457a3444dd72221618ff678d37d807dc5bce93e2aebae5
+r15eco/6_final.def (release 1.5) 4dac246bef30b082a33597e4c9c6039466efb90db85250e66fe750454423058c
+===============================  ================================================================
+
+The older sign-off configurations' faults ran in the same clone, each with
+``signoff run CONFIG --only faults -j 2`` on the release it names:
+signoff/cde_r14.toml (release 1.4) 15 of 15 in 739 s, cde_r13.toml 15 of
+15 in 893 s, cde_r12.toml 15 of 15 in 809 s, cde_eco.toml (release 1.1) 15
+of 15 in 681 s and cde.toml (release 1.0) 14 of 14 in 519 s, each caught.
+Their other checks were not run again.
+
+``make checks-negative`` in the same clone (534 s, run beside the first two
+fault runs): 17 of the 18 negative tests failed their check on its bad
+input, as they must. Two did not:
+
+* power-ratio-negative stopped on a missing activity dump, because it was
+  run with a checks folder of its own and reads the dump that power-ratio
+  leaves; run again in the folder of ``make checks`` it failed the check on
+  its bad input (idle over load 100.0%), as it must.
+* rtl-equivalence-negative failed: on the copy with the narrowed sweep
+  start gate the equivalence with release 1.4 ends inconclusive (exit 2)
+  where the test wants a difference found (exit 1). Its diagnosis names the
+  start pipe registers as the points that differ and the narrowed gate as
+  the suspect, and ``make rtl-equivalence`` itself fails on the copy, since
+  only exit 0 passes; the test gave exit 1 when it was written (run 037,
+  before three arrays of the RTL were packed), and the same run in the
+  working tree gives exit 2 too. It stays as a listed miss (README, open
+  items; tools/README.rst); why the verdict changed was not traced. It is
+  not part of ``make ci``.
