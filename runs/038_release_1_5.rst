@@ -306,3 +306,6 @@ input, as they must. Two did not:
   working tree gives exit 2 too. It stays as a listed miss (README, open
   items; tools/README.rst); why the verdict changed was not traced. It is
   not part of ``make ci``.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
+7dab549, which adds the release run's results to this record, in 479 s.
