@@ -1,5 +1,6 @@
 # Equivalence runs of the mutants in tests/mutants against the RTL. The top
-# Makefile and tools.mk set FLOW_DIR, RTL_FILES, LANES, THREADS and the libraries.
+# Makefile and tools.mk set FLOW_DIR, RTL_FILES, CLK_PERIOD_PS, LANES, THREADS and
+# the libraries.
 
 MUTANT        ?=
 SCOPE         ?= cde
@@ -37,7 +38,7 @@ mutant-equivalence:
 	  -o $(MUTANT_WORK)/in/ref.v --findings $(MUTANT_WORK)/in/ref.findings --threads $(THREADS) \
 	  $(MUTANT_SOURCES) > $(MUTANT_WORK)/ref.log 2>&1 || (tail $(MUTANT_WORK)/ref.log; false)
 	cd $(MUTANT_WORK)/mutated && $(GATESYN) --top $(SCOPE) $(MUTANT_PARAMETER) \
-	  $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --period 941 --same-polarity --provable \
+	  $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --period $(CLK_PERIOD_PS) --same-polarity --provable \
 	  --mem-max-bits 20000 --stages $(MUTANT_WORK)/in/stages --threads $(THREADS) \
 	  -o $(MUTANT_WORK)/in/net.v $(MUTANT_SOURCES) > $(MUTANT_WORK)/synth.log 2>&1 \
 	  || (tail $(MUTANT_WORK)/synth.log; false)

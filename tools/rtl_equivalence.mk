@@ -10,8 +10,15 @@
 # the libraries.
 
 RTL_EQ_DIR       ?= $(shell realpath -m $(FLOW_DIR))/rtl_equivalence
+ifeq ($(RELEASE),1.6)
+# Release 1.6 keeps release 1.5's RTL and is synthesized for its own clock:
+# its netlist against release 1.5's.
+RTL_EQ_GOLDEN    ?= $(SYNTH_DIR_1_5)/cde.v
+RTL_EQ_CANDIDATE ?= $(SYNTH_DIR_1_6)/cde.v
+else
 RTL_EQ_GOLDEN    ?= $(SYNTH_DIR_1_4)/cde.v
 RTL_EQ_CANDIDATE ?= $(SYNTH_DIR_1_5)/cde.v
+endif
 
 .PHONY: rtl-equivalence
 rtl-equivalence: $(RTL_EQ_GOLDEN) $(RTL_EQ_CANDIDATE)
@@ -49,7 +56,7 @@ rtl-equivalence-negative: $(RTL_EQ_GOLDEN)
 	rm -rf $(RTL_EQ_NEGATIVE) && mkdir -p $(RTL_EQ_NEGATIVE)
 	cp -r rtl $(RTL_EQ_NEGATIVE)/
 	patch -s -p1 -d $(RTL_EQ_NEGATIVE) < tests/faults/r15_start_gate_narrowed.patch
-	$(GATESYN) tools/synth.tcl $(RTL_EQ_NEGATIVE)/synth $(LANES) constraints/cde_func.sdc $(THREADS) \
+	CDE_CLK_PERIOD=$(CLK_PERIOD_PS_1_5) $(GATESYN) tools/synth.tcl $(RTL_EQ_NEGATIVE)/synth $(LANES) constraints/cde_func.sdc $(THREADS) \
 	  $(patsubst rtl/%,$(RTL_EQ_NEGATIVE)/rtl/%,$(RTL_FILES_1_5)) > $(RTL_EQ_NEGATIVE)/synth.log 2>&1 \
 	  || (tail -20 $(RTL_EQ_NEGATIVE)/synth.log; false)
 	status=0; $(MAKE) --no-print-directory rtl-equivalence RTL_EQ_DIR=$(RTL_EQ_NEGATIVE)/job \

@@ -1,0 +1,39 @@
+# Lintonite-CDE sign-off: release 1.6, the 1.25 GHz speed grade on release 1.5's outline, pins and ports
+
+include = ["signoff/cde_1g25.limits.toml", "signoff/cde_modes_1g25.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
+name = "cde-1g25"
+design = "design.json"
+
+# committed views, the flow variant of the layout for the faults that rebuild
+# placement, the release that the faults build and the fault patches that
+# match its RTL
+[vars]
+views = "views"
+flow_variant = "r16"
+release = "1.6"
+rtl_faults = "tests/faults"
+layout_faults = "tests/faults"
+floorplan_faults = "tests/faults/release_1.5"
+
+[files]
+synth = "build/flow/synth_r16/cde.v"
+def = "build/flow/results/asap7/cde/r16/6_final.def"
+gds = "build/flow/results/asap7/cde/r16/6_final.gds"
+
+# The ports, the pins, their order and the outline are those of release 1.5,
+# so that either grade takes the same place on the chip. The cells, their
+# places, the clock tree and the scan chains are new.
+[frozen]
+start = "build/flow/results/asap7/cde/r15eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# A core size other than release 1.5's changes the outline and moves the
+# pins, and the frozen check must fail on it. Releases 1.5 and 1.6 share the
+# setting, so the patch is release 1.5's. The copy builds release 1.6 from
+# the synthesized netlist.
+[[fault]]
+name = "r16_core_size"
+patch = "tests/faults/r15_core_size.patch"
+build = "make layout RELEASE=1.6 THREADS=4 -o build/flow/synth_r16/cde.v"
+fails = "frozen"
+needs = ["build/flow/synth_r16/cde.v", "build/flow/results/asap7/cde/r15eco/6_final.def"]
