@@ -6,33 +6,43 @@ THREADS  ?= 8
 FLOW_DIR ?= build/flow
 
 # RTL as each design.json lists it, without the SRAM models, which stay
-# black boxes. rtl/ and tb/ hold release 1.5's design. frozen/ holds the
-# frozen design of releases 1.0 to 1.3 (its RTL, testbench, mutant joins and
-# design.json). Release 1.4's RTL and testbench are a copy of frozen/ with
-# eco/bank_enables.patch applied (eco/eco.mk), under ECO_SOURCE.
+# black boxes. rtl/ holds the RTL of release 1.5, which release 1.6, the
+# 1.25 GHz speed grade, keeps unchanged, and tb/ the testbench of releases
+# 1.4 to 1.6. design.json is release 1.6's and release_1.5/design.json
+# release 1.5's, with the 1.0625 GHz clock. frozen/ holds the frozen design of releases 1.0
+# to 1.3 (its RTL, testbench, mutant joins and design.json). Release 1.4's
+# RTL and testbench are a copy of frozen/ with eco/bank_enables.patch applied
+# (eco/eco.mk), under ECO_SOURCE.
 design_files = $(filter-out %/models/%,$(shell python3 -c \
   "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
 ECO_SOURCE    = build/eco_r14
 RTL_FILES_1_3 := $(call design_files,frozen/design.json)
 RTL_FILES_1_4 := $(patsubst frozen/%,$(ECO_SOURCE)/%,$(RTL_FILES_1_3))
-RTL_FILES_1_5 := $(call design_files,design.json)
+RTL_FILES_1_5 := $(call design_files,release_1.5/design.json)
+RTL_FILES_1_6 := $(call design_files,design.json)
 
 .DEFAULT_GOAL := layout
 
-# Release 1.5, the default, is a layout of its own (flow variant r15) on
-# release 1.4's floorplan, after its timing ECO (eco/clock_hold.tcl, flow
-# variant r15eco). Release 1.4 is release 1.3's routed layout after
+# Release 1.6, the default, is the 1.25 GHz speed grade, a layout of its own
+# (flow variant r16) on release 1.5's floorplan. Release 1.5 is a layout of
+# its own (flow variant r15) on release 1.4's floorplan, after its timing ECO
+# (eco/clock_hold.tcl, flow variant r15eco). Release 1.4 is release 1.3's routed layout after
 # the functional ECO of the bank enables (eco/, flow variant r14). Releases
 # 1.3 and 1.2 are layouts of their own (flow variants r13 and r12). Release
 # 1.1 is release 1.0's routed layout after the supply ECO (eco/), and
 # RELEASE=1.0 stops at release 1.0's layout. The views, sign-off and checks
 # read the layout and the RTL of the release named.
-RELEASE ?= 1.5
-ifeq ($(RELEASE),1.5)
-RTL_FILES ?= $(RTL_FILES_1_5)
+RELEASE ?= 1.6
+ifeq ($(RELEASE),1.6)
+RTL_FILES ?= $(RTL_FILES_1_6)
 RTL_DIR   ?= rtl
 BENCH_DIR ?= tb
 DESIGN_JSON = design.json
+else ifeq ($(RELEASE),1.5)
+RTL_FILES ?= $(RTL_FILES_1_5)
+RTL_DIR   ?= rtl
+BENCH_DIR ?= tb
+DESIGN_JSON = release_1.5/design.json
 else ifeq ($(RELEASE),1.4)
 RTL_FILES ?= $(RTL_FILES_1_4)
 RTL_DIR   ?= $(ECO_SOURCE)/rtl
@@ -46,7 +56,19 @@ DESIGN_JSON = frozen/design.json
 endif
 # the patched copy, which the targets that read release 1.4's sources need
 RELEASE_SOURCE = $(if $(filter 1.4,$(RELEASE)),$(ECO_SOURCE)/design.json)
-ifeq ($(RELEASE),1.5)
+
+# The release's own limits give the core clock period and the SRAM supply
+# currents to the project's own checks.
+LIMITS_FILE   = $(if $(filter 1.6,$(RELEASE)),signoff/cde_1g25.limits.toml,signoff/cde.limits.toml)
+CLK_PERIOD_NS := $(shell python3 scripts/limits.py $(LIMITS_FILE) period_ns)
+CLK_PERIOD_PS := $(shell python3 scripts/limits.py $(LIMITS_FILE) period_ps)
+SRAM_MW       := $(shell python3 scripts/limits.py $(LIMITS_FILE) macro_mw)
+# the constraints read the core clock in ps from the environment
+export CDE_CLK_PERIOD := $(CLK_PERIOD_PS)
+
+ifeq ($(RELEASE),1.6)
+ORFS_VARIANT = r16
+else ifeq ($(RELEASE),1.5)
 ORFS_VARIANT = r15
 else ifeq ($(RELEASE),1.4)
 ORFS_VARIANT = r13
@@ -63,7 +85,10 @@ include tools/tools.mk
 PLACED_DEF    = $(ORFS_RESULTS)/3_place.def
 FLOORPLAN_DEF = $(ORFS_RESULTS)/2_floorplan.def
 
-ifeq ($(RELEASE),1.5)
+ifeq ($(RELEASE),1.6)
+LAYOUT_RESULTS = $(ORFS_RESULTS)
+SIGNOFF_CONFIG = signoff/cde_1g25.toml
+else ifeq ($(RELEASE),1.5)
 LAYOUT_RESULTS = $(FLOW_DIR)/results/asap7/cde/r15eco
 SIGNOFF_CONFIG = signoff/cde_r15.toml
 else ifeq ($(RELEASE),1.4)
@@ -82,7 +107,7 @@ else ifeq ($(RELEASE),1.3)
 LAYOUT_RESULTS = $(ORFS_RESULTS)
 SIGNOFF_CONFIG = signoff/cde_r13.toml
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5)
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6)
 endif
 
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
@@ -146,8 +171,8 @@ signoff-function: $(RELEASE_SOURCE)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_function
 
 # What CI runs on every landing, from a clean checkout. The last netlist of
-# its flow is release 1.5's placement, which equivalence proves against
-# release 1.5's RTL.
+# its flow is release 1.6's placement, which equivalence proves against
+# release 1.6's RTL.
 .PHONY: ci
 ci: model-check signoff-function lanes-run enable-check enable-check-stale-negative enable-check-clear-negative \
     enable-check-clear-history-negative place check-floorplan check-floorplan-negative \
@@ -172,11 +197,13 @@ endif
 # runs whatever the one before gave, and the target fails if any of them did.
 # The frozen check of release 1.2 starts from release 1.1's final DEF, that
 # of release 1.3 from release 1.2's, that of release 1.4 from release 1.3's
-# and that of release 1.5 from release 1.4's, so that layout is built too.
+# that of release 1.5 from release 1.4's and that of release 1.6 from
+# release 1.5's, so that layout is built too.
 SIGNOFF_START = $(if $(filter 1.2,$(RELEASE)),$(ECO_RESULTS)/6_final.def) \
                 $(if $(filter 1.3,$(RELEASE)),$(call flow_results,r12)/6_final.def) \
                 $(if $(filter 1.4,$(RELEASE)),$(call flow_results,r13)/6_final.def) \
-                $(if $(filter 1.5,$(RELEASE)),$(R14_RESULTS)/6_final.def)
+                $(if $(filter 1.5,$(RELEASE)),$(R14_RESULTS)/6_final.def) \
+                $(if $(filter 1.6,$(RELEASE)),$(R15ECO_RESULTS)/6_final.def)
 
 .PHONY: signoff
 signoff: layout $(SIGNOFF_START)

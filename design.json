@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "cfg_clk",
@@ -67,7 +67,9 @@
       "+test=resets +seed=7",
       "+test=reset_sweep +seed=8 +verilator+rand+reset+2",
       "+test=control +seed=9 +period_ns=20",
-      "+test=lag_banks +seed=10"
+      "+test=lag_banks +seed=10",
+      "+test=resets +seed=31 +period_ns=0.7937",
+      "+test=control +seed=32 +period_ns=0.7937"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3,7 +3,12 @@
 source /opt/signoff/sdc.tcl
 
 # clk, core clock
-create_clock -name clk -period 941 [get_ports clk]
+# CDE_CLK_PERIOD gives the period of the speed grade in hand, 941 ps at 1.0625 GHz and 800 ps at 1.25 GHz.
+set clk_period 941
+if {[info exists ::env(CDE_CLK_PERIOD)]} {
+  set clk_period $::env(CDE_CLK_PERIOD)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -51,20 +56,20 @@ set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 $register_outputs
 # cfg_clk to clk
 # The request flop toggles into a two-flop synchronizer, and the address, write flag and write data
 # stay stable for the synchronizer's two clk cycles before clk takes them. One clk period keeps their skew well inside that.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # Hold has no meaning between asynchronous clocks, and the bound above stays in force.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # clk to cfg_clk
 # The acknowledge toggles into a two-flop synchronizer on cfg_clk, and the read data stay stable until cfg_clk takes them
 # on the synchronized acknowledge. One clk period keeps their skew well inside the synchronizer's two cfg_clk cycles.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # Hold has no meaning between asynchronous clocks, and the bound above stays in force.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # resets
 # rst_n asserts asynchronously and reaches only its reset synchronizer, so its release is bounded to one clk period.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so a hold check on it is meaningless.
 set_false_path -hold -from [get_ports rst_n]
 # cfg_rst_n asserts asynchronously and reaches only its reset synchronizer, so its release is bounded to one cfg_clk period.
@@ -76,6 +81,6 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # Outside scan shift the tester holds scan_in low, and with scan_en low the flops ignore their scan inputs anyway.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 # scan_out shows the last flop of each chain and carries no data in this mode. The bound keeps the path timed.
-set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $clk_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # scan_out has no clock in this mode, so a hold check on it is meaningless.
 set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -9,6 +9,7 @@ GROUP_GATES  ?=
 group_activity = mkdir -p $(2) && printf '%s\n' $(BENCH_FILES) > $(2)/sources.f && \
 	CDE_SIM="$(CHECK_SIM)" python3 scripts/group_activity_holding.py --files $(2)/sources.f \
 	  --monitor scripts/group_activity_holding.sv --cases tests/cases --work $(2) \
+	  --plusargs "+test=workload +seed=1 +period_ns=$(CLK_PERIOD_NS)" \
 	  $(if $(1),--window $(1)) $(if $(GROUP_GATES),--gates)
 
 .PHONY: group-activity-holding group-activity-holding-negative

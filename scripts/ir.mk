@@ -15,7 +15,7 @@ IR_FEED        ?= straps
 IR_FEED_PITCH  ?= 12.5
 IR_FEED_OFFSET ?= 6.25
 IR_FEED_SIZE   ?= 1.0
-IR_SRAM_MW     = fakeram7_64x256 3.0 fakeram7_256x32 1.2 fakeram_32x46 0.4
+IR_SRAM_MW     = $(SRAM_MW)
 
 CHECK_TARGETS += ir-drop
 .PHONY: ir-drop ir-drop-negative ir-activity

@@ -3,7 +3,7 @@
 CHECK_TARGETS += long-run
 .PHONY: long-run long-run-negative
 
-LONG_RUN_ARGS    ?= +test=sweeps2048 +seed=1 +period_ns=0.941
+LONG_RUN_ARGS    ?= +test=sweeps2048 +seed=1 +period_ns=$(CLK_PERIOD_NS)
 LONG_RUN_TIMEOUT ?= 600
 
 # The kit's own models of the flops and clock gates that the RTL instantiates.
@@ -56,7 +56,7 @@ LANES_RUNS ?= 16:workload:11 16:formats:12 16:control:13 16:framing:14 16:lag_ba
 lanes-run: $(RELEASE_SOURCE)
 	@failed=0; for run in $(LANES_RUNS); do \
 	  lanes=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; seed=$${rest#*:}; work=$(CHECKS_DIR)/lanes_run/L$$lanes/$$test; \
-	  $(call bench_run,tests/cases,$$work,+test=$$test +seed=$$seed +period_ns=0.941,-D CDE_TB_LANES=$$lanes) \
+	  $(call bench_run,tests/cases,$$work,+test=$$test +seed=$$seed +period_ns=$(CLK_PERIOD_NS),-D CDE_TB_LANES=$$lanes) \
 	    || failed=1; \
 	  grep -q '^macro enables: [0-9]* passes ended' $$work/sim.log || \
 	    { echo "FAIL lanes_run +test=$$test at $$lanes lanes: no summary of the enable checks"; failed=1; }; \
@@ -81,7 +81,7 @@ ENABLE_RUNS ?= workload:1 peaks:2 formats:3 framing:4 gaps:5 control:6 resets:7 
 
 enable_runs = failed=0; for run in $(ENABLE_RUNS); do \
 	  test=$${run%%:*}; seed=$${run\#*:}; \
-	  $(call bench_run,tests/cases,$(1)/$$test,+test=$$test +seed=$$seed +period_ns=0.941) || failed=1; \
+	  $(call bench_run,tests/cases,$(1)/$$test,+test=$$test +seed=$$seed +period_ns=$(CLK_PERIOD_NS)) || failed=1; \
 	  grep -q '^macro enables: [0-9]* passes ended' $(1)/$$test/sim.log || \
 	    { echo "FAIL enable_check +test=$$test: no summary of the enable checks"; failed=1; }; \
 	done; exit $$failed

@@ -1,6 +1,6 @@
 # Lintonite-CDE sign-off: release 1.0, the routed layout before the supply ECO
 
-include = ["signoff/cde.limits.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
+include = ["signoff/cde.limits.toml", "signoff/cde_modes.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
 design = "frozen/design.json"
 
 # committed views, the flow variant of the layout for the faults that rebuild

@@ -1,12 +1,4 @@
-# Modes, macros, scan and crossings, common to every release's layout
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cde_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cde_shift.sdc"]
+# Macros, scan and crossings, common to every release's layout
 
 # SRAMs: the kit's views, with our own models
 [[macro]]

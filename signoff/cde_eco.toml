@@ -1,6 +1,6 @@
 # Lintonite-CDE sign-off: release 1.1, release 1.0's routed layout after the supply ECO
 
-include = ["signoff/cde.limits.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
+include = ["signoff/cde.limits.toml", "signoff/cde_modes.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
 name = "cde-eco"
 design = "frozen/design.json"
 

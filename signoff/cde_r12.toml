@@ -1,6 +1,6 @@
 # Lintonite-CDE sign-off: release 1.2, laid out again from the same netlist with its own clock tree and grid
 
-include = ["signoff/cde.limits.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
+include = ["signoff/cde.limits.toml", "signoff/cde_modes.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
 name = "cde-r12"
 design = "frozen/design.json"
 

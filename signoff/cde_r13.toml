@@ -1,6 +1,6 @@
 # Lintonite-CDE sign-off: release 1.3, release 1.2's netlist and grid laid out again with a clock tree built for power
 
-include = ["signoff/cde.limits.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
+include = ["signoff/cde.limits.toml", "signoff/cde_modes.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
 name = "cde-r13"
 design = "frozen/design.json"
 

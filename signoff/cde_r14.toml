@@ -1,6 +1,6 @@
 # Lintonite-CDE sign-off: release 1.4, release 1.3's routed layout after the functional ECO of the bank enables
 
-include = ["signoff/cde.limits.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
+include = ["signoff/cde.limits.toml", "signoff/cde_modes.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
 name = "cde-r14"
 design = "build/eco_r14/design.json"
 

@@ -1,14 +1,14 @@
 # Lintonite-CDE sign-off: release 1.5, release 1.4's RTL with fine clock gates laid out again on release 1.4's floorplan
 
-include = ["signoff/cde.limits.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
+include = ["signoff/cde.limits.toml", "signoff/cde_modes.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
 name = "cde-r15"
-design = "design.json"
+design = "release_1.5/design.json"
 
 # committed views, the flow variant of the layout for the faults that rebuild
 # placement, the release that the faults build and the fault patches that
 # match its RTL
 [vars]
-views = "views"
+views = "views/release_1.5"
 flow_variant = "r15"
 release = "1.5"
 rtl_faults = "tests/faults"
