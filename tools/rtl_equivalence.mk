@@ -20,13 +20,23 @@ RTL_EQ_GOLDEN    ?= $(SYNTH_DIR_1_4)/cde.v
 RTL_EQ_CANDIDATE ?= $(SYNTH_DIR_1_5)/cde.v
 endif
 
+# Release 1.5 packs three of release 1.4's arrays into vectors, and synthesis
+# names a packed register by its flat bit (u_envelope.buffer[74] for release
+# 1.4's u_envelope.buffer[3][5]). The golden copy takes the flat names,
+# because registers that only their behaviour pairs leave a difference found
+# elsewhere undecided (exit 2). Release 1.5's netlist has no such names, so
+# the golden of release 1.6's job is copied unchanged.
+RTL_EQ_PACKED = u_envelope.buffer 23 u_upper_queue.entry 256 u_lag_accum.bank_addr 8
+RTL_EQ_RENAME = BEGIN { %width = qw($(RTL_EQ_PACKED)) } \
+  s/\\([\w.]+)\[(\d+)\]\[(\d+)\]/exists $$width{$$1} ? "\\$$1\[" . ($$2 * $$width{$$1} + $$3) . "]" : $$&/ge
+
 .PHONY: rtl-equivalence
 rtl-equivalence: $(RTL_EQ_GOLDEN) $(RTL_EQ_CANDIDATE)
 	rm -rf $(RTL_EQ_DIR) && mkdir -p $(RTL_EQ_DIR)/in
 	$(GATESYN) ref --top cde -G LANES=$(LANES) $(foreach lib,$(SS_LIBS),--lib $(lib)) \
 	  -o $(RTL_EQ_DIR)/in/ref.v --findings $(RTL_EQ_DIR)/in/ref.findings $(RTL_FILES_1_4) \
 	  > $(RTL_EQ_DIR)/ref.log 2>&1 || (tail $(RTL_EQ_DIR)/ref.log; false)
-	cp $(RTL_EQ_GOLDEN) $(RTL_EQ_DIR)/in/golden.v
+	perl -pe '$(RTL_EQ_RENAME)' $(RTL_EQ_GOLDEN) > $(RTL_EQ_DIR)/in/golden.v
 	cp $(RTL_EQ_CANDIDATE) $(RTL_EQ_DIR)/in/net.v
 	printf '%s\n' \
 	  "input_paths:" \
@@ -64,5 +74,5 @@ rtl-equivalence-negative: $(RTL_EQ_GOLDEN)
 	if grep -q "exit 1)" $(RTL_EQ_NEGATIVE)/job/eqcheck.log; then \
 	  echo "the equivalence with release 1.4 found the narrowed start gate, as it must"; \
 	else \
-	  tail -5 $(RTL_EQ_NEGATIVE)/equivalence.log; echo "the equivalence with release 1.4 passed a narrowed start gate"; exit 1; \
+	  tail -5 $(RTL_EQ_NEGATIVE)/equivalence.log; echo "the equivalence with release 1.4 did not find the narrowed start gate"; exit 1; \
 	fi
