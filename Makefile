@@ -24,7 +24,8 @@ RTL_FILES_1_6 := $(call design_files,design.json)
 .DEFAULT_GOAL := layout
 
 # Release 1.6, the default, is the 1.25 GHz speed grade, a layout of its own
-# (flow variant r16) on release 1.5's floorplan. Release 1.5 is a layout of
+# (flow variant r16) on release 1.5's floorplan, after its hold repairs
+# (eco/clock_hold.tcl, flow variant r16eco). Release 1.5 is a layout of
 # its own (flow variant r15) on release 1.4's floorplan, after its timing ECO
 # (eco/clock_hold.tcl, flow variant r15eco). Release 1.4 is release 1.3's routed layout after
 # the functional ECO of the bank enables (eco/, flow variant r14). Releases
@@ -86,7 +87,7 @@ PLACED_DEF    = $(ORFS_RESULTS)/3_place.def
 FLOORPLAN_DEF = $(ORFS_RESULTS)/2_floorplan.def
 
 ifeq ($(RELEASE),1.6)
-LAYOUT_RESULTS = $(ORFS_RESULTS)
+LAYOUT_RESULTS = $(FLOW_DIR)/results/asap7/cde/r16eco
 SIGNOFF_CONFIG = signoff/cde_1g25.toml
 else ifeq ($(RELEASE),1.5)
 LAYOUT_RESULTS = $(FLOW_DIR)/results/asap7/cde/r15eco
@@ -184,7 +185,7 @@ routed-picture: layout
 	  openroad -exit -no_init scripts/layout_picture.tcl
 include eco/eco.mk
 include scripts/checks.mk
-include scripts/group_activity_holding.mk scripts/group_activity_pipeline.mk
+include scripts/group_activity_holding.mk scripts/group_activity_pipeline.mk scripts/gate_share.mk
 
 # Release 1.5 is proved register by register against release 1.4
 # (make rtl-equivalence), and the proof must fail on a narrowed gate.

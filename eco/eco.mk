@@ -81,36 +81,52 @@ $(R14_RESULTS)/6_final.gds: $(R14_RESULTS)/6_final.def
 	$(ORFS) $(call ORFS_VARIANT_ARGS,r14) do-gds
 
 # Release 1.5's last timing repairs (eco/clock_hold.tcl) on the routed
-# database of flow variant r15, written as flow variant r15eco, whose final
-# report and GDS merge then run as for any variant.
+# database of flow variant r15, written as flow variant r15eco, and release
+# 1.6's hold repairs on flow variant r16, written as r16eco. The final report
+# and GDS merge then run as for any variant. Only release 1.5 swaps the
+# capture tree's first buffer (eco/capture_swap.tcl).
 R15_RESULTS    = $(call flow_results,r15)
 R15ECO_RESULTS = $(call flow_results,r15eco)
-R15ECO_LOGS    = $(call flow_logs,r15eco)
-# hold slack at FF, in ps, under which an endpoint gets a buffer: release
-# 1.5's aim of 6 ps and 1 ps for the flow's extraction, which read the one
-# such endpoint 0.9 ps better than the sign-off (run 038)
-CDE_HOLD_AIM    = 7.0
-CDE_HOLD_MASTER = BUFx2_ASAP7_75t_R
+R16_RESULTS    = $(call flow_results,r16)
+R16ECO_RESULTS = $(call flow_results,r16eco)
+# Hold slack at FF, in ps, under which an endpoint gets a buffer: the aim of
+# 6 ps and a margin for the flow's extraction, which read release 1.5's one
+# such endpoint 0.9 ps better than the sign-off (run 038) and release 1.6's
+# worst, the address of lag bank 3, 3.1 ps better (+9.0 against +5.9 ps,
+# run 039), where the SRAM's clock arrives 4.4 ps later in the sign-off.
+CDE_HOLD_AIM_r15eco = 7.0
+CDE_HOLD_AIM_r16eco = 10.0
+CDE_HOLD_MASTER     = BUFx2_ASAP7_75t_R
 
-.PHONY: eco-r15
+.PHONY: eco-r15 eco-r16
 eco-r15: $(R15ECO_RESULTS)/6_final.gds
+eco-r16: $(R16ECO_RESULTS)/6_final.gds
 
-$(R15ECO_RESULTS)/6_1_fill.odb: $(R15_RESULTS)/6_final.def eco/clock_hold.tcl eco/eco_procs.tcl eco/eco.mk
-	mkdir -p $(R15ECO_RESULTS) $(R15ECO_LOGS)
-	cp $(R15_RESULTS)/6_final.sdc $(R15ECO_RESULTS)/6_1_fill.sdc
-	cp $(R15_RESULTS)/6_final.sdc $(R15ECO_RESULTS)/6_final.sdc
-	CDE_ECO_START=$(R15_RESULTS)/6_final.odb CDE_ECO_SDC=$(R15_RESULTS)/6_final.sdc \
-	  CDE_ECO_SPEF=$(R15_RESULTS)/6_final.spef CDE_HOLD_AIM=$(CDE_HOLD_AIM) CDE_HOLD_MASTER=$(CDE_HOLD_MASTER) \
-	  CDE_ECO_RESULT=$@.partial CDE_ECO_DIR=$(R15ECO_RESULTS) CDE_ECO_LOG=$(R15ECO_LOGS)/6_0_eco_summary.log \
+# $(1) the routed variant, $(2) the variant of the ECO, $(3) 1 to swap the
+# capture tree's first buffer
+define hold_eco
+$(call flow_results,$(2))/6_1_fill.odb: $(call flow_results,$(1))/6_final.def eco/clock_hold.tcl eco/capture_swap.tcl \
+  eco/eco_procs.tcl eco/eco.mk
+	mkdir -p $(call flow_results,$(2)) $(call flow_logs,$(2))
+	cp $(call flow_results,$(1))/6_final.sdc $(call flow_results,$(2))/6_1_fill.sdc
+	cp $(call flow_results,$(1))/6_final.sdc $(call flow_results,$(2))/6_final.sdc
+	CDE_ECO_START=$(call flow_results,$(1))/6_final.odb CDE_ECO_SDC=$(call flow_results,$(1))/6_final.sdc \
+	  CDE_ECO_SPEF=$(call flow_results,$(1))/6_final.spef CDE_HOLD_AIM=$(CDE_HOLD_AIM_$(2)) CDE_HOLD_MASTER=$(CDE_HOLD_MASTER) \
+	  CDE_CAPTURE_SWAP=$(3) CDE_ECO_RESULT=$$@.partial CDE_ECO_DIR=$(call flow_results,$(2)) \
+	  CDE_ECO_LOG=$(call flow_logs,$(2))/6_0_eco_summary.log \
 	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
-	  $(PNR_SCRIPT) eco/clock_hold.tcl > $(R15ECO_LOGS)/6_0_eco.log 2>&1 || (tail -20 $(R15ECO_LOGS)/6_0_eco.log; false)
-	grep -E "^(capture gate|before|swapped|after|hold|routing violations)" $(R15ECO_LOGS)/6_0_eco_summary.log
-	mv $@.partial $@
+	  $(PNR_SCRIPT) eco/clock_hold.tcl > $(call flow_logs,$(2))/6_0_eco.log 2>&1 || (tail -20 $(call flow_logs,$(2))/6_0_eco.log; false)
+	grep -E "^(capture gate|before|swapped|after|hold|routing violations)" $(call flow_logs,$(2))/6_0_eco_summary.log
+	mv $$@.partial $$@
 
-$(R15ECO_RESULTS)/6_final.def: $(R15ECO_RESULTS)/6_1_fill.odb $(FINAL_HOOKS)
-	$(ORFS) $(call ORFS_VARIANT_ARGS,r15eco) do-6_report
-	$(MAKE) --no-print-directory pnr-log-check ORFS_LOGS=$(R15ECO_LOGS) STAGE_LOGS="6_report"
+$(call flow_results,$(2))/6_final.def: $(call flow_results,$(2))/6_1_fill.odb $(FINAL_HOOKS)
+	$(ORFS) $(call ORFS_VARIANT_ARGS,$(2)) do-6_report
+	$(MAKE) --no-print-directory pnr-log-check ORFS_LOGS=$(call flow_logs,$(2)) STAGE_LOGS="6_report"
 
-$(R15ECO_RESULTS)/6_final.gds: $(R15ECO_RESULTS)/6_final.def
-	$(ORFS) $(call ORFS_VARIANT_ARGS,r15eco) do-gds
+$(call flow_results,$(2))/6_final.gds: $(call flow_results,$(2))/6_final.def
+	$(ORFS) $(call ORFS_VARIANT_ARGS,$(2)) do-gds
+endef
+
+$(eval $(call hold_eco,r15,r15eco,1))
+$(eval $(call hold_eco,r16,r16eco,0))

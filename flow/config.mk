@@ -111,9 +111,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_layer_rc.tcl
 # grid's own stacks on every SRAM supply stripe and a clock tree planned from
 # the pin (doc/plan.rst, Clock plan). Release 1.3 (r13) starts from the same
 # settings, and release 1.4 (r14, its ECO) takes release 1.3's for the final
-# report, as does release 1.5's timing ECO (r15eco) for release 1.5. Release
+# report, as do the timing ECOs of releases 1.5 and 1.6 (r15eco, r16eco). Release
 # 1.0 and 1.1 stay on the settings above.
-ifneq ($(filter r12 r13 r14 r15 r15eco r16,$(FLOW_VARIANT)),)
+ifneq ($(filter r12 r13 r14 r15 r15eco r16 r16eco,$(FLOW_VARIANT)),)
 export CDE_STRIPE_STACKS   = 1
 export PRE_CTS_TCL         = $(FLOW_SCRIPTS)/clock_plan.tcl
 export CDE_GATE_MASTER     = ICGx4_ASAP7_75t_SL
@@ -133,7 +133,7 @@ endif
 # Release 1.3 (flow variant r13): release 1.2's floorplan, placement and
 # planned leads, with a tree built for power. The tree builder works with
 # SLVT cells of BUFx12f at most, and the leaf buffers then go to LVT (run 030).
-ifneq ($(filter r13 r14 r15 r15eco r16,$(FLOW_VARIANT)),)
+ifneq ($(filter r13 r14 r15 r15eco r16 r16eco,$(FLOW_VARIANT)),)
 export CTS_BUF_LIST        = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CDE_TREE_VT         = SL L leaves
 endif
@@ -165,7 +165,7 @@ export CDE_INPUT_LEAD = 20
 endif
 
 # The core clock of the variant's release in ps, which the constraints read:
-# the 1.25 GHz speed grade's for release 1.6 (flow variant r16), and
+# the 1.25 GHz speed grade's for release 1.6 (flow variants r16 and r16eco), and
 # 1.0625 GHz for every release before it.
-CLOCK_LIMITS := $(FLOW_SCRIPTS)/../signoff/$(if $(filter r16,$(FLOW_VARIANT)),cde_1g25,cde).limits.toml
+CLOCK_LIMITS := $(FLOW_SCRIPTS)/../signoff/$(if $(filter r16 r16eco,$(FLOW_VARIANT)),cde_1g25,cde).limits.toml
 export CDE_CLK_PERIOD := $(shell python3 $(FLOW_SCRIPTS)/../scripts/limits.py $(CLOCK_LIMITS) period_ps)

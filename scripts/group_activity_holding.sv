@@ -238,17 +238,17 @@ module group_activity_holding;
 
   group_activity_counter #("u_envelope", "power", -1, 44) u_envelope_power (
     envelope_clk, in_window, tb.dut.u_envelope.ifft_valid,
-    1'b1,
+    `GROUP_OPEN(tb.dut.u_envelope.power_load),
     {tb.dut.u_envelope.power_x, tb.dut.u_envelope.power_y});
 
   group_activity_counter #("u_envelope", "energy", -1, 23) u_envelope_energy (
     envelope_clk, in_window, tb.dut.u_envelope.power_valid,
-    1'b1,
+    `GROUP_OPEN(tb.dut.u_envelope.energy_load),
     tb.dut.u_envelope.e);
 
   group_activity_counter #("u_envelope", "write", -1, 34) u_envelope_write (
     envelope_clk, in_window, tb.dut.u_envelope.clear || tb.dut.u_envelope.e_valid,
-    1'b1,
+    `GROUP_OPEN(tb.dut.u_envelope.write_load),
     {tb.dut.u_envelope.write_index, tb.dut.u_envelope.write_mode, tb.dut.u_envelope.sum});
 
   group_activity_counter #("u_envelope", "mean", -1, 23) u_envelope_mean (
@@ -271,19 +271,19 @@ module group_activity_holding;
 
   group_activity_counter #("u_envelope", "level", -1, 30) u_envelope_level (
     envelope_clk, in_window, tb.dut.u_envelope.read_active,
-    1'b1,
+    `GROUP_OPEN(tb.dut.u_envelope.level_load),
     {tb.dut.u_envelope.level_upper, tb.dut.u_envelope.level_t, tb.dut.u_envelope.level_negative,
      tb.dut.u_envelope.level_magnitude});
 
   group_activity_counter #("u_envelope", "scaled", -1, 16) u_envelope_scaled (
     envelope_clk, in_window, tb.dut.u_envelope.level_valid,
-    1'b1,
+    `GROUP_OPEN(tb.dut.u_envelope.scaled_load),
     {tb.dut.u_envelope.scaled_upper, tb.dut.u_envelope.scaled_t, tb.dut.u_envelope.scaled_negative,
      tb.dut.u_envelope.scaled});
 
   group_activity_counter #("u_envelope", "output", -1, 14) u_envelope_output (
     envelope_clk, in_window, tb.dut.u_envelope.scaled_valid,
-    1'b1,
+    `GROUP_OPEN(tb.dut.u_envelope.output_load),
     {tb.dut.u_envelope.env_upper, tb.dut.u_envelope.env_t, tb.dut.u_envelope.env_sample});
 
   group_activity_counter #("u_envelope", "block", -1, 16) u_envelope_block (

@@ -11,7 +11,7 @@ group-activity-pipeline: $(RELEASE_SOURCE)
 	mkdir -p $(PIPELINE_DIR)
 	printf '%s\n' $(abspath $(GROUP_FILES)) > $(PIPELINE_DIR)/files.f
 	CDE_SIM="$(CHECK_SIM)" python3 scripts/group_activity_pipeline.py --files $(PIPELINE_DIR)/files.f \
-	  --work $(PIPELINE_DIR) $(GROUP_ARGS)
+	  --work $(PIPELINE_DIR) --period-ns $(CLK_PERIOD_NS) $(GROUP_ARGS)
 
 # A window that opens after the workload run has ended sees no edge.
 group-activity-pipeline-negative: $(RELEASE_SOURCE)

@@ -50,6 +50,7 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--window", nargs=2, type=float, metavar=("FROM_NS", "TO_NS"),
                     help="window in ns; by default the workload run's load window")
 parser.add_argument("--gates", action="store_true", help="count the edges that each group's own clock gate passes")
+parser.add_argument("--period-ns", help="clk period of the run; by default that of design.json")
 parser.add_argument("--timeout", type=int, default=900)
 args = parser.parse_args()
 
@@ -73,7 +74,7 @@ design = json.loads((root / "design.json").read_text())
 plusargs = next((entry for entry in design["bench"]["plusargs"] if "workload" in entry), None)
 if plusargs is None:
     fail("design.json lists no workload run")
-plusargs = shlex.split(plusargs) + [f"+period_ns={design['clocks'][0]['period_ns']}"]
+plusargs = shlex.split(plusargs) + [f"+period_ns={args.period_ns or design['clocks'][0]['period_ns']}"]
 
 
 def run(command, log):

@@ -17,8 +17,8 @@ floorplan_faults = "tests/faults/release_1.5"
 
 [files]
 synth = "build/flow/synth_r16/cde.v"
-def = "build/flow/results/asap7/cde/r16/6_final.def"
-gds = "build/flow/results/asap7/cde/r16/6_final.gds"
+def = "build/flow/results/asap7/cde/r16eco/6_final.def"
+gds = "build/flow/results/asap7/cde/r16eco/6_final.gds"
 
 # The ports, the pins, their order and the outline are those of release 1.5,
 # so that either grade takes the same place on the chip. The cells, their
