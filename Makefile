@@ -187,9 +187,10 @@ include eco/eco.mk
 include scripts/checks.mk
 include scripts/group_activity_holding.mk scripts/group_activity_pipeline.mk scripts/gate_share.mk
 
-# Release 1.5 is proved register by register against release 1.4
-# (make rtl-equivalence), and the proof must fail on a narrowed gate.
-ifeq ($(RELEASE),1.5)
+# Release 1.5 is proved register by register against release 1.4, and
+# release 1.6 against release 1.5 (make rtl-equivalence), and the proof must
+# fail on a narrowed gate.
+ifneq ($(filter 1.5 1.6,$(RELEASE)),)
 CHECK_TARGETS += rtl-equivalence
 endif
 

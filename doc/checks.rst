@@ -4,9 +4,10 @@ Lintonite-CDE own checks
 The sign-off command judges the block's function, timing and layout. A few
 targets of the plan and the interface lie outside what it measures: the scan
 chains in shift mode, the known state of the control outputs after reset,
-the SLVT share, clock-gate coverage, the idle-to-load power ratio, the clock
-tree's insertion delay, global-route overflow over the correlator, the
-routing layers, and a whole pass at the largest sweep count. Short scripts
+the SLVT share, clock-gate coverage, the fine gates' open shares, the
+idle-to-load power ratio, the clock tree's insertion delay, global-route
+overflow over the correlator, the routing layers, and a whole pass at the
+largest sweep count. Short scripts
 in ``scripts/`` check these on the RTL and on the netlists and databases
 that the flow leaves in ``build/flow``. Each prints one line per check, PASS
 or FAIL with its figure, and exits non-zero on a miss. A missing input, an
@@ -20,7 +21,9 @@ Running them
 fails if any check passes it. The checks read what the flow has left and
 never start the flow, so they can run while it works. By default they read
 the final results. Another stage can be named, for example
-``make checks CHECK_STAGE=4_cts`` for the clock-tree database.
+``make checks CHECK_STAGE=4_cts`` for the clock-tree database. The
+simulations run clk at the period of the release in hand, CLK_PERIOD_NS
+from its limits file (0.941 ns for release 1.5, 0.8 ns for release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +48,8 @@ the final results. Another stage can be named, for example
      - the stitch's chain report
      - Chain lengths for the scan shift.
    * - LONG_RUN_ARGS
-     - ``+test=sweeps2048 +seed=1 +period_ns=0.941``
+     - ``+test=sweeps2048 +seed=1 +period_ns=`` and the release's
+       CLK_PERIOD_NS
      - Plusargs of the long run.
    * - LONG_RUN_TIMEOUT
      - 600
@@ -84,6 +88,11 @@ Checks
      - 85% of flops or more
      - ``gate-coverage``
      - Netlist copy with the IFFT's coarse gate replaced by a buffer.
+   * - Fine gate open shares (releases 1.5 and 1.6)
+     - each fine gate open on at least its groups' load share and at most
+       10 points more
+     - ``gate-share``
+     - RTL copy with the sweep control's result gate enable tied high.
    * - Idle-to-load power
      - 15% at most
      - ``power-ratio``
@@ -200,11 +209,12 @@ SRAM enables
 The sign-off's bench may not look inside the design, so the testbench's
 enable probes, which are bound into the three SRAM models, stand in a file
 of their own (tb/cde_tb_enables.sv) that only our runs compile.
-``make enable-check`` runs nine of the ten sign-off runs at 32 lanes with
-the probes (all but the control run at 20 ns), about 10 seconds together,
-and each run must pass and print the summary of the enable checks. CI runs
-it. ``make lanes-run`` and ``make long-run`` compile the probes too. A lag
-or history bank access that a stopped pass left set up, and that takes
+``make enable-check`` runs nine of the sign-off runs at 32 lanes with the
+probes, about 10 seconds together, and each run must pass and print the
+summary of the enable checks. It leaves out the runs that set a period of
+their own, control at 20 ns and, in release 1.6, resets and control at
+0.7937 ns. CI runs it. ``make lanes-run`` and ``make long-run`` compile the
+probes too. A lag or history bank access that a stopped pass left set up, and that takes
 place when the unit's clock gate opens again, fails the run. The negative
 test applies mutant 14 of the sign-off's draw (one slice buffer's enable
 held high) to a copy of the RTL, and the workload run must fail on an
@@ -234,8 +244,9 @@ IR drop
 ``make ir-drop`` simulates the load window of the workload on the final
 netlist (``scripts/ir_activity.py``) and runs the router's drop analysis on
 the final database at TT with that activity, the extracted parasitics and
-the SRAMs at their specified currents. Each rail is fed at the 196 points
-where the top level's straps land on its M9 straps (Lintonite-CDE
+the SRAMs at the currents of the release's limits file (Lintonite-CDE
+plan, section Speed grades). Each rail is fed at the 196 points where the
+top level's straps land on its M9 straps (Lintonite-CDE
 integration, section Supply connection), and each must stay within the
 block's 2.5% share. The check also writes those points for the sign-off,
 whose configuration includes a copy (signoff/cde_supply.toml). The dump
@@ -304,6 +315,31 @@ judged at global route before its netlist can be simulated; it fails when
 the parts miss the cells' total by 0.1% or a gate has no activity, and
 ``clock-power-negative`` leaves the IFFT's gate out of the table.
 
+Gate share
+~~~~~~~~~~
+
+A fine gate whose enable is stuck at 1 changes no register, so only power
+would show it. ``make gate-share`` runs the workload under the two group
+activity monitors of run 036 and takes each fine gate's open share over
+the load window. It compares that share with the load share of the gate's
+register groups in the release's own group table (runs/036_groups_*.txt
+for release 1.5, runs/039_groups_*.txt for release 1.6, measured again on
+its RTL at 800 ps). A gate fails when it opens more than 10 points above
+its groups' load share, or less often than they load. On the clean RTL the
+largest excess is +3.125 points, on upper queue entries 0 to 2, whose
+shallow enables open on every upper sample. A group is gated only where it
+loads on at most half of the edges, so a stuck gate opens at least 49.997
+points above any gated group's load. The table must be the release's own.
+A table of another release misses the groups that the release adds or
+changes, and the check stops at once when the table's load window is not
+the run's, as it is when release 1.6 is checked against release 1.5's
+table.
+
+``gate-share-negative`` ties the enable of the sweep control's result gate
+high in a copy of the RTL. That group loads only at reset and at the end
+of a pass, and the check must fail with "FAIL gate_share
+u_sweep_ctrl.u_gate_result open 100.000 %", as it did in run 039.
+
 Clock report
 ~~~~~~~~~~~~
 
@@ -350,6 +386,11 @@ What they leave out
   registers, and reads some of the lags rather than all 1,024.
 * The overflow check does not repeat the repair and incremental routing
   that follow the flow's global route.
+* The holding monitor reads each of its 59 gates' enable net, not the
+  gate's clock output, so a gate whose enable pin alone is tied high, with
+  the net left intact, passes ``make gate-share``. The pipeline monitor
+  counts gated clock edges, so its 19 gates are judged at their outputs.
+  A probe found this, and no check covers it.
 
 Results
 -------
@@ -425,3 +466,39 @@ it must.
      - 954 of 954 pins on a track and reached, every port within tolerance at SS and FF
      - PASS
      - both failed (pin off track; dropped arc)
+
+Release 1.6
+~~~~~~~~~~~
+
+Run 039 ran the checks below on release 1.6 with clk at 0.8 ns, and the
+gate share on release 1.5 as well. This document gives no release 1.6
+figures for the other checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 14
+
+   * - Check
+     - Figure (run 039)
+     - Result
+   * - Long run
+     - 2048 sweeps, BENCH PASS, PASS_CYCLES 2,101,641, SWEEP_FIRST 4,482
+       with the first start 107 cycles after the arm
+     - PASS
+   * - Runs at 16 and 64 lanes
+     - 10 runs, BENCH PASS with the enable checks' summary
+     - PASS
+   * - Enable checks
+     - 9 runs at 32 lanes, BENCH PASS with the summary
+     - PASS
+   * - Gate share
+     - 78 of 78 fine gates within tolerance in each release, against its
+       own table. The negative test failed on the result gate (open
+       100.000 %)
+     - PASS
+   * - Equivalence (``make rtl-equivalence``)
+     - release 1.6's netlist equal to release 1.5's register by register
+       (exit 0). ``make rtl-equivalence-negative`` decides again since the
+       job renames the packed arrays' registers, and finds the narrowed
+       start gate (exit 1)
+     - PASS

@@ -663,3 +663,79 @@ shift mode. Its findings were in how that was shown and in the documents.
      - minor
      - Row corrected, with a note.
      - Reading.
+
+Review of release 1.6's plan
+----------------------------
+
+The plan of the 1.25 GHz speed grade was reviewed against the requirements,
+the grade's limits and the project at release 1.5, with the same brief.
+Rows K1 to K4 are findings on that plan. Rows J1 to J4 came from reading
+release 1.5 itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A register between a lag bank's read and its write-back puts the
+       write two cycles after the read. The testbench fails it, and at 64
+       lanes the write meets the next read of the same single-port bank
+       (fault s3_lag_write_two_after_read).
+     - serious
+     - The write follows the read by one cycle, as in S3. A stage that a
+       grade needs goes between the take from the window and the bank
+       read. Release 1.6 adds no stage.
+     - The lag bank access checks of ``make enable-check`` and of the
+       64-lane ``make lanes-run``, and fault s3_lag_write_two_after_read.
+   * - K2
+     - Adding ``+period_ns=0.800`` to each run would rename every run, and
+       the faults that name a run (``test=workload,seed=1`` and others)
+       would no longer find it.
+     - serious
+     - The period comes from the design file alone, which the sign-off
+       appends to every run, so the runs keep their names.
+     - The sign-off's faults check (run 039).
+   * - K3
+     - At 800 ps the register port's 4 ns clock is exactly five clk
+       periods, so every cfg_clk edge meets clk at one phase in every run.
+     - serious
+     - Two added runs at 0.7937 ns, where the phase steps by about 31.5 ps
+       every cfg_clk cycle.
+     - ``resets`` seed 31 and ``control`` seed 32 in the sign-off's bench.
+   * - K4
+     - A gate activity check against another release's group table misses
+       groups that the release adds or changes.
+     - minor
+     - Each release is checked against its own group table.
+     - ``make gate-share``. Release 1.6 checked against release 1.5's table
+       stops on the window mismatch.
+   * - J1
+     - The README was 14,565 characters long.
+     - minor
+     - The README is under 7,000 characters, and the history of the
+       releases is in the release notes (Lintonite-CDE releases).
+     - Reading.
+   * - J2
+     - ``make rtl-equivalence-negative`` ended inconclusive.
+     - minor
+     - The job renames the registers of the packed arrays, so the checker
+       pairs them by name.
+     - ``make rtl-equivalence-negative`` (exit 1 on the narrowed start
+       gate, run 039).
+   * - J3
+     - A fine gate whose enable is stuck at 1 failed no check.
+     - minor
+     - ``make gate-share`` compares every fine gate's open share with its
+       groups' load share (Lintonite-CDE own checks, Gate share).
+     - ``make gate-share-negative``, with the result gate's enable tied
+       high.
+   * - J4
+     - Mutants 3, 23 and 29 had only a reasoned answer.
+     - minor
+     - Each gets its verdict from the equivalence checker.
+     - Testbench, Surviving mutants (run 039).

@@ -3,33 +3,212 @@ Lintonite-CDE integration
 
 Lintonite-CDE is the split-band chromatic dispersion estimator of the
 coherent DSP. It is hardened as one flat block on ASAP7, 143.532 x 177.660 um,
-with ten SRAM macros inside, and runs its core clock clk at 1.0625 GHz
-(941 ps) and its register port clock cfg_clk at 250 MHz. The spectrum comes in
-on the west edge from the abutting FFT, and the register port, status, clocks,
-resets and scan pins are on the south edge. This document gives what the
-top-level owner needs to place, connect and time the block. The ports and
-registers themselves are in the interface document (Lintonite-CDE interface).
+with ten SRAM macros inside. Release 1.6 runs its core clock clk at 1.25 GHz
+(800 ps) and release 1.5 at 1.0625 GHz (941 ps), and both run the register
+port clock cfg_clk at 250 MHz. The spectrum comes in on the west edge from
+the abutting FFT, and the register port, status, clocks, resets and scan
+pins are on the south edge. This document gives what the top-level owner
+needs to place, connect and time the block. The ports and registers
+themselves are in the interface document (Lintonite-CDE interface).
 
-Every figure below names the run it comes from. The views are those of
-release 1.5 (run 038), a new layout of release 1.4's RTL with fine
-clock gates on release 1.4's floorplan (run 037), after a timing ECO on
-the routed database (run 038). For the top level it
-changes the netlist, the SPEF, the timing models, the clock arrivals and
-the power, and nothing at the ports. The LEF, and with it the pins,
-obstructions and outline, is byte for byte that of release 1.4 (and of
-releases 1.0 to 1.3). The stand-alone SDCs keep every value and name
-another register as the reference of the mean clock arrival. The views of
-releases 1.4 to 1.2 stay under views/release_1.4/ to views/release_1.2/,
-and those of releases 1.0 and 1.1 under views/release_1.1/ (Lintonite-CDE
-releases).
+Every figure below names the run it comes from. The views in views/ are
+those of release 1.6, a new layout of release 1.5's RTL synthesized for
+800 ps on release 1.5's floorplan (flow variant r16), after a hold ECO of
+three buffers on the routed database (r16eco, run 039). For the top level
+it changes the netlist, the SPEF, the timing models, the clock period and
+reference registers of the SDC views, the clock arrivals and the power, and
+nothing at the ports. The LEF, and with it the pins, obstructions and
+outline, is byte for byte that of release 1.5 (and of releases 1.0 to 1.4).
+Release 1.5's views are now under views/release_1.5/. Those of releases 1.4
+to 1.2 stay under views/release_1.4/ to views/release_1.2/, and those of
+releases 1.0 and 1.1 under views/release_1.1/ (Lintonite-CDE releases).
+
+Speed grades
+------------
+
+The two speed grades are two layouts of the same RTL in the same outline,
+so either grade takes the same place on the chip. They have the same LEF,
+pins, ports and register map, and every cycle count of the interface is the
+same in both. Only the reset minimums are given in time (Resets). The top
+must take the views of the grade whose clk it runs, because each set
+describes its own layout and each layout is signed off at its own period
+only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 24 30 12
+
+   * - Grade
+     - clk
+     - Release
+     - Views
+     - Layout
+     - Run
+   * - 1.25 GHz
+     - 800 ps
+     - 1.6
+     - ``views/``
+     - Flow variant r16 with a hold ECO (r16eco)
+     - 039
+   * - 1.0625 GHz
+     - 941 ps
+     - 1.5
+     - ``views/release_1.5/``
+     - Flow variant r15 with a timing ECO (r15eco)
+     - 038
+
+The port budgets are the same absolute figures in both grades. They count
+from the mean clock arrival at the block's registers (Clocking).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 32 36
+
+   * - Ports
+     - Clock
+     - Budget
+   * - Spectrum (in_*)
+     - clk
+     - Input delay 0 to 330 ps
+   * - Status (sts_*)
+     - clk
+     - Output delay 0 to 470 ps
+   * - Register port (cfg_*)
+     - cfg_clk, 250 MHz
+     - Input and output delay 0 to 2.0 ns
+   * - Every data port in shift mode
+     - clk and cfg_clk, 100 MHz in phase
+     - Input and output delay 0 to 2.0 ns
+
+The abutting FFT runs on the same clk, so at 1.25 GHz its clock-to-output
+and the wires to the block must fit in 330 ps of the 800 ps cycle (330 of
+941 ps at 1.0625 GHz).
+
+Note that no ratio between cfg_clk and clk is assumed. The register port
+crosses between them through synchronizers, and every path between the two
+domains is bounded by set_max_delay to one clk period (800 ps in release
+1.6, 941 ps in release 1.5). At exactly 800 ps the 4 ns cfg_clk would meet
+clk at one phase only, so the testbench runs the reset and control tests at
+a clk period of 0.7937 ns as well as at 800 ps.
 
 Clocking
 --------
 
 The clock tree is built inside the block from each clock pin. The figures
 are nominal, measured from an ideal edge at the pin, in the flat timing of
-the release layout (``make views``, run 038), and the models' clock tree
+release 1.6's layout (``make views``, run 039), and the models' clock tree
 paths equal them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 18 24 16 20
+
+   * - Corner
+     - Clock
+     - Model min to max
+     - Registers, late arrival
+     - Register skew
+     - Mean register arrival
+   * - SS
+     - clk
+     - 124.8 to 188.0 ps
+     - 154.7 to 188.0 ps
+     - 33.3 ps
+     - 176.7 ps
+   * - SS
+     - cfg_clk
+     - 46.6 to 52.3 ps
+     - 49.9 to 52.3 ps
+     - 2.4 ps
+     - 51.0 ps
+   * - FF
+     - clk
+     - 81.3 to 120.9 ps
+     - 98.9 to 120.9 ps
+     - 22.0 ps
+     - 111.8 ps
+   * - FF
+     - cfg_clk
+     - 31.5 to 35.3 ps
+     - 33.1 to 35.3 ps
+     - 2.1 ps
+     - 34.4 ps
+
+The model's minimum is the early arrival at the earliest sink and its
+maximum the late arrival at the latest. For clk the earliest sinks are the
+two history banks' clock pins (124.8 and 125.8 ps at SS), which the tree
+clocks ahead of their flops on purpose (Lintonite-CDE plan, Clock plan),
+and the latest is a register. With the budgets' BUFx4 driving clk, the
+registers see 192.5 to 225.9 ps at SS (mean 214.4 ps) and 115.4 to
+137.4 ps at FF (mean 128.3 ps).
+
+Against release 1.5 the mean register arrival from an ideal edge moved from
+166.7 to 176.7 ps at SS and from 105.7 to 111.8 ps at FF, with the tree
+built afresh for the 800 ps layout. A top balanced to release 1.5's figures
+would therefore clock the FFT 10.0 ps early at SS and 6.1 ps early at FF,
+which costs hold on the spectrum and setup on the status outputs at the
+top. The clk pin drives the coarse gate g_gate[1] and the root buffer of
+the tree directly (release 1.5 has two coarse gates there), so the top's
+clock driver at the pin must be sized for that load and its delay counted
+into the balance. The cfg_clk tree's mean moved from 48.1 to 51.0 ps at SS.
+
+The spectrum budget and the status budget count from the mean register
+arrival. The abutting FFT's launching flops must therefore see the clk edge
+176.7 ps (SS) and 111.8 ps (FF) after it reaches the block's clk pin. The
+353 registers that take the spectrum are planned 20 ps ahead of the others
+at SS, as in release 1.5. The tree builder put them about 17 ps ahead
+(mean late arrival 159.4 ps at SS, read from run 039's views), and the hold
+ECO left the clock tree as built. With the budget's zero minimum delay the
+spectrum holds by 12.8 ps at FF behind the budget's driver (8.5 ps in
+release 1.5), but by -3.1 ps with an ideal edge at the pin (-3.4 ps). The
+FFT's own clock-to-output and driver must therefore cover at least 4 ps at
+FF, and a top that clocks the FFT earlier than the mean must cover the
+difference as well. Setup on the spectrum has 279.4 ps to spare on the
+tightest input at SS with ideal inputs (448.2 ps in release 1.5 at 941 ps),
+and the status outputs meet their budget with 79.6 ps to spare at SS
+(sts_error). cfg_clk is asynchronous to clk, and the register port's 2 ns
+budgets count from the mean arrival of the cfg_clk registers in the same
+way.
+
+The sign-off measures the mean arrival midway between the early and late
+arrival with the derates, so its figures differ from the nominal ones above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off figure
+     - Release 1.6 (run 039)
+     - Release 1.5 (run 038)
+   * - Setup at SS, func
+     - +32.0 ps
+     - +31.0 ps
+   * - Hold at FF, func and shift
+     - +9.4 ps
+     - +7.9 ps
+   * - Mean clock arrival at SS
+     - 208.9 ps
+     - 203.0 ps
+   * - Register skew at SS
+     - 30.7 ps
+     - 32.1 ps
+   * - Port skew
+     - 20.5 ps
+     - 18.1 ps
+   * - Clock pin slew
+     - 35.2 ps
+     - 35.7 ps
+
+Release 1.6's figures come from the slack, electrical and clock checks of
+the sign-off of run 039. The rest of that sign-off had not finished when
+these notes were written.
+
+Release 1.5 at 1.0625 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.5 (views/release_1.5/) are taken in the same way
+from the flat timing of its layout after the timing ECO (``make views``,
+run 038).
 
 .. list-table::
    :header-rows: 1
@@ -66,52 +245,24 @@ paths equal them.
      - 1.6 ps
      - 31.9 ps
 
-The model's minimum is the early arrival at the earliest sink and its
-maximum the late arrival at the latest. For clk the earliest sinks are the
-two history banks' clock pins, which the tree clocks ahead of their flops
-on purpose (Lintonite-CDE plan, Clock plan), and the latest is a register.
-With the budgets' BUFx4 driving clk, the registers see 189.4 to 223.0 ps at
-SS (mean 209.1 ps) and 110.1 to 134.5 ps at FF (mean 124.6 ps).
-The sign-off's mean arrival, taken midway between the early and late arrival
-with the derates, is 203.0 ps at SS, and its register skew 32.1 ps (run 038; 202.8 and 36.1 ps before the timing ECO).
-
-Against release 1.4 the mean register arrival from an ideal edge moved from
-155.2 to 166.7 ps at SS and from 98.6 to 105.7 ps at FF, because 4,385
-registers now sit behind a fine gate and the tree builder balanced the other
-branches to their depth. A top balanced to release 1.4's figures would
-therefore clock the FFT 11.5 ps early at SS and 7.1 ps early at FF, which
-costs setup on the spectrum and hold on the status outputs at the top. The
-register skew grew from 29.8 to 33.5 ps at SS in this flat timing (37.5 ps
-before the timing ECO of run 038). The
-clk pin drives the coarse gates and a few tree buffers directly, as in
-release 1.3, so the top's clock driver at the pin must be sized for that
-load and its delay counted into the balance. The cfg_clk tree's mean moved
-from 52.7 to 48.1 ps at SS with the new placement.
-
-The spectrum budget (input delay 0 to 330 ps) and the status budget (output
-delay 0 to 470 ps) count from the mean register arrival. The abutting FFT's
-launching flops must therefore see the clk edge 166.5 ps (SS) and 105.6 ps
-(FF) after it reaches the block's clk pin. The 353 registers that take the
-spectrum were planned 20 ps ahead of the others at SS (15 ps before release
-1.5); the tree builder put them 15 ps ahead, and the timing ECO of run 038
-moved their tree 4 ps later to bring the skew under 35 ps, so they lead by
-about 11 ps. With the budget's
-zero minimum delay the spectrum holds by 8.5 ps at FF behind the budget's
-driver (15.1 ps in release 1.4), but by -3.4 ps with an ideal edge at the
-pin (-2.0 ps), so the FFT's own clock-to-output and driver must cover at
-least 4 ps at FF, and a top that clocks the FFT later than the mean must
-cover the difference as well. Setup has room to spare (448.2 ps on the
-tightest spectrum input at SS with ideal inputs, 418.0 ps in release 1.4). cfg_clk is asynchronous to clk, and
-the register port's 2 ns budgets count from the mean arrival of the cfg_clk
-registers in the same way.
+With the budgets' BUFx4 driving clk, its registers see 189.4 to 223.0 ps at
+SS (mean 209.1 ps) and 110.1 to 134.5 ps at FF (mean 124.6 ps), and the
+FFT's launching flops must see the clk edge 166.7 ps (SS) and 105.7 ps (FF)
+after it reaches the clk pin. Against release 1.4 the mean register arrival
+moved from 155.2 to 166.7 ps at SS and from 98.6 to 105.7 ps at FF, because
+4,385 registers sit behind a fine gate and the tree builder balanced the
+other branches to their depth. The timing ECO of run 038 moved the spectrum
+capture tree 4 ps later to bring the skew under 35 ps, so the spectrum
+registers lead the mean by about 11 ps.
 
 Views
 -----
 
-``make views`` writes every view afresh from the final database into
-``build/views``. ``make views-copy`` copies the LEF, the two Liberty files and
-the two SDC files into ``views/``, where they are committed, and the sign-off
-compares those copies with the ones just built. Each committed file names its
+``make views`` writes every view afresh from the final database of the
+release into ``build/views``. ``make views-copy`` copies the LEF, the two
+Liberty files and the two SDC files into ``views/`` for release 1.6, or into
+``views/release_1.5/`` with ``RELEASE=1.5``, where they are committed, and
+the sign-off compares those copies with the ones just built. Each committed file names its
 generator in its first line.
 
 .. list-table::
@@ -165,9 +316,9 @@ The models follow these conventions:
   wrong by the insertion delay.
 * rst_n, cfg_rst_n and the scan pins have no port budget in func mode.
   scan_en and scan_in are held low there, scan_out carries no data, and the
-  resets are asynchronous. Inside
-  the block the path from each reset pin to its synchronizers is bounded to
-  one period of its clock (941 ps for rst_n, 4 ns for cfg_rst_n). The models
+  resets are asynchronous. Inside the block the path from each reset pin to
+  its synchronizers is bounded to one period of its clock (800 ps for rst_n
+  in release 1.6 and 941 ps in release 1.5, 4 ns for cfg_rst_n). The models
   carry setup arcs on the two reset pins taken from those paths, and a top
   that gives the reset pins no input delay leaves them untimed.
 
@@ -181,8 +332,9 @@ port with the flat timing of the same database, once with ideal inputs and
 once with the budgets' driver (BUFx4_ASAP7_75t_R) on every input and 10 fF on
 every port. It fails on a figure more than 1 ps (ideal inputs) or 10 ps
 (behind the driver) away from the flat timing, and on a port that misses its
-budget behind the driver. The largest differences, model minus flat, on the
-views of run 011's layout:
+budget behind the driver. It has not been run on release 1.6's views for
+these notes, so every figure in this section comes from earlier views. The
+largest differences, model minus flat, on the views of run 011's layout:
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +473,7 @@ section Resets).
      - Release
    * - rst_n
      - clk
-     - 32 ns (34 clk cycles)
+     - 32 ns (40 clk cycles at 800 ps, 34 at 941 ps)
      - The core leaves reset through its synchronizers. A register request
        raised during the reset is performed and acknowledged afterwards.
    * - cfg_rst_n
@@ -343,7 +495,9 @@ The block has 16 scan chains from scan_in[i] to scan_out[i]. In shift mode
 scan_en is high, which opens every clock gate, and clk and cfg_clk run in
 phase at 100 MHz. In func mode scan_en and scan_in must be held low. The
 chain lengths are those of the chain report of run 016, whose chains are
-ordered by clock leaf after the tree:
+ordered by clock leaf after the tree. The chain report of flow variant r16
+(run 039) gives the same lengths and the same split of chain 0 between the
+clocks.
 
 .. list-table::
    :header-rows: 1
@@ -376,50 +530,70 @@ banks and four fakeram7_256x32 lag banks) come with a typical Liberty view
 only, at 0.7 V and 25 C. Both modes time them at SS and FF with that view
 and a derate of 0.90 early and 1.10 late on their cell delays, twice the 5%
 of the standard cells. SRAM timing inside the block, and the SRAM power of
-the workload, are therefore estimates. The two history banks' clock pins
-are the earliest sinks of clk in the models, clocked ahead of their flops on
-purpose, and their 50 ps hold in the typical view is part of that estimate.
+the workload, are therefore estimates, and so is every SRAM figure in this
+document. The two history banks' clock pins are the earliest sinks of clk in
+the models, clocked ahead of their flops on purpose, and their 50 ps hold in
+the typical view is part of that estimate. In release 1.6 the hold ECO put a
+buffer in front of address pin addr_in[5] of lag bank 3, which the flow's
+extraction read at 9.0 ps of hold at FF (run 039).
 
 Power and cell figures
 ----------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 26 14 20
+   :widths: 30 25 27 18
 
    * - Figure
-     - Value
+     - Release 1.6, 1.25 GHz
+     - Release 1.5, 1.0625 GHz
      - Limit
-     - Run
-   * - Idle over full-load standard-cell power
-     - 5.5% (0.931 over 16.886 mW)
-     - 15% at most
-     - own checks of run 038
-   * - Flops behind a clock gate
-     - 97.0% (7,538 of 7,774)
-     - 85% at least
-     - own checks of run 038
-   * - Vt mix of the standard cells
-     - 15,515 LVT, 26,030 RVT, 2,424 SLVT (5.5%)
-     - SLVT 32% at most
-     - own checks of run 038
-   * - Power over the workload
-     - 43.24 mW (estimate: the SRAMs rest on typical-only views)
+   * - Standard cells at full load
+     - 20.593 mW (run 039)
+     - 16.886 mW (run 038)
      -
-     - sign-off of run 038
+   * - Standard cells at idle
+     - 1.228 mW (run 039)
+     - 0.931 mW (run 038)
+     -
+   * - Idle over full load
+     - 6.0% (run 039)
+     - 5.5% (run 038)
+     - 15% at most
+   * - Standard cells over the workload
+     - 12.804 mW (run 039)
+     - 10.724 mW (run 038)
+     -
+   * - Power over the workload, SRAMs included (estimate)
+     - Not yet available
+     - 43.24 mW (sign-off of run 038)
+     -
+   * - Flops behind a clock gate
+     - Not measured
+     - 97.0%, 7,538 of 7,774 (run 038)
+     - 85% at least
+   * - Vt mix of the standard cells
+     - Not measured
+     - 15,515 LVT, 26,030 RVT, 2,424 SLVT, 5.5% SLVT (run 038)
+     - SLVT 32% at most
 
-Run 037 is the layout of release 1.5 and run 038 its timing ECO and sign-off. The SRAM power is an estimate from their
-typical-only views. The full-load standard-cell power is 16.887 mW, 6.321
-mW under release 1.4's 23.208 mW, because 78 fine clock gates keep 4,385
-registers from being clocked on the edges where they hold (run 037). The
-idle power fell from 1.023 to 0.931 mW, mostly in the hold buffers on the
-spectrum inputs, which toggle with the idle stream and of which the new
-layout needs fewer. At full load the clock network takes 3.163 mW (4.614 in
-release 1.4), since most sink pins behind a fine gate see few edges (``make
-power-split``). The tree's upper levels, the coarse gates and the fine
-gates are SLVT, and the buffers and fine gates that drive registers LVT;
-the first buffer below the spectrum capture gate is LVT since the timing
-ECO (run 038).
+Release 1.6's standard-cell figures come from ``make power-split`` on flow
+variant r16, before the hold ECO added its three BUFx2, and its idle share
+is the ratio of those two figures. At full load release 1.6 takes 22% more
+than release 1.5 for 18% more clock edges. Its power over the workload
+waits for the rest of run 039's sign-off, and its gate coverage and Vt mix
+were not measured for these notes. Release 1.5's figures are those of its
+own checks and sign-off, and its SRAM power is an estimate from their
+typical-only views.
+
+In release 1.5 the full-load standard-cell power is 6.321 mW under release
+1.4's 23.208 mW (16.887 mW in run 037), because 78 fine clock gates keep
+4,385 registers from being clocked on the edges where they hold. At full
+load its clock network takes 3.161 mW (``make power-split``, run 038),
+since most sink pins behind a fine gate see few edges. In release 1.5 the
+tree's upper levels, the coarse gates and the fine gates are SLVT, the
+buffers and fine gates that drive registers are LVT, and the first buffer
+below the spectrum capture gate is LVT since the timing ECO (run 038).
 
 Supply connection
 -----------------
@@ -433,17 +607,31 @@ strap is then fed every 12.5 um along its length, 196 points a rail.
 
 The block takes 2.5% (17.5 mV) of the 3% static drop, measured from these
 landings down, and the top must keep its own drop, from its bumps to the
-landings, within the other 0.5% (3.5 mV). Under this connection the
-sign-off's analysis of release 1.4 reads 1.19% on VDD and 1.54% on VSS over
-the workload, at the slice buffers (run 035), as for release 1.3, and
-release 1.3 read 1.68% and 2.17% over the sweeps alone with the SRAMs'
-Liberty power added to their specified currents (run 031).
-The block's own check (``make ir-drop``: the load window of the workload,
-SRAMs at their specified currents) reads 1.86% on both rails, within the
-block's share; its worst points are a cell of the peak unit at the east edge
-(VDD) and a leaf buffer of the capture unit's tree beside the slice buffers
-(VSS). Release 1.2 read 1.32%, 1.63%, 2.02%, 2.49%, 2.19% and 2.99% in the
-same cases, its VSS figure over the share at the capture tree's SLVT leaf
-buffers, and release 1.1 1.19%, 1.54%, 1.68%, 2.17%, 1.61% and 2.03%. With straps 25 um apart the sign-off read
-2.81% on release 1.0's earlier layout of run 011 (run 019), so the straps
-must not be spaced wider than 12.5 um without a new run.
+landings, within the other 0.5% (3.5 mV). Release 1.6 keeps release 1.5's
+grid. The block's own check (``make ir-drop``, the load window of the
+workload with the SRAMs at the grade's currents) reads the following, each
+within the block's share:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 18 18
+
+   * - Release
+     - SRAM currents (64x256, 256x32, 32x46)
+     - VDD
+     - VSS
+   * - 1.6 (run 039)
+     - 3.53, 1.42 and 0.48 mW
+     - 2.06%
+     - 2.20%
+   * - 1.5 (run 038)
+     - 3.0, 1.2 and 0.4 mW
+     - 2.11%
+     - 2.03%
+
+Under this connection the sign-off's analysis reads 1.54% on release 1.5
+(run 038), and release 1.6's had not finished when these notes were
+written. Release 1.4 read 1.19% on VDD and 1.54% on VSS over the workload
+in the sign-off (run 035). With straps 25 um apart the sign-off read 2.81%
+on release 1.0's earlier layout of run 011 (run 019), so the straps must
+not be spaced wider than 12.5 um without a new run.

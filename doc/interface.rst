@@ -14,7 +14,8 @@ Ports
 -----
 
 There are 477 ports. Every output is driven from a register. Input and
-output delays are those of the specification's timing targets.
+output delays are those of the specification's timing targets, the same
+times in both speed grades.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,8 @@ output delays are those of the specification's timing targets.
      - 1
      - 
      - south
-     - Core clock, 941 ps.
+     - Core clock, 941 ps in the 1.0625 GHz grade and 800 ps in the
+       1.25 GHz grade.
    * - rst_n
      - in
      - 1
@@ -446,7 +448,8 @@ synchronizer in their own clock domain. The logic behind each synchronizer
 uses synchronous resets, so it is cleared on the clock edges while the
 synchronized reset is active.
 
-* rst_n must stay low for at least 32 ns (34 clk cycles) with clk running.
+* rst_n must stay low for at least 32 ns (34 clk cycles at 941 ps, 40 at
+  800 ps) with clk running.
   A core reset clears every core register that has a reset, ends any pass,
   clears STATUS and the result and configuration registers, and drops the
   core's side of the register handshake.
@@ -473,7 +476,8 @@ Modes
      - Clocks
    * - func
      - 0
-     - clk at 941 ps, cfg_clk at 4 ns, asynchronous.
+     - clk at 941 ps (1.0625 GHz grade) or 800 ps (1.25 GHz grade),
+       cfg_clk at 4 ns, asynchronous.
    * - shift
      - 1
      - clk and cfg_clk both at 100 MHz, in phase.
@@ -491,3 +495,10 @@ changes with them: the ports, the register map, the timing of every output
 and the order of events in a pass are those of release 1.4, and so is the
 value that every register holds on every cycle. Only the chains' order of
 flops is new, since it follows the new clock tree.
+
+Release 1.6 is the same block in the 1.25 GHz grade (Lintonite-CDE plan,
+section Speed grades). Its ports, register map and order of events are
+release 1.5's, and no cycle count in this document changes with the grade.
+Only the reset minimums are given in time. The register port assumes no
+ratio between cfg_clk and clk, so in the 1.25 GHz grade, where cfg_clk is
+exactly five clk periods, it behaves as at any other ratio.

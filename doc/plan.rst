@@ -12,10 +12,11 @@ and a programmed scale turns the lag into ps/nm. Firmware loads that figure
 into the bulk filter and arms the estimator again, so each pass measures
 what is left.
 
-The block is hardened flat on ASAP7 at 1.0625 GHz (941 ps). This document is
-the specification: the units, the exact number formats that the reference
-model and the RTL share, the timing of a pass, the clocks, resets and modes,
-and the floorplan. The ports and registers are in the interface document
+The block is hardened flat on ASAP7 in two speed grades from the same RTL,
+1.0625 GHz (941 ps) and 1.25 GHz (800 ps). This document is the
+specification: the units, the exact number formats that the reference model
+and the RTL share, the timing of a pass, the clocks, resets and modes, and
+the floorplan. The ports and registers are in the interface document
 (Lintonite-CDE interface).
 
 Units
@@ -421,11 +422,14 @@ an edge that clears a unit.
 Clocks, gating and modes
 ------------------------
 
-clk has a period of 941 ps with 28 ps of setup and 8 ps of hold uncertainty,
-and cfg_clk 4 ns, asynchronous to clk. Each crossing is bounded by
-set_max_delay, with a written reason, and never cut by clock groups. Timing
-is signed off at SS (0.63 V, 100 C) for setup and hold, at FF for hold, and
-at TT for power, with 5% on-chip variation derates.
+clk has a period of 941 ps in the 1.0625 GHz grade and 800 ps in the
+1.25 GHz grade, with 28 ps of setup and 8 ps of hold uncertainty in both.
+cfg_clk has a period of 4 ns, asynchronous to clk, and the register port
+assumes no ratio between the two. Each crossing, and the release of rst_n,
+is bounded by set_max_delay to one clk period of the grade, with a written
+reason, and never cut by clock groups. Timing is signed off at SS (0.63 V,
+100 C) for setup and hold, at FF for hold, and at TT for power, with 5%
+on-chip variation derates.
 
 The estimator is disarmed most of the time, so its idle power is mostly the
 clock tree. Each unit from capture to sweep control sits behind one coarse
@@ -640,6 +644,57 @@ the correlator's product and sum pipeline. The sweep control's started_any
 and gap_max share an always_ff block with gap_count, which loads on every
 edge, so they stay ungated too.
 
+Speed grades
+------------
+
+The block comes in two speed grades. Both have the same RTL, pipeline,
+ports, pins and outline, so either takes the same place on the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - clk period
+     - Release
+   * - 1.0625 GHz
+     - 941 ps
+     - 1.5
+   * - 1.25 GHz
+     - 800 ps
+     - 1.6
+
+The grades differ in the clock period, in the SRAM supply currents that
+the drop analysis assumes, and in synthesis and layout, which are run for
+the grade's clock. At 1.25 GHz the currents are the 1.0625 GHz figures
+(section Power grid) times 1.25 / 1.0625, rounded up: 3.53 mW for each
+history bank, 1.42 mW for each lag bank and 0.48 mW for each slice buffer.
+Every other limit is the same in both grades. The port budgets are absolute
+times and do not scale with the period, because the abutting FFT runs on
+the same clk.
+
+The pipeline described in this document and every cycle count in it hold
+for both grades. At 800 ps a path keeps +10 ps of setup slack with about
+730 ps of data. Release 1.5's RTL, synthesized for 800 ps and placed on
+release 1.5's floorplan, carries at most 661 ps of data on any path class,
+against 773 to 807 ps for the same classes in release 1.5's own placement
+at 941 ps, where synthesis had no reason to go faster (run 039). No class
+needed a shorter path, so no stage was added. The lag update still takes 5
+cycles at 32 lanes, inside the 14-cycle bound (section Lag update), and
+sweep 0 still starts 4,375 cycles after the first start (section Pass
+time). If a later grade needs a stage in the lag path, it goes between the
+take from the window and the bank read. A stage between the read and the
+write-back would put the write two cycles after the read, which the
+testbench's enable checks fail, and at 64 lanes the write would meet the
+next read of the same single-port bank (design review S3 and K1).
+
+Release 1.6 is laid out on release 1.5's floorplan, macro places, pins and
+grid with the same scripts. Its ECO on the routed database buffers every
+endpoint with less than 10 ps of hold at FF by the flow's extraction,
+which came to three buffers. The margin is wide because the flow read lag
+bank 3's address input at +9.0 ps where the sign-off read +5.9 ps, and one
+of the three buffers now stands in front of that input. The ECO leaves out
+release 1.5's swap of the capture tree's first buffer to LVT (section Clock
+plan).
 
 Resets
 ------
@@ -674,7 +729,8 @@ flight:
   and the port must see that answer fall (2 cfg_clk edges), a total of
   under 4 cfg_clk cycles. 8 cfg_clk cycles (32 ns) cover that twice.
 
-Both resets therefore have a minimum of 32 ns, 34 clk or 8 cfg_clk cycles.
+Both resets therefore have a minimum of 32 ns, which is 8 cfg_clk cycles,
+and 34 clk cycles at 941 ps or 40 at 800 ps.
 The port's record of cfg_req having been low is kept out of its reset, so
 that a request held across a reset is not performed twice.
 
@@ -855,9 +911,10 @@ rails and the macros' M4 pins to M9. Each stack takes tracks on M3 to M7, so
 the M9 straps keep 3 um clear of the history pin edges. Static IR drop must
 stay within 3% on each rail, of which the block takes 2.5% from the top
 level's supply connection down and the top keeps the other 0.5%
-(Lintonite-CDE integration, Supply connection), with the specification's SRAM currents (3.0 mW
-for each history bank, 1.2 mW for each lag bank, 0.4 mW for each slice
-buffer).
+(Lintonite-CDE integration, Supply connection), with the specification's
+SRAM currents. In the 1.0625 GHz grade they are 3.0 mW for each history
+bank, 1.2 mW for each lag bank and 0.4 mW for each slice buffer, and
+section Speed grades gives those of the 1.25 GHz grade.
 
 The grid generator drops a macro stripe's stack wherever its M8 pad would
 come near an M8 strap of the macro grid, of either rail, and even one that it
@@ -954,7 +1011,9 @@ aim of 35 ps. A timing ECO on the routed database gives the first buffer
 below the capture gate the LVT master of its cell (the tree builder makes
 it SLVT), which moves the capture tree 4 ps later at SS: the lead is about
 11 ps, the skew 32.1 ps, and the spectrum's hold at FF, with its buffers in
-place, stays above 6 ps (run 038).
+place, stays above 6 ps (run 038). Release 1.6 builds its tree with the
+same plan and settings for 800 ps, and its ECO leaves the capture tree as
+built (section Speed grades).
 
 Release 1.2 has the same gates and leads on an SLVT tree of BUFx4 to
 BUFx24 (run 028). Release 1.0 and 1.1 have the older plan: the gates in a
@@ -995,3 +1054,6 @@ failing enable checks of the frozen RTL give the reason. As an ECO, the
 change leaves rtl/ and tb/ frozen: it is eco/bank_enables.patch, which make
 applies to a copy of them, and the layout carries it as an ECO on release
 1.3's routed database.
+
+Release 1.6 keeps release 1.5's RTL unchanged and synthesizes it for 800 ps
+(section Speed grades).

@@ -96,3 +96,60 @@ register equal to release 1.5's (``make rtl-equivalence`` proves release
 1.6's netlist equal to release 1.5's register by register, run 039). The
 layout of this netlist is taken to the end below, and the sign-off decides
 whether it holds.
+
+Layout
+------
+
+Flow variant r16 lays out release 1.6's netlist with release 1.5's
+settings: the core size, macro places, pins and grid of release 1.4 and
+1.5 from the same scripts, placement density 0.60, the repairs aiming 10 ps
+above the setup limit, LVT, RVT and SLVT cells with LVT flops, and the
+clock plan of release 1.3 (SLVT upper tree, LVT leaves, the planned leads,
+each fine gate beside its registers). Item by item the paths above gave no
+reason to change them. The worst classes are arithmetic inside one unit
+(the IFFT's twiddle products, the correlator's product sum, the dispersion
+product), whose cells sit together, so neither a lower density nor more
+timing-driven placement would shorten their wires. The repairs reached the
+800 ps with 9.4% SLVT cells, against the specification's 32% and release
+1.5's 5.5%, so the Vt mix was left to the repairs. The clock tree's skew
+and arrival came out inside release 1.5's aims with the same plan. One
+trial was enough: the flow's own final report gives +26.9 ps of setup at SS
+and +8.7 ps of hold at FF, and global route ended with no edge short of
+tracks.
+
+=====================  ==================  ==================
+Figure                 Release 1.5 (r15)   Release 1.6 (r16)
+=====================  ==================  ==================
+Synthesized cells      40,577              42,965
+Cell area, final       11,518 um2 (50%)    11,721 um2 (51%)
+Standard cells placed  43,969              46,239
+Hold buffers           635 and 1 (ECO)     670 and 3 (ECO)
+Clock tree cells       507                 556
+SLVT share             5.5%                9.4%
+=====================  ==================  ==================
+
+Hold repair on the routed layout
+--------------------------------
+
+A first sign-off of r16 (``--only slack,electrical,clocks``) gave +32.0 ps
+of setup at SS but +5.94 ps of hold at FF, at lag bank 3's address input
+``addr_in[5]`` from ``u_lag_accum.bank_addr[29]``. The flow's extraction
+read the same path at +9.02 ps. The sign-off's clock reaches the SRAM's
+clk pin 4.4 ps later (134.5 against 130.1 ps) through the same buffers, and
+the launch only 2.0 ps later.
+
+The ECO of release 1.5 (eco/clock_hold.tcl) buffers every endpoint under an
+aim at FF by the flow's extraction. Release 1.6 runs it as flow variant
+r16eco without release 1.5's swap of the capture tree's buffer, which
+moved to eco/capture_swap.tcl (release 1.5's ECO database came out byte for
+byte again, d7cf3d2e... for 6_1_fill.odb). The aim is 10 ps, the 6 ps
+wanted and the 3.1 ps that the flow read too well here, rounded up. Three
+endpoints were under it, and each got a BUFx2 in RVT::
+
+    hold endpoint u_sweep_ctrl.sweeps_completed[2]$_SDFFE_PP0P_/SI: slack 8.71 ps at FF
+    hold endpoint u_lag_accum.g_bank[3].u_bank.u_macro/addr_in[5]: slack 9.02 ps at FF
+    hold endpoint u_upper_queue.entry[917]$_DFFE_PP_/SI: slack 9.92 ps at FF
+    routing violations after the ECO: 0
+
+The same partial sign-off on r16eco then gave +9.36 ps of hold at FF and
+left setup at +32.0 ps.

@@ -79,7 +79,7 @@ DRIVER_LIBS = --cells ss $(filter $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_%,$(SS
 abstract_check = CDE_PNR="$(CHECK_PNR)" python3 scripts/views/check_abstract.py --lef $(1) \
 	  --lib ss $(2) --lib ff $(VIEWS_DIR)/cde_ff.lib $(DRIVER_LIBS) \
 	  --flat ss $(VIEWS_LOGS)/flat_ss.txt --flat ff $(VIEWS_LOGS)/flat_ff.txt --sdc $(VIEWS_DIR)/cde_func.sdc \
-	  --limits signoff/cde.limits.toml --tolerance $(ABSTRACT_TOLERANCE) --work $(3)
+	  --limits $(LIMITS_FILE) --tolerance $(ABSTRACT_TOLERANCE) --work $(3)
 
 check-abstract:
 	$(call abstract_check,$(VIEWS_DIR)/cde.lef,$(VIEWS_DIR)/cde_ss.lib,$(ABSTRACT_DIR))
