@@ -16,17 +16,35 @@ MUTANT_SOURCES = $(RTL_FILES) rtl/models/cde_sram_model.sv rtl/models/fakeram_32
 MUTANT_LIBS    = $(filter-out $(foreach sram,$(SRAM_NAMES),%/$(sram).lib),$(SS_LIBS))
 
 # scopes that take no LANES
-MUTANT_NO_LANES  = cde_ifft_envelope cde_capture_ifft
+MUTANT_NO_LANES  = cde_ifft_envelope cde_capture_ifft cde_envelope
 MUTANT_PARAMETER = $(if $(filter $(SCOPE),$(MUTANT_NO_LANES)),,-G LANES=$(LANES))
 
+# Inputs held at 0 as in func mode. At the scope of a unit its test_enable
+# stays free unless MUTANT_HELD=test_enable is given, and then its fine gates
+# open only on their own enables, as they do at the top.
 ifeq ($(SCOPE),cde)
 MUTANT_JOB_RESET = "clock: ['clk', 'cfg_clk']" "reset: {rst_n: 0, cfg_rst_n: 0}" "reset_cycles: 40" \
-                   "control_rule: off" "constants: {scan_en: 0}"
+                   "control_rule: off"
+MUTANT_HELD     ?= scan_en
 else
 MUTANT_JOB_RESET = "clock: ['clk']" "reset: {rst: 1}" "reset_cycles: 2"
+MUTANT_HELD     ?=
 endif
+MUTANT_CONSTANTS = $(if $(strip $(MUTANT_HELD)),"constants: {$(subst $() ,: 0$(comma) ,$(strip $(MUTANT_HELD))): 0}")
+
+# What the registers that no reset sets may power up as, the checker's own
+# choice when empty. With coupled, such a register may power up alike in the
+# mutant and the RTL, which weakens the claim.
+MUTANT_UNSET    ?=
+MUTANT_UNSET_KEY = $(if $(MUTANT_UNSET),"unset_registers: $(MUTANT_UNSET)")
+
+# With as_enables a library clock gate may stand for the enable of the flops
+# behind it, which also weakens the claim.
+MUTANT_GATES    ?=
+MUTANT_GATES_KEY = $(if $(MUTANT_GATES),"clock_gates: $(MUTANT_GATES)")
 
 # make mutant-equivalence MUTANT=003_envelope_write_index SCOPE=cde_ifft_envelope
+# make mutant-equivalence MUTANT=027_dispersion_hold SCOPE=cde_sweep_ctrl MUTANT_HELD=test_enable
 .PHONY: mutant-equivalence
 mutant-equivalence:
 	test -f $(MUTANT_PATCH)
@@ -51,7 +69,7 @@ mutant-equivalence:
 	  "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(MUTANT_LIBS),'$(lib)'))]" \
 	  "mode: reset" \
 	  "coarse_cells: true" \
-	  $(MUTANT_JOB_RESET) \
+	  $(MUTANT_JOB_RESET) $(MUTANT_CONSTANTS) $(MUTANT_UNSET_KEY) $(MUTANT_GATES_KEY) \
 	  "hints: ['in/stages']" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: $(MUTANT_WALL_S)" \
