@@ -38,3 +38,5 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 037,flow variant r15 (release 1.5: fine clock gates; trials a to g; g kept),final,23.6,0,4.5,0,,,flow parasitics: standard cells load 16.887 mW (23.208) and idle 0.931 mW (1.023); insertion mean 208.9 ps and skew 37.6 ps at SS; 635 hold buffers; overflow 0; release 1.4 and 1.5 netlists equivalent register by register; bench 14/14; mutants 26/30 and 18/20; sign-off of the working tree: setup +31.0 ps SS; hold +3.6 ps FF; skew 36.1 ps
 038,flow variant r15eco (release 1.5 timing ECO on r15),final,31.0,0,7.9,0,0,,sign-off of the working tree: SIGNOFF PASS cde-r15 31 checks passed (frozen and 16 faults included); skew 32.1 ps and mean arrival 203.0 ps at SS; capture tree first buffer SLVT to LVT and one hold buffer; standard cells load 16.886 mW idle 0.931 mW; every own check passed
 038,release 5680384 (flow variant r15eco),release,31.0,0,7.9,0,0,,SIGNOFF PASS cde-r15: 32 checks passed (frozen; 16 faults; record 22/22); every own check passed; make 180 s; make signoff 3595 s; releases 1.0 to 1.4 rebuilt byte for byte; older configurations faults all caught (15/15/15/15/14); make checks-negative 17 of 18 (rtl-equivalence-negative inconclusive: listed miss)
+039,release 1.5's RTL synthesized and placed at 800 ps (flow variant r16; path classes before any RTL change),place,9.8,0,,,,,worst class at placement with ideal clocks: IFFT stage 2 twiddle multiply +9.8 ps with 649.7 ps of data; no class over 661 ps of data (773 to 807 ps at 941 ps); no RTL change planned
+039,flow variant r16eco (release 1.6: 1.25 GHz grade; release 1.5's RTL on release 1.5's floorplan; hold ECO of 3 buffers),final,32.0,0,9.4,0,0,,sign-off of the working tree: SIGNOFF PASS cde-1g25 31 checks passed (frozen; 15 faults); skew 30.7 ps and mean arrival 208.9 ps at SS; power-split load 20.593 mW idle 1.228 mW; SLVT 9.4%; 670 + 3 hold buffers; make ir-drop 2.06/2.20%; every own check passed once check-abstract read the grade's limits

@@ -19,6 +19,26 @@ cde,sweep_lane_cycles,32768
 cde,synth_cells,40859
 cde,timed_endpoints,32980
 cde,wire_length_um,267095
+cde-1g25,bench_idle_from_ns,362
+cde-1g25,bench_idle_to_ns,2761
+cde-1g25,bench_lanes,32
+cde-1g25,bench_load_from_ns,6328
+cde-1g25,bench_load_to_ns,18615
+cde-1g25,bench_sweep_cycles,1024
+cde-1g25,cell_area_um2,6843.55
+cde-1g25,core_area_um2,21521.4
+cde-1g25,die_area_um2,25499.9
+cde-1g25,excepted_endpoints,283
+cde-1g25,exceptions,15
+cde-1g25,hold_slack_ns,0.009361
+cde-1g25,max_delays_ns,4.8
+cde-1g25,period_ns,0.8
+cde-1g25,power_mw,50.1924
+cde-1g25,setup_slack_ns,0.031974
+cde-1g25,sweep_lane_cycles,32768
+cde-1g25,synth_cells,42955
+cde-1g25,timed_endpoints,33136
+cde-1g25,wire_length_um,285415
 cde-eco,bench_idle_from_ns,415
 cde-eco,bench_idle_to_ns,3237
 cde-eco,bench_lanes,32
