@@ -5,13 +5,93 @@ Each release is a routed layout at LANES 32 with its hand-off views.
 Releases 1.0 to 1.3 lay out the frozen RTL in frozen/rtl, release 1.4 is
 release 1.3's layout after a functional ECO, whose RTL and testbench change
 is eco/bank_enables.patch, applied by make to a copy of the frozen design
-under build/eco_r14, and release 1.5 lays out the RTL in rtl/ afresh.
-``make`` builds release 1.5, and ``make RELEASE=1.4``, ``1.3``, ``1.2``,
-``1.1`` or ``1.0`` (with ``views``, ``signoff`` or ``checks`` after it)
-builds an earlier release's layout and takes its RTL, views, sign-off and
-checks from there. The committed views of release 1.5 are in views/, those
-of releases 1.4 to 1.2 in views/release_1.4/ to views/release_1.2/, and
-those of releases 1.0 and 1.1 in views/release_1.1/.
+under build/eco_r14, release 1.5 lays out the RTL in rtl/ afresh, and
+release 1.6 synthesizes and lays out the same RTL again for the 1.25 GHz
+speed grade. ``make`` builds release 1.6, and ``make RELEASE=1.5``,
+``1.4``, ``1.3``, ``1.2``, ``1.1`` or ``1.0`` (with ``views``, ``signoff``
+or ``checks`` after it) builds an earlier release's layout and takes its
+RTL, views, sign-off and checks from there. The sign-off compares the views
+of release 1.6 with those in views/, those of releases 1.5 to 1.2 with
+views/release_1.5/ to views/release_1.2/, and those of releases 1.0 and
+1.1 with views/release_1.1/.
+
+Release 1.6
+-----------
+
+Release 1.6 is the 1.25 GHz speed grade (800 ps at SS with 5% OCV) beside
+release 1.5, the 1.0625 GHz product. It keeps release 1.5's RTL and
+testbench unchanged. The RTL is synthesized again for 800 ps and laid out
+afresh on release 1.5's floorplan (flow variant r16), with release 1.5's
+outline of 143.532 x 177.660 um, pins and ports, so that either grade takes
+the same place on the chip. Its sign-off is signoff/cde_1g25.toml with
+design.json, whose frozen check starts from release 1.5's final DEF and
+keeps the ports, the pins, their order and the outline. ``make
+rtl-equivalence`` proves its synthesized netlist equal to release 1.5's,
+register by register.
+
+The paths of release 1.5's RTL placed at 800 ps carry at most 661 ps of
+data, under the 730 ps that a path can take at 800 ps with +10 ps to spare,
+so no RTL change was needed (run 039). The routed layout of flow variant r16
+gets a hold ECO of three buffers (flow variant r16eco, eco/clock_hold.tcl
+without release 1.5's capture tree swap). The sign-off of the working tree
+gives SIGNOFF PASS cde-1g25 with 31 checks passed, frozen 4 of 4 and faults
+15 of 15, and every own check passes (run 039). The release run is recorded
+in run 039.
+
+==========================================  ==============  ==============
+Figure                                      Release 1.5     Release 1.6
+==========================================  ==============  ==============
+Setup at SS, func                           +31.0 ps        +32.0 ps
+Hold at FF, func and shift                  +7.9 ps         +9.4 ps
+Mean clock arrival and skew at SS           203.0, 32.1 ps  208.9, 30.7 ps
+Full-load standard-cell power               16.886 mW       20.593 mW
+Idle power and its share of full load       0.931 mW, 5.5%  1.228 mW, 6.0%
+Hold buffers, flow and ECO                  635 and 1       670 and 3
+SLVT share                                  5.5%            9.4%
+Cells synthesized (sign-off) and placed     40,497, 43,969  42,955, 46,239
+IR drop, ``make ir-drop`` VDD and VSS       2.11, 2.03%     2.06, 2.20%
+IR drop in the sign-off                     1.54%           1.76%
+Mutants caught, all and control draws       26/30, 18/20    29/30, 18/20
+==========================================  ==============  ==============
+
+Release 1.5's full-load power scaled to 1.25 GHz is 19.866 mW. The other
+0.727 mW is the clock tree (+0.330 mW, 556 tree cells against 507), the
+logic that the repairs made faster (+0.244 mW, 37,238 cells against
+35,052), the registers (+0.116 mW) and hold buffers (+0.039 mW). By unit,
+registers and their gated clocks, the IFFT rises most beyond the frequency
+(+0.226 mW) and then the correlator (+0.103 mW), the two units that hold
+the worst paths (run 039).
+
+Changed from release 1.5:
+
+* The limits (signoff/cde_1g25.limits.toml) give the core clock a period of
+  0.800 ns (0.941) and the SRAMs supply currents for the drop analysis of
+  3.53, 1.42 and 0.48 mW per 64x256, 256x32 and 32x46 macro (3.0, 1.2 and
+  0.4 mW), which are release 1.5's scaled by 1.25 / 1.0625 and rounded up.
+  Every other limit is release 1.5's, among them the 28 ps setup and 8 ps
+  hold uncertainty.
+* The grade's own aims: setup at SS at least +10 ps in func, hold at FF at
+  least +6 ps in func and shift, 900 hold buffers at most, a mean clock
+  arrival at SS no later than 223.3 ps with a register skew of 35 ps at
+  most, and a full-load standard-cell power of 22.0 mW at most in ``make
+  power-split`` (19.5 mW in release 1.5). The IR drop must stay within
+  2.5% in ``make ir-drop`` and within 3% in the sign-off.
+* design.json gives clk a period of 0.800 ns and adds runs of the resets
+  and control tests at 0.7937 ns. release_1.5/design.json keeps release
+  1.5's.
+* The functional constraints take the core clock period from the
+  environment, which the release's limits set (941 ps by default). The
+  project's own runs, the mutant equivalence and ``make ir-drop`` take the
+  release's period and SRAM currents from its limits file.
+* The synthesized netlist and everything laid out from it. The views of
+  release 1.5 have moved to views/release_1.5/.
+
+Not changed:
+
+* The RTL, the testbench, the ports, the pins, their order and the outline.
+* The specification's other limits: idle power 15% of full load at most,
+  gate coverage 85% at least, SLVT 32% at most, 16 scan chains within 5%,
+  no overflowed edge over the correlator and signals on M1 to M7.
 
 Release 1.5
 -----------
@@ -22,15 +102,31 @@ stand in front of 4,385 of the 7,774 flops in the upper queue, peak unit,
 history unit, sweep control, envelope, IFFT, correlator and lag accumulator
 (run 036 chose the groups, Lintonite-CDE plan, Fine clock gates). Every
 register takes the same value on every edge as in release 1.4, which ``make
-rtl-equivalence`` proves register by register. The block is laid out again
+rtl-equivalence`` proves register by register, and each of the two
+netlists is proved equal to its RTL (run 037). The block is laid out again
 (flow variant r15) on release 1.4's floorplan, macro places, pins and grid,
 with release 1.3's clock plan and each fine gate beside its registers (run
 037), and a timing ECO on the routed database then brings hold at FF and the
 register skew to release 1.5's aims (eco/clock_hold.tcl, flow variant
-r15eco, run 038). Its sign-off is signoff/cde_r15.toml, whose frozen check
-starts from release 1.4's final DEF. The release run is run 038: SIGNOFF
-PASS cde-r15 from a clean checkout of commit 5680384, every own check
-passing, and releases 1.0 to 1.4 rebuilt byte for byte.
+r15eco, run 038). Its sign-off is signoff/cde_r15.toml with
+release_1.5/design.json, whose frozen check starts from release 1.4's final
+DEF. The release run is run 038: SIGNOFF PASS cde-r15 (32 checks) from a
+clean checkout of commit 5680384, every own check passing, and releases 1.0
+to 1.4 rebuilt byte for byte. In that clone ``make`` took 180 s and ``make
+signoff`` 3,595 s, and CI passed on a clean clone in 479 s.
+
+Release 1.5's own aims were hold at FF of +6 ps at least, a register skew
+at SS of 35 ps at most, a mean clock arrival at SS no later than 223.3 ps,
+full-load standard-cell power of 19.5 mW at most and 900 hold buffers at
+most. It meets each of them. The sign-off and the own checks also closed
+function at LANES 32 (and at 16 and 64 lanes in ``make lanes-run``, with
+the 2048-sweep pass), timing in func and shift at SS, TT and FF with 5%
+OCV, the grid, the static drop at the top level's supply connection
+(``make ir-drop`` within the block's 2.5% share), DRC and LVS as the
+sign-off runs them, the hand-off views with the abstract check, and a fault
+for each serious review finding, each caught. The clearing-edge check was
+also seen failing on a history bank, not only on a lag bank (``make
+enable-check-clear-history-negative``).
 
 Changed from release 1.4:
 
@@ -39,21 +135,32 @@ Changed from release 1.4:
   control's start_pipe.
 * Standard-cell power at full load 16.887 mW (23.208) and at idle 0.931 mW
   (1.023), both from ``make power-split`` (run 037); 16.886 and 0.931 mW
-  after the timing ECO (run 038). Over the workload 10.724 mW (14.812).
+  after the timing ECO (run 038). Over the workload 10.724 mW (14.812), and
+  43.24 mW in all in the sign-off (47.33), 32.6 mW of it in the SRAMs
+  (estimate).
 * The netlist, the placement, the clock tree, the routing, the SPEF and the
-  timing models, and the SDC views' reference registers.
+  timing models, and the SDC views' reference registers. 40,497 cells
+  synthesized and 43,969 standard cells placed (44,089).
+* Setup at SS +31.0 ps in func (+28.4) and +4,766 ps in shift (+4,772).
 * The timing ECO (run 038): the first buffer below the spectrum capture gate
   is LVT (SLVT as built), which moves the capture tree 4 ps later at SS, and
   one RVT buffer stands in front of one scan input. Hold at FF is
-  +7.9 ps in the sign-off (release 1.4: +9.4 ps; +3.6 ps before the
-  ECO) and the register skew at SS 32.1 ps (26.3 ps; 36.1 ps before).
+  +7.9 ps in the sign-off in both modes (release 1.4: +9.7 ps in func and
+  +9.4 ps in shift; +3.6 ps before the ECO), hold at SS +24.2 ps (+17.8 ps
+  before), and the register skew at SS 32.1 ps (26.3 ps; 36.1 ps before).
 * Clock arrivals: the mean register arrival from an ideal edge is 166.7 ps
   at SS and 105.7 ps at FF (155.2 and 98.6), so a top balanced to release
   1.4 must clock the FFT about 11 ps later at SS (Lintonite-CDE integration,
-  Clocking). The spectrum registers lead the mean by about 11 ps, and the
-  spectrum's hold at FF behind the budget's driver is 8.5 ps (15.1 ps).
+  Clocking). The spectrum registers lead the mean by about 11 ps, not the
+  20 ps planned, and the spectrum's hold at FF behind the budget's driver
+  is 8.5 ps (15.1 ps). The insertion delay that the sign-off measures is
+  203.0 ps at SS (197.0), with a clock pin slew at TT of 35.7 ps.
 * 635 hold buffers from the flow and one from the ECO (686), 5.5% SLVT
   (5.4%).
+* ``make ir-drop`` reads 2.11% on VDD and 2.03% on VSS (1.86% on both), and
+  the sign-off's drop is 1.54%.
+* Mutants: 26 of 30 caught in the draw of all modules (27 of 30), 18 of 20
+  in the control draw (18 of 20).
 * Two layout settings for the new placement: the history banks' pin escape
   keeps 4.5 um (3.0 um), and the spectrum registers lead by 20 ps (15 ps).
 
@@ -62,6 +169,47 @@ Not changed:
 * The ports, the pins, their order, the outline, the macro places and the
   grid (frozen check). The LEF is byte for byte release 1.4's.
 * The pass results, the model, the testbench and the interface's registers.
+* Clock-gate coverage 97.0%.
+
+Open at release 1.5, with the reasons:
+
+* Hold at FF (+7.9 ps) is 1.5 to 1.8 ps under release 1.4's on the spectrum
+  inputs, because the timing ECO moved the capture tree later to bring the
+  skew under 35 ps.
+* ``make rtl-equivalence-negative`` fails. On the copy with a narrowed
+  sweep start gate the equivalence with release 1.4 ends inconclusive
+  (exit 2), not with the difference found (exit 1) that the test wants,
+  though its diagnosis names the start pipe registers and the gate. It
+  found the difference when it was written (run 037), and why the verdict
+  changed was not traced (run 038).
+* In the abstract check the status outputs' clock-to-output with ideal
+  inputs at SS is 0.5 ps later in the model than in flat timing, against a
+  tolerance of 1 ps. The offset is constant over the model's load and slew
+  points, and its source inside the timing model writer was not found.
+* The insertion delay on clk is later than in release 1.4 (above), because
+  4,385 registers sit behind a fine gate and the tree builder balances the
+  free branches to that depth. It stays under release 1.1's 223.3 ps.
+* Six mutants survive the sign-off's draw (3, 15, 23, 29, 103 and 106),
+  and none changes anything that its 32-lane testbench can see. 15, 103
+  and 106 change only macro enables and fail ``make enable-check``, 3 and
+  29 change only what a closed fine gate hides, and 23 changes a register
+  that nothing reads while it differs. The sign-off's own proof cannot
+  model the envelope's slice buffer now that each word has its own gated
+  clock, so 23 and 29, which it proved equivalent in release 1.4, count as
+  survivors. Release 1.4's mutant 11 is no longer drawn, and its patch is
+  no longer caught at 16 lanes, since the peak unit's gate hides it
+  (Testbench, Surviving mutants).
+* A fine gate's enable stuck at 1 changes only power, and no own check
+  fails on it. ``make power-split`` and the activity monitors with the
+  gates' open shares (``make group-activity-holding GROUP_GATES=1``,
+  ``make group-activity-pipeline GROUP_ARGS=--gates``) show it as a figure.
+* The sign-off cannot build its mutants with the testbench at 16 or 64
+  lanes (a 'tool:' row in signoff/pending), so ``make lanes-run`` runs
+  those lanes.
+* The clearing-edge check has failed on a history bank only at an arm after
+  a stop in the frozen RTL's control run, where the stale-access check
+  fails too, and only at the simulator's default seed. No run put a history
+  bank access on the edge of an ARM with ABORT during a pass.
 
 Release 1.4
 -----------
@@ -268,3 +416,83 @@ Release 1.0
 
 Release 1.0 is commit 29aa3d7, signed off by run 022 (SIGNOFF PASS, every
 own check passed). Its layout is that of run 016.
+
+Repository
+----------
+
+=================  ==========================================================
+Folder             Contents
+=================  ==========================================================
+doc/               The plan (the specification), the interface, the design
+                   review table, the project's own checks, the integration
+                   notes and these release notes.
+rtl/               The RTL of releases 1.5 and 1.6, one module per file.
+                   rtl/models/ holds the SRAM models for simulation.
+release_1.5/       Release 1.5's design.json, with the 1.0625 GHz clock.
+                   design.json at the top is release 1.6's.
+frozen/            The frozen design of releases 1.0 to 1.3, from which
+                   release 1.4's ECO is still made: its RTL, testbench,
+                   mutant joins and design.json.
+model/             The bit-exact reference model. tests/cases/ holds the
+                   test cases that it writes.
+tb/                The top-level testbench of releases 1.4 to 1.6 and its
+                   runs.
+constraints/       The SDC of each mode (func, shift).
+flow/              Layout settings and hooks, by stage.
+eco/               The ECOs on a routed database: the supply ECO of release
+                   1.1, the bank enable ECO of release 1.4 with its RTL
+                   and testbench change (bank_enables.patch), and release
+                   1.5's timing ECO (clock_hold.tcl), with the procedures
+                   that the last two share (eco_procs.tcl).
+scripts/           The project's own checks and layout pictures.
+signoff/           The sign-off configurations (cde_1g25.toml for release
+                   1.6, cde_r15.toml for 1.5, cde_r14.toml for 1.4,
+                   cde_r13.toml for 1.3, cde_r12.toml for 1.2, cde_eco.toml
+                   for 1.1, cde.toml for 1.0), the locked limits of each
+                   grade (cde_1g25.limits.toml and cde.limits.toml) and the
+                   pending list.
+views/             The committed hand-off views, by release.
+runs/              Run records and the table of runs.
+tools/             Everything that names the synthesis, layout, simulation and
+                   equivalence tools, and their versions.
+=================  ==========================================================
+
+Builds and checks
+-----------------
+
+``make ci`` runs the model's self-tests and cases, the sign-off of the
+sources (lock, design, testbench, coverage, mutants), the testbench at 16
+and 64 lanes with the enable checks and their negative tests on the frozen
+RTL, synthesis and layout of release 1.6 through global placement with
+the scan stitch, the floorplan check and its negative test, the equivalence
+of the placed netlist with the RTL and of release 1.6's synthesized netlist
+with release 1.5's, register by register, and the sign-off's early check of
+the constraints on the placed design. For release 1.5 it took about 8
+minutes on a clean clone at 8 threads.
+
+``make`` builds release 1.6's layout to the merged GDS, and ``make
+RELEASE=1.5`` release 1.5's with its timing ECO (flow variant r15, then
+r15eco). ``make signoff`` then builds the hand-off views, runs the whole
+sign-off, which compares the views with the committed copies, and runs the
+project's own checks. The frozen check of releases 1.1 to 1.6 starts from
+the final DEF of the release before it, so that layout is built too (for
+release 1.5, release 1.3's layout and release 1.4's ECO). ``make checks``
+runs scan shift, reset, SLVT share, gate coverage, power ratio, clock
+report, overflow, routed layers, IR drop at the supply connection, the long
+run, the runs at 16 and 64 lanes, the enable checks and the abstract check,
+and for release 1.5 the equivalence with release 1.4 (Lintonite-CDE own
+checks). ``make checks-negative`` shows each own check failing on a bad
+input, except ``rtl-equivalence-negative`` for release 1.5 (above). The
+block is one level, so flat timing across a hierarchy does not apply.
+
+``make power-split`` splits the standard-cell power by class, by unit and,
+for the clock network, by gate and by where its power goes, and ``make
+clock-power`` estimates a tree's clock network power before it can be
+simulated. ``make group-activity-holding`` and ``make
+group-activity-pipeline`` measure how often each register group loads and
+changes over the workload's load window (run 036).
+
+``make RELEASE=1.4``, ``1.3``, ``1.2``, ``1.1`` and ``1.0`` rebuild the
+earlier releases' routed databases byte for byte, release 1.4 as the ECO on
+release 1.3's database and the others from the frozen RTL in frozen/ (run
+038, from a clean clone).

@@ -114,8 +114,8 @@ timing-driven placement would shorten their wires. The repairs reached the
 1.5's 5.5%, so the Vt mix was left to the repairs. The clock tree's skew
 and arrival came out inside release 1.5's aims with the same plan. One
 trial was enough: the flow's own final report gives +26.9 ps of setup at SS
-and +8.7 ps of hold at FF, and global route ended with no edge short of
-tracks.
+and +8.7 ps of hold at FF, and ``make overflow-check`` finds no overflowed
+gcell edge over the correlator or anywhere in the core.
 
 =====================  ==================  ==================
 Figure                 Release 1.5 (r15)   Release 1.6 (r16)
@@ -153,3 +153,111 @@ endpoints were under it, and each got a BUFx2 in RVT::
 
 The same partial sign-off on r16eco then gave +9.36 ps of hold at FF and
 left setup at +32.0 ps.
+
+Sign-off of the working tree
+----------------------------
+
+``signoff run signoff/cde_1g25.toml --record -j 4`` on the working tree of
+commit 20f9156 (r16eco and its views) gave, in about 2,610 s:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 113 s
+   PASS  slack        45 of 45 items passed, 444 s
+   PASS  clocks       16 of 16 items passed, 887 s
+   PASS  bench        16 of 16 items passed, 1005 s
+   PASS  ir           2 of 2 items passed, 1209 s
+   PASS  mutants      2 of 2 items passed, 1946 s
+   PASS  faults       15 of 15 items passed, 658 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cde-1g25: 31 passed; not applicable: antenna, levels, record
+
+The bench's 16 runs include resets seed 31 and control seed 32 at
+0.7937 ns. The faults check found every fault, among them those that name a
+run such as ``test=workload,seed=1``, so the runs kept their names with the
+period taken from the design file. The frozen check against release 1.5's
+final DEF keeps the ports, pins, their order and the outline, and the LEF
+that ``make views`` wrote is byte for byte release 1.5's.
+
+The sign-off's mutant draw on this RTL scored 29 of 30 (two proved
+equivalent, mutant 3 set aside by its rule) and 18 of 20. Release 1.5 had
+26 of 30 and 18 of 20 on the same RTL, when the sign-off's proof did not
+run. The survivors are 15, 103 and 106, none new (Testbench, Surviving
+mutants).
+
+``make checks`` on the same tree passed every check but check-abstract,
+which timed release 1.6's models against release 1.5's limits and so at
+941 ps, 141 ps off on every input. It now reads the release's limits and
+passes, every arc within its tolerance (the status outputs at SS within
+0.51 ps of 1 ps, the driven spectrum inputs within 6.11 ps of 10 ps).
+
+Targets
+-------
+
+=====================================  ===========  ===============  ===============
+Target                                 Aim          Release 1.5      Release 1.6
+                                                    (run 038)        (run 039)
+=====================================  ===========  ===============  ===============
+Setup at SS, func                      +10 ps       +31.0 ps         +32.0 ps
+Hold at FF, func and shift             +6 ps        +7.9 ps          +9.9, +9.4 ps
+Hold buffers                           900          635 and 1        670 and 3
+Mean clock arrival at SS               223.3 ps     203.0 ps         208.9 ps
+Register skew at SS                    35 ps        32.1 ps          30.7 ps
+Full-load standard-cell power          22.0 mW      16.886 mW        20.593 mW
+Idle over full load                    15%          5.5%             6.0%
+Gate coverage                          85%          97.0%            97.0%
+IR drop, ``make ir-drop``              2.5%         2.11, 2.03%      2.06, 2.20%
+IR drop, sign-off                      3%           1.54%            1.76%
+SLVT share                             32%          5.5%             9.4%
+Cells synthesized (sign-off)           100,000      40,497           42,955
+Standard cells placed                               43,969           46,239
+Utilization, start and final                        46%, 50%         46%, 51%
+Scan chains                            16 in 5%     484 to 485       484 to 485
+Overflow over the correlator           0            0                0
+Signal layers                          M1 to M7     M2 to M7         M2 to M7
+=====================================  ===========  ===============  ===============
+
+Every fine gate is open in shift (``make scan-shift`` shifts all 16 chains
+through the routed netlist). ``make ir-drop`` at the grade's SRAM currents
+stays within the block's share with release 1.5's grid, so the grid was
+not strengthened.
+
+Power by class at full load, against release 1.5's scaled by 1.25 / 1.0625
+(``make power-split`` on r16eco):
+
+==============  ===========  ==========  ===========  ======
+Class           Release 1.5  Scaled      Release 1.6  Beyond
+==============  ===========  ==========  ===========  ======
+clock network   3.161        3.719       4.049        +0.330
+registers       8.005        9.418       9.534        +0.116
+hold buffers    0.192        0.226       0.265        +0.039
+other logic     5.527        6.502       6.746        +0.244
+total           16.886       19.866      20.593       +0.727
+==============  ===========  ==========  ===========  ======
+
+The clock tree has 556 cells against 507 and the other logic 37,238
+against 35,052, both from the repairs at 800 ps. By unit (registers and
+their gated clocks) the IFFT rises 0.226 mW beyond the frequency and the
+correlator 0.103 mW, the two units with the worst paths, and the tree
+above the units' gates 0.128 mW. No other unit moves by more than 0.05 mW.
+
+Tests at 800 ps
+---------------
+
+With the grade's period from its limits: ``make lanes-run`` (five runs
+each at 16 and 64 lanes), ``make enable-check`` (nine runs), ``make
+long-run`` (2048 sweeps, PASS_CYCLES 2,101,641, SWEEP_FIRST 4,482, the
+first start 107 cycles after the arm) and ``make gate-share`` (78 gates)
+passed. ``make rtl-equivalence`` proves release 1.6's netlist equal to
+release 1.5's register by register, and ``make rtl-equivalence-negative``
+finds the narrowed start gate again (tools/README.rst, Equivalence).
+
+Not run or left open
+--------------------
+
+* No stage was retimed, so the fault of a retimed stage one cycle late has
+  nothing to plant in, and none was added.
+* Only the two runs at 0.7937 ns step cfg_clk's phase against clk. The
+  project's own runs at 800 ps see one phase.
+* ``make gate-share`` reads a holding gate's enable net, so a gate whose
+  enable pin alone is tied high passes for 59 of the 78 gates.
