@@ -15,9 +15,12 @@ ifeq ($(RELEASE),1.6)
 # its netlist against release 1.5's.
 RTL_EQ_GOLDEN    ?= $(SYNTH_DIR_1_5)/cde.v
 RTL_EQ_CANDIDATE ?= $(SYNTH_DIR_1_6)/cde.v
+RTL_EQ_REFERENCE  = $(RTL_FILES_1_5)
 else
 RTL_EQ_GOLDEN    ?= $(SYNTH_DIR_1_4)/cde.v
 RTL_EQ_CANDIDATE ?= $(SYNTH_DIR_1_5)/cde.v
+RTL_EQ_REFERENCE  = $(RTL_FILES_1_4)
+RTL_EQ_SOURCE     = $(ECO_SOURCE)/design.json
 endif
 
 # Release 1.5 packs three of release 1.4's arrays into vectors, and synthesis
@@ -31,10 +34,11 @@ RTL_EQ_RENAME = BEGIN { %width = qw($(RTL_EQ_PACKED)) } \
   s/\\([\w.]+)\[(\d+)\]\[(\d+)\]/exists $$width{$$1} ? "\\$$1\[" . ($$2 * $$width{$$1} + $$3) . "]" : $$&/ge
 
 .PHONY: rtl-equivalence
-rtl-equivalence: $(RTL_EQ_GOLDEN) $(RTL_EQ_CANDIDATE)
+# The reference, written from the golden netlist's RTL, gives the SRAM boxes.
+rtl-equivalence: $(RTL_EQ_GOLDEN) $(RTL_EQ_CANDIDATE) $(RTL_EQ_SOURCE)
 	rm -rf $(RTL_EQ_DIR) && mkdir -p $(RTL_EQ_DIR)/in
 	$(GATESYN) ref --top cde -G LANES=$(LANES) $(foreach lib,$(SS_LIBS),--lib $(lib)) \
-	  -o $(RTL_EQ_DIR)/in/ref.v --findings $(RTL_EQ_DIR)/in/ref.findings $(RTL_FILES_1_4) \
+	  -o $(RTL_EQ_DIR)/in/ref.v --findings $(RTL_EQ_DIR)/in/ref.findings $(RTL_EQ_REFERENCE) \
 	  > $(RTL_EQ_DIR)/ref.log 2>&1 || (tail $(RTL_EQ_DIR)/ref.log; false)
 	perl -pe '$(RTL_EQ_RENAME)' $(RTL_EQ_GOLDEN) > $(RTL_EQ_DIR)/in/golden.v
 	cp $(RTL_EQ_CANDIDATE) $(RTL_EQ_DIR)/in/net.v
