@@ -35,8 +35,10 @@ so no RTL change was needed (run 039). The routed layout of flow variant r16
 gets a hold ECO of three buffers (flow variant r16eco, eco/clock_hold.tcl
 without release 1.5's capture tree swap). The sign-off of the working tree
 gives SIGNOFF PASS cde-1g25 with 31 checks passed, frozen 4 of 4 and faults
-15 of 15, and every own check passes (run 039). The release run is recorded
-in run 039.
+15 of 15, and every own check passes (run 039). The release run is run 039:
+SIGNOFF PASS cde-1g25 from a clean checkout of commit 59dac49, every own
+check passing (``make`` 161 s, ``make signoff`` 3,698 s), and releases 1.0
+to 1.5 rebuilt byte for byte.
 
 ==========================================  ==============  ==============
 Figure                                      Release 1.5     Release 1.6

@@ -252,6 +252,70 @@ passed. ``make rtl-equivalence`` proves release 1.6's netlist equal to
 release 1.5's register by register, and ``make rtl-equivalence-negative``
 finds the narrowed start gate again (tools/README.rst, Equivalence).
 
+Release run
+-----------
+
+The first release run cloned commit 38cb589 into an empty folder (build/
+empty, 63 GB free, nothing else writing to the disk). ``make`` took 165 s
+and rebuilt release 1.6's netlist and r16 and r16eco databases byte for
+byte as in the working tree. ``make signoff`` gave SIGNOFF PASS cde-1g25 (31
+checks passed, record 22 of 22, faults 15 of 15, lock not applicable since
+the clone has no shared lock folder beside it), but its ``make checks``
+failed on rtl-equivalence::
+
+    ERROR: [SV-001] cannot read build/eco_r14/rtl/cde_sync.sv
+    checks failed: rtl-equivalence
+
+The job wrote its reference from release 1.4's patched copy of the RTL,
+which only release 1.4's and 1.5's builds make, and in the working tree the
+copy was left from earlier runs. For release 1.6 the reference now comes
+from release 1.5's RTL, whose netlist is the golden one (commit 59dac49),
+and the release 1.5 job asks for the copy. Every other own check passed.
+In the same clone ``make layout RELEASE=1.4`` to ``1.0`` rebuilt each
+earlier routed database byte for byte (table below).
+
+The second release run cloned commit 59dac49 the same way (47 GB free).
+``make`` exited 0 in 161 s, and ``make signoff`` exited 0 in 3,698 s with
+the same databases byte for byte (table below):
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  frozen       4 of 4 items passed, 100 s
+   PASS  bench        16 of 16 items passed, 983 s
+   PASS  faults       15 of 15 items passed, 616 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cde-1g25: 31 passed; not applicable: lock, antenna, levels
+   all checks passed
+
+The lock check ran and passed in the sign-off of the working tree (3 of 3).
+This is release 1.6's release run. Later commits change only records and
+documents.
+
+=================================  ================================================================
+File                               sha256
+=================================  ================================================================
+synth/cde.v (releases 1.0-1.3)     8e4de1dc204cb6dbc6ce06e7de29768bcb29a5f8e1e20c74afe1cc56dec1e711
+base/6_final.odb (release 1.0)     d075610bb89401a30d395d46a69c7b2f28cbe0eb283d3c8db499e76245ca10c1
+base/6_final.def (release 1.0)     8b1e45592269bc7b10334b443ee83b88d3fcce5fd57c09c9d6f7d061aa9c584f
+eco/6_final.odb (release 1.1)      9c10393178a6a1435f8cd92c5bdb2dba3d2d36adf8362fba227a01d5e31e3b26
+eco/6_final.def (release 1.1)      703f135d7470396a8d81b90a6e934874f4b486424ee499ba405f544908fd7bac
+r12/6_final.odb (release 1.2)      f6291fc16ecf4abfe95ed29ec70bc0d8ac7955b61dde0a673d83f2e385ec11de
+r12/6_final.def (release 1.2)      08e5208ea36945f8e4199d106b72582aa58b736bbde8b102a268af069ef8af36
+r13/6_final.odb (release 1.3)      af294e2a5815d1017333a9855211911303996fd80b5c2d66865773e21cbd2797
+r13/6_final.def (release 1.3)      b45a63a57d71db1481259a0c4164f2b346fb563d6ce3566f3459e89bcfd881ca
+r14/6_final.odb (release 1.4)      2a92fc86fb28fe6e533cad4c840b7e0d1dea0543ba04abf692f82b8b81abbdba
+r14/6_final.def (release 1.4)      50a013a5fa197b1a32c25656028e5cc8e1f69d475b2a98ad9243379761c5ce8e
+synth_r15/cde.v (release 1.5)      eb30f7b14effe67c96ff00f789daca2e93167984cbcbc9cb0efd6647090467f3
+r15eco/6_final.odb (release 1.5)   b27d8f8c056c529ca1457a3444dd72221618ff678d37d807dc5bce93e2aebae5
+r15eco/6_final.def (release 1.5)   4dac246bef30b082a33597e4c9c6039466efb90db85250e66fe750454423058c
+synth_r16/cde.v (release 1.6)      b88e96d89c0d70fb8d67c77316ac0e497b1a781742eb1773715f88a85233873a
+r16eco/6_final.odb (release 1.6)   19dba48499c2c44266d76f836b4242ed5affc2d17538fbf13a790d5b63d3a4eb
+r16eco/6_final.def (release 1.6)   e41fd48d273dbd678157847b2989aef26307b4e031aff16227ac1b6a4ebf1fee
+=================================  ================================================================
+
+Releases 1.0 to 1.5 came out as recorded in runs 035 and 038.
+
 Not run or left open
 --------------------
 

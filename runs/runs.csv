@@ -40,3 +40,4 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 038,release 5680384 (flow variant r15eco),release,31.0,0,7.9,0,0,,SIGNOFF PASS cde-r15: 32 checks passed (frozen; 16 faults; record 22/22); every own check passed; make 180 s; make signoff 3595 s; releases 1.0 to 1.4 rebuilt byte for byte; older configurations faults all caught (15/15/15/15/14); make checks-negative 17 of 18 (rtl-equivalence-negative inconclusive: listed miss)
 039,release 1.5's RTL synthesized and placed at 800 ps (flow variant r16; path classes before any RTL change),place,9.8,0,,,,,worst class at placement with ideal clocks: IFFT stage 2 twiddle multiply +9.8 ps with 649.7 ps of data; no class over 661 ps of data (773 to 807 ps at 941 ps); no RTL change planned
 039,flow variant r16eco (release 1.6: 1.25 GHz grade; release 1.5's RTL on release 1.5's floorplan; hold ECO of 3 buffers),final,32.0,0,9.4,0,0,,sign-off of the working tree: SIGNOFF PASS cde-1g25 31 checks passed (frozen; 15 faults); skew 30.7 ps and mean arrival 208.9 ps at SS; power-split load 20.593 mW idle 1.228 mW; SLVT 9.4%; 670 + 3 hold buffers; make ir-drop 2.06/2.20%; every own check passed once check-abstract read the grade's limits
+039,release 59dac49 (flow variant r16eco),release,32.0,0,9.4,0,0,,SIGNOFF PASS cde-1g25: 31 checks passed (frozen; 15 faults; record 22/22; lock not applicable in the clone); every own check passed; make 161 s; make signoff 3698 s; releases 1.0 to 1.5 rebuilt byte for byte (first release run of 38cb589 failed make checks on rtl-equivalence: reference read a copy only release 1.4 builds; fixed in 59dac49)
