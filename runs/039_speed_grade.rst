@@ -252,6 +252,13 @@ passed. ``make rtl-equivalence`` proves release 1.6's netlist equal to
 release 1.5's register by register, and ``make rtl-equivalence-negative``
 finds the narrowed start gate again (tools/README.rst, Equivalence).
 
+The register port's coverage from the two runs at 0.7937 ns alone came from
+the sign-off's coverage check on a scratch copy of the design file that
+lists only those runs (``--only coverage``, not committed): 774 of 778 lines
+(99.5%), with no line of cde_cfg_port.sv, cde_sync.sv or cde_reset_sync.sv
+uncovered. The four lines left are the capture and register file's error
+branches, which the whole bench covers.
+
 Release run
 -----------
 

@@ -97,6 +97,9 @@ enable-check-negative: $(RELEASE_SOURCE)
 	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=workload:1 \
 	  CHECKS_DIR=$(NEGATIVE_DIR)/enables/checks RTL_FILES="$(patsubst $(RTL_DIR)/%,$(NEGATIVE_DIR)/enables/rtl/%,$(RTL_FILES))",$(NEGATIVE_DIR)/enable_check.log,^FAIL bench_run .*macro enables)
 
+# The negatives below run the frozen RTL of release 1.3 at its own clock.
+FROZEN_PERIOD_NS := $(shell python3 scripts/limits.py signoff/cde.limits.toml period_ns)
+
 # The frozen RTL of release 1.3 leaves a bank access set up when a pass
 # stops (design review C8), and under release 1.4's testbench its lag bank
 # run, whose stops restart at LAG_VALUE reads, must fail on that access.
@@ -106,7 +109,7 @@ NEGATIVE_TARGETS += enable-check-stale-negative
 enable-check-stale-negative:
 	rm -rf $(NEGATIVE_DIR)/stale && mkdir -p $(NEGATIVE_DIR)/stale
 	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=lag_banks:10 \
-	  CHECKS_DIR=$(NEGATIVE_DIR)/stale/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=tb,$(NEGATIVE_DIR)/enable_check_stale.log,^FAIL bench_run .*set up before its clock stopped)
+	  CHECKS_DIR=$(NEGATIVE_DIR)/stale/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=tb CLK_PERIOD_NS=$(FROZEN_PERIOD_NS),$(NEGATIVE_DIR)/enable_check_stale.log,^FAIL bench_run .*set up before its clock stopped)
 
 # The frozen RTL can perform a bank access on the edge that ends the cycle
 # of pass_clear, at an arm after a stop and at an ARM with ABORT in
@@ -118,7 +121,7 @@ NEGATIVE_TARGETS += enable-check-clear-negative
 enable-check-clear-negative:
 	rm -rf $(NEGATIVE_DIR)/clear && mkdir -p $(NEGATIVE_DIR)/clear
 	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=control:6 \
-	  CHECKS_DIR=$(NEGATIVE_DIR)/clear/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=tb,$(NEGATIVE_DIR)/enable_check_clear.log,^FAIL bench_run .*on the edge that clears the unit)
+	  CHECKS_DIR=$(NEGATIVE_DIR)/clear/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=tb CLK_PERIOD_NS=$(FROZEN_PERIOD_NS),$(NEGATIVE_DIR)/enable_check_clear.log,^FAIL bench_run .*on the edge that clears the unit)
 
 # The frozen history unit keeps a bank access set up across an ABORT, and
 # the next arm performs it on the edge that clears the unit. In the control
@@ -129,4 +132,4 @@ NEGATIVE_TARGETS += enable-check-clear-history-negative
 enable-check-clear-history-negative:
 	rm -rf $(NEGATIVE_DIR)/clear_history && mkdir -p $(NEGATIVE_DIR)/clear_history
 	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=control:6 \
-	  CHECKS_DIR=$(NEGATIVE_DIR)/clear_history/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=tb,$(NEGATIVE_DIR)/enable_check_clear_history.log,^FAIL bench_run .*(even|odd) history bank (read|written) at address [0-9]+ on the edge that clears the unit)
+	  CHECKS_DIR=$(NEGATIVE_DIR)/clear_history/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=tb CLK_PERIOD_NS=$(FROZEN_PERIOD_NS),$(NEGATIVE_DIR)/enable_check_clear_history.log,^FAIL bench_run .*(even|odd) history bank (read|written) at address [0-9]+ on the edge that clears the unit)
