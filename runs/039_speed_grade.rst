@@ -296,8 +296,13 @@ the same databases byte for byte (table below):
    all checks passed
 
 The lock check ran and passed in the sign-off of the working tree (3 of 3).
-This is release 1.6's release run. Later commits change only records and
-documents.
+This is release 1.6's release run. Later commits change only records,
+documents and the frozen-RTL negatives of CI. CI (``.ci/run`` with an empty
+HOME) failed on a clean clone of 59dac49 in enable-check-clear-history-negative,
+because the frozen RTL of release 1.3 ran at the grade's 800 ps, where its
+control run no longer puts a history bank access on the clearing edge. The
+three negatives on the frozen RTL now run it at its own 941 ps (commit
+75b89a8), and CI passed on a clean clone of 75b89a8 in 496 s.
 
 =================================  ================================================================
 File                               sha256
