@@ -1,6 +1,7 @@
 # Synthesis, place and route, simulation and equivalence: the commands and
 # their rules. The top Makefile sets FLOW_DIR, RTL_FILES, RTL_FILES_1_3,
-# RTL_FILES_1_4, RTL_FILES_1_5, RTL_FILES_1_6, LANES and THREADS.
+# RTL_FILES_1_4, RTL_FILES_1_5, RTL_FILES_1_6, RTL_FILES_2_0, LANES and
+# THREADS.
 
 GATESYN ?= gatesyn
 LAYPNR  ?= /usr/local/bin/laypnr
@@ -23,41 +24,47 @@ SS_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_2
 # (RTL_FILES_1_4) the netlist that its ECO is proved against, that of
 # release 1.5 (RTL_FILES_1_5) the netlist of flow variant r15, and that of
 # release 1.6 (RTL_FILES_1_6) the netlist of flow variant r16, synthesized
-# for the speed grade's clock. SYNTH_NETLIST is the release's own.
+# for the speed grade's clock, and that of release 2.0 (RTL_FILES_2_0, the
+# 64-lane copy) the netlist of flow variant r20. SYNTH_NETLIST is the
+# release's own.
 
 SYNTH_DIR_1_3     = $(FLOW_DIR)/synth
 SYNTH_DIR_1_4     = $(FLOW_DIR)/synth_r14
 SYNTH_DIR_1_5     = $(FLOW_DIR)/synth_r15
 SYNTH_DIR_1_6     = $(FLOW_DIR)/synth_r16
+SYNTH_DIR_2_0     = $(FLOW_DIR)/synth_r20
 SYNTH_NETLIST_1_4 = $(SYNTH_DIR_1_4)/cde.v
-SYNTH_DIR         = $(if $(filter 1.6,$(RELEASE)),$(SYNTH_DIR_1_6),$(if $(filter 1.5,$(RELEASE)),$(SYNTH_DIR_1_5),$(if $(filter 1.4,$(RELEASE)),$(SYNTH_DIR_1_4),$(SYNTH_DIR_1_3))))
+SYNTH_DIR         = $(if $(filter 2.0,$(RELEASE)),$(SYNTH_DIR_2_0),$(if $(filter 1.6,$(RELEASE)),$(SYNTH_DIR_1_6),$(if $(filter 1.5,$(RELEASE)),$(SYNTH_DIR_1_5),$(if $(filter 1.4,$(RELEASE)),$(SYNTH_DIR_1_4),$(SYNTH_DIR_1_3)))))
 SYNTH_NETLIST     = $(SYNTH_DIR)/cde.v
-layout_netlist    = $(if $(filter r16 r16eco,$(1)),$(SYNTH_DIR_1_6),$(if $(filter r15 r15eco,$(1)),$(SYNTH_DIR_1_5),$(SYNTH_DIR_1_3)))/cde.v
+layout_netlist    = $(if $(filter r20 r20eco,$(1)),$(SYNTH_DIR_2_0),$(if $(filter r16 r16eco,$(1)),$(SYNTH_DIR_1_6),$(if $(filter r15 r15eco,$(1)),$(SYNTH_DIR_1_5),$(SYNTH_DIR_1_3))))/cde.v
 
 # the core clock in ps of releases 1.0 to 1.5 and of the speed grade, which
 # the constraints take from CDE_CLK_PERIOD
 CLK_PERIOD_PS_1_5 := $(shell python3 scripts/limits.py signoff/cde.limits.toml period_ps)
 CLK_PERIOD_PS_1_6 := $(shell python3 scripts/limits.py signoff/cde_1g25.limits.toml period_ps)
+CLK_PERIOD_PS_2_0 := $(shell python3 scripts/limits.py signoff/cde_l64.limits.toml period_ps)
 
-# $(1) the folder, $(2) the RTL, $(3) the core clock period in ps
+# $(1) the folder, $(2) the RTL, $(3) the core clock period in ps, $(4) the lanes
 define synth_rule
 $(1)/cde.v: tools/synth.tcl constraints/cde_func.sdc $(2)
 	mkdir -p $(1)
-	CDE_CLK_PERIOD=$(3) $(GATESYN) tools/synth.tcl $(1) $(LANES) constraints/cde_func.sdc $(THREADS) $(2) \
+	CDE_CLK_PERIOD=$(3) $(GATESYN) tools/synth.tcl $(1) $(4) constraints/cde_func.sdc $(THREADS) $(2) \
 	  > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
 	grep -E "FLOW-040|PROOF-001" $(1)/synth.log
 endef
 
-$(eval $(call synth_rule,$(SYNTH_DIR_1_3),$(RTL_FILES_1_3),$(CLK_PERIOD_PS_1_5)))
-$(eval $(call synth_rule,$(SYNTH_DIR_1_4),$(RTL_FILES_1_4),$(CLK_PERIOD_PS_1_5)))
-$(eval $(call synth_rule,$(SYNTH_DIR_1_5),$(RTL_FILES_1_5),$(CLK_PERIOD_PS_1_5)))
-$(eval $(call synth_rule,$(SYNTH_DIR_1_6),$(RTL_FILES_1_6),$(CLK_PERIOD_PS_1_6)))
+$(eval $(call synth_rule,$(SYNTH_DIR_1_3),$(RTL_FILES_1_3),$(CLK_PERIOD_PS_1_5),32))
+$(eval $(call synth_rule,$(SYNTH_DIR_1_4),$(RTL_FILES_1_4),$(CLK_PERIOD_PS_1_5),32))
+$(eval $(call synth_rule,$(SYNTH_DIR_1_5),$(RTL_FILES_1_5),$(CLK_PERIOD_PS_1_5),32))
+$(eval $(call synth_rule,$(SYNTH_DIR_1_6),$(RTL_FILES_1_6),$(CLK_PERIOD_PS_1_6),32))
+$(eval $(call synth_rule,$(SYNTH_DIR_2_0),$(RTL_FILES_2_0),$(CLK_PERIOD_PS_2_0),64))
 
 # place and route: the ORFS flow with the router as its OpenROAD
 #
 # Each release's layout is a flow variant of its own: base for releases 1.0
 # and 1.1 (the supply ECO starts from it), r12 for release 1.2, r13 for
-# release 1.3, r15 for release 1.5 and r16 for release 1.6. ORFS_VARIANT is the one that the
+# release 1.3, r15 for release 1.5, r16 for release 1.6 and r20 for release
+# 2.0. ORFS_VARIANT is the one that the
 # release in hand builds.
 
 ORFS_VARIANT ?= base
@@ -76,7 +83,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # (the planned arrivals of flow/clock_plan.tcl) only when asked.
 CDE_CTS_TOOL_ARGS = -latency_as_skew
 ORFS_VARIANT_ARGS = FLOW_VARIANT=$(1) SYNTH_NETLIST_FILES=$(abspath $(call layout_netlist,$(1))) \
-                    $(if $(filter r12 r13 r15 r16,$(1)),CDE_CTS_TOOL_ARGS="$(CDE_CTS_TOOL_ARGS)")
+                    $(if $(filter r12 r13 r15 r16 r20,$(1)),CDE_CTS_TOOL_ARGS="$(CDE_CTS_TOOL_ARGS)")
 
 FLOORPLAN_HOOKS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
                   flow/tapcell.tcl flow/pdn.tcl flow/check_floorplan_stage.tcl
@@ -87,6 +94,7 @@ CTS_HOOKS_r12   = flow/clock_plan.tcl
 CTS_HOOKS_r13   = flow/clock_plan.tcl
 CTS_HOOKS_r15   = flow/clock_plan.tcl
 CTS_HOOKS_r16   = flow/clock_plan.tcl
+CTS_HOOKS_r20   = flow/clock_plan.tcl
 GRT_HOOKS       = flow/pre_global_route.tcl flow/post_global_route.tcl flow/modes.tcl
 ROUTE_HOOKS     = flow/post_detail_route.tcl flow/post_fillcell.tcl
 FINAL_HOOKS     = flow/upper_layer_rc.tcl
@@ -133,6 +141,7 @@ $(eval $(call flow_stages,r12))
 $(eval $(call flow_stages,r13))
 $(eval $(call flow_stages,r15))
 $(eval $(call flow_stages,r16))
+$(eval $(call flow_stages,r20))
 
 # A constraint that names nothing is only a warning to the timer: the run fails on it here.
 .PHONY: pnr-log-check
