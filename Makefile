@@ -1,7 +1,6 @@
 # Lintonite-CDE build: synthesis and layout to the merged GDS, with the checks
 # that CI runs on them. The tool commands are in tools/tools.mk.
 
-LANES    ?= 32
 THREADS  ?= 8
 FLOW_DIR ?= build/flow
 
@@ -21,6 +20,13 @@ RTL_FILES_1_4 := $(patsubst frozen/%,$(ECO_SOURCE)/%,$(RTL_FILES_1_3))
 RTL_FILES_1_5 := $(call design_files,release_1.5/design.json)
 RTL_FILES_1_6 := $(call design_files,design.json)
 
+# Release 2.0, the 64-lane derivative, is rtl/ with the top's default LANES
+# set to 64. make writes that copy under L64_SOURCE (scripts/l64.mk), and
+# release_2.0/design.json names it, so that every check that builds the
+# sources without setting a parameter builds 64 lanes.
+L64_SOURCE    = build/l64
+RTL_FILES_2_0 := $(call design_files,release_2.0/design.json)
+
 .DEFAULT_GOAL := layout
 
 # Release 1.6, the default, is the 1.25 GHz speed grade, a layout of its own
@@ -33,8 +39,13 @@ RTL_FILES_1_6 := $(call design_files,design.json)
 # 1.1 is release 1.0's routed layout after the supply ECO (eco/), and
 # RELEASE=1.0 stops at release 1.0's layout. The views, sign-off and checks
 # read the layout and the RTL of the release named.
-RELEASE ?= 1.6
-ifeq ($(RELEASE),1.6)
+RELEASE ?= 2.0
+ifeq ($(RELEASE),2.0)
+RTL_FILES ?= $(RTL_FILES_2_0)
+RTL_DIR   ?= $(L64_SOURCE)/rtl
+BENCH_DIR ?= tb
+DESIGN_JSON = release_2.0/design.json
+else ifeq ($(RELEASE),1.6)
 RTL_FILES ?= $(RTL_FILES_1_6)
 RTL_DIR   ?= rtl
 BENCH_DIR ?= tb
@@ -55,19 +66,26 @@ RTL_DIR   ?= frozen/rtl
 BENCH_DIR ?= frozen/tb
 DESIGN_JSON = frozen/design.json
 endif
-# the patched copy, which the targets that read release 1.4's sources need
-RELEASE_SOURCE = $(if $(filter 1.4,$(RELEASE)),$(ECO_SOURCE)/design.json)
+# the written copy, which the targets that read release 1.4's or release
+# 2.0's sources need
+RELEASE_SOURCE = $(if $(filter 1.4,$(RELEASE)),$(ECO_SOURCE)/design.json)$(if $(filter 2.0,$(RELEASE)),$(L64_SOURCE)/rtl/cde.sv)
+
+# The lane count of the release's top: 64 for release 2.0, 32 before it.
+# The checks that hold a lane-dependent figure take it from here.
+LANES ?= $(if $(filter 2.0,$(RELEASE)),64,32)
 
 # The release's own limits give the core clock period and the SRAM supply
 # currents to the project's own checks.
-LIMITS_FILE   = $(if $(filter 1.6,$(RELEASE)),signoff/cde_1g25.limits.toml,signoff/cde.limits.toml)
+LIMITS_FILE   = $(if $(filter 2.0,$(RELEASE)),signoff/cde_l64.limits.toml,$(if $(filter 1.6,$(RELEASE)),signoff/cde_1g25.limits.toml,signoff/cde.limits.toml))
 CLK_PERIOD_NS := $(shell python3 scripts/limits.py $(LIMITS_FILE) period_ns)
 CLK_PERIOD_PS := $(shell python3 scripts/limits.py $(LIMITS_FILE) period_ps)
 SRAM_MW       := $(shell python3 scripts/limits.py $(LIMITS_FILE) macro_mw)
 # the constraints read the core clock in ps from the environment
 export CDE_CLK_PERIOD := $(CLK_PERIOD_PS)
 
-ifeq ($(RELEASE),1.6)
+ifeq ($(RELEASE),2.0)
+ORFS_VARIANT = r20
+else ifeq ($(RELEASE),1.6)
 ORFS_VARIANT = r16
 else ifeq ($(RELEASE),1.5)
 ORFS_VARIANT = r15
@@ -86,7 +104,10 @@ include tools/tools.mk
 PLACED_DEF    = $(ORFS_RESULTS)/3_place.def
 FLOORPLAN_DEF = $(ORFS_RESULTS)/2_floorplan.def
 
-ifeq ($(RELEASE),1.6)
+ifeq ($(RELEASE),2.0)
+LAYOUT_RESULTS = $(FLOW_DIR)/results/asap7/cde/r20eco
+SIGNOFF_CONFIG = signoff/cde_l64.toml
+else ifeq ($(RELEASE),1.6)
 LAYOUT_RESULTS = $(FLOW_DIR)/results/asap7/cde/r16eco
 SIGNOFF_CONFIG = signoff/cde_1g25.toml
 else ifeq ($(RELEASE),1.5)
@@ -108,7 +129,7 @@ else ifeq ($(RELEASE),1.3)
 LAYOUT_RESULTS = $(ORFS_RESULTS)
 SIGNOFF_CONFIG = signoff/cde_r13.toml
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6)
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6 or 2.0)
 endif
 
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
@@ -164,7 +185,7 @@ layout-picture: place
 .PHONY: model-check
 model-check:
 	python3 tests/model/test_model.py
-	python3 model/cde_model.py --case tests/cases/*/
+	python3 model/cde_model.py --case $(filter-out tests/cases/repeat4/,$(wildcard tests/cases/*/)) tests/cases/repeat4/*/
 
 # sign-off of the sources alone: lock, design.json, testbench, coverage, mutants
 .PHONY: signoff-function
@@ -184,6 +205,7 @@ routed-picture: layout
 	QT_QPA_PLATFORM=offscreen CDE_DEF=$(FINAL_DEF) CDE_PICTURE=$(FLOW_DIR)/final.png \
 	  openroad -exit -no_init scripts/layout_picture.tcl
 include eco/eco.mk
+include scripts/l64.mk
 include scripts/checks.mk
 include scripts/group_activity_holding.mk scripts/group_activity_pipeline.mk scripts/gate_share.mk
 
@@ -199,13 +221,13 @@ endif
 # runs whatever the one before gave, and the target fails if any of them did.
 # The frozen check of release 1.2 starts from release 1.1's final DEF, that
 # of release 1.3 from release 1.2's, that of release 1.4 from release 1.3's
-# that of release 1.5 from release 1.4's and that of release 1.6 from
-# release 1.5's, so that layout is built too.
+# that of release 1.5 from release 1.4's and those of release 1.6 and of
+# release 2.0 from release 1.5's, so that layout is built too.
 SIGNOFF_START = $(if $(filter 1.2,$(RELEASE)),$(ECO_RESULTS)/6_final.def) \
                 $(if $(filter 1.3,$(RELEASE)),$(call flow_results,r12)/6_final.def) \
                 $(if $(filter 1.4,$(RELEASE)),$(call flow_results,r13)/6_final.def) \
                 $(if $(filter 1.5,$(RELEASE)),$(R14_RESULTS)/6_final.def) \
-                $(if $(filter 1.6,$(RELEASE)),$(R15ECO_RESULTS)/6_final.def)
+                $(if $(filter 1.6 2.0,$(RELEASE)),$(R15ECO_RESULTS)/6_final.def)
 
 .PHONY: signoff
 signoff: layout $(SIGNOFF_START)

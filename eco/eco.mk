@@ -81,14 +81,16 @@ $(R14_RESULTS)/6_final.gds: $(R14_RESULTS)/6_final.def
 	$(ORFS) $(call ORFS_VARIANT_ARGS,r14) do-gds
 
 # Release 1.5's last timing repairs (eco/clock_hold.tcl) on the routed
-# database of flow variant r15, written as flow variant r15eco, and release
-# 1.6's hold repairs on flow variant r16, written as r16eco. The final report
+# database of flow variant r15, written as flow variant r15eco, release
+# 1.6's hold repairs on flow variant r16, written as r16eco, and release
+# 2.0's on flow variant r20, written as r20eco. The final report
 # and GDS merge then run as for any variant. Only release 1.5 swaps the
 # capture tree's first buffer (eco/capture_swap.tcl).
 R15_RESULTS    = $(call flow_results,r15)
 R15ECO_RESULTS = $(call flow_results,r15eco)
 R16_RESULTS    = $(call flow_results,r16)
 R16ECO_RESULTS = $(call flow_results,r16eco)
+R20ECO_RESULTS = $(call flow_results,r20eco)
 # Hold slack at FF, in ps, under which an endpoint gets a buffer: the aim of
 # 6 ps and a margin for the flow's extraction, which read release 1.5's one
 # such endpoint 0.9 ps better than the sign-off (run 038) and release 1.6's
@@ -96,11 +98,13 @@ R16ECO_RESULTS = $(call flow_results,r16eco)
 # run 039), where the SRAM's clock arrives 4.4 ps later in the sign-off.
 CDE_HOLD_AIM_r15eco = 7.0
 CDE_HOLD_AIM_r16eco = 10.0
+CDE_HOLD_AIM_r20eco = 10.0
 CDE_HOLD_MASTER     = BUFx2_ASAP7_75t_R
 
-.PHONY: eco-r15 eco-r16
+.PHONY: eco-r15 eco-r16 eco-r20
 eco-r15: $(R15ECO_RESULTS)/6_final.gds
 eco-r16: $(R16ECO_RESULTS)/6_final.gds
+eco-r20: $(R20ECO_RESULTS)/6_final.gds
 
 # $(1) the routed variant, $(2) the variant of the ECO, $(3) 1 to swap the
 # capture tree's first buffer
@@ -130,3 +134,4 @@ endef
 
 $(eval $(call hold_eco,r15,r15eco,1))
 $(eval $(call hold_eco,r16,r16eco,0))
+$(eval $(call hold_eco,r20,r20eco,0))

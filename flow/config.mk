@@ -113,7 +113,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_layer_rc.tcl
 # settings, and release 1.4 (r14, its ECO) takes release 1.3's for the final
 # report, as do the timing ECOs of releases 1.5 and 1.6 (r15eco, r16eco). Release
 # 1.0 and 1.1 stay on the settings above.
-ifneq ($(filter r12 r13 r14 r15 r15eco r16 r16eco,$(FLOW_VARIANT)),)
+ifneq ($(filter r12 r13 r14 r15 r15eco r16 r16eco r20 r20eco,$(FLOW_VARIANT)),)
 export CDE_STRIPE_STACKS   = 1
 export PRE_CTS_TCL         = $(FLOW_SCRIPTS)/clock_plan.tcl
 export CDE_GATE_MASTER     = ICGx4_ASAP7_75t_SL
@@ -133,7 +133,7 @@ endif
 # Release 1.3 (flow variant r13): release 1.2's floorplan, placement and
 # planned leads, with a tree built for power. The tree builder works with
 # SLVT cells of BUFx12f at most, and the leaf buffers then go to LVT (run 030).
-ifneq ($(filter r13 r14 r15 r15eco r16 r16eco,$(FLOW_VARIANT)),)
+ifneq ($(filter r13 r14 r15 r15eco r16 r16eco r20 r20eco,$(FLOW_VARIANT)),)
 export CTS_BUF_LIST        = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CDE_TREE_VT         = SL L leaves
 endif
@@ -164,8 +164,30 @@ export CDE_HISTORY_ESCAPE = 4.5
 export CDE_INPUT_LEAD = 20
 endif
 
+# Release 2.0 (flow variant r20), the 64-lane derivative: an outline of its
+# own at 46% from its own netlist, with release 1.5's clock plan and gates.
+ifneq ($(filter r20 r20eco,$(FLOW_VARIANT)),)
+export CDE_COARSE_GATES     = g_gate*
+export CDE_FINE_GATE_MASTER = ICGx2_ASAP7_75t_SL
+export CDE_HISTORY_ESCAPE   = 4.5
+export CDE_INPUT_LEAD       = 20
+
+# At 46% the netlist's core is about 144 x 181 um, and release 1.5's margin
+# of 3.78 um would give a die of 28,597 um2, over the outline goal. One row
+# less of margin and a ring 0.27 um closer to the rows keep the ring's
+# clearance to the die edge and give about 28,410 um2.
+export CORE_MARGIN          = 3.51
+export CDE_RING_OFFSET      = 0.73
+
+# With release 1.5's pitch of 10.8 um (11.286 um after the fit to the macro
+# columns) the derivative's 43.6 mW dropped 2.59 % on VDD in make ir-drop,
+# at a clock buffer between the slice-buffer column and the first strap
+# pair east of it, whose rails are fed from one end only (run 041).
+export CDE_M9_PITCH         = 9.72
+endif
+
 # The core clock of the variant's release in ps, which the constraints read:
-# the 1.25 GHz speed grade's for release 1.6 (flow variants r16 and r16eco), and
-# 1.0625 GHz for every release before it.
-CLOCK_LIMITS := $(FLOW_SCRIPTS)/../signoff/$(if $(filter r16 r16eco,$(FLOW_VARIANT)),cde_1g25,cde).limits.toml
+# the 1.25 GHz speed grade's for release 1.6 (flow variants r16 and r16eco),
+# and 1.0625 GHz for every release before it and for release 2.0.
+CLOCK_LIMITS := $(FLOW_SCRIPTS)/../signoff/$(if $(filter r16 r16eco,$(FLOW_VARIANT)),cde_1g25,$(if $(filter r20 r20eco,$(FLOW_VARIANT)),cde_l64,cde)).limits.toml
 export CDE_CLK_PERIOD := $(shell python3 $(FLOW_SCRIPTS)/../scripts/limits.py $(CLOCK_LIMITS) period_ps)

@@ -7,8 +7,9 @@
 # layout_faults, the folder for the RTL that its layout is built from, and
 # floorplan_faults, that of the floorplan fault (release 1.5 keeps release
 # 1.4's core size, so its copy lets the outline grow again).
-# Release 1.4's copy of the RTL must not be made again over a planted fault,
-# so the commands that run make keep it as it is (-o).
+# Release 1.4's copy of the RTL and release 2.0's 64-lane copy
+# (tests/faults/release_2.0) must not be made again over a planted fault, so
+# the commands that run make keep them as they are (-o).
 
 # first review
 [[fault]]
@@ -26,7 +27,7 @@ fails = "bench:run/test=formats,seed=3"
 [[fault]]
 name = "s3_lag_write_two_after_read"
 patch = "$rtl_faults/s3_lag_write_two_after_read.patch"
-command = "make lanes-run LANES_RUNS=64:workload:21 RELEASE=$release -o build/eco_r14/design.json"
+command = "make lanes-run LANES_RUNS=64:workload:21 RELEASE=$release -o build/eco_r14/design.json -o build/l64/rtl/cde.sv"
 says = "accessed twice"
 
 [[fault]]
@@ -39,8 +40,8 @@ fails = "bench:run/test=workload,seed=1"
 [[fault]]
 name = "s5_gate_enable_without_reset"
 patch = "$rtl_faults/s5_gate_enable_without_reset.patch"
-build = "make synth THREADS=1 RELEASE=$release -o build/eco_r14/design.json"
-command = "make reset-check CHECK_THREADS=1 RELEASE=$release -o build/eco_r14/design.json"
+build = "make synth THREADS=1 RELEASE=$release -o build/eco_r14/design.json -o build/l64/rtl/cde.sv"
+command = "make reset-check CHECK_THREADS=1 RELEASE=$release -o build/eco_r14/design.json -o build/l64/rtl/cde.sv"
 says = "FAIL status_read"
 
 # The chains are stitched at placement, so the shift runs on the placed
