@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes every test case in tests/cases/ from the reference model."""
+"""Writes every test case in tests/cases/ and tests/cases/repeat4/ from the reference model."""
 
 import os
 import sys
@@ -7,7 +7,7 @@ import sys
 import numpy as np
 
 import case_files
-from cde_model import BEATS, BINS, LANE_CHOICES, SLICE, Config, pass_envelopes, run_pass
+from cde_model import BEATS, BINS, LANE_CHOICES, SLICE, Config, pass_envelopes, run_pass, sweep_step
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 FILE_BLOCKS = 36
@@ -151,6 +151,24 @@ CASES = [
          upper_first=600, lower_first=390, sweeps=2048, scale=1),
 ]
 
+
+def variant(name, **changes):
+    case = next(case for case in CASES if case["name"] == name)
+    return {**case, **changes}
+
+
+# The lag bank run at 64 lanes (+cases=tests/cases/repeat4) loads these
+# three. Its third-sweep abort needs every sweep of peak_tie to add the same
+# C(l), so there peak_tie repeats every 4 blocks, the sweep step at 64 lanes.
+# The other two are the top folder's cases written again.
+REPEAT4 = "repeat4"
+CASES += [
+    variant("lag_p137_4sweeps", folder=REPEAT4),
+    variant("lag_m203_1sweep", folder=REPEAT4),
+    variant("peak_tie", folder=REPEAT4, period_blocks=4,
+            ties=(-400, -272, -144, -16, 112, 240, 368, 496)),
+]
+
 # Largest second value of A(l), as a fraction of the peak, for a constructed peak.
 PEAK_MARGIN = 0.6
 
@@ -163,12 +181,20 @@ def build(case):
     if case["kind"] == "saturated":
         return dispersed_spectrum(rng, case["lag"], upper_first, lower_first, burst=False), 0
     if case["kind"] == "periodic":
-        # Both edges repeat every 8 blocks, so A(l) = A(l + 256) exactly.
+        # Both edges repeat every P blocks, so A(l) = A(l + 32 P) exactly.
         blocks = dispersed_spectrum(rng, case["lag"], upper_first, lower_first,
-                                    file_blocks=40, period_blocks=8)
+                                    file_blocks=40, period_blocks=period_of(case))
         return blocks, choose_shift(blocks, upper_first, lower_first)
     blocks = dispersed_spectrum(rng, case["lag"], upper_first, lower_first)
     return blocks, choose_shift(blocks, upper_first, lower_first)
+
+
+def period_of(case):
+    return case.get("period_blocks", 8)
+
+
+def case_path(case):
+    return os.path.join(case["folder"], case["name"]) if "folder" in case else case["name"]
 
 
 def describe(case, shift):
@@ -181,7 +207,8 @@ def describe(case, shift):
     if case["kind"] == "periodic":
         ties = ", ".join(map(str, case["ties"]))
         return (f"Dispersed two-polarization signal built for lag {lag:+d} whose edges repeat "
-                f"every 8 blocks, so lags {ties} tie and the peak is {case['ties'][0]}, {windows}")
+                f"every {period_of(case)} blocks, so lags {ties} tie and the peak is "
+                f"{case['ties'][0]}, {windows}")
     text = (f"Dispersed two-polarization signal, peak lag {lag:+d} (lower edge {abs(lag)} "
             f"samples {'behind' if lag >= 0 else 'ahead of'} the upper edge), {windows}")
     if case["kind"] == "saturated":
@@ -195,20 +222,49 @@ def check_peak(case, result, lanes):
     if "ties" in case:
         tied = tuple(int(lag) for lag in np.flatnonzero(accumulated == peak) - 512)
         assert tied == case["ties"] and result.peak_lag == tied[0], \
-            f"{case['name']}: L{lanes}: maxima at {tied}, built for {case['ties']}"
+            f"{case_path(case)}: L{lanes}: maxima at {tied}, built for {case['ties']}"
         accumulated[accumulated == peak] = accumulated.min()
         return accumulated.max() / peak
     accumulated[result.peak_lag + 512] = accumulated.min()
     ratio = accumulated.max() / peak if peak > 0 else 1.0
     if "lag" in case:
         assert result.peak_lag == case["lag"], \
-            f"{case['name']}: L{lanes}: peak at {result.peak_lag}, built for {case['lag']}"
-        assert ratio <= PEAK_MARGIN, f"{case['name']}: L{lanes}: second value at {ratio:.2f} of the peak"
+            f"{case_path(case)}: L{lanes}: peak at {result.peak_lag}, built for {case['lag']}"
+        assert ratio <= PEAK_MARGIN, f"{case_path(case)}: L{lanes}: second value at {ratio:.2f} of the peak"
     return ratio
 
 
+def windows_repeat(blocks, config, period):
+    """True when both edge windows of every block equal those P blocks on, cyclically."""
+    bins = (np.arange(SLICE)[:, None] + np.array([config.upper_first, config.lower_first])) % BINS
+    windows = np.stack([block[bins % BEATS, :, bins // BEATS] for block in blocks])
+    return bool(np.array_equal(windows, np.roll(windows, -period, axis=0)))
+
+
+def check_sweeps_alike(case, blocks, config, envelopes):
+    """A periodic case must add the same C(l) in every sweep where S is a multiple of P.
+
+    The lag bank run stops such a pass in its third sweep and expects every
+    lag at 2 C(l) or 3 C(l).
+    """
+    period = period_of(case)
+    assert len(blocks) % period == 0 and windows_repeat(blocks, config, period), \
+        f"{case_path(case)}: the windows do not repeat every {period} blocks"
+    alike = []
+    for lanes in LANE_CHOICES:
+        if sweep_step(lanes) % period:
+            continue
+        one = run_pass(blocks, Config(config.upper_first, config.lower_first, config.shift, 0,
+                                      config.scale), lanes, envelopes).accumulated
+        every = run_pass(blocks, config, lanes, envelopes).accumulated
+        assert np.array_equal(every, config.sweeps * one), \
+            f"{case_path(case)}: L{lanes}: the sweeps do not add the same C(l)"
+        alike.append(f"L{lanes}")
+    print(f"{case_path(case)}: every sweep adds the same C(l) at {', '.join(alike) or 'no width'}")
+
+
 def write_case(case):
-    case_dir = os.path.join(CASES_DIR, case["name"])
+    case_dir = os.path.join(CASES_DIR, case_path(case))
     os.makedirs(case_dir, exist_ok=True)
     blocks, shift = build(case)
     config = Config(case["upper_first"], case["lower_first"], shift,
@@ -217,13 +273,15 @@ def write_case(case):
     case_files.write_config(case_dir, config)
 
     envelopes = pass_envelopes(blocks, config)
+    if case["kind"] == "periodic":
+        check_sweeps_alike(case, blocks, config, envelopes)
     most_blocks = 0
     for lanes in LANE_CHOICES:
         result = run_pass(blocks, config, lanes, envelopes)
         case_files.write_expect(case_dir, lanes, result)
         ratio = check_peak(case, result, lanes)
         most_blocks = max(most_blocks, result.blocks_needed)
-        print(f"{case['name']}: L{lanes}: peak lag {result.peak_lag}, value {result.peak_value}, "
+        print(f"{case_path(case)}: L{lanes}: peak lag {result.peak_lag}, value {result.peak_value}, "
               f"second at {ratio:.2f} of it, dispersion {result.dispersion}, "
               f"{result.blocks_needed} blocks")
 
@@ -234,15 +292,24 @@ def write_case(case):
     case_files.write_lines(case_dir, "README", lines)
 
 
+def write_repeat4_readme():
+    case_files.write_lines(os.path.join(CASES_DIR, REPEAT4), "README", [
+        "Cases of the lag bank run at 64 lanes. peak_tie repeats every 4 blocks here, so every "
+        "sweep of its pass adds the same C(l) at 16, 32 and 64 lanes. The other cases are those "
+        f"of tests/cases. {GENERATOR}."])
+
+
 def main():
-    names = sys.argv[1:]
-    unknown = set(names) - {case["name"] for case in CASES}
+    paths = sys.argv[1:]
+    unknown = set(paths) - {case_path(case) for case in CASES}
     if unknown:
         print(f"unknown case: {', '.join(sorted(unknown))}")
         return 1
     for case in CASES:
-        if not names or case["name"] in names:
+        if not paths or case_path(case) in paths:
             write_case(case)
+    if not paths or any(path.startswith(REPEAT4 + "/") for path in paths):
+        write_repeat4_readme()
     return 0
 
 

@@ -42,15 +42,23 @@ long-run-negative: $(RELEASE_SOURCE)
 	! cmp -s tests/cases/sweeps2048/expect_L$(LANES).hex $(NEGATIVE_DIR)/cases/sweeps2048/expect_L$(LANES).hex
 	@$(call must_fail,$(call bench_run,$(NEGATIVE_DIR)/cases,$(NEGATIVE_DIR)/long_run,$(LONG_RUN_ARGS)),$(NEGATIVE_DIR)/long_run.log,^FAIL bench_run .*PEAK_VALUE: expected 0x00000000)
 
-# The bench on the top built at 16 and at 64 lanes, through the bench's
-# lane-count define. The sign-off's bench check runs the top as it stands
-# only, and its mutants check cannot build an instance with another LANES.
+# The bench on the top built at the other lane counts, through the bench's
+# lane-count define: 16 and 64 for the 32-lane top of releases 1.5 and 1.6,
+# and 16 and 32 for release 2.0, whose top has 64. The sign-off's bench check
+# runs the top as it stands only, and its mutants check cannot build an
+# instance with another LANES.
 CHECK_TARGETS += lanes-run
 .PHONY: lanes-run lanes-run-negative
 
-# lanes:test:seed, as tb/runs.txt lists them
+# lanes:test:seed, as tb/runs.txt lists them. The 32-lane runs of release
+# 2.0 take the seeds of the sign-off's runs at 32 lanes.
+ifeq ($(RELEASE),2.0)
+LANES_RUNS ?= 16:workload:11 16:formats:12 16:control:13 16:framing:14 16:lag_banks:15 \
+              32:workload:1 32:formats:3 32:control:6 32:framing:4 32:lag_banks:10
+else
 LANES_RUNS ?= 16:workload:11 16:formats:12 16:control:13 16:framing:14 16:lag_banks:15 \
               64:workload:21 64:formats:22 64:control:23 64:framing:24 64:lag_banks:25
+endif
 
 # Each run must also end with the enable checks' summary, as in enable-check.
 lanes-run: $(RELEASE_SOURCE)
@@ -62,14 +70,29 @@ lanes-run: $(RELEASE_SOURCE)
 	    { echo "FAIL lanes_run +test=$$test at $$lanes lanes: no summary of the enable checks"; failed=1; }; \
 	done; exit $$failed
 
-# The lag accumulator's copy writes each bank two cycles after its read, the
-# fault of review finding S3, which only 64 lanes show.
+# The negative plants a fault that the top's own lane count cannot show. For
+# releases 1.5 and 1.6 the lag accumulator's copy writes each bank two cycles
+# after its read, the fault of review finding S3, which only 64 lanes show.
+# Release 2.0's sign-off covers 64 lanes, so its copy issues the lags of a
+# 32-lane sweep at twice their count instead. That line is in the sweep
+# control's 32-lane branch, which the 64-lane top never builds.
+ifeq ($(RELEASE),2.0)
+LANES_FAULT_RUN  = 32:workload:1
+LANES_FAULT_LINE = ^FAIL bench_run .*CDE_TB_LANES=32 .*lag bank [0-3] written for lag -?[0-9]+ in sweep [0-9]+, expected lag
+plant_lanes_fault = sed -i 's/^    assign issue_lag = issue_count;$$/    assign issue_lag = issue_count << 1;/' $(1)/rtl/cde_sweep_ctrl.sv && \
+	  ! cmp -s $(RTL_DIR)/cde_sweep_ctrl.sv $(1)/rtl/cde_sweep_ctrl.sv
+else
+LANES_FAULT_RUN  = 64:workload:21
+LANES_FAULT_LINE = ^FAIL bench_run .*accessed twice
+plant_lanes_fault = patch -s -p1 -d $(1) < tests/faults/s3_lag_write_two_after_read.patch
+endif
+
 lanes-run-negative: $(RELEASE_SOURCE)
 	rm -rf $(NEGATIVE_DIR)/lanes && mkdir -p $(NEGATIVE_DIR)/lanes
 	cp -r $(RTL_DIR) $(NEGATIVE_DIR)/lanes/rtl
-	patch -s -p1 -d $(NEGATIVE_DIR)/lanes < tests/faults/s3_lag_write_two_after_read.patch
-	$(call must_fail,$(MAKE) --no-print-directory lanes-run LANES_RUNS=64:workload:21 \
-	  CHECKS_DIR=$(NEGATIVE_DIR)/lanes/checks RTL_FILES="$(patsubst $(RTL_DIR)/%,$(NEGATIVE_DIR)/lanes/rtl/%,$(RTL_FILES))",$(NEGATIVE_DIR)/lanes_run.log,^FAIL bench_run .*accessed twice)
+	$(call plant_lanes_fault,$(NEGATIVE_DIR)/lanes)
+	$(call must_fail,$(MAKE) --no-print-directory lanes-run LANES_RUNS=$(LANES_FAULT_RUN) \
+	  CHECKS_DIR=$(NEGATIVE_DIR)/lanes/checks RTL_FILES="$(patsubst $(RTL_DIR)/%,$(NEGATIVE_DIR)/lanes/rtl/%,$(RTL_FILES))",$(NEGATIVE_DIR)/lanes_run.log,$(LANES_FAULT_LINE))
 
 # The sign-off's runs with the enable probes bound into the SRAM models,
 # which the sign-off's bench may not do since it allows no look inside the
@@ -77,13 +100,19 @@ lanes-run-negative: $(RELEASE_SOURCE)
 CHECK_TARGETS += enable-check
 .PHONY: enable-check enable-check-negative
 
-ENABLE_RUNS ?= workload:1 peaks:2 formats:3 framing:4 gaps:5 control:6 resets:7 reset_sweep:8 lag_banks:10
+# test:seed, or test:seed:folder for a run on another case folder, given
+# relative to the checkout. Release 2.0 adds the sign-off's lag bank run on
+# tests/cases/repeat4, whose third-sweep abort stops a 64-lane pass in a
+# sweep that both reads and writes the lag banks.
+ENABLE_RUNS ?= workload:1 peaks:2 formats:3 framing:4 gaps:5 control:6 resets:7 reset_sweep:8 lag_banks:10 \
+               $(if $(filter 2.0,$(RELEASE)),lag_banks:11:tests/cases/repeat4)
 
 enable_runs = failed=0; for run in $(ENABLE_RUNS); do \
-	  test=$${run%%:*}; seed=$${run\#*:}; \
-	  $(call bench_run,tests/cases,$(1)/$$test,+test=$$test +seed=$$seed +period_ns=$(CLK_PERIOD_NS)) || failed=1; \
-	  grep -q '^macro enables: [0-9]* passes ended' $(1)/$$test/sim.log || \
-	    { echo "FAIL enable_check +test=$$test: no summary of the enable checks"; failed=1; }; \
+	  test=$${run%%:*}; rest=$${run\#*:}; seed=$${rest%%:*}; cases=tests/cases; work=$(1)/$$test; \
+	  case $$rest in *:*) cases=$${rest\#*:}; work=$$work-$${cases\#\#*/};; esac; \
+	  $(call bench_run,$$cases,$$work,+test=$$test +seed=$$seed +period_ns=$(CLK_PERIOD_NS)) || failed=1; \
+	  grep -q '^macro enables: [0-9]* passes ended' $$work/sim.log || \
+	    { echo "FAIL enable_check +test=$$test +seed=$$seed: no summary of the enable checks"; failed=1; }; \
 	done; exit $$failed
 
 enable-check: $(RELEASE_SOURCE)

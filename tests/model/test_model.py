@@ -15,6 +15,9 @@ sys.path.insert(0, MODEL_DIR)
 
 import case_files  # noqa: E402
 import cde_model as model  # noqa: E402
+import gen_cases  # noqa: E402
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases")
 
 # Largest error per part against a float IFFT. Measured at 1.67 over 200,000
 # random and full-scale slices; a twiddle off by a few LSB stays below it, so
@@ -321,6 +324,60 @@ def test_case_with_short_spectrum_fails():
         assert raises(model.check_case, case_dir)
     finally:
         shutil.rmtree(case_dir)
+
+
+# Cases of the 64-lane lag bank run
+
+def read_case(case_dir):
+    return case_files.read_spectrum(case_dir), model.Config(*case_files.read_config(case_dir))
+
+
+def windows_alike(blocks, config, step):
+    """The bench's test before its third-sweep abort: both windows of block b equal those of b + step."""
+    for block in range(len(blocks)):
+        later = (block + step) % len(blocks)
+        for first in (config.upper_first, config.lower_first):
+            for sample in range(model.SLICE):
+                bin_number = (first + sample) % model.BINS
+                beat, lane = bin_number % model.BEATS, bin_number // model.BEATS
+                if not np.array_equal(blocks[block, beat, :, lane], blocks[later, beat, :, lane]):
+                    return False
+    return True
+
+
+def sweeps_add_alike(blocks, config, lanes):
+    one_sweep = model.Config(config.upper_first, config.lower_first, config.shift, 0, config.scale)
+    envelopes = model.pass_envelopes(blocks, config)
+    first = model.run_pass(blocks, one_sweep, lanes, envelopes).accumulated
+    return np.array_equal(model.run_pass(blocks, config, lanes, envelopes).accumulated, config.sweeps * first)
+
+
+def test_repeat4_holds_the_lag_bank_cases():
+    for name in ("lag_p137_4sweeps", "lag_m203_1sweep", "peak_tie"):
+        for lanes in model.LANE_CHOICES:
+            assert os.path.isfile(os.path.join(CASES_DIR, "repeat4", name, f"expect_L{lanes}.hex")), name
+
+
+def test_repeat4_peak_tie_sweeps_alike_at_every_width():
+    blocks, config = read_case(os.path.join(CASES_DIR, "repeat4", "peak_tie"))
+    assert config.sweeps == 2
+    for lanes in model.LANE_CHOICES:
+        assert windows_alike(blocks, config, model.sweep_step(lanes)), f"L{lanes}"
+        assert sweeps_add_alike(blocks, config, lanes), f"L{lanes}"
+
+
+def test_eight_block_peak_tie_differs_at_64_lanes():
+    blocks, config = read_case(os.path.join(CASES_DIR, "peak_tie"))
+    assert windows_alike(blocks, config, model.sweep_step(32))
+    assert sweeps_add_alike(blocks, config, 32)
+    assert not windows_alike(blocks, config, model.sweep_step(64))
+    assert not sweeps_add_alike(blocks, config, 64)
+
+
+def test_generator_rejects_a_wrong_period():
+    blocks, config = read_case(os.path.join(CASES_DIR, "peak_tie"))
+    claimed = gen_cases.variant("peak_tie", folder="repeat4", period_blocks=4)
+    assert raises(gen_cases.check_sweeps_alike, claimed, blocks, config, model.pass_envelopes(blocks, config))
 
 
 def main():
