@@ -1,9 +1,11 @@
 # Open share of each fine clock gate against its groups' load share (make gate-share)
 
-# Only releases 1.5 and 1.6 have fine gates. Each is compared with the group
-# tables taken on its own RTL and clock, so that a group it adds or changes
-# cannot pass against another release's figures.
-ifeq ($(RELEASE),1.6)
+# Only releases 1.5, 1.6 and 2.0 have fine gates. Each is compared with the
+# group tables taken on its own RTL, lane count and clock, so that a group it
+# adds or changes cannot pass against another release's figures.
+ifeq ($(RELEASE),2.0)
+GATE_SHARE_TABLES = runs/040_groups_holding.txt runs/040_groups_pipeline.txt
+else ifeq ($(RELEASE),1.6)
 GATE_SHARE_TABLES = runs/039_groups_holding.txt runs/039_groups_pipeline.txt
 else ifeq ($(RELEASE),1.5)
 GATE_SHARE_TABLES = runs/036_groups_holding.txt runs/036_groups_pipeline.txt
@@ -11,9 +13,10 @@ endif
 
 ifneq ($(GATE_SHARE_TABLES),)
 CHECK_TARGETS += gate-share
+NEGATIVE_TARGETS += gate-share-pin-negative
 endif
 
-.PHONY: gate-share gate-share-negative
+.PHONY: gate-share gate-share-negative gate-share-pin-negative
 
 GATE_SHARE_DIR     ?= $(CHECKS_DIR)/gate_share
 GATE_SHARE_MONITOR ?= scripts/group_activity_holding.sv
@@ -28,7 +31,7 @@ gate_share = mkdir -p $(2) && \
 	  scripts/group_activity_pipeline.sv) > $(2)/pipeline.f && \
 	CDE_SIM="$(CHECK_SIM)" python3 scripts/gate_share.py --work $(2) --tables $(GATE_SHARE_TABLES) \
 	  --holding-files $(2)/holding.f --pipeline-files $(2)/pipeline.f --monitor $(GATE_SHARE_MONITOR) \
-	  --cases tests/cases --period-ns $(CLK_PERIOD_NS) $(1)
+	  --cases tests/cases --period-ns $(CLK_PERIOD_NS) --lanes $(LANES) $(1)
 
 gate-share: $(RELEASE_SOURCE)
 	@test -n "$(GATE_SHARE_TABLES)" || { $(GATE_SHARE_NONE); }
@@ -49,3 +52,18 @@ gate-share-negative: $(RELEASE_SOURCE)
 	  > $(STUCK_DIR)/rtl/cde_sweep_ctrl.sv
 	! cmp -s $(RTL_DIR)/cde_sweep_ctrl.sv $(STUCK_DIR)/rtl/cde_sweep_ctrl.sv
 	$(call must_fail,$(call gate_share,$(STUCK_RTL),$(STUCK_DIR)/work),$(STUCK_DIR).log,^FAIL gate_share u_sweep_ctrl.u_gate_result open 100)
+
+# The peak unit's copy has the input gate's enable pin tied high while the
+# enable net keeps its logic. The group loads only at the end of a pass, so
+# the gate's output then passes every edge, which a check that reads the
+# enable net would not see.
+PIN_DIR = $(NEGATIVE_DIR)/pin_gate
+PIN_RTL = $(patsubst $(RTL_DIR)/%,$(PIN_DIR)/rtl/%,$(RTL_FILES))
+
+gate-share-pin-negative: $(RELEASE_SOURCE)
+	@test -n "$(GATE_SHARE_TABLES)" || { $(GATE_SHARE_NONE); }
+	rm -rf $(PIN_DIR) && mkdir -p $(PIN_DIR)
+	cp -r $(RTL_DIR) $(PIN_DIR)/rtl
+	sed "/cde_clock_gate u_gate_input (/,/);/s/(input_load)/(1'b1)/" $(RTL_DIR)/cde_peak.sv > $(PIN_DIR)/rtl/cde_peak.sv
+	test "$$(diff $(RTL_DIR)/cde_peak.sv $(PIN_DIR)/rtl/cde_peak.sv | grep -c '^[<>]')" = 2
+	$(call must_fail,$(call gate_share,$(PIN_RTL),$(PIN_DIR)/work),$(PIN_DIR).log,^FAIL gate_share u_peak.u_gate_input open 100)

@@ -7,18 +7,56 @@ import re
 import subprocess
 import sys
 
-# A gate stuck open passes every edge. A group is gated only where it loads on
-# at most half of the edges, so such a gate exceeds its load share by 50
-# points or more. The widest clean excess is that of the upper queue's shallow
-# enables, which open on every upper sample (3.216 % against 0.091 %), so the
-# limit is set well between the two.
+# A gate stuck open passes every edge. At 32 lanes a group is gated only
+# where it loads on at most half of the edges, so such a gate exceeds its load
+# share by 50 points or more. The widest clean excess is that of the upper
+# queue's shallow enables, which open on every upper sample (3.216 % against
+# 0.091 % at 32 lanes, 6.433 % against 0.182 % at 64), so the limit is set
+# well between the two. At 64 lanes the lag bank addresses load on 96.6 % of
+# the edges, where a stuck gate stays inside the limit, so a gate that passes
+# every edge fails unless its groups load on every edge.
 TOLERANCE = 10.0
+
+# the units' coarse gates
+COARSE = {("cde", "u_gate")}
+
+# Groups on the unit clock. start_pipe loads on every edge behind the start
+# gate, and the monitor itself fails when that gate holds back an edge on
+# which start_pipe would change.
+UNGATED = {
+    "u_upper_queue": ["count"],
+    "u_peak": ["control"],
+    "u_history": ["status", "bank"],
+    "u_sweep_ctrl": ["pipe", "control", "issue", "gap", "cycle"],
+    "u_envelope": ["valid", "read"],
+    "u_ifft": ["read", "valid"] + [f"stage{stage}.{group}" for stage in range(5) for group in ("line", "valid")],
+    "u_correlator": ["valid", "take", "aligned", "product", "group", "sum"],
+    "u_lag_accum": ["control", "valid", "read", "write", "bank", "settle"],
+}
+
+GATE_ROW = re.compile(r"(\S*u_gate\w*)\s+(\d+\.\d+)$")
+HOLDING_ROW = re.compile(r"(u_\w+)\s+(\S+)\s+(\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)(?:\s+(\d+\.\d+))?$")
+PIPELINE_ROW = re.compile(r"(u_\w+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)(?:\s+(\d+\.\d+|-))?$")
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--work", required=True, help="work folder")
+parser.add_argument("--tables", nargs=2, required=True, metavar=("HOLDING", "PIPELINE"),
+                    help="the release's group tables, without open shares")
+parser.add_argument("--holding-files", required=True, help="sources of the holding monitor's run, one a line")
+parser.add_argument("--pipeline-files", required=True, help="sources of the pipeline monitor's run, one a line")
+parser.add_argument("--monitor", required=True, help="the holding units' monitor")
+parser.add_argument("--cases", required=True, help="the testbench's case folder")
+parser.add_argument("--period-ns", required=True, help="clk period of the release")
+parser.add_argument("--lanes", type=int, required=True, choices=(16, 32, 64), help="LANES of the release's top")
+parser.add_argument("rtl", nargs="+", help="RTL files of the release")
+args = parser.parse_args()
 
 STAGES = ["u_ifft.u_stage_0"] + [f"u_ifft.g_stage[{stage}].u_stage" for stage in range(1, 5)]
 
 # module, instance path, monitor, and the register groups behind the gate
 GATES = [
-    *[("cde_upper_queue", f"u_upper_queue.g_entry[{e}].u_gate_entry", "holding", [f"entry{e}"]) for e in range(4)],
+    *[("cde_upper_queue", f"u_upper_queue.g_entry[{e}].u_gate_entry", "holding", [f"entry{e}"])
+      for e in range(args.lanes // 16 + 2)],
     ("cde_peak", "u_peak.u_gate_input", "holding", ["input"]),
     ("cde_peak", "u_peak.u_gate_peak", "holding", ["peak"]),
     *[("cde_history", f"u_history.g_quarter[{q}].u_gate_quarter", "holding", [f"quarter{q}"]) for q in range(4)],
@@ -52,37 +90,6 @@ GATES = [
       for bank in range(4)],
 ]
 
-# the units' coarse gates
-COARSE = {("cde", "u_gate")}
-
-# Groups on the unit clock. start_pipe loads on every edge behind the start
-# gate, and the monitor itself fails on a change of it behind a closed gate.
-UNGATED = {
-    "u_upper_queue": ["count"],
-    "u_peak": ["control"],
-    "u_history": ["status", "bank"],
-    "u_sweep_ctrl": ["pipe", "control", "issue", "gap", "cycle"],
-    "u_envelope": ["valid", "read"],
-    "u_ifft": ["read", "valid"] + [f"stage{stage}.{group}" for stage in range(5) for group in ("line", "valid")],
-    "u_correlator": ["valid", "take", "aligned", "product", "group", "sum"],
-    "u_lag_accum": ["control", "valid", "read", "write", "bank", "settle"],
-}
-
-HOLDING_ROW = re.compile(r"(u_\w+)\s+(\S+)\s+(\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)(?:\s+(\d+\.\d+))?$")
-PIPELINE_ROW = re.compile(r"(u_\w+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)(?:\s+(\d+\.\d+|-))?$")
-
-parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("--work", required=True, help="work folder")
-parser.add_argument("--tables", nargs=2, required=True, metavar=("HOLDING", "PIPELINE"),
-                    help="the release's group tables, without open shares")
-parser.add_argument("--holding-files", required=True, help="sources of the holding monitor's run, one a line")
-parser.add_argument("--pipeline-files", required=True, help="sources of the pipeline monitor's run, one a line")
-parser.add_argument("--monitor", required=True, help="the holding units' monitor")
-parser.add_argument("--cases", required=True, help="the testbench's case folder")
-parser.add_argument("--period-ns", required=True, help="clk period of the release")
-parser.add_argument("rtl", nargs="+", help="RTL files of the release")
-args = parser.parse_args()
-
 scripts = pathlib.Path(__file__).resolve().parent
 work = pathlib.Path(args.work).resolve()
 work.mkdir(parents=True, exist_ok=True)
@@ -99,15 +106,18 @@ def decimals(figure):
 
 
 def read_table(path, kind):
-    """Window and rows {(unit, group): (load, open)} of a monitor's table, figures kept as printed."""
+    """Window, rows {(unit, group): (load, open)} and gates {path: open} of a monitor's table, figures
+    kept as printed."""
     if not path.is_file():
         stop(f"{path} is missing")
     window = None
     rows = {}
+    gates = {}
     row_pattern = HOLDING_ROW if kind == "holding" else PIPELINE_ROW
     for number, line in enumerate(path.read_text().splitlines(), 1):
         line = line.rstrip()
-        if not line or line.startswith("#") or line.startswith("PASS group_activity ") or line.startswith("unit "):
+        if not line or line.startswith("#") or line.startswith("PASS group_activity ") or line.startswith("unit ") \
+                or line.startswith("gate "):
             continue
         if line.startswith("NOTE load window from the workload run: "):
             continue
@@ -116,6 +126,12 @@ def read_table(path, kind):
             if window and window != (match[1], match[2]):
                 stop(f"{path}:{number}: a second window")
             window = (match[1], match[2])
+            continue
+        match = GATE_ROW.fullmatch(line)
+        if match:
+            if match[1] in gates:
+                stop(f"{path}:{number}: gate {match[1]} appears twice")
+            gates[match[1]] = match[2]
             continue
         match = row_pattern.fullmatch(line)
         if not match:
@@ -129,21 +145,7 @@ def read_table(path, kind):
         stop(f"{path} gives no window")
     if not rows:
         stop(f"{path} holds no group")
-    return window, rows
-
-
-def counters_with_enable(path):
-    """Groups whose counter in the holding monitor takes a gate enable."""
-    text = pathlib.Path(path).read_text()
-    found = set()
-    header = r'group_activity_counter\s*#\(\s*"(\w+)"\s*,\s*"(\w+)"\s*,\s*(-?\w+)\s*,[^)]*\)'
-    counters = re.findall(header + r"\s*\w+\s*\((.*?)\);", text, re.S)
-    if not counters:
-        stop(f"no group counter found in {path}")
-    for unit, name, index, body in counters:
-        if "`GROUP_OPEN(" in body:
-            found.add((unit, name if index == "-1" else name + "#"))
-    return found
+    return window, rows, gates
 
 
 # gates of the RTL
@@ -160,7 +162,12 @@ for module, name in sorted(instances - listed - COARSE):
 for module, name in sorted(listed - instances):
     failures.append(f"{module}.{name}: no such clock gate in the RTL")
 
-# both monitors, with the gates' enables
+# Both monitors, with the gates. Each binds a counter into every clock gate,
+# which counts the edges that the gate's own output passes, so a gate is
+# judged at its gated clock and an enable tied at the gate's pin shows. The
+# pipeline monitor counts an edge at the falling edge after it and the
+# holding monitor at the edge itself, so their windows differ by one edge at
+# each end, and each gate is taken from the run of its groups' table.
 holding_files = pathlib.Path(args.holding_files)
 pipeline_files = pathlib.Path(args.pipeline_files)
 for path in (holding_files, pipeline_files, pathlib.Path(args.monitor)):
@@ -169,9 +176,11 @@ for path in (holding_files, pipeline_files, pathlib.Path(args.monitor)):
 runs = {
     "holding": [sys.executable, str(scripts / "group_activity_holding.py"), "--files", str(holding_files),
                 "--monitor", args.monitor, "--cases", args.cases, "--work", str(work / "holding"), "--gates",
+                "--lanes", str(args.lanes),
                 "--plusargs", f"+test=workload +seed=1 +period_ns={args.period_ns}"],
     "pipeline": [sys.executable, str(scripts / "group_activity_pipeline.py"), "--files", str(pipeline_files),
-                 "--work", str(work / "pipeline"), "--gates", "--period-ns", args.period_ns],
+                 "--work", str(work / "pipeline"), "--gates", "--period-ns", args.period_ns,
+                 "--lanes", str(args.lanes)],
 }
 measured = {}
 for kind, command in runs.items():
@@ -190,7 +199,7 @@ tables = {"holding": read_table(pathlib.Path(args.tables[0]), "holding"),
 
 # The release's own table: same window, same groups, same load shares.
 for kind in ("holding", "pipeline"):
-    (table_window, table_rows), (run_window, run_rows) = tables[kind], measured[kind]
+    (table_window, table_rows, _), (run_window, run_rows, _) = tables[kind], measured[kind]
     if table_window != run_window:
         stop(f"the {kind} table's window {table_window[0]} to {table_window[1]} ns is not this run's "
              f"{run_window[0]} to {run_window[1]} ns: a table of another release or clock")
@@ -212,7 +221,13 @@ for kind in ("holding", "pipeline"):
 for key in sorted(gated | ungated):
     if key not in tables["holding"][1] and key not in tables["pipeline"][1]:
         failures.append(f"{key[0]} {key[1]}: no row in the release's tables")
-enables = counters_with_enable(args.monitor)
+
+# every gate of the runs is a fine gate of the list or a coarse gate of the top
+coarse_names = {name for _, name in COARSE}
+for kind in ("holding", "pipeline"):
+    for path in sorted(measured[kind][2].keys() - {path for _, path, _, _ in GATES}):
+        if path.startswith("u_") or path.rsplit(".", 1)[-1] not in coarse_names:
+            failures.append(f"{path}: a clock gate of the {kind} run that is neither listed nor a coarse gate")
 
 print(f"{'gate':52s} {'groups':16s} {'load %':>7s} {'open %':>7s} {'excess':>7s}")
 excesses = {}
@@ -223,24 +238,25 @@ for _, path, kind, groups in GATES:
     if any(key not in tables[kind][1] or key not in measured[kind][1] for key in keys):
         failures.append(f"{path}: no row for {' '.join(groups)} in the {kind} table or run")
         continue
-    if kind == "holding":
-        blind = [group for group in groups
-                 if (unit, group) not in enables and (unit, re.sub(r"\d+$", "#", group)) not in enables]
-    else:
-        blind = [group for group in groups if measured[kind][1][(unit, group)][1] is None]
-    if blind:
-        failures.append(f"{path}: the {kind} monitor gives no open share for {' '.join(blind)}, "
-                        f"its counter takes no gate enable")
+    if path not in measured[kind][2]:
+        failures.append(f"{path}: no count of its gated clock in the {kind} run")
         continue
+    gate_open = measured[kind][2][path]
+    # The group counters take the gate's clock in the same run, so their
+    # open share must be the gate's own, within the rounding of the two.
+    for key in keys:
+        counted = measured[kind][1][key][1]
+        if counted is None or abs(float(gate_open) - float(counted)) > \
+                0.5 * (10 ** -decimals(counted) + 10 ** -decimals(gate_open)):
+            failures.append(f"{path}: open {gate_open} % at its output, {counted} % at the counter of {key[1]}")
     loads = [tables[kind][1][key][0] for key in keys]
-    opens = [measured[kind][1][key][1] for key in keys]
-    places = max(decimals(figure) for figure in loads + opens)
+    places = max(decimals(figure) for figure in loads + [gate_open])
     # A gate over several groups opens at least as often as the busiest and,
     # within the tolerance, at most as often as all of them together.
     floor = max(float(load) for load in loads)
     ceiling = min(100.0, sum(float(load) for load in loads))
-    opened = max(float(share) for share in opens)
-    slack = 0.5 * (10 ** -max(map(decimals, loads)) + 10 ** -max(map(decimals, opens)))
+    opened = float(gate_open)
+    slack = 0.5 * (10 ** -max(map(decimals, loads)) + 10 ** -decimals(gate_open))
     excess = round(opened - ceiling, places)
     excesses[path] = excess
     margins[path] = round(opened - floor, places)
@@ -251,6 +267,9 @@ for _, path, kind, groups in GATES:
     elif excess > TOLERANCE:
         failures.append(f"{path} open {opened:.{places}f} %, {excess:.{places}f} points over the "
                         f"{ceiling:.{places}f} % load of {' and '.join(groups)} (tolerance {TOLERANCE:.1f})")
+    elif opened >= 100.0 and ceiling < 100.0:
+        failures.append(f"{path} open {opened:.{places}f} %, on every edge, while {' and '.join(groups)} "
+                        f"{'load' if len(groups) > 1 else 'loads'} on {ceiling:.{places}f} %")
 
 for failure in failures:
     print(f"FAIL gate_share {failure}")

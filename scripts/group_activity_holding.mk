@@ -8,14 +8,16 @@ GROUP_GATES  ?=
 
 group_activity = mkdir -p $(2) && printf '%s\n' $(BENCH_FILES) > $(2)/sources.f && \
 	CDE_SIM="$(CHECK_SIM)" python3 scripts/group_activity_holding.py --files $(2)/sources.f \
-	  --monitor scripts/group_activity_holding.sv --cases tests/cases --work $(2) \
+	  --monitor scripts/group_activity_holding.sv --cases tests/cases --work $(2) --lanes $(LANES) \
 	  --plusargs "+test=workload +seed=1 +period_ns=$(CLK_PERIOD_NS)" \
 	  $(if $(1),--window $(1)) $(if $(GROUP_GATES),--gates)
 
 .PHONY: group-activity-holding group-activity-holding-negative
 
 group-activity-holding: $(RELEASE_SOURCE)
-	@$(call group_activity,$(GROUP_WINDOW),$(HOLDING_DIR)) > $(HOLDING_DIR).txt; \
+	@mkdir -p $(dir $(HOLDING_DIR)); { echo "# Written by make group-activity-holding RELEASE=$(RELEASE) (LANES=$(LANES), workload run at" \
+	    "$(CLK_PERIOD_NS) ns, $(if $(GROUP_GATES),with,without) the gated clocks)"; \
+	  $(call group_activity,$(GROUP_WINDOW),$(HOLDING_DIR)); } > $(HOLDING_DIR).txt; \
 	  status=$$?; cat $(HOLDING_DIR).txt; exit $$status
 
 # A window after the end of the run holds no clock edge.

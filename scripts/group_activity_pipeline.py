@@ -43,10 +43,12 @@ GROUPS = [
 ]
 
 LINE = re.compile(r"GROUP (\S+) (\S+) flops (\d+) edges (\d+) loads (\d+) changes (\d+) opens (\d+)$")
+GATE_LINE = re.compile(r"GATE group_activity_pipeline\.tb\.dut\.(\S+)\.u_gate_activity edges (\d+) opens (\d+)$")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--files", required=True, help="sources, one a line")
 parser.add_argument("--work", required=True)
+parser.add_argument("--lanes", type=int, required=True, choices=(16, 32, 64), help="LANES of the top")
 parser.add_argument("--window", nargs=2, type=float, metavar=("FROM_NS", "TO_NS"),
                     help="window in ns; by default the workload run's load window")
 parser.add_argument("--gates", action="store_true", help="count the edges that each group's own clock gate passes")
@@ -68,7 +70,8 @@ if not os.environ.get("CDE_SIM"):
     fail("no simulator command in CDE_SIM")
 if not pathlib.Path(args.files).is_file():
     fail(f"{args.files} is missing")
-simulator = shlex.split(os.environ["CDE_SIM"]) + ["-f", str(pathlib.Path(args.files).resolve())]
+simulator = shlex.split(os.environ["CDE_SIM"]) + ["-f", str(pathlib.Path(args.files).resolve()),
+                                                 "-D", f"GROUP_LANES={args.lanes}"]
 
 design = json.loads((root / "design.json").read_text())
 plusargs = next((entry for entry in design["bench"]["plusargs"] if "workload" in entry), None)
@@ -104,8 +107,8 @@ else:
     start, end = figures.get("load_from_ns"), figures.get("load_to_ns")
     if start is None or end is None:
         fail(f"no load window in the workload run ({work / 'workload.log'})")
-    if figures.get("lanes") != 32:
-        fail(f"the monitor's groups are those of 32 lanes, and the run has {figures.get('lanes')}")
+    if figures.get("lanes") != args.lanes:
+        fail(f"the monitor's groups are those of {args.lanes} lanes, and the run has {figures.get('lanes')}")
     print(f"NOTE load window from the workload run: {start} to {end} ns")
 
 # the monitor's run, which ends with the window
@@ -132,6 +135,24 @@ for line in lines:
         if key in found:
             fail(f"{key[0]} {key[1]} reported twice")
         found[key] = [int(value) for value in match.groups()[2:]]
+
+# every clock gate of the design, by instance, with --gates
+gates = {}
+for line in lines:
+    if line.startswith("GATE "):
+        match = GATE_LINE.match(line)
+        if not match:
+            fail(f"unparsed line '{line}'")
+        if match[1] in gates:
+            fail(f"gate {match[1]} reported twice")
+        gates[match[1]] = (int(match[2]), int(match[3]))
+if args.gates and not gates:
+    fail("no clock gate reported its gated clock")
+if gates and not args.gates:
+    fail("clock gates reported without --gates")
+for path, (edges, _) in sorted(gates.items()):
+    if edges != clk_edges:
+        fail(f"{path}: {edges} edges at the gate against {clk_edges} of clk")
 
 expected = {(unit, group): gated for unit, group, gated in GROUPS}
 missing = [f"{unit} {group}" for unit, group in expected if (unit, group) not in found]
@@ -161,6 +182,11 @@ for unit, group, gated in GROUPS:
     if args.gates:
         row += f" {share(opens, edges):8.2f}" if gated else f" {'-':>8s}"
     table.append(row)
+if gates:
+    table.append(f"{'gate':52s} {'open %':>8s}")
+    for path in sorted(gates, key=lambda name: [int(part) if part.isdigit() else part
+                                                 for part in re.split(r"(\d+)", name)]):
+        table.append(f"{path:52s} {share(gates[path][1], clk_edges):8.2f}")
 (work / "groups.txt").write_text("\n".join(table) + "\n")
 print("\n".join(table))
 print(f"PASS group_activity {len(GROUPS)} groups over {clk_edges} clk edges")

@@ -1,4 +1,4 @@
-// Register group activity of the IFFT, correlator and lag accumulator over one window, at 32 lanes
+// Register group activity of the IFFT, correlator and lag accumulator over one window
 `timescale 1ns/1ps
 
 // One group: on each falling edge of the unit's clock inside the window we
@@ -54,6 +54,39 @@ module group_activity_count #(
 
 endmodule
 
+// One clock gate, bound into every instance of the design, counted as the
+// groups are: the rising edges of clk in the window and those that the
+// gate's own output passed.
+module group_activity_gate_count (
+  input logic clk,
+  input logic gclk,
+  input logic window
+);
+
+  int edges = 0;
+  int opens = 0;
+  bit opened = 1'b0;
+
+  always @(posedge gclk) begin
+    opened = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    if (window) begin
+      edges++;
+      if (opened) begin
+        opens++;
+      end
+    end
+    opened = 1'b0;
+  end
+
+  always @(negedge window) begin
+    $display("GATE %m edges %0d opens %0d", edges, opens);
+  end
+
+endmodule
+
 // The gated clocks of release 1.5 are probed only when the runner defines
 // GROUP_GATES, so that the monitor also builds on the RTL before them.
 `ifdef GROUP_GATES
@@ -76,7 +109,18 @@ module group_activity_pipeline;
   int clk_edges = 0;
   bit closed = 1'b0;
 
+  // The runner defines GROUP_LANES, which must match the top's LANES.
+  localparam int LANES = `GROUP_LANES;
+  localparam int LAGS = (LANES == 64) ? 2 : 1;
+  localparam int PRODUCTS = (LANES == 16) ? 16 : 32;
+  localparam int ALIGNED = PRODUCTS + LAGS - 1;
+  localparam int GROUPS = PRODUCTS / 8;
+
   initial begin
+    if (tb.dut.LANES != LANES) begin
+      $display("GROUP_WINDOW FAIL the monitor is built for %0d lanes, the top has %0d", LANES, tb.dut.LANES);
+      $finish;
+    end
     if (!$value$plusargs("group_from_ns=%f", from_ns) || !$value$plusargs("group_to_ns=%f", to_ns)
         || to_ns <= from_ns) begin
       $display("GROUP_WINDOW FAIL no window given");
@@ -97,6 +141,10 @@ module group_activity_pipeline;
       clk_edges++;
     end
   end
+
+`ifdef GROUP_GATES
+  bind cde_clock_gate group_activity_gate_count u_gate_activity (clk, gclk, group_activity_pipeline.window);
+`endif
 
   final begin
     if (!closed) begin
@@ -218,16 +266,20 @@ module group_activity_pipeline;
          tb.dut.u_ifft.g_stage[4].u_stage.out_valid, 1'b0)
 
   // correlator, packed
-  logic [32*8-1:0]  aligned;
-  logic [32*16-1:0] product;
-  logic [4*19-1:0]  group_sum;
+  logic [ALIGNED*8-1:0]        aligned;
+  logic [LAGS*PRODUCTS*16-1:0] product;
+  logic [LAGS*GROUPS*19-1:0]   group_sum;
 
-  for (genvar j = 0; j < 32; j++) begin : g_aligned
+  for (genvar j = 0; j < ALIGNED; j++) begin : g_aligned
     assign aligned[8*j +: 8] = tb.dut.u_correlator.aligned[j];
-    assign product[16*j +: 16] = tb.dut.u_correlator.product[0][j];
   end
-  for (genvar g = 0; g < 4; g++) begin : g_group
-    assign group_sum[19*g +: 19] = tb.dut.u_correlator.group_sum[0][g];
+  for (genvar s = 0; s < LAGS; s++) begin : g_lag
+    for (genvar k = 0; k < PRODUCTS; k++) begin : g_product
+      assign product[16*(PRODUCTS*s + k) +: 16] = tb.dut.u_correlator.product[s][k];
+    end
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign group_sum[19*(GROUPS*s + g) +: 19] = tb.dut.u_correlator.group_sum[s][g];
+    end
   end
 
   `COUNT(u_correlator_valid, "u_correlator", "valid", 4, tb.dut.u_correlator.clk, 1'b1,
@@ -239,19 +291,19 @@ module group_activity_pipeline;
   `COUNT(u_correlator_halves, "u_correlator", "halves", 512, tb.dut.u_correlator.clk,
          |tb.dut.u_correlator.window_load, ({tb.dut.u_correlator.half_odd, tb.dut.u_correlator.half_even}),
          tb.dut.u_correlator.halves_clk)
-  `COUNT(u_correlator_aligned, "u_correlator", "aligned", 270, tb.dut.u_correlator.clk,
+  `COUNT(u_correlator_aligned, "u_correlator", "aligned", 14 + 8 * ALIGNED, tb.dut.u_correlator.clk,
          tb.dut.u_correlator.take_active,
          ({tb.dut.u_correlator.aligned_phase, tb.dut.u_correlator.aligned_index, tb.dut.u_correlator.aligned_first,
            tb.dut.u_correlator.aligned_final, tb.dut.u_correlator.aligned_last, aligned}), 1'b0)
-  `COUNT(u_correlator_product, "u_correlator", "product", 526, tb.dut.u_correlator.clk,
+  `COUNT(u_correlator_product, "u_correlator", "product", 14 + 16 * LAGS * PRODUCTS, tb.dut.u_correlator.clk,
          tb.dut.u_correlator.aligned_valid,
          ({tb.dut.u_correlator.product_phase, tb.dut.u_correlator.product_index, tb.dut.u_correlator.product_first,
            tb.dut.u_correlator.product_final, tb.dut.u_correlator.product_last, product}), 1'b0)
-  `COUNT(u_correlator_group, "u_correlator", "group", 90, tb.dut.u_correlator.clk,
+  `COUNT(u_correlator_group, "u_correlator", "group", 14 + 19 * LAGS * GROUPS, tb.dut.u_correlator.clk,
          tb.dut.u_correlator.product_valid,
          ({tb.dut.u_correlator.group_phase, tb.dut.u_correlator.lag_index, tb.dut.u_correlator.lag_first,
            tb.dut.u_correlator.lag_final, tb.dut.u_correlator.lag_last, group_sum}), 1'b0)
-  `COUNT(u_correlator_sum, "u_correlator", "sum", 21, tb.dut.u_correlator.clk, tb.dut.u_correlator.group_valid,
+  `COUNT(u_correlator_sum, "u_correlator", "sum", 21 * LAGS, tb.dut.u_correlator.clk, tb.dut.u_correlator.group_valid,
          tb.dut.u_correlator.lag_sum, 1'b0)
 
   // lag accumulator
@@ -265,7 +317,7 @@ module group_activity_pipeline;
   `COUNT(u_lag_accum_read, "u_lag_accum", "read", 13, tb.dut.u_lag_accum.clk, tb.dut.u_lag_accum.lag_valid,
          ({tb.dut.u_lag_accum.read_index, tb.dut.u_lag_accum.read_first, tb.dut.u_lag_accum.read_final,
            tb.dut.u_lag_accum.read_last}), 1'b0)
-  `COUNT(u_lag_accum_write, "u_lag_accum", "write", 34, tb.dut.u_lag_accum.clk, tb.dut.u_lag_accum.read_valid,
+  `COUNT(u_lag_accum_write, "u_lag_accum", "write", 13 + 21 * LAGS, tb.dut.u_lag_accum.clk, tb.dut.u_lag_accum.read_valid,
          ({tb.dut.u_lag_accum.write_index, tb.dut.u_lag_accum.write_first, tb.dut.u_lag_accum.write_final,
            tb.dut.u_lag_accum.write_last, tb.dut.u_lag_accum.sum_hold}), 1'b0)
   `COUNT(u_lag_accum_bank, "u_lag_accum", "bank", 8, tb.dut.u_lag_accum.clk, 1'b1,
