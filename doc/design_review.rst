@@ -739,3 +739,90 @@ release 1.5 itself.
      - minor
      - Each gets its verdict from the equivalence checker.
      - Testbench, Surviving mutants (run 039).
+
+Review of release 2.0's plan
+----------------------------
+
+The plan of the 64-lane derivative was reviewed against the requirements,
+the derivative's limits and the project at release 1.6. Rows L1 to L3 are
+findings on that plan. Rows P1 to P4 came from reading release 1.6 itself.
+A row is marked fixed only where its change is in the tree. No run record
+yet shows any of these fixes at work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The sign-off would build the derivative at 32 lanes. The design file
+       sets no parameter, the top's default is 32, and a define that makes
+       the bench's instance set LANES fails the bench's parameter rule. The
+       workload run would print lanes 32 and sweep_cycles 1024, the RTL
+       check would compare a 64-lane netlist with 32-lane RTL, and the
+       mutants would be drawn at 32 lanes.
+     - serious
+     - Fixed. make writes a copy of rtl/ with the top's default LANES at 64
+       (scripts/l64.mk, ``make l64-source``), and release_2.0/design.json
+       names that copy, so every check that builds the sources builds 64
+       lanes.
+     - The sign-off's goals check (lanes 64, sweep_cycles 512 at most) and
+       fault l64_lanes_default_32 in signoff/cde_l64.toml, which sets the
+       copy's default back to 32. No run record yet.
+   * - L2
+     - At 64 lanes the lag_banks run skips its abort in the third sweep,
+       because peak_tie repeats every 8 blocks and a sweep step is 4. No
+       run then stops a pass in a sweep that reads and writes the lag
+       banks.
+     - serious
+     - Fixed. Release 2.0's bench adds the run ``+test=lag_banks +seed=11
+       +cases=tests/cases/repeat4``, on cases that the model writes with
+       windows repeating every 4 blocks.
+     - That run, in the sign-off's bench of release 2.0. No run record
+       yet, so it has not been seen to reach the abort.
+   * - L3
+     - ``make ir-drop`` and ``make check-abstract`` took their limits file
+       from release 1.5 or 1.6, with 12.4 mW of SRAM current instead of
+       22.2 mW. The group activity monitors and the gate share check
+       stopped at 64 lanes or knew only four queue entries.
+     - serious
+     - Open. The Makefile's LIMITS_FILE for RELEASE=2.0 is
+       signoff/cde_l64.limits.toml, which is in the tree. The monitors and
+       the gate share check are still for 32 lanes, and are addressed by
+       driving them from the lane count, with the 64-lane tables of run
+       040.
+     - ``make ir-drop``, ``make check-abstract``, ``make gate-share`` and
+       the group activity runs of release 2.0 (run 040).
+   * - P1
+     - ``make checks-negative`` was not run as a whole for release 1.6,
+       and ``check-abstract-negative`` not since its limits fix.
+     - minor
+     - Open, addressed by the release run of release 2.0 (run 042), which
+       runs ``make checks-negative`` whole.
+     - ``make checks-negative`` (run 042).
+   * - P2
+     - ``make gate-share`` read the enable net of 59 holding gates, so an
+       enable tied high at the gate's own pin passed.
+     - minor
+     - Open, addressed by measuring each fine gate at its gated clock
+       output.
+     - ``make gate-share`` and a negative that ties one gate's enable pin
+       high (run 040).
+   * - P3
+     - The README's picture was mostly the M8 and M9 straps, so the
+       floorplan could not be read from it.
+     - minor
+     - Open, addressed by a picture drawn with the supply straps left out
+       or faint.
+     - Run 041.
+   * - P4
+     - The README's row of power over the workload put a whole-workload
+       average beside the full-load figure without naming the windows.
+     - minor
+     - Open, addressed by naming the window of each power figure in the
+       README.
+     - Reading.

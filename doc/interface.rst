@@ -15,7 +15,7 @@ Ports
 
 There are 477 ports. Every output is driven from a register. Input and
 output delays are those of the specification's timing targets, the same
-times in both speed grades.
+times in both speed grades and in release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,8 @@ times in both speed grades.
      - 1
      - 
      - south
-     - Core clock, 941 ps in the 1.0625 GHz grade and 800 ps in the
-       1.25 GHz grade.
+     - Core clock, 941 ps in the 1.0625 GHz grade and in release 2.0, and
+       800 ps in the 1.25 GHz grade.
    * - rst_n
      - in
      - 1
@@ -222,7 +222,8 @@ cleared by a core reset.
    * - 0x0000
      - ID
      - R
-     - 0x0CDE_0000 + LANES (0x0CDE0020 at 32 lanes).
+     - 0x0CDE_0000 + LANES, so 0x0CDE0020 at 32 lanes (releases 1.5 and
+       1.6) and 0x0CDE0040 at 64 lanes (release 2.0).
    * - 0x0004
      - CONTROL
      - W
@@ -315,7 +316,7 @@ The throughput figure of a pass of N sweeps is
 
 and with a spectrum that has no gaps every sweep starts exactly
 32768 / LANES cycles after the one before, so SWEEP_GAP_MAX equals
-sweep_cycles.
+sweep_cycles, 1,024 at 32 lanes and 512 at 64 lanes.
 
 The lag banks hold the accumulated correlation of every lag of the last pass
 that reached its last sweep, until the next pass writes them. A pass that
@@ -476,8 +477,8 @@ Modes
      - Clocks
    * - func
      - 0
-     - clk at 941 ps (1.0625 GHz grade) or 800 ps (1.25 GHz grade),
-       cfg_clk at 4 ns, asynchronous.
+     - clk at 941 ps (1.0625 GHz grade and release 2.0) or 800 ps
+       (1.25 GHz grade), cfg_clk at 4 ns, asynchronous.
    * - shift
      - 1
      - clk and cfg_clk both at 100 MHz, in phase.
@@ -502,3 +503,15 @@ release 1.5's, and no cycle count in this document changes with the grade.
 Only the reset minimums are given in time. The register port assumes no
 ratio between cfg_clk and clk, so in the 1.25 GHz grade, where cfg_clk is
 exactly five clk periods, it behaves as at any other ratio.
+
+Release 2.0 is the 64-lane derivative (Lintonite-CDE plan, section 64-lane
+derivative). It runs at 941 ps like release 1.5, and its ports, the edge of
+each port and their order along each edge, the register map, the modes and
+the order of events in a pass are release 1.5's. ID reads its own value
+(Register map). A sweep takes 512 cycles, so PASS_CYCLES reads less than in
+release 1.5, and so do SWEEP_LAST and SWEEP_GAP_MAX in a pass of more than
+one sweep, while SWEEP_FIRST reads the same. Such a pass correlates the
+upper envelopes of every fourth block from block 16 rather than every
+eighth, so its results differ from release 1.5's for the same spectrum. The
+outline is larger and the pins stand at other places along the edges, so
+release 2.0 is not a drop-in replacement for release 1.5 or 1.6.

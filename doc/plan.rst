@@ -13,7 +13,9 @@ into the bulk filter and arms the estimator again, so each pass measures
 what is left.
 
 The block is hardened flat on ASAP7 in two speed grades from the same RTL,
-1.0625 GHz (941 ps) and 1.25 GHz (800 ps). This document is the
+1.0625 GHz (941 ps) and 1.25 GHz (800 ps). Release 2.0 is a derivative
+with 64 correlator lanes at 1.0625 GHz on an outline of its own (section
+64-lane derivative). This document is the
 specification: the units, the exact number formats that the reference model
 and the RTL share, the timing of a pass, the clocks, resets and modes, and
 the floorplan. The ports and registers are in the interface document
@@ -78,7 +80,8 @@ synchronizers (cde_sync) and the reset synchronizers (cde_reset_sync).
 
 The correlator has LANES multipliers, and LANES sets the size of the block
 more than anything else. It is a parameter of the top (16, 32 or 64) and
-sets the sweep time, 32768 / LANES cycles.
+sets the sweep time, 32768 / LANES cycles. Releases 1.5 and 1.6 are built
+at 32 lanes and release 2.0 at 64.
 
 Data formats
 ------------
@@ -238,10 +241,11 @@ Sweep i starts when both of these hold:
 * sweep i-1, if any, has taken its last lag from the window.
 
 The first lags of a sweep read words m-16 and m-15, long since in their
-banks, and word m+16 is first needed at lag 481, 993 / (LANES / 32) cycles
-after the sweep starts, by which time it has reached its bank. Taking the
-start from the word register rather than from the bank write is what lets
-sweeps follow each other with no gap.
+banks, and word m+16 is first needed at lag 481. That lag is taken 993
+cycles after the sweep starts at 32 lanes, 1,986 at 16 lanes and 496 at 64
+lanes, where it comes with lag 480, and by then the word has reached its
+bank. Taking the start from the word register rather than from the bank
+write is what lets sweeps follow each other with no gap.
 
 Throughput
 ~~~~~~~~~~
@@ -696,6 +700,113 @@ of the three buffers now stands in front of that input. The ECO leaves out
 release 1.5's swap of the capture tree's first buffer to LVT (section Clock
 plan).
 
+64-lane derivative
+------------------
+
+Release 2.0 is the block built at LANES = 64. Its RTL is rtl/ with one
+change, the top's default LANES set to 64, in a copy that make writes under
+build/l64/rtl (scripts/l64.mk, ``make l64-source``), and release 2.0's
+design file names that copy. We build from a copy rather than with a
+parameter because the design file sets none and the testbench may not set
+one, so every check that builds the sources (the bench, the mutant draw, the
+RTL and equivalence checks) gets 64 lanes from the top's default alone
+(design review L1). rtl/ keeps 32 for releases 1.5 and 1.6.
+
+Release 2.0 is closed at 1.0625 GHz (941 ps) with release 1.5's clocks,
+uncertainties, derates, port budgets, modes and scan. Its ports are those
+of release 1.5, on the same edges and in the same order along each edge.
+The correlator, the lag pipeline, the peak unit and the upper queue are
+larger, so the outline is sized again from the 64-lane netlist by the rule
+of section Floorplan, and the pins stand at other places along its edges. Release 2.0 is therefore not a drop-in replacement for release 1.5
+or 1.6. Its planned size is about 55,000 placed standard cells, from the
+64-lane layout of run 024, which had no fine gates (section Planned size).
+
+Every cycle count in this document that does not depend on LANES holds for
+release 2.0. Sweep 0 starts 4,375 cycles after the first start, and a lag
+is written to its bank 5 cycles after its take, as at 32 lanes. The figures
+that depend on LANES are given below for both lane counts, worked out from
+the parameters and generate blocks of the sweep control, upper queue,
+correlator, lag accumulator and peak unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - 32 lanes (releases 1.5 and 1.6)
+     - 64 lanes (release 2.0)
+   * - Sweep step S = 256 / LANES, and the blocks whose upper envelopes
+       are swept
+     - 8, blocks 16, 24, 32 and so on
+     - 4, blocks 16, 20, 24 and so on
+   * - Sweep length, and SWEEP_GAP_MAX with no gaps in the spectrum
+     - 1,024 cycles
+     - 512 cycles
+   * - Lags taken from the window in a cycle
+     - One
+     - Two, an even lag and the next
+   * - Pass time of N sweeps from the first start
+     - 128 x (34 + 8N) cycles, about 5,400 for one sweep
+     - 128 x (34 + 4N) cycles, about 4,900 for one sweep and 1.05
+       million for 2048
+   * - Window offset wrap, and read of each history bank
+     - Every 32 and every 64 cycles
+     - Every 16 and every 32 cycles
+   * - History bank accesses in a sweep, in steady state
+     - 21 (even bank) and 20 (odd bank) in 1,024 cycles, 20.5 a bank or
+       about 2% of the cycles
+     - 19 and 18 in 512 cycles, 18.5 a bank or about 3.6% of the cycles
+   * - Lag bank accesses at full load
+     - Each bank in 2 of every 4 cycles, the read and the write of its
+       own lag
+     - Every bank in every cycle, the read of a lag pair and one cycle
+       later its write, while the next pair is read from the other two
+       banks
+   * - Upper queue (LANES / 16 + 2 entries)
+     - 4 entries, gates g_entry[0..2] and g_entry[3]
+     - 6 entries, gates g_entry[0..4] and g_entry[5]
+   * - Correlator
+     - 32 products in one reduction tree of 32 inputs, funnel output 32
+       samples wide
+     - 64 products in two reduction trees of 32 inputs each, one for
+       each lag of the pair, funnel output 33 samples wide
+   * - Values into the peak unit in a cycle
+     - One
+     - Two. The odd lag wins only if it is strictly larger, so a tie
+       still goes to the lower lag.
+   * - Fine clock gates, and flops behind them
+     - 78, 4,385
+     - 80, 4,929
+   * - SRAM currents for the drop analysis at 941 ps (history bank, lag
+       bank, slice buffer)
+     - 3.0, 1.2 and 0.4 mW, 12.4 mW for the ten macros
+     - 5.5, 2.4 and 0.4 mW, 22.2 mW for the ten macros
+
+Each reduction tree adds its 32 products in four groups of eight and then
+the four group sums, as at 32 lanes. The flops behind fine gates are counted
+from the register widths in the RTL. At 64 lanes they gain two queue
+entries of 256 flops, and the peak unit's input gate holds 74 flops (the
+lag index and two values) instead of 42. The 64-lane SRAM currents are the
+32-lane ones times each macro's accesses per cycle at 64 lanes over those
+at 32, rounded up. That ratio is 2.0 for a lag bank, 1.805 for a history
+bank (18.5 / 512 against 20.5 / 1,024) and 1.0 for a slice buffer.
+
+A pass of more than one sweep takes other blocks than at 32 lanes, so its
+results differ from those of release 1.5 for the same spectrum. The
+reference model writes the expected results for each lane count. The
+testbench reads the lane count from ID, and at 64 lanes its workload run
+prints FIGURE lanes 64 and FIGURE sweep_cycles 512, whose product keeps the
+throughput target of 32768. Release 2.0's bench has release 1.5's ten runs
+and one more lag_banks run, on other cases:
+
+    +test=lag_banks +seed=11 +cases=tests/cases/repeat4
+
+The lag_banks run stops a pass in its third sweep only on a case whose
+sweeps all add the same C(l), which needs windows that repeat every S
+blocks. The peak_tie case of tests/cases repeats every 8 blocks, so the
+model writes it again for this run with windows that repeat every 4 blocks
+(design review L2).
+
 Resets
 ------
 
@@ -913,8 +1024,9 @@ stay within 3% on each rail, of which the block takes 2.5% from the top
 level's supply connection down and the top keeps the other 0.5%
 (Lintonite-CDE integration, Supply connection), with the specification's
 SRAM currents. In the 1.0625 GHz grade they are 3.0 mW for each history
-bank, 1.2 mW for each lag bank and 0.4 mW for each slice buffer, and
-section Speed grades gives those of the 1.25 GHz grade.
+bank, 1.2 mW for each lag bank and 0.4 mW for each slice buffer. Section
+Speed grades gives those of the 1.25 GHz grade, and section 64-lane
+derivative those of release 2.0.
 
 The grid generator drops a macro stripe's stack wherever its M8 pad would
 come near an M8 strap of the macro grid, of either rail, and even one that it
@@ -1056,4 +1168,6 @@ applies to a copy of them, and the layout carries it as an ECO on release
 1.3's routed database.
 
 Release 1.6 keeps release 1.5's RTL unchanged and synthesizes it for 800 ps
-(section Speed grades).
+(section Speed grades). Release 2.0 also leaves rtl/ unchanged and builds
+it at 64 lanes through a copy with the top's default at 64 (section 64-lane
+derivative).
