@@ -1,6 +1,6 @@
 # Equivalence runs of the mutants in tests/mutants against the RTL. The top
-# Makefile and tools.mk set FLOW_DIR, RTL_FILES, CLK_PERIOD_PS, LANES, THREADS and
-# the libraries.
+# Makefile and tools.mk set FLOW_DIR, RTL_FILES, RTL_DIR, RELEASE_SOURCE,
+# CLK_PERIOD_PS, LANES, THREADS and the libraries.
 
 MUTANT        ?=
 SCOPE         ?= cde
@@ -14,6 +14,11 @@ MUTANT_SOURCES = $(RTL_FILES) rtl/models/cde_sram_model.sv rtl/models/fakeram_32
                  rtl/models/fakeram7_64x256.sv rtl/models/fakeram7_256x32.sv \
                  $(wildcard tests/mutants/$(SCOPE).sv)
 MUTANT_LIBS    = $(filter-out $(foreach sram,$(SRAM_NAMES),%/$(sram).lib),$(SS_LIBS))
+
+# The mutated copy is taken from the release's RTL folder, which for release
+# 2.0 is the 64-lane copy under build/l64, and always sits at rtl/ in the
+# work folder, since the patches in tests/mutants name rtl/.
+MUTANT_COPY_SOURCES = $(patsubst $(RTL_DIR)/%,rtl/%,$(MUTANT_SOURCES))
 
 # scopes that take no LANES
 MUTANT_NO_LANES  = cde_ifft_envelope cde_capture_ifft cde_envelope
@@ -46,10 +51,10 @@ MUTANT_GATES_KEY = $(if $(MUTANT_GATES),"clock_gates: $(MUTANT_GATES)")
 # make mutant-equivalence MUTANT=003_envelope_write_index SCOPE=cde_ifft_envelope
 # make mutant-equivalence MUTANT=027_dispersion_hold SCOPE=cde_sweep_ctrl MUTANT_HELD=test_enable
 .PHONY: mutant-equivalence
-mutant-equivalence:
+mutant-equivalence: $(RELEASE_SOURCE)
 	test -f $(MUTANT_PATCH)
-	rm -rf $(MUTANT_WORK) && mkdir -p $(MUTANT_WORK)/in $(MUTANT_WORK)/mutated/tests
-	cp -r rtl $(MUTANT_WORK)/mutated/
+	rm -rf $(MUTANT_WORK) && mkdir -p $(MUTANT_WORK)/in $(MUTANT_WORK)/mutated/rtl $(MUTANT_WORK)/mutated/tests
+	cp -r $(RTL_DIR)/. $(MUTANT_WORK)/mutated/rtl/
 	cp -r tests/mutants $(MUTANT_WORK)/mutated/tests/
 	patch -p1 -d $(MUTANT_WORK)/mutated < $(MUTANT_PATCH)
 	$(GATESYN) ref --top $(SCOPE) $(MUTANT_PARAMETER) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) \
@@ -58,7 +63,7 @@ mutant-equivalence:
 	cd $(MUTANT_WORK)/mutated && $(GATESYN) --top $(SCOPE) $(MUTANT_PARAMETER) \
 	  $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --period $(CLK_PERIOD_PS) --same-polarity --provable \
 	  --mem-max-bits 20000 --stages $(MUTANT_WORK)/in/stages --threads $(THREADS) \
-	  -o $(MUTANT_WORK)/in/net.v $(MUTANT_SOURCES) > $(MUTANT_WORK)/synth.log 2>&1 \
+	  -o $(MUTANT_WORK)/in/net.v $(MUTANT_COPY_SOURCES) > $(MUTANT_WORK)/synth.log 2>&1 \
 	  || (tail $(MUTANT_WORK)/synth.log; false)
 	printf '%s\n' \
 	  "input_paths:" \
@@ -81,6 +86,7 @@ mutant-equivalence:
 # equivalent: the target must fail, on the checker's exit code 1.
 .PHONY: mutant-equivalence-negative
 mutant-equivalence-negative:
+	mkdir -p $(FLOW_DIR)
 	if $(MAKE) --no-print-directory mutant-equivalence MUTANT=011_peak_previous SCOPE=cde_peak LANES=16 \
 	     MUTANT_WALL_S=300 > $(FLOW_DIR)/mutant_negative.log 2>&1; then \
 	  echo "the equivalence run passed a mutant that is not equivalent"; exit 1; \
