@@ -17,7 +17,9 @@ BENCH_FILES = $(BENCH_CELLS) $(SIM_MODELS) $(RTL_FILES) $(BENCH_DIR)/cde_tb.sv $
 # FAIL and a clean exit, and a time-out fails it.
 bench_run = ( mkdir -p $(2) && printf '%s\n' $(abspath $(BENCH_FILES)) > $(2)/files.f && cd $(2) && \
 	  start=$$(date +%s); \
-	  timeout $(LONG_RUN_TIMEOUT) $(BENCH_SIM) $(4) -f files.f --top cde_tb +cases=$(abspath $(1)) $(3) > sim.log 2>&1; \
+	  seed=$$(echo "$(3)" | sed -n 's/.*+seed=\([0-9][0-9]*\).*/\1/p'); \
+	  timeout $(LONG_RUN_TIMEOUT) $(BENCH_SIM) $(call BENCH_SIM_SEED,$${seed:-1}) $(4) -f files.f --top cde_tb \
+	    +cases=$(abspath $(1)) $(3) > sim.log 2>&1; \
 	  status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	  grep -E '^FIGURE |PASS_CYCLES' sim.log; \
 	  first=$$(grep -m1 -E '^(ERROR|FATAL)|BENCH FAIL' sim.log); last=$$(tail -n1 sim.log); \

@@ -55,9 +55,10 @@ view_model = CDE_CORNER=$(1) CDE_LIBS="$(2)" CDE_DB=$(VIEW_DB) CDE_SPEF=$(VIEWS_
 	python3 scripts/views/finish_views.py lib $(VIEWS_LOGS)/cde_$(1).lib $(VIEWS_DIR)/cde_$(1).lib $(1)
 
 # the copies that the sign-off compares with the built ones: views/ for
-# release 1.6, views/release_1.5/ to views/release_1.2/ for those releases
-# and views/release_1.1/ for the two releases before them
-VIEWS_COPY_DIR = $(if $(filter 1.6,$(RELEASE)),views,$(if $(filter 1.5 1.4 1.3 1.2,$(RELEASE)),views/release_$(RELEASE),views/release_1.1))
+# release 1.6, views/release_2.0/ and views/release_1.5/ to
+# views/release_1.2/ for those releases and views/release_1.1/ for the two
+# releases before them
+VIEWS_COPY_DIR = $(if $(filter 1.6,$(RELEASE)),views,$(if $(filter 2.0 1.5 1.4 1.3 1.2,$(RELEASE)),views/release_$(RELEASE),views/release_1.1))
 views-copy:
 	mkdir -p $(VIEWS_COPY_DIR)
 	for file in $(VIEW_COPIES); do \
