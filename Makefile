@@ -206,6 +206,7 @@ routed-picture: layout
 	  openroad -exit -no_init scripts/layout_picture.tcl
 include eco/eco.mk
 include scripts/l64.mk
+include scripts/pictures.mk
 include scripts/checks.mk
 include scripts/group_activity_holding.mk scripts/group_activity_pipeline.mk scripts/gate_share.mk
 
