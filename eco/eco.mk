@@ -84,8 +84,10 @@ $(R14_RESULTS)/6_final.gds: $(R14_RESULTS)/6_final.def
 # database of flow variant r15, written as flow variant r15eco, release
 # 1.6's hold repairs on flow variant r16, written as r16eco, and release
 # 2.0's on flow variant r20, written as r20eco. The final report
-# and GDS merge then run as for any variant. Only release 1.5 swaps the
-# capture tree's first buffer (eco/capture_swap.tcl).
+# and GDS merge then run as for any variant. Releases 1.5 and 2.0 swap the
+# capture tree's first buffer (eco/capture_swap.tcl): in release 2.0's
+# layout the spectrum capture registers were again the earliest, 13.3 ps
+# ahead of the mean, and skew at SS was 35.3 ps (run 041).
 R15_RESULTS    = $(call flow_results,r15)
 R15ECO_RESULTS = $(call flow_results,r15eco)
 R16_RESULTS    = $(call flow_results,r16)
@@ -134,4 +136,4 @@ endef
 
 $(eval $(call hold_eco,r15,r15eco,1))
 $(eval $(call hold_eco,r16,r16eco,0))
-$(eval $(call hold_eco,r20,r20eco,0))
+$(eval $(call hold_eco,r20,r20eco,1))

@@ -184,6 +184,12 @@ export CDE_RING_OFFSET      = 0.73
 # at a clock buffer between the slice-buffer column and the first strap
 # pair east of it, whose rails are fed from one end only (run 041).
 export CDE_M9_PITCH         = 9.72
+
+# At release 1.5's density of 0.60 the cells spread over the larger core
+# and the full-load power came out 10.6 % over its prediction (run 040), most
+# of it in wire switching. At 0.70 the nets are shorter and timing and
+# global route hold (run 041).
+export PLACE_DENSITY        = 0.70
 endif
 
 # The core clock of the variant's release in ps, which the constraints read:

@@ -106,7 +106,7 @@ foreach inst [sta::network_leaf_instances] {
 
   set figures [sta::instance_power $inst $corner]
   set cell_class($db_inst) $class
-  if {$class eq "registers" || $class eq "clock"} {
+  if {$class in {registers clock other}} {
     set cell_power($db_inst) $figures
   }
   set sum {}
@@ -241,6 +241,20 @@ foreach row [concat $units outside network] {
   set unit_constraint_clocked($row) 0
   set unit_edges($row) 0.0
   set unit_changes($row) 0.0
+  set unit_logic($row) {0.0 0.0 0.0 0.0}
+  set unit_logic_cells($row) 0
+}
+
+# Other logic by the unit in its name; repair and port buffers and the top's
+# own gates have none and go outside.
+foreach db_inst [array names cell_power] {
+  if {$cell_class($db_inst) ne "other"} continue
+  set row [unit_of [$db_inst getName]]
+  if {$row eq ""} {
+    set row outside
+  }
+  add_figures unit_logic($row) $cell_power($db_inst)
+  incr unit_logic_cells($row)
 }
 
 # A clock buffer or inverter goes to a unit only when every leaf below it is a register or SRAM of that unit.
@@ -348,6 +362,7 @@ foreach row [concat $units outside] {
   }
   append line [format " clock_edges_per_ns %.4f changes_per_ns %.4f unchanged_pct %s unannotated %d constraint_clocked %d" \
     $edges $changes $unchanged $unit_unannotated($row) $unit_constraint_clocked($row)]
+  append line " logic_cells $unit_logic_cells($row) [power_fields logic $unit_logic($row)]"
   puts $line
   if {$row ne "outside" && $unit_unannotated($row) > 0.05 * $unit_flops($row)} {
     lappend sparse [format "%s %d of %d" $row $unit_unannotated($row) $unit_flops($row)]
@@ -358,16 +373,21 @@ puts "UNIT $activity network clock_cells $unit_clock_cells(network) [power_field
 # sums against the classes
 set register_sum {0.0 0.0 0.0 0.0}
 set clock_sum {0.0 0.0 0.0 0.0}
+set logic_sum {0.0 0.0 0.0 0.0}
 set flop_count 0
 set clock_count 0
+set logic_count 0
 foreach row [concat $units outside network] {
   add_figures register_sum $unit_registers($row)
   add_figures clock_sum $unit_clock($row)
+  add_figures logic_sum $unit_logic($row)
   incr flop_count $unit_flops($row)
   incr clock_count $unit_clock_cells($row)
+  incr logic_count $unit_logic_cells($row)
 }
 set summaries {}
-foreach class {registers clock} sum [list $register_sum $clock_sum] count [list $flop_count $clock_count] {
+foreach class {registers clock other} sum [list $register_sum $clock_sum $logic_sum] \
+    count [list $flop_count $clock_count $logic_count] {
   set class_total [lindex $class_power($class) 3]
   set unit_total [lindex $sum 3]
   set difference [expr {100.0 * ($unit_total - $class_total) / max($class_total, 1e-12)}]

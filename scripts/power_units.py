@@ -9,7 +9,7 @@ UNITS = ["u_capture", "u_ifft", "u_envelope", "u_history", "u_upper_queue", "u_c
          "u_peak", "u_sweep_ctrl", "u_regs", "u_cfg_port"]
 ROWS = UNITS + ["outside", "network"]
 REGISTER_FIELDS = ["flops", "reg_total_mw", "clock_edges_per_ns", "changes_per_ns", "unchanged_pct", "unannotated",
-                   "constraint_clocked"]
+                   "constraint_clocked", "logic_cells", "logic_total_mw"]
 FIELDS = {row: REGISTER_FIELDS + ["clock_total_mw"] for row in UNITS}
 FIELDS["outside"] = REGISTER_FIELDS
 FIELDS["network"] = ["clock_total_mw"]
@@ -109,6 +109,29 @@ print(line)
 print()
 unannotated = sum(share[row]["unannotated"] for row in UNITS + ["outside"])
 clocked = sum(share[row]["constraint_clocked"] for row in UNITS + ["outside"])
+print()
+print(f"Other logic by unit in mW at TT (cells named after the unit; repair and port buffers and the top's gates are "
+      "outside)")
+print()
+header = f"{'':<15} {'':>6}"
+titles = f"{'unit':<15} {'cells':>6}"
+for activity in arguments.activities:
+    header += f" | {activity:>9}"
+    titles += f" | {'logic':>9}"
+print(header)
+print(titles)
+for row in UNITS + ["outside"]:
+    title = "outside" if row == "outside" else row
+    line = f"{title:<15} {int(share[row]['logic_cells']):>6}"
+    for activity in arguments.activities:
+        line += f" | {cell(logs[activity][row], 'logic_total_mw', 9)}"
+    print(line)
+line = f"{'sum':<15} {'':>6}"
+for activity in arguments.activities:
+    line += f" | {sum(logs[activity][row]['logic_total_mw'] for row in UNITS + ['outside']):9.3f}"
+print(line)
+
+print()
 print(f"In the {SHARE_ACTIVITY} window {int(clocked)} registers on the ungated branches of clk and cfg_clk are "
       f"clocked at the constraints' rate, and {int(unannotated)} have no activity from the dump and are left out "
       "of the edges and changes.")
