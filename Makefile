@@ -193,12 +193,14 @@ signoff-function: $(RELEASE_SOURCE)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_function
 
 # What CI runs on every landing, from a clean checkout. The last netlist of
-# its flow is release 1.6's placement, which equivalence proves against
-# release 1.6's RTL.
+# its flow is the release's placement, which equivalence proves against the
+# release's RTL (for release 2.0, the 64-lane copy). The register-by-register
+# proof against the release before exists only for releases 1.5 and 1.6,
+# since release 2.0's netlist has other lane counts in its registers.
 .PHONY: ci
 ci: model-check signoff-function lanes-run enable-check enable-check-stale-negative enable-check-clear-negative \
     enable-check-clear-history-negative place check-floorplan check-floorplan-negative \
-    equivalence rtl-equivalence early
+    equivalence $(if $(filter 1.5 1.6,$(RELEASE)),rtl-equivalence) early
 
 # picture of the routed design
 routed-picture: layout
