@@ -156,11 +156,13 @@ enable-check-clear-negative:
 
 # The frozen history unit keeps a bank access set up across an ABORT, and
 # the next arm performs it on the edge that clears the unit. In the control
-# run this access is the first failure, ahead of the lag bank ones.
+# run of seed 1 this access is the first failure, ahead of the lag bank
+# ones. Seeds 2 to 12 meet a lag bank access first, now that the seed
+# reaches the simulator (run 041).
 NEGATIVE_TARGETS += enable-check-clear-history-negative
 .PHONY: enable-check-clear-history-negative
 
 enable-check-clear-history-negative:
 	rm -rf $(NEGATIVE_DIR)/clear_history && mkdir -p $(NEGATIVE_DIR)/clear_history
-	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=control:6 \
+	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=control:1 \
 	  CHECKS_DIR=$(NEGATIVE_DIR)/clear_history/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=tb CLK_PERIOD_NS=$(FROZEN_PERIOD_NS),$(NEGATIVE_DIR)/enable_check_clear_history.log,^FAIL bench_run .*(even|odd) history bank (read|written) at address [0-9]+ on the edge that clears the unit)
