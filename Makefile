@@ -68,7 +68,7 @@ DESIGN_JSON = frozen/design.json
 endif
 # the written copy, which the targets that read release 1.4's or release
 # 2.0's sources need
-RELEASE_SOURCE = $(if $(filter 1.4,$(RELEASE)),$(ECO_SOURCE)/design.json)$(if $(filter 2.0,$(RELEASE)),$(L64_SOURCE)/rtl/cde.sv)
+RELEASE_SOURCE = $(if $(filter 1.4,$(RELEASE)),$(ECO_SOURCE)/design.json)$(if $(filter 2.0,$(RELEASE)),$(L64_SOURCE)/source.stamp)
 
 # The lane count of the release's top: 64 for release 2.0, 32 before it.
 # The checks that hold a lane-dependent figure take it from here.

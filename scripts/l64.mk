@@ -7,9 +7,14 @@
 # and 1.6.
 
 L64_INPUTS = rtl/cde.sv $(filter-out rtl/cde.sv,$(wildcard rtl/*.sv rtl/models/*.sv)) scripts/l64.mk
+L64_STAMP  = $(L64_SOURCE)/source.stamp
 
-$(L64_SOURCE)/rtl/cde.sv: $(L64_INPUTS)
+# The stamp is older than the files it stands for, so that a fault planted in
+# the copy is seen by what reads it, while make -o $(L64_STAMP) keeps the
+# copy from being written again over the fault.
+$(L64_STAMP): $(L64_INPUTS)
 	rm -rf $(L64_SOURCE)/rtl.partial && mkdir -p $(L64_SOURCE)/rtl.partial
+	touch $@.partial
 	cp -r rtl/. $(L64_SOURCE)/rtl.partial/
 	sed -i 's/^  parameter int LANES = 32$$/  parameter int LANES = 64/' $(L64_SOURCE)/rtl.partial/cde.sv
 	grep -q '^  parameter int LANES = 64$$' $(L64_SOURCE)/rtl.partial/cde.sv \
@@ -17,8 +22,9 @@ $(L64_SOURCE)/rtl/cde.sv: $(L64_INPUTS)
 	test "$$(diff rtl/cde.sv $(L64_SOURCE)/rtl.partial/cde.sv | grep -c '^[<>]')" = 2 \
 	  || { echo "l64: the copy differs from rtl/ in more than the LANES default"; exit 1; }
 	rm -rf $(L64_SOURCE)/rtl && mv $(L64_SOURCE)/rtl.partial $(L64_SOURCE)/rtl
+	mv $@.partial $@
 
-$(filter-out $(L64_SOURCE)/rtl/cde.sv,$(RTL_FILES_2_0)): $(L64_SOURCE)/rtl/cde.sv ;
+$(RTL_FILES_2_0): $(L64_STAMP) ;
 
 .PHONY: l64-source
-l64-source: $(L64_SOURCE)/rtl/cde.sv
+l64-source: $(L64_STAMP)

@@ -27,7 +27,7 @@ fails = "bench:run/test=formats,seed=3"
 [[fault]]
 name = "s3_lag_write_two_after_read"
 patch = "$rtl_faults/s3_lag_write_two_after_read.patch"
-command = "make lanes-run LANES_RUNS=64:workload:21 RELEASE=$release -o build/eco_r14/design.json -o build/l64/rtl/cde.sv"
+command = "make lanes-run LANES_RUNS=64:workload:21 RELEASE=$release -o build/eco_r14/design.json -o build/l64/source.stamp"
 says = "accessed twice"
 
 [[fault]]
@@ -40,8 +40,8 @@ fails = "bench:run/test=workload,seed=1"
 [[fault]]
 name = "s5_gate_enable_without_reset"
 patch = "$rtl_faults/s5_gate_enable_without_reset.patch"
-build = "make synth THREADS=1 RELEASE=$release -o build/eco_r14/design.json -o build/l64/rtl/cde.sv"
-command = "make reset-check CHECK_THREADS=1 RELEASE=$release -o build/eco_r14/design.json -o build/l64/rtl/cde.sv"
+build = "make synth THREADS=1 RELEASE=$release -o build/eco_r14/design.json -o build/l64/source.stamp"
+command = "make reset-check CHECK_THREADS=1 RELEASE=$release -o build/eco_r14/design.json -o build/l64/source.stamp"
 says = "FAIL status_read"
 
 # The chains are stitched at placement, so the shift runs on the placed

@@ -28,11 +28,14 @@ start = "build/flow/results/asap7/cde/r15eco/6_final.def"
 keep = ["ports", "pin_order"]
 
 # The derivative's sources with the top's default back at 32 lanes: the
-# bench then reports 32 lanes and 1,024-cycle sweeps, and both goals fail.
+# bench then reports 32 lanes and 1,024-cycle sweeps, which the goals
+# bench_lanes and bench_sweep_cycles reject, and the 64-lane netlist no
+# longer matches the RTL. The goals cannot be named as a fault's check, so
+# the RTL check stands for them here.
 [[fault]]
 name = "l64_lanes_default_32"
 patch = "tests/faults/release_2.0/l64_lanes_default_32.patch"
-fails = "goals"
+fails = "rtl"
 
 # Two neighbouring status pins swapped in the pin script
 [[fault]]
