@@ -23,7 +23,12 @@ never start the flow, so they can run while it works. By default they read
 the final results. Another stage can be named, for example
 ``make checks CHECK_STAGE=4_cts`` for the clock-tree database. The
 simulations run clk at the period of the release in hand, CLK_PERIOD_NS
-from its limits file (0.941 ns for release 1.5, 0.8 ns for release 1.6).
+from its limits file (0.941 ns for releases 1.5 and 2.0, 0.8 ns for release
+1.6), and take the lane count of its top, LANES (64 for release 2.0, 32
+before it). Every bench run also passes its ``+seed`` to the simulator,
+which seeds its random numbers from an option of its own. Before run 040
+it did not, so every seed of our own runs gave the same stimulus. The
+sign-off's runs were not affected.
 
 .. list-table::
    :header-rows: 1
@@ -88,11 +93,14 @@ Checks
      - 85% of flops or more
      - ``gate-coverage``
      - Netlist copy with the IFFT's coarse gate replaced by a buffer.
-   * - Fine gate open shares (releases 1.5 and 1.6)
+   * - Fine gate open shares (releases 1.5 to 2.0)
      - each fine gate open on at least its groups' load share and at most
-       10 points more
+       10 points more, and not on every edge unless its groups load on
+       every edge
      - ``gate-share``
-     - RTL copy with the sweep control's result gate enable tied high.
+     - RTL copy with the sweep control's result gate enable tied high, and
+       one (``gate-share-pin-negative``) with the peak input gate's enable
+       pin tied high.
    * - Idle-to-load power
      - 15% at most
      - ``power-ratio``
@@ -113,13 +121,14 @@ Checks
      - the testbench's last line is BENCH PASS, with no error
      - ``long-run``
      - Copy of the case ``sweeps2048`` that expects PEAK_VALUE 0.
-   * - Testbench at 16 and 64 lanes
+   * - Testbench at the other lane counts
      - workload, formats, control, framing and lag bank runs end in BENCH
        PASS with the enable checks' summary on the top built at each lane
-       count
+       count (16 and 64 for releases 1.5 and 1.6, 16 and 32 for release 2.0)
      - ``lanes-run``
      - RTL copy whose lag accumulator writes each bank two cycles after its
-       read (review finding S3), at 64 lanes.
+       read (review finding S3), at 64 lanes. For release 2.0 a copy with a
+       fault that only a 32-lane top builds.
    * - Static IR drop at the supply connection
      - 2.5% per rail, the block's share of the 3% limit
      - ``ir-drop``
@@ -208,35 +217,42 @@ SRAM enables
 
 The sign-off's bench may not look inside the design, so the testbench's
 enable probes, which are bound into the three SRAM models, stand in a file
-of their own (tb/cde_tb_enables.sv) that only our runs compile.
-``make enable-check`` runs nine of the sign-off runs at 32 lanes with the
+of their own (tb/cde_tb_enables.sv) that only our runs compile. ``make
+enable-check`` runs nine of the sign-off runs on the release's top with the
 probes, about 10 seconds together, and each run must pass and print the
 summary of the enable checks. It leaves out the runs that set a period of
 their own, control at 20 ns and, in release 1.6, resets and control at
-0.7937 ns. CI runs it. ``make lanes-run`` and ``make long-run`` compile the
-probes too. A lag or history bank access that a stopped pass left set up, and that takes
-place when the unit's clock gate opens again, fails the run. The negative
-test applies mutant 14 of the sign-off's draw (one slice buffer's enable
-held high) to a copy of the RTL, and the workload run must fail on an
-enable check. Two more run release 1.4's testbench on the frozen RTL of
-release 1.3 in rtl/. In ``enable-check-stale-negative`` the lag bank run
-must fail on an access that a stopped pass left set up, and in
-``enable-check-clear-negative`` the control run must fail on an access on
-an edge that clears its unit.
+0.7937 ns. For release 2.0 it adds the sign-off's lag bank run on
+tests/cases/repeat4, the one 64-lane run that stops a pass in a sweep that
+reads and writes the lag banks. CI runs it. ``make lanes-run`` and ``make
+long-run`` compile the probes too. A lag or history bank access that a
+stopped pass left set up, and that takes place when the unit's clock gate
+opens again, fails the run. The negative test applies mutant 14 of the
+sign-off's draw (one slice buffer's enable held high) to a copy of the RTL,
+and the workload run must fail on an enable check. Two more run release
+1.4's testbench on the frozen RTL of release 1.3 in rtl/. In
+``enable-check-stale-negative`` the lag bank run must fail on an access that
+a stopped pass left set up, and in ``enable-check-clear-negative`` the
+control run must fail on an access on an edge that clears its unit.
 
 Testbench at other lane counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's bench check runs the top as it stands, at 32 lanes, and its
-mutants check builds the RTL at the top's own parameters, so it cannot build
-an instance with another LANES. ``make lanes-run`` builds the testbench with
-``CDE_TB_LANES`` set to 16 and to 64, which overrides LANES in its instance
-of the top, and runs workload, formats, control, framing and the lag bank
-run at each, in the simulator as the long run does. Each must also print
-the enable checks' summary. The runs take about 15 seconds together, and CI
-runs them. The negative test applies the fault patch of review
-finding S3 to a copy of the RTL, and the 64-lane workload must fail on the
-lag accumulator's assertion.
+The sign-off's bench check runs the top as it stands, and its mutants
+check builds the RTL at the top's own parameters, so it cannot build an
+instance with another LANES. ``make lanes-run`` builds the testbench with
+``CDE_TB_LANES`` set to the two other counts, which overrides LANES in its
+instance of the top. That is 16 and 64 for releases 1.5 and 1.6 and 16 and
+32 for release 2.0, whose top has 64 lanes. It runs workload, formats,
+control, framing and the lag bank run at each, in the simulator as the long
+run does. Each must also print the enable checks' summary. The runs take
+about 15 seconds together, and CI runs them. For releases 1.5 and 1.6 the
+negative test applies the fault patch of review finding S3 to a copy of the
+RTL, and the 64-lane workload must fail on the lag accumulator's assertion.
+Release 2.0's sign-off already runs 64 lanes, so its negative doubles the
+issued lag in the sweep control's 32-lane branch, which the 64-lane top never
+builds. The 32-lane workload must fail on a lag bank written for the wrong
+lag.
 
 IR drop
 ~~~~~~~
@@ -244,14 +260,16 @@ IR drop
 ``make ir-drop`` simulates the load window of the workload on the final
 netlist (``scripts/ir_activity.py``) and runs the router's drop analysis on
 the final database at TT with that activity, the extracted parasitics and
-the SRAMs at the currents of the release's limits file (Lintonite-CDE
-plan, section Speed grades). Each rail is fed at the 196 points where the
-top level's straps land on its M9 straps (Lintonite-CDE
-integration, section Supply connection), and each must stay within the
+the SRAMs at the currents of the release's limits file (Lintonite-CDE plan,
+sections Speed grades and 64-lane derivative). Each rail is fed at the
+points where the top level's straps land on its M9 straps (Lintonite-CDE
+integration, section Supply connection), 196 a rail in releases 1.5 and 1.6
+and 255 on VDD and 238 on VSS in release 2.0, and each must stay within the
 block's 2.5% share. The check also writes those points for the sign-off,
-whose configuration includes a copy (signoff/cde_supply.toml). The dump
-takes about ten minutes and the analysis ten more. The negative test feeds
-each rail at a single point, at the corner nearest the die's origin.
+whose configuration includes a copy (signoff/cde_supply.toml, and
+signoff/cde_supply_l64.toml for release 2.0). The dump takes about ten
+minutes and the analysis ten more. The negative test feeds each rail at a
+single point, at the corner nearest the die's origin.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -291,13 +309,15 @@ standard cell. Taps, fill and decaps have no Liberty model in the kit and
 carry no power, the SRAMs are listed apart, and the target fails when the
 four classes miss the report's standard-cell total by 0.1% or more.
 
-The same run splits the registers and the clock network by unit. A register
-belongs to the unit whose name its instance name begins with, and a clock
-cell to a unit only when every register or SRAM below it is that unit's;
-the gates, the roots and the shared buffers form the clock network's own
-row. The rows must add up to the two classes within 0.1%, and a unit fails
-when more than 5% of its flops have no activity from the dump. For each unit
-the load window gives the clock edges and the data changes of its
+The same run splits the registers, the clock network and the other logic by
+unit. A register or a logic cell belongs to the unit whose name its instance
+name begins with. Repair and port buffers and the top's own gates carry no
+unit name and go to a row called outside. A clock cell belongs to a unit
+only when every register or SRAM below it is that unit's, and the gates, the
+roots and the shared buffers form the clock network's own row. The rows must
+add up to the three classes within 0.1% and over the same cells, and a unit
+fails when more than 5% of its flops have no activity from the dump. For
+each unit the load window gives the clock edges and the data changes of its
 registers, and the share of edges on which a register keeps its value.
 ``power-split-units-negative`` moves the peak unit's scope in the idle dump,
 which leaves its flops without activity while 98.5% of all pins keep theirs.
@@ -321,24 +341,55 @@ Gate share
 A fine gate whose enable is stuck at 1 changes no register, so only power
 would show it. ``make gate-share`` runs the workload under the two group
 activity monitors of run 036 and takes each fine gate's open share over
-the load window. It compares that share with the load share of the gate's
-register groups in the release's own group table (runs/036_groups_*.txt
-for release 1.5, runs/039_groups_*.txt for release 1.6, measured again on
-its RTL at 800 ps). A gate fails when it opens more than 10 points above
-its groups' load share, or less often than they load. On the clean RTL the
-largest excess is +3.125 points, on upper queue entries 0 to 2, whose
-shallow enables open on every upper sample. A group is gated only where it
-loads on at most half of the edges, so a stuck gate opens at least 49.997
-points above any gated group's load. The table must be the release's own.
+the load window. Both monitors bind a counter into every cde_clock_gate
+instance, so each gate is judged by the edges that its own gated clock
+output passed, and an enable tied high at the gate's pin shows even when
+the enable net is intact. The monitors take the lane count of the release,
+so the upper queue's LANES / 16 + 2 entries and the groups of the peak
+unit, sweep control, correlator and lag accumulator follow it, and each
+monitor stops when its lane count is not the top's. The check compares
+each gate's share with the load share of its register groups in the
+release's own group table (runs/036_groups_*.txt for release 1.5,
+runs/039_groups_*.txt for release 1.6 at 800 ps, runs/040_groups_*.txt for
+release 2.0 at 64 lanes). A gate fails when it opens more than 10 points
+above its groups' load share, or less often than they load, and a holding
+group's counter fails when it disagrees with its gate.
+
+On the clean RTL the largest excess is on the upper queue entries whose
+shallow enables open on every upper sample: +3.125 points on entries 0 to
+2 in releases 1.5 and 1.6, +6.251 points on entries 0 to 4 in release 2.0
+(run 040). In releases 1.5 and 1.6 every gated group loads on at most half
+of the edges, so a stuck gate opens at least 49.997 points above its
+groups' load. At 64 lanes the lag bank address groups load on 96.6% of the
+edges, and a stuck address gate would be only 3.4 points over. The check
+therefore also fails a gate that opens on every edge while its groups do
+not load on every edge. The table must be the release's own.
 A table of another release misses the groups that the release adds or
 changes, and the check stops at once when the table's load window is not
 the run's, as it is when release 1.6 is checked against release 1.5's
 table.
 
 ``gate-share-negative`` ties the enable of the sweep control's result gate
-high in a copy of the RTL. That group loads only at reset and at the end
-of a pass, and the check must fail with "FAIL gate_share
-u_sweep_ctrl.u_gate_result open 100.000 %", as it did in run 039.
+high in a copy of the RTL. That group loads only at reset and at the end of
+a pass, and the check must fail with "FAIL gate_share
+u_sweep_ctrl.u_gate_result open 100.000 %", as it did in runs 039 and 040.
+``gate-share-pin-negative`` ties the enable pin of the peak unit's input
+gate high and leaves the enable net as it is. It must fail with "FAIL
+gate_share u_peak.u_gate_input open 100.000 %", as it did on releases 1.5,
+1.6 and 2.0 in run 040. The check as it stood before that run passed the
+same copy on releases 1.5 and 1.6. The every-edge rule was seen to fail only
+on a probe of release 2.0 with the address gates' enable pins tied high (run
+040), and no negative target plants that fault.
+
+Floorplan picture
+~~~~~~~~~~~~~~~~~
+
+``make floorplan-picture`` (scripts/floorplan_picture.py) draws the
+release's final DEF with every standard cell filled in its unit's colour
+(grey for cells of no unit), the macros and the pins, and leaves out the
+supply straps, taps, fillers and decaps, so the floorplan can be read at a
+glance. Another DEF can be given with PICTURE_DEF. It reads the DEF as it
+stands and never starts the flow, and it fails on a missing DEF or LEF.
 
 Clock report
 ~~~~~~~~~~~~
@@ -386,11 +437,13 @@ What they leave out
   registers, and reads some of the lags rather than all 1,024.
 * The overflow check does not repeat the repair and incremental routing
   that follow the flow's global route.
-* The holding monitor reads each of its 59 gates' enable net, not the
-  gate's clock output, so a gate whose enable pin alone is tied high, with
-  the net left intact, passes ``make gate-share``. The pipeline monitor
-  counts gated clock edges, so its 19 gates are judged at their outputs.
-  A probe found this, and no check covers it.
+* At 64 lanes a lag bank address gate is judged by the every-edge rule
+  alone, so a gate whose enable is wrong on a few edges (open on 99% of
+  them, say) passes ``make gate-share``. The upper queue entries of
+  release 2.0 stand 3.7 points under the tolerance.
+* ``make power-split`` gives the other logic by unit from the cell's
+  instance name, so the repair buffers in a unit's paths count outside and
+  a unit's row holds its synthesized logic only.
 
 Results
 -------
@@ -501,4 +554,43 @@ figures for the other checks.
        (exit 0). ``make rtl-equivalence-negative`` decides again since the
        job renames the packed arrays' registers, and finds the narrowed
        start gate (exit 1)
+     - PASS
+
+Release 2.0
+~~~~~~~~~~~
+
+Runs 040 and 041 ran the checks below on release 2.0, with clk at 0.941 ns
+and the top at 64 lanes. The other checks on its final layout were not
+recorded for this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 14
+
+   * - Check
+     - Figure
+     - Result
+   * - Long run
+     - 2048 sweeps, BENCH PASS, PASS_CYCLES 1,053,073 (run 040)
+     - PASS
+   * - Runs at 16 and 32 lanes
+     - 10 runs, BENCH PASS with the enable checks' summary (run 040)
+     - PASS
+   * - Enable checks
+     - 10 runs at 64 lanes with the repeat4 run, BENCH PASS with the
+       summary (run 040)
+     - PASS
+   * - Gate share
+     - 80 of 80 fine gates within tolerance, the worst +6.251 points on
+       upper queue entries 0 to 4. Both negative tests failed (run 040)
+     - PASS
+   * - Clock report, slow
+     - flops 205.3 to 231.9 ps (mean 221.8), skew 26.7 ps. SRAMs 162.3 to
+       220.3 ps (mean 186.1) (run 041)
+     - reported
+   * - Clock report, fast
+     - flops mean 131.3 ps, skew 18.9 ps. SRAMs mean 110.8 ps (run 041)
+     - reported
+   * - IR drop
+     - 1.47% on VDD, 1.79% on VSS, block share 2.5% (run 041)
      - PASS

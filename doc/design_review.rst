@@ -746,8 +746,8 @@ Review of release 2.0's plan
 The plan of the 64-lane derivative was reviewed against the requirements,
 the derivative's limits and the project at release 1.6. Rows L1 to L3 are
 findings on that plan. Rows P1 to P4 came from reading release 1.6 itself.
-A row is marked fixed only where its change is in the tree. No run record
-yet shows any of these fixes at work.
+A row is marked fixed where its change is in the tree and a run shows it
+at work.
 
 .. list-table::
    :header-rows: 1
@@ -770,9 +770,10 @@ yet shows any of these fixes at work.
        (scripts/l64.mk, ``make l64-source``), and release_2.0/design.json
        names that copy, so every check that builds the sources builds 64
        lanes.
-     - The sign-off's goals check (lanes 64, sweep_cycles 512 at most) and
-       fault l64_lanes_default_32 in signoff/cde_l64.toml, which sets the
-       copy's default back to 32. No run record yet.
+     - The sign-off's goals check (lanes 64, sweep_cycles 512, runs 040
+       and 041) and fault l64_lanes_default_32 in signoff/cde_l64.toml,
+       which sets the copy's default back to 32 and which the RTL check
+       catches (the sign-off takes no goal as a fault's check).
    * - L2
      - At 64 lanes the lag_banks run skips its abort in the third sweep,
        because peak_tie repeats every 8 blocks and a sweep step is 4. No
@@ -782,19 +783,18 @@ yet shows any of these fixes at work.
      - Fixed. Release 2.0's bench adds the run ``+test=lag_banks +seed=11
        +cases=tests/cases/repeat4``, on cases that the model writes with
        windows repeating every 4 blocks.
-     - That run, in the sign-off's bench of release 2.0. No run record
-       yet, so it has not been seen to reach the abort.
+     - That run, in the sign-off's bench of release 2.0, which reaches the
+       abort in the third sweep and checks every lag (run 040).
    * - L3
      - ``make ir-drop`` and ``make check-abstract`` took their limits file
        from release 1.5 or 1.6, with 12.4 mW of SRAM current instead of
        22.2 mW. The group activity monitors and the gate share check
        stopped at 64 lanes or knew only four queue entries.
      - serious
-     - Open. The Makefile's LIMITS_FILE for RELEASE=2.0 is
-       signoff/cde_l64.limits.toml, which is in the tree. The monitors and
-       the gate share check are still for 32 lanes, and are addressed by
-       driving them from the lane count, with the 64-lane tables of run
-       040.
+     - Fixed. The Makefile's LIMITS_FILE for RELEASE=2.0 is
+       signoff/cde_l64.limits.toml, and the monitors and the gate share
+       check take the queue entries and the lane-dependent groups from
+       LANES, with the 64-lane tables of run 040.
      - ``make ir-drop``, ``make check-abstract``, ``make gate-share`` and
        the group activity runs of release 2.0 (run 040).
    * - P1
@@ -808,17 +808,18 @@ yet shows any of these fixes at work.
      - ``make gate-share`` read the enable net of 59 holding gates, so an
        enable tied high at the gate's own pin passed.
      - minor
-     - Open, addressed by measuring each fine gate at its gated clock
-       output.
+     - Fixed. Each fine gate is measured at its gated clock output, and a
+       gate that opens on every edge fails unless its groups load on every
+       edge.
      - ``make gate-share`` and a negative that ties one gate's enable pin
        high (run 040).
    * - P3
      - The README's picture was mostly the M8 and M9 straps, so the
        floorplan could not be read from it.
      - minor
-     - Open, addressed by a picture drawn with the supply straps left out
-       or faint.
-     - Run 041.
+     - Fixed. ``make floorplan-picture`` draws the cells in their units'
+       colours with the macros and pins and without the straps.
+     - runs/041_floorplan.png, in the README.
    * - P4
      - The README's row of power over the workload put a whole-workload
        average beside the full-load figure without naming the windows.

@@ -2,14 +2,17 @@ Lintonite-CDE integration
 =========================
 
 Lintonite-CDE is the split-band chromatic dispersion estimator of the
-coherent DSP. It is hardened as one flat block on ASAP7, 143.532 x 177.660 um,
-with ten SRAM macros inside. Release 1.6 runs its core clock clk at 1.25 GHz
-(800 ps) and release 1.5 at 1.0625 GHz (941 ps), and both run the register
-port clock cfg_clk at 250 MHz. The spectrum comes in on the west edge from
-the abutting FFT, and the register port, status, clocks, resets and scan
-pins are on the south edge. This document gives what the top-level owner
-needs to place, connect and time the block. The ports and registers
-themselves are in the interface document (Lintonite-CDE interface).
+coherent DSP. It is hardened as one flat block on ASAP7 with ten SRAM macros
+inside, and comes as three products. Release 1.5 has 32 correlator lanes and
+runs its core clock clk at 1.0625 GHz (941 ps). Release 1.6 is its 1.25 GHz
+speed grade (800 ps) in the same outline of 143.532 x 177.660 um. Release
+2.0 has 64 lanes at 1.0625 GHz and an outline of its own, 151.416 x 187.650
+um. All three run the register port clock cfg_clk at 250 MHz. The spectrum
+comes in on the west edge from the abutting FFT, and the register port,
+status, clocks, resets and scan pins are on the south edge. This document
+gives what the top-level owner needs to place, connect and time the block.
+The ports and registers themselves are in the interface document
+(Lintonite-CDE interface).
 
 Every figure below names the run it comes from. The views in views/ are
 those of release 1.6, a new layout of release 1.5's RTL synthesized for
@@ -19,46 +22,70 @@ it changes the netlist, the SPEF, the timing models, the clock period and
 reference registers of the SDC views, the clock arrivals and the power, and
 nothing at the ports. The LEF, and with it the pins, obstructions and
 outline, is byte for byte that of release 1.5 (and of releases 1.0 to 1.4).
-Release 1.5's views are now under views/release_1.5/. Those of releases 1.4
-to 1.2 stay under views/release_1.4/ to views/release_1.2/, and those of
-releases 1.0 and 1.1 under views/release_1.1/ (Lintonite-CDE releases).
+Release 1.5's views are now under views/release_1.5/ and release 2.0's
+under views/release_2.0/. Those of releases 1.4 to 1.2 stay under
+views/release_1.4/ to views/release_1.2/, and those of releases 1.0 and 1.1
+under views/release_1.1/ (Lintonite-CDE releases).
 
-Speed grades
-------------
-
-The two speed grades are two layouts of the same RTL in the same outline,
-so either grade takes the same place on the chip. They have the same LEF,
-pins, ports and register map, and every cycle count of the interface is the
-same in both. Only the reset minimums are given in time (Resets). The top
-must take the views of the grade whose clk it runs, because each set
-describes its own layout and each layout is signed off at its own period
-only.
+Products
+--------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 10 24 30 12
+   :widths: 16 8 9 20 20 19 8
 
-   * - Grade
+   * - Product
+     - Lanes
      - clk
-     - Release
+     - Die (um)
      - Views
      - Layout
      - Run
-   * - 1.25 GHz
-     - 800 ps
-     - 1.6
-     - ``views/``
-     - Flow variant r16 with a hold ECO (r16eco)
-     - 039
-   * - 1.0625 GHz
+   * - Release 1.5
+     - 32
      - 941 ps
-     - 1.5
+     - 143.532 x 177.660
      - ``views/release_1.5/``
      - Flow variant r15 with a timing ECO (r15eco)
      - 038
+   * - Release 1.6
+     - 32
+     - 800 ps
+     - 143.532 x 177.660
+     - ``views/``
+     - Flow variant r16 with a hold ECO (r16eco)
+     - 039
+   * - Release 2.0
+     - 64
+     - 941 ps
+     - 151.416 x 187.650
+     - ``views/release_2.0/``
+     - Flow variant r20 with an ECO (r20eco)
+     - 041
 
-The port budgets are the same absolute figures in both grades. They count
-from the mean clock arrival at the block's registers (Clocking).
+Releases 1.5 and 1.6 are the two speed grades of one design, two layouts
+of the same RTL in the same outline, so either grade takes the same place
+on the chip. They have the same LEF, pins, ports and register map, and
+every cycle count of the interface is the same in both. Only the reset
+minimums are given in time (Resets). The top must take the views of the
+grade whose clk it runs, because each set describes its own layout and
+each layout is signed off at its own period only.
+
+Release 2.0 is the same RTL built with 64 correlator lanes, so a sweep
+takes 512 cycles instead of 1,024, and a pass of more than one sweep takes
+other blocks and gives other results than at 32 lanes (Lintonite-CDE plan,
+section 64-lane derivative). It keeps release 1.5's clocks, port budgets,
+modes and scan, and its ports are release 1.5's, on the same edges and in
+the same order. Its outline is larger, though, so every pin stands at
+another place and the block needs a place of its own on the chip. Release
+2.0 is therefore not a drop-in replacement for release 1.5 or 1.6. Its
+views are written from its final layout, flow variant r20 with the ECO
+stage r20eco, which adds three hold buffers and makes release 1.5's swap of
+the capture tree's first buffer (run 041). Its sign-off figures were not
+available for these notes.
+
+The port budgets are the same absolute figures in all three products. They
+count from the mean clock arrival at the block's registers (Clocking).
 
 .. list-table::
    :header-rows: 1
@@ -82,14 +109,14 @@ from the mean clock arrival at the block's registers (Clocking).
 
 The abutting FFT runs on the same clk, so at 1.25 GHz its clock-to-output
 and the wires to the block must fit in 330 ps of the 800 ps cycle (330 of
-941 ps at 1.0625 GHz).
+941 ps at 1.0625 GHz, in releases 1.5 and 2.0).
 
 Note that no ratio between cfg_clk and clk is assumed. The register port
 crosses between them through synchronizers, and every path between the two
 domains is bounded by set_max_delay to one clk period (800 ps in release
-1.6, 941 ps in release 1.5). At exactly 800 ps the 4 ns cfg_clk would meet
-clk at one phase only, so the testbench runs the reset and control tests at
-a clk period of 0.7937 ns as well as at 800 ps.
+1.6, 941 ps in releases 1.5 and 2.0). At exactly 800 ps the 4 ns cfg_clk
+would meet clk at one phase only, so the testbench runs the reset and
+control tests at a clk period of 0.7937 ns as well as at 800 ps.
 
 Clocking
 --------
@@ -201,7 +228,9 @@ arrival with the derates, so its figures differ from the nominal ones above.
 
 Release 1.6's figures come from the slack, electrical and clock checks of
 the sign-off of run 039. The rest of that sign-off had not finished when
-these notes were written.
+these notes were written. Release 2.0's sign-off figures were not available
+for these notes. By the flow's own extraction its setup at SS is +23.8 ps,
+and its ECO aimed hold at FF at 10 ps (run 041).
 
 Release 1.5 at 1.0625 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -255,15 +284,65 @@ other branches to their depth. The timing ECO of run 038 moved the spectrum
 capture tree 4 ps later to bring the skew under 35 ps, so the spectrum
 registers lead the mean by about 11 ps.
 
+Release 2.0 at 64 lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's tree is built afresh on its own floorplan, and its nominal
+figures from an ideal edge were not taken from its views for these notes.
+``make clock-report`` on its final database with the SPEF gives the figures
+below (run 041). It times the tree with the constraints' BUFx4 driving clk
+and without the on-chip variation derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 36 14 14
+
+   * - Corner
+     - Sinks
+     - Min to max
+     - Mean
+     - Skew
+   * - SS
+     - clk registers
+     - 205.3 to 231.9 ps
+     - 221.8 ps
+     - 26.7 ps
+   * - SS
+     - SRAM clock pins
+     - 162.3 to 220.3 ps
+     - 186.1 ps
+     -
+   * - FF
+     - clk registers
+     -
+     - 131.3 ps
+     - 18.9 ps
+   * - FF
+     - SRAM clock pins
+     -
+     - 110.8 ps
+     -
+
+Behind the same driver the registers of release 1.5 see a mean of 209.1 ps
+at SS and 124.6 ps at FF (above). A top balanced to release 1.5 would
+therefore clock the FFT about 13 ps early at SS and 7 ps early at FF
+against release 2.0, and must be balanced to the clock tree paths of
+release 2.0's own models instead. The ECO stage r20eco swaps the first
+buffer below the spectrum capture gate from SLVT to LVT, as in release 1.5.
+By the flow's extraction at SS this moves the capture registers to 12.0 ps
+ahead of the mean (16.2 ps before) and brings the register skew from 31.1
+to 26.7 ps (run 041).
+
 Views
 -----
 
 ``make views`` writes every view afresh from the final database of the
 release into ``build/views``. ``make views-copy`` copies the LEF, the two
-Liberty files and the two SDC files into ``views/`` for release 1.6, or into
-``views/release_1.5/`` with ``RELEASE=1.5``, where they are committed, and
-the sign-off compares those copies with the ones just built. Each committed file names its
-generator in its first line.
+Liberty files and the two SDC files into the release's folder, ``views/``
+for release 1.6, ``views/release_1.5/`` and ``views/release_2.0/`` for those
+releases, where they are committed, and the sign-off compares those copies
+with the ones just built. Each committed file names its generator in its
+first line.
 
 .. list-table::
    :header-rows: 1
@@ -314,13 +393,13 @@ The models follow these conventions:
 * Clocks must be propagated at the top. In our check, a timer with ideal
   clocks put the clock edge at the block's registers, and every port came out
   wrong by the insertion delay.
-* rst_n, cfg_rst_n and the scan pins have no port budget in func mode.
-  scan_en and scan_in are held low there, scan_out carries no data, and the
-  resets are asynchronous. Inside the block the path from each reset pin to
-  its synchronizers is bounded to one period of its clock (800 ps for rst_n
-  in release 1.6 and 941 ps in release 1.5, 4 ns for cfg_rst_n). The models
-  carry setup arcs on the two reset pins taken from those paths, and a top
-  that gives the reset pins no input delay leaves them untimed.
+* rst_n, cfg_rst_n and the scan pins have no port budget in func mode. scan_en
+  and scan_in are held low there, scan_out carries no data, and the resets
+  are asynchronous. Inside the block the path from each reset pin to its
+  synchronizers is bounded to one period of its clock (800 ps for rst_n in
+  release 1.6 and 941 ps in releases 1.5 and 2.0, 4 ns for cfg_rst_n). The
+  models carry setup arcs on the two reset pins taken from those paths, and
+  a top that gives the reset pins no input delay leaves them untimed.
 
 Model accuracy
 ~~~~~~~~~~~~~~
@@ -332,9 +411,10 @@ port with the flat timing of the same database, once with ideal inputs and
 once with the budgets' driver (BUFx4_ASAP7_75t_R) on every input and 10 fF on
 every port. It fails on a figure more than 1 ps (ideal inputs) or 10 ps
 (behind the driver) away from the flat timing, and on a port that misses its
-budget behind the driver. It has not been run on release 1.6's views for
-these notes, so every figure in this section comes from earlier views. The
-largest differences, model minus flat, on the views of run 011's layout:
+budget behind the driver. It has not been run on the views of release 1.6
+or 2.0 for these notes, so every figure in this section comes from earlier
+views. The largest differences, model minus flat, on the views of run 011's
+layout:
 
 .. list-table::
    :header-rows: 1
@@ -388,71 +468,120 @@ spectrum's hold at FF (15.1 ps in flat timing behind the driver on release
 Placement and pins
 ------------------
 
-The abstract closes every metal layer over the whole block, so nothing of the
-top routes across it. Signal pins are 24 nm wide and 216 nm deep, at the
-block's edge. Their centre lines lie on the platform's tracks (M4 rows and M5
-columns, pitch 48 nm, offset 12 nm) when the block is placed unmirrored with
-its origin on a multiple of 0.048 um in x and y. The abstract check placed
-its two copies at multiples of 8.64 um, a common multiple of every layer's
-pitch and the row height, and found every pin on a track and reachable.
+The abstract closes every metal layer over the whole block, so nothing of
+the top routes across it. Release 2.0's die is 151.416 x 187.650 um
+(28,413.2 um2) with its core of 144.396 x 180.630 um at (3.510, 3.510) (run
+041). Releases 1.5 and 1.6 have a die of 143.532 x 177.660 um and a core of
+135.972 x 170.100 um. Signal pins are 24 nm wide and 216 nm deep, at the
+block's edge. Their centre lines lie on the platform's tracks (M4 rows and
+M5 columns, pitch 48 nm, offset 12 nm) when the block is placed unmirrored
+with its origin on a multiple of 0.048 um in x and y. The abstract check
+placed its two copies at multiples of 8.64 um, a common multiple of every
+layer's pitch and the row height, and found every pin on a track and
+reachable.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 42 40
+   :widths: 8 7 31 22 32
 
    * - Edge
      - Layer
      - Pins
-     - Position (um, block origin)
+     - Releases 1.5 and 1.6 (um)
+     - Release 2.0, first to last pin (um)
    * - West
      - M4
      - Spectrum lanes 0 to 3, lane 0 northmost
      - y 113.8 to 173.7
+     - in_xi[0] at y 183.660 to in_yq[43] at y 118.860
    * - West
      - M4
      - in_valid
      - y 113.5
+     - y 118.476
    * - West
      - M4
      - in_start
      - y 64.2
+     - y 69.180
    * - West
      - M4
      - Spectrum lanes 4 to 7, lane 7 southmost
      - y 4.0 to 63.9
+     - in_xi[44] at y 68.796 to in_yq[87] at y 3.996
    * - South
      - M5
      - scan_en, scan_in[0] to [15]
      - x 4.0 to 14.4
+     - scan_en at x 3.996 to scan_in[15] at x 15.036
    * - South
      - M5
      - cfg_clk, cfg_rst_n, cfg_req, cfg_we, cfg_addr, cfg_wdata
      - x 15.1 to 48.3
+     - cfg_clk at x 15.756 to cfg_wdata[31] at x 50.940
    * - South
      - M5
      - cfg_rdata, cfg_ack
      - x 48.9 to 69.8
+     - cfg_rdata[0] at x 51.612 to cfg_ack at x 73.692
    * - South
      - M5
      - clk, rst_n
      - x 71.8 and 72.8
+     - x 75.708 and 76.716
    * - South
      - M5
      - sts_busy, sts_done, sts_error
      - x 73.8 to 79.3
+     - sts_busy at x 77.724 to sts_error at x 83.676
    * - South
      - M5
      - scan_out[0] to [15]
      - x 82.0 to 123.5
+     - scan_out[0] at x 86.652 to scan_out[15] at x 131.436
 
 Lane k carries bits 11k to 11k+10 of in_xi, in_xq, in_yi and in_yq, in that
 order from north to south, lowest bit first, so each lane's 44 pins lie
-together. The gap between y 64.2 and 113.5 faces the slice buffers.
+together. The gap between in_start and in_valid faces the slice buffers. It
+is 49.296 um long in all three products. Release 2.0 keeps every pin's
+edge, layer and place in the order, and spreads the pins over its longer
+edges, so clk stands in the middle of the south edge. Inside, its slice
+buffers stand flush with the west edge, the two history banks between
+x 48.51 and 81.76 um, and the four lag banks in one column along the east
+edge (run 041).
 
-The supply pins are vertical M9 straps over the height of the block (y 0.36
-to 177.30 for VDD). Each net has twelve straps 1.0 um wide on an 11.394 um
-pitch, VSS 2.4 um east of VDD, and two ring straps 0.96 um wide near the west
-and east edges. How the top joins them is left to the supply connection.
+The supply pins are vertical M9 straps over the height of the block. VSS
+stands 2.4 um east of VDD in each pair, and two ring straps of each net run
+near the west and east edges. How the top joins them is left to the supply
+connection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Supply pins (um)
+     - Releases 1.5 and 1.6
+     - Release 2.0
+   * - Straps a net, width
+     - 12 straps, 1.0 wide
+     - 15 straps, 1.0 wide
+   * - Pitch
+     - 11.394
+     - 9.882
+   * - First and last VDD strap
+     - x 6.21 to 7.21, x 131.544 to 132.544
+     - x 5.724 to 6.724, x 144.072 to 145.072
+   * - First and last VSS strap
+     - x 8.61 to 9.61, x 133.944 to 134.944
+     - x 8.124 to 9.124, x 146.472 to 147.472
+   * - Ring straps, 0.96 wide
+     - VDD at x 0.36 and 142.212, VSS at x 1.82 and 140.752
+     - VDD at x 0.36 and 150.096, VSS at x 1.82 and 148.636
+   * - Height
+     - y 0.36 to 177.30 (VSS ring y 1.82 to 175.84)
+     - y 0.36 to 187.29 (VSS ring y 1.82 to 185.83)
+
+Ring straps are given by their west edge.
 
 Resets
 ------
@@ -497,7 +626,8 @@ phase at 100 MHz. In func mode scan_en and scan_in must be held low. The
 chain lengths are those of the chain report of run 016, whose chains are
 ordered by clock leaf after the tree. The chain report of flow variant r16
 (run 039) gives the same lengths and the same split of chain 0 between the
-clocks.
+clocks. The table is that of releases 1.5 and 1.6. In release 2.0 each of
+the 16 chains has 558 or 559 flops (run 041).
 
 .. list-table::
    :header-rows: 1
@@ -535,53 +665,70 @@ document. The two history banks' clock pins are the earliest sinks of clk in
 the models, clocked ahead of their flops on purpose, and their 50 ps hold in
 the typical view is part of that estimate. In release 1.6 the hold ECO put a
 buffer in front of address pin addr_in[5] of lag bank 3, which the flow's
-extraction read at 9.0 ps of hold at FF (run 039).
+extraction read at 9.0 ps of hold at FF (run 039). In release 2.0 every
+lag bank is read and written in every cycle at full load, and the history
+banks are accessed on about 3.6% of the cycles instead of 2% (Lintonite-CDE
+plan, section 64-lane derivative).
 
 Power and cell figures
 ----------------------
 
+``make power-split`` gives the standard-cell power at TT in three windows
+of the testbench's workload run. Full load is its load window, the 16
+back-to-back sweeps (7,437 to 21,890 ns at 32 lanes, 7,437 to 14,663 ns at
+64 lanes). Idle is its idle window, 415 to 3,237 ns, disarmed with the
+spectrum streaming. The workload figure is the average over the whole run
+(0 to 32,942 ns at 64 lanes).
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 27 18
+   :widths: 28 18 18 22 14
 
    * - Figure
-     - Release 1.6, 1.25 GHz
      - Release 1.5, 1.0625 GHz
+     - Release 1.6, 1.25 GHz
+     - Release 2.0, 64 lanes
      - Limit
-   * - Standard cells at full load
-     - 20.593 mW (run 039)
+   * - Standard cells at full load (load window)
      - 16.886 mW (run 038)
+     - 20.593 mW (run 039)
+     - 21.185 mW (run 041)
      -
-   * - Standard cells at idle
-     - 1.228 mW (run 039)
+   * - Standard cells at idle (idle window)
      - 0.931 mW (run 038)
+     - 1.228 mW (run 039)
+     - 1.046 mW (run 041)
      -
    * - Idle over full load
-     - 6.0% (run 039)
      - 5.5% (run 038)
+     - 6.0% (run 039)
+     - 4.9% (run 041)
      - 15% at most
-   * - Standard cells over the workload
-     - 12.804 mW (run 039)
+   * - Standard cells over the whole workload run
      - 10.724 mW (run 038)
+     - 12.804 mW (run 039)
+     - 10.572 mW (run 041)
      -
    * - Power over the workload, SRAMs included (estimate)
-     - Not yet available
      - 43.24 mW (sign-off of run 038)
+     - 50.19 mW (sign-off of run 039)
+     - Not yet available
      -
    * - Flops behind a clock gate
-     - Not measured
      - 97.0%, 7,538 of 7,774 (run 038)
+     - Not measured
+     - 97.4% on the second layout trial (run 041)
      - 85% at least
    * - Vt mix of the standard cells
-     - Not measured
      - 15,515 LVT, 26,030 RVT, 2,424 SLVT, 5.5% SLVT (run 038)
+     - Not measured
+     - 6.9% SLVT (run 041)
      - SLVT 32% at most
 
 Release 1.6's standard-cell figures come from ``make power-split`` on flow
 variant r16, before the hold ECO added its three BUFx2, and its idle share
 is the ratio of those two figures. At full load release 1.6 takes 22% more
-than release 1.5 for 18% more clock edges. Its power over the workload
-waits for the rest of run 039's sign-off, and its gate coverage and Vt mix
+than release 1.5 for 18% more clock edges. Its gate coverage and Vt mix
 were not measured for these notes. Release 1.5's figures are those of its
 own checks and sign-off, and its SRAM power is an estimate from their
 typical-only views.
@@ -595,22 +742,35 @@ tree's upper levels, the coarse gates and the fine gates are SLVT, the
 buffers and fine gates that drive registers are LVT, and the first buffer
 below the spectrum capture gate is LVT since the timing ECO (run 038).
 
+Release 2.0's full load splits into 3.627 mW in the clock network,
+9.659 mW in the registers, 0.221 mW in hold buffers and 7.678 mW in other
+logic (run 041). It is 9.3% over the 19.380 mW predicted from release 1.5
+in run 040, 0.13 mW inside the 10% that the derivative is held to. Most
+of the difference is the correlator, whose registers are clocked 1.68
+times as often as at 32 lanes and whose logic doubles, and the repair
+buffers outside the units (+0.425 mW). Its SRAMs draw 30.020 mW in the
+load window by their Liberty views, which is not the specification's
+current for the drop. The gate coverage and Vt mix of its final layout
+had not been measured for these notes.
+
 Supply connection
 -----------------
 
 The top level feeds each rail through horizontal straps on the layer above
 M9, 12.5 um apart for each rail: VDD at y = 6.25 + 12.5 k um in block
 coordinates, VSS half a pitch above. Each strap lands with a via array on
-every M9 strap of its own rail that it crosses, all 14 of them (the twelve
-1.0 um straps on the 11.394 um pitch and the two ring straps). Each M9
-strap is then fed every 12.5 um along its length, 196 points a rail.
+every M9 strap of its own rail that it crosses, the straps of the grid and
+the two ring straps. That is 14 straps a rail in releases 1.5 and 1.6,
+each fed every 12.5 um along its length, 196 points a rail. Release 2.0
+has 17 straps a rail and is about 10 um taller, so it takes 15 landings a
+strap on VDD and 14 on VSS, 255 and 238 points.
 
 The block takes 2.5% (17.5 mV) of the 3% static drop, measured from these
 landings down, and the top must keep its own drop, from its bumps to the
 landings, within the other 0.5% (3.5 mV). Release 1.6 keeps release 1.5's
 grid. The block's own check (``make ir-drop``, the load window of the
-workload with the SRAMs at the grade's currents) reads the following, each
-within the block's share:
+workload with the SRAMs at the release's currents) reads the following,
+each within the block's share:
 
 .. list-table::
    :header-rows: 1
@@ -620,6 +780,10 @@ within the block's share:
      - SRAM currents (64x256, 256x32, 32x46)
      - VDD
      - VSS
+   * - 2.0 (run 041)
+     - 5.5, 2.4 and 0.4 mW
+     - 1.47%
+     - 1.79%
    * - 1.6 (run 039)
      - 3.53, 1.42 and 0.48 mW
      - 2.06%
@@ -629,9 +793,40 @@ within the block's share:
      - 2.11%
      - 2.03%
 
+Release 2.0's SRAMs draw 22.2 mW at these currents against 12.4 mW at
+32 lanes, and the block 43.4 mW in all. With release 1.5's pitch setting,
+which gave pairs every 11.286 um on the wider core, its first layout trial
+failed on VDD at 2.59%. The worst points were clock buffers just east of
+the slice buffers, whose rows are fed from one side only. The 9.882 um
+pitch brings the first pair east of the slice buffers to 4.2 um from those
+rows and adds two pairs over the core (run 041).
+
 Under this connection the sign-off's analysis reads 1.54% on release 1.5
-(run 038), and release 1.6's had not finished when these notes were
-written. Release 1.4 read 1.19% on VDD and 1.54% on VSS over the workload
-in the sign-off (run 035). With straps 25 um apart the sign-off read 2.81%
-on release 1.0's earlier layout of run 011 (run 019), so the straps must
-not be spaced wider than 12.5 um without a new run.
+(run 038) and 1.76% on release 1.6 (run 039). Release 2.0's was not
+available for these notes. Release 1.4 read 1.19% on
+VDD and 1.54% on VSS over the workload in the sign-off (run 035). With
+straps 25 um apart the sign-off read 2.81% on release 1.0's earlier layout
+of run 011 (run 019), so the straps must not be spaced wider than 12.5 um
+without a new run.
+
+What the top must provide
+-------------------------
+
+* A place of the product's own outline, unmirrored, with its origin on a
+  multiple of 0.048 um in x and y, and no routing across the block.
+  Release 2.0 needs its own place and cannot stand in for release 1.5 or
+  1.6.
+* The timing views of the product whose clk it runs, with clocks
+  propagated and the block's arcs derated by 5% early and late, and 8.3 ps
+  of hold margin on in_* unless the interface is timed flat from ``cde.v``
+  and the SPEF (Model accuracy).
+* The clk edge at the abutting FFT's launching flops balanced to the
+  block's own mean register arrival, and at least 4 ps of the FFT's own
+  clock-to-output and driver at FF (releases 1.5 and 1.6). The margin of
+  release 2.0's spectrum inputs was not measured for these notes.
+* A clock driver at clk sized for the load that the models give at the pin,
+  with its delay counted into the balance.
+* Both resets held low for their minimum with their clocks running, scan_en
+  and scan_in low in func mode.
+* Horizontal supply straps every 12.5 um a rail that land on every M9
+  strap of the rail, and its own drop within 0.5% (3.5 mV).

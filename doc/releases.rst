@@ -1,19 +1,154 @@
 Lintonite-CDE releases
 ======================
 
-Each release is a routed layout at LANES 32 with its hand-off views.
-Releases 1.0 to 1.3 lay out the frozen RTL in frozen/rtl, release 1.4 is
-release 1.3's layout after a functional ECO, whose RTL and testbench change
-is eco/bank_enables.patch, applied by make to a copy of the frozen design
-under build/eco_r14, release 1.5 lays out the RTL in rtl/ afresh, and
-release 1.6 synthesizes and lays out the same RTL again for the 1.25 GHz
-speed grade. ``make`` builds release 1.6, and ``make RELEASE=1.5``,
-``1.4``, ``1.3``, ``1.2``, ``1.1`` or ``1.0`` (with ``views``, ``signoff``
-or ``checks`` after it) builds an earlier release's layout and takes its
-RTL, views, sign-off and checks from there. The sign-off compares the views
-of release 1.6 with those in views/, those of releases 1.5 to 1.2 with
-views/release_1.5/ to views/release_1.2/, and those of releases 1.0 and
-1.1 with views/release_1.1/.
+Each release is a routed layout with its hand-off views, at LANES 32 up to
+release 1.6 and at 64 in release 2.0. Releases 1.0 to 1.3 lay out the
+frozen RTL in frozen/rtl, release 1.4 is release 1.3's layout after a
+functional ECO, whose RTL and testbench change is eco/bank_enables.patch,
+applied by make to a copy of the frozen design under build/eco_r14, release
+1.5 lays out the RTL in rtl/ afresh, and release 1.6 synthesizes and lays
+out the same RTL again for the 1.25 GHz speed grade. Release 2.0 builds
+that RTL at 64 lanes, through a copy under build/l64 whose only change is
+the top's default LANES, and lays it out on an outline of its own.
+``make`` builds release 2.0, and ``make RELEASE=1.6``, ``1.5``, ``1.4``,
+``1.3``, ``1.2``, ``1.1`` or ``1.0`` (with ``views``, ``signoff`` or
+``checks`` after it) builds another release's layout and takes its RTL,
+views, sign-off and checks from there. The sign-off compares the views of
+release 2.0 with those in views/release_2.0/, those of release 1.6 with
+views/, those of releases 1.5 to 1.2 with views/release_1.5/ to
+views/release_1.2/, and those of releases 1.0 and 1.1 with
+views/release_1.1/.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 64-lane derivative at 1.0625 GHz (941 ps at SS with 5%
+OCV), a product beside releases 1.5 and 1.6 rather than a successor. A
+sweep takes 512 cycles, so it covers the 1,024 lags twice as fast, and its
+ports are release 1.5's in the same order along the same edges. Its
+outline is larger, so the pins stand at other places, and it is not a
+drop-in replacement for either 32-lane product (Lintonite-CDE integration,
+Products). The RTL is rtl/ with one change, the top's default LANES at 64,
+in a copy that make writes under build/l64/rtl (scripts/l64.mk), and
+release_2.0/design.json names that copy. The testbench, the mutant draw
+and every check that builds the sources therefore get 64 lanes without
+setting a parameter (design review, L1). Its sign-off is
+signoff/cde_l64.toml (cde-l64) with its own limits and supply file, and its
+frozen check starts from release 1.5's final DEF and keeps the ports and
+their order.
+
+The flow variant r20 lays the 64-lane netlist out on a core sized at 46%,
+with release 1.5's floorplan rules and clock plan, and the ECO stage r20eco
+adds three hold buffers and makes release 1.5's capture swap. Two settings
+differ from release 1.5 (run 041). The M9 straps stand closer, because
+with release 1.5's pitch setting the first trial failed ``make ir-drop`` on
+VDD at 2.59%. The placement density is 0.70 instead of 0.60, which took the
+full-load power from 21.428 to 21.185 mW and back within 10% of the
+prediction of run 040.
+
+The sign-off of release 2.0 and its release run are still to be made, so
+its sign-off figures are not given here. The table gives the project's own
+figures of runs 040 and 041 against release 1.5's (run 038, and run 036
+for the load window). Where the two releases were measured in different
+ways, the way is named.
+
+==========================================  ==================  ====================
+Figure                                      Release 1.5         Release 2.0
+==========================================  ==================  ====================
+Lanes, sweep cycles                         32, 1,024           64, 512
+Die (um)                                    143.532 x 177.660   151.416 x 187.650
+Die area, limit                             25,499.9 um2,       28,413.2 um2,
+                                            25,500 at most      28,500 at most
+Core (um)                                   135.972 x 170.100   144.396 x 180.630
+Cells synthesized, flops                    40,497, 7,774       49,959, 8,955
+Fine clock gates                            78                  80
+Setup at SS, func                           +31.0 ps, sign-off  +23.8 ps, flow's
+                                                                extraction
+Hold at FF, func and shift                  +7.9 ps, sign-off   to come from the
+                                                                sign-off
+Mean register arrival and skew at SS        203.0, 32.1 ps,     221.8, 26.7 ps,
+                                            sign-off            ``clock-report``
+Hold buffers, flow and ECO                  635 and 1           635 and 3
+Full-load standard-cell power               16.886 mW           21.185 mW
+Idle power and its share of full load       0.931 mW, 5.5%      1.046 mW, 4.9%
+Standard cells over the whole workload run  10.724 mW           10.572 mW
+SLVT share                                  5.5%                6.9%
+Clock-gate coverage                         97.0%               97.4%
+Scan chains                                 16 of 484 or 485    16 of 558 or 559
+SRAM currents for the drop                  12.4 mW             22.2 mW
+IR drop, ``make ir-drop`` VDD and VSS       2.11, 2.03%         1.47, 1.79%
+IR drop in the sign-off                     1.54%               to come from the
+                                                                sign-off
+Mutants caught, all and control draws       26/30, 18/20        29/30, 19/20
+==========================================  ==================  ====================
+
+Full load is the workload run's load window (7,437 to 21,890 ns at 32 lanes,
+7,437 to 14,663 ns at 64 lanes), idle its idle window (415 to 3,237 ns), and
+the third power figure the average over the whole run. The 64-lane load
+window is half as long, because its 16 sweeps take half the cycles. The
+full-load power is 9.3% over the 19.380 mW predicted in run 040, within the
+10% that the derivative is held to, with 0.13 mW to spare. Most of the
+difference is the correlator. The prediction scaled its registers by their
+flop count, but they are clocked 1.68 times as often as at 32 lanes, and its
+logic doubles (x2.02) with the products and the second tree. Repair buffers
+outside the units add 0.425 mW (run 041). The register skew at SS came to
+35.3 ps on the second trial, over the 35 ps aim, and the capture swap of
+r20eco takes it to 26.7 ps. The SLVT share and the gate coverage were
+measured on the second trial and not yet on the final layout.
+
+The sign-off's bench passes its eleven runs at 64 lanes (bench_lanes 64,
+bench_sweep_cycles 512), and its coverage check reaches 783 of 783 lines
+and 93.16% of the branches. ``make enable-check`` (ten runs), ``make
+lanes-run`` (ten runs at 16 and 32 lanes), the 2048-sweep long run
+(PASS_CYCLES 1,053,073) and ``make gate-share`` (80 gates, worst +6.25
+points) pass (runs 040 and 041).
+
+Changed from release 1.5:
+
+* The top's default LANES is 64, in the copy under build/l64. rtl/ itself
+  is unchanged and keeps 32.
+* The design file adds ``+test=lag_banks +seed=11
+  +cases=tests/cases/repeat4``, whose cases the model writes with windows
+  that repeat every 4 blocks, so the third-sweep abort is run at 64 lanes
+  too (design review, L2).
+* The limits (signoff/cde_l64.limits.toml): 64 lanes and a 512-cycle
+  sweep, 110,000 synthesized cells at most (100,000), an outline of
+  28,500 um2 at most (25,500), and SRAM currents for the drop of 5.5, 2.4
+  and 0.4 mW per 64x256, 256x32 and 32x46 macro (3.0, 1.2 and 0.4). Every
+  other limit is release 1.5's.
+* The outline, the macro places, the pin places, the M9 straps (pairs
+  every 9.882 um, 11.394) and everything laid out. The die margin is 3.51
+  um (3.78), one row less, with the core ring 0.27 um closer to the rows.
+* The views, now under views/release_2.0/.
+* The project's own checks take the lane count. ``make lanes-run`` runs
+  16 and 32 lanes, ``make enable-check`` adds the repeat4 run, the group
+  activity monitors and ``make gate-share`` follow LANES and judge each
+  fine gate at its gated clock output, and ``make ir-drop`` and ``make
+  check-abstract`` read the derivative's limits (design review, L3 and P2).
+
+Not changed:
+
+* The RTL of every unit, the ports, their order along each edge and their
+  layers, the register map and every cycle count that does not depend on
+  LANES.
+* The clocks, uncertainties, derates, port budgets, modes and scan, and
+  release 1.5's clock plan.
+
+Open at release 2.0, with the reasons:
+
+* The sign-off figures (setup and hold, drop and power in the sign-off,
+  placed cells) and the release run are still to be made.
+* The full-load power is within 10% of its prediction by 0.13 mW only,
+  because the prediction underrated the correlator's activity.
+* Release 1.6's mutant 103 changes no macro pin at 64 lanes, and only the
+  RTL's own assertion catches it, which the sign-off's draw leaves out. It
+  was not drawn in release 2.0 (Testbench, Surviving mutants).
+* Our equivalence job did not decide mutant 23 at 64 lanes (1,207 s). The
+  sign-off's own proof settles it.
+* The sign-off cannot build its mutants at 16 or 32 lanes (the extra_bench
+  row of signoff/pending), so ``make lanes-run`` runs those lanes.
+* At 64 lanes a lag bank address gate is judged by the every-edge rule of
+  ``make gate-share`` alone, since its groups load on 96.6% of the edges.
 
 Release 1.6
 -----------
@@ -428,16 +563,19 @@ Folder             Contents
 doc/               The plan (the specification), the interface, the design
                    review table, the project's own checks, the integration
                    notes and these release notes.
-rtl/               The RTL of releases 1.5 and 1.6, one module per file.
-                   rtl/models/ holds the SRAM models for simulation.
+rtl/               The RTL of releases 1.5 and 1.6, one module per file,
+                   from which make writes release 2.0's 64-lane copy
+                   under build/l64. rtl/models/ holds the SRAM models for
+                   simulation.
 release_1.5/       Release 1.5's design.json, with the 1.0625 GHz clock.
                    design.json at the top is release 1.6's.
+release_2.0/       Release 2.0's design.json, which names the 64-lane copy.
 frozen/            The frozen design of releases 1.0 to 1.3, from which
                    release 1.4's ECO is still made: its RTL, testbench,
                    mutant joins and design.json.
 model/             The bit-exact reference model. tests/cases/ holds the
                    test cases that it writes.
-tb/                The top-level testbench of releases 1.4 to 1.6 and its
+tb/                The top-level testbench of releases 1.4 to 2.0 and its
                    runs.
 constraints/       The SDC of each mode (func, shift).
 flow/              Layout settings and hooks, by stage.
@@ -446,13 +584,15 @@ eco/               The ECOs on a routed database: the supply ECO of release
                    and testbench change (bank_enables.patch), and release
                    1.5's timing ECO (clock_hold.tcl), with the procedures
                    that the last two share (eco_procs.tcl).
-scripts/           The project's own checks and layout pictures.
-signoff/           The sign-off configurations (cde_1g25.toml for release
-                   1.6, cde_r15.toml for 1.5, cde_r14.toml for 1.4,
-                   cde_r13.toml for 1.3, cde_r12.toml for 1.2, cde_eco.toml
-                   for 1.1, cde.toml for 1.0), the locked limits of each
-                   grade (cde_1g25.limits.toml and cde.limits.toml) and the
-                   pending list.
+scripts/           The project's own checks, the 64-lane copy's rule
+                   (l64.mk) and layout pictures.
+signoff/           The sign-off configurations (cde_l64.toml for release
+                   2.0, cde_1g25.toml for 1.6, cde_r15.toml for 1.5,
+                   cde_r14.toml for 1.4, cde_r13.toml for 1.3, cde_r12.toml
+                   for 1.2, cde_eco.toml for 1.1, cde.toml for 1.0), the
+                   locked limits of each product (cde_l64.limits.toml,
+                   cde_1g25.limits.toml and cde.limits.toml), release 2.0's
+                   supply file (cde_supply_l64.toml) and the pending list.
 views/             The committed hand-off views, by release.
 runs/              Run records and the table of runs.
 tools/             Everything that names the synthesis, layout, simulation and
@@ -463,36 +603,41 @@ Builds and checks
 -----------------
 
 ``make ci`` runs the model's self-tests and cases, the sign-off of the
-sources (lock, design, testbench, coverage, mutants), the testbench at 16
-and 64 lanes with the enable checks and their negative tests on the frozen
-RTL, synthesis and layout of release 1.6 through global placement with
-the scan stitch, the floorplan check and its negative test, the equivalence
-of the placed netlist with the RTL and of release 1.6's synthesized netlist
-with release 1.5's, register by register, and the sign-off's early check of
-the constraints on the placed design. For release 1.5 it took about 8
-minutes on a clean clone at 8 threads.
+sources (lock, design, testbench, coverage, mutants), the testbench at the
+two other lane counts with the enable checks and their negative tests on
+the frozen RTL, synthesis and layout of the release through global
+placement with the scan stitch, the floorplan check and its negative test,
+the equivalence of the placed netlist with the release's RTL, for releases
+1.5 and 1.6 that of the synthesized netlist with the release before it,
+register by register, and the sign-off's early check of the constraints on
+the placed design. For release 1.5 it took about 8 minutes on a clean clone
+at 8 threads, and 496 s for release 1.6 (run 039).
 
-``make`` builds release 1.6's layout to the merged GDS, and ``make
-RELEASE=1.5`` release 1.5's with its timing ECO (flow variant r15, then
-r15eco). ``make signoff`` then builds the hand-off views, runs the whole
+``make`` builds release 2.0's layout to the merged GDS (flow variant r20,
+then r20eco), ``make RELEASE=1.6`` release 1.6's and ``make RELEASE=1.5``
+release 1.5's with its timing ECO (flow variant r15, then r15eco). ``make signoff`` then builds the hand-off views, runs the whole
 sign-off, which compares the views with the committed copies, and runs the
-project's own checks. The frozen check of releases 1.1 to 1.6 starts from
-the final DEF of the release before it, so that layout is built too (for
-release 1.5, release 1.3's layout and release 1.4's ECO). ``make checks``
+project's own checks. The frozen check of releases 1.1 to 1.5 starts from
+the final DEF of the release before it, and that of releases 1.6 and 2.0
+from release 1.5's, so that layout is built too (for release 1.5, release
+1.3's layout and release 1.4's ECO). ``make checks``
 runs scan shift, reset, SLVT share, gate coverage, power ratio, clock
 report, overflow, routed layers, IR drop at the supply connection, the long
-run, the runs at 16 and 64 lanes, the enable checks and the abstract check,
-and for release 1.5 the equivalence with release 1.4 (Lintonite-CDE own
-checks). ``make checks-negative`` shows each own check failing on a bad
+run, the runs at the other lane counts, the enable checks, the gate share
+and the abstract check, and for releases 1.5 and 1.6 the equivalence with
+the release before (Lintonite-CDE own checks). ``make checks-negative`` shows each own check failing on a bad
 input, except ``rtl-equivalence-negative`` for release 1.5 (above). The
 block is one level, so flat timing across a hierarchy does not apply.
 
-``make power-split`` splits the standard-cell power by class, by unit and,
-for the clock network, by gate and by where its power goes, and ``make
+``make power-split`` splits the standard-cell power by class, by unit for
+the registers, the clock network and the other logic, and, for the clock
+network, by gate and by where its power goes, and ``make
 clock-power`` estimates a tree's clock network power before it can be
 simulated. ``make group-activity-holding`` and ``make
 group-activity-pipeline`` measure how often each register group loads and
-changes over the workload's load window (run 036).
+changes over the workload's load window (run 036). ``make
+floorplan-picture`` draws the final DEF with the cells coloured by unit and
+without the supply straps (runs/041_floorplan.png).
 
 ``make RELEASE=1.4``, ``1.3``, ``1.2``, ``1.1`` and ``1.0`` rebuild the
 earlier releases' routed databases byte for byte, release 1.4 as the ECO on

@@ -59,6 +59,26 @@ cde-eco,sweep_lane_cycles,32768
 cde-eco,synth_cells,40859
 cde-eco,timed_endpoints,32980
 cde-eco,wire_length_um,267113
+cde-l64,bench_idle_from_ns,415
+cde-l64,bench_idle_to_ns,3237
+cde-l64,bench_lanes,64
+cde-l64,bench_load_from_ns,7437
+cde-l64,bench_load_to_ns,14663
+cde-l64,bench_sweep_cycles,512
+cde-l64,cell_area_um2,8096.1
+cde-l64,core_area_um2,26082.2
+cde-l64,die_area_um2,28413.2
+cde-l64,excepted_endpoints,283
+cde-l64,exceptions,15
+cde-l64,hold_slack_ns,0.009996
+cde-l64,max_delays_ns,4.941
+cde-l64,period_ns,0.941
+cde-l64,power_mw,49.9347
+cde-l64,setup_slack_ns,0.031388
+cde-l64,sweep_lane_cycles,32768
+cde-l64,synth_cells,49949
+cde-l64,timed_endpoints,37864
+cde-l64,wire_length_um,327276
 cde-r12,bench_idle_from_ns,415
 cde-r12,bench_idle_to_ns,3237
 cde-r12,bench_lanes,32
