@@ -81,8 +81,7 @@ another place and the block needs a place of its own on the chip. Release
 2.0 is therefore not a drop-in replacement for release 1.5 or 1.6. Its
 views are written from its final layout, flow variant r20 with the ECO
 stage r20eco, which adds three hold buffers and makes release 1.5's swap of
-the capture tree's first buffer (run 041). Its sign-off figures were not
-available for these notes.
+the capture tree's first buffer (run 041), and give SIGNOFF PASS cde-l64.
 
 The port budgets are the same absolute figures in all three products. They
 count from the mean clock arrival at the block's registers (Clocking).
@@ -202,35 +201,39 @@ arrival with the derates, so its figures differ from the nominal ones above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Sign-off figure
+     - Release 2.0 (run 041)
      - Release 1.6 (run 039)
      - Release 1.5 (run 038)
    * - Setup at SS, func
+     - +31.4 ps
      - +32.0 ps
      - +31.0 ps
    * - Hold at FF, func and shift
+     - +10.0 ps
      - +9.4 ps
      - +7.9 ps
    * - Mean clock arrival at SS
+     - 215.4 ps
      - 208.9 ps
      - 203.0 ps
    * - Register skew at SS
+     - 27.8 ps
      - 30.7 ps
      - 32.1 ps
    * - Port skew
+     - 14.1 ps
      - 20.5 ps
      - 18.1 ps
    * - Clock pin slew
+     - 36.2 ps
      - 35.2 ps
      - 35.7 ps
 
-Release 1.6's figures come from the slack, electrical and clock checks of
-the sign-off of run 039. The rest of that sign-off had not finished when
-these notes were written. Release 2.0's sign-off figures were not available
-for these notes. By the flow's own extraction its setup at SS is +23.8 ps,
-and its ECO aimed hold at FF at 10 ps (run 041).
+Release 1.6's figures come from the sign-off of run 039 and release 2.0's
+from the sign-off of the working tree in run 041 (SIGNOFF PASS cde-l64).
 
 Release 1.5 at 1.0625 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -712,17 +715,17 @@ spectrum streaming. The workload figure is the average over the whole run
    * - Power over the workload, SRAMs included (estimate)
      - 43.24 mW (sign-off of run 038)
      - 50.19 mW (sign-off of run 039)
-     - Not yet available
+     - 49.93 mW (sign-off of run 041)
      -
    * - Flops behind a clock gate
      - 97.0%, 7,538 of 7,774 (run 038)
      - Not measured
-     - 97.4% on the second layout trial (run 041)
+     - 97.4%, 8,719 of 8,955 (run 041)
      - 85% at least
    * - Vt mix of the standard cells
      - 15,515 LVT, 26,030 RVT, 2,424 SLVT, 5.5% SLVT (run 038)
      - Not measured
-     - 6.9% SLVT (run 041)
+     - 18,603 LVT, 31,450 RVT, 3,690 SLVT, 6.9% SLVT (run 041)
      - SLVT 32% at most
 
 Release 1.6's standard-cell figures come from ``make power-split`` on flow
@@ -802,8 +805,8 @@ pitch brings the first pair east of the slice buffers to 4.2 um from those
 rows and adds two pairs over the core (run 041).
 
 Under this connection the sign-off's analysis reads 1.54% on release 1.5
-(run 038) and 1.76% on release 1.6 (run 039). Release 2.0's was not
-available for these notes. Release 1.4 read 1.19% on
+(run 038), 1.76% on release 1.6 (run 039) and 1.31% on release 2.0 (VSS;
+1.16% on VDD, run 041). Release 1.4 read 1.19% on
 VDD and 1.54% on VSS over the workload in the sign-off (run 035). With
 straps 25 um apart the sign-off read 2.81% on release 1.0's earlier layout
 of run 011 (run 019), so the straps must not be spaced wider than 12.5 um

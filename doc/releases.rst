@@ -62,9 +62,8 @@ Die area, limit                             25,499.9 um2,       28,413.2 um2,
 Core (um)                                   135.972 x 170.100   144.396 x 180.630
 Cells synthesized, flops                    40,497, 7,774       49,959, 8,955
 Fine clock gates                            78                  80
-Setup at SS, func                           +31.0 ps, sign-off  +23.8 ps, flow's
-                                                                extraction
-Hold at FF, func and shift                  +7.9 ps, sign-off   to come from the
+Setup at SS, func                           +31.0 ps, sign-off  +31.4 ps, sign-off
+Hold at FF, func and shift                  +7.9 ps, sign-off   +10.0, +10.0 ps,
                                                                 sign-off
 Mean register arrival and skew at SS        203.0, 32.1 ps,     221.8, 26.7 ps,
                                             sign-off            ``clock-report``
@@ -77,8 +76,7 @@ Clock-gate coverage                         97.0%               97.4%
 Scan chains                                 16 of 484 or 485    16 of 558 or 559
 SRAM currents for the drop                  12.4 mW             22.2 mW
 IR drop, ``make ir-drop`` VDD and VSS       2.11, 2.03%         1.47, 1.79%
-IR drop in the sign-off                     1.54%               to come from the
-                                                                sign-off
+IR drop in the sign-off                     1.54%               1.31%
 Mutants caught, all and control draws       26/30, 18/20        29/30, 19/20
 ==========================================  ==================  ====================
 
@@ -93,8 +91,8 @@ flop count, but they are clocked 1.68 times as often as at 32 lanes, and its
 logic doubles (x2.02) with the products and the second tree. Repair buffers
 outside the units add 0.425 mW (run 041). The register skew at SS came to
 35.3 ps on the second trial, over the 35 ps aim, and the capture swap of
-r20eco takes it to 26.7 ps. The SLVT share and the gate coverage were
-measured on the second trial and not yet on the final layout.
+r20eco takes it to 26.7 ps (27.8 ps in the sign-off). On the final layout
+the SLVT share is 6.9% and the gate coverage 97.4%.
 
 The sign-off's bench passes its eleven runs at 64 lanes (bench_lanes 64,
 bench_sweep_cycles 512), and its coverage check reaches 783 of 783 lines
