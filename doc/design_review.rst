@@ -824,6 +824,6 @@ at work.
      - The README's row of power over the workload put a whole-workload
        average beside the full-load figure without naming the windows.
      - minor
-     - Open, addressed by naming the window of each power figure in the
-       README.
-     - Reading.
+     - Fixed. The README's table names the load window, the idle window
+       and the whole workload run for each power figure.
+     - Reading of the README (run 041).
