@@ -801,8 +801,8 @@ at work.
      - ``make checks-negative`` was not run as a whole for release 1.6,
        and ``check-abstract-negative`` not since its limits fix.
      - minor
-     - Open, addressed by the release run of release 2.0 (run 042), which
-       runs ``make checks-negative`` whole.
+     - Fixed. The release run of release 2.0 runs ``make checks-negative``
+       whole, and each of its 19 negatives fails on its bad input.
      - ``make checks-negative`` (run 042).
    * - P2
      - ``make gate-share`` read the enable net of 59 holding gates, so an

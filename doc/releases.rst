@@ -46,11 +46,12 @@ VDD at 2.59%. The placement density is 0.70 instead of 0.60, which took the
 full-load power from 21.428 to 21.185 mW and back within 10% of the
 prediction of run 040.
 
-The sign-off of release 2.0 and its release run are still to be made, so
-its sign-off figures are not given here. The table gives the project's own
-figures of runs 040 and 041 against release 1.5's (run 038, and run 036
-for the load window). Where the two releases were measured in different
-ways, the way is named.
+The release run is run 042: SIGNOFF PASS cde-l64 (31 checks, faults 17 of
+17, record 22 of 22) from a clean clone of 9af8102, every own check
+passing, every negative failing on its bad input, and releases 1.0 to 1.6
+rebuilt byte for byte. The table gives the figures of runs 040 and 041
+against release 1.5's (run 038, and run 036 for the load window). Where the
+two releases were measured in different ways, the way is named.
 
 ==========================================  ==================  ====================
 Figure                                      Release 1.5         Release 2.0
@@ -134,8 +135,6 @@ Not changed:
 
 Open at release 2.0, with the reasons:
 
-* The sign-off figures (setup and hold, drop and power in the sign-off,
-  placed cells) and the release run are still to be made.
 * The full-load power is within 10% of its prediction by 0.13 mW only,
   because the prediction underrated the correlator's activity.
 * Release 1.6's mutant 103 changes no macro pin at 64 lanes, and only the
