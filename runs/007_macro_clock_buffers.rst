@@ -73,8 +73,8 @@ buffer of its own. The register port leaves cfg_wdata[31:16] unread, the
 bench caught 80% of the mutants at that time, and the record row is written
 by a run with ``--record``: none of these is the layout's. The rtl check
 paired 588 correlator product registers of the RTL with none of the netlist,
-and 21 lag_sum registers behind them differed. While it ran, a rebuild of
-ours rewrote the synthesized netlist in ``build/flow`` (with an RTL change
+and 21 lag_sum registers behind them differed. While it ran, one of the project's
+own rebuilds rewrote the synthesized netlist in ``build/flow`` (with an RTL change
 of the register port), so this result is not trusted: the same check passed
 on run 011.
 

@@ -20,7 +20,7 @@ router violations                      0                0
 final report, extracted (func)         +24.3 / +8.2     +15.6 / +3.1
 =====================================  ===============  ===============
 
-The slew count comes from our own reading of the routed design at TT with
+The slew count comes from the project's own reading of the routed design at TT with
 the flow's extraction, every register clock pin over 55 ps.
 
 The overflowed edge lies over the even history bank, 0.5 um inside its pin

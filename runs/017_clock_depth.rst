@@ -3,7 +3,7 @@ Run 017: clock insertion delay, and a root buffer at the clock pin
 
 The tree of run 011 has 223 ps of insertion delay on clk (sign-off, SS), a
 quarter of the period, and the top level must match the abutting FFT's
-clock to it. We read the clock path of one register at SS with the
+clock to it. The clock path of one register was read at SS with the
 sign-off's parasitics, from the pin to ``u_capture.beat_yq[72]``::
 
   34.1   34.1 ^ clk (in)

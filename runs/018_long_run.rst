@@ -1,7 +1,7 @@
 Run 018: long run of 2048 sweeps, and the reset check
 =====================================================
 
-We ran the testbench's ``+test=sweeps2048`` as the new check ``long-run``
+The testbench's ``+test=sweeps2048`` was run as the new check ``long-run``
 on the RTL of commit 69bedf1 with the changed assertion lines of the reset
 check below, at 32 lanes. The testbench was the one in the working tree,
 which wraps the dut in a lane-count define that this run did not set. The
@@ -72,8 +72,8 @@ before or after the release. On the RTL and on the synthesized netlist
 
 No assertion error fired before the release in any run of the unchanged
 RTL either, with the zero-delay copy or with the kit's models as shipped
-(with and without specify blocks), so we could not repeat the earlier
-note that the capture's buffer assertions failed with the shipped models.
+(with and without specify blocks), so the earlier note that the
+capture's buffer assertions failed with the shipped models could not be repeated.
 A probe copy of the RTL with every ``disable iff`` removed gave four
 errors, all at the first clk edge (0.4705 ns)::
 

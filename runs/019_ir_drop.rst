@@ -61,7 +61,7 @@ Four smaller differences remain between the flow's report and the sign-off:
 The analyses
 ------------
 
-Our check (``make ir-drop``) runs the router's solver on the final database
+The project's check (``make ir-drop``) runs the router's solver on the final database
 at TT and 0.70 V, with the extracted SPEF and the activity of the load
 window of the workload on the final netlist (``scripts/ir_activity.py``,
 100% of pins annotated). The SRAMs draw the specified currents (3.0 mW for
@@ -165,14 +165,14 @@ rail that they cross: all 14 straps of each rail, the two ring straps
 included. Each rail's straps are 12.5 um apart, VDD at y = 6.25 + 12.5 k um
 and VSS half a pitch above, so each M9 strap is fed every 12.5 um along its
 length and the feeds of one rail lie 11.394 um apart across it (196 points
-a rail). The top's bumps feed those straps. Our check models each landing
+a rail). The top's bumps feed those straps. The project's check models each landing
 as a 1 um square at the crossing, and the sign-off's IR script of the run
 shows the same 1 um boxes for its points.
 
 The block takes 2.5% (17.5 mV) of the 3% limit, measured from the crossings
 down. The top must keep its own drop, from its bumps to the crossings over
 the block, within the other 0.5% (3.5 mV). Under this connection the block
-reads 1.96% in our check and 2.01% in the sign-off's analysis, which leaves
+reads 1.96% in the project's check and 2.01% in the sign-off's analysis, which leaves
 about 0.5% of the block's share.
 
 That holds with the specified SRAM currents, and with the sign-off's
@@ -184,8 +184,8 @@ sweeps, then, the slice buffers would take almost all of the top's share.
 Either the slice buffers' current is confirmed at the specified 0.4 mW, or
 their six bare stripes get via stacks, before the 2.5% is relied on there.
 
-Wider spacing costs little in our check but more in the sign-off's, because
-the sign-off puts 2.4 mW in each slice buffer against our 0.4 mW:
+Wider spacing costs little in the project's check but more in the sign-off's, because
+the sign-off puts 2.4 mW in each slice buffer against 0.4 mW in the project's check:
 
 .. list-table::
    :header-rows: 1

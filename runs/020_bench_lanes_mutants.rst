@@ -6,7 +6,7 @@ only on the top as built. The testbench now takes ``CDE_TB_LANES``, which
 sets LANES in its instance of the top, and eight short runs use it: workload,
 formats, control and framing at 16 and at 64 lanes (tb/runs.txt). All
 eight pass, and so do the ten runs of the sign-off list at both widths
-(Verilator builds of our own). The workload run gives sweep_cycles 2048 at
+(the project's own Verilator builds). The workload run gives sweep_cycles 2048 at
 16 lanes and 512 at 64, so sweep_cycles x lanes is 32,768 at every width.
 
 As ``[[extra_bench]]`` entries the runs reached the sign-off's coverage
@@ -56,7 +56,7 @@ models. Every run ended undecided (exit 2) after 780 to 920 s, on the whole
 top or on joins of the units concerned. The checker also left undecided
 mutant 27, which the sign-off's own prover had found equivalent, and found
 mutant 11 not equivalent on the peak unit alone (exit 1, the target's
-negative test). We expect the four to change no output, for the reasons in
+negative test). The four are expected to change no output, for the reasons in
 the testbench notes, but that is reasoning and they stay listed as open.
 
 The fault of S1 (a sweep that waits for its word's bank write) was caught

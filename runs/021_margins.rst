@@ -1,8 +1,8 @@
 Run 021: the ten worst paths of the final layout
 ================================================
 
-We read the ten worst setup paths at SS and the ten worst hold paths at FF
-of each clock in the final layout (run 016), with the sign-off's own
+The ten worst setup paths at SS and the ten worst hold paths at FF of each
+clock in the final layout (run 016) were read with the sign-off's own
 parasitics (its SS and FF SPEF) and the func and shift constraints, in the
 timer through ``scripts/worst_paths.tcl`` (``report_checks -group_path_count
 10 -endpoint_path_count 1``). No limit, uncertainty or derate was changed
@@ -69,7 +69,7 @@ slack  path                                                       data   launch 
 Every one is a scan link: the flop's QN straight into the next flop's SI
 (the report ends each on an SI pin), one cell and a wire of a few um,
 timed in func as well. The capture flop is clocked 19 to 22 ps after the
-launch. The three that we traced join two leaf nets (for example
+launch. The three that were traced join two leaf nets (for example
 ``clknet_leaf_18__1883_`` to ``clknet_leaf_16__1883_``), where the
 reordered chains (run 015) still cross from one leaf to the next. With
 the 8 ps hold uncertainty and the SI pin's 6.8 ps of hold time, the 30 ps
@@ -81,4 +81,4 @@ port's own flops.
 
 The sign-off of the same layout (run 016) read +28.2 ps of setup at SS and
 +9.1 ps of hold at FF, in both modes, and those are the figures that count;
-our own timer's +26.6 ps of setup differs from it by 1.6 ps.
+the +26.6 ps of setup from the project's own timer differs from it by 1.6 ps.

@@ -3,8 +3,8 @@ Run 024: planned size at 16, 32 and 64 lanes
 
 The first estimate put the block at about 50,000 placed cells, and run 001
 kept LANES at 32 as the width nearest it. The release layout places 45,081
-standard cells from 40,859 synthesized (run 022). We synthesized the frozen
-RTL (795eb4e) at 16, 32 and 64 lanes and took the layout at 16 and 64 lanes
+standard cells from 40,859 synthesized (run 022). The frozen RTL (795eb4e)
+was synthesized at 16, 32 and 64 lanes, and the layout at 16 and 64 lanes was taken
 through the clock tree, global route, detailed route and the flow's final
 report, each in its own folder under ``build/size`` at 4 threads, to see
 what the layout adds at each width. The section Planned size of the
@@ -33,7 +33,7 @@ little. The estimate column is synthesis's own estimate of the layout.
 What the layout adds
 --------------------
 
-We counted the cells of each stage's DEF by their names. The flow names
+The cells of each stage's DEF were counted by their names. The flow names
 each cell that it adds after the step that added it (port buffering, repair
 buffering, rebuilt logic, the tree, hold repair), and the project's hooks
 name theirs (``scan_lockup_``, ``scan_out_drive_``, ``macro_clock_``). Tie
@@ -114,7 +114,7 @@ whole check passed at 64 lanes. The 64-lane die is 2,862 um2 over the
 overflow at either width, the router's violation report was empty, and the
 flow's final report shows no negative slack.
 
-As a control we ran the same stages at 32 lanes in ``build/size/l32`` at 4
+As a control the same stages were run at 32 lanes in ``build/size/l32`` at 4
 threads. Its placed DEF and final DEF are byte for byte those of the
 release build, which ran at 8 threads, so the counts at 16 and 64 lanes come
 from the same flow as the release.

@@ -21,7 +21,7 @@ away, since each has only one M9 pair over it, but the stacks stay dropped.
 297 of the 800 supply stripes had no stack, and 813 of the 1,288 crossings
 of a stripe with an M9 strap of its rail had one.
 
-We tried to keep M8 over the SRAMs with narrower straps (0.48 and 0.3 um)
+Keeping M8 over the SRAMs was tried with narrower straps (0.48 and 0.3 um)
 centred on a stripe of their own rail over the history banks, where the
 other rail's pads keep at least 0.1 um clear of them. The generator then drops the
 stack of the stripe under each strap even though the strap is of the same

@@ -15,7 +15,7 @@ for byte as the working tree had (``r14/6_final.odb`` sha256
 ``2a92fc86...``). The first ``make signoff`` in that clone gave SIGNOFF
 FAIL cde-r14 with 31 checks passed: its faults check found no room to copy
 the project (``[Errno 28] No space left on device`` for 12 of the 15
-faults), because other runs of ours had filled the disk. With the disk
+faults), because other runs of the project had filled the disk. With the disk
 cleared, ``make signoff`` ran again in the same clone (2,601 s):
 the views, the whole sign-off with signoff/cde_r14.toml and the own
 checks. The verdict was **SIGNOFF PASS cde-r14: 32 passed; not applicable:

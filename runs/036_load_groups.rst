@@ -563,7 +563,7 @@ loads with the data (the read data register and the butterfly, product and
 output registers of each stage) loads on exactly 64 of every 128 edges. The
 window is one edge short of 120 block periods, so stages 1 to 4 count 7,680
 loads in 15,359 edges (50.003%) and stage 0 and the read data register
-7,679. We read both as the block period's 50.0% and gate them. The delay
+7,679. Both are read as the block period's 50.0% and gated. The delay
 lines keep shifting until their valid bits have left, SPAN edges after the
 last input, so they load on more than half of the edges and stay on the unit
 clock.
@@ -876,9 +876,9 @@ Predicted saving at load
 
 A gated group saves its share of the unit's register power and clock tree
 power on the edges that its gate no longer passes, and its gate costs its
-own power and that of its enable logic. We take both unit figures (release
-1.4, ``make power-split``) as divided evenly among the unit's flops, and a
-gate open exactly when its group loads, since every enable below is the
+own power and that of its enable logic. Both unit figures (release
+1.4, ``make power-split``) are taken as divided evenly among the unit's flops, and a
+gate as open exactly when its group loads, since every enable below is the
 group's exact load condition.
 
 Each ICGx1 is taken from the kit's TT Liberty (RVT, 0.7 V) at 1.0625 GHz,
@@ -887,8 +887,8 @@ Each ICGx1 is taken from the kit's TT Liberty (RVT, 0.7 V) at 1.0625 GHz,
 pin) and a closed one 0.34 fJ, and the clock pin's 2.19 fF adds 1.07 fJ of
 switching every cycle. That gives 2.05 uW for a gate open half of the time
 and 1.50 uW for one that stays closed. The enables are single flop outputs
-or one OR gate, which toggle at most twice a block in the IFFT, and we count
-0.3 uW for each lag bank's OR, which toggles about every other cycle.
+or one OR gate, which toggle at most twice a block in the IFFT, and 0.3 uW is
+counted for each lag bank's OR, which toggles about every other cycle.
 
 .. list-table::
    :header-rows: 1

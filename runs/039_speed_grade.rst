@@ -14,8 +14,8 @@ placed on release 1.5's floorplan with the same scripts (flow variant r16:
 scan flops swapped and stitched, the coarse and fine clock gates of the
 RTL, the constraints with 5% OCV and the uncertainties). At the worst setup
 paths of release 1.5's routed layout the data take about 850 ps, and at
-800 ps a path keeps its +10 ps with about 730 ps of data, so we expected to
-shorten every class above that in the RTL.
+800 ps a path keeps its +10 ps with about 730 ps of data, so the expectation was
+to shorten every class above that in the RTL.
 
 ``scripts/setup_classes.tcl`` reports the worst path to every endpoint
 under 300 ps of slack at SS on the placed database, and the worst path from
@@ -89,7 +89,7 @@ short of the clock before repair). After the tree the worst class is again
 the stage 2 twiddle multiply, at +23.9 ps with 638 ps of data at the flow's
 placement estimate and propagated clocks, and no class is under +24 ps.
 
-So no class needs a shorter path, and we plan no RTL change for the speed
+So no class needs a shorter path, and no RTL change is planned for the speed
 grade. Release 1.6 keeps release 1.5's RTL, which keeps every cycle count of
 the interface and the testbench's checks by construction, and every
 register equal to release 1.5's (``make rtl-equivalence`` proves release

@@ -3,9 +3,9 @@ Run 040: the 64-lane derivative before its layout
 
 Release 2.0 is rtl/ built at LANES = 64 through the copy that
 scripts/l64.mk writes under build/l64 (the top's default is the only
-change). This record holds what we knew before the layout was judged: the
+change). This record holds what was known before the layout was judged: the
 first synthesis at 64 lanes, the outline that 46% gives, the path classes
-of the first placement, the power that we expect at full load, the fine
+of the first placement, the power that is expected at full load, the fine
 gates' load shares at 64 lanes and a first estimate of the drop. The
 layout trials follow in run 041.
 
@@ -54,8 +54,8 @@ Outline
 ``make check-floorplan``. With release 1.5's margin of 3.78 um the die
 would be 151.956 x 188.190 um, 28,596.6 um2, over the goal of 28,500 um2.
 The core ring needs 3.15 um (offset, two rails of 0.96 um and the 0.5 um
-between them), so we keep one row less of margin (3.51 um) and move the
-ring 0.27 um closer to the rows (offset 0.73 um), which leaves the ring
+between them), so one row less of margin is kept (3.51 um) and the
+ring is moved 0.27 um closer to the rows (offset 0.73 um), which leaves the ring
 its 0.36 um to the die edge. The die is then 151.416 x 187.650 um,
 28,413.2 um2, 0.3% under the goal and 0.2% over run 024's 28,362.2 um2.
 
@@ -111,8 +111,8 @@ cell. The new classes are the 64 products: the queue entry and the aligned
 samples into the products, and the product sums, 30 ps short before
 repair with 810 to 824 ps of data, as deep as the IFFT's worst. The
 repairs of placement and of the tree have reached such classes in every
-release, so we start the layout without an RTL change and with release
-1.5's settings, and judge it at global route (run 041).
+release, so the layout is started without an RTL change and with release
+1.5's settings, and it is judged at global route (run 041).
 
 Power at full load, predicted
 -----------------------------
@@ -147,7 +147,7 @@ sum               8.005      3.162                                              
 
 The other classes: hold buffers stay at 0.192 mW (run 024 found about as
 many at 64 lanes as at 32). The other logic (5.527 mW) is not split by unit
-in the report, so we give each unit a share of it in proportion to its
+in the report, so each unit is given a share of it in proportion to its
 register power, since the logic between pipeline registers switches with
 them. The correlator's share (1.315 mW) grows with its cells (17,665 /
 10,678, +0.860 mW), the lag accumulator's (0.101 mW) doubles (+0.101 mW),

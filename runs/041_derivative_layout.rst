@@ -124,10 +124,10 @@ Trial 3: a denser placement
 
 The core is sized by the 46% starting utilization, and at release 1.5's
 placement density of 0.60 the placer spread the cells over it. Wire
-switching is 8.8 of the 21.4 mW, so we raised the density to 0.70 to shorten
+switching is 8.8 of the 21.4 mW, so the density was raised to 0.70 to shorten
 the nets. (The flow's own power recovery, ``RECOVER_POWER``, was tried
 first on trial 2's tree and stopped, since its power report names no scene
-and our two modes make several: ``STA-0103 there are several scenes``.) At
+and the project's two modes make several: ``STA-0103 there are several scenes``.) At
 global route: no overflow (15.6% of M7 in use), +19.7 ps of setup, +10.4 ps
 of hold, 419 and 216 hold buffers. ``make power-split`` on the routed
 layout: 21.186 mW (clock network 3.629, registers 9.659, hold buffers

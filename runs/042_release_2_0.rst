@@ -4,8 +4,8 @@ Run 042: release run of release 2.0
 The release run cloned commit 9af8102 into an empty folder (build/ absent)
 and ran ``make``, ``make signoff`` and ``make checks-negative`` in it, then
 ``make layout RELEASE=1.6`` down to ``1.0``. Free space was 37 GB at the
-start. In the first minutes, while ``make`` ran, we deleted old scratch
-builds of earlier sessions from the same disk, which took it to 84 GB; no
+start. In the first minutes, while ``make`` ran, old scratch builds of
+earlier sessions were deleted from the same disk, which took it to 84 GB; no
 other flow, simulation or sign-off ran on the disk until ``make signoff``
 had finished. CI's own check of a later commit ran beside
 ``make checks-negative``.
