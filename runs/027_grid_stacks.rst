@@ -99,10 +99,8 @@ equals that of the whole run (``fb8fe509...`` for the database).
 Results
 -------
 
-The detailed route ended with no violation (``5_2_route.log``)::
-
-  [INFO DRT-0199]   Number of violations = 0.
-  Total wire length = 266576 um.
+The detailed route ended with no violation and 266,576 um of wire
+(``5_2_route.log``; the router's lines are in tools/logs/027_detailed_route.txt).
 
 The sign-off ran on the final DEF and GDS from a scratch copy of
 signoff/cde_eco.toml without the frozen check and the faults

@@ -131,7 +131,7 @@ the change as the RTL states it, and the sign-off's equiv check proves the
 layout equal to that synthesized netlist register by register, with
 scan_en at 0 and without the scan outputs (7,778 next states and 918 macro
 inputs). ``make equivalence`` proves the synthesized netlist equal to
-release 1.4's RTL (exit 0 in 13 s). eqcheck was also run on the ECO's final
+release 1.4's RTL (exit 0 in 13 s). The equivalence checker was also run on the ECO's final
 netlist of the first form (below) against its RTL, once with the stages of each synthesis
 as hints: both runs ended inconclusive (exit 2) after about six minutes,
 finding no relation between the registers, so that form is not used.

@@ -127,7 +127,7 @@ placement density of 0.60 the placer spread the cells over it. Wire
 switching is 8.8 of the 21.4 mW, so the density was raised to 0.70 to shorten
 the nets. (The flow's own power recovery, ``RECOVER_POWER``, was tried
 first on trial 2's tree and stopped, since its power report names no scene
-and the project's two modes make several: ``STA-0103 there are several scenes``.) At
+and the project's two modes make several (the message is in tools/logs/041_recover_power.txt).) At
 global route: no overflow (15.6% of M7 in use), +19.7 ps of setup, +10.4 ps
 of hold, 419 and 216 hold buffers. ``make power-split`` on the routed
 layout: 21.186 mW (clock network 3.629, registers 9.659, hold buffers
