@@ -199,7 +199,8 @@ signoff-function: $(RELEASE_SOURCE)
 # since release 2.0's netlist has other lane counts in its registers.
 .PHONY: ci
 ci: model-check signoff-function lanes-run enable-check enable-check-stale-negative enable-check-clear-negative \
-    enable-check-clear-history-negative place check-floorplan check-floorplan-negative \
+    enable-check-clear-history-negative enable-check-clear-read-negative \
+    $(if $(filter 1.5 1.6 2.0,$(RELEASE)),enable-check-aim-negative) place check-floorplan check-floorplan-negative \
     equivalence $(if $(filter 1.5 1.6,$(RELEASE)),rtl-equivalence) early
 
 # picture of the routed design

@@ -27,8 +27,8 @@ from its limits file (0.941 ns for releases 1.5 and 2.0, 0.8 ns for release
 1.6), and take the lane count of its top, LANES (64 for release 2.0, 32
 before it). Every bench run also passes its ``+seed`` to the simulator,
 which seeds its random numbers from an option of its own. Before run 040
-it did not, so every seed of our own runs gave the same stimulus. The
-sign-off's runs were not affected.
+it did not, so every seed of the project's own runs gave the same
+stimulus. The sign-off's runs were not affected.
 
 .. list-table::
    :header-rows: 1
@@ -217,23 +217,45 @@ SRAM enables
 
 The sign-off's bench may not look inside the design, so the testbench's
 enable probes, which are bound into the three SRAM models, stand in a file
-of their own (tb/cde_tb_enables.sv) that only our runs compile. ``make
-enable-check`` runs nine of the sign-off runs on the release's top with the
-probes, about 10 seconds together, and each run must pass and print the
-summary of the enable checks. It leaves out the runs that set a period of
-their own, control at 20 ns and, in release 1.6, resets and control at
-0.7937 ns. For release 2.0 it adds the sign-off's lag bank run on
+of their own (tb/cde_tb_enables.sv) that only the project's own runs
+compile. ``make enable-check`` runs nine of the sign-off runs on the
+release's top with the probes, about 10 seconds together, and each run must
+pass and print the summary of the enable checks. It leaves out the runs that
+set a period of their own, control at 20 ns and, in release 1.6, resets and
+control at 0.7937 ns. For release 2.0 it adds the sign-off's lag bank run on
 tests/cases/repeat4, the one 64-lane run that stops a pass in a sweep that
-reads and writes the lag banks. CI runs it. ``make lanes-run`` and ``make
-long-run`` compile the probes too. A lag or history bank access that a
-stopped pass left set up, and that takes place when the unit's clock gate
-opens again, fails the run. The negative test applies mutant 14 of the
-sign-off's draw (one slice buffer's enable held high) to a copy of the RTL,
-and the workload run must fail on an enable check. Two more run release
-1.4's testbench on the frozen RTL of release 1.3 in rtl/. In
+reads and writes the lag banks. For releases 1.5, 1.6 and 2.0 it also runs
+``+test=history_clear +seed=16``, which is in no sign-off list because it
+needs the probes. That run aims an ARM with ABORT at a cycle in which the
+running pass sets up a history bank read, so that the clearing edge would
+perform the read, and fails if none of eight tries hits (Testbench, section
+Accesses on a clearing edge). CI runs ``make enable-check``. ``make
+lanes-run`` and ``make long-run`` compile the probes too. A lag or history
+bank access that a stopped pass left set up, and that takes place when the
+unit's clock gate opens again, fails the run. The negative test applies
+mutant 14 of the sign-off's draw (one slice buffer's enable held high) to a
+copy of the RTL, and the workload run must fail on an enable check. Two more
+build tb/ with the frozen RTL of release 1.3 (frozen/rtl). In
 ``enable-check-stale-negative`` the lag bank run must fail on an access that
 a stopped pass left set up, and in ``enable-check-clear-negative`` the
 control run must fail on an access on an edge that clears its unit.
+``enable-check-clear-history-negative`` runs the control run of seed 1 on
+the same RTL, which must fail on a history bank access on such an edge.
+
+Two negatives go with the history_clear run.
+``enable-check-clear-read-negative`` builds it with tb/ on the frozen RTL at
+release 1.3's clock, and the run must fail on a line that matches
+``(even|odd) history bank read at address [0-9]+ on the edge that clears the
+unit``. ``enable-check-aim-negative`` runs it on the release's own RTL with
+``+history_clear_shift=1``, which moves every aim by one cycle, so that no
+try can meet a read, and the run must fail on "no try put the ARM with ABORT
+on a cycle with a history bank read set up". The second is a negative target
+for releases 1.5, 1.6 and 2.0 only, because the testbench of release 1.4 and
+older has no such run. Both are in ``make checks-negative`` and in
+``make ci``. In run 043 the first failed on "odd history bank
+read at address 2 on the edge that clears the unit at cycle 5086", and the
+second failed on its aim for releases 1.5, 1.6 and 2.0, after eight tries
+each.
 
 Testbench at other lane counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

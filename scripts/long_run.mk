@@ -105,9 +105,12 @@ CHECK_TARGETS += enable-check
 # test:seed, or test:seed:folder for a run on another case folder, given
 # relative to the checkout. Release 2.0 adds the sign-off's lag bank run on
 # tests/cases/repeat4, whose third-sweep abort stops a 64-lane pass in a
-# sweep that both reads and writes the lag banks.
+# sweep that both reads and writes the lag banks. The run with an ARM with
+# ABORT aimed at a history bank read needs the probes, so it is in no
+# sign-off list, and release 1.4's testbench does not have it.
 ENABLE_RUNS ?= workload:1 peaks:2 formats:3 framing:4 gaps:5 control:6 resets:7 reset_sweep:8 lag_banks:10 \
-               $(if $(filter 2.0,$(RELEASE)),lag_banks:11:tests/cases/repeat4)
+               $(if $(filter 2.0,$(RELEASE)),lag_banks:11:tests/cases/repeat4) \
+               $(if $(filter 1.5 1.6 2.0,$(RELEASE)),history_clear:16)
 
 enable_runs = failed=0; for run in $(ENABLE_RUNS); do \
 	  test=$${run%%:*}; rest=$${run\#*:}; seed=$${rest%%:*}; cases=tests/cases; work=$(1)/$$test; \
@@ -132,7 +135,7 @@ enable-check-negative: $(RELEASE_SOURCE)
 FROZEN_PERIOD_NS := $(shell python3 scripts/limits.py signoff/cde.limits.toml period_ns)
 
 # The frozen RTL of release 1.3 leaves a bank access set up when a pass
-# stops (design review C8), and under release 1.4's testbench its lag bank
+# stops (design review C8), and under the testbench in tb/ its lag bank
 # run, whose stops restart at LAG_VALUE reads, must fail on that access.
 NEGATIVE_TARGETS += enable-check-stale-negative
 .PHONY: enable-check-stale-negative
@@ -144,7 +147,7 @@ enable-check-stale-negative:
 
 # The frozen RTL can perform a bank access on the edge that ends the cycle
 # of pass_clear, at an arm after a stop and at an ARM with ABORT in
-# mid-sweep, and under release 1.4's testbench its control run must fail on
+# mid-sweep, and under the testbench in tb/ its control run must fail on
 # such an access.
 NEGATIVE_TARGETS += enable-check-clear-negative
 .PHONY: enable-check-clear-negative
@@ -166,3 +169,25 @@ enable-check-clear-history-negative:
 	rm -rf $(NEGATIVE_DIR)/clear_history && mkdir -p $(NEGATIVE_DIR)/clear_history
 	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=control:1 \
 	  CHECKS_DIR=$(NEGATIVE_DIR)/clear_history/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=tb CLK_PERIOD_NS=$(FROZEN_PERIOD_NS),$(NEGATIVE_DIR)/enable_check_clear_history.log,^FAIL bench_run .*(even|odd) history bank (read|written) at address [0-9]+ on the edge that clears the unit)
+
+# The frozen RTL performs on the clearing edge of an ARM with ABORT the
+# history bank read that the running pass set up in the arm's cycle (design
+# review F1), and the run aimed at such a read must fail on it.
+NEGATIVE_TARGETS += enable-check-clear-read-negative
+.PHONY: enable-check-clear-read-negative
+
+enable-check-clear-read-negative:
+	rm -rf $(NEGATIVE_DIR)/clear_read && mkdir -p $(NEGATIVE_DIR)/clear_read
+	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=history_clear:16 \
+	  CHECKS_DIR=$(NEGATIVE_DIR)/clear_read/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=tb CLK_PERIOD_NS=$(FROZEN_PERIOD_NS),$(NEGATIVE_DIR)/enable_check_clear_read.log,^FAIL bench_run .*(even|odd) history bank read at address [0-9]+ on the edge that clears the unit)
+
+# Every aim of that run moved by one cycle, so that no try meets a read and
+# the run must fail on its aim. Releases 1.4 and older lack the run.
+ifneq ($(filter 1.5 1.6 2.0,$(RELEASE)),)
+NEGATIVE_TARGETS += enable-check-aim-negative
+endif
+.PHONY: enable-check-aim-negative
+
+enable-check-aim-negative: $(RELEASE_SOURCE)
+	rm -rf $(NEGATIVE_DIR)/aim && mkdir -p $(NEGATIVE_DIR)/aim
+	@$(call must_fail,$(call bench_run,tests/cases,$(NEGATIVE_DIR)/aim/history_clear,+test=history_clear +seed=16 +history_clear_shift=1 +period_ns=$(CLK_PERIOD_NS)),$(NEGATIVE_DIR)/enable_check_aim.log,^FAIL bench_run .*no try put the ARM with ABORT on a cycle with a history bank read set up)

@@ -93,9 +93,40 @@ package cde_tb_macros;
     units_enlisted[unit]++;
   endfunction
 
-  function automatic void note_clear(input int unit, input logic pass_clear);
-    if (pass_clear === 1'b1)
+  // History read requests (read_start or read_next) as the unit's clock
+  // takes them. A clearing edge keeps the request of the unit's edge before,
+  // which it performs unless the unit drops it. Banks are 0 (even), 1 (odd)
+  // and 2 (both, for read_start). The counts and the last_clear fields are
+  // never cleared, so the bench may read them on any later falling edge.
+  bit request_q [2] = '{default: 1'b0};
+  int request_bank_q [2] = '{default: 0};
+  int request_address_q [2] = '{default: 0};
+  longint requests [2] = '{default: 0};
+  longint request_starts [2] = '{default: 0};
+  longint clearings [2] = '{default: 0};
+  bit clearing_read [2] = '{default: 1'b0};
+  bit last_clear_read [2] = '{default: 1'b0};
+  int last_clear_bank [2] = '{default: 0};
+  int last_clear_address [2] = '{default: 0};
+
+  function automatic void note_clear(input int unit, input logic pass_clear, input logic read_start,
+                                     input logic read_next, input logic read_bank, input logic [7:0] read_address);
+    if (pass_clear === 1'b1) begin
       clearing[unit] = 1'b1;
+      clearing_read[unit] = request_q[unit];
+      clearings[unit]++;
+      last_clear_read[unit] = request_q[unit];
+      last_clear_bank[unit] = request_bank_q[unit];
+      last_clear_address[unit] = request_address_q[unit];
+    end
+    request_q[unit] = (read_start === 1'b1 || read_next === 1'b1);
+    if (request_q[unit]) begin
+      requests[unit]++;
+      request_bank_q[unit] = (read_start === 1'b1) ? 2 : (read_bank === 1'b1) ? 1 : 0;
+      request_address_q[unit] = int'(read_address);
+    end
+    if (read_start === 1'b1)
+      request_starts[unit]++;
   endfunction
 
   function automatic void clear();
@@ -105,6 +136,7 @@ package cde_tb_macros;
       unknown[id] = 1'b0;
     end
     clearing = '{default: 1'b0};
+    clearing_read = '{default: 1'b0};
   endfunction
 
 endpackage
@@ -882,6 +914,7 @@ module cde_tb;
   longint stale_accesses = 0;
   longint clearing_edges = 0;
   longint clearing_accesses = 0;
+  longint clearing_reads = 0;
   string stop_kind = "none";
   longint stop_edge = -1;
 
@@ -894,9 +927,10 @@ module cde_tb;
     if (enable_probes() == 0)
       return;
     $display("%s", $sformatf({"macro enables: %0d passes ended, %0d sweeps, %0d runs of the IFFT and %0d LAG_VALUE ",
-                              "reads checked, %0d stale accesses, %0d accesses on %0d edges that cleared a unit"},
+                              "reads checked, %0d stale accesses, %0d accesses on %0d edges that cleared a unit ",
+                              "(%0d with a history bank read set up)"},
                              enable_passes, enable_sweeps_checked, enable_runs_checked, enable_value_reads,
-                             stale_accesses, clearing_accesses, clearing_edges));
+                             stale_accesses, clearing_accesses, clearing_edges, clearing_reads));
   endfunction
 
   function automatic void enable_fail(input int id, input string detail);
@@ -1167,6 +1201,8 @@ module cde_tb;
       if (!cde_tb_macros::clearing[unit])
         continue;
       clearing_edges++;
+      if (unit == 0 && cde_tb_macros::clearing_read[0])
+        clearing_reads++;
       first = (unit == 0) ? cde_tb_macros::FIRST_HISTORY : cde_tb_macros::FIRST_LAG_BANK;
       for (int id = first; id < ((unit == 0) ? cde_tb_macros::FIRST_LAG_BANK : cde_tb_macros::MACROS); id++) begin
         if (!cde_tb_macros::access[id])
@@ -2073,6 +2109,215 @@ module cde_tb;
     check_value("2048 sweeps aborted: status pins", {29'h0, sts_error, sts_done, sts_busy}, 32'h0);
   endtask
 
+  // ARM with ABORT on a history read
+
+  localparam int HISTORY_CLEAR_TRIES = 8;
+
+  // A crossing closer than this to a clk edge may go either way, so it is not aimed at.
+  localparam real CROSSING_MARGIN_NS = 0.02;
+
+  longint cfg_edges = 0;
+  realtime cfg_first_time = 0;
+  realtime cfg_edge_time = 0;
+
+  // history read requests and clearing edges, by the clk edge that took them
+  longint read_requests_q = 0;
+  longint read_starts_q = 0;
+  longint history_clearings_q = 0;
+  longint read_edge = -1;
+  longint read_start_edge = -1;
+  int read_spacing = -1;
+  int steady_reads = 0;
+  int reads_since_start = -1;
+  longint history_clearings = 0;
+  longint history_clear_edge = -1;
+  longint history_clear_read_edge = -1;
+
+  // the first clk edge after a time, and whether the time lies within the margin of an edge
+  function automatic longint clk_edge_after(input realtime at, input real clk_ns, output bit close);
+    real position;
+    real part;
+    position = (at - posedge_time) / clk_ns;
+    part = position - $floor(position);
+    close = part * clk_ns < CROSSING_MARGIN_NS || (1.0 - part) * clk_ns < CROSSING_MARGIN_NS;
+    return cycle + longint'($floor(position)) + 1;
+  endfunction
+
+  // the cfg_clk edge that a raise followed
+  function automatic realtime cfg_edge_before(input realtime at, input real cfg_ns);
+    return cfg_first_time + $floor((at - cfg_first_time) / cfg_ns) * cfg_ns;
+  endfunction
+
+  function automatic string bank_text(input int bank);
+    return (bank == 2) ? "both banks" : (bank == 1) ? "odd bank" : "even bank";
+  endfunction
+
+  // As arm_with_abort, with cfg_req raised on the cfg_clk edge at raise_at.
+  // The spectrum pauses for the same reason, from a few cycles before.
+  task automatic aimed_arm_with_abort(input realtime raise_at, input real clk_ns, input string what);
+    if (raise_at - 0.5 - 4 * clk_ns > $realtime)
+      #(raise_at - 0.5 - 4 * clk_ns - $realtime);
+    stream_hold = 1'b1;
+    clk_wait(2);
+    clear_events();
+    next_slot = 1;
+    pass_slot = 1;
+    pass_factor = 1;
+    pass_sweeps = setting(1, FIELD_SWEEPS) + 1;
+    if (raise_at - 0.5 > $realtime)
+      #(raise_at - 0.5 - $realtime);
+    reg_write(REG_CONTROL, CONTROL_ARM | CONTROL_ABORT);
+    arm_edge_low = raise_edge;
+    arm_edge_high = ack_edge;
+    check_true(what, sts_busy === 1'b1 && busy_fall_edge < 0 && error_rise_edge < 0 && done_rise_edge < 0,
+               $sformatf("expected BUSY to stay set, busy %b, fell at cycle %0d", sts_busy, busy_fall_edge));
+    case_go = 1'b1;
+    stream_hold = 1'b0;
+    #0.2;
+  endtask
+
+  // The request crosses into clk, so the arm's cycle is predicted from the
+  // cfg_clk edge that accepts it: the clearing edge comes a fixed number of
+  // clk edges after the first clk edge that follows that cfg_clk edge. The
+  // count is taken from the ARM that starts the first running pass and
+  // again from every ARM with ABORT.
+  task automatic test_history_clear();
+    int shift;
+    longint reference_cycle;
+    realtime reference_time;
+    real clk_ns;
+    real cfg_ns;
+    longint delay;
+    longint clearings_before;
+    longint aim;
+    longint target;
+    longint first_edge;
+    realtime raise_at;
+    realtime raised_from;
+    bit close;
+    bit found;
+    bit hit;
+    int hit_try;
+    int target_read;
+    string what;
+    string found_text;
+    watchdog_ns = 1_000_000.0;
+    startup();
+    if (enable_probes() == 0 || cde_tb_macros::units_enlisted[0] != 1) begin
+      fail({"history_clear: the enable probes are not bound into the history unit, so the aim of the ARM with ABORT ",
+            "cannot be judged"});
+      finish_run();
+    end
+    if (!$value$plusargs("history_clear_shift=%d", shift))
+      shift = 0;
+    load_case(0, "lag_p137_4sweeps");
+    load_case(1, "lag_m203_1sweep");
+    reference_cycle = cycle;
+    reference_time = posedge_time;
+    delay = -1;
+    hit = 1'b0;
+    hit_try = 0;
+
+    for (int attempt = 1; attempt <= HISTORY_CLEAR_TRIES && !hit; attempt++) begin
+      what = $sformatf("ARM with ABORT on a history read, try %0d", attempt);
+
+      // the running pass, armed from an idle port on a cfg_clk edge clear of clk
+      write_settings(0, 1);
+      clk_wait(100 + $urandom_range(300));
+      clk_ns = (posedge_time - reference_time) / real'(cycle - reference_cycle);
+      cfg_ns = (cfg_edge_time - cfg_first_time) / real'(cfg_edges - 1);
+      for (int k = 1; k < 8; k++) begin
+        raise_at = cfg_edge_time + k * cfg_ns;
+        void'(clk_edge_after(raise_at + cfg_ns, clk_ns, close));
+        if (!close && raise_at - 0.6 > $realtime)
+          break;
+      end
+      #(raise_at - 0.6 - $realtime);
+      clearings_before = history_clearings;
+      arm_pass(0, 1, 0, 1'b0);
+      if (delay < 0) begin
+        if (history_clearings != clearings_before + 1) begin
+          fail($sformatf("history_clear: the ARM gave %0d clearing edges of the history unit, expected one",
+                         history_clearings - clearings_before));
+          finish_run();
+        end
+        raised_from = cfg_edge_before(raise_time, cfg_ns);
+        delay = history_clear_edge - clk_edge_after(raised_from + cfg_ns, clk_ns, close);
+        $display("%s", $sformatf({"history_clear: clk period %.4f ns, cfg_clk period %.4f ns, the ARM raised at cycle ",
+                                  "%0d cleared the units on clk edge %0d, edge %0d counted from the cfg_clk edge that ",
+                                  "accepted it"}, clk_ns, cfg_ns, raise_edge, history_clear_edge, delay + 1));
+      end
+      write_settings(1, 1);
+
+      // steady reads of the first sweep
+      while (!(read_start_edge > busy_rise_edge && reads_since_start >= 3 && steady_reads >= 1) &&
+             cycle - busy_rise_edge < pass_limit(1, 1'b0))
+        clk_wait(1);
+      if (!(read_start_edge > busy_rise_edge && reads_since_start >= 3 && steady_reads >= 1)) begin
+        fail($sformatf("%s: no steady history reads in the running pass by cycle %0d", what, cycle));
+        break;
+      end
+
+      // the first cfg_clk edge whose clearing edge follows a read request by one cycle
+      found = 1'b0;
+      target = -1;
+      target_read = -1;
+      for (int k = 1; k < 2000 && !found; k++) begin
+        raise_at = cfg_edge_time + k * cfg_ns;
+        if (raise_at - 0.5 - 4 * clk_ns < $realtime)
+          continue;
+        aim = clk_edge_after(raise_at + cfg_ns, clk_ns, close) + delay;
+        target = aim - 1 - shift;
+        if (reads_since_start + (target - read_edge) / read_spacing > SWEEP_WORDS - 3)
+          break;
+        if (close || target <= read_edge || (target - read_edge) % read_spacing != 0)
+          continue;
+        target_read = reads_since_start + int'((target - read_edge) / read_spacing);
+        found = 1'b1;
+      end
+      if (!found) begin
+        raise_at = cfg_edge_time + 2 * cfg_ns;
+        aim = -1;
+      end
+      found_text = found ? $sformatf("aimed at clearing edge %0d for the read of word %0d of the sweep at cycle %0d",
+                                     aim, target_read + 1, target) : "no cfg_clk edge met a read, raised unaimed";
+
+      clearings_before = history_clearings;
+      aimed_arm_with_abort(raise_at, clk_ns, what);
+      if (history_clearings != clearings_before + 1) begin
+        fail($sformatf("%s: %0d clearing edges of the history unit, expected one", what,
+                       history_clearings - clearings_before));
+        break;
+      end
+      raised_from = cfg_edge_before(raise_time, cfg_ns);
+      first_edge = clk_edge_after(raised_from + cfg_ns, clk_ns, close);
+      hit = cde_tb_macros::last_clear_read[0] && history_clear_read_edge == history_clear_edge - 1;
+      if (hit)
+        $display("history_clear try %0d: raised at cycle %0d, %s, clearing edge %0d, %s",
+                 attempt, raise_edge, found_text, history_clear_edge,
+                 $sformatf("history read set up at cycle %0d (%s, address %0d)", history_clear_read_edge,
+                           bank_text(cde_tb_macros::last_clear_bank[0]), cde_tb_macros::last_clear_address[0]));
+      else
+        $display("history_clear try %0d: raised at cycle %0d, %s, clearing edge %0d, %s",
+                 attempt, raise_edge, found_text, history_clear_edge,
+                 $sformatf("no history read set up (last request at cycle %0d)", history_clear_read_edge));
+      if (history_clear_edge - first_edge != delay)
+        $display("history_clear try %0d: the clearing edge was clk edge %0d counted from the accepting cfg_clk edge, not %0d",
+                 attempt, history_clear_edge - first_edge + 1, delay + 1);
+      delay = history_clear_edge - first_edge;
+      if (hit)
+        hit_try = attempt;
+      finish_pass(1'b1, 1'b0, LAG_SOME, what);
+    end
+
+    if (hit)
+      $display("history_clear: the ARM with ABORT met a history bank read set up on try %0d of %0d", hit_try,
+               HISTORY_CLEAR_TRIES);
+    check_true("history_clear", hit, $sformatf(
+               "no try put the ARM with ABORT on a cycle with a history bank read set up (%0d tries, aim shifted by %0d)",
+               HISTORY_CLEAR_TRIES, shift));
+  endtask
+
   // Lag banks after a stopped pass
 
   // cycles from a lag's take to its bank write (Lintonite-CDE plan, section Lag update)
@@ -2577,7 +2822,7 @@ module cde_tb;
       case_folder = "tests/cases";
     $display("test %s, seed %0d", test_name, seed);
     if (!(test_name inside {"workload", "peaks", "formats", "framing", "gaps", "control", "lag_banks", "resets",
-                            "reset_sweep", "sweeps2048"})) begin
+                            "reset_sweep", "sweeps2048", "history_clear"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2654,6 +2899,53 @@ module cde_tb;
       test_sweeps2048();
       finish_run();
     end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "history_clear") begin
+      test_history_clear();
+      finish_run();
+    end
+  end
+
+  // The history read monitor and the cfg_clk edges, for the aim of
+  // +test=history_clear. These blocks come last because the simulator seeds
+  // each process from its place in the module, and blocks placed earlier
+  // would change the stimulus of every other run.
+  always @(posedge cfg_clk) begin
+    if (cfg_edges == 0)
+      cfg_first_time = $realtime;
+    cfg_edge_time = $realtime;
+    cfg_edges++;
+  end
+
+  always @(negedge clk) begin
+    if (cde_tb_macros::clearings[0] != history_clearings_q) begin
+      history_clearings++;
+      history_clear_edge = cycle;
+      history_clear_read_edge = read_edge;
+      reads_since_start = -1;
+      steady_reads = 0;
+      read_spacing = -1;
+    end
+    if (cde_tb_macros::request_starts[0] != read_starts_q) begin
+      read_start_edge = cycle;
+      reads_since_start = 0;
+      steady_reads = 0;
+      read_spacing = -1;
+      read_edge = cycle;
+    end else if (cde_tb_macros::requests[0] != read_requests_q) begin
+      if (reads_since_start >= 0) begin
+        reads_since_start++;
+        steady_reads = (read_spacing == int'(cycle - read_edge)) ? steady_reads + 1 : 0;
+        read_spacing = int'(cycle - read_edge);
+      end
+      read_edge = cycle;
+    end
+    history_clearings_q = cde_tb_macros::clearings[0];
+    read_starts_q = cde_tb_macros::request_starts[0];
+    read_requests_q = cde_tb_macros::requests[0];
   end
 
 endmodule
