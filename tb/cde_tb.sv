@@ -1956,8 +1956,12 @@ module cde_tb;
 
   // ARM with ABORT during a pass, which starts the pass of slot 1 in the
   // same cycle. The spectrum pauses around the write, so that no start can
-  // reach the capture between the arm and the moment we see its cfg_ack.
-  task automatic arm_with_abort(input string what);
+  // reach the capture between the arm and the moment its cfg_ack is seen.
+  // With raise_at set, cfg_req rises on the cfg_clk edge at raise_at, and
+  // the spectrum pauses from a few cycles before it.
+  task automatic arm_with_abort(input string what, input realtime raise_at = 0, input real clk_ns = 0);
+    if (raise_at > 0 && raise_at - 0.5 - 4 * clk_ns > $realtime)
+      #(raise_at - 0.5 - 4 * clk_ns - $realtime);
     stream_hold = 1'b1;
     clk_wait(2);
     clear_events();
@@ -1965,6 +1969,8 @@ module cde_tb;
     pass_slot = 1;
     pass_factor = 1;
     pass_sweeps = setting(1, FIELD_SWEEPS) + 1;
+    if (raise_at > 0 && raise_at - 0.5 > $realtime)
+      #(raise_at - 0.5 - $realtime);
     reg_write(REG_CONTROL, CONTROL_ARM | CONTROL_ABORT);
     arm_edge_low = raise_edge;
     arm_edge_high = ack_edge;
@@ -2152,30 +2158,6 @@ module cde_tb;
     return (bank == 2) ? "both banks" : (bank == 1) ? "odd bank" : "even bank";
   endfunction
 
-  // As arm_with_abort, with cfg_req raised on the cfg_clk edge at raise_at.
-  // The spectrum pauses for the same reason, from a few cycles before.
-  task automatic aimed_arm_with_abort(input realtime raise_at, input real clk_ns, input string what);
-    if (raise_at - 0.5 - 4 * clk_ns > $realtime)
-      #(raise_at - 0.5 - 4 * clk_ns - $realtime);
-    stream_hold = 1'b1;
-    clk_wait(2);
-    clear_events();
-    next_slot = 1;
-    pass_slot = 1;
-    pass_factor = 1;
-    pass_sweeps = setting(1, FIELD_SWEEPS) + 1;
-    if (raise_at - 0.5 > $realtime)
-      #(raise_at - 0.5 - $realtime);
-    reg_write(REG_CONTROL, CONTROL_ARM | CONTROL_ABORT);
-    arm_edge_low = raise_edge;
-    arm_edge_high = ack_edge;
-    check_true(what, sts_busy === 1'b1 && busy_fall_edge < 0 && error_rise_edge < 0 && done_rise_edge < 0,
-               $sformatf("expected BUSY to stay set, busy %b, fell at cycle %0d", sts_busy, busy_fall_edge));
-    case_go = 1'b1;
-    stream_hold = 1'b0;
-    #0.2;
-  endtask
-
   // The request crosses into clk, so the arm's cycle is predicted from the
   // cfg_clk edge that accepts it: the clearing edge comes a fixed number of
   // clk edges after the first clk edge that follows that cfg_clk edge. The
@@ -2283,7 +2265,7 @@ module cde_tb;
                                      aim, target_read + 1, target) : "no cfg_clk edge met a read, raised unaimed";
 
       clearings_before = history_clearings;
-      aimed_arm_with_abort(raise_at, clk_ns, what);
+      arm_with_abort(what, raise_at, clk_ns);
       if (history_clearings != clearings_before + 1) begin
         fail($sformatf("%s: %0d clearing edges of the history unit, expected one", what,
                        history_clearings - clearings_before));
