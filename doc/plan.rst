@@ -706,7 +706,7 @@ plan).
 Release 2.0 is the block built at LANES = 64. Its RTL is rtl/ with one
 change, the top's default LANES set to 64, in a copy that make writes under
 build/l64/rtl (scripts/l64.mk, ``make l64-source``), and release 2.0's
-design file names that copy. We build from a copy rather than with a
+design file names that copy. The block is built from a copy rather than with a
 parameter because the design file sets none and the testbench may not set
 one, so every check that builds the sources (the bench, the mutant draw, the
 RTL and equivalence checks) gets 64 lanes from the top's default alone

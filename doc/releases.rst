@@ -49,9 +49,11 @@ prediction of run 040.
 The release run is run 042: SIGNOFF PASS cde-l64 (31 checks, faults 17 of
 17, record 22 of 22) from a clean clone of 9af8102, every own check
 passing, every negative failing on its bad input, and releases 1.0 to 1.6
-rebuilt byte for byte. The table gives the figures of runs 040 and 041
-against release 1.5's (run 038, and run 036 for the load window). Where the
-two releases were measured in different ways, the way is named.
+rebuilt byte for byte. The table gives release 2.0's figures from that
+release run, except the power over the whole workload run, which ``make
+power-split`` gave on the same database in run 041. Release 1.5's figures
+are those of its release run (run 038, commit 5680384). Where the two
+releases were measured in different ways, the way is named.
 
 ==========================================  ==================  ====================
 Figure                                      Release 1.5         Release 2.0
@@ -61,7 +63,7 @@ Die (um)                                    143.532 x 177.660   151.416 x 187.65
 Die area, limit                             25,499.9 um2,       28,413.2 um2,
                                             25,500 at most      28,500 at most
 Core (um)                                   135.972 x 170.100   144.396 x 180.630
-Cells synthesized, flops                    40,497, 7,774       49,959, 8,955
+Cells synthesized, flops                    40,567, 7,774       49,949, 8,955
 Fine clock gates                            78                  80
 Setup at SS, func                           +31.0 ps, sign-off  +31.4 ps, sign-off
 Hold at FF, func and shift                  +7.9 ps, sign-off   +10.0, +10.0 ps,
@@ -80,6 +82,13 @@ IR drop, ``make ir-drop`` VDD and VSS       2.11, 2.03%         1.47, 1.79%
 IR drop in the sign-off                     1.54%               1.31%
 Mutants caught, all and control draws       26/30, 18/20        29/30, 19/20
 ==========================================  ==================  ====================
+
+Cells synthesized are the sign-off's count of the netlist (synth_cells),
+which leaves out the ten SRAMs. Synthesis counts them among its cells, so
+its own report gives 40,577 and 49,959, and run 040 quotes 49,959 for the
+first synthesis of release 2.0, whose count, registers and area the
+released netlist has too. Release 1.5's figure was given before as 40,497,
+the sign-off's count without buffers and ties.
 
 Full load is the workload run's load window (7,437 to 21,890 ns at 32 lanes,
 7,437 to 14,663 ns at 64 lanes), idle its idle window (415 to 3,237 ns), and
@@ -100,7 +109,7 @@ bench_sweep_cycles 512), and its coverage check reaches 783 of 783 lines
 and 93.16% of the branches. ``make enable-check`` (ten runs), ``make
 lanes-run`` (ten runs at 16 and 32 lanes), the 2048-sweep long run
 (PASS_CYCLES 1,053,073) and ``make gate-share`` (80 gates, worst +6.25
-points) pass (runs 040 and 041).
+points) pass in the release run (run 042).
 
 Changed from release 1.5:
 
@@ -133,6 +142,17 @@ Not changed:
 * The clocks, uncertainties, derates, port budgets, modes and scan, and
   release 1.5's clock plan.
 
+After the release run the testbench gained the directed run
+``+test=history_clear +seed=16`` (run 043). It aims an ARM with ABORT at a
+cycle in which the running pass sets up a history bank read, the one case
+of design review F1 that no run had reached, and fails if none of eight
+tries hits. ``make enable-check`` runs it on releases 1.5, 1.6 and 2.0,
+where it hits on the first try and the read is dropped, and release 1.3's
+frozen RTL fails it on the read (``enable-check-clear-read-negative``).
+It needs the enable probes, so no sign-off runs it, and every run of the
+sign-off's bench gives the same output as before. No RTL, layout or view
+changed.
+
 Open at release 2.0, with the reasons:
 
 * The full-load power is within 10% of its prediction by 0.13 mW only,
@@ -140,7 +160,7 @@ Open at release 2.0, with the reasons:
 * Release 1.6's mutant 103 changes no macro pin at 64 lanes, and only the
   RTL's own assertion catches it, which the sign-off's draw leaves out. It
   was not drawn in release 2.0 (Testbench, Surviving mutants).
-* Our equivalence job did not decide mutant 23 at 64 lanes (1,207 s). The
+* The project's equivalence job did not decide mutant 23 at 64 lanes (1,207 s). The
   sign-off's own proof settles it.
 * The sign-off cannot build its mutants at 16 or 32 lanes (the extra_bench
   row of signoff/pending), so ``make lanes-run`` runs those lanes.
@@ -182,7 +202,7 @@ Full-load standard-cell power               16.886 mW       20.593 mW
 Idle power and its share of full load       0.931 mW, 5.5%  1.228 mW, 6.0%
 Hold buffers, flow and ECO                  635 and 1       670 and 3
 SLVT share                                  5.5%            9.4%
-Cells synthesized (sign-off) and placed     40,497, 43,969  42,955, 46,239
+Cells synthesized (sign-off) and placed     40,567, 43,969  42,955, 46,239
 IR drop, ``make ir-drop`` VDD and VSS       2.11, 2.03%     2.06, 2.20%
 IR drop in the sign-off                     1.54%           1.76%
 Mutants caught, all and control draws       26/30, 18/20    29/30, 18/20
@@ -273,8 +293,9 @@ Changed from release 1.4:
   43.24 mW in all in the sign-off (47.33), 32.6 mW of it in the SRAMs
   (estimate).
 * The netlist, the placement, the clock tree, the routing, the SPEF and the
-  timing models, and the SDC views' reference registers. 40,497 cells
-  synthesized and 43,969 standard cells placed (44,089).
+  timing models, and the SDC views' reference registers. 40,567 cells
+  synthesized by the sign-off's count (40,497 without buffers and ties,
+  the figure given here before) and 43,969 standard cells placed (44,089).
 * Setup at SS +31.0 ps in func (+28.4) and +4,766 ps in shift (+4,772).
 * The timing ECO (run 038): the first buffer below the spectrum capture gate
   is LVT (SLVT as built), which moves the capture tree 4 ps later at SS, and
@@ -343,7 +364,9 @@ Open at release 1.5, with the reasons:
 * The clearing-edge check has failed on a history bank only at an arm after
   a stop in the frozen RTL's control run, where the stale-access check
   fails too, and only at the simulator's default seed. No run put a history
-  bank access on the edge of an ARM with ABORT during a pass.
+  bank access on the edge of an ARM with ABORT during a pass. The
+  history_clear run, added after release 2.0, does (run 043, section
+  Release 2.0).
 
 Release 1.4
 -----------

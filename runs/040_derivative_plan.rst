@@ -12,8 +12,9 @@ layout trials follow in run 041.
 Synthesis
 ---------
 
-``make synth RELEASE=2.0`` (flow/synth_r20, 941 ps, 8 threads, 9 s) gives
-49,959 cells with 8,955 registers and 11,753.3 um2, and its own estimate of
+``make synth RELEASE=2.0`` (flow/synth_r20, 941 ps, 8 threads, 9 s), the
+first synthesis of release 2.0, gives 49,959 cells with 8,955 registers and
+11,753.3 um2, and its own estimate of
 the layout misses the clock by 19 ps at the sts_done output budget, as
 release 1.5's does. By unit, against release 1.5 at 32 lanes (flow/synth_r15)
 and run 024, which synthesized release 1.0's RTL at 64 lanes:
@@ -33,11 +34,16 @@ u_sweep_ctrl      2,168        2,205        571         570
 u_regs            472          474          104         104
 u_cfg_port        291          291          108         108
 top and syncs     1,262        1,303        24          24
-total             40,497       49,959       7,774       8,955
-run 024, 64 lanes              49,178                   8,955
+total             40,577       49,959       7,774       8,955
+run 024 (64)                   49,178                   8,955
 ================  ===========  ===========  ==========  ==========
 
-Cells include the ten SRAMs. The lanes sit in the correlator (twice the
+Cells include the ten SRAMs. The sign-off counts the same netlists
+without them, 40,567 and 49,949 cells (synth_cells in runs 038 and 042;
+the released netlist has this first synthesis's count, registers and
+area). The 1.5 total was first written here as 40,497, the sign-off's
+count without buffers and ties, and is corrected to the sum of its units.
+The lanes sit in the correlator (twice the
 products and two trees), the upper queue (six entries of 256 flops against
 four) and the peak unit (two values a cycle). The front end does not depend
 on LANES, and its small differences are synthesis's. The flop count equals
