@@ -537,6 +537,21 @@ against the requirements and the RTL of the first form of the fix (commit
        ABORT in mid-sweep.
      - ``make enable-check``, ``make enable-check-clear-negative`` (run
        035).
+   * - F1, history bank
+     - No run had put the ARM with ABORT on a cycle in which the running
+       pass sets up a history bank read. A window read comes once every
+       LAGS / lanes cycles, so the control run's arm, aimed at a sweep
+       only, met lag bank writes alone, and the history side of F1 was
+       listed as unchecked from release 1.4 to release 2.0.
+     - minor
+     - The run ``+test=history_clear +seed=16`` aims the ARM with ABORT,
+       from the measured delay of the register port's crossing, at the
+       cycle of a window read request seen by the history unit's probe, and
+       fails if none of eight tries hits. Release 1.3's RTL reads the bank
+       on the clearing edge. Releases 1.5 (32 lanes, 941 ps), 1.6 (800 ps)
+       and 2.0 (64 lanes) drop the read, and the run passes.
+     - ``make enable-check``, ``make enable-check-clear-read-negative``
+       and ``make enable-check-aim-negative`` (run 043).
    * - F2
      - The requirements keep a frozen design's RTL and tests as they are
        and put an ECO's RTL or test change in eco/ as a patch that make
