@@ -151,7 +151,9 @@ where it hits on the first try and the read is dropped, and release 1.3's
 frozen RTL fails it on the read (``enable-check-clear-read-negative``).
 It needs the enable probes, so no sign-off runs it, and every run of the
 sign-off's bench gives the same output as before. No RTL, layout or view
-changed.
+changed. The release run of commit 5741b8f (run 044) gave SIGNOFF PASS
+cde-l64 with the new testbench and the same figures, its 21 negatives
+failed on their bad inputs, and every database was rebuilt byte for byte.
 
 Open at release 2.0, with the reasons:
 

@@ -66,6 +66,23 @@ the working tree's (run 041). The netlist column is the synthesized
 netlist of the release's own RTL (release 1.0's serves releases 1.0 to
 1.3). This is release 2.0's release run.
 
+The own checks of ``make signoff`` in the clone gave these lines, and its
+sign-off report gave IR drop 1.3087% (VSS) and 1.1623% (VDD), lines 783
+of 783 and branches 93.162%, mutants 29 of 30 and 19 of 20, and
+``check-abstract`` the status outputs within 0.55 ps of flat timing
+(sts_error). The flow's hold repair in the clone inserted 419 and 216
+buffers, and the ECO three (excerpt added with run 043, read from the
+clone's logs)::
+
+   PASS scan_shift 16 chains of 558 to 559 flops shifted through build/checks/6_final.v
+   PASS vt_share 6.9 % SLVT (3690 of 53743 standard cells; LVT 18603, RVT 31450), 32 % at most
+   PASS gate_coverage 97.4 % of 8955 flops behind a clock gate (8719), 85 % or more wanted
+   PASS power_ratio idle 1.046 mW over load 21.185 mW is 4.9 %, 15 % at most
+   PASS clk_flops_slow insertion min 205.3 mean 221.8 max 231.9 ps, skew 26.7 ps at 8881 pins (SPEF)
+   PASS ir_drop_VDD 1.47 % (10.3 mV) at clkbuf_leaf_16__1930_ (11.3, 88.6), block share 2.50 % of the 3 % limit
+   PASS ir_drop_VSS 1.79 % (12.5 mV) at clkbuf_leaf_1__1930_ (11.3, 82.3), block share 2.50 % of the 3 % limit
+   PASS gate_share 80 fine gates over 7437 to 14663 ns, 0 failures, tolerance 10.0 points over the load share
+
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of 630ebfb
 in 558 s. Commits after 9af8102 change only records, documents and
 tools/README.rst.

@@ -41,3 +41,8 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 039,release 1.5's RTL synthesized and placed at 800 ps (flow variant r16; path classes before any RTL change),place,9.8,0,,,,,worst class at placement with ideal clocks: IFFT stage 2 twiddle multiply +9.8 ps with 649.7 ps of data; no class over 661 ps of data (773 to 807 ps at 941 ps); no RTL change planned
 039,flow variant r16eco (release 1.6: 1.25 GHz grade; release 1.5's RTL on release 1.5's floorplan; hold ECO of 3 buffers),final,32.0,0,9.4,0,0,,sign-off of the working tree: SIGNOFF PASS cde-1g25 31 checks passed (frozen; 15 faults); skew 30.7 ps and mean arrival 208.9 ps at SS; power-split load 20.593 mW idle 1.228 mW; SLVT 9.4%; 670 + 3 hold buffers; make ir-drop 2.06/2.20%; every own check passed once check-abstract read the grade's limits
 039,release 59dac49 (flow variant r16eco),release,32.0,0,9.4,0,0,,SIGNOFF PASS cde-1g25: 31 checks passed (frozen; 15 faults; record 22/22; lock not applicable in the clone); every own check passed; make 161 s; make signoff 3698 s; releases 1.0 to 1.5 rebuilt byte for byte (first release run of 38cb589 failed make checks on rtl-equivalence: reference read a copy only release 1.4 builds; fixed in 59dac49)
+040,release 2.0's RTL at 64 lanes (first synthesis and placement before the layout trials),analysis,,,,,,,first synthesis 49959 cells with the ten SRAMs (49949 by the sign-off's count); outline 151.416 x 187.650 um at 46%; power predicted 19.380 mW at full load
+041,flow variant r20eco (release 2.0: 64 lanes; own outline; 3 hold buffers and the capture swap),final,31.4,0,10.0,0,0,28413.2,sign-off of the working tree: SIGNOFF PASS cde-l64 31 checks (faults 17/17); power-split load 21.185 mW idle 1.046 mW workload 10.572 mW; make ir-drop 1.47/1.79%; clock-report 221.8/26.7 ps
+042,release 9af8102 (flow variant r20eco),release,31.4,0,10.0,0,0,28413.2,SIGNOFF PASS cde-l64: 31 checks (faults 17/17; record 22/22); every own check passed; checks-negative 19/19; releases 1.0 to 1.6 rebuilt byte for byte
+043,testbench: history_clear run (ARM with ABORT aimed at a history bank read),analysis,,,,,,,hit on try 1 for releases 1.5 1.6 2.0 (read dropped); release 1.3 RTL reads the bank on the clearing edge; function group of cde-r15 and cde-1g25 passes
+044,release 5741b8f (flow variant r20eco; testbench with the history_clear run),release,31.4,0,10.0,0,0,28413.2,SIGNOFF PASS cde-l64: 31 checks (faults 17/17; record 22/22); every own check passed; checks-negative 21/21; releases 1.0 to 1.6 rebuilt byte for byte; CI 382 s
