@@ -16,7 +16,7 @@ exited 0 in 5,003 s:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock beside the clone, so nothing was compared)
    PASS  rebuilt      5 of 5 items passed, 1 s
    PASS  frozen       2 of 2 items passed, 126 s
    PASS  slack        45 of 45 items passed, 582 s
