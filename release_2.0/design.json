@@ -68,7 +68,8 @@
       "+test=reset_sweep +seed=8 +verilator+rand+reset+2",
       "+test=control +seed=9 +period_ns=20",
       "+test=lag_banks +seed=10",
-      "+test=lag_banks +seed=11 +cases=tests/cases/repeat4"
+      "+test=lag_banks +seed=11 +cases=tests/cases/repeat4",
+      "+test=stopped_results +seed=17"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2154,6 +2154,38 @@ module cde_tb;
     return cfg_first_time + $floor((at - cfg_first_time) / cfg_ns) * cfg_ns;
   endfunction
 
+  // clk and cfg_clk periods as measured since the reference
+  longint reference_cycle = 0;
+  realtime reference_time = 0;
+
+  function automatic real clk_period();
+    return (posedge_time - reference_time) / real'(cycle - reference_cycle);
+  endfunction
+
+  function automatic real cfg_period();
+    return (cfg_edge_time - cfg_first_time) / real'(cfg_edges - 1);
+  endfunction
+
+  // Waits until just before a cfg_clk edge whose request crosses clear of
+  // every clk edge, so that an access raised next is performed on a known edge.
+  task automatic wait_clear_cfg_edge(input real clk_ns, input real cfg_ns);
+    realtime raise_at;
+    bit close;
+    for (int k = 1; k < 8; k++) begin
+      raise_at = cfg_edge_time + k * cfg_ns;
+      void'(clk_edge_after(raise_at + cfg_ns, clk_ns, close));
+      if (!close && raise_at - 0.6 > $realtime)
+        break;
+    end
+    #(raise_at - 0.6 - $realtime);
+  endtask
+
+  // the first clk edge after the cfg_clk edge that accepted the last raise
+  function automatic longint accepting_edge(input real clk_ns, input real cfg_ns);
+    bit close;
+    return clk_edge_after(cfg_edge_before(raise_time, cfg_ns) + cfg_ns, clk_ns, close);
+  endfunction
+
   function automatic string bank_text(input int bank);
     return (bank == 2) ? "both banks" : (bank == 1) ? "odd bank" : "even bank";
   endfunction
@@ -2165,8 +2197,6 @@ module cde_tb;
   // again from every ARM with ABORT.
   task automatic test_history_clear();
     int shift;
-    longint reference_cycle;
-    realtime reference_time;
     real clk_ns;
     real cfg_ns;
     longint delay;
@@ -2175,7 +2205,6 @@ module cde_tb;
     longint target;
     longint first_edge;
     realtime raise_at;
-    realtime raised_from;
     bit close;
     bit found;
     bit hit;
@@ -2206,15 +2235,9 @@ module cde_tb;
       // the running pass, armed from an idle port on a cfg_clk edge clear of clk
       write_settings(0, 1);
       clk_wait(100 + $urandom_range(300));
-      clk_ns = (posedge_time - reference_time) / real'(cycle - reference_cycle);
-      cfg_ns = (cfg_edge_time - cfg_first_time) / real'(cfg_edges - 1);
-      for (int k = 1; k < 8; k++) begin
-        raise_at = cfg_edge_time + k * cfg_ns;
-        void'(clk_edge_after(raise_at + cfg_ns, clk_ns, close));
-        if (!close && raise_at - 0.6 > $realtime)
-          break;
-      end
-      #(raise_at - 0.6 - $realtime);
+      clk_ns = clk_period();
+      cfg_ns = cfg_period();
+      wait_clear_cfg_edge(clk_ns, cfg_ns);
       clearings_before = history_clearings;
       arm_pass(0, 1, 0, 1'b0);
       if (delay < 0) begin
@@ -2223,8 +2246,7 @@ module cde_tb;
                          history_clearings - clearings_before));
           finish_run();
         end
-        raised_from = cfg_edge_before(raise_time, cfg_ns);
-        delay = history_clear_edge - clk_edge_after(raised_from + cfg_ns, clk_ns, close);
+        delay = history_clear_edge - accepting_edge(clk_ns, cfg_ns);
         $display("%s", $sformatf({"history_clear: clk period %.4f ns, cfg_clk period %.4f ns, the ARM raised at cycle ",
                                   "%0d cleared the units on clk edge %0d, edge %0d counted from the cfg_clk edge that ",
                                   "accepted it"}, clk_ns, cfg_ns, raise_edge, history_clear_edge, delay + 1));
@@ -2271,8 +2293,7 @@ module cde_tb;
                        history_clearings - clearings_before));
         break;
       end
-      raised_from = cfg_edge_before(raise_time, cfg_ns);
-      first_edge = clk_edge_after(raised_from + cfg_ns, clk_ns, close);
+      first_edge = accepting_edge(clk_ns, cfg_ns);
       hit = cde_tb_macros::last_clear_read[0] && history_clear_read_edge == history_clear_edge - 1;
       if (hit)
         $display("history_clear try %0d: raised at cycle %0d, %s, clearing edge %0d, %s",
@@ -2298,6 +2319,341 @@ module cde_tb;
     check_true("history_clear", hit, $sformatf(
                "no try put the ARM with ABORT on a cycle with a history bank read set up (%0d tries, aim shifted by %0d)",
                HISTORY_CLEAR_TRIES, shift));
+  endtask
+
+  // Results after a pass stopped next to its end
+
+  localparam int STOP_ABORT = 0;
+  localparam int STOP_FRAMING = 1;
+  localparam int STOP_ARM_ABORT = 2;
+  localparam int STOP_TRIES = 4;
+
+  string result_names [9] = '{"PEAK_LAG", "PEAK_VALUE", "PEAK_BELOW", "PEAK_ABOVE", "DISPERSION", "PASS_CYCLES",
+                              "SWEEP_FIRST", "SWEEP_LAST", "SWEEP_GAP_MAX"};
+
+  // the whole one-sweep pass that every aim is taken from
+  logic [31:0] stop_reference [9];
+  longint stop_first_offset = 0;
+  longint stop_end_offset = 0;
+
+  longint stop_delay = 0;
+  int stop_latency = 1;
+  int stop_shift = 0;
+  real stop_clk_ns;
+  real stop_cfg_ns;
+
+  // the results before the stopped pass, those it would have left, and a read
+  logic [31:0] stop_kept [9];
+  logic [31:0] stop_ended [9];
+  logic [31:0] stop_read [9];
+
+  function automatic string stop_text(input int kind, input int offset);
+    string name;
+    name = (kind == STOP_ABORT) ? "an abort" : (kind == STOP_FRAMING) ? "a framing error" : "an ARM with ABORT";
+    return $sformatf("%s in cycle t + %0d", name, offset);
+  endfunction
+
+  function automatic string edge_text(input longint at);
+    return (at < 0) ? "none" : $sformatf("%0d", at);
+  endfunction
+
+  // The pass's results had it ended normally: those of the reference pass,
+  // with the timing counts moved by the shift of block 0 against the arm.
+  function automatic void predict_results(input longint first_edge, input longint arm_edge);
+    longint shift;
+    shift = first_edge - arm_edge - stop_first_offset;
+    foreach (stop_ended[i])
+      stop_ended[i] = stop_reference[i];
+    for (int i = 5; i < 8; i++)
+      stop_ended[i] = stop_reference[i] + 32'(shift);
+  endfunction
+
+  function automatic string alike_results();
+    string names;
+    names = "";
+    foreach (stop_kept[i])
+      if (stop_kept[i] === stop_ended[i])
+        names = {names, (names == "") ? "" : ", ", result_names[i]};
+    return names;
+  endfunction
+
+  task automatic read_stop_results();
+    foreach (RESULT_ADDRESSES[i])
+      reg_read(RESULT_ADDRESSES[i], stop_read[i]);
+  endtask
+
+  function automatic void compare_stop_results(input string when, input bit ended);
+    logic [31:0] want;
+    foreach (stop_read[i]) begin
+      want = ended ? stop_ended[i] : stop_kept[i];
+      if (stop_read[i] !== want)
+        fail($sformatf("stopped_results: %s %s: expected 0x%08h, read 0x%08h", result_names[i], when, want,
+                       stop_read[i]));
+    end
+  endfunction
+
+  // Arms a pass of the slot from an idle port with the spectrum paused on a
+  // block boundary, and takes the crossing delay from the ARM.
+  task automatic stop_arm(input int slot);
+    clk_wait(1);
+    while (beat != 0)
+      clk_wait(1);
+    stream_hold = 1'b1;
+    stop_clk_ns = clk_period();
+    stop_cfg_ns = cfg_period();
+    wait_clear_cfg_edge(stop_clk_ns, stop_cfg_ns);
+    arm_pass(slot, 1, 0, 1'b0);
+    stop_delay = busy_rise_edge - accepting_edge(stop_clk_ns, stop_cfg_ns);
+  endtask
+
+  // Restarts the paused spectrum so that clk edge first_edge takes block 0.
+  task automatic stop_release(input longint first_edge);
+    clk_wait(1);
+    if (first_edge - 2 < cycle) begin
+      fail($sformatf("stopped_results: block 0 was due on clk edge %0d, too late to restart the spectrum at cycle %0d",
+                     first_edge, cycle));
+      finish_run();
+    end
+    clk_wait(first_edge - 2 - cycle);
+    stream_hold = 1'b0;
+    clk_wait(1);
+    if (first_start_edge != first_edge) begin
+      fail($sformatf("stopped_results: block 0 started on clk edge %0d, not on %0d", first_start_edge, first_edge));
+      finish_run();
+    end
+  endtask
+
+  // One pass of lag_p137_1sweep stopped so that the stop acts in cycle
+  // t + offset, then the pass of slot 1 armed after it, which runs to its end.
+  task automatic stop_try(input int kind, input int offset, input bit apart, input int attempt, output bit hit);
+    string what;
+    string alike;
+    longint arm_edge;
+    longint first_edge;
+    longint stop_edge;
+    longint perform;
+    longint accepted;
+    longint write_raise;
+    longint write_ack;
+    longint new_arm;
+    longint fault_at;
+    longint fell, done, failed;
+    realtime raise_at;
+    bit close, found, ended;
+    logic [2:0] pins_want;
+    logic [31:0] status;
+    what = stop_text(kind, offset);
+    hit = 1'b0;
+    new_arm = -1;
+    foreach (stop_kept[i])
+      reg_read(RESULT_ADDRESSES[i], stop_kept[i]);
+    write_settings(0, 1);
+    stop_arm(0);
+    arm_edge = busy_rise_edge;
+
+    // block 0 placed so that the stop lands on its cycle, with results that
+    // differ from the kept ones in every register
+    found = 1'b0;
+    for (int k = 1; k < (stop_end_offset + 400) * stop_clk_ns / stop_cfg_ns && !found; k++) begin
+      close = 1'b0;
+      if (kind == STOP_FRAMING) begin
+        first_edge = cycle + 2 + k;
+      end else begin
+        raise_at = cfg_edge_time + k * stop_cfg_ns;
+        perform = clk_edge_after(raise_at + stop_cfg_ns, stop_clk_ns, close) + stop_delay;
+        first_edge = perform - stop_shift + 8 - offset - stop_end_offset;
+      end
+      predict_results(first_edge, arm_edge);
+      alike = alike_results();
+      found = !close && first_edge >= cycle + 3 && (!apart || alike == "");
+    end
+    if (!found) begin
+      fail($sformatf("stopped_results: no place for block 0 puts %s on its cycle", what));
+      finish_run();
+    end
+    stop_edge = first_edge + stop_end_offset - 8 + offset;
+    perform = stop_edge + stop_shift;
+
+    // the early start's beat is taken stop_latency edges before ERROR rises
+    if (kind == STOP_FRAMING) begin
+      fault_at = perform - stop_latency - first_edge;
+      if (fault_at % BEATS == 0) begin
+        fail($sformatf("stopped_results: %s needs an early start on beat 0 of block %0d", what, fault_at / BEATS));
+        finish_run();
+      end
+      fault_kind = FAULT_EARLY;
+      fault_block = int'(fault_at / BEATS);
+      fault_beat = int'(fault_at % BEATS);
+    end
+    stop_release(first_edge);
+    write_settings(1, 1);
+
+    if (kind == STOP_FRAMING) begin
+      while (sts_busy === 1'b1 && cycle < perform + ERROR_LATENCY)
+        clk_wait(1);
+    end else begin
+      if (raise_at - 0.5 < $realtime) begin
+        fail($sformatf("stopped_results: %s was due to be raised at %0.3f ns, now %0.3f ns", what, raise_at, $realtime));
+        finish_run();
+      end
+      #(raise_at - 0.5 - $realtime);
+      if (kind == STOP_ARM_ABORT) begin
+        // the new pass's block 0 may start from the first edge after the arm's
+        next_slot = 1;
+        fork
+          reg_write(REG_CONTROL, CONTROL_ARM | CONTROL_ABORT);
+          begin
+            clk_wait(1);
+            clk_wait(perform - 1 - cycle);
+            case_go = 1'b1;
+          end
+        join
+      end else begin
+        reg_write(REG_CONTROL, CONTROL_ABORT);
+      end
+      accepted = accepting_edge(stop_clk_ns, stop_cfg_ns);
+      write_raise = raise_edge;
+      write_ack = ack_edge;
+    end
+    fault_kind = FAULT_NONE;
+    clk_wait(2);
+    fell = busy_fall_edge;
+    done = done_rise_edge;
+    failed = error_rise_edge;
+
+    // The cycle of an ABORT is seen where BUSY falls without DONE, and that of
+    // an ARM with ABORT only from the new pass's SWEEP_FIRST, once it has ended.
+    if (kind == STOP_ABORT && offset < 8) begin
+      hit = fell == stop_edge && done < 0 && failed < 0;
+      pins_want = 3'b000;
+    end else if (kind == STOP_ABORT) begin
+      hit = fell == stop_edge && done == stop_edge && failed < 0;
+      pins_want = 3'b010;
+    end else if (kind == STOP_FRAMING) begin
+      hit = fell == stop_edge && failed == stop_edge && done < 0;
+      pins_want = 3'b100;
+      if (failed >= 0 && fault_edge >= 0)
+        stop_latency = int'(failed - fault_edge);
+    end else begin
+      hit = sts_busy === 1'b1 && fell < 0 && done < 0 && failed < 0;
+      pins_want = 3'b001;
+    end
+    if (kind == STOP_ABORT && fell >= 0 && done < 0)
+      stop_delay = fell - accepted;
+
+    if (hit) begin
+      check_value({"stopped_results: status pins error, done, busy after ", what}, {29'h0, sts_error, sts_done, sts_busy},
+                  {29'h0, pins_want});
+      reg_read(REG_STATUS, status);
+      check_true({"stopped_results: STATUS after ", what}, status[2:0] == pins_want && status[31:28] == 0 &&
+                 status[15:3] == 0 && status[27:16] <= 1 && (offset < 8 || status[27:16] == 1),
+                 $sformatf("expected busy, done, error %b, got %s", {pins_want[0], pins_want[1], pins_want[2]},
+                           status_text(status)));
+      read_stop_results();
+      if (kind == STOP_ARM_ABORT) begin
+        check_true({"stopped_results: reads after ", what}, sts_busy === 1'b1 && busy_fall_edge < 0,
+                   "the new pass ended before the results were read");
+      end else begin
+        compare_stop_results({"after ", what}, offset == 8);
+      end
+    end
+
+    // the pass of slot 1 runs to its end, and its results are kept for the next try
+    if (kind == STOP_ARM_ABORT) begin
+      pass_slot = 1;
+      pass_factor = 1;
+      pass_sweeps = setting(1, FIELD_SWEEPS) + 1;
+      arm_edge_low = write_raise;
+      arm_edge_high = write_ack;
+      busy_fall_edge = -1;
+      done_rise_edge = -1;
+      error_rise_edge = -1;
+      finish_pass(1'b0, 1'b0, LAG_NONE, {"stopped_results: the pass armed by ", what});
+      new_arm = first_start_edge - (longint'(sweep_first_read) - (longint'(stop_reference[6]) - stop_first_offset));
+      stop_delay = new_arm - accepted;
+      hit = hit && new_arm == stop_edge;
+      if (hit)
+        compare_stop_results({"after the re-arm by ", what}, 1'b0);
+    end else begin
+      if (sts_busy === 1'b1)
+        wait_pass_end(1'b0, 1'b1, 1'b0, ended);
+      arm_pass(1, 1, 0, 1'b0);
+      if (hit) begin
+        read_stop_results();
+        check_true({"stopped_results: reads after the re-arm that follows ", what}, sts_busy === 1'b1 &&
+                   busy_fall_edge < 0, "the new pass ended before the results were read");
+        compare_stop_results({"after the re-arm that follows ", what}, offset == 8);
+      end
+      finish_pass(1'b0, 1'b0, LAG_NONE, {"stopped_results: the pass re-armed after ", what});
+    end
+
+    $display("%s", $sformatf({"stopped_results try %0d, %s: armed on clk edge %0d, block 0 on edge %0d, cycle t + %0d ",
+                              "ends on edge %0d, aimed at edge %0d; BUSY fell on edge %s, DONE rose on edge %s, ERROR ",
+                              "rose on edge %s%s: %s%s"},
+                             attempt, what, arm_edge, first_edge, offset, stop_edge, perform, edge_text(fell),
+                             edge_text(done), edge_text(failed),
+                             (kind == STOP_ARM_ABORT) ? $sformatf(", the new pass was armed on edge %0d", new_arm) : "",
+                             hit ? "hit" : "missed",
+                             (alike == "") ? "" : {" (", alike, " cannot tell the kept results from the pass's)"}));
+  endtask
+
+  // Three stops acting in cycle t + 7 of a one-sweep pass, where t is the
+  // cycle that takes the last lag, each with the results read after it and
+  // after the re-arm, then the stops in cycle t + 6, an abort in cycle t + 8,
+  // which the end wins, and an abort in cycle t + 7 right after a core reset.
+  task automatic test_stopped_results();
+    int kinds [8] = '{STOP_ABORT, STOP_FRAMING, STOP_ARM_ABORT, STOP_ABORT, STOP_FRAMING, STOP_ARM_ABORT, STOP_ABORT,
+                      STOP_ABORT};
+    int offsets [8] = '{7, 7, 7, 6, 6, 6, 8, 7};
+    longint last_lag;
+    bit hit;
+    watchdog_ns = 1_000_000.0;
+    startup();
+    if (!$value$plusargs("stopped_results_shift=%d", stop_shift))
+      stop_shift = 0;
+    load_case(0, "lag_p137_1sweep");
+    load_case(1, "lag_m203_4sweeps");
+    if (setting(0, FIELD_SWEEPS) != 0) begin
+      fail("stopped_results: lag_p137_1sweep must be a one-sweep pass");
+      finish_run();
+    end
+    reference_cycle = cycle;
+    reference_time = posedge_time;
+
+    // a whole pass of the case gives t and the distances of block 0 and DONE from the arm
+    write_settings(0, 1);
+    stop_arm(0);
+    stop_release(cycle + 4);
+    finish_pass(1'b0, 1'b0, LAG_NONE, "stopped_results: one sweep of lag_p137_1sweep");
+    foreach (stop_reference[i])
+      reg_read(RESULT_ADDRESSES[i], stop_reference[i]);
+    last_lag = longint'(sweep_last_read) + sweep_cycles() - 1;
+    check_value("stopped_results: PASS_CYCLES against SWEEP_LAST + 32768 / LANES + 7", pass_cycles_read,
+                sweep_last_read + 32'(sweep_cycles() + 7));
+    stop_first_offset = first_start_edge - busy_rise_edge;
+    stop_end_offset = done_rise_edge - first_start_edge;
+    $display("stopped_results: t = SWEEP_LAST + %0d - 1 = %0d, PASS_CYCLES %0d, block 0 %0d and DONE %0d clk edges after the ARM's edge, crossing delay %0d",
+             sweep_cycles(), last_lag, pass_cycles_read, stop_first_offset, stop_first_offset + stop_end_offset,
+             stop_delay);
+    if (errors != 0) begin
+      fail("stopped_results: no aim can be taken from a pass that failed its checks");
+      finish_run();
+    end
+
+    // the results to keep: four sweeps of another case
+    run_pass(1, LAG_NONE, "stopped_results: four sweeps of lag_m203_4sweeps");
+
+    foreach (kinds[s]) begin
+      if (s == 7) begin
+        pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+        check_reset_values_results("stopped_results: after a core reset");
+      end
+      hit = 1'b0;
+      for (int attempt = 1; attempt <= STOP_TRIES && !hit; attempt++)
+        stop_try(kinds[s], offsets[s], s != 7, attempt, hit);
+      check_true("stopped_results", hit, $sformatf("no try put %s on its cycle in %0d tries", stop_text(kinds[s],
+                 offsets[s]), STOP_TRIES));
+    end
   endtask
 
   // Lag banks after a stopped pass
@@ -2804,7 +3160,7 @@ module cde_tb;
       case_folder = "tests/cases";
     $display("test %s, seed %0d", test_name, seed);
     if (!(test_name inside {"workload", "peaks", "formats", "framing", "gaps", "control", "lag_banks", "resets",
-                            "reset_sweep", "sweeps2048", "history_clear"})) begin
+                            "reset_sweep", "sweeps2048", "history_clear", "stopped_results"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2928,6 +3284,15 @@ module cde_tb;
     history_clearings_q = cde_tb_macros::clearings[0];
     read_starts_q = cde_tb_macros::request_starts[0];
     read_requests_q = cde_tb_macros::requests[0];
+  end
+
+  // after the monitor blocks above, for the same reason
+  initial begin
+    #0.001;
+    if (test_name == "stopped_results") begin
+      test_stopped_results();
+      finish_run();
+    end
   end
 
 endmodule
