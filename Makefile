@@ -200,7 +200,7 @@ signoff-function: $(RELEASE_SOURCE)
 .PHONY: ci
 ci: model-check signoff-function lanes-run enable-check enable-check-stale-negative enable-check-clear-negative \
     enable-check-clear-history-negative enable-check-clear-read-negative \
-    $(if $(filter 1.5 1.6 2.0,$(RELEASE)),enable-check-aim-negative) place check-floorplan check-floorplan-negative \
+    $(if $(filter 1.5 1.6 2.0,$(RELEASE)),enable-check-aim-negative enable-check-stopped-negative) place check-floorplan check-floorplan-negative \
     equivalence $(if $(filter 1.5 1.6,$(RELEASE)),rtl-equivalence) early
 
 # picture of the routed design

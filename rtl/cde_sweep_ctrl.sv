@@ -116,7 +116,7 @@ module cde_sweep_ctrl #(
   assign timing_load = take_start;
   assign completed_load = rst | pass_clear | sweep_written;
   assign product_load = peak_done;
-  assign result_load = rst | pass_done;
+  assign result_load = rst | (pass_done & ~pass_clear);
 
   cde_clock_gate u_gate_configuration (
     .clk         (clk),
@@ -337,6 +337,9 @@ module cde_sweep_ctrl #(
     end
   end
 
+  // A pass stopped in the cycle before its end leaves pass_done set behind
+  // the closed clock, and an ARM with ABORT there clears the unit with
+  // pass_done still high, so the clearing edge must not write the results.
   always_ff @(posedge result_clk) begin
     if (rst) begin
       res_peak_lag <= '0;
@@ -348,7 +351,7 @@ module cde_sweep_ctrl #(
       res_sweep_first <= '0;
       res_sweep_last <= '0;
       res_sweep_gap_max <= '0;
-    end else if (pass_done) begin
+    end else if (pass_done && !pass_clear) begin
       res_peak_lag <= peak_lag;
       res_peak_value <= peak_value;
       res_peak_below <= peak_below;

@@ -56,10 +56,12 @@ CHECK_TARGETS += lanes-run
 # 2.0 take the seeds of the sign-off's runs at 32 lanes.
 ifeq ($(RELEASE),2.0)
 LANES_RUNS ?= 16:workload:11 16:formats:12 16:control:13 16:framing:14 16:lag_banks:15 \
-              32:workload:1 32:formats:3 32:control:6 32:framing:4 32:lag_banks:10
+              32:workload:1 32:formats:3 32:control:6 32:framing:4 32:lag_banks:10 \
+              16:stopped_results:18
 else
 LANES_RUNS ?= 16:workload:11 16:formats:12 16:control:13 16:framing:14 16:lag_banks:15 \
-              64:workload:21 64:formats:22 64:control:23 64:framing:24 64:lag_banks:25
+              64:workload:21 64:formats:22 64:control:23 64:framing:24 64:lag_banks:25 \
+              $(if $(filter 1.5 1.6,$(RELEASE)),16:stopped_results:18)
 endif
 
 # Each run must also end with the enable checks' summary, as in enable-check.
@@ -107,10 +109,11 @@ CHECK_TARGETS += enable-check
 # tests/cases/repeat4, whose third-sweep abort stops a 64-lane pass in a
 # sweep that both reads and writes the lag banks. The run with an ARM with
 # ABORT aimed at a history bank read needs the probes, so it is in no
-# sign-off list, and release 1.4's testbench does not have it.
+# sign-off list. Release 1.4's testbench has neither that run nor the
+# stopped_results run.
 ENABLE_RUNS ?= workload:1 peaks:2 formats:3 framing:4 gaps:5 control:6 resets:7 reset_sweep:8 lag_banks:10 \
                $(if $(filter 2.0,$(RELEASE)),lag_banks:11:tests/cases/repeat4) \
-               $(if $(filter 1.5 1.6 2.0,$(RELEASE)),history_clear:16)
+               $(if $(filter 1.5 1.6 2.0,$(RELEASE)),history_clear:16 stopped_results:17)
 
 enable_runs = failed=0; for run in $(ENABLE_RUNS); do \
 	  test=$${run%%:*}; rest=$${run\#*:}; seed=$${rest%%:*}; cases=tests/cases; work=$(1)/$$test; \
@@ -182,12 +185,23 @@ enable-check-clear-read-negative:
 	  CHECKS_DIR=$(NEGATIVE_DIR)/clear_read/checks RTL_FILES="$(RTL_FILES_1_3)" BENCH_DIR=tb CLK_PERIOD_NS=$(FROZEN_PERIOD_NS),$(NEGATIVE_DIR)/enable_check_clear_read.log,^FAIL bench_run .*(even|odd) history bank read at address [0-9]+ on the edge that clears the unit)
 
 # Every aim of that run moved by one cycle, so that no try meets a read and
-# the run must fail on its aim. Releases 1.4 and older lack the run.
+# the run must fail on its aim. Releases 1.4 and older lack this run and the
+# stopped_results run below.
 ifneq ($(filter 1.5 1.6 2.0,$(RELEASE)),)
-NEGATIVE_TARGETS += enable-check-aim-negative
+NEGATIVE_TARGETS += enable-check-aim-negative enable-check-stopped-negative
 endif
-.PHONY: enable-check-aim-negative
+.PHONY: enable-check-aim-negative enable-check-stopped-negative
 
 enable-check-aim-negative: $(RELEASE_SOURCE)
 	rm -rf $(NEGATIVE_DIR)/aim && mkdir -p $(NEGATIVE_DIR)/aim
 	@$(call must_fail,$(call bench_run,tests/cases,$(NEGATIVE_DIR)/aim/history_clear,+test=history_clear +seed=16 +history_clear_shift=1 +period_ns=$(CLK_PERIOD_NS)),$(NEGATIVE_DIR)/enable_check_aim.log,^FAIL bench_run .*no try put the ARM with ABORT on a cycle with a history bank read set up)
+
+# The result registers written on the clearing edge after a pass stopped in
+# the cycle before its end (the sign-off fault stopped_pass_results), and
+# the stopped_results run must read the stopped pass's results.
+enable-check-stopped-negative: $(RELEASE_SOURCE)
+	rm -rf $(NEGATIVE_DIR)/stopped && mkdir -p $(NEGATIVE_DIR)/stopped
+	cp -r $(RTL_DIR) $(NEGATIVE_DIR)/stopped/rtl
+	patch -s -p1 -d $(NEGATIVE_DIR)/stopped < tests/faults/stopped_pass_results.patch
+	$(call must_fail,$(MAKE) --no-print-directory enable-check ENABLE_RUNS=stopped_results:17 \
+	  CHECKS_DIR=$(NEGATIVE_DIR)/stopped/checks RTL_FILES="$(patsubst $(RTL_DIR)/%,$(NEGATIVE_DIR)/stopped/rtl/%,$(RTL_FILES))",$(NEGATIVE_DIR)/enable_check_stopped.log,^FAIL bench_run .*stopped_results: [A-Z_]+ after the re-arm)

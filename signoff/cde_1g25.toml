@@ -37,3 +37,11 @@ patch = "tests/faults/r15_core_size.patch"
 build = "make layout RELEASE=1.6 THREADS=4 -o build/flow/synth_r16/cde.v"
 fails = "frozen"
 needs = ["build/flow/synth_r16/cde.v", "build/flow/results/asap7/cde/r15eco/6_final.def"]
+
+# The result registers written on the clearing edge of the arm that follows
+# a pass stopped in the cycle before its end: the stopped_results run must
+# read the stopped pass's results where the last normal pass's belong.
+[[fault]]
+name = "stopped_pass_results"
+patch = "tests/faults/stopped_pass_results.patch"
+fails = "bench:run/test=stopped_results,seed=17"

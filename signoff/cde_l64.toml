@@ -52,3 +52,11 @@ needs = ["build/flow/synth_r20/cde.v"]
 name = "l64_lag_write_two_after_read"
 patch = "tests/faults/release_2.0/s3_lag_write_two_after_read.patch"
 fails = "bench:run/test=workload,seed=1"
+
+# The result registers written on the clearing edge of the arm that follows
+# a pass stopped in the cycle before its end: the stopped_results run must
+# read the stopped pass's results where the last normal pass's belong.
+[[fault]]
+name = "stopped_pass_results"
+patch = "tests/faults/release_2.0/stopped_pass_results.patch"
+fails = "bench:run/test=stopped_results,seed=17"

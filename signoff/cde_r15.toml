@@ -45,3 +45,11 @@ needs = ["build/flow/synth_r15/cde.v", "build/flow/results/asap7/cde/r14/6_final
 name = "r15_start_gate_narrowed"
 patch = "tests/faults/r15_start_gate_narrowed.patch"
 fails = "bench:run/test=workload,seed=1"
+
+# The result registers written on the clearing edge of the arm that follows
+# a pass stopped in the cycle before its end: the stopped_results run must
+# read the stopped pass's results where the last normal pass's belong.
+[[fault]]
+name = "stopped_pass_results"
+patch = "tests/faults/stopped_pass_results.patch"
+fails = "bench:run/test=stopped_results,seed=17"
