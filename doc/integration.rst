@@ -66,10 +66,10 @@ Products
 Releases 1.5 and 1.6 are the two speed grades of one design, two layouts
 of the same RTL in the same outline, so either grade takes the same place
 on the chip. They have the same LEF, pins, ports and register map, and
-every cycle count of the interface is the same in both. Only the reset
-minimums are given in time (Resets). The top must take the views of the
-grade whose clk it runs, because each set describes its own layout and
-each layout is signed off at its own period only.
+every cycle count of the interface is the same in both, as are the reset
+minimums (Resets). The top must take the views of the grade whose clk it
+runs, because each set describes its own layout and each layout is signed
+off at its own period only.
 
 Release 2.0 is the same RTL built with 64 correlator lanes, so a sweep
 takes 512 cycles instead of 1,024, and a pass of more than one sweep takes
@@ -110,12 +110,13 @@ The abutting FFT runs on the same clk, so at 1.25 GHz its clock-to-output
 and the wires to the block must fit in 330 ps of the 800 ps cycle (330 of
 941 ps at 1.0625 GHz, in releases 1.5 and 2.0).
 
-Note that no ratio between cfg_clk and clk is assumed. The register port
-crosses between them through synchronizers, and every path between the two
-domains is bounded by set_max_delay to one clk period (800 ps in release
-1.6, 941 ps in releases 1.5 and 2.0). At exactly 800 ps the 4 ns cfg_clk
-would meet clk at one phase only, so the testbench runs the reset and
-control tests at a clk period of 0.7937 ns as well as at 800 ps.
+The register port works at any ratio between cfg_clk and clk, given the
+reset minimums (Resets). It crosses between them through synchronizers,
+and every path between the two domains is bounded by set_max_delay to one
+clk period (800 ps in release 1.6, 941 ps in releases 1.5 and 2.0). At
+exactly 800 ps the 4 ns cfg_clk would meet clk at one phase only, so the
+testbench runs the reset and control tests at a clk period of 0.7937 ns as
+well as at 800 ps.
 
 Clocking
 --------
@@ -592,10 +593,19 @@ Resets
 ------
 
 Both resets assert asynchronously and are released through two-flop
-synchronizers inside the block, so the top may release them at any time. Each
-must stay low for its minimum length with its clock running, which the plan
-derives from the clock edges the reset must cover (Lintonite-CDE plan,
-section Resets).
+synchronizers inside the block. Each must stay low for its minimum length
+with both clocks running, which the plan derives from the clock edges the
+reset must cover (Lintonite-CDE plan, section Resets).
+
+At power-up, cfg_rst_n must go low at least two cfg_clk cycles before rst_n
+is first released, with cfg_clk running, so that the port's request flop
+is cleared before the core can see it. Until the register port reset has
+cleared it, that flop is unknown, and a core that leaves reset performs
+the request that it may show, with whatever address, data and direction
+the port holds. If rst_n is released first, the core can come up armed (BUSY set) or
+with a configuration register at a random value, although the core reset
+clears both. Once cfg_rst_n has acted, the top may release either reset at
+any time.
 
 .. list-table::
    :header-rows: 1
@@ -607,16 +617,16 @@ section Resets).
      - Release
    * - rst_n
      - clk
-     - 32 ns (40 clk cycles at 800 ps, 34 at 941 ps)
+     - 32 ns and 8 clk cycles (40 clk cycles at 800 ps, 34 at 941 ps)
      - The core leaves reset through its synchronizers. A register request
        raised during the reset is performed and acknowledged afterwards.
    * - cfg_rst_n
      - cfg_clk
-     - 32 ns (8 cfg_clk cycles)
-     - The register port accepts a request two cfg_clk edges after the pin
-       rises, provided that cfg_req was seen low since the last accepted
-       request. The first request may be raised in the first cfg_clk cycle
-       after the release.
+     - 32 ns (8 cfg_clk cycles) and 8 clk cycles
+     - The first cfg_clk edge that can take a request is the third after
+       the pin rises, and it takes one only if cfg_req was seen low since
+       the last accepted request. The first request may be raised in the
+       first cfg_clk cycle after the release.
 
 While a reset is low, the outputs of its domain are low from the first clock
 edge after the pin falls: sts_busy, sts_done and sts_error for rst_n, and
@@ -832,7 +842,8 @@ What the top must provide
   release 2.0's spectrum inputs was not measured for these notes.
 * A clock driver at clk sized for the load that the models give at the pin,
   with its delay counted into the balance.
-* Both resets held low for their minimum with their clocks running, scan_en
-  and scan_in low in func mode.
+* Both resets held low for their minimum with both clocks running, and at
+  power-up cfg_rst_n asserted before rst_n is first released (Resets).
+  scan_en and scan_in low in func mode.
 * Horizontal supply straps every 12.5 um a rail that land on every M9
   strap of the rail, and its own drop within 0.5% (3.5 mV).

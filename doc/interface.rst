@@ -156,7 +156,10 @@ Spectrum
 A block is 1024 bins, carried in 128 beats of eight bins. A beat is a clk
 cycle with in_valid high, and in_start marks beat 0. in_valid may be low
 for any number of cycles between beats, and no input is ever back-pressured.
-The block has no other framing: the estimator counts beats itself.
+The block has no other framing: the estimator counts beats itself. The
+spectrum inputs are registered, so a beat acts in the cycle after the one in
+which it is on the pins. The first start, the beat count and framing errors
+are counted in that cycle.
 
 While no pass is armed, the spectrum is ignored. After an arm the capture is
 unlocked: it ignores beats until the first beat with in_start high, which
@@ -169,10 +172,10 @@ two framing errors end it:
 * a missing start, beat 0 of a block without in_start (the running block
   already had its 128 beats).
 
-The beat that shows the error is not captured. The pass then ends within a
-few cycles with STATUS.ERROR set and BUSY cleared, the result registers keep
-their previous values, and the estimator ignores the spectrum until the next
-arm.
+The beat that shows the error is not captured. The pass ends in the cycle in
+which that beat acts, with STATUS.ERROR set and BUSY cleared at the end of
+that cycle. The result registers keep their previous values, and the
+estimator ignores the spectrum until the next arm.
 
 Register port
 -------------
@@ -208,8 +211,9 @@ Register map
 
 Addresses are byte addresses. Only the addresses in the table are mapped;
 every other address reads as zero and ignores writes. Unused bits read as
-zero. Writes to read-only registers are ignored. Every register but ID is
-cleared by a core reset.
+zero. Writes to read-only registers are ignored. Every register but ID and
+LAG_VALUE is cleared by a core reset. LAG_VALUE reads the lag banks, which
+no reset clears.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +236,11 @@ cleared by a core reset.
      - STATUS
      - R
      - Bit 0 BUSY, bit 1 DONE, bit 2 ERROR. Bits 27 to 16: sweeps
-       completed in the current or last pass (0 to 2048).
+       completed in the current or last pass (0 to 2048). A sweep counts
+       at the end of the cycle in which its last lag is written, so a read
+       shows the new count from the sixth cycle after that lag is taken.
+       The last three cycles of a normal pass, its end cycle included,
+       therefore read BUSY with SWEEPS + 1 sweeps.
    * - 0x0010
      - UPPER_FIRST
      - RW
@@ -279,15 +287,15 @@ cleared by a core reset.
    * - 0x0050
      - PASS_CYCLES
      - R
-     - clk cycles from the arm to the end of the pass.
+     - Number of the cycle at whose end DONE is set.
    * - 0x0054
      - SWEEP_FIRST
      - R
-     - clk cycles from the arm to the start of the first sweep.
+     - Number of the cycle in which the first sweep started.
    * - 0x0058
      - SWEEP_LAST
      - R
-     - clk cycles from the arm to the start of the last sweep.
+     - Number of the cycle in which the last sweep started.
    * - 0x005C
      - SWEEP_GAP_MAX
      - R
@@ -303,12 +311,13 @@ cleared by a core reset.
      - Accumulated correlation of the lag that LAG_INDEX selects, as the last
        pass left it. Reads as zero while BUSY is set.
 
-The result registers (0x0030 to 0x005C) are written once, in the clk cycle
-in which DONE is set, and keep their values until the next pass ends
+The result registers (0x0030 to 0x005C) are written once, at the end of the
+cycle that sets DONE, and keep their values until the next pass ends
 normally. A pass that ends on an error or an abort leaves them unchanged.
-The counters of PASS_CYCLES, SWEEP_FIRST, SWEEP_LAST and SWEEP_GAP_MAX are
-32 bits wide and start at the arm; the start of a sweep is the cycle in
-which its first lag (-512) is taken from the history window.
+The counters behind PASS_CYCLES, SWEEP_FIRST, SWEEP_LAST and SWEEP_GAP_MAX
+are 32 bits wide. They number the cycles of a pass from 0, the cycle after
+the one in which the arm is performed. A sweep starts in the cycle in which
+its first lag (-512) is taken from the history window.
 
 The throughput figure of a pass of N sweeps is
 
@@ -322,10 +331,11 @@ The lag banks hold the accumulated correlation of every lag of the last pass
 that reached its last sweep, until the next pass writes them. A pass that
 is aborted or ends on an error part way through sweep i leaves each lag
 either as sweep i-1 left it (for i = 0, as the earlier pass left it) or with
-the update of sweep i. A lag update whose bank write was not under way by
-the pass's last cycle is dropped, so work left in the pipeline never writes
-a lag, however many LAG_VALUE reads follow. That holds for ARM and ABORT
-together too.
+the update of sweep i. A lag taken in cycle k (at 16 lanes, the second of
+its two cycles) is written to its bank in cycle k + 5. A pass whose last
+cycle is e keeps every update with k + 5 <= e and drops every later one,
+however the pass ends. A dropped update never reaches its bank, not even at
+a later LAG_VALUE read.
 
 From the end of a pass, normal or not, to the next arm, the history banks
 are neither read nor written, and a lag bank is read only for a LAG_VALUE
@@ -373,9 +383,10 @@ window, lag pipeline and peak search hold no valid work, and all block,
 word, lag and sweep counts are zero. Work that was in flight when an earlier
 pass ended is never carried into the new one.
 
-A pass ends normally once the last lag of the last sweep has been added and
-has passed the peak search. In that cycle the result registers are written,
-DONE is set, the sweep count equals SWEEPS + 1 and BUSY is cleared.
+A normal pass ends in the eighth cycle after the last lag of its last sweep
+is taken, so PASS_CYCLES = SWEEP_LAST + 32768 / LANES + 7. At the end of
+that cycle the result registers are written, DONE is set and BUSY is
+cleared.
 
 Writes to the configuration registers take effect at the next arm. A read of
 a configuration register returns the value last written, not the shadow
@@ -405,22 +416,27 @@ Where requests meet
        BUSY clear and DONE set after.
    * - LAG_VALUE read while BUSY
      - Returns zero. The lag banks are not disturbed.
-   * - ABORT alone in the cycle in which the pass ends or has a framing
-       error
+   * - ABORT alone in the cycle in which the pass ends, normally or on a
+       framing error
      - The end comes first: DONE or ERROR is set and stays set.
-   * - The last lag and a framing error in the same cycle
-     - The pass ends normally, with DONE and the results.
-   * - ARM in the same cycle as a framing error or the end of the pass
+   * - ABORT in the cycle in which a framing error's beat is on the pins
+     - The pass ends as for ABORT, without ERROR.
+   * - A framing error whose beat is on the pins in the cycle before the
+       normal end cycle
+     - The pass ends normally, with DONE and the results. A beat one cycle
+       earlier ends the pass with ERROR, although every lag has been taken.
+   * - ARM in the cycle in which the pass ends, normally or on a framing
+       error
      - The arm is performed after the end, so a new pass starts. This can
        occur only with ARM and ABORT together, because ARM alone is
        ignored while BUSY.
-   * - in_start on the beat on which an arm takes effect
-     - The arm acts at the end of the cycle, so that beat is not captured.
-       The capture locks on the next in_start.
+   * - in_start on the pins in the cycle in which the arm is performed
+     - That beat acts in cycle 0, in which the arm clears the capture, so it
+       is not captured. The capture locks on the next in_start.
    * - Request while cfg_rst_n is low
-     - Not accepted. It is accepted once the register port logic has left
-       reset (two cfg_clk edges after cfg_rst_n rises), provided that
-       cfg_req was seen low since the last accepted request.
+     - Not accepted. The first cfg_clk edge that can take a request is the
+       third after cfg_rst_n rises, and it takes one only if cfg_req was
+       seen low since the last accepted request.
    * - Request while rst_n is low
      - Accepted by the register port but not acknowledged. It is performed
        once the core has left reset, and then acknowledged.
@@ -449,14 +465,16 @@ synchronizer in their own clock domain. The logic behind each synchronizer
 uses synchronous resets, so it is cleared on the clock edges while the
 synchronized reset is active.
 
-* rst_n must stay low for at least 32 ns (34 clk cycles at 941 ps, 40 at
-  800 ps) with clk running.
-  A core reset clears every core register that has a reset, ends any pass,
-  clears STATUS and the result and configuration registers, and drops the
-  core's side of the register handshake.
-* cfg_rst_n must stay low for at least 32 ns (8 cfg_clk cycles) with
-  cfg_clk running. It clears the register port logic and drops cfg_ack.
-  The estimator's registers and any running pass are not affected.
+* rst_n must stay low for at least 32 ns and at least 8 clk cycles, with
+  both clocks running. At the rated periods the 32 ns govern (34 clk cycles
+  at 941 ps, 40 at 800 ps). A core reset clears every core register that
+  has a reset, ends any pass, clears STATUS and the result and
+  configuration registers, and drops the core's side of the register
+  handshake.
+* cfg_rst_n must stay low for at least 32 ns (8 cfg_clk cycles) and at
+  least 8 clk cycles, with both clocks running. It clears the register port
+  logic and drops cfg_ack. The estimator's registers and any running pass
+  are not affected.
 
 The plan derives these lengths (Lintonite-CDE plan, section Resets). While a
 reset is low, the outputs of its domain are low from the first clock edge
@@ -500,9 +518,9 @@ flops is new, since it follows the new clock tree.
 Release 1.6 is the same block in the 1.25 GHz grade (Lintonite-CDE plan,
 section Speed grades). Its ports, register map and order of events are
 release 1.5's, and no cycle count in this document changes with the grade.
-Only the reset minimums are given in time. The register port assumes no
-ratio between cfg_clk and clk, so in the 1.25 GHz grade, where cfg_clk is
-exactly five clk periods, it behaves as at any other ratio.
+The reset minimums hold in both grades as given (Resets). The register port
+works at any ratio between cfg_clk and clk, so in the 1.25 GHz grade, where
+cfg_clk is exactly five clk periods, it behaves as at any other ratio.
 
 Release 2.0 is the 64-lane derivative (Lintonite-CDE plan, section 64-lane
 derivative). It runs at 941 ps like release 1.5, and its ports, the edge of

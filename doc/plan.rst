@@ -277,7 +277,9 @@ the spectrum, sweep 0 starts exactly 4,375 clk cycles after the first start
 at every LANES value: block 32 ends 4,224 cycles after the first start, and
 the capture, the IFFT, the envelope unit and the history word register take
 151 cycles more before word 32 is finished and the sweep starts. SWEEP_FIRST
-therefore reads 4,375 plus the cycles from the arm to the first start.
+therefore reads 4,375 plus the number of the pass cycle in which the first
+start is counted (Lintonite-CDE interface, sections Spectrum and Register
+map).
 
 Upper queue depth
 ~~~~~~~~~~~~~~~~~
@@ -429,9 +431,10 @@ Clocks, gating and modes
 clk has a period of 941 ps in the 1.0625 GHz grade and 800 ps in the
 1.25 GHz grade, with 28 ps of setup and 8 ps of hold uncertainty in both.
 cfg_clk has a period of 4 ns, asynchronous to clk, and the register port
-assumes no ratio between the two. Each crossing, and the release of rst_n,
-is bounded by set_max_delay to one clk period of the grade, with a written
-reason, and never cut by clock groups. Timing is signed off at SS (0.63 V,
+works at any ratio between the two, given the reset minimums of section
+Resets. Each crossing, and the release of rst_n, is bounded by
+set_max_delay to one clk period of the grade, with a written reason, and
+never cut by clock groups. Timing is signed off at SS (0.63 V,
 100 C) for setup and hold, at FF for hold, and at TT for power, with 5%
 on-chip variation derates.
 
@@ -823,25 +826,45 @@ reset can clear an access that the core had already performed. The request
 then stays up, and the core performs it again once it leaves reset, so an
 acknowledged access always has its effect.
 
-The minimum length of each reset follows from the longest chain of clock
-edges that it must cover while asserted, plus margin for a transfer in
-flight:
+The minimum length of each reset follows from the clock edges that it must
+cover while asserted. These are edges of both clocks, so each minimum is
+given in time and in clk cycles, and holds only with both clocks running.
+The count rests on three properties of the RTL. Every crossing is a
+two-flop synchronizer. The core's answer flop is gated by the synchronized
+request, so no answer rises once the core has seen the request low. The
+longest access, a LAG_VALUE read, keeps the core busy for 6 clk cycles from
+its start to its completion, against 2 for any other access.
 
 * Core: the synchronizer outputs assert at once, the coarse clock gates'
   enable latches take one clk edge, and the gated flops clear on the next
-  edge: 2 edges. The request synchronizer
-  must also lose a request flop that the register port could still hold
-  from before the reset, which is the only state that the core shares with
-  the other domain, and that takes 2 edges. Rounded up with margin for a
-  cfg_clk cycle of skew in the handshake, 32 ns.
+  edge: 2 edges. The first clk edge also clears the core's answer, and the
+  port must see it low by the time its copy of the core reset releases, two
+  cfg_clk edges after the pin rises, so the pin must stay low for at least
+  one clk cycle. Otherwise cfg_ack would rise for an access whose effect
+  the reset has cleared. The request synchronizer must also lose a request
+  flop that the register port could still hold from before the reset,
+  which is the only state that the core shares with the other domain, and
+  that takes 2 edges. In all, the core reset must cover 2 clk cycles.
 * Register port: the synchronizer output asserts at once and the port
-  logic clears on the next cfg_clk edge, 1 edge. The core must then see
-  the dropped request (2 clk edges of synchronizer, 1 to drop its answer),
-  and the port must see that answer fall (2 cfg_clk edges), a total of
-  under 4 cfg_clk cycles. 8 cfg_clk cycles (32 ns) cover that twice.
+  logic clears on the next cfg_clk edge, which drops the request. The core
+  sees the drop within 2 clk cycles, and an access that it started just
+  before then is busy for up to 6 clk cycles more. A new request must not
+  reach the core before that access completes, or the core would take the
+  completion as the new request's answer: cfg_ack rises, and the new access
+  is never started. The third cfg_clk edge after the pin rises is the
+  first that can take a new request, and the request needs at least one
+  clk cycle more to pass the synchronizer, so the reset must cover
+  2 + 6 - 1 = 7 clk cycles. The port must also see the old answer fall
+  before that third edge, one cfg_clk cycle and 3 clk cycles after the pin
+  falls, which the 32 ns cover at short clk periods and the clk cycles at
+  long ones.
 
-Both resets therefore have a minimum of 32 ns, which is 8 cfg_clk cycles,
-and 34 clk cycles at 941 ps or 40 at 800 ps.
+Both resets therefore have a minimum of 32 ns and 8 clk cycles, with both
+clocks running. The eighth clk cycle allows for an edge that a
+synchronizer's first flop misses. At the rated periods the 32 ns govern,
+which are 8 cfg_clk cycles and 34 clk cycles at 941 ps or 40 at 800 ps,
+and they cover the register port's needs more than twice over. From a clk
+period of 4 ns the 8 clk cycles govern.
 The port's record of cfg_req having been low is kept out of its reset, so
 that a request held across a reset is not performed twice.
 
