@@ -179,6 +179,11 @@ export CDE_INPUT_LEAD       = 20
 export CORE_MARGIN          = 3.51
 export CDE_RING_OFFSET      = 0.73
 
+# The core keeps the size that the first netlist gave (run 041), so that the
+# outline and the pins stay where the top has them when synthesis of a
+# changed RTL gives another area.
+export CDE_CORE_SIZE        = 144.396 180.630
+
 # With release 1.5's pitch of 10.8 um (11.286 um after the fit to the macro
 # columns) the derivative's 43.6 mW dropped 2.59 % on VDD in make ir-drop,
 # at a clock buffer between the slice-buffer column and the first strap
