@@ -171,6 +171,10 @@ def latencies(log):
     return found
 
 
+FIGURE_NAMES = {"slack_max": "setup slack", "slack_min": "hold slack", "arrival_max": "clock-to-output max",
+                "arrival_min": "clock-to-output min"}
+
+
 def group_of(port):
     return re.sub(r"\[\d+\]$", "", port)
 
@@ -190,6 +194,12 @@ def check_condition(corner, condition, flat, libraries, netlist, constraints, to
         result(False, f"{name}_timing", f"the timer stopped with exit code {status} ({log_path})")
         return
     model = read_model(model_path)
+    # largest model minus flat by figure, with its sign and port
+    largest = {}
+
+    def note_difference(figure, difference, where):
+        if abs(difference) > abs(largest.get(figure, (0.0, ""))[0]) or figure not in largest:
+            largest[figure] = (difference, where)
 
     # clock insertion delay, both without derates
     found = latencies(log)
@@ -201,6 +211,7 @@ def check_condition(corner, condition, flat, libraries, netlist, constraints, to
                 continue
             low, high = found[(clock, edge)]
             difference = max(abs(low - reference[f"min_{edge}"]), abs(high - reference[f"max_{edge}"]))
+            note_difference("insertion delay", difference, f"{clock} {edge}")
             result(difference <= tolerance, f"{name}_insertion_{clock}_{edge}",
                    f"model {low:.1f} to {high:.1f} ps, flat {reference[f'min_{edge}']:.1f} to "
                    f"{reference[f'max_{edge}']:.1f} ps, {difference:.2f} ps apart (tolerance {tolerance:g} ps)")
@@ -232,6 +243,7 @@ def check_condition(corner, condition, flat, libraries, netlist, constraints, to
                                            f"{'model' if math.isinf(ours) else 'flat run'}")
                     continue
                 group["worst"] = max(group["worst"], abs(ours - theirs))
+                note_difference(FIGURE_NAMES[key], ours - theirs, port)
                 if abs(ours - theirs) > tolerance:
                     group["misses"].append(f"{copy}_{port} {key} model {ours:.2f} ps, flat {theirs:.2f} ps")
             for key in ("slack_max", "slack_min", "arrival_max", "arrival_min"):
@@ -242,6 +254,10 @@ def check_condition(corner, condition, flat, libraries, netlist, constraints, to
                 group["flat"][key] = pick(group["flat"].get(key, theirs_all[key]), theirs_all[key])
                 if condition == "driven" and key.startswith("slack") and ours_all[key] < 0:
                     group["misses"].append(f"{copy}_{port} {key} {ours_all[key]:.2f} ps misses its budget")
+
+    if largest:
+        print(f"NOTE {name}: largest model minus flat: " + ", ".join(
+            f"{figure} {difference:+.2f} ps ({where})" for figure, (difference, where) in sorted(largest.items())))
 
     for group_name, group in sorted(groups.items()):
         figures = [(label, key) for label, key in (("setup slack", "slack_max"), ("hold slack", "slack_min"),
