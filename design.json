@@ -69,8 +69,7 @@
       "+test=control +seed=9 +period_ns=20",
       "+test=lag_banks +seed=10",
       "+test=resets +seed=31 +period_ns=0.7937",
-      "+test=control +seed=32 +period_ns=0.7937",
-      "+test=stopped_results +seed=17"
+      "+test=control +seed=32 +period_ns=0.7937"
     ]
   },
   "spec": "doc/plan.rst",

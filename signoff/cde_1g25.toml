@@ -40,8 +40,11 @@ needs = ["build/flow/synth_r16/cde.v", "build/flow/results/asap7/cde/r15eco/6_fi
 
 # The result registers written on the clearing edge of the arm that follows
 # a pass stopped in the cycle before its end: the stopped_results run must
-# read the stopped pass's results where the last normal pass's belong.
+# read the stopped pass's results where the last normal pass's belong. The
+# sign-off's bench takes twelve runs at most, which release 1.6's list
+# already has, so the run comes from make enable-check here.
 [[fault]]
 name = "stopped_pass_results"
 patch = "tests/faults/stopped_pass_results.patch"
-fails = "bench:run/test=stopped_results,seed=17"
+command = "make enable-check ENABLE_RUNS=stopped_results:17 RELEASE=1.6 -o build/eco_r14/design.json -o build/l64/source.stamp"
+says = "stopped_results: PEAK_LAG after the re-arm that follows an abort"
