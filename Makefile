@@ -160,16 +160,23 @@ layout: $(LAYOUT_RESULTS)/6_final.gds
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(FLOW_DIR)/early -j $(THREADS)
 
+# The floorplan check takes the flow variant's own value of each setting that
+# it reads, as the flow prints it, since some are set per variant.
+FLOORPLAN_SETTINGS = CDE_CORE_UTILIZATION CDE_PIN_EDGE_CLEAR CDE_SCAN_CHAINS CORE_MARGIN \
+                     MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MAX_ROUTING_LAYER
+variant_settings = $(foreach name,$(FLOORPLAN_SETTINGS),FLOW_SETTING_$(name)="$(shell \
+  $(ORFS) $(call ORFS_VARIANT_ARGS,$(ORFS_VARIANT)) print-$(name) | sed -n 's/^$(name): *//p')")
+
 check-floorplan: place
-	CDE_STAGE=floorplan CDE_DEF=$(FLOORPLAN_DEF) $(PNR_SCRIPT) scripts/check_floorplan.tcl
-	CDE_STAGE=placed CDE_DEF=$(PLACED_DEF) $(PNR_SCRIPT) scripts/check_floorplan.tcl
+	$(variant_settings) CDE_STAGE=floorplan CDE_DEF=$(FLOORPLAN_DEF) $(PNR_SCRIPT) scripts/check_floorplan.tcl
+	$(variant_settings) CDE_STAGE=placed CDE_DEF=$(PLACED_DEF) $(PNR_SCRIPT) scripts/check_floorplan.tcl
 
 # The same check on a copy of the placed design with one lag bank turned
 # round, so that its pins face the east edge: it must fail.
 check-floorplan-negative: place
 	mkdir -p $(FLOW_DIR)/negative
 	python3 scripts/turn_macro.py $(PLACED_DEF) fakeram7_256x32 $(FLOW_DIR)/negative/turned.def
-	if CDE_STAGE=placed CDE_DEF=$(FLOW_DIR)/negative/turned.def \
+	if $(variant_settings) CDE_STAGE=placed CDE_DEF=$(FLOW_DIR)/negative/turned.def \
 	     $(PNR_SCRIPT) scripts/check_floorplan.tcl > $(FLOW_DIR)/negative/check.log 2>&1; then \
 	  cat $(FLOW_DIR)/negative/check.log; echo "the floorplan check passed a turned macro"; exit 1; \
 	else \

@@ -16,7 +16,9 @@ proc result {ok name detail} {
   if {!$ok} { incr failures }
 }
 
-# settings of the flow
+# settings of the flow: the flow variant's own value where make passes one
+# (FLOW_SETTING_<name>), since a value set inside a variant's block of
+# flow/config.mk differs from the last one in the file
 set settings [dict create]
 set channel [open [file join [file dirname [info script]] .. flow config.mk]]
 foreach line [split [read $channel] "\n"] {
@@ -27,6 +29,9 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 proc setting {name} {
   global settings
+  if {[info exists ::env(FLOW_SETTING_$name)]} {
+    return $::env(FLOW_SETTING_$name)
+  }
   if {![dict exists $settings $name]} {
     result 0 settings "flow/config.mk has no $name"
     exit 1
