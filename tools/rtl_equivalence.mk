@@ -17,11 +17,28 @@ RTL_EQ_GOLDEN    ?= $(SYNTH_DIR_1_5)/cde.v
 RTL_EQ_CANDIDATE ?= $(SYNTH_DIR_1_6)/cde.v
 RTL_EQ_REFERENCE  = $(RTL_FILES_1_5)
 else
-RTL_EQ_GOLDEN    ?= $(SYNTH_DIR_1_4)/cde.v
+RTL_EQ_GOLDEN    ?= $(SYNTH_DIR_1_4_MENDED)/cde.v
 RTL_EQ_CANDIDATE ?= $(SYNTH_DIR_1_5)/cde.v
 RTL_EQ_REFERENCE  = $(RTL_FILES_1_4)
 RTL_EQ_SOURCE     = $(ECO_SOURCE)/design.json
 endif
+
+# Release 1.5's sweep control keeps the result registers from loading on the
+# clearing edge (run 045), which release 1.4 does not, so the golden is
+# release 1.4's RTL with that one line mended, synthesized as release 1.4 is.
+MENDED_1_4           = $(FLOW_DIR)/eco_r14_mended
+RTL_FILES_1_4_MENDED = $(patsubst $(ECO_SOURCE)/%,$(MENDED_1_4)/%,$(RTL_FILES_1_4))
+SYNTH_DIR_1_4_MENDED = $(FLOW_DIR)/synth_r14_mended
+
+$(MENDED_1_4)/rtl/cde_sweep_ctrl.sv: $(ECO_SOURCE)/design.json
+	rm -rf $(MENDED_1_4) && mkdir -p $(MENDED_1_4)
+	cp -r $(ECO_SOURCE)/rtl $(MENDED_1_4)/
+	sed -i 's/^    end else if (pass_done) begin$$/    end else if (pass_done \&\& !pass_clear) begin/' $@
+	! cmp -s $(ECO_SOURCE)/rtl/cde_sweep_ctrl.sv $@
+
+$(filter-out %/cde_sweep_ctrl.sv,$(RTL_FILES_1_4_MENDED)): $(MENDED_1_4)/rtl/cde_sweep_ctrl.sv ;
+
+$(eval $(call synth_rule,$(SYNTH_DIR_1_4_MENDED),$(RTL_FILES_1_4_MENDED),$(CLK_PERIOD_PS_1_5),32))
 
 # Release 1.5 packs three of release 1.4's arrays into vectors, and synthesis
 # names a packed register by its flat bit (u_envelope.buffer[74] for release
