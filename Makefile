@@ -160,8 +160,9 @@ layout: $(LAYOUT_RESULTS)/6_final.gds
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(FLOW_DIR)/early -j $(THREADS)
 
-# The floorplan check takes the flow variant's own value of each setting that
-# it reads, as the flow prints it, since some are set per variant.
+# The floorplan check (here and in check-routed) takes the flow variant's own
+# value of each setting that it reads, as the flow prints it, since some are
+# set per variant.
 FLOORPLAN_SETTINGS = CDE_CORE_UTILIZATION CDE_PIN_EDGE_CLEAR CDE_SCAN_CHAINS CORE_MARGIN \
                      MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MAX_ROUTING_LAYER
 variant_settings = $(foreach name,$(FLOORPLAN_SETTINGS),FLOW_SETTING_$(name)="$(shell \

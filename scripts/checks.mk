@@ -285,13 +285,13 @@ overflow-check-negative:
 # floorplan, pins and layers on the routed DEF
 
 check-routed:
-	CDE_STAGE=routed CDE_DEF=$(CHECK_DEF) $(CHECK_PNR) scripts/check_floorplan.tcl
+	$(variant_settings) CDE_STAGE=routed CDE_DEF=$(CHECK_DEF) $(CHECK_PNR) scripts/check_floorplan.tcl
 
 # One M7 signal wire of the copy is moved to M8.
 check-routed-negative:
 	mkdir -p $(NEGATIVE_DIR)
 	python3 scripts/negative_inputs.py wire $(CHECK_DEF) $(NEGATIVE_DIR)/high_wire.def
-	$(call must_fail,CDE_STAGE=routed CDE_DEF=$(NEGATIVE_DIR)/high_wire.def $(CHECK_PNR) scripts/check_floorplan.tcl,$(NEGATIVE_DIR)/check_routed.log,^FAIL signal_wiring)
+	$(call must_fail,$(variant_settings) CDE_STAGE=routed CDE_DEF=$(NEGATIVE_DIR)/high_wire.def $(CHECK_PNR) scripts/check_floorplan.tcl,$(NEGATIVE_DIR)/check_routed.log,^FAIL signal_wiring)
 
 # Hold buffers by path class, from the worst hold path through each buffer's
 # sink in each mode at the fast corner. A report for the run records, not a
