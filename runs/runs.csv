@@ -46,3 +46,6 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 042,release 9af8102 (flow variant r20eco),release,31.4,0,10.0,0,0,28413.2,SIGNOFF PASS cde-l64: 31 checks (faults 17/17; record 22/22); every own check passed; checks-negative 19/19; releases 1.0 to 1.6 rebuilt byte for byte
 043,testbench: history_clear run (ARM with ABORT aimed at a history bank read),analysis,,,,,,,hit on try 1 for releases 1.5 1.6 2.0 (read dropped); release 1.3 RTL reads the bank on the clearing edge; function group of cde-r15 and cde-1g25 passes
 044,release 5741b8f (flow variant r20eco; testbench with the history_clear run),release,31.4,0,10.0,0,0,28413.2,SIGNOFF PASS cde-l64: 31 checks (faults 17/17; record 22/22); every own check passed; checks-negative 21/21; releases 1.0 to 1.6 rebuilt byte for byte; CI 382 s
+045,release d244ac4 (flow variant r15eco; release 1.5 laid out again with the mended sweep control),release,28.4,0,9.3,0,0,25499.9,SIGNOFF PASS cde-r15: 31 checks (faults 17/17; record 22/22); own checks passed with check-routed at 4d48999; checks-negative 23/23; 1172 flow hold buffers (aim 900 missed)
+045,release 9591cd9 (flow variant r16eco; release 1.6 laid out again with the mended sweep control),release,30.6,0,7.7,0,0,25499.9,SIGNOFF PASS cde-1g25: 31 checks (faults 16/16; record 22/22); make ir-drop fails VSS 3.49% (not signed off); check-routed passed at 4d48999; checks-negative 23/23; 639 flow and 29 ECO hold buffers
+045,release 1de8496 (flow variant r20eco; release 2.0 laid out again with the mended sweep control; core size named),release,33.8,0,8.7,0,0,28413.2,SIGNOFF PASS cde-l64: 31 checks (faults 18/18; record 22/22); every own check passed; checks-negative 22/22; power-split load 21.186 mW idle 1.017 mW workload 10.576 mW

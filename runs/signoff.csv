@@ -30,15 +30,15 @@ cde-1g25,core_area_um2,21521.4
 cde-1g25,die_area_um2,25499.9
 cde-1g25,excepted_endpoints,283
 cde-1g25,exceptions,15
-cde-1g25,hold_slack_ns,0.009361
+cde-1g25,hold_slack_ns,0.007691
 cde-1g25,max_delays_ns,4.8
 cde-1g25,period_ns,0.8
-cde-1g25,power_mw,50.1924
-cde-1g25,setup_slack_ns,0.031974
+cde-1g25,power_mw,50.0561
+cde-1g25,setup_slack_ns,0.030644
 cde-1g25,sweep_lane_cycles,32768
-cde-1g25,synth_cells,42955
+cde-1g25,synth_cells,42965
 cde-1g25,timed_endpoints,33136
-cde-1g25,wire_length_um,285415
+cde-1g25,wire_length_um,287612
 cde-eco,bench_idle_from_ns,415
 cde-eco,bench_idle_to_ns,3237
 cde-eco,bench_lanes,32
@@ -70,15 +70,15 @@ cde-l64,core_area_um2,26082.2
 cde-l64,die_area_um2,28413.2
 cde-l64,excepted_endpoints,283
 cde-l64,exceptions,15
-cde-l64,hold_slack_ns,0.009996
+cde-l64,hold_slack_ns,0.008665
 cde-l64,max_delays_ns,4.941
 cde-l64,period_ns,0.941
-cde-l64,power_mw,49.9347
-cde-l64,setup_slack_ns,0.031388
+cde-l64,power_mw,49.9412
+cde-l64,setup_slack_ns,0.033818
 cde-l64,sweep_lane_cycles,32768
-cde-l64,synth_cells,49949
+cde-l64,synth_cells,50118
 cde-l64,timed_endpoints,37864
-cde-l64,wire_length_um,327276
+cde-l64,wire_length_um,327801
 cde-r12,bench_idle_from_ns,415
 cde-r12,bench_idle_to_ns,3237
 cde-r12,bench_lanes,32
@@ -150,12 +150,12 @@ cde-r15,core_area_um2,21521.4
 cde-r15,die_area_um2,25499.9
 cde-r15,excepted_endpoints,283
 cde-r15,exceptions,15
-cde-r15,hold_slack_ns,0.007943
+cde-r15,hold_slack_ns,0.009296
 cde-r15,max_delays_ns,4.941
 cde-r15,period_ns,0.941
-cde-r15,power_mw,43.2402
-cde-r15,setup_slack_ns,0.031047
+cde-r15,power_mw,43.4491
+cde-r15,setup_slack_ns,0.028405
 cde-r15,sweep_lane_cycles,32768
-cde-r15,synth_cells,40567
+cde-r15,synth_cells,40749
 cde-r15,timed_endpoints,33136
-cde-r15,wire_length_um,278033
+cde-r15,wire_length_um,278429
