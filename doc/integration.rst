@@ -14,18 +14,20 @@ gives what the top-level owner needs to place, connect and time the block.
 The ports and registers themselves are in the interface document
 (Lintonite-CDE interface).
 
-Every figure below names the run it comes from. The views in views/ are
-those of release 1.6, a new layout of release 1.5's RTL synthesized for
-800 ps on release 1.5's floorplan (flow variant r16), after a hold ECO of
-three buffers on the routed database (r16eco, run 039). For the top level
-it changes the netlist, the SPEF, the timing models, the clock period and
-reference registers of the SDC views, the clock arrivals and the power, and
-nothing at the ports. The LEF, and with it the pins, obstructions and
-outline, is byte for byte that of release 1.5 (and of releases 1.0 to 1.4).
-Release 1.5's views are now under views/release_1.5/ and release 2.0's
-under views/release_2.0/. Those of releases 1.4 to 1.2 stay under
-views/release_1.4/ to views/release_1.2/, and those of releases 1.0 and 1.1
-under views/release_1.1/ (Lintonite-CDE releases).
+Every figure below names the run it comes from. All three products were
+laid out again in run 045 with the mended sweep control, and nothing at
+their ports changed. The views in views/ are those of release 1.6, a layout
+of release 1.5's RTL synthesized for 800 ps on release 1.5's floorplan
+(flow variant r16), after a hold ECO of 29 buffers on the routed database
+(r16eco, run 045). For the top level it changes the netlist, the SPEF, the
+timing models, the clock period and reference registers of the SDC views,
+the clock arrivals and the power, and nothing at the ports. The LEF, and
+with it the pins, obstructions and outline, is byte for byte that of
+release 1.5 (and of releases 1.0 to 1.4). Release 1.5's views are now under
+views/release_1.5/ and release 2.0's under views/release_2.0/. Those of
+releases 1.4 to 1.2 stay under views/release_1.4/ to views/release_1.2/,
+and those of releases 1.0 and 1.1 under views/release_1.1/ (Lintonite-CDE
+releases).
 
 Products
 --------
@@ -47,21 +49,21 @@ Products
      - 143.532 x 177.660
      - ``views/release_1.5/``
      - Flow variant r15 with a timing ECO (r15eco)
-     - 038
+     - 045
    * - Release 1.6
      - 32
      - 800 ps
      - 143.532 x 177.660
      - ``views/``
      - Flow variant r16 with a hold ECO (r16eco)
-     - 039
+     - 045
    * - Release 2.0
      - 64
      - 941 ps
      - 151.416 x 187.650
      - ``views/release_2.0/``
      - Flow variant r20 with an ECO (r20eco)
-     - 041
+     - 045
 
 Releases 1.5 and 1.6 are the two speed grades of one design, two layouts
 of the same RTL in the same outline, so either grade takes the same place
@@ -80,8 +82,8 @@ the same order. Its outline is larger, though, so every pin stands at
 another place and the block needs a place of its own on the chip. Release
 2.0 is therefore not a drop-in replacement for release 1.5 or 1.6. Its
 views are written from its final layout, flow variant r20 with the ECO
-stage r20eco, which adds three hold buffers and makes release 1.5's swap of
-the capture tree's first buffer (run 041), and give SIGNOFF PASS cde-l64.
+stage r20eco, which makes release 1.5's swap of the capture tree's first
+buffer and adds no hold buffer, and give SIGNOFF PASS cde-l64 (run 045).
 
 The port budgets are the same absolute figures in all three products. They
 count from the mean clock arrival at the block's registers (Clocking).
@@ -123,7 +125,7 @@ Clocking
 
 The clock tree is built inside the block from each clock pin. The figures
 are nominal, measured from an ideal edge at the pin, in the flat timing of
-release 1.6's layout (``make views``, run 039), and the models' clock tree
+release 1.6's layout (``make views``, run 045), and the models' clock tree
 paths equal them.
 
 .. list-table::
@@ -138,64 +140,67 @@ paths equal them.
      - Mean register arrival
    * - SS
      - clk
-     - 124.8 to 188.0 ps
-     - 154.7 to 188.0 ps
-     - 33.3 ps
-     - 176.7 ps
+     - 125.4 to 189.3 ps
+     - 156.5 to 189.3 ps
+     - 32.8 ps
+     - 177.7 ps
    * - SS
      - cfg_clk
-     - 46.6 to 52.3 ps
-     - 49.9 to 52.3 ps
-     - 2.4 ps
-     - 51.0 ps
+     - 42.3 to 47.9 ps
+     - 45.0 to 47.9 ps
+     - 2.9 ps
+     - 47.0 ps
    * - FF
      - clk
-     - 81.3 to 120.9 ps
-     - 98.9 to 120.9 ps
-     - 22.0 ps
-     - 111.8 ps
+     - 85.0 to 120.5 ps
+     - 100.2 to 120.5 ps
+     - 20.3 ps
+     - 112.7 ps
    * - FF
      - cfg_clk
-     - 31.5 to 35.3 ps
-     - 33.1 to 35.3 ps
-     - 2.1 ps
-     - 34.4 ps
+     - 27.3 to 31.2 ps
+     - 28.6 to 31.2 ps
+     - 2.6 ps
+     - 30.3 ps
 
 The model's minimum is the early arrival at the earliest sink and its
-maximum the late arrival at the latest. For clk the earliest sinks are the
-two history banks' clock pins (124.8 and 125.8 ps at SS), which the tree
-clocks ahead of their flops on purpose (Lintonite-CDE plan, Clock plan),
-and the latest is a register. With the budgets' BUFx4 driving clk, the
-registers see 192.5 to 225.9 ps at SS (mean 214.4 ps) and 115.4 to
-137.4 ps at FF (mean 128.3 ps).
+maximum the late arrival at the latest. For clk the earliest sink is an
+SRAM clock pin, 31 ps ahead of the earliest register, and the latest is a
+register. The tree clocks the two history banks ahead of their flops on
+purpose (Lintonite-CDE plan, Clock plan), but which SRAM takes the
+125.4 ps, and the history banks' own arrivals, were not measured on the new
+layout. With the budgets' BUFx4 driving clk, the registers see 194.8 to
+227.8 ps at SS (mean 216.0 ps) and 116.9 to 137.2 ps at FF (mean 129.5 ps).
 
-Against release 1.5 the mean register arrival from an ideal edge moved from
-166.7 to 176.7 ps at SS and from 105.7 to 111.8 ps at FF, with the tree
-built afresh for the 800 ps layout. A top balanced to release 1.5's figures
-would therefore clock the FFT 10.0 ps early at SS and 6.1 ps early at FF,
-which costs hold on the spectrum and setup on the status outputs at the
-top. The clk pin drives the coarse gate g_gate[1] and the root buffer of
-the tree directly (release 1.5 has two coarse gates there), so the top's
-clock driver at the pin must be sized for that load and its delay counted
-into the balance. The cfg_clk tree's mean moved from 48.1 to 51.0 ps at SS.
+With the tree built afresh for the 800 ps layout, the mean register arrival
+from an ideal edge is 3.1 ps earlier than in release 1.5 at SS (177.7
+against 180.9 ps) and 1.2 ps earlier at FF (112.7 against 113.9 ps). A top
+balanced to release 1.5's figures would therefore clock the FFT 3.1 ps late
+at SS and 1.2 ps late at FF, which costs setup on the spectrum and hold on
+the status outputs at the top. The clk pin drives the coarse gate g_gate[1]
+and the root buffer of the tree directly, as in release 1.5 (netlist views
+of run 045), so the top's clock driver at the pin must be sized for that
+load and its delay counted into the balance. The cfg_clk tree's mean is
+47.0 ps at SS against 48.0 ps in release 1.5.
 
 The spectrum budget and the status budget count from the mean register
 arrival. The abutting FFT's launching flops must therefore see the clk edge
-176.7 ps (SS) and 111.8 ps (FF) after it reaches the block's clk pin. The
+177.7 ps (SS) and 112.7 ps (FF) after it reaches the block's clk pin. The
 353 registers that take the spectrum are planned 20 ps ahead of the others
-at SS, as in release 1.5. The tree builder put them about 17 ps ahead
-(mean late arrival 159.4 ps at SS, read from run 039's views), and the hold
-ECO left the clock tree as built. With the budget's zero minimum delay the
-spectrum holds by 12.8 ps at FF behind the budget's driver (8.5 ps in
-release 1.5), but by -3.1 ps with an ideal edge at the pin (-3.4 ps). The
-FFT's own clock-to-output and driver must therefore cover at least 4 ps at
-FF, and a top that clocks the FFT earlier than the mean must cover the
-difference as well. Setup on the spectrum has 279.4 ps to spare on the
-tightest input at SS with ideal inputs (448.2 ps in release 1.5 at 941 ps),
-and the status outputs meet their budget with 79.6 ps to spare at SS
-(sts_error). cfg_clk is asynchronous to clk, and the register port's 2 ns
-budgets count from the mean arrival of the cfg_clk registers in the same
-way.
+at SS, as in release 1.5. How far ahead the tree builder put them in the
+new layout was not measured, and the hold ECO left the clock tree as built.
+In the flat timing of the views (run 045), with the budget's zero minimum
+delay, the spectrum holds by 11.3 ps at FF behind the budget's driver
+(in_xi[48], 17.8 ps in release 1.5), but by -4.2 ps with an ideal edge at
+the pin (in_yi[40], -0.2 ps in release 1.5). The FFT's own clock-to-output
+and driver must therefore cover at least 4.2 ps at FF (0.2 ps in
+release 1.5), and a top that clocks the FFT earlier than the mean must
+cover the difference as well. Setup on the spectrum has 286.6 ps to spare
+on the tightest input at SS with ideal inputs (403.6 ps in release 1.5 at
+941 ps), and the status outputs meet their budget with 111.4 ps to spare at
+SS (sts_error). cfg_clk is asynchronous to clk, and the register port's
+2 ns budgets count from the mean arrival of the cfg_clk registers in the
+same way.
 
 The sign-off measures the mean arrival midway between the early and late
 arrival with the derates, so its figures differ from the nominal ones above.
@@ -205,45 +210,47 @@ arrival with the derates, so its figures differ from the nominal ones above.
    :widths: 31 23 23 23
 
    * - Sign-off figure
-     - Release 2.0 (run 041)
-     - Release 1.6 (run 039)
-     - Release 1.5 (run 038)
+     - Release 2.0 (run 045)
+     - Release 1.6 (run 045)
+     - Release 1.5 (run 045)
    * - Setup at SS, func
-     - +31.4 ps
-     - +32.0 ps
-     - +31.0 ps
+     - +33.8 ps
+     - +30.6 ps
+     - +28.4 ps
    * - Hold at FF, func and shift
-     - +10.0 ps
-     - +9.4 ps
-     - +7.9 ps
+     - +8.7 ps
+     - +9.0 ps, +7.7 ps in shift
+     - +9.3 ps
    * - Mean clock arrival at SS
-     - 215.4 ps
-     - 208.9 ps
-     - 203.0 ps
+     - 216.4 ps
+     - 210.3 ps
+     - 211.7 ps
    * - Register skew at SS
-     - 27.8 ps
-     - 30.7 ps
-     - 32.1 ps
+     - 23.9 ps
+     - 29.4 ps
+     - 21.1 ps
    * - Port skew
      - 14.1 ps
-     - 20.5 ps
-     - 18.1 ps
+     - 18.9 ps
+     - 8.6 ps
    * - Clock pin slew
-     - 36.2 ps
-     - 35.2 ps
-     - 35.7 ps
+     - 31.1 ps
+     - 36.9 ps
+     - 33.0 ps
 
-Release 1.6's figures come from the sign-off of run 039 and release 2.0's
-from the sign-off of the working tree in run 041 (SIGNOFF PASS cde-l64).
-Release 2.0's release run (run 042, commit 9af8102) rebuilt the same
-database byte for byte and its sign-off gave the same figures.
+The figures come from the sign-off of each product's release run in run
+045, a clean clone of its commit (1de8496 for release 2.0, 9591cd9 for
+1.6 and d244ac4 for 1.5) whose views equal the committed ones. All three
+sign-offs passed. Releases 2.0 and 1.5 are signed off by their release
+runs. Release 1.6 is not, because its own ``make ir-drop`` check fails on
+VSS (Supply connection).
 
 Release 1.5 at 1.0625 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of release 1.5 (views/release_1.5/) are taken in the same way
 from the flat timing of its layout after the timing ECO (``make views``,
-run 038).
+run 045).
 
 .. list-table::
    :header-rows: 1
@@ -257,47 +264,58 @@ run 038).
      - Mean register arrival
    * - SS
      - clk
-     - 108.8 to 180.3 ps
-     - 146.8 to 180.3 ps
-     - 33.5 ps
-     - 166.7 ps
+     - 121.8 to 192.1 ps
+     - 168.8 to 192.1 ps
+     - 23.3 ps
+     - 180.9 ps
    * - SS
      - cfg_clk
-     - 44.0 to 49.3 ps
-     - 47.1 to 49.3 ps
-     - 2.2 ps
-     - 48.1 ps
+     - 44.0 to 49.0 ps
+     - 47.0 to 49.0 ps
+     - 2.0 ps
+     - 48.0 ps
    * - FF
      - clk
-     - 70.9 to 115.7 ps
-     - 91.4 to 115.7 ps
-     - 24.3 ps
-     - 105.7 ps
+     - 78.6 to 120.8 ps
+     - 104.7 to 120.8 ps
+     - 16.0 ps
+     - 113.9 ps
    * - FF
      - cfg_clk
-     - 29.4 to 32.6 ps
-     - 31.0 to 32.6 ps
+     - 29.0 to 32.1 ps
+     - 30.6 to 32.1 ps
      - 1.6 ps
-     - 31.9 ps
+     - 31.4 ps
 
-With the budgets' BUFx4 driving clk, its registers see 189.4 to 223.0 ps at
-SS (mean 209.1 ps) and 110.1 to 134.5 ps at FF (mean 124.6 ps), and the
-FFT's launching flops must see the clk edge 166.7 ps (SS) and 105.7 ps (FF)
+With the budgets' BUFx4 driving clk, its registers see 203.5 to 229.8 ps at
+SS (mean 217.5 ps) and 120.1 to 136.9 ps at FF (mean 129.7 ps), and the
+FFT's launching flops must see the clk edge 180.9 ps (SS) and 113.9 ps (FF)
 after it reaches the clk pin. Against release 1.4 the mean register arrival
-moved from 155.2 to 166.7 ps at SS and from 98.6 to 105.7 ps at FF, because
-4,385 registers sit behind a fine gate and the tree builder balanced the
-other branches to their depth. The timing ECO of run 038 moved the spectrum
-capture tree 4 ps later to bring the skew under 35 ps, so the spectrum
-registers lead the mean by about 11 ps.
+moved from 155.2 to 180.9 ps at SS and from 98.6 to 113.9 ps at FF. The
+4,385 registers behind fine gates make the tree deeper, since the tree
+builder balances the other branches to their depth, but the move was not
+traced branch by branch on the new layout. The ECO stage r15eco swaps the
+first buffer below the spectrum capture gate from SLVT to LVT. By the
+flow's extraction at SS this moves the capture registers 3.3 ps later, to
+4.5 ps ahead of the mean (7.7 ps before), and leaves the register skew at
+26.3 ps, because the earliest and latest registers are not below that gate
+(run 045).
 
 Release 2.0 at 64 lanes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0's tree is built afresh on its own floorplan, and its nominal
-figures from an ideal edge were not taken from its views for these notes.
-``make clock-report`` on its final database with the SPEF gives the figures
-below (run 041). It times the tree with the constraints' BUFx4 driving clk
-and without the on-chip variation derates.
+Release 2.0's tree is built afresh on its own floorplan. In the flat timing
+of its views (``make views``, run 045) its registers see the clk edge 163.7
+to 190.2 ps after an ideal edge at the pin at SS (mean 179.8 ps) and 103.1
+to 121.1 ps at FF (mean 113.6 ps), so the FFT's launching flops must see it
+that much after it reaches the clk pin. The cfg_clk registers' mean is
+54.3 ps (SS) and 35.8 ps (FF). With the budget's zero minimum delay the
+spectrum holds by 8.0 ps at FF behind the budget's driver, but by -6.1 ps
+with an ideal edge at the pin (in_yq[39] in both), so the FFT's own
+clock-to-output and driver must cover at least 6.1 ps at FF. ``make
+clock-report`` on its final database with the SPEF gives the figures below
+(release run of run 045). It times the tree with the constraints' BUFx4
+driving clk and without the on-chip variation derates.
 
 .. list-table::
    :header-rows: 1
@@ -310,34 +328,37 @@ and without the on-chip variation derates.
      - Skew
    * - SS
      - clk registers
-     - 205.3 to 231.9 ps
-     - 221.8 ps
-     - 26.7 ps
+     - 206.3 to 232.8 ps
+     - 222.2 ps
+     - 26.6 ps
    * - SS
      - SRAM clock pins
-     - 162.3 to 220.3 ps
-     - 186.1 ps
+     - 165.1 to 212.4 ps
+     - 194.6 ps
      -
    * - FF
      - clk registers
-     -
-     - 131.3 ps
-     - 18.9 ps
+     - 121.8 to 140.0 ps
+     - 132.4 ps
+     - 18.2 ps
    * - FF
      - SRAM clock pins
-     -
-     - 110.8 ps
+     - 98.0 to 131.9 ps
+     - 116.8 ps
      -
 
-Behind the same driver the registers of release 1.5 see a mean of 209.1 ps
-at SS and 124.6 ps at FF (above). A top balanced to release 1.5 would
-therefore clock the FFT about 13 ps early at SS and 7 ps early at FF
-against release 2.0, and must be balanced to the clock tree paths of
-release 2.0's own models instead. The ECO stage r20eco swaps the first
-buffer below the spectrum capture gate from SLVT to LVT, as in release 1.5.
-By the flow's extraction at SS this moves the capture registers to 12.0 ps
-ahead of the mean (16.2 ps before) and brings the register skew from 31.1
-to 26.7 ps (run 041).
+Behind the same driver the registers of release 1.5 see a mean of 217.5 ps
+at SS and 129.7 ps at FF (above). A top balanced to release 1.5 would
+therefore clock the FFT about 5 ps early at SS and 3 ps early at FF against
+release 2.0, and must be balanced to the clock tree paths of release 2.0's
+own models instead. From an ideal edge the two means lie within 1.1 ps of
+each other, so the difference comes from the larger load that the driver
+sees at the pin. In release 2.0 the clk pin drives the root buffer and two
+coarse gates, g_gate[1] and g_gate[4] (netlist views of run 045). The ECO
+stage r20eco swaps the first buffer below the spectrum capture gate from
+SLVT to LVT, as in release 1.5. By the flow's extraction at SS this moves
+the capture registers to 10.3 ps ahead of the mean (14.7 ps before) and
+brings the register skew from 31.2 to 26.6 ps (run 045).
 
 Views
 -----
@@ -411,80 +432,148 @@ Model accuracy
 ~~~~~~~~~~~~~~
 
 ``make check-abstract`` places two copies of the block from the LEF, routes
-a wire from every pin to the edge of a test outline, and times the pair with
-the models at SS and FF against the block's port budgets. It compares each
-port with the flat timing of the same database, once with ideal inputs and
-once with the budgets' driver (BUFx4_ASAP7_75t_R) on every input and 10 fF on
-every port. It fails on a figure more than 1 ps (ideal inputs) or 10 ps
-(behind the driver) away from the flat timing, and on a port that misses its
-budget behind the driver. It has not been run on the views of release 1.6
-or 2.0 for these notes, so every figure in this section comes from earlier
-views. The largest differences, model minus flat, on the views of run 011's
-layout:
+a wire from every pin to the edge of a test outline, and times the pair
+with the models at SS and FF against the block's port budgets. It compares
+each port with the flat timing of the same database, once with ideal inputs
+and once with the budgets' driver (BUFx4_ASAP7_75t_R) on every input and
+10 fF on every port. It fails on a figure more than 1 ps (ideal inputs) or
+10 ps (behind the driver) away from the flat timing, and on a port that
+misses its budget behind the driver. In run 045 it was run on the views of
+all three products and passed on each ("every figure within tolerance").
+The largest differences, model minus flat, are given below. Clock-to-output
+gives the largest difference of the late arc and then that of the early
+arc.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 18 18 18 18
+   :widths: 10 10 10 14 14 24 18
 
-   * - Corner
+   * - Release
+     - Corner
      - Inputs
      - Setup slack
      - Hold slack
      - Clock-to-output
      - Insertion delay
-   * - SS
+   * - 2.0
+     - SS
      - ideal
      - +0.01 ps
      - +0.01 ps
-     - +0.49 ps
-     - 0.01 ps
-   * - SS
+     - +0.53, -0.20 ps
+     - +0.01 ps
+   * - 2.0
+     - SS
      - BUFx4
-     - +2.7 ps
-     - +8.3 ps
-     - -1.6 ps
-     - 0.20 ps
-   * - FF
+     - +2.73 ps
+     - +7.05 ps
+     - -1.89, +1.32 ps
+     - +0.29 ps
+   * - 2.0
+     - FF
+     - ideal
+     - -0.01 ps
+     - -0.01 ps
+     - +0.19, -0.11 ps
+     - +0.01 ps
+   * - 2.0
+     - FF
+     - BUFx4
+     - +1.14 ps
+     - +5.14 ps
+     - -0.89, +0.63 ps
+     - +0.35 ps
+   * - 1.6
+     - SS
+     - ideal
+     - -0.01 ps
+     - -0.01 ps
+     - +0.43, -0.19 ps
+     - +0.00 ps
+   * - 1.6
+     - SS
+     - BUFx4
+     - +2.60 ps
+     - +4.75 ps
+     - -1.71, +1.24 ps
+     - +0.27 ps
+   * - 1.6
+     - FF
+     - ideal
+     - +0.01 ps
+     - +0.01 ps
+     - +0.21, -0.11 ps
+     - +0.00 ps
+   * - 1.6
+     - FF
+     - BUFx4
+     - +1.12 ps
+     - +3.54 ps
+     - -0.78, +0.55 ps
+     - +0.22 ps
+   * - 1.5
+     - SS
      - ideal
      - +0.01 ps
      - -0.01 ps
-     - +0.34 ps
-     - 0.00 ps
-   * - FF
+     - +0.38, -0.28 ps
+     - +0.00 ps
+   * - 1.5
+     - SS
      - BUFx4
-     - -1.9 ps
-     - +6.0 ps
-     - -0.7 ps
-     - 0.46 ps
+     - +2.54 ps
+     - +5.01 ps
+     - -1.75, +1.26 ps
+     - +0.27 ps
+   * - 1.5
+     - FF
+     - ideal
+     - -0.01 ps
+     - -0.01 ps
+     - +0.30, -0.13 ps
+     - +0.01 ps
+   * - 1.5
+     - FF
+     - BUFx4
+     - +1.09 ps
+     - +3.45 ps
+     - -0.80, +0.54 ps
+     - +0.25 ps
 
-With ideal inputs the models equal the flat timing. Behind a real driver the
-model sees each input's internal net as a lumped capacitance, and the driver
-then comes out slower than it is on the real RC net. On the spectrum inputs,
-whose nets run from the west edge into the block, this made hold up to
-8.3 ps better at SS and 6.0 ps better at FF than flat timing showed on run
-011's views, and up to 4.9 ps (SS) and 3.4 ps (FF) on the views of run 016
-and again on those of release 1.1, and up to 4.5 ps (SS) and 2.6 ps (FF)
-on those of release 1.3 (run 031), which the check passed with every figure
-within tolerance. The top should keep 8.3 ps of hold margin on in_*, or
-time the interface flat from ``cde.v`` and the SPEF. The check also finds
-every port within its budget at both corners, the closest being the
-spectrum's hold at FF (15.1 ps in flat timing behind the driver on release
-1.3, 9.0 ps on run 016 and 9.1 ps on release 1.1).
+With ideal inputs the models equal the flat timing. Behind a real driver
+the model sees each input's internal net as a lumped capacitance, and the
+driver then comes out slower than it is on the real RC net. On the spectrum
+inputs, whose nets run from the west edge into the block, this makes hold
+better than flat timing shows, at most by 7.05 ps at SS and 5.14 ps at FF
+in release 2.0 (in_xi[6]), 4.75 and 3.54 ps in release 1.6 (in_yq[8]) and
+5.01 and 3.45 ps in release 1.5 (in_yi[11]). Earlier views showed the same
+effect, up to 8.3 ps (SS) and 6.0 ps (FF) on run 011's layout, 4.9 ps (SS)
+and 3.4 ps (FF) on the views of run 016 and again on those of release 1.1,
+and 4.5 ps (SS) and 2.6 ps (FF) on those of release 1.3 (run 031). The top
+should therefore keep its own product's figure as hold margin on in_* at
+each corner, or time the interface flat from ``cde.v`` and the SPEF. The
+check also finds every port within its budget at both corners. In flat
+timing behind the driver the closest port of releases 2.0 and 1.6 is the
+spectrum's hold at FF, 8.0 ps at in_yq[39] and 11.3 ps at in_xi[48]. In
+release 1.5 it is the hold of cfg_wdata[4] at FF, 16.9 ps, with the
+spectrum next at 17.8 ps (in_yi[11]). On earlier views it was the
+spectrum's hold at FF, 15.1 ps on release 1.3, 9.0 ps on run 016 and 9.1 ps
+on release 1.1.
 
 Placement and pins
 ------------------
 
 The abstract closes every metal layer over the whole block, so nothing of
 the top routes across it. Release 2.0's die is 151.416 x 187.650 um
-(28,413.2 um2) with its core of 144.396 x 180.630 um at (3.510, 3.510) (run
-041). Releases 1.5 and 1.6 have a die of 143.532 x 177.660 um and a core of
-135.972 x 170.100 um. Signal pins are 24 nm wide and 216 nm deep, at the
-block's edge. Their centre lines lie on the platform's tracks (M4 rows and
-M5 columns, pitch 48 nm, offset 12 nm) when the block is placed unmirrored
-with its origin on a multiple of 0.048 um in x and y. The abstract check
-placed its two copies at multiples of 8.64 um, a common multiple of every
-layer's pitch and the row height, and found every pin on a track and
-reachable.
+(28,413.2 um2) with its core of 144.396 x 180.630 um at (3.510, 3.510)
+(run 045). Releases 1.5 and 1.6 have a die of 143.532 x 177.660 um and a
+core of 135.972 x 170.100 um. Signal pins are 24 nm wide and 216 nm deep,
+at the block's edge. Their centre lines lie on the platform's tracks (M4
+rows and M5 columns, pitch 48 nm, offset 12 nm) when the block is placed
+unmirrored with its origin on a multiple of 0.048 um in x and y. The
+abstract check placed its two copies at multiples of 8.64 um, a common
+multiple of every layer's pitch and the row height, and found every pin on
+a track and reachable.
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +643,7 @@ edge, layer and place in the order, and spreads the pins over its longer
 edges, so clk stands in the middle of the south edge. Inside, its slice
 buffers stand flush with the west edge, the two history banks between
 x 48.51 and 81.76 um, and the four lag banks in one column along the east
-edge (run 041).
+edge (GDS view of run 045).
 
 The supply pins are vertical M9 straps over the height of the block. VSS
 stands 2.4 um east of VDD in each pair, and two ring straps of each net run
@@ -639,10 +728,11 @@ The block has 16 scan chains from scan_in[i] to scan_out[i]. In shift mode
 scan_en is high, which opens every clock gate, and clk and cfg_clk run in
 phase at 100 MHz. In func mode scan_en and scan_in must be held low. The
 chain lengths are those of the chain report of run 016, whose chains are
-ordered by clock leaf after the tree. The chain report of flow variant r16
-(run 039) gives the same lengths and the same split of chain 0 between the
-clocks. The table is that of releases 1.5 and 1.6. In release 2.0 each of
-the 16 chains has 558 or 559 flops (run 041).
+ordered by clock leaf after the tree. The netlist views of releases 1.5 and
+1.6 (run 045) give the same lengths and the same split of chain 0 between
+the clocks, traced from scan_in to scan_out, so the table is that of both.
+In release 2.0 chains 0 to 2 have 559 flops and the others 558, and chain 0
+holds 489 clk flops, the lockup latch and the 70 cfg_clk flops (run 045).
 
 .. list-table::
    :header-rows: 1
@@ -670,28 +760,29 @@ does not invert. The reset synchronizers' flops are in no chain.
 SRAMs
 -----
 
-The ten SRAMs (four fakeram_32x46 slice buffers, two fakeram7_64x256 history
-banks and four fakeram7_256x32 lag banks) come with a typical Liberty view
-only, at 0.7 V and 25 C. Both modes time them at SS and FF with that view
-and a derate of 0.90 early and 1.10 late on their cell delays, twice the 5%
-of the standard cells. SRAM timing inside the block, and the SRAM power of
-the workload, are therefore estimates, and so is every SRAM figure in this
-document. The two history banks' clock pins are the earliest sinks of clk in
-the models, clocked ahead of their flops on purpose, and their 50 ps hold in
-the typical view is part of that estimate. In release 1.6 the hold ECO put a
-buffer in front of address pin addr_in[5] of lag bank 3, which the flow's
-extraction read at 9.0 ps of hold at FF (run 039). In release 2.0 every
-lag bank is read and written in every cycle at full load, and the history
-banks are accessed on about 3.6% of the cycles instead of 2% (Lintonite-CDE
-plan, section 64-lane derivative).
+The ten SRAMs (four fakeram_32x46 slice buffers, two fakeram7_64x256
+history banks and four fakeram7_256x32 lag banks) come with a typical
+Liberty view only, at 0.7 V and 25 C. Both modes time them at SS and FF
+with that view and a derate of 0.90 early and 1.10 late on their cell
+delays, twice the 5% of the standard cells. SRAM timing inside the block,
+and the SRAM power of the workload, are therefore estimates, and so is
+every SRAM figure in this document. The earliest sinks of clk in the models
+are SRAM clock pins, and the two history banks are clocked ahead of their
+flops on purpose. The banks' 50 ps hold in the typical view is part of that
+estimate. In release 1.6 the hold ECO buffered no SRAM pin, since the
+flow's extraction read every SRAM input above its 10 ps aim at FF
+(run 045). In release 2.0 every lag bank is read and written in every cycle
+at full load, and the history banks are accessed on about 3.6% of the
+cycles instead of 2% (Lintonite-CDE plan, section 64-lane derivative).
 
 Power and cell figures
 ----------------------
 
 ``make power-split`` gives the standard-cell power at TT in three windows
 of the testbench's workload run. Full load is its load window, the 16
-back-to-back sweeps (7,437 to 21,890 ns at 32 lanes, 7,437 to 14,663 ns at
-64 lanes). Idle is its idle window, 415 to 3,237 ns, disarmed with the
+back-to-back sweeps (7,437 to 21,890 ns at 32 lanes, 6,328 to 18,615 ns at
+32 lanes and 800 ps, 7,437 to 14,663 ns at 64 lanes). Idle is its idle
+window, 415 to 3,237 ns (362 to 2,761 ns at 800 ps), disarmed with the
 spectrum streaming. The workload figure is the average over the whole run
 (0 to 32,942 ns at 64 lanes).
 
@@ -705,69 +796,69 @@ spectrum streaming. The workload figure is the average over the whole run
      - Release 2.0, 64 lanes
      - Limit
    * - Standard cells at full load (load window)
-     - 16.886 mW (run 038)
-     - 20.593 mW (run 039)
-     - 21.185 mW (run 041)
+     - 17.112 mW (run 045)
+     - 20.426 mW (run 045)
+     - 21.186 mW (run 045)
      -
    * - Standard cells at idle (idle window)
-     - 0.931 mW (run 038)
-     - 1.228 mW (run 039)
-     - 1.046 mW (run 041)
+     - 1.120 mW (run 045)
+     - 1.149 mW (run 045)
+     - 1.017 mW (run 045)
      -
    * - Idle over full load
-     - 5.5% (run 038)
-     - 6.0% (run 039)
-     - 4.9% (run 041)
+     - 6.5% (run 045)
+     - 5.6% (run 045)
+     - 4.8% (run 045)
      - 15% at most
    * - Standard cells over the whole workload run
-     - 10.724 mW (run 038)
-     - 12.804 mW (run 039)
-     - 10.572 mW (run 041)
+     - 10.934 mW (run 045)
+     - 12.669 mW (run 045)
+     - 10.576 mW (run 045)
      -
    * - Power over the workload, SRAMs included (estimate)
-     - 43.24 mW (sign-off of run 038)
-     - 50.19 mW (sign-off of run 039)
-     - 49.93 mW (sign-off of run 041)
+     - 43.45 mW (sign-off of run 045)
+     - 50.06 mW (sign-off of run 045)
+     - 49.94 mW (sign-off of run 045)
      -
    * - Flops behind a clock gate
-     - 97.0%, 7,538 of 7,774 (run 038)
-     - Not measured
-     - 97.4%, 8,719 of 8,955 (run 041)
+     - 97.0%, 7,538 of 7,774 (run 045)
+     - 97.0%, 7,538 of 7,774 (run 045)
+     - 97.4%, 8,719 of 8,955 (run 045)
      - 85% at least
    * - Vt mix of the standard cells
-     - 15,515 LVT, 26,030 RVT, 2,424 SLVT, 5.5% SLVT (run 038)
-     - Not measured
-     - 18,603 LVT, 31,450 RVT, 3,690 SLVT, 6.9% SLVT (run 041)
+     - 15,644 LVT, 26,472 RVT, 2,441 SLVT, 5.5% SLVT (run 045)
+     - 17,893 LVT, 24,499 RVT, 3,845 SLVT, 8.3% SLVT (run 045)
+     - 19,457 LVT, 31,304 RVT, 3,135 SLVT, 5.8% SLVT (run 045)
      - SLVT 32% at most
 
-Release 1.6's standard-cell figures come from ``make power-split`` on flow
-variant r16, before the hold ECO added its three BUFx2, and its idle share
-is the ratio of those two figures. At full load release 1.6 takes 22% more
-than release 1.5 for 18% more clock edges. Its gate coverage and Vt mix
-were not measured for these notes. Release 1.5's figures are those of its
-own checks and sign-off, and its SRAM power is an estimate from their
-typical-only views.
+The full-load and workload figures of all three products come from
+``make power-split`` on the final layout, after the ECO stage, and the idle
+figures and their share from the power-ratio check of the release runs.
+At full load release 1.6 takes 19% more than release 1.5 for 18% more
+clock edges. The gate coverage, the Vt mix and the power with the SRAMs
+come from the own checks and the sign-off of the release runs, and the
+SRAM power is an estimate from their typical-only views.
 
-In release 1.5 the full-load standard-cell power is 6.321 mW under release
-1.4's 23.208 mW (16.887 mW in run 037), because 78 fine clock gates keep
-4,385 registers from being clocked on the edges where they hold. At full
-load its clock network takes 3.161 mW (``make power-split``, run 038),
-since most sink pins behind a fine gate see few edges. In release 1.5 the
-tree's upper levels, the coarse gates and the fine gates are SLVT, the
-buffers and fine gates that drive registers are LVT, and the first buffer
-below the spectrum capture gate is LVT since the timing ECO (run 038).
+In release 1.5 the full-load standard-cell power is 6.096 mW under
+release 1.4's 23.208 mW, because 78 fine clock gates keep 4,385 registers
+from being clocked on the edges where they hold. At full load its clock
+network takes 3.244 mW (``make power-split``, run 045), since most sink
+pins behind a fine gate see few edges. In release 1.5 the tree's upper
+levels, the coarse gates and the fine gates are SLVT, the buffers and fine
+gates that drive registers are LVT, and the ECO stage makes the first
+buffer below the spectrum capture gate LVT (run 045).
 
-Release 2.0's full load splits into 3.627 mW in the clock network,
-9.659 mW in the registers, 0.221 mW in hold buffers and 7.678 mW in other
-logic (run 041). It is 9.3% over the 19.380 mW predicted from release 1.5
-in run 040, 0.13 mW inside the 10% that the derivative is held to. Most
-of the difference is the correlator, whose registers are clocked 1.68
-times as often as at 32 lanes and whose logic doubles, and the repair
-buffers outside the units (+0.425 mW). Its SRAMs draw 30.020 mW in the
-load window by their Liberty views, which is not the specification's
-current for the drop. The release run of release 2.0 (run 042, commit
-9af8102) gave the same load, idle, gate coverage and Vt figures on the
-same database.
+Release 2.0's full load splits into 3.689 mW in the clock network, 9.693 mW
+in the registers, 0.215 mW in hold buffers and 7.589 mW in other logic
+(run 045). It is 9.3% over the 19.380 mW predicted from release 1.5 in
+run 040, 0.13 mW inside the 10% that the derivative is held to. Most of the
+difference is the correlator, whose registers are clocked 1.68 times as
+often as at 32 lanes and whose logic doubles, and the repair buffers
+outside the units (+0.439 mW against release 1.5, run 045). Its SRAMs draw
+30.023 mW in the load window by their Liberty views, which is not the
+specification's current for the drop. The power-ratio checks of the
+release runs read the same load power as ``make power-split`` for all three
+products, and the same idle power to within 0.001 mW (run 045).
 
 Supply connection
 -----------------
@@ -785,8 +876,7 @@ The block takes 2.5% (17.5 mV) of the 3% static drop, measured from these
 landings down, and the top must keep its own drop, from its bumps to the
 landings, within the other 0.5% (3.5 mV). Release 1.6 keeps release 1.5's
 grid. The block's own check (``make ir-drop``, the load window of the
-workload with the SRAMs at the release's currents) reads the following,
-each within the block's share:
+workload with the SRAMs at the release's currents) reads the following:
 
 .. list-table::
    :header-rows: 1
@@ -796,34 +886,41 @@ each within the block's share:
      - SRAM currents (64x256, 256x32, 32x46)
      - VDD
      - VSS
-   * - 2.0 (run 041)
+   * - 2.0 (run 045)
      - 5.5, 2.4 and 0.4 mW
-     - 1.47%
-     - 1.79%
-   * - 1.6 (run 039)
+     - 1.06%
+     - 1.59%
+   * - 1.6 (run 045)
      - 3.53, 1.42 and 0.48 mW
-     - 2.06%
-     - 2.20%
-   * - 1.5 (run 038)
+     - 2.00%
+     - 3.49%
+   * - 1.5 (run 045)
      - 3.0, 1.2 and 0.4 mW
-     - 2.11%
-     - 2.03%
+     - 1.64%
+     - 2.39%
 
-Release 2.0's SRAMs draw 22.2 mW at these currents against 12.4 mW at
-32 lanes, and the block 43.4 mW in all. With release 1.5's pitch setting,
-which gave pairs every 11.286 um on the wider core, its first layout trial
-failed on VDD at 2.59%. The worst points were clock buffers just east of
-the slice buffers, whose rows are fed from one side only. The 9.882 um
-pitch brings the first pair east of the slice buffers to 4.2 um from those
-rows and adds two pairs over the core (run 041).
+Releases 1.5 and 2.0 are within the block's share. Release 1.6 is not. Its
+VSS drop of 3.49% (24.4 mV) exceeds the whole 3% by itself, so the check
+fails. The worst point is the clock buffer clkbuf_3_0__f__1889_ at
+(11.6, 84.8) um, just east of the slice buffers, where the sign-off's
+analysis also finds its worst VSS drop. Its first layout read 2.20% on VSS
+(run 039), and the cause was not traced.
+
+Release 2.0's SRAMs draw 22.2 mW at these currents against 12.4 mW at 32
+lanes, and the block 43.4 mW in all (run 045). With release 1.5's pitch
+setting, which gave pairs every 11.286 um on the wider core, its first
+layout trial failed on VDD at 2.59%. The worst points were clock buffers
+just east of the slice buffers, whose rows are fed from one side only. The
+9.882 um pitch brings the first pair east of the slice buffers to 4.2 um
+from those rows and adds two pairs over the core (run 041).
 
 Under this connection the sign-off's analysis reads 1.54% on release 1.5
-(run 038), 1.76% on release 1.6 (run 039) and 1.31% on release 2.0 (VSS;
-1.16% on VDD, run 041). Release 1.4 read 1.19% on
-VDD and 1.54% on VSS over the workload in the sign-off (run 035). With
-straps 25 um apart the sign-off read 2.81% on release 1.0's earlier layout
-of run 011 (run 019), so the straps must not be spaced wider than 12.5 um
-without a new run.
+(VSS, 1.19% on VDD, run 045), 1.80% on release 1.6 (VSS, 1.36% on VDD,
+run 045) and 1.31% on release 2.0 (VSS, 1.16% on VDD, run 045). Release
+1.4 read 1.19% on VDD and 1.54% on VSS over the workload in the sign-off
+(run 035). With straps 25 um apart the sign-off read 2.81% on release 1.0's
+earlier layout of run 011 (run 019), so the straps must not be spaced wider
+than 12.5 um without a new run.
 
 What the top must provide
 -------------------------
@@ -833,13 +930,16 @@ What the top must provide
   Release 2.0 needs its own place and cannot stand in for release 1.5 or
   1.6.
 * The timing views of the product whose clk it runs, with clocks
-  propagated and the block's arcs derated by 5% early and late, and 8.3 ps
-  of hold margin on in_* unless the interface is timed flat from ``cde.v``
-  and the SPEF (Model accuracy).
+  propagated and the block's arcs derated by 5% early and late, and hold
+  margin on in_* of 7.05 ps at SS and 5.14 ps at FF for release 2.0, 4.75
+  and 3.54 ps for release 1.6, and 5.01 and 3.45 ps for release 1.5,
+  unless the interface is timed flat from ``cde.v`` and the SPEF (Model
+  accuracy).
 * The clk edge at the abutting FFT's launching flops balanced to the
-  block's own mean register arrival, and at least 4 ps of the FFT's own
-  clock-to-output and driver at FF (releases 1.5 and 1.6). The margin of
-  release 2.0's spectrum inputs was not measured for these notes.
+  block's own mean register arrival, and at least 6.1 ps (release 2.0),
+  4.2 ps (release 1.6) or 0.2 ps (release 1.5) of the FFT's own
+  clock-to-output and driver at FF, the amount by which the spectrum's
+  hold falls short with an ideal edge at the pin.
 * A clock driver at clk sized for the load that the models give at the pin,
   with its delay counted into the balance.
 * Both resets held low for their minimum with both clocks running, and at

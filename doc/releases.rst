@@ -19,6 +19,102 @@ views/, those of releases 1.5 to 1.2 with views/release_1.5/ to
 views/release_1.2/, and those of releases 1.0 and 1.1 with
 views/release_1.1/.
 
+Stopped passes (run 045)
+------------------------
+
+Releases 1.5, 1.6 and 2.0 were synthesized and laid out again in run 045
+with a mended sweep control. A pass stopped by ABORT, by a framing error or
+by ARM with ABORT in the cycle before its normal end no longer leaves its
+results in the result registers at the next arm, because the result gate
+and the load now need pass_done without pass_clear (rtl/cde_sweep_ctrl.sv).
+Releases 1.0 to 1.4 keep the old result load, since their RTL is frozen,
+so in those releases such a stop still puts the stopped pass's results in
+the result registers at the next arm. The testbench's new run
+``+test=stopped_results +seed=17`` makes each of these stops and reads the
+result registers after the next arm, and the sign-off fault
+stopped_pass_results undoes the mend and must be caught by that run.
+Releases 1.5 and 2.0 run it in the sign-off's bench. Release 1.6's bench
+already holds the twelve runs that the sign-off takes, so its fault runs it
+through ``make enable-check``.
+
+The layouts come from the same flow variants (r15 and r15eco, r16 and
+r16eco, r20 and r20eco), settings and ECO scripts as before. Release 2.0
+now names its core size (144.396 x 180.630 um, that of run 041) in the
+flow settings, since the new netlist's area would have given a die
+0.054 um narrower and moved its pins. Releases 1.5 and 1.6 keep release
+1.4's core, as before. Every LEF is byte for byte that of the release's
+first layout, and nothing changed at the ports. The netlists, SPEF, timing
+models, SDC views, clock arrivals, hold buffers and power are new. Every
+ECO script of the earlier releases is still used by some release's build:
+eco/supply_stacks.tcl by release 1.1, eco/bank_enables.tcl by 1.4,
+eco/clock_hold.tcl by 1.5, 1.6 and 2.0, and eco/capture_swap.tcl by 1.5
+and 2.0.
+
+The ECO stages on the new routed databases did the following:
+
+* r15eco swapped the capture tree's first buffer and found no endpoint
+  under its hold aim of 7 ps at FF, so it added no hold buffer.
+* r16eco added 29 hold buffers (eco_hold_0 to eco_hold_28). 26 stand on
+  spectrum inputs (in_x*, in_y*), two on scan paths inside the upper queue
+  and one on a scan path of the IFFT.
+* r20eco swapped the capture buffer and added no hold buffer.
+
+The flow's own hold repair (instances named hold*) inserted 1,172 buffers
+in release 1.5, 639 in release 1.6 and 621 in release 2.0.
+
+Each product's release run is a clean clone of its commit, in which
+``make``, ``make signoff`` and ``make checks-negative`` were run for its
+release. Release 2.0 is signed off by run 045 at commit 1de8496: SIGNOFF
+PASS cde-l64: 31 passed; faults 18 of 18, record 22 of 22. Every own check
+passed, and each of its 22 negative tests failed on its bad input.
+
+Release 1.5 is signed off by run 045 at commit d244ac4: SIGNOFF PASS
+cde-r15: 31 passed; faults 17 of 17, record 22 of 22. Its own checks
+passed, check-routed with the fix of commit 4d48999 in the same clone, and
+each of its 23 negative tests failed on its bad input.
+
+Release 1.6 is not signed off on its layout of run 045. The release run of
+commit 9591cd9 gave SIGNOFF PASS cde-1g25: 31 passed; faults 16 of 16,
+record 22 of 22, and each of its 23 negative tests failed on its bad input,
+but the own check ``make ir-drop`` fails on VSS (section Release 1.6). Its
+other own checks passed, check-routed with the fix of 4d48999 as for
+release 1.5.
+
+The table compares the main figures of the three products with those that
+these notes gave for their first layouts (runs 038, 039 and 042). The new
+figures are those of run 045, from the sign-off and the own checks of the
+three release runs and from ``make power-split`` on the same layouts.
+
+===============================  ============  ============  ============  ============  ============  ============
+Figure                           1.5, run 038  1.5, run 045  1.6, run 039  1.6, run 045  2.0, run 042  2.0, run 045
+===============================  ============  ============  ============  ============  ============  ============
+Cells synthesized (synthesis)    40,577        40,759        42,965        42,975        49,959        50,128
+Standard cells placed            43,969        44,557        46,239        46,237        53,743        53,896
+Setup at SS, func (ps)           +31.0         +28.4         +32.0         +30.6         +31.4         +33.8
+Hold at FF, func and shift (ps)  +7.9          +9.3          +9.4          +9.0, +7.7    +10.0         +8.7
+Mean clock arrival at SS (ps)    203.0         211.7         208.9         210.3         215.4         216.4
+Register skew at SS (ps)         32.1          21.1          30.7          29.4          27.8          23.9
+Hold buffers, flow and ECO       635, 1        1,172, 0      670, 3        639, 29       635, 3        621, 0
+Full-load power (mW)             16.886        17.112        20.593        20.426        21.185        21.186
+Idle power (mW)                  0.931         1.120         1.228         1.149         1.046         1.017
+Idle share of full load          5.5%          6.5%          6.0%          5.6%          4.9%          4.8%
+SLVT share                       5.5%          5.5%          9.4%          8.3%          6.9%          5.8%
+``make ir-drop``, VDD            2.11%         1.64%         2.06%         2.00%         1.47%         1.06%
+``make ir-drop``, VSS            2.03%         2.39%         2.20%         3.49%         1.79%         1.59%
+IR drop in the sign-off          1.54%         1.54%         1.76%         1.80%         1.31%         1.31%
+Mutants, all draw                26/30         29/30         29/30         29/30         29/30         29/30
+Mutants, control draw            18/20         18/20         18/20         18/20         19/20         19/20
+===============================  ============  ============  ============  ============  ============  ============
+
+Mean clock arrival, register skew, setup, hold, IR drop in the sign-off
+and mutants are the sign-off's. Release 1.6's hold is given for func and
+then for shift, where the two differ. Release 2.0's mean arrival before is
+that of the sign-off of run 041 on the database that run 042 rebuilt byte
+for byte. Cells synthesized are synthesis's own count, which includes the
+ten SRAMs (the sign-off counts 40,749, 42,965 and 50,118 in run 045). The
+power is that of ``make power-split`` for full load and of the power-ratio
+check for idle. The ECO's hold buffers are not in the flow's count.
+
 Release 2.0
 -----------
 
@@ -37,23 +133,28 @@ signoff/cde_l64.toml (cde-l64) with its own limits and supply file, and its
 frozen check starts from release 1.5's final DEF and keeps the ports and
 their order.
 
-The flow variant r20 lays the 64-lane netlist out on a core sized at 46%,
-with release 1.5's floorplan rules and clock plan, and the ECO stage r20eco
-adds three hold buffers and makes release 1.5's capture swap. Two settings
-differ from release 1.5 (run 041). The M9 straps stand closer, because
+The flow variant r20 lays the 64-lane netlist out on a core of 144.396 x
+180.630 um, the size at which the first netlist filled 46% (run 041) and
+which the flow settings name since run 045, with release 1.5's floorplan
+rules and clock plan. The ECO stage r20eco makes release 1.5's capture swap
+and buffers every endpoint under 10 ps of hold at FF by the flow's
+extraction. It added three hold buffers to the first layout and none to
+the layout of run 045. Besides the core size, two settings differ from
+release 1.5 (run 041). The M9 straps stand closer, because
 with release 1.5's pitch setting the first trial failed ``make ir-drop`` on
 VDD at 2.59%. The placement density is 0.70 instead of 0.60, which took the
 full-load power from 21.428 to 21.185 mW and back within 10% of the
 prediction of run 040.
 
-The release run is run 042: SIGNOFF PASS cde-l64 (31 checks, faults 17 of
-17, record 22 of 22) from a clean clone of 9af8102, every own check
-passing, every negative failing on its bad input, and releases 1.0 to 1.6
-rebuilt byte for byte. The table gives release 2.0's figures from that
-release run, except the power over the whole workload run, which ``make
-power-split`` gave on the same database in run 041. Release 1.5's figures
-are those of its release run (run 038, commit 5680384). Where the two
-releases were measured in different ways, the way is named.
+The release run of the first layout was run 042: SIGNOFF PASS cde-l64
+(31 checks, faults 17 of 17, record 22 of 22) from a clean clone of
+9af8102, every own check passing, every negative failing on its bad input,
+and releases 1.0 to 1.6 rebuilt byte for byte. The layout of run 045 is
+signed off by the release run of commit 1de8496 (section Stopped passes).
+The table gives the figures of both products as laid out in run 045, from
+the sign-off and the own checks of their release runs, with the power from
+``make power-split``. Where the two releases were measured in different
+ways, the way is named.
 
 ==========================================  ==================  ====================
 Figure                                      Release 1.5         Release 2.0
@@ -63,53 +164,62 @@ Die (um)                                    143.532 x 177.660   151.416 x 187.65
 Die area, limit                             25,499.9 um2,       28,413.2 um2,
                                             25,500 at most      28,500 at most
 Core (um)                                   135.972 x 170.100   144.396 x 180.630
-Cells synthesized, flops                    40,567, 7,774       49,949, 8,955
+Cells synthesized, flops                    40,749, 7,774       50,118, 8,955
 Fine clock gates                            78                  80
-Setup at SS, func                           +31.0 ps, sign-off  +31.4 ps, sign-off
-Hold at FF, func and shift                  +7.9 ps, sign-off   +10.0, +10.0 ps,
-                                                                sign-off
-Mean register arrival and skew at SS        203.0, 32.1 ps,     221.8, 26.7 ps,
+Setup at SS, func                           +28.4 ps, sign-off  +33.8 ps, sign-off
+Hold at FF, func and shift                  +9.3 ps, sign-off   +8.7 ps, sign-off
+Mean register arrival and skew at SS        211.7, 21.1 ps,     222.2, 26.6 ps,
                                             sign-off            ``clock-report``
-Hold buffers, flow and ECO                  635 and 1           635 and 3
-Full-load standard-cell power               16.886 mW           21.185 mW
-Idle power and its share of full load       0.931 mW, 5.5%      1.046 mW, 4.9%
-Standard cells over the whole workload run  10.724 mW           10.572 mW
-SLVT share                                  5.5%                6.9%
+Hold buffers, flow and ECO                  1,172 and none      621 and none
+Full-load standard-cell power               17.112 mW           21.186 mW
+Idle power and its share of full load       1.120 mW, 6.5%      1.017 mW, 4.8%
+Standard cells over the whole workload run  10.934 mW           10.576 mW
+SLVT share                                  5.5%                5.8%
 Clock-gate coverage                         97.0%               97.4%
 Scan chains                                 16 of 484 or 485    16 of 558 or 559
 SRAM currents for the drop                  12.4 mW             22.2 mW
-IR drop, ``make ir-drop`` VDD and VSS       2.11, 2.03%         1.47, 1.79%
+IR drop, ``make ir-drop`` VDD and VSS       1.64, 2.39%         1.06, 1.59%
 IR drop in the sign-off                     1.54%               1.31%
-Mutants caught, all and control draws       26/30, 18/20        29/30, 19/20
+Mutants caught, all and control draws       29/30, 18/20        29/30, 19/20
 ==========================================  ==================  ====================
 
 Cells synthesized are the sign-off's count of the netlist (synth_cells),
 which leaves out the ten SRAMs. Synthesis counts them among its cells, so
-its own report gives 40,577 and 49,959, and run 040 quotes 49,959 for the
-first synthesis of release 2.0, whose count, registers and area the
-released netlist has too. Release 1.5's figure was given before as 40,497,
-the sign-off's count without buffers and ties.
+its own report gives 40,759 and 50,128 for the netlists of run 045. Run 040
+quotes 49,959 for the first synthesis of release 2.0, the netlist of the
+first layout (49,949 by the sign-off's count, run 042), and release 1.5's
+first netlist had 40,567 (40,577 in synthesis's report). Release 1.5's
+figure was given before as 40,497, the sign-off's count without buffers and
+ties.
 
 Full load is the workload run's load window (7,437 to 21,890 ns at 32 lanes,
 7,437 to 14,663 ns at 64 lanes), idle its idle window (415 to 3,237 ns), and
 the third power figure the average over the whole run. The 64-lane load
 window is half as long, because its 16 sweeps take half the cycles. The
-full-load power is 9.3% over the 19.380 mW predicted in run 040, within the
-10% that the derivative is held to, with 0.13 mW to spare. Most of the
-difference is the correlator. The prediction scaled its registers by their
-flop count, but they are clocked 1.68 times as often as at 32 lanes, and its
-logic doubles (x2.02) with the products and the second tree. Repair buffers
-outside the units add 0.425 mW (run 041). The register skew at SS came to
-35.3 ps on the second trial, over the 35 ps aim, and the capture swap of
-r20eco takes it to 26.7 ps (27.8 ps in the sign-off). On the final layout
-the SLVT share is 6.9% and the gate coverage 97.4%.
+full-load power of run 045 is 9.3% over the 19.380 mW predicted in run 040,
+within the 10% that the derivative is held to, with 0.13 mW to spare (the
+first layout's 21.185 mW was the same share over). Most of the difference
+is the correlator. The prediction scaled its registers by their flop count,
+but they are clocked 1.68 times as often as at 32 lanes, and its logic
+doubles (x2.02) with the products and the second tree. Repair buffers
+outside the units add 0.425 mW (run 041, traced on the second trial). The
+register skew at SS came to 35.3 ps on the second trial, over the 35 ps
+aim, and the capture swap of r20eco took the first layout to 26.7 ps
+(27.8 ps in the sign-off). On the layout of run 045 the swap takes the
+flow's skew from 31.2 to 26.6 ps, and the sign-off reads 23.9 ps with a
+mean clock arrival of 216.4 ps. The first layout had 6.9% SLVT and 97.4%
+gate coverage, that of run 045 has 5.8% and 97.4%.
 
 The sign-off's bench passes its eleven runs at 64 lanes (bench_lanes 64,
 bench_sweep_cycles 512), and its coverage check reaches 783 of 783 lines
 and 93.16% of the branches. ``make enable-check`` (ten runs), ``make
 lanes-run`` (ten runs at 16 and 32 lanes), the 2048-sweep long run
 (PASS_CYCLES 1,053,073) and ``make gate-share`` (80 gates, worst +6.25
-points) pass in the release run (run 042).
+points) pass in the release run (run 042). In the release run of run 045
+the bench passes twelve runs with stopped_results, the coverage is again
+783 of 783 lines and 93.16% of the branches, and ``make enable-check``
+(twelve runs), ``make lanes-run`` (eleven runs), the long run (PASS_CYCLES
+1,053,073) and ``make gate-share`` (80 gates) pass.
 
 Changed from release 1.5:
 
@@ -157,8 +267,9 @@ failed on their bad inputs, and every database was rebuilt byte for byte.
 
 Open at release 2.0, with the reasons:
 
-* The full-load power is within 10% of its prediction by 0.13 mW only,
-  because the prediction underrated the correlator's activity.
+* The full-load power (21.186 mW in run 045) is within 10% of its
+  prediction by 0.13 mW only, because the prediction underrated the
+  correlator's activity.
 * Release 1.6's mutant 103 changes no macro pin at 64 lanes, and only the
   RTL's own assertion catches it, which the sign-off's draw leaves out. It
   was not drawn in release 2.0 (Testbench, Surviving mutants).
@@ -181,42 +292,57 @@ the same place on the chip. Its sign-off is signoff/cde_1g25.toml with
 design.json, whose frozen check starts from release 1.5's final DEF and
 keeps the ports, the pins, their order and the outline. ``make
 rtl-equivalence`` proves its synthesized netlist equal to release 1.5's,
-register by register.
+register by register (run 045).
 
 The paths of release 1.5's RTL placed at 800 ps carry at most 661 ps of
 data, under the 730 ps that a path can take at 800 ps with +10 ps to spare,
 so no RTL change was needed (run 039). The routed layout of flow variant r16
-gets a hold ECO of three buffers (flow variant r16eco, eco/clock_hold.tcl
-without release 1.5's capture tree swap). The sign-off of the working tree
-gives SIGNOFF PASS cde-1g25 with 31 checks passed, frozen 4 of 4 and faults
-15 of 15, and every own check passes (run 039). The release run is run 039:
-SIGNOFF PASS cde-1g25 from a clean checkout of commit 59dac49, every own
-check passing (``make`` 161 s, ``make signoff`` 3,698 s), and releases 1.0
-to 1.5 rebuilt byte for byte.
+gets a hold ECO (flow variant r16eco, eco/clock_hold.tcl without release
+1.5's capture tree swap), which buffers every endpoint under 10 ps of hold
+at FF by the flow's extraction. It added three buffers to the first layout
+(run 039) and 29 to the layout of run 045. The release run of the first
+layout was run 039: SIGNOFF PASS cde-1g25 from a clean checkout of commit
+59dac49, every own check passing (``make`` 161 s, ``make signoff``
+3,698 s), and releases 1.0 to 1.5 rebuilt byte for byte. The layout of run
+045 passes the sign-off in the release run of commit 9591cd9, but is not
+signed off, because its own check ``make ir-drop`` fails on VSS (section
+Stopped passes).
 
-==========================================  ==============  ==============
-Figure                                      Release 1.5     Release 1.6
-==========================================  ==============  ==============
-Setup at SS, func                           +31.0 ps        +32.0 ps
-Hold at FF, func and shift                  +7.9 ps         +9.4 ps
-Mean clock arrival and skew at SS           203.0, 32.1 ps  208.9, 30.7 ps
-Full-load standard-cell power               16.886 mW       20.593 mW
-Idle power and its share of full load       0.931 mW, 5.5%  1.228 mW, 6.0%
-Hold buffers, flow and ECO                  635 and 1       670 and 3
-SLVT share                                  5.5%            9.4%
-Cells synthesized (sign-off) and placed     40,567, 43,969  42,955, 46,239
-IR drop, ``make ir-drop`` VDD and VSS       2.11, 2.03%     2.06, 2.20%
-IR drop in the sign-off                     1.54%           1.76%
-Mutants caught, all and control draws       26/30, 18/20    29/30, 18/20
-==========================================  ==============  ==============
+The table gives the figures of both grades as laid out in run 045, from
+the sign-off and the own checks of their release runs.
 
-Release 1.5's full-load power scaled to 1.25 GHz is 19.866 mW. The other
-0.727 mW is the clock tree (+0.330 mW, 556 tree cells against 507), the
-logic that the repairs made faster (+0.244 mW, 37,238 cells against
-35,052), the registers (+0.116 mW) and hold buffers (+0.039 mW). By unit,
-registers and their gated clocks, the IFFT rises most beyond the frequency
-(+0.226 mW) and then the correlator (+0.103 mW), the two units that hold
-the worst paths (run 039).
+==========================================  ===============  ====================
+Figure                                      Release 1.5      Release 1.6
+==========================================  ===============  ====================
+Setup at SS, func                           +28.4 ps         +30.6 ps
+Hold at FF, func and shift                  +9.3 ps          +9.0, +7.7 ps
+Mean clock arrival and skew at SS           211.7, 21.1 ps   210.3, 29.4 ps
+Full-load standard-cell power               17.112 mW        20.426 mW
+Idle power and its share of full load       1.120 mW, 6.5%   1.149 mW, 5.6%
+Hold buffers, flow and ECO                  1,172 and none   639 and 29
+SLVT share                                  5.5%             8.3%
+Cells synthesized                           40,749           42,965
+Standard cells placed                       44,557           46,237
+IR drop, ``make ir-drop`` VDD and VSS       1.64, 2.39%      2.00, 3.49%
+IR drop in the sign-off                     1.54%            1.80%
+Mutants caught, all and control draws       29/30, 18/20     29/30, 18/20
+==========================================  ===============  ====================
+
+Cells synthesized are the sign-off's count (synth_cells), without the ten
+SRAMs. The full-load power comes from ``make power-split`` and the idle
+power from the power-ratio check.
+
+In run 045 release 1.5's full-load power scaled to 1.25 GHz is 20.132 mW,
+and release 1.6 takes 0.294 mW more. The clock tree adds 0.140 mW (546
+tree cells against 536), the other logic 0.256 mW (37,277 cells against
+35,074) and the registers 0.133 mW, while the flow's 639 hold buffers take
+0.236 mW less than release 1.5's 1,172. For the first layouts the scaled
+figure was 19.866 mW and the difference 0.727 mW: the clock tree +0.330 mW
+(556 tree cells against 507), the logic that the repairs made faster
++0.244 mW (37,238 cells against 35,052), the registers +0.116 mW and the
+hold buffers +0.039 mW. By unit, registers and their gated clocks, the
+IFFT rose most beyond the frequency (+0.226 mW) and then the correlator
+(+0.103 mW), the two units that hold the worst paths (run 039).
 
 Changed from release 1.5:
 
@@ -231,7 +357,9 @@ Changed from release 1.5:
   arrival at SS no later than 223.3 ps with a register skew of 35 ps at
   most, and a full-load standard-cell power of 22.0 mW at most in ``make
   power-split`` (19.5 mW in release 1.5). The IR drop must stay within
-  2.5% in ``make ir-drop`` and within 3% in the sign-off.
+  2.5% in ``make ir-drop`` and within 3% in the sign-off. The layout of
+  run 045 meets every aim but one. It misses the IR drop in ``make
+  ir-drop`` on VSS (below).
 * design.json gives clk a period of 0.800 ns and adds runs of the resets
   and control tests at 0.7937 ns. release_1.5/design.json keeps release
   1.5's.
@@ -249,6 +377,15 @@ Not changed:
   gate coverage 85% at least, SLVT 32% at most, 16 scan chains within 5%,
   no overflowed edge over the correlator and signals on M1 to M7.
 
+Open at release 1.6, with the reasons:
+
+* ``make ir-drop`` reads 3.49% on VSS (24.4 mV), over the 2.5% share of
+  the block and over the whole 3% limit, and 2.00% on VDD (run 045). The
+  worst point is the clock buffer clkbuf_3_0__f__1889_ at (11.6, 84.8) um,
+  just east of the slice buffers. The sign-off's analysis over the workload
+  finds its worst VSS drop at the same buffer, 1.80%. The first layout read
+  2.20% on VSS (run 039). The cause was not traced.
+
 Release 1.5
 -----------
 
@@ -257,67 +394,99 @@ edges where they load. 78 fine clock gates below the units' coarse gates
 stand in front of 4,385 of the 7,774 flops in the upper queue, peak unit,
 history unit, sweep control, envelope, IFFT, correlator and lag accumulator
 (run 036 chose the groups, Lintonite-CDE plan, Fine clock gates). Every
-register takes the same value on every edge as in release 1.4, which ``make
-rtl-equivalence`` proves register by register, and each of the two
-netlists is proved equal to its RTL (run 037). The block is laid out again
-(flow variant r15) on release 1.4's floorplan, macro places, pins and grid,
-with release 1.3's clock plan and each fine gate beside its registers (run
-037), and a timing ECO on the routed database then brings hold at FF and the
-register skew to release 1.5's aims (eco/clock_hold.tcl, flow variant
-r15eco, run 038). Its sign-off is signoff/cde_r15.toml with
+register takes the same value on every edge as in release 1.4, except the
+sweep control's result registers, which the mend of run 045 keeps from
+loading on the clearing edge. ``make rtl-equivalence`` therefore compares
+release 1.5 with release 1.4's RTL with the same line mended, and proves
+them equal register by register (run 045). The netlists of both
+releases were each proved equal to their RTL in run 037. The block is laid
+out again (flow variant r15) on release 1.4's floorplan, macro places, pins
+and grid, with release 1.3's clock plan and each fine gate beside its
+registers (run 037), and a timing ECO on the routed database then brings
+hold at FF and the register skew to release 1.5's aims (eco/clock_hold.tcl,
+flow variant r15eco, run 038). Its sign-off is signoff/cde_r15.toml with
 release_1.5/design.json, whose frozen check starts from release 1.4's final
-DEF. The release run is run 038: SIGNOFF PASS cde-r15 (32 checks) from a
-clean checkout of commit 5680384, every own check passing, and releases 1.0
-to 1.4 rebuilt byte for byte. In that clone ``make`` took 180 s and ``make
-signoff`` 3,595 s, and CI passed on a clean clone in 479 s.
+DEF. The release run of the first layout was run 038: SIGNOFF PASS
+cde-r15 (32 checks) from a clean checkout of commit 5680384, every own
+check passing, and releases 1.0 to 1.4 rebuilt byte for byte. In that
+clone ``make`` took 180 s and ``make signoff`` 3,595 s, and CI passed on a
+clean clone in 479 s. The layout of run 045, with the mended sweep control,
+was made by the same flow variants and settings and is signed off by the
+release run of commit d244ac4 (section Stopped passes).
 
-Release 1.5's own aims were hold at FF of +6 ps at least, a register skew
+Release 1.5's own aims are hold at FF of +6 ps at least, a register skew
 at SS of 35 ps at most, a mean clock arrival at SS no later than 223.3 ps,
 full-load standard-cell power of 19.5 mW at most and 900 hold buffers at
-most. It meets each of them. The sign-off and the own checks also closed
-function at LANES 32 (and at 16 and 64 lanes in ``make lanes-run``, with
-the 2048-sweep pass), timing in func and shift at SS, TT and FF with 5%
+most. The first layout met each of them (run 038). The layout of run 045
+misses the aim on hold buffers. The flow inserted 1,172, and 904 of them
+stand on the spectrum inputs in func mode, because the new clock tree put
+the spectrum registers less far ahead of the others: 7.7 ps at SS with the
+flow's parasitics before the capture swap, against 15.2 ps in run 038. It
+meets the other four aims with hold at FF of +9.3 ps, a register skew of
+21.1 ps and a mean clock arrival of 211.7 ps in the sign-off, and 17.112 mW
+at full load (run 045). In run 038 the sign-off and the own checks also
+closed function at LANES 32 (and at 16 and 64 lanes in ``make lanes-run``,
+with the 2048-sweep pass), timing in func and shift at SS, TT and FF with 5%
 OCV, the grid, the static drop at the top level's supply connection
 (``make ir-drop`` within the block's 2.5% share), DRC and LVS as the
 sign-off runs them, the hand-off views with the abstract check, and a fault
-for each serious review finding, each caught. The clearing-edge check was
-also seen failing on a history bank, not only on a lag bank (``make
-enable-check-clear-history-negative``).
+for each serious review finding, each caught. The release run of run 045
+closes the same (section Stopped passes). The clearing-edge check was also seen failing on a history bank,
+not only on a lag bank (``make enable-check-clear-history-negative``).
 
 Changed from release 1.4:
 
 * The RTL of the eight units and the top (the gates, their enables and a
   test_enable port on each unit), and one RTL assertion on the sweep
   control's start_pipe.
-* Standard-cell power at full load 16.887 mW (23.208) and at idle 0.931 mW
-  (1.023), both from ``make power-split`` (run 037); 16.886 and 0.931 mW
-  after the timing ECO (run 038). Over the workload 10.724 mW (14.812), and
-  43.24 mW in all in the sign-off (47.33), 32.6 mW of it in the SRAMs
-  (estimate).
+* The sweep control's result load (run 045). A pass stopped in the cycle
+  before its end leaves the result registers as they were, and the
+  testbench has the stopped_results run for it (section Stopped passes).
+* Standard-cell power from ``make power-split`` on the layout of run 045:
+  17.112 mW at full load (23.208), 1.120 mW at idle (1.023) and 10.934 mW
+  over the workload (14.812). The sign-off gives 43.45 mW in all (47.33),
+  32.6 mW of it in the SRAMs (estimate). The first layout took 16.886,
+  0.931 and 10.724 mW, and 43.24 mW in the sign-off (runs 037 and 038).
 * The netlist, the placement, the clock tree, the routing, the SPEF and the
-  timing models, and the SDC views' reference registers. 40,567 cells
-  synthesized by the sign-off's count (40,497 without buffers and ties,
-  the figure given here before) and 43,969 standard cells placed (44,089).
-* Setup at SS +31.0 ps in func (+28.4) and +4,766 ps in shift (+4,772).
+  timing models, and the SDC views' reference registers. In run 045 the
+  sign-off counts 40,749 cells synthesized and 44,557 standard cells placed
+  (44,089). The first layout had 40,567 (40,497 without buffers and ties,
+  the figure given here before) and 43,969.
+* Setup at SS +28.4 ps in func (+28.4) and +4,742 ps in shift (+4,772) in
+  run 045. The first layout had +31.0 and +4,766 ps.
 * The timing ECO (run 038): the first buffer below the spectrum capture gate
-  is LVT (SLVT as built), which moves the capture tree 4 ps later at SS, and
-  one RVT buffer stands in front of one scan input. Hold at FF is
-  +7.9 ps in the sign-off in both modes (release 1.4: +9.7 ps in func and
-  +9.4 ps in shift; +3.6 ps before the ECO), hold at SS +24.2 ps (+17.8 ps
-  before), and the register skew at SS 32.1 ps (26.3 ps; 36.1 ps before).
-* Clock arrivals: the mean register arrival from an ideal edge is 166.7 ps
-  at SS and 105.7 ps at FF (155.2 and 98.6), so a top balanced to release
-  1.4 must clock the FFT about 11 ps later at SS (Lintonite-CDE integration,
-  Clocking). The spectrum registers lead the mean by about 11 ps, not the
-  20 ps planned, and the spectrum's hold at FF behind the budget's driver
-  is 8.5 ps (15.1 ps). The insertion delay that the sign-off measures is
-  203.0 ps at SS (197.0), with a clock pin slew at TT of 35.7 ps.
-* 635 hold buffers from the flow and one from the ECO (686), 5.5% SLVT
-  (5.4%).
-* ``make ir-drop`` reads 2.11% on VDD and 2.03% on VSS (1.86% on both), and
-  the sign-off's drop is 1.54%.
-* Mutants: 26 of 30 caught in the draw of all modules (27 of 30), 18 of 20
-  in the control draw (18 of 20).
+  is LVT (SLVT as built). In the first layout this moved the capture tree
+  4 ps later at SS, and one RVT buffer was placed in front of one scan
+  input. That layout had hold at FF of +7.9 ps in the sign-off in both
+  modes (release 1.4: +9.7 ps in func and +9.4 ps in shift; +3.6 ps before
+  the ECO), hold at SS of +24.2 ps (+17.8 ps before) and a register skew at
+  SS of 32.1 ps (26.3 ps; 36.1 ps before). On the layout of run 045 the
+  swap moved the capture registers 3.3 ps later at SS with the flow's
+  parasitics (from 7.7 to 4.5 ps ahead of the mean) and left the flow's
+  skew at 26.3 ps, and no endpoint was under the stage's 7 ps aim, so no
+  buffer was added. The sign-off then gives hold at FF of +9.3 ps in both
+  modes, hold at SS of +16.6 ps and a register skew at SS of 21.1 ps.
+* Clock arrivals in the flat timing of the views of run 045: the mean
+  register arrival from an ideal edge is 180.9 ps at SS and 113.9 ps at FF
+  (155.2 and 98.6), so a top balanced to release 1.4 must clock the FFT
+  about 26 ps later at SS (Lintonite-CDE integration, Clocking). The
+  spectrum registers lead the mean by 4.5 ps at SS with the flow's
+  parasitics, not the 20 ps planned, and the spectrum's hold at FF behind
+  the budget's driver is 17.8 ps (15.1 ps). The insertion delay that the
+  sign-off measures is 211.7 ps at SS (197.0), with a clock pin slew at TT
+  of 33.0 ps. The first layout had 166.7 and 105.7 ps, a lead of about
+  11 ps, 8.5 ps of spectrum hold, 203.0 ps and 35.7 ps.
+* 1,172 hold buffers from the flow and none from the ECO in run 045 (686),
+  and 5.5% SLVT (5.4%). By class the flow's buffers are input_port_func
+  904, scan_q_to_si 129, same_clock_func 83, input_port_shift 38,
+  sram_input 13 and output_port_shift 5. The first layout had 635 from the
+  flow and one from the ECO, also with 5.5% SLVT.
+* ``make ir-drop`` reads 1.64% on VDD and 2.39% on VSS (1.86% on both),
+  and the sign-off's drop is 1.54% (run 045). The first layout read 2.11% and
+  2.03%, and 1.54% in the sign-off.
+* Mutants in the sign-off of run 045: 29 of 30 caught in the draw of all
+  modules (27 of 30), 18 of 20 in the control draw (18 of 20). The first
+  layout's sign-off caught 26 of 30 and 18 of 20.
 * Two layout settings for the new placement: the history banks' pin escape
   keeps 4.5 um (3.0 um), and the spectrum registers lead by 20 ps (15 ps).
 
@@ -325,35 +494,41 @@ Not changed:
 
 * The ports, the pins, their order, the outline, the macro places and the
   grid (frozen check). The LEF is byte for byte release 1.4's.
-* The pass results, the model, the testbench and the interface's registers.
-* Clock-gate coverage 97.0%.
+* The model, the interface's registers and the results of a pass that
+  ends normally.
+* Clock-gate coverage 97.0% (runs 038 and 045).
 
 Open at release 1.5, with the reasons:
 
-* Hold at FF (+7.9 ps) is 1.5 to 1.8 ps under release 1.4's on the spectrum
-  inputs, because the timing ECO moved the capture tree later to bring the
-  skew under 35 ps.
-* ``make rtl-equivalence-negative`` fails. On the copy with a narrowed
-  sweep start gate the equivalence with release 1.4 ends inconclusive
-  (exit 2), not with the difference found (exit 1) that the test wants,
-  though its diagnosis names the start pipe registers and the gate. It
-  found the difference when it was written (run 037), and why the verdict
-  changed was not traced (run 038).
+* The layout of run 045 has 1,172 hold buffers from the flow, over the
+  aim of 900, because the tree builder put the spectrum registers only
+  7.7 ps ahead of the mean at SS (above). No layout setting was tried
+  against it in run 045. The aim is the release's own, so the sign-off
+  does not check it.
+* Hold at FF (+9.3 ps in run 045) is 0.1 to 0.4 ps under release 1.4's.
+  The worst path is a scan path inside the correlator
+  (u_correlator.half_even[195] to [176]). In the first layout hold at FF
+  was +7.9 ps, 1.5 to 1.8 ps under release 1.4's on the spectrum inputs,
+  because the timing ECO moved the capture tree later to bring the skew
+  under 35 ps (run 038).
 * In the abstract check the status outputs' clock-to-output with ideal
-  inputs at SS is 0.5 ps later in the model than in flat timing, against a
-  tolerance of 1 ps. The offset is constant over the model's load and slew
-  points, and its source inside the timing model writer was not found.
+  inputs at SS is later in the model than in flat timing, by up to 0.38 ps
+  (sts_done, run 045) against a tolerance of 1 ps. On the first layout the
+  offset was 0.5 ps and constant over the model's load and slew points, and
+  its source inside the timing model writer was not found (run 038).
 * The insertion delay on clk is later than in release 1.4 (above), because
   4,385 registers sit behind a fine gate and the tree builder balances the
   free branches to that depth. It stays under release 1.1's 223.3 ps.
-* Six mutants survive the sign-off's draw (3, 15, 23, 29, 103 and 106),
-  and none changes anything that its 32-lane testbench can see. 15, 103
-  and 106 change only macro enables and fail ``make enable-check``, 3 and
-  29 change only what a closed fine gate hides, and 23 changes a register
-  that nothing reads while it differs. The sign-off's own proof cannot
-  model the envelope's slice buffer now that each word has its own gated
-  clock, so 23 and 29, which it proved equivalent in release 1.4, count as
-  survivors. Release 1.4's mutant 11 is no longer drawn, and its patch is
+* In the sign-off of run 045 three mutants survive the draw (15 in the
+  draw of all modules, 103 and 106 in the control draw), the sign-off's
+  own proof settles 23 and 29 as equivalent, and 3 is set aside by its
+  rule. In run 038 six survived (3, 15, 23, 29, 103 and 106), because the
+  proof could not then model the envelope's slice buffer with a gated
+  clock for each word. None of them changes anything that the 32-lane
+  testbench can see. 15, 103 and 106 change only macro enables and fail
+  ``make enable-check``, 3 and 29 change only what a closed fine gate
+  hides, and 23 changes a register that nothing reads while it differs.
+  Release 1.4's mutant 11 is no longer drawn, and its patch is
   no longer caught at 16 lanes, since the peak unit's gate hides it
   (Testbench, Surviving mutants).
 * A fine gate's enable stuck at 1 changes only power, and no own check
@@ -604,8 +779,9 @@ flow/              Layout settings and hooks, by stage.
 eco/               The ECOs on a routed database: the supply ECO of release
                    1.1, the bank enable ECO of release 1.4 with its RTL
                    and testbench change (bank_enables.patch), and release
-                   1.5's timing ECO (clock_hold.tcl), with the procedures
-                   that the last two share (eco_procs.tcl).
+                   1.5's timing ECO (clock_hold.tcl, which releases 1.6
+                   and 2.0 also run, and capture_swap.tcl), with the
+                   procedures that the last two share (eco_procs.tcl).
 scripts/           The project's own checks, the 64-lane copy's rule
                    (l64.mk) and layout pictures.
 signoff/           The sign-off configurations (cde_l64.toml for release
@@ -647,9 +823,9 @@ runs scan shift, reset, SLVT share, gate coverage, power ratio, clock
 report, overflow, routed layers, IR drop at the supply connection, the long
 run, the runs at the other lane counts, the enable checks, the gate share
 and the abstract check, and for releases 1.5 and 1.6 the equivalence with
-the release before (Lintonite-CDE own checks). ``make checks-negative`` shows each own check failing on a bad
-input, except ``rtl-equivalence-negative`` for release 1.5 (above). The
-block is one level, so flat timing across a hierarchy does not apply.
+the release before (Lintonite-CDE own checks). ``make checks-negative``
+shows each own check failing on a bad input. The block is one level, so
+flat timing across a hierarchy does not apply.
 
 ``make power-split`` splits the standard-cell power by class, by unit for
 the registers, the clock network and the other logic, and, for the clock
