@@ -285,11 +285,12 @@ the final database at TT with that activity, the extracted parasitics and
 the SRAMs at the currents of the release's limits file (Lintonite-CDE plan,
 sections Speed grades and 64-lane derivative). Each rail is fed at the
 points where the top level's straps land on its M9 straps (Lintonite-CDE
-integration, section Supply connection), 196 a rail in releases 1.5 and 1.6
-and 255 on VDD and 238 on VSS in release 2.0, and each must stay within the
-block's 2.5% share. The check also writes those points for the sign-off,
-whose configuration includes a copy (signoff/cde_supply.toml, and
-signoff/cde_supply_l64.toml for release 2.0). The dump takes about ten
+integration, section Supply connection), 196 a rail in release 1.5, 224
+in release 1.6 and 255 on VDD and 238 on VSS in release 2.0, and each must
+stay within the block's 2.5% share. The check also writes those points for
+the sign-off, whose configuration includes a copy (signoff/cde_supply.toml,
+signoff/cde_supply_1g25.toml for release 1.6 and signoff/cde_supply_l64.toml
+for release 2.0). The dump takes about ten
 minutes and the analysis ten more. The negative test feeds each rail at a
 single point, at the corner nearest the die's origin.
 

@@ -164,6 +164,15 @@ export CDE_HISTORY_ESCAPE = 4.5
 export CDE_INPUT_LEAD = 20
 endif
 
+# Release 1.6 at 1.25 GHz: with release 1.5's pitch (pairs every 11.394 um)
+# the clock buffers just east of the slice-buffer column dropped 3.49 % on
+# VSS in make ir-drop (run 045). The rows there end at the column and are fed
+# from the first pair east of it only. Release 2.0's pitch brings that pair
+# closer to them and adds pairs over the core.
+ifneq ($(filter r16,$(FLOW_VARIANT)),)
+export CDE_M9_PITCH = 9.72
+endif
+
 # Release 2.0 (flow variant r20), the 64-lane derivative: an outline of its
 # own at 46% from its own netlist, with release 1.5's clock plan and gates.
 ifneq ($(filter r20 r20eco,$(FLOW_VARIANT)),)

@@ -1,6 +1,6 @@
 # Lintonite-CDE sign-off: release 1.6, the 1.25 GHz speed grade on release 1.5's outline, pins and ports
 
-include = ["signoff/cde_1g25.limits.toml", "signoff/cde_modes_1g25.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply.toml"]
+include = ["signoff/cde_1g25.limits.toml", "signoff/cde_modes_1g25.toml", "signoff/cde_design.toml", "signoff/cde_faults.toml", "signoff/cde_views.toml", "signoff/cde_supply_1g25.toml"]
 name = "cde-1g25"
 design = "design.json"
 
