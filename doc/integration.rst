@@ -16,15 +16,18 @@ The ports and registers themselves are in the interface document
 
 Every figure below names the run it comes from. All three products were
 laid out again in run 045 with the mended sweep control, and nothing at
-their ports changed. The views in views/ are those of release 1.6, a layout
-of release 1.5's RTL synthesized for 800 ps on release 1.5's floorplan
-(flow variant r16), after a hold ECO of 29 buffers on the routed database
-(r16eco, run 045). For the top level it changes the netlist, the SPEF, the
-timing models, the clock period and reference registers of the SDC views,
-the clock arrivals and the power, and nothing at the ports. The LEF, and
-with it the pins, obstructions and outline, is byte for byte that of
-release 1.5 (and of releases 1.0 to 1.4). Release 1.5's views are now under
-views/release_1.5/ and release 2.0's under views/release_2.0/. Those of
+their ports changed. Release 1.6 was laid out once more in run 046 with
+release 2.0's M9 strap pitch, which keeps its supply drop within the
+block's share (Supply connection). The views in views/ are those of release
+1.6, a layout of release 1.5's RTL synthesized for 800 ps on release 1.5's
+floorplan (flow variant r16), after a hold ECO of one buffer on the routed
+database (r16eco, run 046). For the top level it changes the netlist, the
+SPEF, the timing models, the clock period and reference registers of the
+SDC views, the clock arrivals, the power and the M9 supply pins. Its LEF's
+signal pins, obstructions and outline are those of release 1.5 (and of
+releases 1.0 to 1.4), and only its VDD and VSS pins differ. Release
+1.5's views are now under views/release_1.5/ and release 2.0's under
+views/release_2.0/. Those of
 releases 1.4 to 1.2 stay under views/release_1.4/ to views/release_1.2/,
 and those of releases 1.0 and 1.1 under views/release_1.1/ (Lintonite-CDE
 releases).
@@ -56,7 +59,7 @@ Products
      - 143.532 x 177.660
      - ``views/``
      - Flow variant r16 with a hold ECO (r16eco)
-     - 045
+     - 046
    * - Release 2.0
      - 64
      - 941 ps
@@ -67,9 +70,10 @@ Products
 
 Releases 1.5 and 1.6 are the two speed grades of one design, two layouts
 of the same RTL in the same outline, so either grade takes the same place
-on the chip. They have the same LEF, pins, ports and register map, and
-every cycle count of the interface is the same in both, as are the reset
-minimums (Resets). The top must take the views of the grade whose clk it
+on the chip. They have the same signal pins, obstructions, ports and
+register map, and every cycle count of the interface is the same in both,
+as are the reset minimums (Resets). Their M9 supply pins differ (Placement
+and pins). The top must take the views of the grade whose clk it
 runs, because each set describes its own layout and each layout is signed
 off at its own period only.
 
@@ -125,7 +129,7 @@ Clocking
 
 The clock tree is built inside the block from each clock pin. The figures
 are nominal, measured from an ideal edge at the pin, in the flat timing of
-release 1.6's layout (``make views``, run 045), and the models' clock tree
+release 1.6's layout (``make views``, run 046), and the models' clock tree
 paths equal them.
 
 .. list-table::
@@ -140,65 +144,65 @@ paths equal them.
      - Mean register arrival
    * - SS
      - clk
-     - 125.4 to 189.3 ps
-     - 156.5 to 189.3 ps
-     - 32.8 ps
-     - 177.7 ps
+     - 131.2 to 197.2 ps
+     - 167.3 to 197.2 ps
+     - 29.9 ps
+     - 184.1 ps
    * - SS
      - cfg_clk
-     - 42.3 to 47.9 ps
-     - 45.0 to 47.9 ps
-     - 2.9 ps
-     - 47.0 ps
+     - 43.4 to 48.9 ps
+     - 46.3 to 48.9 ps
+     - 2.7 ps
+     - 47.9 ps
    * - FF
      - clk
-     - 85.0 to 120.5 ps
-     - 100.2 to 120.5 ps
-     - 20.3 ps
-     - 112.7 ps
+     - 86.7 to 124.2 ps
+     - 107.2 to 124.2 ps
+     - 17.0 ps
+     - 115.8 ps
    * - FF
      - cfg_clk
-     - 27.3 to 31.2 ps
-     - 28.6 to 31.2 ps
-     - 2.6 ps
-     - 30.3 ps
+     - 28.5 to 32.7 ps
+     - 30.0 to 32.7 ps
+     - 2.8 ps
+     - 31.7 ps
 
 The model's minimum is the early arrival at the earliest sink and its
 maximum the late arrival at the latest. For clk the earliest sink is an
-SRAM clock pin, 31 ps ahead of the earliest register, and the latest is a
+SRAM clock pin, 36 ps ahead of the earliest register, and the latest is a
 register. The tree clocks the two history banks ahead of their flops on
 purpose (Lintonite-CDE plan, Clock plan), but which SRAM takes the
-125.4 ps, and the history banks' own arrivals, were not measured on the new
-layout. With the budgets' BUFx4 driving clk, the registers see 194.8 to
-227.8 ps at SS (mean 216.0 ps) and 116.9 to 137.2 ps at FF (mean 129.5 ps).
+131.2 ps, and the history banks' own arrivals, were not measured on the new
+layout. With the budgets' BUFx4 driving clk, the registers see 202.8 to
+232.9 ps at SS (mean 219.8 ps) and 122.7 to 139.7 ps at FF (mean 131.4 ps).
 
 With the tree built afresh for the 800 ps layout, the mean register arrival
-from an ideal edge is 3.1 ps earlier than in release 1.5 at SS (177.7
-against 180.9 ps) and 1.2 ps earlier at FF (112.7 against 113.9 ps). A top
-balanced to release 1.5's figures would therefore clock the FFT 3.1 ps late
-at SS and 1.2 ps late at FF, which costs setup on the spectrum and hold on
-the status outputs at the top. The clk pin drives the coarse gate g_gate[1]
-and the root buffer of the tree directly, as in release 1.5 (netlist views
-of run 045), so the top's clock driver at the pin must be sized for that
-load and its delay counted into the balance. The cfg_clk tree's mean is
-47.0 ps at SS against 48.0 ps in release 1.5.
+from an ideal edge is 3.2 ps later than in release 1.5 at SS (184.1
+against 180.9 ps) and 1.9 ps later at FF (115.8 against 113.9 ps). A top
+balanced to release 1.5's figures would therefore clock the FFT 3.2 ps
+early at SS and 1.9 ps early at FF, which costs hold on the spectrum and
+setup on the status outputs at the top. The clk pin drives the coarse gate
+g_gate[1] and the root buffer of the tree directly, as in release 1.5
+(netlist views of runs 045 and 046), so the top's clock driver at the pin
+must be sized for that load and its delay counted into the balance. The
+cfg_clk tree's mean is 47.9 ps at SS against 48.0 ps in release 1.5.
 
 The spectrum budget and the status budget count from the mean register
 arrival. The abutting FFT's launching flops must therefore see the clk edge
-177.7 ps (SS) and 112.7 ps (FF) after it reaches the block's clk pin. The
+184.1 ps (SS) and 115.8 ps (FF) after it reaches the block's clk pin. The
 353 registers that take the spectrum are planned 20 ps ahead of the others
 at SS, as in release 1.5. How far ahead the tree builder put them in the
 new layout was not measured, and the hold ECO left the clock tree as built.
-In the flat timing of the views (run 045), with the budget's zero minimum
-delay, the spectrum holds by 11.3 ps at FF behind the budget's driver
-(in_xi[48], 17.8 ps in release 1.5), but by -4.2 ps with an ideal edge at
+In the flat timing of the views (run 046), with the budget's zero minimum
+delay, the spectrum holds by 8.7 ps at FF behind the budget's driver
+(in_yi[40], 17.8 ps in release 1.5), but by -7.9 ps with an ideal edge at
 the pin (in_yi[40], -0.2 ps in release 1.5). The FFT's own clock-to-output
-and driver must therefore cover at least 4.2 ps at FF (0.2 ps in
+and driver must therefore cover at least 7.9 ps at FF (0.2 ps in
 release 1.5), and a top that clocks the FFT earlier than the mean must
-cover the difference as well. Setup on the spectrum has 286.6 ps to spare
+cover the difference as well. Setup on the spectrum has 267.6 ps to spare
 on the tightest input at SS with ideal inputs (403.6 ps in release 1.5 at
-941 ps), and the status outputs meet their budget with 111.4 ps to spare at
-SS (sts_error). cfg_clk is asynchronous to clk, and the register port's
+941 ps), and the status outputs meet their budget with 111.5 ps to spare at
+SS (sts_done). cfg_clk is asynchronous to clk, and the register port's
 2 ns budgets count from the mean arrival of the cfg_clk registers in the
 same way.
 
@@ -211,39 +215,38 @@ arrival with the derates, so its figures differ from the nominal ones above.
 
    * - Sign-off figure
      - Release 2.0 (run 045)
-     - Release 1.6 (run 045)
+     - Release 1.6 (run 046)
      - Release 1.5 (run 045)
    * - Setup at SS, func
      - +33.8 ps
-     - +30.6 ps
+     - +26.9 ps
      - +28.4 ps
    * - Hold at FF, func and shift
      - +8.7 ps
-     - +9.0 ps, +7.7 ps in shift
+     - +9.9 ps, +7.6 ps in shift
      - +9.3 ps
    * - Mean clock arrival at SS
      - 216.4 ps
-     - 210.3 ps
+     - 214.3 ps
      - 211.7 ps
    * - Register skew at SS
      - 23.9 ps
-     - 29.4 ps
+     - 28.0 ps
      - 21.1 ps
    * - Port skew
      - 14.1 ps
-     - 18.9 ps
+     - 16.0 ps
      - 8.6 ps
    * - Clock pin slew
      - 31.1 ps
-     - 36.9 ps
+     - 35.3 ps
      - 33.0 ps
 
-The figures come from the sign-off of each product's release run in run
-045, a clean clone of its commit (1de8496 for release 2.0, 9591cd9 for
-1.6 and d244ac4 for 1.5) whose views equal the committed ones. All three
-sign-offs passed. Releases 2.0 and 1.5 are signed off by their release
-runs. Release 1.6 is not, because its own ``make ir-drop`` check fails on
-VSS (Supply connection).
+The figures come from the sign-off of each product's release run, a clean
+clone of its commit whose views equal the committed ones: 1de8496 for
+release 2.0 and d244ac4 for 1.5 (run 045), 9b9e55e for 1.6 (run 046).
+Each gave SIGNOFF PASS with every own check passing, and the three
+products are signed off.
 
 Release 1.5 at 1.0625 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -438,8 +441,9 @@ each port with the flat timing of the same database, once with ideal inputs
 and once with the budgets' driver (BUFx4_ASAP7_75t_R) on every input and
 10 fF on every port. It fails on a figure more than 1 ps (ideal inputs) or
 10 ps (behind the driver) away from the flat timing, and on a port that
-misses its budget behind the driver. In run 045 it was run on the views of
-all three products and passed on each ("every figure within tolerance").
+misses its budget behind the driver. It was run on the views of releases
+1.5 and 2.0 in run 045 and on those of release 1.6 in run 046, and passed
+on each ("every figure within tolerance").
 The largest differences, model minus flat, are given below. Clock-to-output
 gives the largest difference of the late arc and then that of the early
 arc.
@@ -486,31 +490,31 @@ arc.
    * - 1.6
      - SS
      - ideal
-     - -0.01 ps
-     - -0.01 ps
-     - +0.43, -0.19 ps
+     - +0.01 ps
+     - -0.00 ps
+     - +0.32, -0.25 ps
      - +0.00 ps
    * - 1.6
      - SS
      - BUFx4
-     - +2.60 ps
-     - +4.75 ps
-     - -1.71, +1.24 ps
+     - +2.57 ps
+     - +7.50 ps
+     - -1.73, +1.25 ps
      - +0.27 ps
    * - 1.6
      - FF
      - ideal
+     - -0.01 ps
      - +0.01 ps
-     - +0.01 ps
-     - +0.21, -0.11 ps
+     - +0.22, -0.15 ps
      - +0.00 ps
    * - 1.6
      - FF
      - BUFx4
-     - +1.12 ps
-     - +3.54 ps
-     - -0.78, +0.55 ps
-     - +0.22 ps
+     - -1.69 ps
+     - +5.45 ps
+     - -0.77, +0.53 ps
+     - +0.23 ps
    * - 1.5
      - SS
      - ideal
@@ -545,7 +549,7 @@ the model sees each input's internal net as a lumped capacitance, and the
 driver then comes out slower than it is on the real RC net. On the spectrum
 inputs, whose nets run from the west edge into the block, this makes hold
 better than flat timing shows, at most by 7.05 ps at SS and 5.14 ps at FF
-in release 2.0 (in_xi[6]), 4.75 and 3.54 ps in release 1.6 (in_yq[8]) and
+in release 2.0 (in_xi[6]), 7.50 and 5.45 ps in release 1.6 (in_xi[5]) and
 5.01 and 3.45 ps in release 1.5 (in_yi[11]). Earlier views showed the same
 effect, up to 8.3 ps (SS) and 6.0 ps (FF) on run 011's layout, 4.9 ps (SS)
 and 3.4 ps (FF) on the views of run 016 and again on those of release 1.1,
@@ -554,7 +558,7 @@ should therefore keep its own product's figure as hold margin on in_* at
 each corner, or time the interface flat from ``cde.v`` and the SPEF. The
 check also finds every port within its budget at both corners. In flat
 timing behind the driver the closest port of releases 2.0 and 1.6 is the
-spectrum's hold at FF, 8.0 ps at in_yq[39] and 11.3 ps at in_xi[48]. In
+spectrum's hold at FF, 8.0 ps at in_yq[39] and 8.7 ps at in_yi[40]. In
 release 1.5 it is the hold of cfg_wdata[4] at FF, 16.9 ps, with the
 spectrum next at 17.8 ps (in_yi[11]). On earlier views it was the
 spectrum's hold at FF, 15.1 ps on release 1.3, 9.0 ps on run 016 and 9.1 ps
@@ -652,28 +656,35 @@ connection.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 19 27 27 27
 
    * - Supply pins (um)
-     - Releases 1.5 and 1.6
+     - Release 1.5
+     - Release 1.6
      - Release 2.0
    * - Straps a net, width
      - 12 straps, 1.0 wide
+     - 14 straps, 1.0 wide
      - 15 straps, 1.0 wide
    * - Pitch
      - 11.394
      - 9.882
+     - 9.882
    * - First and last VDD strap
      - x 6.21 to 7.21, x 131.544 to 132.544
+     - x 5.994 to 6.994, x 134.46 to 135.46
      - x 5.724 to 6.724, x 144.072 to 145.072
    * - First and last VSS strap
      - x 8.61 to 9.61, x 133.944 to 134.944
+     - x 8.394 to 9.394, x 136.86 to 137.86
      - x 8.124 to 9.124, x 146.472 to 147.472
    * - Ring straps, 0.96 wide
      - VDD at x 0.36 and 142.212, VSS at x 1.82 and 140.752
+     - as release 1.5
      - VDD at x 0.36 and 150.096, VSS at x 1.82 and 148.636
    * - Height
      - y 0.36 to 177.30 (VSS ring y 1.82 to 175.84)
+     - as release 1.5
      - y 0.36 to 187.29 (VSS ring y 1.82 to 185.83)
 
 Ring straps are given by their west edge.
@@ -728,9 +739,10 @@ The block has 16 scan chains from scan_in[i] to scan_out[i]. In shift mode
 scan_en is high, which opens every clock gate, and clk and cfg_clk run in
 phase at 100 MHz. In func mode scan_en and scan_in must be held low. The
 chain lengths are those of the chain report of run 016, whose chains are
-ordered by clock leaf after the tree. The netlist views of releases 1.5 and
-1.6 (run 045) give the same lengths and the same split of chain 0 between
-the clocks, traced from scan_in to scan_out, so the table is that of both.
+ordered by clock leaf after the tree. The netlist views of release 1.5
+(run 045) and release 1.6 (run 046) give the same lengths and the same
+split of chain 0 between the clocks, traced from scan_in to scan_out, so
+the table is that of both.
 In release 2.0 chains 0 to 2 have 559 flops and the others 558, and chain 0
 holds 489 clk flops, the lockup latch and the 70 cfg_clk flops (run 045).
 
@@ -771,7 +783,7 @@ are SRAM clock pins, and the two history banks are clocked ahead of their
 flops on purpose. The banks' 50 ps hold in the typical view is part of that
 estimate. In release 1.6 the hold ECO buffered no SRAM pin, since the
 flow's extraction read every SRAM input above its 10 ps aim at FF
-(run 045). In release 2.0 every lag bank is read and written in every cycle
+(run 046). In release 2.0 every lag bank is read and written in every cycle
 at full load, and the history banks are accessed on about 3.6% of the
 cycles instead of 2% (Lintonite-CDE plan, section 64-lane derivative).
 
@@ -797,44 +809,44 @@ spectrum streaming. The workload figure is the average over the whole run
      - Limit
    * - Standard cells at full load (load window)
      - 17.112 mW (run 045)
-     - 20.426 mW (run 045)
+     - 20.636 mW (run 046)
      - 21.186 mW (run 045)
      -
    * - Standard cells at idle (idle window)
      - 1.120 mW (run 045)
-     - 1.149 mW (run 045)
+     - 1.266 mW (run 046)
      - 1.017 mW (run 045)
      -
    * - Idle over full load
      - 6.5% (run 045)
-     - 5.6% (run 045)
+     - 6.1% (run 046)
      - 4.8% (run 045)
      - 15% at most
    * - Standard cells over the whole workload run
      - 10.934 mW (run 045)
-     - 12.669 mW (run 045)
+     - 12.841 mW (run 046)
      - 10.576 mW (run 045)
      -
    * - Power over the workload, SRAMs included (estimate)
      - 43.45 mW (sign-off of run 045)
-     - 50.06 mW (sign-off of run 045)
+     - 50.23 mW (sign-off of run 046)
      - 49.94 mW (sign-off of run 045)
      -
    * - Flops behind a clock gate
      - 97.0%, 7,538 of 7,774 (run 045)
-     - 97.0%, 7,538 of 7,774 (run 045)
+     - 97.0%, 7,538 of 7,774 (run 046)
      - 97.4%, 8,719 of 8,955 (run 045)
      - 85% at least
    * - Vt mix of the standard cells
      - 15,644 LVT, 26,472 RVT, 2,441 SLVT, 5.5% SLVT (run 045)
-     - 17,893 LVT, 24,499 RVT, 3,845 SLVT, 8.3% SLVT (run 045)
+     - 17,709 LVT, 24,181 RVT, 4,243 SLVT, 9.2% SLVT (run 046)
      - 19,457 LVT, 31,304 RVT, 3,135 SLVT, 5.8% SLVT (run 045)
      - SLVT 32% at most
 
 The full-load and workload figures of all three products come from
 ``make power-split`` on the final layout, after the ECO stage, and the idle
 figures and their share from the power-ratio check of the release runs.
-At full load release 1.6 takes 19% more than release 1.5 for 18% more
+At full load release 1.6 takes 21% more than release 1.5 for 18% more
 clock edges. The gate coverage, the Vt mix and the power with the SRAMs
 come from the own checks and the sign-off of the release runs, and the
 SRAM power is an estimate from their typical-only views.
@@ -858,7 +870,7 @@ outside the units (+0.439 mW against release 1.5, run 045). Its SRAMs draw
 30.023 mW in the load window by their Liberty views, which is not the
 specification's current for the drop. The power-ratio checks of the
 release runs read the same load power as ``make power-split`` for all three
-products, and the same idle power to within 0.001 mW (run 045).
+products, and the same idle power to within 0.001 mW (runs 045 and 046).
 
 Supply connection
 -----------------
@@ -867,16 +879,17 @@ The top level feeds each rail through horizontal straps on the layer above
 M9, 12.5 um apart for each rail: VDD at y = 6.25 + 12.5 k um in block
 coordinates, VSS half a pitch above. Each strap lands with a via array on
 every M9 strap of its own rail that it crosses, the straps of the grid and
-the two ring straps. That is 14 straps a rail in releases 1.5 and 1.6,
-each fed every 12.5 um along its length, 196 points a rail. Release 2.0
-has 17 straps a rail and is about 10 um taller, so it takes 15 landings a
-strap on VDD and 14 on VSS, 255 and 238 points.
+the two ring straps. That is 14 straps a rail in release 1.5 and 16 in
+release 1.6, each fed every 12.5 um along its length, 196 and 224 points
+a rail. Release 2.0 has 17 straps a rail and is about 10 um taller, so it
+takes 15 landings a strap on VDD and 14 on VSS, 255 and 238 points.
 
 The block takes 2.5% (17.5 mV) of the 3% static drop, measured from these
 landings down, and the top must keep its own drop, from its bumps to the
-landings, within the other 0.5% (3.5 mV). Release 1.6 keeps release 1.5's
-grid. The block's own check (``make ir-drop``, the load window of the
-workload with the SRAMs at the release's currents) reads the following:
+landings, within the other 0.5% (3.5 mV). Release 1.6 has release 2.0's
+strap pitch on release 1.5's outline (run 046). The block's own check
+(``make ir-drop``, the load window of the workload with the SRAMs at the
+release's currents) reads the following:
 
 .. list-table::
    :header-rows: 1
@@ -890,21 +903,23 @@ workload with the SRAMs at the release's currents) reads the following:
      - 5.5, 2.4 and 0.4 mW
      - 1.06%
      - 1.59%
-   * - 1.6 (run 045)
+   * - 1.6 (run 046)
      - 3.53, 1.42 and 0.48 mW
-     - 2.00%
-     - 3.49%
+     - 1.41%
+     - 2.10%
    * - 1.5 (run 045)
      - 3.0, 1.2 and 0.4 mW
      - 1.64%
      - 2.39%
 
-Releases 1.5 and 2.0 are within the block's share. Release 1.6 is not. Its
-VSS drop of 3.49% (24.4 mV) exceeds the whole 3% by itself, so the check
-fails. The worst point is the clock buffer clkbuf_3_0__f__1889_ at
-(11.6, 84.8) um, just east of the slice buffers, where the sign-off's
-analysis also finds its worst VSS drop. Its first layout read 2.20% on VSS
-(run 039), and the cause was not traced.
+All three are within the block's share. Release 1.6's layout of run 045,
+on release 1.5's grid, read 3.49% (24.4 mV) on VSS, over the whole 3% by
+itself, at the clock buffer clkbuf_3_0__f__1889_ at (11.6, 84.8) um. It
+stands just east of the slice buffers, where the rows end at the buffers'
+column and are fed from the first strap pair east of it only. With release
+2.0's pitch that pair stands 1.73 um closer to those rows and two more
+pairs cross the core, and the worst point, the same buffer, reads 2.10% on
+VSS and 1.41% on VDD (run 046).
 
 Release 2.0's SRAMs draw 22.2 mW at these currents against 12.4 mW at 32
 lanes, and the block 43.4 mW in all (run 045). With release 1.5's pitch
@@ -915,8 +930,8 @@ just east of the slice buffers, whose rows are fed from one side only. The
 from those rows and adds two pairs over the core (run 041).
 
 Under this connection the sign-off's analysis reads 1.54% on release 1.5
-(VSS, 1.19% on VDD, run 045), 1.80% on release 1.6 (VSS, 1.36% on VDD,
-run 045) and 1.31% on release 2.0 (VSS, 1.16% on VDD, run 045). Release
+(VSS, 1.19% on VDD, run 045), 1.72% on release 1.6 (VSS, 1.43% on VDD,
+run 046) and 1.31% on release 2.0 (VSS, 1.16% on VDD, run 045). Release
 1.4 read 1.19% on VDD and 1.54% on VSS over the workload in the sign-off
 (run 035). With straps 25 um apart the sign-off read 2.81% on release 1.0's
 earlier layout of run 011 (run 019), so the straps must not be spaced wider
@@ -931,13 +946,13 @@ What the top must provide
   1.6.
 * The timing views of the product whose clk it runs, with clocks
   propagated and the block's arcs derated by 5% early and late, and hold
-  margin on in_* of 7.05 ps at SS and 5.14 ps at FF for release 2.0, 4.75
-  and 3.54 ps for release 1.6, and 5.01 and 3.45 ps for release 1.5,
+  margin on in_* of 7.05 ps at SS and 5.14 ps at FF for release 2.0, 7.50
+  and 5.45 ps for release 1.6, and 5.01 and 3.45 ps for release 1.5,
   unless the interface is timed flat from ``cde.v`` and the SPEF (Model
   accuracy).
 * The clk edge at the abutting FFT's launching flops balanced to the
   block's own mean register arrival, and at least 6.1 ps (release 2.0),
-  4.2 ps (release 1.6) or 0.2 ps (release 1.5) of the FFT's own
+  7.9 ps (release 1.6) or 0.2 ps (release 1.5) of the FFT's own
   clock-to-output and driver at FF, the amount by which the spectrum's
   hold falls short with an ideal edge at the pin.
 * A clock driver at clk sized for the load that the models give at the pin,

@@ -694,10 +694,13 @@ write-back would put the write two cycles after the read, which the
 testbench's enable checks fail, and at 64 lanes the write would meet the
 next read of the same single-port bank (design review S3 and K1).
 
-Release 1.6 is laid out on release 1.5's floorplan, macro places, pins and
-grid with the same scripts. Its ECO on the routed database buffers every
-endpoint with less than 10 ps of hold at FF by the flow's extraction,
-which came to three buffers. The margin is wide because the flow read lag
+Release 1.6 is laid out on release 1.5's floorplan, macro places and pins
+with the same scripts, and with release 2.0's M9 strap pitch (pairs every
+9.882 um), since with release 1.5's pitch the rows east of the slice
+buffers dropped over the block's share at 1.25 GHz (runs 045 and 046). Its
+ECO on the routed database buffers every endpoint with less than 10 ps of
+hold at FF by the flow's extraction, which came to three buffers on the
+first layout (run 039) and one on that of run 046. The margin is wide because the flow read lag
 bank 3's address input at +9.0 ps where the sign-off read +5.9 ps, and one
 of the three buffers now stands in front of that input. The ECO leaves out
 release 1.5's swap of the capture tree's first buffer to LVT (section Clock

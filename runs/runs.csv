@@ -49,3 +49,5 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 045,release d244ac4 (flow variant r15eco; release 1.5 laid out again with the mended sweep control),release,28.4,0,9.3,0,0,25499.9,SIGNOFF PASS cde-r15: 31 checks (faults 17/17; record 22/22); own checks passed with check-routed at 4d48999; checks-negative 23/23; 1172 flow hold buffers (aim 900 missed)
 045,release 9591cd9 (flow variant r16eco; release 1.6 laid out again with the mended sweep control),release,30.6,0,7.7,0,0,25499.9,SIGNOFF PASS cde-1g25: 31 checks (faults 16/16; record 22/22); make ir-drop fails VSS 3.49% (not signed off); check-routed passed at 4d48999; checks-negative 23/23; 639 flow and 29 ECO hold buffers
 045,release 1de8496 (flow variant r20eco; release 2.0 laid out again with the mended sweep control; core size named),release,33.8,0,8.7,0,0,28413.2,SIGNOFF PASS cde-l64: 31 checks (faults 18/18; record 22/22); every own check passed; checks-negative 22/22; power-split load 21.186 mW idle 1.017 mW workload 10.576 mW
+046,release 7f9d36b (flow variant r16eco; release 1.6 on release 2.0's M9 strap pitch),release,26.9,0,7.6,0,0,25499.9,SIGNOFF FAIL cde-1g25 on rtl only (30 passed; the correlator's renamed registers not paired); every own check passed with make ir-drop VDD 1.41% VSS 2.10%; checks-negative 23/23; 619 flow and 1 ECO hold buffers
+046,release 9b9e55e (flow variant r16eco; the correlator listed under [[retimed]] in release 1.6's sign-off),release,26.9,0,7.6,0,0,25499.9,SIGNOFF PASS cde-1g25: 31 checks (faults 16/16; record 22/22); every own check passed; checks-negative 23/23; power-split load 20.636 mW idle 1.266 mW workload 12.841 mW; CI 596 s

@@ -30,15 +30,15 @@ cde-1g25,core_area_um2,21521.4
 cde-1g25,die_area_um2,25499.9
 cde-1g25,excepted_endpoints,283
 cde-1g25,exceptions,15
-cde-1g25,hold_slack_ns,0.007691
+cde-1g25,hold_slack_ns,0.007557
 cde-1g25,max_delays_ns,4.8
 cde-1g25,period_ns,0.8
-cde-1g25,power_mw,50.0561
-cde-1g25,setup_slack_ns,0.030644
+cde-1g25,power_mw,50.226
+cde-1g25,setup_slack_ns,0.026899
 cde-1g25,sweep_lane_cycles,32768
 cde-1g25,synth_cells,42965
 cde-1g25,timed_endpoints,33136
-cde-1g25,wire_length_um,287612
+cde-1g25,wire_length_um,287480
 cde-eco,bench_idle_from_ns,415
 cde-eco,bench_idle_to_ns,3237
 cde-eco,bench_lanes,32
